@@ -1,0 +1,417 @@
+Ilchester-EFOV interface
+========================
+
+This document gives what is seen at the ports and registers of ``efov``,
+fully enough to verify the block from outside. The function behind it is in
+:doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register port reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, also holds every clock gate open
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - bypasses the reset synchronizers
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     -
+     - south
+     - scan chain outputs, 0 in ``func``
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - frame beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - frame beat accepted when both are 1
+   * - ``in_data[31:0]``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - four pixels, the leftmost in bits 7:0
+   * - ``in_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first beat of a frame
+   * - ``in_eol``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last beat of a line
+   * - ``tile_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - tile beat valid
+   * - ``tile_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - tile beat accepted when both are 1
+   * - ``tile_data[63:0]``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - eight pixels, the leftmost in bits 7:0
+   * - ``tile_addr[15:0]``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - global tile column in bits 15:2, tile row in bits 1:0
+   * - ``tile_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last beat of a tile
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - interrupt, a level, the OR of ``IRQ_STATUS``
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - register request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write
+   * - ``reg_addr[7:0]``
+     - in
+     - 8
+     - ``reg_clk``
+     - south
+     - byte address
+   * - ``reg_wdata[31:0]``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - register acknowledge, four-phase
+   * - ``reg_rdata[31:0]``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid while ``reg_ack`` is 1
+
+Every input is sampled on the rising edge of its clock, and every output
+comes from a flop of its clock.
+
+Frame input
+-----------
+
+A beat is accepted in a cycle in which ``in_valid`` and ``in_ready`` are
+both 1. ``in_ready`` is 0 while the block waits for a frame. The source must
+raise ``in_valid`` with the first beat of a frame without waiting for
+``in_ready``. Two cycles after the sequencer sees ``in_valid`` while waiting,
+``in_ready`` rises, and it stays 1 until the beat that completes the frame
+has been accepted. It is 0 from the next cycle until the frame has been
+processed and the sequencer waits again. A source that holds ``in_valid``
+at 1 with the next frame's first beat therefore gets ``in_ready`` again two
+cycles after the frame is done, and the beat waits at the port until then.
+
+Line and frame errors are handled as :doc:`specification` states under
+Input and kernel capture. Every accepted beat is either stored or dropped.
+
+``in_ready`` is 0 while ``rst_n`` is asserted, while the mosaic store is
+cleared after a core reset, and while a flush runs.
+
+Tile output
+-----------
+
+A beat is accepted in a cycle in which ``tile_valid`` and ``tile_ready`` are
+both 1. While ``tile_valid`` is 1 and the beat has not been accepted,
+``tile_data``, ``tile_addr`` and ``tile_last`` hold. Tiles stream as the
+specification states under Stream-out: 128 beats a tile, four tiles a
+column, tile rows 0 to 3. The receiver may hold ``tile_ready`` low for any
+time. Columns stream during the next frame's input and search, during a
+window move before a warp, and during a flush. A zero byte means no pixel:
+a receiver that already holds a tile of the same address keeps its stored
+byte where the new tile has 0.
+
+``tile_valid`` is 0 while ``rst_n`` is asserted.
+
+Interrupt
+---------
+
+``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1. ``frame_done`` is set
+in the cycle in which a frame is done, and ``flush_done`` when a flush
+ends. Writing 1 to a bit clears it. A set and a clear of the same bit in
+the same cycle leave it set. A bit that is left set stays set across later
+frames, and frames go on.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``:
+
+1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They must hold until ``reg_ack`` is 1.
+2. The block registers ``reg_we``, ``reg_addr`` and ``reg_wdata`` in the
+   first ``reg_clk`` cycle in which it sees ``reg_req`` at 1 with no access
+   in progress, performs the access in the core domain and raises
+   ``reg_ack``. For a read, ``reg_rdata`` holds the value from the cycle
+   ``reg_ack`` rises, until ``reg_ack`` rises again.
+3. The master lowers ``reg_req``. The block then lowers ``reg_ack``.
+4. The master may raise ``reg_req`` again once ``reg_ack`` is 0.
+
+With both domains out of reset, ``reg_ack`` rises within 10 ``reg_clk``
+cycles of ``reg_req`` and falls within 10 ``reg_clk`` cycles of its fall.
+``reg_rdata`` is 0 after a write.
+
+Addresses are bytes, and registers are 32 bits on addresses that are
+multiples of 4. A read of an address that names no register returns 0, and
+a write to it does nothing. A write to a read-only register does nothing.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``in_ready``, ``tile_valid``
+     - ``reg_ack``
+     - registers and frame
+   * - ``rst_n`` asserted
+     - 0 at once, asynchronously
+     - falls within three ``reg_clk`` cycles and stays 0 until the reset is released in both domains
+     - reset values; the frame in progress is abandoned
+   * - ``reg_rst_n`` asserted
+     - unaffected
+     - 0 at once, asynchronously, until the reset is released in both domains
+     - unaffected; an access that has reached the core completes there
+   * - both
+     - as ``rst_n``
+     - 0
+     - reset values
+
+Each reset must be held for at least 160 ns. After a reset ends, the block
+serves a ``reg_req`` that is 1 as a new access, even if the master raised it
+before or during the reset, so an access may start in the first
+``reg_clk`` cycle after release and is served once both domains are out of
+reset. The access that was in progress when a reset asserted gets no
+``reg_ack``. If it was a write that had reached the core, it has been
+performed, unless ``rst_n`` then returned the register to its reset value.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x45464F56
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0 ``start``: the next frame starts a sweep; bit 1 ``flush``; reads give the held commands
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``busy``; bit 1 ``flushing``; bit 2 ``pending_column``; bit 3 ``input_error`` (write 1 to clear); bit 4 ``first_frame``
+   * - 0x0C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 ``frame_done``; bit 1 ``flush_done``
+   * - 0x10
+     - ``SEARCH_RANGE``
+     - RW
+     - 0x48
+     - bits 3:0 lateral range ``L`` (0 to 8); bits 7:4 axial range ``A`` (0 to 4)
+   * - 0x14
+     - ``SHARPNESS``
+     - RW
+     - 64
+     - bits 15:0, least ``S2 - Sb`` of a weighted vector
+   * - 0x18
+     - ``OUTLIER``
+     - RW
+     - 8
+     - bits 7:0, outlier threshold in quarter pixels
+   * - 0x1C
+     - ``FEATHER``
+     - RW
+     - 8
+     - bits 6:0, feather slope (``alpha`` step a pixel, out of 64)
+   * - 0x20
+     - ``DET_FLOOR``
+     - RW
+     - 1
+     - bits 31:0, least ``D / 2^16`` of a solve
+   * - 0x24
+     - ``WINDOW_ORIGIN``
+     - RW
+     - 0
+     - bits 13:0, window origin ``W`` (global tile column)
+   * - 0x28
+     - ``TRANSFORM_ANGLE``
+     - RW
+     - 0
+     - bits 31:0, ``phi`` in 2^-16 rad, two's complement; a write is clamped to +/-16384
+   * - 0x2C
+     - ``TRANSFORM_X``
+     - RW
+     - 0x4000
+     - bits 31:0, ``Tx`` in 1/256 pixel, two's complement
+   * - 0x30
+     - ``TRANSFORM_Y``
+     - RW
+     - 0x4000
+     - bits 31:0, ``Ty`` in 1/256 pixel
+   * - 0x34
+     - ``MOTION_ANGLE``
+     - RO
+     - 0
+     - last frame's ``theta_q``, sign-extended
+   * - 0x38
+     - ``MOTION_X``
+     - RO
+     - 0
+     - last frame's ``tx_q``, sign-extended
+   * - 0x3C
+     - ``MOTION_Y``
+     - RO
+     - 0
+     - last frame's ``ty_q``, sign-extended
+   * - 0x40
+     - ``FIT_STATUS``
+     - RO
+     - 0
+     - bits 5:0 weighted vectors; bits 13:8 vectors kept by the outlier pass; bit 16 ``failed``; bit 17 ``skipped`` (first frame)
+   * - 0x44
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - frames done since the core reset, wrapping at 2^32
+   * - 0x48
+     - ``FRAME_CYCLES``
+     - RO
+     - 0
+     - last frame's ``frame_cycles``, saturating at 2^32 - 1
+
+Fields that are not listed read 0. With the reset transform, frame pixel
+``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
+``FIT_STATUS`` are written by the fit step of every frame (zero motion and
+``skipped`` on a first frame).
+
+Requests that meet
+------------------
+
+The sequencer is busy from the cycle after it leaves its wait state (on
+``in_valid``, a held command or the clear after reset) until it returns
+there. ``STATUS.busy`` shows it. The outcome where two requests meet on one
+register or resource is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a write of ``SEARCH_RANGE``, ``SHARPNESS``, ``OUTLIER``, ``FEATHER``, ``DET_FLOOR``, ``WINDOW_ORIGIN`` or ``TRANSFORM_*`` while busy
+     - ignored; it is acknowledged as usual
+   * - such a write and the fit's update of the transform
+     - cannot meet, since the update happens only while busy; the update stands
+   * - such a write in the cycle in which the sequencer leaves its wait state
+     - performed; the frame uses the new value
+   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle
+     - the bit stays 1
+   * - ``CTRL.flush`` or ``CTRL.start`` while busy
+     - held, and carried out when the sequencer next waits
+   * - a held flush, a held start and ``in_valid`` at once in the wait state
+     - the start is applied, then the flush runs, then the frame is accepted
+   * - ``CTRL.start`` while not busy
+     - the next frame is a first frame: no search and no fit, zero motion
+   * - ``in_valid`` while a frame is processed or a flush runs
+     - not accepted; the beat waits at the port
+   * - a register access while ``rst_n`` is asserted
+     - no ``reg_ack``; served after the reset, if ``reg_req`` is still 1
+   * - a read of ``MOTION_*``, ``TRANSFORM_*`` or ``FIT_STATUS`` while the fit step updates them
+     - either the old or the new value of each register; all three of a group change in the same cycle
+   * - a write of ``STATUS.input_error`` and an input error in the same cycle
+     - the bit stays 1

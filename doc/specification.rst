@@ -1,0 +1,759 @@
+Ilchester-EFOV specification
+============================
+
+The Ilchester-EFOV engine builds an extended-field-of-view (panoramic) mosaic
+from the B-mode frames of a freehand ultrasound sweep. Each 128 x 128 frame
+is stored, 32 kernels of the previous frame are matched against it, and the
+motion vectors are fitted to a small-angle rigid transform. The transform is
+composed with the accumulated frame-to-mosaic transform, and the frame is
+then warped into a 256 x 128 mosaic window and blended with what is already
+there. Tile columns that the sweep leaves behind are streamed out.
+
+The block is one flat level, ``efov``, in IHP SG13G2, with ten single-port
+SRAM macros, a 100 MHz core clock ``clk`` and a 50 MHz register clock
+``reg_clk``. The ports and registers are specified in the interface
+document (:doc:`interface`). This document fixes the function bit by bit,
+so that the reference model in ``model/`` and the RTL give identical
+results, and derives the sizes, budgets and floorplan.
+
+Coordinates and numbers
+-----------------------
+
+A frame pixel is ``F(x, y)``, with ``x`` the lateral column (0 to 127, left
+to right) and ``y`` the axial row (0 to 127, from the transducer down).
+Pixels are unsigned 8-bit values. Frame coordinates relative to the frame
+center are ``X = x - 64`` and ``Y = y - 64``.
+
+The mosaic is addressed in global coordinates ``(u, v)``. ``u`` is the
+lateral position (0 to 2^19 - 1) and ``v`` the axial row (0 to 127). The
+mosaic window covers ``u`` from ``32 W`` to ``32 W + 255``, where ``W`` is
+the window origin, a global tile column of 14 bits. A mosaic byte of 0
+marks an empty pixel.
+
+All arithmetic below is on integers of unlimited width unless a width is
+given. ``a >> n`` is an arithmetic shift (floor division by 2^n).
+``sdiv(a, b)`` with ``b > 0`` is ``a / b`` truncated toward zero.
+``clamp(a, lo, hi)`` limits ``a`` to the closed range.
+
+Frame sequence
+--------------
+
+The sequencer ``u_ctrl`` runs one frame at a time through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit
+     - work
+     - cycles
+   * - wait
+     - ``u_ctrl``
+     - idle, only the sequencer, registers and bridge clocked
+     - until ``in_valid``
+   * - wake
+     - ``u_ctrl``
+     - enables the input unit, then raises ``in_ready``
+     - 2
+   * - input
+     - ``u_input``
+     - 4,096 beats of four pixels into the frame banks
+     - 4,096 or more, at the source's rate
+   * - search
+     - ``u_search``
+     - ``32 (2A + 1)`` row tasks, ``SEARCH_ROWS`` at a time, then the compare drain
+     - ``256 ceil(32 (2A + 1) / SEARCH_ROWS) + 256``
+   * - copy
+     - ``u_input``
+     - kernel copy for the next frame, beside the fit
+     - 513 and a few
+   * - fit
+     - ``u_fit``
+     - fit, outlier pass, refit, composition and warp coefficients
+     - at most 1,500
+   * - move
+     - ``u_mosaic``
+     - window moves that the new footprint forces, and any pending column
+     - 0, or 640 a column
+   * - warp
+     - ``u_warp``
+     - the footprint, one mosaic word every two cycles
+     - about 7,600 at the angle limit, at most 9,300
+   * - done
+     - ``u_ctrl``
+     - post-warp window advance, ``irq``, frame count
+     - 1
+
+The first frame after a core reset or a sweep start has no kernels. It skips
+the search, its fit step only computes the warp coefficients from the
+transform registers, its motion is zero, and it is copied for the next
+frame. The copy starts when the search ends (or, on a first frame, when the
+input ends). The fit starts together with the copy. The warp starts only
+when both are done, because the copy and the warp both read the frame
+banks.
+
+``frame_cycles`` counts from the clock cycle in which the last input beat of
+a frame is accepted to the frame-done cycle, and must stay under 36,000. The
+input phase is left out because its rate is the scan converter's. The last
+value is readable in ``FRAME_CYCLES``.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With the full axial range (``A = 4``) there are 288 row tasks. A row task
+takes 256 cycles, and the compare of the last group drains in 256 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEARCH_ROWS``
+     - elements
+     - search
+     - copy, fit
+     - move
+     - warp
+     - ``frame_cycles``
+   * - 3
+     - 51
+     - 24,832
+     - 1,500
+     - 640
+     - 7,600
+     - 34,572
+   * - 4
+     - 68
+     - 18,688
+     - 1,500
+     - 640
+     - 7,600
+     - 28,428
+   * - 5
+     - 85
+     - 15,104
+     - 1,500
+     - 640
+     - 7,600
+     - 24,844
+
+The move column allows one forced window move, and the warp column is its
+figure at the angle limit. Each further column adds 640 cycles, and a
+``tile_ready`` held low adds its own time. With three rows, a warp at its
+worst-case bound (9,300 cycles) together with a forced move would exceed
+36,000 cycles. With two rows
+the search alone would take 36,864 cycles, so ``SEARCH_ROWS`` is 3, 4 or 5.
+
+Memories
+--------
+
+Every macro is a single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` behind the
+wrappers ``efov_sram_512x64`` and ``efov_sram_1024x64``. The wrappers tie
+the BIST inputs to 0, ``A_DLY`` to 1 and the bit mask to all ones, and
+drive ``A_REN`` on a read. Read data appears after the rising edge of the
+access cycle and is captured by a flop in the next cycle, with no logic in
+between. A word holds eight pixels, the leftmost (lowest ``x`` or ``u``) in
+bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - instance
+     - macros
+     - contents
+     - addressing
+   * - frame
+     - ``u_frame_store``
+     - 4 x 512x64
+     - one frame
+     - word column ``w = x >> 3``, bank ``(w + 2y) mod 4``, address ``4y + (w >> 2)``
+   * - kernel
+     - ``u_kernel_store``
+     - 2 x 512x64
+     - 32 kernels of 32 words
+     - kernel ``k`` in bank ``k mod 2``, address ``32 (k >> 1) + 2r + h``
+   * - mosaic
+     - ``u_mosaic_store``
+     - 4 x 1024x64
+     - 8 tile slots of 4 tiles of 32 x 32
+     - tile row ``t = v >> 5`` in bank ``t``, slot ``s = (u >> 5) mod 8``, address ``128 s + 4 (v mod 32) + ((u mod 32) >> 3)``
+
+In a kernel, ``r`` is the kernel row (0 to 15) and ``h`` selects pixels 0
+to 7 (``h = 0``) or 8 to 15 (``h = 1``) of the row.
+
+With the frame interleave, the four words of one row that start on a
+multiple of 32 pixels lie in four different banks, and so do the words that
+hold a 2 x 2 neighborhood. One read of all four banks serves a search row or
+a bilinear neighborhood.
+
+Every bank allows at most one access a cycle. The sequencer's steps give
+each store to one unit at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - input
+     - search
+     - copy
+     - warp
+     - move, stream-out, clear, flush
+   * - frame
+     - write
+     - read
+     - read
+     - read
+     -
+   * - kernel
+     -
+     - read
+     - write
+     -
+     -
+   * - mosaic
+     -
+     -
+     -
+     - read and write
+     - read and write
+
+Input and kernel capture
+------------------------
+
+A frame is 128 lines of 32 beats. A beat carries four pixels, ``x = 4b`` to
+``4b + 3`` for beat ``b`` of the line, the leftmost in bits 7:0 of
+``in_data``. ``in_sof`` marks the first beat of a frame and ``in_eol`` the
+last beat of each line. The input unit assembles two beats into a word and
+writes it to the frame bank of its row.
+
+A frame is complete when its 128th line ends, that is, on the beat with
+``in_eol`` that ends line 127 or on the 32nd beat of line 127, whichever
+comes first. Errors are handled as follows, and each sets ``STATUS.input_error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - handling
+   * - short line (``in_eol`` before the 32nd beat)
+     - the line ends there; its missing pixels keep their old values
+   * - long line (no ``in_eol`` on the 32nd beat)
+     - the line ends after its 32nd beat; following beats are dropped up to and including the next beat with ``in_eol``
+   * - missing start (first beat of a frame without ``in_sof``)
+     - beats are dropped until a beat with ``in_sof``
+   * - repeated start (``in_sof`` after the first beat)
+     - the frame restarts at line 0 with this beat
+   * - frame arriving early
+     - not an error: ``in_ready`` is low and the beats wait at the port
+
+A long line's 32nd beat is stored, and the line counts as ended, whether or
+not the dropped beats that follow carry ``in_sof``. A beat with ``in_sof``
+that is dropped during a long line's tail does not restart the frame.
+
+The kernel grid is 4 lateral by 8 axial. Kernel ``k = 4j + i`` (``i`` 0
+to 3, ``j`` 0 to 7) has its top left pixel at ``x0 = 8 + 32i``,
+``y0 = 6 + 14j``, and is 16 x 16 pixels. Every kernel and its full search
+area lie inside the frame, and every search row starts on a word boundary.
+
+The copy step writes kernel ``k`` of the current frame,
+``K(r, c) = F(x0 + c, y0 + r)``, to the kernel store for use on the next
+frame. The two banks are written in parallel, the even kernel one word
+behind the odd one, because word ``n`` of every kernel lies in the same
+frame bank. The copy takes 513 cycles of bank access.
+
+Search array
+------------
+
+The array has ``SEARCH_ROWS`` rows of 17 processing elements, one for each
+lateral offset. A row task is one kernel at one axial offset. For each of
+the kernel's 16 rows the task loads one search row of 32 pixels, starting at
+``x0 - 8``, into the row's window register, which then shifts by one pixel
+a cycle while the kernel pixel is broadcast to all 17 elements. Element
+``l`` adds ``|window(l + 8 + c) - K(r, c)|`` to a 16-bit sum. Window and
+kernel words are double-buffered, so tasks follow each other without a gap,
+and the 17 sums are dumped into a holding register in the task's last cycle.
+
+For kernel ``k``, axial offset ``a`` and lateral offset ``l``, the sum is
+
+.. math::
+
+   S(k, a, l) = \sum_{r=0}^{15} \sum_{c=0}^{15} |F(x_0 + l + c, y_0 + a + r) - K_k(r, c)|
+
+which fits 16 bits (at most 256 x 255). ``a`` runs over ``-A`` to ``A``,
+where ``A`` is ``SEARCH_RANGE.axial`` (0 to 4, larger values act as 4).
+Lateral offsets with ``|l|`` greater than ``L = SEARCH_RANGE.lateral`` (0 to
+8, larger values act as 8) are computed but masked out of the compare.
+
+Task order
+~~~~~~~~~~
+
+Tasks are numbered kernel-major: task ``n`` is kernel ``n div (2A + 1)`` at
+axial offset ``-A + n mod (2A + 1)``. Each step runs tasks ``n`` to
+``n + SEARCH_ROWS - 1`` side by side, row ``i`` of the array taking task
+``n + i``. Rows without a task in the last step idle. The compare reads the
+dumps in task order, and within a dump in lateral order from -8 to +8.
+
+Compare
+~~~~~~~
+
+The compare reduces each kernel's samples ``(a, l, S)``, in that order,
+skipping masked lateral offsets, to a best sum ``Sb`` at ``(ab, lb)``, a
+second-best sum ``S2``, and the four neighbour sums around the best.
+``S2`` starts at 65,535 and the best at the first sample. Two offsets are
+neighbours when they differ by at most 1 in both ``a`` and ``l``. For each
+later sample:
+
+* If ``S < Sb``, the sample becomes the best. The previous best then goes
+  into ``S2`` (``S2 = min(S2, Sb_old)``) only if it is not a neighbour of
+  the new best.
+* Otherwise, if the sample is not a neighbour of the current best,
+  ``S2 = min(S2, S)``.
+
+A tie goes to the offset met first. The second-best is thus taken outside
+the best match's own 3 x 3 neighbourhood, so that a motion of half a pixel,
+which gives two nearly equal sums side by side, keeps its sharpness.
+
+The neighbour sums are ``Sl- = S(ab, lb - 1)``, ``Sl+ = S(ab, lb + 1)``,
+``Sa- = S(ab - 1, lb)`` and ``Sa+ = S(ab + 1, lb)``. A neighbour is
+missing where its lateral offset is masked or its axial offset lies outside
+``-A`` to ``A``.
+
+Motion vector
+~~~~~~~~~~~~~
+
+The vector is in quarter pixels, ``dx = 4 lb + qx`` and ``dy = 4 ab + qy``,
+where each fraction ``q`` comes from the minus and plus neighbours ``Sm``
+and ``Sp`` of its axis:
+
+* ``q = 0`` if either neighbour is missing;
+* otherwise with ``e = Sm - Sp`` and ``d = Sm + Sp - 2 Sb``:
+  ``q = 0`` if ``4 |e| < d`` or ``d = 0``, ``q = sign(e)`` if
+  ``4 |e| < 3d``, and ``q = 2 sign(e)`` otherwise.
+
+This rounds the parabola vertex ``e / 2d`` to the nearest quarter pixel. A
+sweep slower than one pixel a frame thus still moves the mosaic, because
+the sub-pixel parts are fitted and accumulated.
+
+The weight is ``w = min((S2 - Sb) >> 6, 255)``, or 0 where
+``S2 - Sb`` is below ``SHARPNESS``. A vector is weighted when ``w > 0``.
+
+Fit
+---
+
+``u_fit`` solves the weighted least-squares problem for a translation
+``(tx, ty)`` and a small rotation ``theta`` that map the previous frame to
+the current one: a point ``p`` of the previous frame (relative to the frame
+center) is seen at ``p + t + theta (-Y, X)``. It uses one pipelined
+multiplier that accepts a product every cycle and one sequential divider.
+
+Kernel centers relative to the frame center, in quarter pixels, are
+``Px = 4 x0 - 226`` (-194, -66, 62, 190) and ``Py = 4 y0 - 226`` (-202 to
+190 in steps of 56). Over the weighted vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - definition
+   * - ``Sw``
+     - sum of ``w``
+   * - ``Sx``, ``Sy``
+     - sums of ``w Px`` and ``w Py``
+   * - ``Sr``
+     - sum of ``w (Px^2 + Py^2)``
+   * - ``Bu``, ``Bv``
+     - sums of ``w dx`` and ``w dy``
+   * - ``Bt``
+     - sum of ``w (dy Px - dx Py)``
+
+The determinant of the normal equations is ``Sw D`` with
+``D = Sw Sr - Sx^2 - Sy^2``, and
+
+* ``theta_q = clamp(sdiv(N 2^16, D), -16384, 16384)`` with ``N = Sw Bt + Sy Bu - Sx Bv``, in 2^-16 rad;
+* ``tx_q = clamp(sdiv(Bu 2^16 + Sy theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel;
+* ``ty_q = clamp(sdiv(Bv 2^16 - Sx theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel.
+
+A solve fails when fewer than four vectors are weighted or when
+``D < DET_FLOOR 2^16``.
+
+The first solve uses every weighted vector. Then each weighted vector's
+residual, in 1/256 pixel, is
+
+* ``ex = 64 dx - tx_q + ((theta_q Py) >> 10)``,
+* ``ey = 64 dy - ty_q - ((theta_q Px) >> 10)``,
+
+and a vector with ``|ex| + |ey| > 64 OUTLIER`` gets weight 0. The system is
+solved again with the remaining vectors. If either solve fails, the frame's
+motion is zero and ``FIT_STATUS.failed`` is set. Otherwise the motion is
+the refit's ``(theta_q, tx_q, ty_q)``. ``FIT_STATUS`` also gives the number
+of weighted vectors and of vectors that were kept after the outlier pass.
+
+Composition and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulated transform maps frame coordinates to mosaic coordinates:
+``(u, v) = R(phi) (X, Y) + (Tx, Ty)``. It is held in ``TRANSFORM_ANGLE``
+(``phi``, 2^-16 rad, within +/-16384, that is 0.25 rad) and
+``TRANSFORM_X``, ``TRANSFORM_Y`` (``Tx``, ``Ty``, 1/256 pixel, signed 32
+bits). The coefficients of an angle ``p`` (2^-16 rad) are
+
+* ``p2 = (p p) >> 16``, ``p3 = (p2 p) >> 16``, ``p4 = (p2 p2) >> 16``,
+* ``s = p - ((p3 10923) >> 16)``,
+* ``c = 65536 - (p2 >> 1) + ((p4 2731) >> 16)``,
+
+which are sine and cosine in 2^-16 with an error below 2^-12 up to 0.25
+rad. A frame's motion composes with the transform as
+
+* ``phi' = clamp(phi - theta_q, -16384, 16384)``,
+* ``Tx' = Tx - ((c tx_q - s ty_q) >> 16)``,
+* ``Ty' = Ty - ((s tx_q + c ty_q) >> 16)``,
+
+with ``c`` and ``s`` of the old angle ``phi``, and all three results
+wrapped to 32 bits. A frame with zero motion leaves the transform as it
+is. The warp then uses the coefficients of ``phi'``.
+
+Warp and blend
+--------------
+
+The warp inverse-maps every mosaic pixel of the window that the frame
+covers. For a pixel ``(u, v)``, with ``c`` and ``s`` of the new angle,
+
+* ``du = 256 u - Tx``, ``dv = 256 v - Ty``,
+* ``xf = ((c du + s dv) >> 8) + 2^22``,
+* ``yf = ((c dv - s du) >> 8) + 2^22``,
+
+give the frame position in 2^-16 pixel. Along a row ``xf`` grows by ``c``
+and ``yf`` falls by ``s`` from one pixel to the next, exactly, so the RTL
+steps them by addition. The pixel is covered when
+``0 <= xf < 127 2^16`` and ``0 <= yf < 127 2^16``.
+
+For a covered pixel, with ``xi = xf >> 16``, ``fx = (xf >> 12) mod 16`` and
+likewise ``yi``, ``fy``, the bilinear value is
+
+* ``top = F(xi, yi) (16 - fx) + F(xi + 1, yi) fx``,
+* ``bot = F(xi, yi + 1) (16 - fx) + F(xi + 1, yi + 1) fx``,
+* ``val = (top (16 - fy) + bot fy + 128) >> 8``.
+
+The feather weight rises with the distance to the frame edge,
+``dist = min(xi, 126 - xi, yi, 126 - yi)`` and
+``alpha = min((dist + 1) FEATHER, 64)``. With the stored byte ``old``, the
+new byte is ``max(val, 1)`` if ``old = 0``, and otherwise
+``max((val alpha + old (64 - alpha) + 32) >> 6, 1)``. Pixels that are not
+covered keep their stored byte.
+
+The warp visits the window's rows 0 to 127 and, on each row, only the
+mosaic words that can hold a covered pixel. It steps four pixels a cycle.
+The four source positions of a group span at most two word columns and at
+most three frame rows, since ``3 sin(0.25) = 0.74``. A group whose
+neighbourhoods need two rows reads all four frame banks once. A group that
+needs three rows takes a second cycle, and then the whole pipeline stalls,
+from the mosaic read through the write, so that each mosaic bank keeps its
+alternation of one read and one write. The mosaic bank of a row is read in
+one cycle and written in the next, one word every two cycles.
+
+On a row ``v``, the covered pixels lie where ``0 <= xf < 127 2^16``, a
+range of at most 132 pixels, so the warp visits at most 18 words, or 36
+groups, a row. A group with no covered pixel takes one cycle and reads no
+frame bank. The warp therefore takes at most 128 x 36 x 2 = 9,216 cycles
+and a few cycles a row to refill its pipeline. At the angle limit about 74%
+of the covered groups take two cycles, which gives about 7,600 cycles.
+
+Mosaic manager
+--------------
+
+The mosaic window is 8 tile columns of 32 pixels, each in a slot of the
+mosaic store. Global tile column ``C`` lives in slot ``C mod 8``. A slot is
+dirty once the warp has written a covered pixel into it, and clean after it
+has been streamed and cleared.
+
+Footprint
+~~~~~~~~~
+
+After the fit step, the frame's lateral footprint is estimated from the new
+transform as ``umin = (Tx >> 8) - h`` and ``umax = (Tx >> 8) + h`` with
+``h = ((65 (c + |s|)) >> 16) + 1``. It contains every covered pixel.
+
+Window moves
+~~~~~~~~~~~~
+
+Before the warp, the window is moved until it holds the footprint:
+
+* while ``umax > 32 W + 255``, it moves right by one column (``W`` grows by one), and column ``W`` (the old left edge) leaves;
+* while ``umin < 32 W`` and ``W > 0``, it moves left by one column, and column ``W + 7`` (the old right edge) leaves.
+
+A column that leaves during this step is streamed out, if dirty, and its
+slot cleared before the next move. After the warp, the window moves ahead
+of the sweep:
+
+* if ``umax >= 32 W + 224``, it moves right by one column;
+* otherwise, if ``umin < 32 W + 32`` and ``W > 0``, it moves left by one column.
+
+The column that leaves here becomes the pending column. It keeps its column
+number with its slot until it has been streamed out, if dirty, and cleared,
+which happens during the next frame's input and search, when the mosaic
+banks are idle. A slow ``tile_ready`` therefore does not delay the frame
+unless it holds the pending column past the end of the next search. The
+warp never starts while a column is pending, so it never blends into a
+slot that still holds a leaving column. A flush streams the pending column
+first.
+
+A software write of ``WINDOW_ORIGIN`` (allowed only while the sequencer is
+idle) sets ``W`` and does not stream anything. Columns that are dirty are
+streamed under their slot's new column numbers from then on, so software
+should write it only after a flush.
+
+Stream-out
+~~~~~~~~~~
+
+A column streams as four tiles, tile rows 0 to 3. A tile is 128 beats:
+rows 0 to 31, four words a row, left to right. ``tile_addr`` is the global
+tile column in bits 15:2 and the tile row in bits 1:0, ``tile_last`` marks
+the 128th beat of each tile. A zero byte means no pixel: a receiver that
+already holds a tile of the same address must keep its stored byte where
+the new tile has 0. This happens after a sweep reverses and a column that
+had already left comes back.
+
+Each tile is cleared behind its stream-out: while tile row ``t`` streams
+from bank ``t``, bank ``t - 1`` is written with zeros. A column with all
+four tiles takes 640 cycles when ``tile_ready`` stays high.
+
+Flush
+~~~~~
+
+The flush command (``CTRL.flush``) streams out the pending column, then
+every dirty column of the window from left to right, and clears them. It
+runs only while the sequencer is idle. A flush written during a frame is
+held and starts after the frame is done. While it runs, ``in_ready`` stays
+low and a new frame waits at the port. Its end sets ``IRQ_STATUS.flush_done``.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+After a core reset, the manager writes zeros to all 1,024 words of the four
+mosaic banks in parallel (1,024 cycles) before the sequencer accepts a
+frame. ``in_valid`` is not answered until then.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``clk``
+     - 10 ns
+     - 40 ns
+     - everything but the register port's own side of the bridge
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - the register port and its half of the bridge
+
+The clocks are asynchronous. The registers live in the core domain, behind
+a four-phase bridge described in :doc:`interface`. The request and the
+acknowledge each cross through a two-flop synchronizer, and the held
+address, write flag, write data and read data cross as data qualified by
+them. Every crossing and asynchronous input is bounded by a maximum delay
+of 10 ns.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. It asserts asynchronously and is released
+through a two-flop synchronizer, and it acts only on its own domain's
+flops. Each reset is also synchronized, assertion and release, into the
+other domain, where it clears that domain's half of the bridge
+synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n``
+     - 160 ns
+     - clears the sequencer, all units and registers; the transform, window and configuration return to their reset values; the mosaic store is cleared afterwards; ``reg_ack`` falls within three ``reg_clk`` cycles and stays low until the reset has been released in both domains
+   * - ``reg_rst_n``
+     - 160 ns
+     - clears the register port's side of the bridge; the core, its registers and the frame in progress are unaffected; an access that had reached the core completes there, and its result is dropped
+   * - both
+     - 160 ns
+     - as ``rst_n``
+
+The minimum length of 160 ns is eight ``reg_clk`` cycles. It covers the
+reset synchronizer of each domain (two cycles), the synchronizer into the
+other domain (three ``reg_clk`` cycles at most) and the bridge's clearing.
+
+The held address, write flag and write data of the register side, and the
+returned read data of the core side, are flops without reset. They are
+loaded only while both halves of the bridge are out of reset and the other
+half's synchronized reset is released, so a reset edge never reaches them
+mid-transfer. A core register is written only by a complete request that
+the core side sees after its own and the register side's reset have been
+released.
+
+Modes
+~~~~~
+
+``func`` is the mission mode, with ``scan_en`` and ``test_mode`` at 0. In
+``shift``, both are 1, both clocks run at 25 MHz from the tester, every
+clock gate is held open through its test enable and the reset synchronizers
+are bypassed. Every clock gate is an ``efov_clock_gate`` on
+``sg13g2_slgcp_1`` with ``SCE`` from ``scan_en``. Synthesis inserts no
+clock gates of its own, because the kit's gate without a test pin would
+close during shift. There are eight scan chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``, and no chain mixes the two clocks or ends on a
+synchronizer's first stage.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree is gated at two levels. The unit gates stand next to the root
+buffer at the center of the logic region, one for each of ``u_input``,
+``u_search``, ``u_fit``, ``u_warp`` and ``u_mosaic``, and one each for the
+frame, kernel and mosaic stores. Their enables come from registers in the
+sequencer, one cycle ahead of use. Leaf gates in the units use the same
+wrapper for register groups that share an enable.
+
+While the block waits for a frame, only the sequencer, the register file,
+the bridge and the wake logic on ``in_valid`` are clocked. ``u_mosaic`` and
+the mosaic store stay clocked while a column is pending or a flush runs,
+because an unclocked stream-out would miss a beat that ``tile_ready``
+accepts. The block counts as idle only after that. Idle standard-cell power
+must be at most 15% of the power while a frame is processed.
+
+Search rows
+-----------
+
+``SEARCH_ROWS`` is a parameter of the RTL, 3, 4 or 5, chosen after the first
+synthesis as the value whose placed cell count comes nearest 32,000. The
+count includes the SRAM interface: about 1,400 macro input pins whose hold
+time (up to 1.1 ns at the slow corner) needs delay cells or an earlier macro
+clock, and the tie cells of about 1,400 BIST pins. The counts and the choice
+are recorded in the runs table.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - 512x64 macro
+     - 784.48 x 191.34 um, 0.150 mm2, pins on the bottom edge
+   * - 1024x64 macro
+     - 784.48 x 336.46 um, 0.264 mm2
+   * - ten macros
+     - 1.956 mm2
+   * - standard cells (trial estimate)
+     - about 0.6 mm2
+   * - core at 52%
+     - about 4.92 mm2, near 2,720 x 1,810 um at 3:2
+
+The macros stand in two columns at the west and east core edges, with the
+logic between them. Each column is built of facing pairs: the upper macro
+unrotated with its pins on its lower edge, the lower one mirrored so that
+its pins face up, and a pin channel of 120 um between them, open at both
+ends. Back-to-back macros are 20 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - pairs, north to south
+     - height
+   * - west
+     - kernel 0/1, frame 0/1, frame 2/3
+     - 3 x (2 x 191.34 + 120) + 2 x 20 = 1,548 um
+   * - east
+     - mosaic 0/1, mosaic 2/3
+     - 2 x (2 x 336.46 + 120) + 20 = 1,606 um
+
+The two columns take 2 x 784.48 = 1,569 um of the core width, which leaves
+about 1,150 um for the logic between them. Each macro's capture flops,
+address and write-data registers stand in its channel next to its pins. The
+frame input pins sit at the west mouths of the frame channels, and the tile
+output pins at the east mouths of the mosaic channels. The search array and
+the warp's crossbar stand against the frame channels' east mouths, the fit
+and the sequencer in the middle, and the warp's blend loop and the mosaic
+manager against the mosaic channels' west mouths. The register port enters
+on the south edge.
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, which are also the block's supply pins. Metal5 straps cross each
+macro's Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to
+the chip. Signals use Metal2 to Metal5, and no signal crosses a macro.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the south edge and runs north on a trunk
+to the root buffer and the unit gates at the center of the logic region.
+Every clock net above the leaf buffers is a trunk, routed on Metal4 and
+Metal5 at double width, and reaches the macro columns through the channels.
+The trunks are built with strong buffers 500 to 1,000 um apart, because the
+kit's default buffer distance would put too many stages on the 2,900 um
+from the clock pin to the far end of the kernel channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, farthest sink, slow corner
+     - insertion budget
+   * - trunk from the pin to the root
+     - 1.0 ns
+   * - root buffer and unit gate
+     - 0.3 ns
+   * - branch to a macro channel
+     - 0.6 ns
+   * - leaf gate and leaf levels
+     - 0.9 ns
+   * - total, against the 3.0 ns limit
+     - 2.8 ns
+
+Skew must stay within 0.6 ns, clock slew within 0.4 ns and data slew
+within 0.9 ns.
+
+Timing budgets
+--------------
+
+Setup is closed at ``slow_1p08V_125C`` with 5% OCV on nets and cells, a
+further 4% aging derate on late cell delays, and 0.3 ns setup uncertainty.
+Hold is closed at the slow and fast corners with 50 ps uncertainty. The
+1024x64 macro's clock-to-output is 7.35 ns at the slow corner, about 8.0 ns
+with derates, which leaves about 1.6 ns for the wire and setup of its
+capture flop in its channel. The 512x64 macro leaves about 2.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - delay outside the block
+   * - frame input
+     - west
+     - ``clk``
+     - 4.0 ns in and out
+   * - tile output and ``irq``
+     - east
+     - ``clk``
+     - 5.0 ns in and out
+   * - register port
+     - south
+     - ``reg_clk``
+     - 9.0 ns in and out
+   * - every port in ``shift``
+     -
+     -
+     - 10 ns in and out
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. Port
+registers stand near their pins. The register port's inputs are registered
+on ``reg_clk`` and ``reg_rdata`` comes from a ``reg_clk`` register, so the
+port keeps its hold check.
