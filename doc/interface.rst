@@ -198,8 +198,9 @@ both 1. While ``tile_valid`` is 1 and the beat has not been accepted,
 ``tile_data``, ``tile_addr`` and ``tile_last`` hold. Tiles stream as the
 specification states under Stream-out: 128 beats a tile, four tiles a
 column, tile rows 0 to 3. The receiver may hold ``tile_ready`` low for any
-time. Columns stream during the next frame's input and search, during a
-window move before a warp, and during a flush. A zero byte means no pixel:
+time. A pending column streams from the end of the frame that left it, on
+through the wait and the next frame's input and search. Other columns stream
+during a window move before a warp and during a flush. A zero byte means no pixel:
 a receiver that already holds a tile of the same address keeps its stored
 byte where the new tile has 0.
 
@@ -286,13 +287,13 @@ Registers
      - block identifier
    * - 0x04
      - ``CTRL``
-     - WO
+     - RW
      - 0
      - bit 0 ``start``: the next frame starts a sweep; bit 1 ``flush``; reads give the held commands
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x11
      - bit 0 ``busy``; bit 1 ``flushing``; bit 2 ``pending_column``; bit 3 ``input_error`` (write 1 to clear); bit 4 ``first_frame``
    * - 0x0C
      - ``IRQ_STATUS``
@@ -375,7 +376,12 @@ Registers
      - 0
      - last frame's ``frame_cycles``, saturating at 2^32 - 1
 
-Fields that are not listed read 0. With the reset transform, frame pixel
+Fields that are not listed read 0. ``CTRL`` reads give the commands that
+are held and not yet carried out. ``STATUS`` reads 0x11 while the mosaic
+store is cleared after a core reset (busy, first frame), and
+``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
+next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
+field is above its range. With the reset transform, frame pixel
 ``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
 ``FIT_STATUS`` are written by the fit step of every frame (zero motion and
 ``skipped`` on a first frame).

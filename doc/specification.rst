@@ -235,7 +235,7 @@ comes first. Errors are handled as follows, and each sets ``STATUS.input_error``
    * - case
      - handling
    * - short line (``in_eol`` before the 32nd beat)
-     - the line ends there; its missing pixels keep their old values
+     - the line ends there; its missing words keep their old values, and if it ended on an even-numbered beat (the first of a word), the other four pixels of that word are written as 0
    * - long line (no ``in_eol`` on the 32nd beat)
      - the line ends after its 32nd beat; following beats are dropped up to and including the next beat with ``in_eol``
    * - missing start (first beat of a frame without ``in_sof``)
@@ -383,7 +383,8 @@ residual, in 1/256 pixel, is
 
 and a vector with ``|ex| + |ey| > 64 OUTLIER`` gets weight 0. The system is
 solved again with the remaining vectors. If either solve fails, the frame's
-motion is zero and ``FIT_STATUS.failed`` is set. Otherwise the motion is
+motion is zero and ``FIT_STATUS.failed`` is set. When the first solve fails
+there is no outlier pass, and the count of kept vectors is 0. Otherwise the motion is
 the refit's ``(theta_q, tx_q, ty_q)``. ``FIT_STATUS`` also gives the number
 of weighted vectors and of vectors that were kept after the outlier pass.
 
@@ -477,19 +478,20 @@ Window moves
 
 Before the warp, the window is moved until it holds the footprint:
 
-* while ``umax > 32 W + 255``, it moves right by one column (``W`` grows by one), and column ``W`` (the old left edge) leaves;
+* while ``umax > 32 W + 255`` and ``W < 2^14 - 8``, it moves right by one column (``W`` grows by one), and column ``W`` (the old left edge) leaves;
 * while ``umin < 32 W`` and ``W > 0``, it moves left by one column, and column ``W + 7`` (the old right edge) leaves.
 
 A column that leaves during this step is streamed out, if dirty, and its
 slot cleared before the next move. After the warp, the window moves ahead
 of the sweep:
 
-* if ``umax >= 32 W + 224``, it moves right by one column;
+* if ``umax >= 32 W + 224`` and ``W < 2^14 - 8``, it moves right by one column;
 * otherwise, if ``umin < 32 W + 32`` and ``W > 0``, it moves left by one column.
 
 The column that leaves here becomes the pending column. It keeps its column
-number with its slot until it has been streamed out, if dirty, and cleared,
-which happens during the next frame's input and search, when the mosaic
+number with its slot until it has been streamed out, if dirty, and cleared.
+Its stream-out starts right after the frame is done and runs on while the
+block waits and during the next frame's input and search, when the mosaic
 banks are idle. A slow ``tile_ready`` therefore does not delay the frame
 unless it holds the pending column past the end of the next search. The
 warp never starts while a column is pending, so it never blends into a

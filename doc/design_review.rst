@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it. Each row below is a fault that was
+shown with a failing case, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in ``tb/efov_tb.sv``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The kernel copy ran during the fit. The first frame of a sweep has no fit, so its kernels were never copied, and a fit that gave up early let the warp read the frame banks while the copy still did.
+     - serious
+     - The copy is a sequencer step on every frame. The warp waits for both the fit and the copy.
+     - ``test=workload`` (first frame, then frames with motion, against the model); ``test=uniform``; the bank assertions in the stores
+   * - Word ``n`` of every kernel lies in one frame bank, so copying two kernels in lockstep asks one bank for two words a cycle.
+     - minor
+     - The odd kernel's stream runs one word ahead. The copy takes 513 cycles.
+     - the bank assertions in the stores; the copy's cycle count in the unit test of the input unit
+   * - ``SEARCH_ROWS = 2`` was allowed, and its search alone takes 36,864 cycles.
+     - serious
+     - Only 3, 4 or 5 rows.
+     - the trial synthesis record in ``runs/``; the goal on ``bench_frame_cycles``
+   * - A shift-add multiplier made the fit take 8,800 cycles or more.
+     - serious
+     - One pipelined multiplier, a product a cycle. The fit ends within 1,500 cycles.
+     - the fit's cycle count in its unit test; ``FIGURE frame_cycles`` of ``test=workload``
+   * - The warp figure left out the two-cycle groups and the growth of the bounding box with angle, and no angle limit was stated.
+     - serious
+     - The angle saturates at 0.25 rad. The warp visits only words that can hold a covered pixel and stalls its whole pipeline on a two-cycle group.
+     - ``test=limits`` at the angle limit; the mosaic alternation assertions in the warp
+   * - Leaf clock gates from synthesis would have no test pin, so chains would drop bits in shift.
+     - serious
+     - Every gate is an ``efov_clock_gate`` on ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. Synthesis inserts none.
+     - the scan shift simulation on the routed netlist; the check that every gate's ``SCE`` is on ``scan_en``
+   * - Either reset cleared both halves of the register bridge asynchronously, so a reset of one domain could corrupt a transfer of the other.
+     - serious
+     - Each reset acts asynchronously only in its own domain and is synchronized into the other. ``reg_ack`` falls within three ``reg_clk`` cycles. Minimum reset length 160 ns.
+     - ``test=resets``; the sign-off crossings check
+   * - ``in_ready`` waited for ``irq``, which software may leave set, so the block could deadlock.
+     - minor
+     - ``in_ready`` and ``frame_cycles`` follow the frame-done event. A set of ``irq`` wins over a clear.
+     - ``test=irq``
+   * - Stream-out ran inside the frame, so a long ``tile_ready`` stall counted against the 36,000-cycle limit.
+     - minor
+     - The window moves ahead of the sweep, and the leaving column streams during the next frame's input and search.
+     - ``test=stall``
+   * - Register-port data went straight into core flops, so ``reg_rdata`` missed its output budget.
+     - minor
+     - ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered on ``reg_clk``, and ``reg_rdata`` comes from a ``reg_clk`` register.
+     - the sign-off port budgets and crossings checks
+   * - The clock root stood in two places, and no insertion budget was derived.
+     - minor
+     - The clock pin is at the middle of the south edge, with a trunk to the root and unit gates at the center. Trunks are built by script with strong buffers. Budget 2.8 ns.
+     - the insertion and skew report at every corner; the trunk-rule report
+   * - About 1,400 macro input pins need hold delay cells and about 1,400 BIST pins need ties, which the cell budget left out.
+     - minor
+     - Counted in the trial synthesis, ties shared.
+     - the trial synthesis and placement record in ``runs/``
+   * - ``frame_cycles`` had no stated start.
+     - minor
+     - It counts from the acceptance of the last input beat.
+     - the specification; ``FIGURE frame_cycles`` of ``test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At 250 frames/s a sweep of 50 pixels/s moves 0.2 pixel a frame. With whole-pixel vectors every search returns (0, 0) and the mosaic stands still while the image moves. Near half a pixel, best and second-best are equal and good vectors lose their weight.
+     - serious
+     - The compare keeps the four neighbour sums of the best match and rounds the parabola vertex to a quarter pixel. The second-best is taken outside the best match's 3 x 3 neighbourhood.
+     - ``test=slow`` against the model
+   * - After an advance, the new column's slot still holds the leaving column until it streams, so a flush or a later warp could send it under the new column's address or blend into it.
+     - serious
+     - The leaving column keeps its number with its slot until it is streamed and cleared. A flush sends it first, and the warp never starts while a column is pending.
+     - ``test=workload`` (flush at the end of the sweep); ``test=stall``
+   * - After a sweep reverses, a column that had left comes back nearly empty and is streamed again under the same address, which would overwrite the complete tile in a receiver that writes by address.
+     - minor
+     - The interface states that a zero byte means no pixel and that a receiver keeps its stored byte there.
+     - ``test=reverse`` against the model (the repeated address and its zero bytes)
+   * - Resetting the register domain alone cleared the held write flag, address and data asynchronously, so a core write in flight could use a mix of old and cleared bits.
+     - serious
+     - The held address, write flag and data, and the returned read data, are flops without reset, loaded only while both halves of the bridge are out of reset.
+     - ``test=resets``, which reads back every register after each reset; an RTL simulation clears all bits together and cannot show the mixed case, so the fix rests on the flops' structure, held by the sign-off crossings and structure checks
+   * - With the block idle and its mosaic unit unclocked, a tile beat that ``tile_ready`` accepted would not advance and would be sent twice.
+     - serious
+     - ``u_mosaic`` and the mosaic store stay clocked while a column is pending or a flush runs. The block counts as idle only after that.
+     - ``test=stall`` with ``tile_ready`` low into the idle stretch
+   * - The frame sequence raised ``in_ready`` at the end of a frame, while the gating section raised it only after ``in_valid``. A source that waits for ``in_ready`` would hang.
+     - minor
+     - ``in_ready`` is 0 at idle, and the source raises ``in_valid`` without waiting for it.
+     - every run; the bench checks that ``in_ready`` is 0 while the block waits

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import efov_model as efov  # noqa: E402
+from gen_cases import make_panorama, next_pose, sample_frame, shifted  # noqa: E402
+
+PANORAMA = make_panorama(7)
+START = (0, 250 * 256 + 40, 140 * 256 + 90)
+
+
+def searched(first, second):
+    model = efov.EfovModel()
+    model.frame(first)
+    return model, model.frame(second)
+
+
+def frame_image(tiles):
+    """Mosaic columns rebuilt from tile beats, later beats on top."""
+    image = {}
+    for address, _, _ in tiles:
+        image.setdefault(address >> 2, np.zeros((128, 32), dtype=np.int64))
+    counts = {}
+    for address, data, _ in tiles:
+        index = counts.get(address, 0)
+        counts[address] = index + 1
+        row = 32 * (address & 3) + index // 4
+        for byte in range(8):
+            image[address >> 2][row, 8 * (index % 4) + byte] = (data >> (8 * byte)) & 0xFF
+    return image
+
+
+def test_coefficients():
+    worst = 0
+    for p in range(-efov.ANGLE_LIMIT, efov.ANGLE_LIMIT + 1):
+        sine, cosine = efov.coefficients(p)
+        angle = p / 65536
+        worst = max(worst, abs(sine - 65536 * math.sin(angle)),
+                    abs(cosine - 65536 * math.cos(angle)))
+    assert worst < 16, worst
+    assert efov.coefficients(16384) == (16214, 63498)
+    assert efov.coefficients(-16384) == (-16213, 63498)
+    assert efov.coefficients(0) == (0, 65536)
+    assert efov.coefficients(16367) == (16197, 63503)
+    assert efov.coefficients(16140) == (15977, 63559)
+
+
+def test_compare():
+    model = efov.EfovModel()
+    sums = np.full((9, 17), 5000)
+    sums[4, 8] = 300
+    sums[4, 9] = 200
+    vector = model._compare(0, sums, 4, 8)
+    assert (vector.best, vector.second, vector.weight) == (200, 5000, 75)
+
+    sums[4, 2] = 200
+    vector = model._compare(0, sums, 4, 8)
+    assert (vector.dx, vector.second, vector.weight) == (-24, 200, 0)
+
+    sums[4, 2] = 5000
+    sums[3, 9] = 100
+    vector = model._compare(0, sums, 4, 1)
+    assert (vector.best, vector.second, vector.dx, vector.dy) == (100, 5000, 4, -2)
+
+    assert [efov.fraction(*f) for f in ((200, 200, 100), (300, 100, 100), (300, 180, 100),
+                                        (230, 200, 100), (100, 300, 100), (None, 9, 0))] \
+        == [0, 2, 1, 0, -2, 0]
+
+
+def test_whole_pixel():
+    first = sample_frame(PANORAMA, START)
+    fill = sample_frame(PANORAMA, next_pose(START, 0, 3, -2))
+    _, result = searched(first, shifted(first, 3, -2, fill))
+    assert all((v.dx, v.dy) == (12, -8) and v.best == 0 and v.weight > 0
+               for v in result.vectors)
+    assert (result.fit.theta, result.fit.tx, result.fit.ty) == (0, 768, -512)
+
+
+def test_half_pixel():
+    first = sample_frame(PANORAMA, START)
+    second = sample_frame(PANORAMA, next_pose(START, 0, 0.5, 0))
+    _, result = searched(first, second)
+    # a bilinear half-pixel view is blurred, so the vertex rounds to a
+    # quarter or a half pixel
+    assert all(v.weight > 0 and v.dx in (1, 2) for v in result.vectors)
+    assert sum(v.dy == 0 for v in result.vectors) >= 30
+    assert 64 <= result.fit.tx <= 128 and abs(result.fit.ty) <= 16
+
+
+def fitted(vectors, outlier=8, floor=1):
+    model = efov.EfovModel()
+    model.outlier = outlier
+    model.det_floor = floor
+    return model._fit(vectors)
+
+
+def planted_vectors(theta, tx, ty):
+    """Quarter-pixel vectors of a rotation (rad) and translation (pixels)."""
+    vectors = []
+    for k in range(efov.KERNEL_COUNT):
+        px, py = efov.kernel_center(k)
+        dx = round(4 * tx - theta * py)
+        dy = round(4 * ty + theta * px)
+        vectors.append(efov.Vector(k, dx, dy, 100, 0, 6400))
+    return vectors
+
+
+def test_fit():
+    fit = fitted(planted_vectors(0, -3.25, 1.5))
+    assert (fit.theta, fit.tx, fit.ty, fit.weighted, fit.kept) == (0, -832, 384, 32, 32)
+
+    for theta in (0.02, -0.05, 0.2):
+        fit = fitted(planted_vectors(theta, 2.6, -1.3))
+        assert abs(fit.theta - 65536 * theta) < 65536 * 0.002, (theta, fit)
+        assert abs(fit.tx - 256 * 2.6) < 16 and abs(fit.ty + 256 * 1.3) < 16
+
+    vectors = planted_vectors(0, 1, 1)
+    vectors[5].dx += 20
+    fit = fitted(vectors)
+    assert (fit.kept, fit.tx, fit.ty, fit.failed) == (31, 256, 256, False)
+
+    vectors = planted_vectors(0, 1, 1)
+    for vector in vectors[3:]:
+        vector.weight = 0
+    assert fitted(vectors).failed
+    assert fitted(planted_vectors(0, 1, 1), floor=1 << 30).failed
+
+
+def test_identity_warp():
+    model = efov.EfovModel()
+    pixels = sample_frame(PANORAMA, START)
+    result = model.frame(pixels)
+    assert result.fit.skipped and model.read(efov.FIT_STATUS) == 1 << 17
+    image = frame_image(model.flush())
+    assert sorted(image) == [0, 1, 2, 3]
+    mosaic = np.hstack([image[c] for c in range(4)])
+    expected = np.maximum(pixels, 1)
+    expected[127, :] = 0
+    expected[:, 127] = 0
+    assert (mosaic == expected).all()
+
+
+def test_footprint():
+    v = np.arange(128)
+    for angle in (-16384, -9000, -1, 0, 700, 12000, 16384):
+        sine, cosine = efov.coefficients(angle)
+        half = ((65 * (cosine + abs(sine))) >> 16) + 1
+        for tx in (100 * 256, 100 * 256 + 255, 100 * 256 + 128):
+            u = np.arange(-20, 260)
+            du = (256 * u)[None, :] - tx
+            dv = (256 * v)[:, None] - 0x4000
+            xf = ((cosine * du + sine * dv) >> 8) + (1 << 22)
+            yf = ((cosine * dv - sine * du) >> 8) + (1 << 22)
+            covered = (xf >= 0) & (xf < 127 << 16) & (yf >= 0) & (yf < 127 << 16)
+            columns = u[covered.any(axis=0)]
+            assert columns.min() >= (tx >> 8) - half and columns.max() <= (tx >> 8) + half
+
+
+def test_input_errors():
+    model = efov.EfovModel()
+    old = sample_frame(PANORAMA, START)
+    new = sample_frame(PANORAMA, next_pose(START, 0, 20, 0))
+    model.frame(old)
+    model.flush()
+    assert model.read(efov.STATUS) & 8 == 0
+
+    beats = efov.frame_to_beats(new)
+    lines = [beats[32 * y:32 * y + 32] for y in range(128)]
+    lines[5] = lines[5][:9] + [(lines[5][9][0], False, True)]
+    lines[9][31] = (lines[9][31][0], False, False)
+    lines[9] += [(0x01020304, True, False), (0x05060708, False, True)]
+    beats = [beat for line in lines for beat in line]
+    stray = [(0xFFFFFFFF, False, False), (0xFFFFFFFF, False, True)]
+    model.write(efov.CTRL, 1)
+    model.frame_beats(stray + beats)
+    assert model.read(efov.STATUS) & 8
+    expected = new.copy()
+    expected[5, 40:] = old[5, 40:]
+    assert (model.frame_store == expected).all()
+
+    restarted = efov.frame_to_beats(old)[:32 * 3 + 4] + efov.frame_to_beats(new)
+    model.write(efov.CTRL, 1)
+    model.frame_beats(restarted)
+    assert (model.frame_store == new).all()
+
+
+def test_registers():
+    model = efov.EfovModel()
+    resets = {efov.ID: 0x45464F56, efov.SEARCH_RANGE: 0x48, efov.SHARPNESS: 64,
+              efov.OUTLIER: 8, efov.FEATHER: 8, efov.DET_FLOOR: 1,
+              efov.TRANSFORM_X: 0x4000, efov.TRANSFORM_Y: 0x4000, 0x4C: 0}
+    for address, value in resets.items():
+        assert model.read(address) == value
+
+    model.write(efov.TRANSFORM_ANGLE, 0x7FFFFFFF)
+    assert model.read(efov.TRANSFORM_ANGLE) == 16384
+    model.write(efov.TRANSFORM_ANGLE, 0)
+
+    pixels = sample_frame(PANORAMA, START)
+    busy = ((efov.OUTLIER, 1), (efov.CTRL, 2), (efov.IRQ_STATUS, 1))
+    result = model.frame(pixels, busy_writes=busy)
+    assert model.read(efov.OUTLIER) == 8
+    assert len(result.flush_tiles) == 4 * 512
+    assert model.read(efov.IRQ_STATUS) == 3 and model.read(efov.FRAME_COUNT) == 1
+
+
+def main():
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
+    for name, test in tests:
+        test()
+        print(f"pass {name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
