@@ -147,8 +147,9 @@ Memories
 
 Every macro is a single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` behind the
 wrappers ``efov_sram_512x64`` and ``efov_sram_1024x64``. The wrappers tie
-the BIST inputs to 0, ``A_DLY`` to 1 and the bit mask to all ones, and
-drive ``A_REN`` on a read. Read data appears after the rising edge of the
+the BIST inputs to 0 and ``A_DLY`` to 1, and drive ``A_REN`` on a read. The
+512x64 wrapper passes the bit mask through, so that the input unit writes
+each beat as half a word. The 1024x64 wrapper ties it to all ones. Read data appears after the rising edge of the
 access cycle and is captured by a flop in the next cycle, with no logic in
 between. A word holds eight pixels, the leftmost (lowest ``x`` or ``u``) in
 bits 7:0.
@@ -222,8 +223,8 @@ Input and kernel capture
 A frame is 128 lines of 32 beats. A beat carries four pixels, ``x = 4b`` to
 ``4b + 3`` for beat ``b`` of the line, the leftmost in bits 7:0 of
 ``in_data``. ``in_sof`` marks the first beat of a frame and ``in_eol`` the
-last beat of each line. The input unit assembles two beats into a word and
-writes it to the frame bank of its row.
+last beat of each line. The input unit writes each beat into its half of a
+frame word, under the bit mask.
 
 A frame is complete when its 128th line ends, that is, on the beat with
 ``in_eol`` that ends line 127 or on the 32nd beat of line 127, whichever
@@ -235,7 +236,7 @@ comes first. Errors are handled as follows, and each sets ``STATUS.input_error``
    * - case
      - handling
    * - short line (``in_eol`` before the 32nd beat)
-     - the line ends there; its missing words keep their old values, and if it ended on an even-numbered beat (the first of a word), the other four pixels of that word are written as 0
+     - the line ends there; its missing pixels keep their old values
    * - long line (no ``in_eol`` on the 32nd beat)
      - the line ends after its 32nd beat; following beats are dropped up to and including the next beat with ``in_eol``
    * - missing start (first beat of a frame without ``in_sof``)
@@ -448,8 +449,11 @@ most three frame rows, since ``3 sin(0.25) = 0.74``. A group whose
 neighbourhoods need two rows reads all four frame banks once. A group that
 needs three rows takes a second cycle, and then the whole pipeline stalls,
 from the mosaic read through the write, so that each mosaic bank keeps its
-alternation of one read and one write. The mosaic bank of a row is read in
-one cycle and written in the next, one word every two cycles.
+alternation of one read and one write. Reads and writes of a bank fall on
+alternate cycles, one word every two cycles, and a word is written back a
+few slots after its read, in read order, with at most three reads
+outstanding. Only the word columns that a pass needs are read from the
+frame banks.
 
 On a row ``v``, the covered pixels lie where ``0 <= xf < 127 2^16``, a
 range of at most 132 pixels, so the warp visits at most 18 words, or 36
