@@ -293,7 +293,7 @@ Registers
    * - 0x08
      - ``STATUS``
      - RO, W1C
-     - 0x11
+     - 0x10
      - bit 0 ``busy``; bit 1 ``flushing``; bit 2 ``pending_column``; bit 3 ``input_error`` (write 1 to clear); bit 4 ``first_frame``
    * - 0x0C
      - ``IRQ_STATUS``
@@ -377,9 +377,7 @@ Registers
      - last frame's ``frame_cycles``, saturating at 2^32 - 1
 
 Fields that are not listed read 0. ``CTRL`` reads give the commands that
-are held and not yet carried out. ``STATUS`` reads 0x11 while the mosaic
-store is cleared after a core reset (busy, first frame), and
-``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
+are held and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
 next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
 field is above its range. With the reset transform, frame pixel
 ``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
@@ -389,9 +387,10 @@ field is above its range. With the reset transform, frame pixel
 Requests that meet
 ------------------
 
-The sequencer is busy from the cycle after it leaves its wait state (on
-``in_valid``, a held command or the clear after reset) until it returns
-there. ``STATUS.busy`` shows it. The outcome where two requests meet on one
+The sequencer is busy from the cycle after it leaves its wait state for a
+frame (on ``in_valid``) or a held command until it returns there.
+``STATUS.busy`` shows it. The clear after a core reset does not count as
+busy, so the settings can be written while it runs. The outcome where two requests meet on one
 register or resource is fixed as follows.
 
 .. list-table::
