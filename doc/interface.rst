@@ -265,8 +265,11 @@ Each reset must be held for at least 160 ns. After a reset ends, the block
 serves a ``reg_req`` that is 1 as a new access, even if the master raised it
 before or during the reset, so an access may start in the first
 ``reg_clk`` cycle after release and is served once both domains are out of
-reset. The access that was in progress when a reset asserted gets no
-``reg_ack``. If it was a write that had reached the core, it has been
+reset. The access that was in progress when ``reg_rst_n`` asserted gets no
+``reg_ack``. When ``rst_n`` asserts, an acknowledge that is already crossing
+to ``reg_clk`` may still raise ``reg_ack`` in one of the first three
+``reg_clk`` cycles, and ``reg_ack`` is 0 again from the third ``reg_clk``
+edge after the assertion. A write that had reached the core has been
 performed, unless ``rst_n`` then returned the register to its reset value.
 
 Registers

@@ -396,7 +396,7 @@ module efov_warp (
 
   // the row stepping and the crossbar rely on the angle limit
   always_ff @(posedge clk)
-    if (start && !busy) begin
+    if (rst_n && start && !busy) begin
       coefficient_range: assert (coef_c >= 18'sd61440 && coef_c <= 18'sd65536 &&
                                  coef_s >= -18'sd16384 && coef_s <= 18'sd16384);
     end
