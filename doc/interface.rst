@@ -413,6 +413,8 @@ register or resource is fixed as follows.
      - held, and carried out when the sequencer next waits
    * - a held flush, a held start and ``in_valid`` at once in the wait state
      - the start is applied, then the flush runs, then the frame is accepted
+   * - a ``CTRL`` write in the cycle in which the sequencer takes the same command
+     - the written command is held again and carried out next
    * - ``CTRL.start`` while not busy
      - the next frame is a first frame: no search and no fit, zero motion
    * - ``in_valid`` while a frame is processed or a flush runs
