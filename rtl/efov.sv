@@ -1,5 +1,5 @@
 module efov #(
-  parameter int SEARCH_ROWS = 4
+  parameter int SEARCH_ROWS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
