@@ -1,0 +1,92 @@
+# stages are redone on a change of content, not of date
+CONTENT_DATES := $(shell python3 scripts/build/content_dates.py)
+
+DESIGN_JSON ?= design.json
+FLOW_OUT ?= build/flow
+FLOW_THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
+DESIGN_TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+
+export FLOW_OUT FLOW_THREADS DESIGN_TOP
+export RTL_FILES
+
+CONSTRAINTS := constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_flow.sdc constraints/efov_grade.sdc
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: ci model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow
+
+grade:
+	$(OPENROAD) -exit -no_init scripts/grade/derive_grade.tcl
+
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/floorplan.odb
+pdn: $(FLOW_OUT)/pdn.odb
+global: $(FLOW_OUT)/global.odb
+place: $(FLOW_OUT)/place.odb
+
+$(FLOW_OUT)/synth.v: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
+	@test -n "$(DESIGN_TOP)" -a -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) gives no top or files"; exit 1; }
+	@mkdir -p $(FLOW_OUT)
+	CLOCK_PERIOD_PS=10000 $(YOSYS) -c flow/synth.tcl > $(FLOW_OUT)/synth.log 2>&1 || { tail -20 $(FLOW_OUT)/synth.log; exit 1; }
+	@cat $(FLOW_OUT)/synth_cells.txt
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v flow/floorplan.tcl flow/setup.tcl flow/scan.tcl $(CONSTRAINTS)
+	$(OPENROAD_RUN) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -20 $(FLOW_OUT)/floorplan.log; exit 1; }
+	@grep '^floorplan:' $(FLOW_OUT)/floorplan.log
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/setup.tcl
+	$(OPENROAD_RUN) flow/pdn.tcl > $(FLOW_OUT)/pdn.log 2>&1 || { tail -20 $(FLOW_OUT)/pdn.log; exit 1; }
+
+$(FLOW_OUT)/global.odb: $(FLOW_OUT)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(OPENROAD_RUN) flow/global_place.tcl > $(FLOW_OUT)/global.log 2>&1 || { tail -20 $(FLOW_OUT)/global.log; exit 1; }
+
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/global.odb flow/place.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(OPENROAD_RUN) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { tail -20 $(FLOW_OUT)/place.log; exit 1; }
+	@grep '^place:' $(FLOW_OUT)/place.log
+
+# synthesis through global placement, then the constraints of every mode, the macros, the supplies
+# and the floorplan and scan targets
+ci-flow: $(FLOW_OUT)/global.odb
+	@for mode in func shift flow; do \
+	  CHECK_MODE=$$mode $(OPENROAD_RUN) flow/ci_checks.tcl > $(FLOW_OUT)/ci_checks_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ci_checks)' $(FLOW_OUT)/ci_checks_$$mode.log || tail -5 $(FLOW_OUT)/ci_checks_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_OUT)/global.odb CHECK_LEGALIZED=0
+
+CHECK_DB ?= $(FLOW_OUT)/place.odb
+CHECK_LEGALIZED ?= 1
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) CHECK_LEGALIZED=$(CHECK_LEGALIZED) CHECK_FLOORPLAN_DB=$(FLOW_OUT)/floorplan.odb CHECK_SYNC_LIST=$(FLOW_OUT)/sync_flops.txt \
+	  $(OPENROAD_RUN) scripts/checks/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|floorplan:|scan:|check_floorplan)' $(FLOW_OUT)/check_floorplan.log || tail -5 $(FLOW_OUT)/check_floorplan.log; \
+	  exit $$status
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+layout-image: $(FLOW_OUT)/place.png
+$(FLOW_OUT)/place.png: $(FLOW_OUT)/place.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(FLOW_OUT)/place.def -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -r flow/layout_image.py
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+# the checks that every landing runs
+SIGNOFF_OUT ?= build/signoff-ci
+ci: model bench ci-flow signoff-early
+
+bench:
+	signoff run signoff/efov.toml --only lock,design,bench --out $(SIGNOFF_OUT)
+
+signoff-early: $(FLOW_OUT)/global.odb
+	signoff run signoff/efov.toml --early $(FLOW_OUT)/global.odb
+
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check

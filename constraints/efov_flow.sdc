@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] efov_func.sdc]
+
+# the flow times shift paths as well, so that the chains get hold repair: scan_en and test_mode stay free
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
+
+# scan ports at a quarter of the period, as in shift; chain 7 holds the reg_clk flops
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 2.5 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max 2.5 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+set_input_delay {*}$port_outside -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_outside -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -1,0 +1,42 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir [file dirname [info script]]
+set out $::env(FLOW_OUT)
+
+set_thread_count $::env(FLOW_THREADS)
+
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters { lappend lefs $platform/lef/$master.lef }
+
+# slow corner for setup, fast for hold
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# the SRAM views come from the kit itself: the platform's copies give A_DOUT a maximum load of
+# 6.4e-14 pF, which stops the resizer (RSZ-0169), where the kit's own views give 0.064 pF
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+foreach master $macro_masters {
+  read_liberty -corner slow $sram_views/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_views/${master}_fast_1p32V_m55C.lib
+}
+
+# the gate without a test pin closes during shift and the test gate belongs to the gate wrappers;
+# the scan swap has no twin for the set-reset flop
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp}
+
+# the flow's constraints leave scan_en and test_mode free
+set flow_sdc [file join $flow_dir .. constraints efov_flow.sdc]
+
+proc load_stage {stage} {
+  global out flow_sdc platform dont_use
+  read_db $out/$stage.odb
+  read_sdc $flow_sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+proc save_stage {stage} {
+  global out
+  write_db $out/$stage.odb
+}
