@@ -691,8 +691,10 @@ manager against the mosaic channels' west mouths. The register port enters
 on the south edge.
 
 The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps, which are also the block's supply pins. Metal5 straps cross each
-macro's Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to
+straps, which are also the block's supply pins. The Metal5 straps stand over
+the macros, where they cross each macro's Metal4 supply pins. Over the logic
+the rails connect straight to the TopMetal1 straps, because Metal5 straps
+there would block the rails' via stacks. Nothing is drawn on TopMetal2, which belongs to
 the chip. Signals use Metal2 to Metal5, and no signal crosses a macro.
 
 Clock tree
