@@ -1309,8 +1309,9 @@ module efov_tb;
             break;
           end
           if (reg_ack) begin
-            if (reset_started && !ack_at_reset && !rst_n)
-              fail($sformatf("%s: reg_ack rose during rst_n", what));
+            // an acknowledge already crossing may still rise before the third edge of the core reset
+            if (reset_started && !ack_at_reset && !rst_n && reg_edges_in_core_reset >= 3)
+              fail($sformatf("%s: reg_ack rose %0d reg_clk edges into rst_n", what, reg_edges_in_core_reset));
             acked = !reset_started || ack_at_reset || !rst_n;
             reg_req = 1'b0;
             while (reg_ack)
@@ -1388,10 +1389,210 @@ module efov_tb;
     run_case(0);
   endtask
 
+  // a frame placed at whole pixels and angle 0 is copied without interpolation (fx = fy = 0),
+  // so its tiles follow from the input beats alone
+  byte unsigned canvas [longint];
+  bit dirty_column [longint];
+
+  function automatic longint canvas_key(input longint u, input int v);
+    return u * 128 + v;
+  endfunction
+
+  function automatic int frame_pixel(input int first, input longint x, input int y);
+    return beats[first + 32 * y + int'(x) / 4][8 * (int'(x) % 4) +: 8];
+  endfunction
+
+  function automatic void place_frame(input int first, input longint window, input longint x0, input int y0,
+                                      input int feather);
+    for (longint u = 32 * window; u < 32 * window + 256; u++)
+      for (int v = 0; v < 128; v++) begin
+        longint x = u - x0 + 64;
+        int y = v - y0 + 64;
+        int value;
+        int distance;
+        int alpha;
+        int old;
+        int blended;
+
+        if (x < 0 || x > 126 || y < 0 || y > 126)
+          continue;
+        value = frame_pixel(first, x, y);
+        distance = int'(x);
+        if (126 - x < distance)
+          distance = int'(126 - x);
+        if (y < distance)
+          distance = y;
+        if (126 - y < distance)
+          distance = 126 - y;
+        alpha = (distance + 1) * feather;
+        if (alpha > 64)
+          alpha = 64;
+        old = canvas.exists(canvas_key(u, v)) ? canvas[canvas_key(u, v)] : 0;
+        blended = old == 0 ? value : (value * alpha + old * (64 - alpha) + 32) >> 6;
+        canvas[canvas_key(u, v)] = blended < 1 ? 8'd1 : 8'(blended);
+        dirty_column[u / 32] = 1'b1;
+      end
+  endfunction
+
+  function automatic void predict_flush(input longint window);
+    for (longint column = window; column < window + 8; column++) begin
+      if (!dirty_column.exists(column))
+        continue;
+      for (int row = 0; row < 4; row++)
+        for (int beat = 0; beat < 128; beat++) begin
+          logic [63:0] data;
+          for (int i = 0; i < 8; i++) begin
+            longint key = canvas_key(32 * column + 8 * (beat % 4) + i, 32 * row + beat / 4);
+            data[8 * i +: 8] = canvas.exists(key) ? canvas[key] : 8'd0;
+            canvas.delete(key);
+          end
+          expected_tiles[expected_tile_beats] = {1'b0, beat == 127, column[13:0], 2'(row), data};
+          expected_tile_beats++;
+        end
+      dirty_column.delete(column);
+    end
+  endfunction
+
+  function automatic void script_push(input logic [31:0] value);
+    script[script_words] = {1'b0, value};
+    script_words++;
+  endfunction
+
+  function automatic void script_write(input logic [7:0] address, input logic [31:0] data);
+    script_push(OP_WRITE);
+    script_push(address);
+    script_push(data);
+  endfunction
+
+  function automatic void script_check(input logic [7:0] address, input logic [31:0] value);
+    script_push(OP_CHECK);
+    script_push(address);
+    script_push(32'hFFFF_FFFF);
+    script_push(value);
+  endfunction
+
+  function automatic void script_frame(input int frame_count, input logic [31:0] fit_status,
+                                       input logic [31:0] window, input logic [31:0] x, input logic [31:0] y);
+    script_push(OP_FRAME);
+    script_push(4096);
+    script_push(expected_tile_beats);
+    script_check(ADDR_MOTION_ANGLE, 32'h0);
+    script_check(ADDR_MOTION_X, 32'h0);
+    script_check(ADDR_MOTION_Y, 32'h0);
+    script_check(ADDR_FIT_STATUS, fit_status);
+    script_check(ADDR_TRANSFORM_ANGLE, 32'h0);
+    script_check(ADDR_TRANSFORM_X, x);
+    script_check(ADDR_TRANSFORM_Y, y);
+    script_check(ADDR_WINDOW_ORIGIN, window);
+    script_check(ADDR_FRAME_COUNT, frame_count);
+  endfunction
+
+  function automatic void script_flush(input longint window);
+    script_write(ADDR_CTRL, 32'h2);
+    predict_flush(window);
+    script_push(OP_FLUSH_DONE);
+    script_push(expected_tile_beats);
+  endfunction
+
+  // sine and cosine of an angle in 2^-16 rad, and a motion composed onto the transform
+  function automatic void coefficients(input longint angle, output longint sine, output longint cosine);
+    longint p2 = (angle * angle) >>> 16;
+    longint p3 = (p2 * angle) >>> 16;
+    longint p4 = (p2 * p2) >>> 16;
+    sine = angle - ((p3 * 10923) >>> 16);
+    cosine = 65536 - (p2 >>> 1) + ((p4 * 2731) >>> 16);
+  endfunction
+
+  function automatic void compose(input longint angle, input longint motion_x, input longint motion_y,
+                                  inout logic [31:0] x, inout logic [31:0] y);
+    longint sine;
+    longint cosine;
+    coefficients(angle, sine, cosine);
+    x = x - 32'((cosine * motion_x - sine * motion_y) >>> 16);
+    y = y - 32'((sine * motion_x + cosine * motion_y) >>> 16);
+  endfunction
+
+  localparam int EDGE_FEATHER = 5;
+  localparam int TOP_ORIGIN = 16376;
+  localparam int TOP_FRAME_X = 524257;
+
+  // first frames at both ends of the window's range, where the window must not move
+  task automatic window_edges();
+    start_case("sweep");
+    script_words = 0;
+    expected_tile_beats = 0;
+    input_beats = 6 * 4096;
+    canvas.delete();
+    dirty_column.delete();
+
+    // frame 1 hangs over the left end of the window at W = 0
+    script_write(ADDR_FEATHER, EDGE_FEATHER);
+    script_write(ADDR_TRANSFORM_X, -30 * 256);
+    script_write(ADDR_TRANSFORM_Y, 58 * 256);
+    script_frame(1, 32'h2_0000, 0, -30 * 256, 58 * 256);
+    place_frame(0, 0, -30, 58, EDGE_FEATHER);
+
+    // frame 2 is searched and its fit fails on DET_FLOOR, so it blends in at the same place
+    // and SEARCH_RANGE above its limits acts as 0x48
+    script_write(ADDR_DET_FLOOR, 32'hFFFF_FFFF);
+    script_write(ADDR_SEARCH_RANGE, 32'hFF);
+    script_check(ADDR_SEARCH_RANGE, 32'hFF);
+    script_frame(2, 32'h1_0020, 0, -30 * 256, 58 * 256);
+    place_frame(4096, 0, -30, 58, EDGE_FEATHER);
+    script_flush(0);
+
+    // frame 3 runs off the top of the last window position
+    script_write(ADDR_WINDOW_ORIGIN, TOP_ORIGIN);
+    script_write(ADDR_TRANSFORM_X, TOP_FRAME_X * 256);
+    script_write(ADDR_TRANSFORM_Y, 71 * 256);
+    script_write(ADDR_CTRL, CTRL_START);
+    script_frame(3, 32'h2_0000, TOP_ORIGIN, TOP_FRAME_X * 256, 71 * 256);
+    place_frame(8192, TOP_ORIGIN, TOP_FRAME_X, 71, EDGE_FEATHER);
+    script_flush(TOP_ORIGIN);
+
+    // frame 4 lies 512 pixels left of the window at W = 0 and writes nothing
+    script_write(ADDR_WINDOW_ORIGIN, 0);
+    script_write(ADDR_TRANSFORM_X, -131076);
+    script_write(ADDR_TRANSFORM_Y, 64 * 256);
+    script_write(ADDR_CTRL, CTRL_START);
+    script_frame(4, 32'h2_0000, 0, -131076, 64 * 256);
+    script_flush(0);
+
+    // frames 5 and 6 drive the angle past its negative limit, with the motion of sweep frame 6
+    script_write(ADDR_DET_FLOOR, 1);
+    script_write(ADDR_TRANSFORM_ANGLE, -16334);
+    script_write(ADDR_TRANSFORM_X, 128 * 256);
+    script_write(ADDR_CTRL, CTRL_START);
+    script_push(OP_FRAME);
+    script_push(4096);
+    script_push(expected_tile_beats);
+    script_push(OP_FRAME);
+    script_push(4096);
+    script_push(expected_tile_beats);
+    script_check(ADDR_MOTION_ANGLE, 32'h71);
+    script_check(ADDR_MOTION_X, 32'hFFFF_F93E);
+    script_check(ADDR_MOTION_Y, 32'h1B);
+    script_check(ADDR_FIT_STATUS, 32'h2020);
+    script_check(ADDR_TRANSFORM_ANGLE, -32'sd16384);
+    begin
+      logic [31:0] x = 128 * 256;
+      logic [31:0] y = 64 * 256;
+      compose(-16334, -32'sh6C2, 32'h1B, x, y);
+      script_check(ADDR_TRANSFORM_X, x);
+      script_check(ADDR_TRANSFORM_Y, y);
+    end
+    script_check(ADDR_WINDOW_ORIGIN, 0);
+    script_push(OP_END);
+
+    note($sformatf("window edges: %0d script words, %0d tile beats predicted", script_words, expected_tile_beats));
+    run_case(0);
+  endtask
+
   task automatic test_limits();
     start_case("limits");
     run_case(0);
     note($sformatf("worst FRAME_CYCLES %0d", worst_frame_cycles));
+    window_edges();
   endtask
 
   // long stretches of tile_ready low, while the pending column streams and during the flush
@@ -1603,7 +1804,7 @@ module efov_tb;
     endcase
 
     if (tile_mismatches > 0)
-      fail($sformatf("%0d tile beats differ from the model", tile_mismatches));
+      fail($sformatf("%0d tile beats differ from the expected ones", tile_mismatches));
     if (errors == 0)
       $display("BENCH PASS");
     else
