@@ -590,6 +590,14 @@ synchronously.
      - 160 ns
      - as ``rst_n``
 
+The core domain leaves reset on the second rising ``clk`` edge after
+``rst_n`` is released, and the clear of the mosaic store follows at once.
+With ``in_valid`` at 1 from the release on, ``in_ready`` rises on the
+1,031st rising ``clk`` edge after the release: two edges of the reset
+synchronizer, 1,025 cycles of clear, one cycle in which the sequencer waits
+and sees ``in_valid``, and the two cycles of the wake, with the edge that
+loads ``in_ready`` itself.
+
 The minimum length of 160 ns is eight ``reg_clk`` cycles. It covers the
 reset synchronizer of each domain (two cycles), the synchronizer into the
 other domain (three ``reg_clk`` cycles at most) and the bridge's clearing.
