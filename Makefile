@@ -82,7 +82,7 @@ SIGNOFF_OUT ?= build/signoff-ci
 ci: model bench ci-flow signoff-early
 
 bench:
-	signoff run signoff/efov.toml --only lock,design,bench --out $(SIGNOFF_OUT)
+	signoff run signoff/efov.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW_OUT)/global.odb
 	signoff run signoff/efov.toml --early $(FLOW_OUT)/global.odb
