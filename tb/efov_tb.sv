@@ -35,6 +35,7 @@ module efov_tb;
   localparam int RESET_NS = 160;
   localparam int REG_ACK_CYCLES = 10;
   localparam int MOSAIC_CLEAR_CYCLES = 1024;
+  localparam int RELEASE_EDGES = 1031;
 
   // clocks and resets
   real clk_period_ns = 10.0;
@@ -187,6 +188,29 @@ module efov_tb;
     #(length_ns);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+  endtask
+
+  // in_ready after a core reset, with in_valid at 1 from the release on
+  task automatic check_release_latency();
+    int edges = 0;
+
+    in_valid = 1'b1;
+    in_sof = 1'b1;
+    in_eol = 1'b0;
+    apply_reset(1'b1, 1'b1, RESET_NS);
+    while (edges <= RELEASE_EDGES && in_ready !== 1'b1) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end
+
+    // in_valid falls before the next edge, so no beat is taken and a second reset returns the block to its wait
+    in_valid = 1'b0;
+    if (edges != RELEASE_EDGES)
+      fail($sformatf("in_ready rose on clk edge %0d after rst_n was released, expected %0d",
+                     edges, RELEASE_EDGES));
+    else
+      note($sformatf("in_ready rose on clk edge %0d after rst_n was released", edges));
   endtask
 
   // outputs during and right after a reset
@@ -1780,6 +1804,7 @@ module efov_tb;
         reset_acted = 1'b1;
       end
     join_none
+    check_release_latency();
     apply_reset(1'b1, 1'b1, 200.0);
     out_of_reset = 1'b1;
     case (test_name)
