@@ -2,9 +2,12 @@ include = "signoff/efov.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -38,6 +41,27 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed and the tester drives both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.core_ack", "u_regs.u_bridge.request"]
+reason = "four-phase bridge: the request level crosses to clk and the acknowledge level back to reg_clk, each through a two-flop efov_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+reason = "each domain's synchronized reset is synchronized again, assertion and release, into the other domain, where it clears that half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.core_rdata"]
+to = ["u_regs.u_bridge.reg_rdata"]
+reason = "read data held in the core until the acknowledge is withdrawn; reg_rdata loads only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.access_write"]
+reason = "request fields held on reg_clk from the start of a request to its acknowledge; the core uses them only on the synchronized request"
 
 [power]
 mode = "func"
