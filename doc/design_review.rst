@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it. Each row below is a fault that was
 shown with a failing case, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``) in ``tb/efov_tb.sv``.
+(``test=NAME``) in ``tb/efov_tb.sv``. Each bench run checks every streamed
+tile beat and the transform registers against the reference model.
 
 Plan review
 -----------
@@ -85,7 +86,7 @@ Second review
    * - At 250 frames/s a sweep of 50 pixels/s moves 0.2 pixel a frame. With whole-pixel vectors every search returns (0, 0) and the mosaic stands still while the image moves. Near half a pixel, best and second-best are equal and good vectors lose their weight.
      - serious
      - The compare keeps the four neighbour sums of the best match and rounds the parabola vertex to a quarter pixel. The second-best is taken outside the best match's 3 x 3 neighbourhood.
-     - ``test=slow`` against the model
+     - ``test=collide`` and ``test=irq``, which run the slow sweep of 0.3 pixel a frame against the model
    * - After an advance, the new column's slot still holds the leaving column until it streams, so a flush or a later warp could send it under the new column's address or blend into it.
      - serious
      - The leaving column keeps its number with its slot until it is streamed and cleared. A flush sends it first, and the warp never starts while a column is pending.
@@ -93,7 +94,7 @@ Second review
    * - After a sweep reverses, a column that had left comes back nearly empty and is streamed again under the same address, which would overwrite the complete tile in a receiver that writes by address.
      - minor
      - The interface states that a zero byte means no pixel and that a receiver keeps its stored byte there.
-     - ``test=reverse`` against the model (the repeated address and its zero bytes)
+     - ``test=stall``, which runs the reversing sweep against the model (the repeated address and its zero bytes)
    * - Resetting the register domain alone cleared the held write flag, address and data asynchronously, so a core write in flight could use a mix of old and cleared bits.
      - serious
      - The held address, write flag and data, and the returned read data, are flops without reset, loaded only while both halves of the bridge are out of reset.
