@@ -8,6 +8,12 @@ the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) in ``tb/efov_tb.sv``. Each bench run checks every streamed
 tile beat and the transform registers against the reference model.
 
+The runs that need a routed layout (the scan shift simulation, the check
+of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
+sign-off crossings and port budgets on the final netlist) have not been run
+yet. The crossings check has passed on the placed database. Every other row
+has been run.
+
 Plan review
 -----------
 
