@@ -90,3 +90,12 @@ signoff-early: $(FLOW_OUT)/global.odb
 model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+
+include flow/back.mk
+
+# every stage to GDS, the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff: $(FLOW_OUT)/final.odb
+	signoff run signoff/efov.toml --out build/signoff/efov; status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  exit $$status

@@ -37,3 +37,12 @@ the standard-cell area in um2 without fill.
      - not run
      - not run
      - see record
+   * - first clock tree and global route (:doc:`global_route`)
+     - scripts as committed with this record
+     - global route and repair
+     - -0.618 (global-route parasitics)
+     - -20.3
+     - +0.050
+     - 269
+     - not run
+     - see record

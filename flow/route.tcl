@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage cts
+
+# trunks on Metal4 and Metal5 (the router counts every clock net without a register pin as a trunk)
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# global route: Metal2 and Metal3 held back less than usual, since the SRAM pin channels route out on them
+# and overflowed at their mouths with 0.65 and 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ROUTE_ALLOW_CONGESTION carries a run with overflow on to detailed routing, for experiments only
+set congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion {-allow_congestion -congestion_iterations 10}
+}
+
+pin_access
+global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion
+
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $out/antenna_global.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage global_route
+
+# detailed route, with a repair round for any antenna left
+set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out/antenna.rpt
+if {![design_is_routed]} {
+  error "route: nets are left unrouted"
+}
+
+report_design_area
+save_stage route
