@@ -17,25 +17,31 @@ The picture is the placed design of the first placement run
 ## Status
 
 The design is **not signed off**. The figures below come from commit
-`0b35318` (the landing checks, run on a fresh clone) and from the flow run
-at `7fa31da`, whose RTL and constraints are unchanged in `0b35318`.
+`5886305` (the landing checks, run on a fresh clone) and from the flow runs
+named in the table, whose RTL and constraints are unchanged in `5886305`.
 
 Closed:
 - the specification, the interface and the design review, with the
   reference model and its generated cases;
 - the whole RTL at full size (three search rows, 51 elements), bit-exact
   against the model in the top-level bench;
-- the top-level bench: 8 runs, 16 s, `signoff run --only lock,design,bench`
+- the top-level bench: 8 runs, about 17 s, `signoff run --only lock,design,bench`
   passes; coverage 99.8% of lines and 99.5% of branches;
 - constraints by mode with the derived grade, and the flow through detailed
   placement on the designed floorplan, with `signoff run --early` passing
-  on the placed database.
+  on the placed database;
+- outside CI: `gatesim` on the synthesized netlist (all eight runs), and
+  `size`, `structure` and `crossings` on the placed database
+  (`signoff run --only ... -D stage=place`); the project's four-state
+  reset simulation and SDC grade check pass.
 
 Open:
-- mutants: 24 of 30 over all modules (bar 26), 19 of 20 in control logic;
-- the clock tree, routing, GDS and the full sign-off run, with the
+- mutants: 25 of 30 over all modules (bar 26), 19 of 20 in control logic;
+- routing, GDS and the full sign-off run: the clock tree and global route
+  are scripted and reach 269 overflow and -0.618 ns on global-route
+  parasitics ([runs/global_route.rst](runs/global_route.rst)), with the
   project's own checks of clock slew, trunk rule, skew and insertion, idle
-  power, TopMetal2, scan flush and four-state reset;
+  power, TopMetal2 and scan flush not yet run;
 - the placed cell count, about 60,000 against the planned 32,000;
 - RTL freeze and the fixed outline.
 
@@ -47,7 +53,7 @@ Open:
 | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,195, worst frame of the workload | bench, `signoff run --only bench` |
 | setup, slow corner, OCV and aging | slack >= 0 | +0.034 ns, ideal clocks, placed | [placement](runs/placement.rst) |
-| hold, slow and fast | slack >= 0 | not run | |
+| hold, slow and fast | slack >= 0 | +0.050 ns on global-route parasitics, slow corner only | [global route](runs/global_route.rst) |
 | transitions | 0.9 ns data, 0.4 ns clock | not run | |
 | skew, insertion | 0.6 ns, 3.0 ns | not run | |
 | trunk rule | 100% | not run | |
