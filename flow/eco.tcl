@@ -31,6 +31,12 @@ proc snapshot {} {
   return $cells
 }
 
+# ROUTE_ALLOW_CONGESTION as in route.tcl, for experiments only
+set congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
@@ -58,7 +64,7 @@ foreach inst $locked {
 
 if {![llength $changed]} {
   puts "eco: nothing to repair"
-  global_route -end_incremental
+  global_route -end_incremental {*}$congestion
   save_stage route
   exit
 }
@@ -78,13 +84,13 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets rewired"
-global_route -end_incremental
+global_route -end_incremental {*}$congestion
 
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list \
   -output_drc $out/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
+  repair_antennas sg13g2_antennanp {*}$congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $out/antenna.rpt

@@ -40,11 +40,8 @@ write_abstract_lef -bloat_occupied_layers $out/efov.lef
 # by 1.12 and 0.88, the spread of the kit's other rule sets
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set scale 1.0
 foreach {corner capacitance} {typ 1.0 slow 1.12 fast 0.88} {
-  set factor [expr {$capacitance / $scale}]
-  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  set scale $capacitance
+  adjust_rc -res_factor 1.0 -cc_factor $capacitance -gndc_factor $capacitance
   write_spef $out/$corner.spef
 }
 
@@ -83,7 +80,7 @@ merged.write(gds_out)
 print("gds: %d cells written to %s" % (merged.cells(), gds_out))
 }
 puts [exec $::env(PYTHON_EXE) - $platform/sg13g2.lyt $platform/sg13g2.map $out/final.def $out/final.gds \
-  $::env(DESIGN_TOP) [join $lefs] [join $gds_files] << $stream]
+  [[ord::get_db_block] getName] [join $lefs] [join $gds_files] << $stream]
 
 foreach corner {slow typ fast} {
   set ::env(VIEW_CORNER) $corner

@@ -14,12 +14,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # ROUTE_ALLOW_CONGESTION carries a run with overflow on to detailed routing, for experiments only
 set congestion {}
+set iterations {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion {-allow_congestion -congestion_iterations 10}
+  set congestion -allow_congestion
+  set iterations {-congestion_iterations 10}
 }
 
 pin_access
-global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion
+global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion {*}$iterations
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -28,10 +30,10 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion {*}$iterations
 
 set antenna_diode sg13g2_antennanp
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 {*}$congestion
 check_placement -verbose
 check_antennas -report_file $out/antenna_global.rpt
 
@@ -42,11 +44,11 @@ report_tns
 save_stage global_route
 
 # detailed route, with a repair round for any antenna left
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list \
   -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode
+  repair_antennas $antenna_diode {*}$congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $out/antenna.rpt

@@ -46,3 +46,12 @@ the standard-cell area in um2 without fill.
      - 269
      - not run
      - see record
+   * - first routed layout, experimental (:doc:`routed_experiment`)
+     - scripts as committed with this record
+     - finishing, with overflow carried into detailed routing
+     - -0.65
+     - -63.9
+     - +0.05
+     - carried
+     - 127
+     - 1,137,716

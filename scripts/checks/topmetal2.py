@@ -45,9 +45,10 @@ def main(path):
         drawn += count
         if info.datatype == DRAWING:
             metal = shapes.merged()
+    print(f"topmetal2: {drawn} shapes on TopMetal2 in {path}")
 
-    # TM2.bR: lines wider than 5 um keep 5 um to their neighbours over a parallel run of more than 50 um;
-    # pairs are collected out to ten times the rule so that the smallest spacing is reported too
+    # TM2.bR: a line wider than 5 um keeps 5 um from a neighbour that runs beside it for more than 50 um.
+    # Pairs out to ten times the rule are collected, so that the smallest spacing is reported as well.
     wide = metal.sized(-microns(WIDE / 2)).sized(microns(WIDE / 2))
     pairs = metal.separation_check(wide, microns(10 * SPACING), False, db.Metrics.Euclidian, None,
                                    microns(PARALLEL_RUN) + 1, None)

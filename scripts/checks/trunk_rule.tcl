@@ -1,5 +1,5 @@
 set trunk_layers {Metal4 Metal5}
-# wiring within this distance of one of the net's pins counts as pin access, um
+# wiring that stays within this distance of one of the net's pins counts as pin access, um
 set pin_reach 3.0
 
 set out $::env(FLOW_OUT)
@@ -30,8 +30,8 @@ proc register_clock {iterm} {
   return [dict get $::register_clock $key]
 }
 
-# the trees from the clock ports: a net with a register or macro clock pin among its loads is a leaf net,
-# every other net of a tree is a trunk net
+# the trees from the clock ports, where a net with a register or macro clock pin among its loads is a
+# leaf net and every other net is a trunk net
 set clock_ports {}
 foreach port {clk reg_clk} {
   set bterm [$block findBTerm $port]
@@ -81,7 +81,7 @@ proc near_pin {boxes x1 y1 x2 y2} {
   set reach [expr {round($::pin_reach * $::units)}]
   foreach box $boxes {
     lassign $box px1 py1 px2 py2
-    if {$x1 <= $px2 + $reach && $x2 >= $px1 - $reach && $y1 <= $py2 + $reach && $y2 >= $py1 - $reach} {
+    if {$x1 >= $px1 - $reach && $x2 <= $px2 + $reach && $y1 >= $py1 - $reach && $y2 <= $py2 + $reach} {
       return 1
     }
   }

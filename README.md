@@ -39,9 +39,11 @@ Open:
 - mutants: 25 of 30 over all modules (bar 26), 19 of 20 in control logic;
 - routing, GDS and the full sign-off run: the clock tree and global route
   are scripted and reach 269 overflow and -0.618 ns on global-route
-  parasitics ([runs/global_route.rst](runs/global_route.rst)), with the
-  project's own checks of clock slew, trunk rule, skew and insertion, idle
-  power, TopMetal2 and scan flush not yet run;
+  parasitics ([runs/global_route.rst](runs/global_route.rst)); an
+  experimental layout routed with the overflow carried on gives the own
+  checks' first figures (clock slew, skew, insertion and idle power within
+  their limits, scan flush passing, trunk rule 99.49%) with -0.65 ns setup
+  and 127 router markers ([runs/routed_experiment.rst](runs/routed_experiment.rst));
 - the placed cell count, about 60,000 against the planned 32,000;
 - RTL freeze and the fixed outline.
 
@@ -53,11 +55,11 @@ Open:
 | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,195, worst frame of the workload | bench, `signoff run --only bench` |
 | setup, slow corner, OCV and aging | slack >= 0 | +0.034 ns, ideal clocks, placed | [placement](runs/placement.rst) |
-| hold, slow and fast | slack >= 0 | +0.050 ns on global-route parasitics, slow corner only | [global route](runs/global_route.rst) |
-| transitions | 0.9 ns data, 0.4 ns clock | not run | |
-| skew, insertion | 0.6 ns, 3.0 ns | not run | |
-| trunk rule | 100% | not run | |
-| idle power | <= 15% of busy | not run | |
+| hold, slow and fast | slack >= 0 | +0.05 ns, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
+| transitions | 0.9 ns data, 0.4 ns clock | clock 0.284 ns at the slow corner, experimental routed layout; data not run | [routed experiment](runs/routed_experiment.rst) |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.468 ns, 2.065 ns at the slow corner, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
+| trunk rule | 100% | 99.49%, 24 nets miss, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
+| idle power | <= 15% of busy | 9.4% (estimate), experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
 | static IR drop | <= 2% a rail | not run | |
 | utilization | 52% at the floorplan | 52.0% (53.6% placed) | [placement](runs/placement.rst) |
 | cells | about 32,000 placed | 60,189 placed, 49,521 synthesized | [trial synthesis](runs/trial_synthesis.rst) |
