@@ -18,7 +18,8 @@ export RTL_FILES
 CONSTRAINTS := constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_flow.sdc constraints/efov_grade.sdc
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: ci model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow
+.PHONY: ci model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
+  supply-sources
 
 grade:
 	$(OPENROAD) -exit -no_init scripts/grade/derive_grade.tcl
@@ -67,6 +68,10 @@ check-floorplan:
 	  grep -E '^(FAIL|floorplan:|scan:|check_floorplan)' $(FLOW_OUT)/check_floorplan.log || tail -5 $(FLOW_OUT)/check_floorplan.log; \
 	  exit $$status
 
+# the sign-off's supply feed points, from the power grid stage
+supply-sources: $(FLOW_OUT)/pdn.odb
+	SOURCES_TOML=signoff/efov.sources.toml $(OPENROAD) -exit -no_init scripts/signoff/supply_sources.tcl
+
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
@@ -82,7 +87,7 @@ SIGNOFF_OUT ?= build/signoff-ci
 ci: model bench ci-flow signoff-early
 
 bench:
-	signoff run signoff/efov.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
+	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW_OUT)/global.odb
 	signoff run signoff/efov.toml --early $(FLOW_OUT)/global.odb

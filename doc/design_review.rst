@@ -113,3 +113,31 @@ Second review
      - minor
      - ``in_ready`` is 0 at idle, and the source raises ``in_valid`` without waiting for it.
      - every run; the bench checks that ``in_ready`` is 0 while the block waits
+
+Layout review
+-------------
+
+The floorplan was worked through again with the first routed layout, whose
+global route overflowed and whose sign-off run failed on shorts, macro pin
+loads and clock fanout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A net between the west ends of two channels (frame write data shared by both frame pairs, a tie serving two channels, frame read data to a capture flop in the kernel channel) cannot cross the macros, which block Metal1 to Metal4, and its detour is 1.6 mm. The router left such nets over the macros, shorted to the straps on Metal5.
+     - serious
+     - A routing corridor of 50 um between the die's west edge and the west column, outside the core. The flops that capture frame and kernel read data stand just outside the channels' east mouths. Ties are regrouped by placed location, eight loads to a 40 um square at most.
+     - the global route's overflow; the sign-off routing, LVS and capacitance checks
+   * - Each mosaic channel carries two banks' read data, write data and address, over 280 nets, across its west mouth. At 120 um the mouth overflowed.
+     - serious
+     - The mosaic channels are 180 um high. The east column then stands 1,726 um high in the 1,928 um core.
+     - the global route's overflow; the floorplan check
+   * - The tree builder drove up to 32 leaf buffers from one root where a tap's sinks lie close together, against the fanout limit of 8.
+     - minor
+     - The clock-tree stage adds a level of buffers under every clock net with more than eight loads.
+     - the sign-off fanout check

@@ -669,11 +669,32 @@ Floorplan
    * - core at 52%
      - about 4.92 mm2, near 2,720 x 1,810 um at 3:2
 
+The outline is fixed at RTL freeze (commit ``6a1339e``, three search rows)
+from the synthesized netlist, with each flop counted as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - cells and macros at the floorplan
+     - 937,613 um2 and 1,956,399 um2
+   * - core, 52.0% at 3:2
+     - 2,889.60 x 1,927.80 um
+   * - die
+     - 2,949.60 x 1,950.48 um
+
+The die adds the routing corridor of 49.92 um on the west side, 10.08 um on
+the east side and 11.34 um on the north and south sides. A later change of
+the RTL needs a reason from a report, a review or a failing test.
+
 The macros stand in two columns at the west and east core edges, with the
 logic between them. Each column is built of facing pairs: the upper macro
 unrotated with its pins on its lower edge, the lower one mirrored so that
-its pins face up, and a pin channel of 120 um between them, open at both
-ends. Back-to-back macros are 20 um apart.
+its pins face up, and a pin channel between them, open at both ends. The
+frame and kernel channels are 120 um high and the mosaic channels 180 um,
+because each mosaic channel carries two banks' read data, write data and
+address across its west mouth. Back-to-back macros are 20 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +707,17 @@ ends. Back-to-back macros are 20 um apart.
      - 3 x (2 x 191.34 + 120) + 2 x 20 = 1,548 um
    * - east
      - mosaic 0/1, mosaic 2/3
-     - 2 x (2 x 336.46 + 120) + 20 = 1,606 um
+     - 2 x (2 x 336.46 + 180) + 20 = 1,726 um
 
 The two columns take 2 x 784.48 = 1,569 um of the core width, which leaves
-about 1,150 um for the logic between them. Each macro's capture flops,
-address and write-data registers stand in its channel next to its pins. The
-frame input pins sit at the west mouths of the frame channels, and the tile
-output pins at the east mouths of the mosaic channels. The search array and
+about 1,150 um for the logic between them. Address and write-data registers
+stand in the channels next to the macro pins. The flops that capture a frame
+or kernel macro's read data stand just outside the east mouth of its
+channel, since three units read each frame bank there. The frame input pins
+sit at the west mouths of the frame channels, and the tile output pins at
+the east mouths of the mosaic channels. A routing corridor of 50 um lies
+between the die's west edge and the west column, outside the core, because
+nets between the west ends of two channels cannot cross the macros. The search array and
 the warp's crossbar stand against the frame channels' east mouths, the fit
 and the sequencer in the middle, and the warp's blend loop and the mosaic
 manager against the mosaic channels' west mouths. The register port enters
@@ -743,7 +768,7 @@ further 4% aging derate on late cell delays, and 0.3 ns setup uncertainty.
 Hold is closed at the slow and fast corners with 50 ps uncertainty. The
 1024x64 macro's clock-to-output is 7.35 ns at the slow corner, about 8.0 ns
 with derates, which leaves about 1.6 ns for the wire and setup of its
-capture flop in its channel. The 512x64 macro leaves about 2.3 ns.
+capture flop. The 512x64 macro leaves about 2.3 ns.
 
 .. list-table::
    :header-rows: 1

@@ -110,6 +110,16 @@ proc split_sinks {members count} {
                  [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+proc centroid {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
 # taps of at most tap_sinks sinks each, a region at a time, every tap at the centroid of its sinks
 proc branch {name driver_net sinks} {
   set regions {}
@@ -129,14 +139,9 @@ proc branch {name driver_net sinks} {
   dict for {where members} $regions {
     set index 0
     foreach group [split_sinks $members [expr {([llength $members] + $limit - 1) / $limit}]] {
-      set x 0
-      set y 0
-      foreach member $group {
-        set x [expr {$x + [lindex $member 1]}]
-        set y [expr {$y + [lindex $member 2]}]
-      }
+      set center [centroid $group]
       set count [llength $group]
-      set tap [add_buffer ${name}_${where}_$index $::trunk_buffer $driver_net [list [expr {$x / $count}] [expr {$y / $count}]]]
+      set tap [add_buffer ${name}_${where}_$index $::trunk_buffer $driver_net $center]
       set iterms [lmap member $group {lindex $member 0}]
       move_loads $iterms $tap
       lappend ::tap_nets [$tap getName]
@@ -145,7 +150,7 @@ proc branch {name driver_net sinks} {
         if {![[[$iterm getInst] getMaster] isBlock]} { incr registers }
       }
       if {!$registers} { lappend ::macro_taps [$tap getName] }
-      puts "cts: tap [$tap getName] with $count sinks at ([format %.0f [microns [expr {$x / $count}]]], [format %.0f [microns [expr {$y / $count}]]])"
+      puts "cts: tap [$tap getName] with $count sinks at ([format %.0f [microns [lindex $center 0]]], [format %.0f [microns [lindex $center 1]]])"
       incr index
     }
   }
@@ -254,6 +259,48 @@ clock_tree_synthesis -clk_nets $tap_nets \
   -root_buf $trunk_buffer -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $fanout_limit -distance_between_buffers 250 \
   -sink_clustering_levels 2 -apply_ndr none
+
+# The tree builder drives up to 32 leaf buffers from one root where a tap's sinks lie close
+# together, which breaks the fanout limit of 8. A level of buffers is added under each such net.
+proc clock_nets {} {
+  set queue {}
+  foreach port {clk reg_clk} {
+    lappend queue [[$::block findBTerm $port] getNet]
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && ![clock_gate $inst]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+set split_nets 0
+set queue [clock_nets]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set sinks [loads $net]
+  if {[llength $sinks] <= $fanout_limit} continue
+  set members [lmap iterm $sinks { concat [list $iterm] [pin_location $iterm] }]
+  set count [expr {min($fanout_limit, ([llength $sinks] + $fanout_limit - 1) / $fanout_limit)}]
+  set index 0
+  foreach group [split_sinks $members $count] {
+    set split [add_buffer [$net getName]_split_$index sg13g2_buf_8 $net [centroid $group]]
+    move_loads [lmap member $group {lindex $member 0}] $split
+    lappend queue $split
+    incr index
+  }
+  incr split_nets
+}
+puts "cts: $split_nets clock nets split to meet the fanout limit"
 detailed_placement
 
 # repeaters on trunk branches long enough to break the clock slew limit
@@ -389,7 +436,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin 0.05
+repair_setup 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

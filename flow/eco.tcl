@@ -43,7 +43,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 
 # only new and resized cells move in legalization
 set changed {}

@@ -41,8 +41,10 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# macro columns from the north edge: facing pairs with a pin channel, back-to-back pairs 20 um apart
-set channel 120.0
+# macro columns from the north edge: facing pairs with a pin channel, back-to-back pairs 20 um apart.
+# The mosaic channels are taller, because each carries two banks' data, write data and address
+# across its west mouth and overflowed there at 120 um.
+set channel_height {west 120.0 east 180.0}
 set pair_gap 20.0
 set macro_halo 10.0
 set columns {
@@ -77,7 +79,7 @@ foreach {side pairs} $columns {
     foreach bank $pair {
       set height [expr {$height + [microns [[[dict get $macros $bank] getMaster] getHeight]]}]
     }
-    set height [expr {$height + $channel}]
+    set height [expr {$height + [dict get $channel_height $side]}]
   }
   dict set column_height $side $height
 }
@@ -92,9 +94,12 @@ if {$core_height < $tallest + $macro_halo} {
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# A routing corridor lies between the die's west edge and the west column, outside the core. Nets
+# between the west ends of two channels cannot cross the macros, which block Metal1 to Metal4.
 set margin_x [expr {21 * $site_width}]
+set margin_west [expr {104 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_llx $margin_x
+set core_llx $margin_west
 set core_lly $margin_y
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
@@ -122,7 +127,7 @@ foreach {side pairs} $columns {
     set width [microns [[$upper getMaster] getWidth]]
     set x [expr {$side eq "west" ? $core_llx : $core_urx - $width}]
     set upper_y [expr {$top - [microns [[$upper getMaster] getHeight]]}]
-    set lower_y [expr {$upper_y - $channel - [microns [[$lower getMaster] getHeight]]}]
+    set lower_y [expr {$upper_y - [dict get $channel_height $side] - [microns [[$lower getMaster] getHeight]]}]
     place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
     place_macro -macro_name [$lower getName] -location [list $x $lower_y] -orientation MX -exact
     dict set channels [lindex [split $upper_bank .] 0].[lindex [split $upper_bank .] 1] \

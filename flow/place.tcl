@@ -6,14 +6,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
 
-repair_timing -setup -setup_margin 0.1 -max_utilization 70
+repair_setup 0.1 -max_utilization 70
 
 detailed_placement
 optimize_mirroring
 
 # legalization moves cells by up to a few hundred microns off the macros, so repair once more
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -max_utilization 70
+repair_setup 0.1 -max_utilization 70
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,13 +20,18 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
   set iterations {-congestion_iterations 10}
 }
 
+# slew and capacitance on placement parasitics: with global-route parasitics repair_design legalized
+# the placement after every few buffers, a minute each time
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion {*}$iterations
 
-# repair on global-route parasitics
+# timing on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05
+repair_setup 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

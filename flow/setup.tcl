@@ -40,3 +40,32 @@ proc save_stage {stage} {
   global out
   write_db $out/$stage.odb
 }
+
+# repair_timing can string dozens of single-input buffers along one path and then fail on it
+# (50 in a row on the blend loop, 5.5 ns), so every chain of its buffers is taken out again
+proc remove_buffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend chained [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "remove_buffer_chains: [llength $chained] chained buffers"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
+proc repair_setup {margin args} {
+  repair_timing -setup -setup_margin $margin {*}$args
+  remove_buffer_chains
+  repair_timing -setup -setup_margin $margin -skip_buffering {*}$args
+}

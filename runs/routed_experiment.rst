@@ -17,8 +17,8 @@ Own checks on this layout
    clock_tree: slow func clk 8671 sinks, insertion 1.598 to 2.065 ns, skew 0.468 ns
    clock_tree: slow func 14148 tree pins, worst slew 0.284 ns at clkbuf_5_21__f_u_input_u_cg_capture_logic_0/A, 0 over 0.4 ns
    clock_tree: fast func clk 8671 sinks, insertion 0.731 to 0.949 ns, skew 0.218 ns
-   trunk_rule: 422 trunk nets, 105605.4 um of trunk, ... 99.49% of the trunk length outside pin access on the rule
-   trunk_rule: FAIL 24 trunk nets miss the rule
+   trunk_rule: 422 trunk nets, 1473 leaf nets, 105605.4 um of trunk, ... 97.91% of the trunk length outside pin access on the rule
+   trunk_rule: FAIL 190 trunk nets miss the rule
    idle_power: idle 3.9444 mW over 200000 ns, busy 41.9882 mW over 2481732 ns, 9.4% (limit 15%)
    scan_flush: PASS
    scan_chains: PASS 8 chains, every clock gate on scan_en
@@ -41,7 +41,7 @@ Own checks on this layout
      - 0.284 ns
    * - trunk length on the rule
      - 100%
-     - 99.49% (24 nets with 0.5 to 6.7 um off the rule)
+     - 97.91% (190 nets miss)
    * - idle power against busy
      - 15%
      - 9.4%
@@ -58,8 +58,13 @@ Own checks on this layout
      - 0
      - 0
 
-The trunk misses are short pieces of the root and of search-unit branches
-that the router took on Metal3 or at single width near their drivers. The
+The trunk figures are those of the trunk check as committed with this
+record. An earlier form of the check, which counted any wire that touched
+the 3 um surround of a pin as pin access, had printed 99.49% and 24 nets
+on the same layout, and that figure was first given here by mistake. The
+misses are pieces of Metal2 and Metal3 at single width, up to 131 um on one
+net, that the detailed router laid on the upper levels of the leaf trees
+and beside the tree's drivers. The
 setup misses are the warp's blend and row stepping, as at global route.
 The idle figure rests on the bench's idle window on this layout's netlist
 and parasitics; it is an estimate while the layout is not signed off.

@@ -1,14 +1,15 @@
-include = "signoff/efov.limits.toml"
+include = ["signoff/efov.limits.toml", "signoff/efov.sources.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
+run = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$run/synth.v"
+odb = "$run/$stage.odb"
+gds = "$run/final.gds"
 
 [[mode]]
 name = "func"

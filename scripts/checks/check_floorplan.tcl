@@ -49,7 +49,7 @@ set columns {
 }
 set masters {u_kernel_store RM_IHPSG13_1P_512x64_c2_bm_bist u_frame_store RM_IHPSG13_1P_512x64_c2_bm_bist
              u_mosaic_store RM_IHPSG13_1P_1024x64_c2_bm_bist}
-set channel 120.0
+set channel_height {west 120.0 east 180.0}
 set pair_gap 20.0
 set halo 10.0
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -93,6 +93,7 @@ dict for {side pairs} $columns {
       if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} { fail "[$inst getName] is off the manufacturing grid" }
     }
     set gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    set channel [dict get $channel_height $side]
     if {![near $gap $channel 5.0]} { fail "channel of $upper_bank is [format %.2f $gap] um, not about $channel" }
     dict set channels $upper_bank [list $side [[$lower getBBox] yMax] [[$upper getBBox] yMin]]
     if {$above ne ""} {

@@ -49,9 +49,11 @@ def main(path):
 
     # TM2.bR: a line wider than 5 um keeps 5 um from a neighbour that runs beside it for more than 50 um.
     # Pairs out to ten times the rule are collected, so that the smallest spacing is reported as well.
+    # Shielding is off. With it on, no pair is found between two wide lines, since each of them is in
+    # both regions.
     wide = metal.sized(-microns(WIDE / 2)).sized(microns(WIDE / 2))
     pairs = metal.separation_check(wide, microns(10 * SPACING), False, db.Metrics.Euclidian, None,
-                                   microns(PARALLEL_RUN) + 1, None)
+                                   microns(PARALLEL_RUN) + 1, None, False)
     distances = sorted(pair.distance() * layout.dbu for pair in pairs.each())
     close = [distance for distance in distances if distance < SPACING]
     smallest = f"{distances[0]:.3f} um" if distances else "none"

@@ -1,0 +1,257 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run through its make target on a copy
+of the experimental routed layout of :doc:`routed_experiment`, once as
+copied and once with one realistic fault put into the copy. The copies and
+the changed files are in ``build/negative/CHECK/good`` and
+``build/negative/CHECK/bad``. Every command was run from the top of the
+checkout with at most four threads. Every check failed on its bad input.
+The TopMetal2 check failed only through its count of drawn shapes, and its
+TM2.bR measurement missed the fault until the script was fixed (see
+below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - check
+     - bad input
+     - command
+     - line it printed
+   * - ``check-floorplan``
+     - ``u_frame_store.u_bank2.u_macro`` moved 40 um east, off the west
+       column, in a copy of ``place.odb``
+     - ``make check-floorplan FLOW_OUT=build/negative/floorplan/bad
+       FLOW_THREADS=4``
+     - ``FAIL: u_frame_store.u_bank2.u_macro stands 40.00 um off the west
+       core edge``
+   * - ``check-floorplan``
+     - ``in_valid`` moved to the east edge at the same height
+     - the same, with ``CHECK_DB=build/negative/floorplan/bad/place_pin.odb``
+     - ``FAIL: port in_valid is on the east edge, not the west``
+   * - ``check-clock-tree``
+     - ``clk_trunk_0_buffer``, which drives the 959 um trunk from the clock
+       pin to the root, resized from ``sg13g2_buf_16`` to ``sg13g2_buf_1``
+     - ``make check-clock-tree CHECK_RUN=build/negative/clock_tree/bad``
+     - ``clock_tree: slow func FAIL 3 tree pins over 0.4 ns`` (worst
+       0.910 ns at ``clk_root_1_buffer/A``, the typical corner fails too)
+   * - ``check-clock-tree``
+     - leaf buffer ``clkbuf_leaf_10_u_cg_search_logic_2`` replaced by
+       ``sg13g2_dlygate4sd3_1``
+     - the same, with ``CHECK_RUN=build/negative/clock_tree/bad_skew``
+     - ``clock_tree: slow func FAIL clk skew 1.160 ns over 0.6`` (typical
+       0.738 ns, fast 0.500 ns passes)
+   * - ``check-trunk-rule``
+     - the longest Metal4 run of ``clk_free_drive`` (407.4 um) drawn at
+       single width
+     - ``make check-trunk-rule CHECK_RUN=build/negative/trunk_rule/bad``
+     - ``trunk_rule:   clk_free_drive has 407.6 um off the trunk layers or
+       under double width`` and ``trunk_rule: FAIL 191 trunk nets miss the
+       rule``
+   * - ``check-trunk-rule``
+     - the same run moved to Metal3
+     - the same, with ``CHECK_RUN=build/negative/trunk_rule/bad_metal3``
+     - the same two lines
+   * - ``check-topmetal2``
+     - two TopMetal2 straps, 10 um wide and 300 um long, 3 um apart, drawn
+       into a copy of ``final.gds``
+     - ``make check-topmetal2 CHECK_RUN=build/negative/topmetal2/bad``
+     - ``topmetal2: FAIL 2 shapes drawn on TopMetal2, which belongs to the
+       chip, 2 TM2.bR violations``
+   * - ``check-idle-power``
+     - the eight unit and store gates (``u_cg_*``) given ``.GATE(1'b1)`` in
+       a copy of ``final.v``, so only the leaf gates act in the idle window
+     - ``make check-idle-power CHECK_RUN=build/negative/idle_power/bad
+       FLOW_THREADS=2``
+     - ``idle_power: idle 78.4192 mW over 200000 ns, busy 82.1365 mW over
+       2481932 ns, 95.5% (limit 15%)`` and ``idle_power: FAIL``
+   * - ``check-utilization``
+     - floorplan copy initialized again with its core grown by 15% in each
+       direction
+     - ``make check-utilization CHECK_RUN=build/negative/utilization/bad``
+     - ``utilization: FAIL floorplan utilization 39.3%, target 52%``
+   * - ``check-sdc-grade``
+     - copy of ``efov_func.sdc`` that sources a copy of ``efov_grade.sdc``
+       without ``set_timing_derate -late 1.092 -cell_delay``
+     - ``sta -no_init -exit scripts/checks/sdc_grade.tcl`` with
+       ``CHECK_SDC=build/negative/sdc_grade/bad/derate/efov_func.sdc``
+     - ``sdc_grade: ... sets no late/cell_delay derate`` and ``sdc_grade:
+       FAIL ..., 2 misses``
+   * - ``check-sdc-grade``
+     - the same with ``set_max_transition 0.4 -clock_path [all_clocks]``
+       removed instead
+     - the same, with ``bad/transition``
+     - ``sdc_grade: ...: clock clk has no clock-path transition limit of
+       0.4`` (and ``reg_clk``), ``FAIL ..., 3 misses``
+   * - ``check-sdc-grade``
+     - copy of ``efov_func.sdc`` that sources the project's grade file and
+       then sets ``set_timing_derate -late 1.05 -cell_delay``
+     - the same, with ``bad/override``
+     - ``sdc_grade: ...: late/cell_delay derate 1.0500, the grade asks for
+       1.0920`` and ``FAIL ..., 1 misses``
+   * - ``check-scan-flush`` (chains)
+     - ``SCE`` of ``u_cg_warp.u_cell`` moved from its ``scan_en`` buffer to
+       a tie-low net in a copy of ``final.odb``
+     - ``make check-scan-flush CHECK_RUN=build/negative/scan_chains/bad
+       FLOW_THREADS=4``
+     - ``scan_chains: clock gate u_cg_warp.u_cell has its SCE driven by
+       _191608__1416/L_LO, not by scan_en`` and ``scan_chains: FAIL 1
+       misses``
+   * - ``check-scan-flush`` (flush)
+     - chain 2 cut at flop ``_191606_`` (``u_fit.state[1]``), whose ``SCD``
+       is tied to ``1'b0`` in a copy of ``final.v``
+     - ``make check-scan-flush CHECK_RUN=build/negative/scan_flush/bad
+       FLOW_THREADS=4``
+     - ``scan_flush: chain 2, 1237 flops, 259 bits out, 123 wrong`` and
+       ``scan_flush: FAIL``
+   * - ``check-four-state``
+     - copy of ``efov_regs.sv`` in which ``irq`` is left out of the reset
+       branch
+     - ``make check-four-state CHECK_RUN=build/negative/four_state/bad
+       DESIGN_JSON=build/negative/four_state/bad/design.json``
+     - ``four_state: irq is x at 170.0 ns`` (six samples) and
+       ``four_state: FAIL``
+
+The edits, run in the folder of each check::
+
+   # floorplan, bad/place.odb and bad/place_pin.odb (openroad, one session each)
+   read_db good/place.odb
+   set macro [[ord::get_db_block] findInst u_frame_store.u_bank2.u_macro]
+   lassign [$macro getLocation] x y
+   $macro setPlacementStatus PLACED
+   $macro setLocation [expr {$x + 40000}] $y
+   $macro setPlacementStatus FIRM
+   write_db bad/place.odb
+
+   read_db good/place.odb
+   place_pin -pin_name in_valid -layer Metal3 -location {2909.40 692.16} -pin_size {0.72 0.20}
+   write_db bad/place_pin.odb
+
+   # clock tree, bad/final.odb (bad_skew: clkbuf_leaf_10_u_cg_search_logic_2, sg13g2_dlygate4sd3_1)
+   read_db good/final.odb
+   [[ord::get_db_block] findInst clk_trunk_0_buffer] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+   write_db bad/final.odb
+
+   # utilization, bad/floorplan.odb
+   read_db good/floorplan.odb
+   initialize_floorplan -site CoreSite -die_area {0 0 3346.20 2243.10} -core_area {10.08 11.34 3336.12 2231.76}
+   write_db bad/floorplan.odb
+
+   # scan chains, bad/final.odb: the first sg13g2_tielo's L_LO net
+   set sce [[[ord::get_db_block] findInst u_cg_warp.u_cell] findITerm SCE]
+   $sce disconnect
+   $sce connect $low
+
+   # topmetal2 ($PYTHON_EXE)
+   layout = db.Layout(); layout.read("good/final.gds")
+   for x in (1000.0, 1013.0):
+       layout.top_cell().shapes(layout.layer(134, 0)).insert(db.DBox(x, 800.0, x + 10.0, 1100.0))
+   layout.write("bad/final.gds")
+
+   # scan flush and idle power
+   awk '/^ sg13g2_sdfrbpq_1 _191606_ /{flop=1} flop && /\.SCD\(/{sub(/\.SCD\(.*\),$/, ".SCD(1'"'"'b0),")} flop && /\);$/{flop=0} {print}' good/final.v > bad/final.v
+   awk '/^ sg13g2_slgcp_1 \\u_cg_[a-z]+\.u_cell /{gate=1} gate && /\.GATE\(/{sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)")} gate && /\);$/{gate=0} {print}' good/final.v > bad/final.v
+
+   # sdc grade
+   sed -i '/^set_timing_derate -late 1.092 -cell_delay$/d' bad/derate/efov_grade.sdc
+   sed -i '/^set_max_transition 0.4 -clock_path \[all_clocks\]$/d' bad/transition/efov_grade.sdc
+   sed -i -e 's|^set constraints_dir .*|set constraints_dir constraints|' \
+     -e '/^source \[file join \$constraints_dir efov_grade.sdc\]$/a set_timing_derate -late 1.05 -cell_delay' bad/override/efov_func.sdc
+
+   # four state
+   sed "/^      irq <= 1'b0;$/d" rtl/efov_regs.sv > build/negative/four_state/bad/efov_regs.sv
+   sed 's|"rtl/efov_regs.sv"|"build/negative/four_state/bad/efov_regs.sv"|' design.json > build/negative/four_state/bad/design.json
+
+For the trunk rule, the wire of ``clk_free_drive`` was read with odb's
+``dbWireDecoder`` (in ``openroad -python``) and written back with
+``dbWireEncoder`` unchanged, except that the path of its longest Metal4 run
+was started without its non-default rule, or on Metal3 with no rule. A shape
+by shape comparison with the unmodified copy showed that only this run had
+changed.
+
+Unmodified copies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - unmodified copy
+     - bad input
+   * - ``check-floorplan``
+     - 2 failures
+     - 11 failures (macro), 3 failures (pin)
+   * - ``check-clock-tree``, slow func
+     - skew 0.468 ns, worst slew 0.284 ns, PASS
+     - worst slew 0.910 ns, or skew 1.160 ns
+   * - ``check-trunk-rule``
+     - 190 nets, 97.91% on the rule
+     - 191 nets, 97.52%
+   * - ``check-topmetal2``
+     - PASS
+     - FAIL
+   * - ``check-idle-power``
+     - 9.4%, PASS
+     - 95.5%
+   * - ``check-utilization``
+     - 52.1%, PASS
+     - 39.3%
+   * - ``check-sdc-grade``
+     - PASS on the project's files, 0 misses on a copy redirected to the
+       project's grade file
+     - 1 to 3 misses
+   * - ``check-scan-flush``
+     - PASS, 0 wrong bits on every chain
+     - FAIL
+   * - ``check-four-state``
+     - 2983 samples, 0 unknown outputs, PASS
+     - 6 unknown outputs
+
+The floorplan check fails on the unmodified copy with ``channel of
+u_mosaic_store.u_bank0 is 120.00 um, not about 180.0`` and the same line for
+``u_mosaic_store.u_bank2``. The check asks for the 180 um mosaic channels of
+the revised floorplan, and this layout has 120 um. The trunk rule fails
+on the unmodified copy with 190 nets, not the 24 nets (99.49%) first given in
+the layout's record. That figure was printed with the earlier pin-access test
+of ``scripts/checks/trunk_rule.tcl``, which counted every piece of wire that
+came within 3 um of a pin as pin access (74,930.6 um of the trunk). The
+present test counts only wiring that stays within 3 um of a pin (1,923.0
+um).
+
+Fix to the TopMetal2 check
+--------------------------
+
+Before the fix, the bad GDS failed only because shapes were drawn on
+TopMetal2. The TM2.bR measurement printed ``topmetal2: TM2.bR 0 wide
+parallel runs within 50 um, smallest spacing none, 0 under 5 um`` for two
+10 um straps 3 um apart over 300 um. ``Region.separation_check`` between the
+merged metal and its wide part ran with shielding on. It then finds no pair
+between two wide lines, because each of them is in both regions. Shielding
+is now turned off in ``scripts/checks/topmetal2.py``. The same input then
+gives ``TM2.bR 2 wide parallel runs within 50 um, smallest spacing 3.000 um,
+2 under 5 um``, and the unmodified copy still passes. The same straps 6 um
+apart give ``smallest spacing 6.000 um, 0 under 5 um``. Each gap is counted
+once from each side, so one gap reports two violations.
+
+Not shown
+---------
+
+The make target of the SDC grade check always reads the three files in
+``constraints/`` and offers no variable for another SDC. The bad SDC copies
+were therefore given to ``scripts/checks/sdc_grade.tcl`` directly, with the
+environment of the target (``CHECK_NETLIST`` set to the copy of
+``synth.v``). A copy of the mode file outside ``constraints/`` always adds
+the miss ``does not source constraints/efov_grade.sdc``. The override row
+avoids that miss and fails on the derate alone. The make target itself was
+run on the unmodified ``synth.v`` copy and passed on all three modes.
+
+The insertion-delay limit of the clock tree check was not exceeded on its
+own. The weak trunk buffer raised the latest insertion to 2.884 ns and the
+delay cell to 2.758 ns, both under 3.0 ns. The skew line shows that the
+check reads the same arrivals that the insertion limit is held to.
+
+The two idle power runs were made at the same time with
+``FLOW_THREADS=2`` each, to stay within four threads. The workload run on
+the bad netlist still ended with ``BENCH PASS``, with ``frame_cycles``
+30,200 against 30,195.
