@@ -102,5 +102,5 @@ include flow/back.mk
 .PHONY: signoff
 signoff: $(FLOW_OUT)/final.odb
 	signoff run signoff/efov.toml --out build/signoff/efov; status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  exit $$status

@@ -10,9 +10,8 @@ tile beat and the transform registers against the reference model.
 
 The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
-sign-off crossings and port budgets on the final netlist) have not been run
-yet. The crossings check has passed on the placed database. Every other row
-has been run.
+sign-off crossings and port budgets on the final netlist) have been run on
+the layout of record. Every other row has been run as well.
 
 Plan review
 -----------

@@ -38,6 +38,7 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CO
 # an ECO round on the finished database, then the same finishing steps
 $(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb flow/eco.tcl flow/setup.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
+	cp $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \
 	  > $(ECO_OUT)/eco.log 2>&1 || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_OUT)/eco.log
@@ -125,3 +126,12 @@ check-idle-power: $(CHECK_OUT)/cells.v
 	FLOW_OUT=$(CHECK_RUN) CHECK_OUT=$(CHECK_OUT) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -exit -no_init scripts/checks/idle_power.tcl \
 	  > $(CHECK_OUT)/idle_power.log 2>&1; status=$$?; grep '^idle_power:' $(CHECK_OUT)/idle_power.log || tail -5 $(CHECK_OUT)/idle_power.log; \
 	  [ $$status -eq 0 ] && grep -q '^idle_power: PASS$$' $(CHECK_OUT)/idle_power.log
+
+# pictures of the routed layout for runs/: the layout and the routing density
+.PHONY: pictures
+pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd layers="OUTLINE Metal2 Metal3 Metal4 Metal5 TopMetal1" -rd image=$@ -r flow/layout_image.py
+$(FLOW_OUT)/density.png: $(FLOW_OUT)/final.odb flow/density_map.py
+	$(PYTHON_EXE) flow/density_map.py $(FLOW_OUT)/final.gds $@

@@ -3,6 +3,9 @@
 import pya
 
 shown = {"OUTLINE", "PLACEMENT_BLK", "Metal5", "TopMetal1", "Metal2.PIN", "Metal3.PIN", "Metal4.PIN"}
+# a routed picture names its own layers (-rd layers="Metal2 Metal3 ...")
+if "layers" in globals():
+    shown = set(layers.split())
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.read_lef_with_def = False

@@ -42,9 +42,11 @@ proc save_stage {stage} {
 }
 
 # repair_timing can string dozens of single-input buffers along one path and then fail on it
-# (50 in a row on the blend loop, 5.5 ns), so every chain of its buffers is taken out again
+# (50 in a row on the blend loop, 5.5 ns), so chains of four or more of its buffers are taken out
+# again. Shorter chains stay: taking out pairs as well lost 0.3 ns at global route.
 proc remove_buffer_chains {} {
-  set chained {}
+  set next {}
+  set fed {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
     set output [$inst findITerm X]
@@ -54,11 +56,22 @@ proc remove_buffer_chains {} {
       if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
     }
     if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      lappend chained [$inst getName] [[lindex $loads 0] getName]
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
     }
   }
-  set chained [lsort -unique $chained]
-  puts "remove_buffer_chains: [llength $chained] chained buffers"
+  set chained {}
+  dict for {head link} $next {
+    if {[dict exists $fed $head]} continue
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= 4} { lappend chained {*}$chain }
+  }
+  puts "remove_buffer_chains: [llength $chained] buffers in chains of four or more"
   if {[llength $chained]} {
     remove_buffers {*}$chained
   }

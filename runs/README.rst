@@ -55,3 +55,30 @@ the standard-cell area in um2 without fill.
      - carried
      - 127
      - 1,137,716
+   * - first full sign-off run, experimental layout (:doc:`signoff_experimental`)
+     - ``6ed8797``
+     - sign-off, ``SIGNOFF FAIL``
+     - -0.814
+     - -1.717
+     - -0.010
+     - carried
+     - 2 shorts
+     - 1,139,147
+   * - first clean route, revised floorplan (:doc:`revised_floorplan`)
+     - ``ea21595``
+     - sign-off, ``SIGNOFF FAIL``
+     - -0.397
+     - -13.0
+     - -0.031
+     - 0
+     - 0
+     - 1,139,137
+   * - layout of record (:doc:`revised_floorplan`)
+     - the commit that carries the record
+     - sign-off, see the README
+     - -0.044
+     - -0.288
+     - -0.005
+     - 0
+     - 0
+     - 1,136,918

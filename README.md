@@ -9,60 +9,75 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros, at 100 MHz at the slow corner (1.08 V, 125 C), to the long-life
 grade.
 
-![Placed layout: macro columns west and east, logic between](runs/place.png)
+![Routed layout of record: macro columns west and east, logic between](runs/final.png)
 
-The picture is the placed design of the first placement run
-([runs/placement.rst](runs/placement.rst)). No routed layout exists yet.
+The picture is the routed layout of record
+([runs/revised_floorplan.rst](runs/revised_floorplan.rst)), with Metal2 to
+TopMetal1 shown.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-`5886305` (the landing checks, run on a fresh clone) and from the flow runs
-named in the table, whose RTL and constraints are unchanged in `5886305`.
+The design is **not signed off**. The figures below come from the full
+`signoff run` on the layout of record, built by `make` from the scripts of
+the commit that carries this README, and from the project's own checks on
+the same layout. The landing checks (`bash .ci/run`) pass on that commit.
+
+RTL freeze is at commit `6a1339e` (three search rows, 51 elements). The
+outline fixed with it is a core of 2,889.60 x 1,927.80 um (52.0% at 3:2)
+and a die of 2,949.60 x 1,950.48 um, which adds a 49.92 um routing corridor
+on the west side. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 Closed:
 - the specification, the interface and the design review, with the
   reference model and its generated cases;
-- the whole RTL at full size (three search rows, 51 elements), bit-exact
-  against the model in the top-level bench;
-- the top-level bench: 8 runs, about 17 s, `signoff run --only lock,design,bench`
-  passes; coverage 99.8% of lines and 99.5% of branches;
-- constraints by mode with the derived grade, and the flow through detailed
-  placement on the designed floorplan, with `signoff run --early` passing
-  on the placed database;
-- outside CI: `gatesim` on the synthesized netlist (all eight runs), and
-  `size`, `structure` and `crossings` on the placed database
-  (`signoff run --only ... -D stage=place`); the project's four-state
-  reset simulation and SDC grade check pass.
+- the whole RTL at full size, bit-exact against the model in the top-level
+  bench (8 runs, coverage 99.8% of lines and 99.5% of branches, in CI);
+- constraints by mode with the derived grade, and the flow from synthesis
+  to GDS, LEF, Liberty for each corner, netlist and SPEF;
+- a full sign-off run on the routed GDS in both modes at the slow, typical
+  and fast corners, in which design, bench, gate-level simulation, coverage,
+  equivalence, crossings, structure, placement, grid, routing, LVS, IR drop,
+  power, clocks, constraints and the RTL checks pass;
+- the project's own checks on the same layout: clock insertion, skew and
+  slew, scan chains and scan flush, idle power, utilization, TopMetal2,
+  four-state reset simulation and the SDC grade. Each of them has been seen
+  to fail on a bad input ([runs/own_checks.rst](runs/own_checks.rst)).
 
-Open:
-- mutants: 25 of 30 over all modules (bar 26), 19 of 20 in control logic;
-- routing, GDS and the full sign-off run: the clock tree and global route
-  are scripted and reach 269 overflow and -0.618 ns on global-route
-  parasitics ([runs/global_route.rst](runs/global_route.rst)); an
-  experimental layout routed with the overflow carried on gives the own
-  checks' first figures (clock slew, skew, insertion and idle power within
-  their limits, scan flush passing, trunk rule 99.49%) with -0.65 ns setup
-  and 127 router markers ([runs/routed_experiment.rst](runs/routed_experiment.rst));
-- the placed cell count, about 60,000 against the planned 32,000;
-- RTL freeze and the fixed outline.
+Open, each with its figure in `signoff/pending`:
+- slew and capacitance: 714 pins over the slew limits and 81 over
+  capacitance at the slow corner, on long nets along and out of the macro
+  channels;
+- setup -0.044 ns on 16 endpoints of the warp's row stepping, and hold
+  -0.005 ns on 4 SRAM write-data inputs at the fast corner;
+- one antenna violation (ratio 228 against 200);
+- mutants: 25 of 30 over all modules (bar 26);
+- the trunk rule at 98.13% of trunk length;
+- the placed cell count, about 60,600 against the planned 32,000.
 
-`signoff/pending` lists every open item with its figure.
+The ECO stage (`flow/eco.tcl`) repairs slew, capacitance and timing on the
+sign-off's extracted parasitics, but on its first trial its incremental
+route opened 72 double-width clock nets, so its result is not used and
+`make signoff` judges the routed layout without it. Flat timing across a
+hierarchy does not apply, because the block is one flat level.
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000 | 30,195, worst frame of the workload | bench, `signoff run --only bench` |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.034 ns, ideal clocks, placed | [placement](runs/placement.rst) |
-| hold, slow and fast | slack >= 0 | +0.05 ns, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
-| transitions | 0.9 ns data, 0.4 ns clock | clock 0.284 ns at the slow corner, experimental routed layout; data not run | [routed experiment](runs/routed_experiment.rst) |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.468 ns, 2.065 ns at the slow corner, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
-| trunk rule | 100% | 99.49%, 24 nets miss, experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
-| idle power | <= 15% of busy | 9.4% (estimate), experimental routed layout | [routed experiment](runs/routed_experiment.rst) |
-| static IR drop | <= 2% a rail | not run | |
-| utilization | 52% at the floorplan | 52.0% (53.6% placed) | [placement](runs/placement.rst) |
-| cells | about 32,000 placed | 60,189 placed, 49,521 synthesized | [trial synthesis](runs/trial_synthesis.rst) |
+| frame time (`frame_cycles`) | under 36,000 | 30,195, worst frame of the workload | sign-off bench |
+| setup, slow corner, OCV and aging | slack >= 0 | -0.044 ns, 16 endpoints | sign-off, layout of record |
+| hold, slow and fast | slack >= 0 | -0.005 ns at the fast corner, 4 endpoints | sign-off, layout of record |
+| transitions | 0.9 ns data, 0.4 ns clock | data: 714 pins over at the slow corner; clock: 0.391 ns worst at the slow corner | sign-off; own clock-tree check |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.504 ns, 2.226 ns at the slow corner | own clock-tree check |
+| trunk rule | 100% | 98.13%, 209 nets miss | own trunk check |
+| idle power | <= 15% of busy | 8.0% (3.33 against 41.52 mW) | own idle-power check |
+| static IR drop | <= 2% a rail | IR_DROP | sign-off, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.1% at the floorplan, 55.5% routed | own utilization check |
+| cells | about 32,000 placed | 60,614 placed, 49,521 synthesized | [trial synthesis](runs/trial_synthesis.rst) |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | own TopMetal2 check |
+
+The runs behind these figures are in [runs/README.rst](runs/README.rst).
 
 ## Repository
 
@@ -93,9 +108,11 @@ platform in `$FLOW_HOME`.
 | command | does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | lock, design and bench checks, mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis through detailed placement |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
+| `make eco` | an ECO round on the routed database, into `build/eco` |
+| `make supply-sources` | the sign-off's supply feed points, from the grid stage |
 | `make model` | the model's self-checks and a regeneration check of `tests/cases/` |
 
 `build/` holds every result and can be deleted at any time. `make`
