@@ -5,7 +5,9 @@ Each run that decided something has a record beside this table. Figures
 are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
-the standard-cell area in um2 without fill.
+the standard-cell area in um2 without fill. ``signoff.csv`` holds the
+main figures of the sign-off run on the layout of record, as written by
+``signoff run --record``, and later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +83,4 @@ the standard-cell area in um2 without fill.
      - -0.005
      - 0
      - 0
-     - 1,136,918
+     - 1,138,763

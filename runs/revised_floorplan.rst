@@ -58,14 +58,26 @@ few buffers, about a minute each time, and was stopped after 25 minutes.
    * - routing, LVS and DRC checks
      - fail, fail, pass
      - pass, pass, pass
-     - pass, see below
+     - pass, pass, pass
    * - cells after finishing, area without fill
      - 1,137,716 um2
      - 1,139,137 um2
-     - 1,136,918 um2
+     - 1,138,763 um2
 
-The sign-off run on the layout of record is described in the README's
-targets table and in ``signoff/pending``. Its worst setup path is the
+The sign-off run on the layout of record (``signoff run signoff/efov.toml
+-j 8 --record``, 54 minutes) ended ``SIGNOFF FAIL`` on antenna, slack and
+electrical, with mutants open. Every other check passed, DRC and LVS among
+them, and the static IR drop was 0.12% (1.41 mV).
+
+::
+
+   FAIL  antenna      fail nets: 1 nets break an antenna rule: net23655 on Metal2 at u_warp.u_blend.captured[100]/D (ratio 228.31, at most 200.00)
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 714 pins over; worst _122222_/B 2.967 ns (at most 0.9)
+                      fail capacitance/func/slow_1p08V_125C: 81 pins over; worst u_frame_store.u_bank0.u_macro/A_DOUT[47] 440 fF (at most 64)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.043668 ns, u_warp.u_rows.row_xf[1]/Q to u_warp.u_rows.acc_y[17]/D; 16 of 18507 endpoints miss
+                      fail hold/func/fast_1p32V_m40C: -0.005014 ns, u_warp.u_blend.port_wdata[28]/Q to u_mosaic_store.u_bank0.u_macro/A_DIN[28]
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL efov (not signed off): 25 passed; failed: antenna, slack, electrical; open: mutants Its worst setup path is the
 warp's row stepping, a carry chain of 38 bits from ``u_warp.u_rows.row_xf``
 into ``u_warp.u_rows.acc_y``. The hold misses are the warp's write data into
 a mosaic bank at the fast corner.

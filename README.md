@@ -72,7 +72,7 @@ hierarchy does not apply, because the block is one flat level.
 | skew, insertion | 0.6 ns, 3.0 ns | 0.504 ns, 2.226 ns at the slow corner | own clock-tree check |
 | trunk rule | 100% | 98.13%, 209 nets miss | own trunk check |
 | idle power | <= 15% of busy | 8.0% (3.33 against 41.52 mW) | own idle-power check |
-| static IR drop | <= 2% a rail | IR_DROP | sign-off, fed at the crossings of four TopMetal2 straps |
+| static IR drop | <= 2% a rail | 0.12% (1.41 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
 | utilization | 52% at the floorplan | 52.1% at the floorplan, 55.5% routed | own utilization check |
 | cells | about 32,000 placed | 60,614 placed, 49,521 synthesized | [trial synthesis](runs/trial_synthesis.rst) |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | own TopMetal2 check |
