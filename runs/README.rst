@@ -76,7 +76,7 @@ main figures of the sign-off run on the layout of record, as written by
      - 0
      - 1,139,137
    * - layout of record (:doc:`revised_floorplan`)
-     - the commit that carries the record
+     - ``0c28511``
      - sign-off, see the README
      - -0.044
      - -0.288

@@ -9,8 +9,8 @@ same synthesized netlist, with eight threads.
 
 * The first clean route used the stage scripts of commit ``ea21595``, which
   took every pair of chained repair buffers out after a setup repair.
-* The layout of record used the scripts of the commit that carries this
-  record, which take out only chains of four or more. At global route that
+* The layout of record used the scripts of commit ``0c28511``, which take
+  out only chains of four or more. At global route that
   left -0.525 ns against -0.822 ns on the same clock-tree database.
 
 Both global routes ended without overflow, and both detailed routes without
@@ -99,6 +99,15 @@ ended without markers, but the sign-off routing check then found 72 clock
 nets open and 148 minimum-area misses on Metal4 and Metal5, all on nets of
 the double-width rule that the incremental route had rewired. The ECO's
 result was therefore not used.
+
+Two trials on the clock-tree database of the layout of record, judged at
+global route, point at the next step. repair_design with a 30% margin on
+slew and capacitance, still on placement parasitics, inserted 415 buffers
+in 403 nets (22 in 23 nets without the margin), and the global route's
+parasitics then showed 215 slew and 1 capacitance violators against 304
+and 25. repair_design on global-route parasitics was stopped after 20
+minutes, in which it had legalized the placement nine times and added 28
+buffers.
 
 Own checks on the layout of record
 ----------------------------------

@@ -19,8 +19,9 @@ TopMetal1 shown.
 
 The design is **not signed off**. The figures below come from the full
 `signoff run` on the layout of record, built by `make` from the scripts of
-the commit that carries this README, and from the project's own checks on
-the same layout. The landing checks (`bash .ci/run`) pass on that commit.
+commit `0c28511`, and from the project's own checks on the same layout.
+Later commits change only documents and `runs/`. The landing checks
+(`bash .ci/run`) pass on a fresh clone of `0c28511`.
 
 RTL freeze is at commit `6a1339e` (three search rows, 51 elements). The
 outline fixed with it is a core of 2,889.60 x 1,927.80 um (52.0% at 3:2)
