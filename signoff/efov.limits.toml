@@ -74,3 +74,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 36000
+
+# outline fixed at RTL freeze: die 2,949.60 x 1,950.48 um around a core of
+# 2,889.60 x 1,927.80 um (52% starting utilization, 3:2)
+[[goal]]
+figure = "die_area_um2"
+min = 5753000
+max = 5753300
