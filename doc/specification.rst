@@ -78,7 +78,7 @@ The sequencer ``u_ctrl`` runs one frame at a time through these steps.
    * - warp
      - ``u_warp``
      - the footprint, one mosaic word every two cycles
-     - about 7,600 at the angle limit, at most 9,300
+     - about 7,600 at the angle limit, at most 9,400
    * - done
      - ``u_ctrl``
      - post-warp window advance, ``irq``, frame count
@@ -138,7 +138,7 @@ takes 256 cycles, and the compare of the last group drains in 256 more.
 The move column allows one forced window move, and the warp column is its
 figure at the angle limit. Each further column adds 640 cycles, and a
 ``tile_ready`` held low adds its own time. With three rows, a warp at its
-worst-case bound (9,300 cycles) together with a forced move would exceed
+worst-case bound (9,400 cycles) together with a forced move would exceed
 36,000 cycles. With two rows
 the search alone would take 36,864 cycles, so ``SEARCH_ROWS`` is 3, 4 or 5.
 
@@ -458,8 +458,10 @@ frame banks.
 On a row ``v``, the covered pixels lie where ``0 <= xf < 127 2^16``, a
 range of at most 132 pixels, so the warp visits at most 18 words, or 36
 groups, a row. A group with no covered pixel takes one cycle and reads no
-frame bank. The warp therefore takes at most 128 x 36 x 2 = 9,216 cycles
-and a few cycles a row to refill its pipeline. At the angle limit about 74%
+frame bank. The warp therefore takes at most 128 x 36 x 2 = 9,216 cycles,
+a few cycles a row to refill its pipeline, and about 50 to 120 cycles
+before the first row, while the row stepping forms the window offsets and
+products at two cycles a step. At the angle limit about 74%
 of the covered groups take two cycles, which gives about 7,600 cycles.
 
 Mosaic manager
@@ -644,11 +646,32 @@ Search rows
 -----------
 
 ``SEARCH_ROWS`` is a parameter of the RTL, 3, 4 or 5, chosen after the first
-synthesis as the value whose placed cell count comes nearest 32,000. The
-count includes the SRAM interface: about 1,400 macro input pins whose hold
-time (up to 1.1 ns at the slow corner) needs delay cells or an earlier macro
-clock, and the tie cells of about 1,400 BIST pins. The counts and the choice
-are recorded in the runs table.
+synthesis as the allowed value whose placed cell count comes nearest the
+first estimate of 32,000. The count includes the SRAM interface: about
+1,400 macro input pins whose hold time (up to 1.1 ns at the slow corner)
+needs delay cells or an earlier macro clock, and the tie cells of about
+1,400 BIST pins.
+
+The trial synthesis gave 49,521 cells at three rows, 53,076 at four and
+56,631 at five, without the mapper's buffers, so every allowed value lies
+far above the first estimate. The warp (about 15,000 cells) and the fit
+(about 9,000) are larger than that estimate assumed. Three rows is also the
+smallest count that meets the frame limit, so ``SEARCH_ROWS`` is 3 (51
+elements), and the planned size is corrected to about 61,000 placed cells,
+the trial's count once repair, ties, hold cells and the clock tree are in.
+The size is neither padded nor cut to reach the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cells
+   * - first estimate, before synthesis
+     - about 32,000 placed
+   * - trial synthesis, three rows, without buffers
+     - 49,521
+   * - planned size, three rows, placed
+     - about 61,000
 
 Floorplan
 ---------
@@ -687,6 +710,12 @@ from the synthesized netlist, with each flop counted as its scan twin.
 The die adds the routing corridor of 49.92 um on the west side, 10.08 um on
 the east side and 11.34 um on the north and south sides. A later change of
 the RTL needs a reason from a report, a review or a failing test.
+
+The warp's row stepping was changed after freeze, because the sign-off of
+the layout of commit ``0c28511`` missed setup at the slow corner by
+0.044 ns on 16 endpoints of its accumulators. Every step of it now takes two
+cycles, with the low 14 bits of each sum added in the first cycle and the
+high bits in the second.
 
 The macros stand in two columns at the west and east core edges, with the
 logic between them. Each column is built of facing pairs: the upper macro

@@ -41,6 +41,13 @@ module efov_warp_rows (
   logic [4:0] count;
   logic [6:0] row;
 
+  // Every step after IDLE takes two cycles, the low 14 bits of its sums in the first and the high
+  // bits in the second, so no carry runs over more than half the accumulator in one cycle.
+  logic half;
+  logic step_done;
+
+  assign step_done = half || state == IDLE || state == FINISH;
+
   // first window word whose last pixel has xf >= 0, 32 when there is none
   logic [5:0] word_first;
 
@@ -72,16 +79,40 @@ module efov_warp_rows (
   assign clamped_u = clamp_offset(acc_x[21:0], row_xf[12:0]);
   assign clamped_v = clamp_offset(acc_y[21:0], row_yf[12:0]);
 
-  // a window that the frame cannot reach stays out of reach after the clamp
-  function automatic logic signed [PW-1:0] clamp_base(input logic signed [38:0] value,
-                                                      input int              low,
-                                                      input int              high);
-    if (value > 39'(high))
-      return PW'(high);
-    else if (value < 39'(low))
-      return PW'(low);
+  // A window that the frame cannot reach stays out of reach after the clamp. The comparisons are
+  // registered in the first cycle of BASE, to keep the 39-bit compare off the accumulator load.
+  localparam logic signed [38:0] BASE_HIGH = 39'((1 << 24) - (1 << 22));
+  localparam logic signed [38:0] BASE_LOW_X = 39'(-(1 << 25) - (1 << 22));
+  localparam logic signed [38:0] BASE_LOW_Y = 39'(-(1 << 24) - (1 << 22));
+
+  logic signed [38:0] product_x;
+  logic signed [38:0] product_y;
+  logic above_x;
+  logic below_x;
+  logic above_y;
+  logic below_y;
+
+  assign product_x = {acc_x, row_xf[18:8]};
+  assign product_y = {acc_y, row_yf[18:8]};
+
+  always_ff @(posedge clk) begin
+    above_x <= product_x > BASE_HIGH;
+    below_x <= product_x < BASE_LOW_X;
+    above_y <= product_y > BASE_HIGH;
+    below_y <= product_y < BASE_LOW_Y;
+  end
+
+  // clamped product plus 2^22, which only touches the top six bits
+  function automatic logic signed [PW-1:0] offset_base(input logic signed [38:0] value,
+                                                       input logic              above,
+                                                       input logic              below,
+                                                       input logic signed [38:0] low);
+    if (above)
+      return PW'(BASE_HIGH + 39'(1 << 22));
+    else if (below)
+      return PW'(low + 39'(1 << 22));
     else
-      return value[PW-1:0];
+      return {value[27:22] + 6'd1, value[21:0]};
   endfunction
 
   // products, least significant bit first
@@ -113,14 +144,23 @@ module efov_warp_rows (
   logic signed [PW-1:0] sum_x;
   logic signed [PW-1:0] sum_y;
 
-  assign sum_x = x_a + x_b + x_c + x_k;
-  assign sum_y = y_a + y_b + y_c + y_k;
+  // low halves with their carries, held for the second cycle
+  logic [15:0] low_sum_x;
+  logic [15:0] low_sum_y;
+  logic [15:0] low_x;
+  logic [15:0] low_y;
 
-  logic signed [PW-1:0] base_x;
-  logic signed [PW-1:0] base_y;
+  assign low_sum_x = 16'(x_a[13:0]) + 16'(x_b[13:0]) + 16'(x_c[13:0]) + 16'(x_k[13:0]);
+  assign low_sum_y = 16'(y_a[13:0]) + 16'(y_b[13:0]) + 16'(y_c[13:0]) + 16'(y_k[13:0]);
 
-  assign base_x = clamp_base({acc_x[27:0], row_xf[18:8]}, -(1 << 25) - (1 << 22), (1 << 24) - (1 << 22));
-  assign base_y = clamp_base({acc_y[27:0], row_yf[18:8]}, -(1 << 24) - (1 << 22), (1 << 24) - (1 << 22));
+  always_ff @(posedge clk)
+    if (!half) begin
+      low_x <= low_sum_x;
+      low_y <= low_sum_y;
+    end
+
+  assign sum_x = {x_a[27:14] + x_b[27:14] + x_c[27:14] + x_k[27:14] + 14'(low_x[15:14]), low_x[13:0]};
+  assign sum_y = {y_a[27:14] + y_b[27:14] + y_c[27:14] + y_k[27:14] + 14'(low_y[15:14]), low_y[13:0]};
 
   always_comb begin
     x_a = acc_x;
@@ -149,12 +189,6 @@ module efov_warp_rows (
         y_b = sign_step ? ~c_times_v : c_times_v;
         y_c = sign_step ? s_times_u : ~s_times_u;
         y_k = PW'(1);
-      end
-      BASE: begin
-        x_a = base_x;
-        x_k = PW'(1 << 22);
-        y_a = base_y;
-        y_k = PW'(1 << 22);
       end
       INIT: begin
         x_b = c_wide <<< 3;
@@ -193,6 +227,7 @@ module efov_warp_rows (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
+      half <= 1'b0;
       count <= '0;
       row <= '0;
       word_first <= '0;
@@ -200,120 +235,123 @@ module efov_warp_rows (
     end else begin
       if (row_take)
         row_valid <= 1'b0;
-      case (state)
-        IDLE,
-        FINISH: begin
-          if (start) begin
-            state <= LOAD;
-            row_valid <= 1'b0;
+      half <= !step_done;
+      if (step_done)
+        case (state)
+          IDLE,
+          FINISH: begin
+            if (start) begin
+              state <= LOAD;
+              row_valid <= 1'b0;
+            end
           end
-        end
-        LOAD:
-          state <= OFFSET;
-        OFFSET:
-          state <= CLAMP;
-        CLAMP: begin
-          state <= MULTIPLY;
-          count <= '0;
-        end
-        MULTIPLY: begin
-          count <= count + 5'd1;
-          if (sign_step)
-            state <= BASE;
-        end
-        BASE:
-          state <= INIT;
-        INIT: begin
-          state <= SEEK;
-          word_first <= '0;
-          row <= '0;
-        end
-        SEEK: begin
-          if (word_step)
-            word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
-          else
-            state <= EMIT;
-        end
-        EMIT: begin
-          if (row_empty || !row_valid) begin
-            if (!row_empty)
-              row_valid <= 1'b1;
-            if (row == 7'd127)
-              state <= FINISH;
+          LOAD:
+            state <= OFFSET;
+          OFFSET:
+            state <= CLAMP;
+          CLAMP: begin
+            state <= MULTIPLY;
+            count <= '0;
+          end
+          MULTIPLY: begin
+            count <= count + 5'd1;
+            if (sign_step)
+              state <= BASE;
+          end
+          BASE:
+            state <= INIT;
+          INIT: begin
+            state <= SEEK;
+            word_first <= '0;
+            row <= '0;
+          end
+          SEEK: begin
+            if (word_step)
+              word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
             else
-              state <= STEP;
+              state <= EMIT;
           end
-        end
-        STEP: begin
-          state <= ADJUST;
-          row <= row + 7'd1;
-        end
-        ADJUST: begin
-          state <= EMIT;
-          if (word_step)
-            word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
-        end
-        default:
-          state <= IDLE;
-      endcase
+          EMIT: begin
+            if (row_empty || !row_valid) begin
+              if (!row_empty)
+                row_valid <= 1'b1;
+              if (row == 7'd127)
+                state <= FINISH;
+              else
+                state <= STEP;
+            end
+          end
+          STEP: begin
+            state <= ADJUST;
+            row <= row + 7'd1;
+          end
+          ADJUST: begin
+            state <= EMIT;
+            if (word_step)
+              word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
+          end
+          default:
+            state <= IDLE;
+        endcase
     end
 
   assign rows_done = state == FINISH && !row_valid;
 
   // datapath
   always_ff @(posedge clk)
-    case (state)
-      LOAD: begin
-        acc_x <= PW'(transform_x[31:13]);
-        acc_y <= PW'(transform_y[31:13]);
-        row_xf <= PW'(transform_x[12:0]);
-        row_yf <= PW'(transform_y[12:0]);
-      end
-      OFFSET: begin
-        acc_x <= sum_x;
-        acc_y <= sum_y;
-        row_xf <= PW'(13'd0 - row_xf[12:0]);
-        row_yf <= PW'(13'd0 - row_yf[12:0]);
-      end
-      CLAMP: begin
-        acc_x <= '0;
-        acc_y <= '0;
-        row_xf <= PW'(clamped_u);
-        row_yf <= PW'(clamped_v);
-      end
-      MULTIPLY: begin
-        acc_x <= sum_x >>> 1;
-        acc_y <= sum_y >>> 1;
-        row_xf <= PW'({sum_x[0], row_xf[18:1]});
-        row_yf <= PW'({sum_y[0], row_yf[18:1]});
-      end
-      BASE: begin
-        acc_x <= sum_x;
-        acc_y <= sum_y;
-      end
-      INIT:
-        acc_x <= sum_x;
-      SEEK,
-      ADJUST: begin
-        if (word_step) begin
+    if (step_done)
+      case (state)
+        LOAD: begin
+          acc_x <= PW'(transform_x[31:13]);
+          acc_y <= PW'(transform_y[31:13]);
+          row_xf <= PW'(transform_x[12:0]);
+          row_yf <= PW'(transform_y[12:0]);
+        end
+        OFFSET: begin
+          acc_x <= sum_x;
+          acc_y <= sum_y;
+          row_xf <= PW'(13'd0 - row_xf[12:0]);
+          row_yf <= PW'(13'd0 - row_yf[12:0]);
+        end
+        CLAMP: begin
+          acc_x <= '0;
+          acc_y <= '0;
+          row_xf <= PW'(clamped_u);
+          row_yf <= PW'(clamped_v);
+        end
+        MULTIPLY: begin
+          acc_x <= sum_x >>> 1;
+          acc_y <= sum_y >>> 1;
+          row_xf <= PW'({sum_x[0], row_xf[18:1]});
+          row_yf <= PW'({sum_y[0], row_yf[18:1]});
+        end
+        BASE: begin
+          acc_x <= offset_base(product_x, above_x, below_x, BASE_LOW_X);
+          acc_y <= offset_base(product_y, above_y, below_y, BASE_LOW_Y);
+        end
+        INIT:
+          acc_x <= sum_x;
+        SEEK,
+        ADJUST: begin
+          if (word_step) begin
+            acc_x <= sum_x;
+            acc_y <= sum_y;
+          end
+        end
+        EMIT: begin
+          if (!row_empty && !row_valid) begin
+            row_index <= row;
+            row_first <= word_first[4:0];
+            row_xf <= sum_x;
+            row_yf <= acc_y;
+          end
+        end
+        STEP: begin
           acc_x <= sum_x;
           acc_y <= sum_y;
         end
-      end
-      EMIT: begin
-        if (!row_empty && !row_valid) begin
-          row_index <= row;
-          row_first <= word_first[4:0];
-          row_xf <= sum_x;
-          row_yf <= acc_y;
+        default: begin
         end
-      end
-      STEP: begin
-        acc_x <= sum_x;
-        acc_y <= sum_y;
-      end
-      default: begin
-      end
-    endcase
+      endcase
 
 endmodule

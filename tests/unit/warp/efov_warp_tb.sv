@@ -4,7 +4,7 @@ module efov_warp_tb;
 
   localparam int MAX_CASES = 32;
   localparam int WATCHDOG = 20000;
-  localparam int CYCLE_LIMIT = 9300;
+  localparam int CYCLE_LIMIT = 9400;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
