@@ -272,6 +272,31 @@ to ``reg_clk`` may still raise ``reg_ack`` in one of the first three
 edge after the assertion. A write that had reached the core has been
 performed, unless ``rst_n`` then returned the register to its reset value.
 
+A ``reg_req`` that is raised while a reset is asserted and held over its
+release gets ``reg_ack`` within the following window, counted in rising
+``reg_clk`` edges after the release, with both clocks at their nominal
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released
+     - earliest edge
+     - latest edge
+   * - ``rst_n`` alone
+     - 7
+     - 11
+   * - ``reg_rst_n`` alone, or both together
+     - 9
+     - 11
+
+Before the request is taken, the release passes the reset synchronizer of
+its own domain and the synchronizer into the other domain. The request and
+its acknowledge then cross between the clocks once each. The edge within
+the window depends on the phase of the two clocks and on how soon each
+synchronizer resolves, which is why the latency is given as a window and
+not as one edge.
+
 Registers
 ---------
 
@@ -386,6 +411,13 @@ field is above its range. With the reset transform, frame pixel
 ``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
 ``FIT_STATUS`` are written by the fit step of every frame (zero motion and
 ``skipped`` on a first frame).
+
+``FRAME_CYCLES`` does not depend on the pace of the input beats or on how
+long the block waited before a frame. The units that work on a frame after
+its last beat are clocked only while the frame sequence uses them, so the
+same frames, register writes and commands after a core reset give the same
+``FRAME_CYCLES`` frame by frame. This holds while ``tile_ready`` lets each
+pending column stream out before the next search ends.
 
 Requests that meet
 ------------------

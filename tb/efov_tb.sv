@@ -378,6 +378,47 @@ module efov_tb;
       fail($sformatf("%s: register %02h reads %s, expected %s", what, address, hex32(value), hex32(expected)));
   endtask
 
+  // a read raised inside a reset and held over its release
+  localparam int HELD_ACK_EARLIEST_CORE = 7;
+  localparam int HELD_ACK_EARLIEST = 9;
+  localparam int HELD_ACK_LATEST = 11;
+
+  task automatic check_held_request(input bit core, input bit register_side);
+    int earliest = (core && !register_side) ? HELD_ACK_EARLIEST_CORE : HELD_ACK_EARLIEST;
+    int edges = 0;
+    string what = core ? (register_side ? "both resets" : "rst_n") : "reg_rst_n";
+
+    reg_lock();
+    fork
+      apply_reset(core, register_side, RESET_NS);
+      begin
+        #(RESET_NS / 2.0);
+        reg_we = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_wdata = $urandom;
+        reg_req = 1'b1;
+      end
+    join
+
+    while (edges <= HELD_ACK_LATEST && reg_ack !== 1'b1) begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+    end
+    if (edges < earliest || edges > HELD_ACK_LATEST)
+      fail($sformatf("read held over the release of %s: reg_ack on reg_clk edge %0d, expected %0d to %0d", what,
+                     edges, earliest, HELD_ACK_LATEST));
+    else
+      note($sformatf("read held over the release of %s: reg_ack on reg_clk edge %0d", what, edges));
+    if (reg_ack === 1'b1 && reg_rdata !== ID_VALUE)
+      fail($sformatf("read held over the release of %s returned %s", what, hex32(reg_rdata)));
+
+    reg_req = 1'b0;
+    for (int waited = 0; waited < reg_timeout_cycles && reg_ack !== 1'b0; waited++)
+      @(negedge reg_clk);
+    reg_unlock();
+  endtask
+
   // four-phase rules at the port
   logic ack_q = 1'b0;
   logic req_q = 1'b0;
@@ -1657,6 +1698,8 @@ module efov_tb;
     run_case(0);
   endtask
 
+  localparam int IRQ_EXTRA_WAIT = 53;
+
   // irq left set across frames, then clears aimed at the done
   task automatic test_irq();
     int falls;
@@ -1672,15 +1715,25 @@ module efov_tb;
     predicted_cycles = frame_cycles_seen;
     reg_write(ADDR_IRQ_STATUS, IRQ_FRAME_DONE);
 
+    // The same frames again, after a longer wait and with gaps in the input. The units that work on a
+    // frame after its last beat are not clocked while the block waits or takes in beats, so every
+    // frame must take exactly as long as before.
     option_clear_irq = 1'b1;
     irq_marks_done = 1'b1;
     option_targeted_clear = 1'b1;
     clear_shift = '{0, 0, 1, -1, 0};
-    start_case("slow");
+    source_gap_percent = 10;
+    reset_block(RESET_NS);
+    wait_cycles(IRQ_EXTRA_WAIT);
+    begin_case("slow");
     run_case(0);
+    if (frame_cycles_seen.size() != predicted_cycles.size())
+      fail($sformatf("%0d frames done on the second pass, %0d on the first", frame_cycles_seen.size(),
+                     predicted_cycles.size()));
     foreach (predicted_cycles[i])
       if (i < frame_cycles_seen.size() && predicted_cycles[i] != frame_cycles_seen[i])
-        note($sformatf("frame %0d took %0d cycles, %0d before", i + 1, frame_cycles_seen[i], predicted_cycles[i]));
+        fail($sformatf("frame %0d took %0d cycles with another input pace, %0d before", i + 1, frame_cycles_seen[i],
+                       predicted_cycles[i]));
     if (exact_hits == 0 && reg_period_ns == 2.0 * clk_period_ns)
       fail("no clear met a frame_done in its own cycle");
     else if (exact_hits == 0)
@@ -1716,6 +1769,11 @@ module efov_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int delay = 0; delay <= transfer_edges + 1; delay++)
         reset_in_transfer(kind, delay);
+
+    // a read held over each reset alone
+    check_held_request(1'b1, 1'b0);
+    wait_cycles(MOSAIC_CLEAR_CYCLES + 100);
+    check_held_request(1'b0, 1'b1);
 
     // rst_n during frame input, with a read in flight
     load_case("sweep");
@@ -1805,7 +1863,7 @@ module efov_tb;
       end
     join_none
     check_release_latency();
-    apply_reset(1'b1, 1'b1, 200.0);
+    check_held_request(1'b1, 1'b1);
     out_of_reset = 1'b1;
     case (test_name)
       "workload":
