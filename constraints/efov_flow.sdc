@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] efov_func.sdc]
 # the flow times shift paths as well, so that the chains get hold repair: scan_en and test_mode stay free
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports {scan_in[*]}]
 
 # scan ports at a quarter of the period, as in shift; chain 7 holds the reg_clk flops
 set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -13,8 +13,6 @@ source [file join $constraints_dir efov_grade.sdc]
 
 # mission mode holds the test controls low: clock gates follow their enables, reset synchronizers are in use
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# the chip holds the scan inputs low in mission mode, so the chains carry no data
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # drive and load at every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -45,6 +43,13 @@ set_input_delay {*}$port_outside -max 9.0 $register_inputs
 set_input_delay {*}$port_outside -min 0.0 $register_inputs
 set_output_delay {*}$port_outside -max 9.0 $register_outputs
 set_output_delay {*}$port_outside -min 0.0 $register_outputs
+
+# scan inputs, south edge, free to toggle in mission mode; chain 7 holds the reg_clk flops
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 5.0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_input_delay {*}$port_outside -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[7]}]
 
 # request and acknowledge cross through synchronizers and the held address and data follow as
 # qualified data, so each crossing is bounded to one core period

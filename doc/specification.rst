@@ -135,6 +135,9 @@ takes 256 cycles, and the compare of the last group drains in 256 more.
      - 7,600
      - 24,844
 
+The search can end up to 15 cycles later than the table gives, because the
+compare's kernel slots turn on a free-running four-bit counter whose phase
+at the start of the search depends on how long the search clock ran before.
 The move column allows one forced window move, and the warp column is its
 figure at the angle limit. Each further column adds 640 cycles, and a
 ``tile_ready`` held low adds its own time. With three rows, a warp at its

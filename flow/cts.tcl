@@ -7,9 +7,6 @@ set units [$block getDbUnitsPerMicron]
 proc microns {value} { return [expr {double($value) / $::units}] }
 proc dbu {value} { return [expr {round($value * $::units)}] }
 
-# estimates for the tree: trunks run on Metal4 and Metal5
-set_wire_rc -clock -layer Metal4
-
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 750.0
 set fanout_limit 8
@@ -436,8 +433,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# The gates now stand at the center, away from the logic that drives their enables, which left one
+# enable net at 1.6 ns of slew, so slew and capacitance are repaired again before timing.
+repair_design -slew_margin 20 -cap_margin 20
 repair_setup 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 

@@ -6,6 +6,7 @@ read_verilog $out/synth.v
 link_design $::env(DESIGN_TOP)
 read_sdc $flow_sdc
 source $platform/setRC.tcl
+source [file join $flow_dir layer_rc.tcl]
 set_dont_use $dont_use
 
 # buffers from abc are rebuilt by repair later, with the real wire loads
@@ -84,15 +85,16 @@ foreach {side pairs} $columns {
   dict set column_height $side $height
 }
 
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
+# The outline was fixed at RTL freeze from the trial netlist (52% at 3:2, raised to hold the taller
+# macro column), so a later netlist keeps it and only its utilization moves.
+set core_width 2889.60
+set core_height 1927.80
 set tallest [tcl::mathfunc::max {*}[dict values $column_height]]
 if {$core_height < $tallest + $macro_halo} {
-  puts "floorplan: core height [format %.1f $core_height] um raised to hold the [format %.1f $tallest] um macro column"
-  set core_height [expr {$tallest + $macro_halo}]
+  error "core height $core_height um cannot hold the [format %.1f $tallest] um macro column"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "floorplan: the netlist alone would size the core at %.1f x %.1f um" \
+  [expr {sqrt($core_area * $aspect)}] [expr {$core_area / sqrt($core_area * $aspect)}]]
 
 # A routing corridor lies between the die's west edge and the west column, outside the core. Nets
 # between the west ends of two channels cannot cross the macros, which block Metal1 to Metal4.

@@ -11,70 +11,156 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# capture flops of the west column
-# Every flop that takes a frame or kernel macro's data output stands just outside the east mouth of
-# that macro's channel, where the search, the warp's crossbar and the kernel copy read it. Left to
-# itself the placer took the kernel copy's flops to the kernel channel, so frame read data crossed
-# the macros. The flops are held while the rest is placed, and legalized with it.
-set capture_density 0.6
-set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_macros {}
+# pin channels: a facing pair of macros in one column with more than 60 um between them
+set channels {}
+set stacked {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] < $middle} {
-    lappend west_macros [list $inst [[$inst getBBox] yMin]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend stacked [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
   }
 }
-set west_macros [lsort -integer -index 1 $west_macros]
-
-set held {}
-for {set index 1} {$index < [llength $west_macros]} {incr index} {
-  set lower [lindex $west_macros [expr {$index - 1}] 0]
-  set upper [lindex $west_macros $index 0]
+set stacked [lsort -integer -index 1 [lsort -integer -index 2 $stacked]]
+for {set index 1} {$index < [llength $stacked]} {incr index} {
+  lassign [lindex $stacked [expr {$index - 1}]] lower lower_x
+  lassign [lindex $stacked $index] upper upper_x
   set bottom [[$lower getBBox] yMax]
   set top [[$upper getBBox] yMin]
-  if {$top - $bottom < 60 * $units} continue
+  if {$lower_x == $upper_x && $top - $bottom > 60 * $units} {
+    lappend channels [list $lower $upper $bottom $top]
+  }
+}
 
-  set flops {}
+# rows of a channel from the given macro's pin edge inwards, with the edge's y
+proc channel_rows {channel macro} {
+  global block macro_halo
+  lassign $channel lower upper bottom top
+  set box [$macro getBBox]
+  set middle [expr {($bottom + $top) / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} continue
+    if {[$row_box xMin] > [$box xMin] + $macro_halo || [$row_box xMax] < [$box xMax]} continue
+    set center [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    if {$macro eq $lower && $center > $middle} continue
+    if {$macro eq $upper && $center < $middle} continue
+    lappend rows [list [$row_box yMin] [$row getOrient] [expr {abs($center - ($macro eq $lower ? $bottom : $top))}]]
+  }
+  return [lsort -integer -index 2 $rows]
+}
+
+# macro-side cells
+# Each macro's read-data capture flops and the last driver of each of its inputs stand in its own
+# channel next to the pin, so that no macro pin drives or is driven over more than about 100 um.
+# A flop that feeds only pins of one channel is moved there; any other input net gets a repeater
+# for each channel that it reaches. Both are held while the rest is placed, and legalized with it.
+set side_density 0.5
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_2]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set core [$block getCoreArea]
+set held {}
+set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
+
+proc snap {x} {
+  global core site_width
+  return [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+}
+
+set channel_index 0
+foreach channel $channels {
+  lassign $channel lower upper bottom top
+  incr channel_index
+
+  # read data: each capture flop in its macro's half of the channel, in the row nearest the pin
+  # that leaves it within reach of the pin's x
+  set flops 0
   foreach macro [list $lower $upper] {
+    set wanted {}
     foreach iterm [$macro getITerms] {
       if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
         if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
-          lappend flops [list [$load getInst] [lindex [pin_center $iterm] 0]]
+          lappend wanted [list [$load getInst] [lindex [pin_center $iterm] 0]]
         }
       }
     }
-  }
-  set flops [lsort -integer -decreasing -index 1 $flops]
-
-  # rows beside the mouth, from 40 um below the channel to 40 um above it
-  set mouth [expr {[[$upper getBBox] xMax] + $macro_halo}]
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $bottom - 40 * $units && [$box yMax] <= $top + 40 * $units && [$box xMin] <= $mouth + $units && [$box xMax] > $mouth} {
-      lappend rows [list [$box yMin] [$row getOrient] [[$row getSite] getWidth]]
+    set rows [channel_rows $channel $macro]
+    set row_end [lrepeat [llength $rows] [$core xMin]]
+    foreach flop [lsort -integer -index 1 $wanted] {
+      lassign $flop inst pin_x
+      set width [[$inst getMaster] getWidth]
+      set target [snap [expr {$pin_x - $width / 2}]]
+      set best {}
+      for {set index 0} {$index < [llength $rows]} {incr index} {
+        set x [expr {max($target, [lindex $row_end $index])}]
+        set cost [expr {$x - $target + [lindex $rows $index 2]}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $x] }
+      }
+      lassign $best cost index x
+      lassign [lindex $rows $index] y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lset row_end $index [snap [expr {$x + round($width / $side_density) + $site_width - 1}]]
+      lappend held $inst
+      incr flops
     }
   }
-  set rows [lsort -integer -index 0 $rows]
-  set width [[[lindex $flops 0 0] getMaster] getWidth]
-  set site [lindex $rows 0 2]
-  set pitch [expr {int(ceil($width / $capture_density / $site)) * $site}]
-  set slot 0
-  foreach flop $flops {
-    set inst [lindex $flop 0]
-    lassign [lindex $rows [expr {$slot % [llength $rows]}]] y orient
-    set x [expr {$mouth + ($slot / [llength $rows]) * $pitch}]
-    set x [expr {[$core xMin] + (($x - [$core xMin] + $site - 1) / $site) * $site}]
-    $inst setOrient $orient
-    $inst setLocation $x $y
+
+  # inputs: the pins of each net in this channel, ties and clocks aside
+  set groups {}
+  foreach macro [list $lower $upper] {
+    foreach iterm [$macro getITerms] {
+      regsub {\[.*} [[$iterm getMTerm] getName] {} pin
+      set net [$iterm getNet]
+      if {$pin ni $input_pins || $net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      dict lappend groups [$net getName] $iterm
+    }
+  }
+  set moved 0
+  set added 0
+  dict for {name pins} $groups {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [pin_center $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {min(max($y / [llength $pins], $bottom + $macro_halo), $top - $macro_halo - [$site getHeight])}]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && $loads == [llength $pins]
+        && [[$driver getInst] getPlacementStatus] ne "FIRM"} {
+      set inst [$driver getInst]
+      incr moved
+    } else {
+      set inst [odb::dbInst_create $block $repeater_master channel${channel_index}_repeater_$added]
+      set output [odb::dbNet_create $block channel${channel_index}_repeater_net_$added]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $output
+      incr added
+    }
+    set row_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+    $inst setLocation [snap [expr {$x - [[$inst getMaster] getWidth] / 2}]] $row_y
     $inst setPlacementStatus FIRM
     lappend held $inst
-    incr slot
   }
-  puts "global_place: [llength $flops] capture flops beside the mouth of the [$upper getName] channel, [expr {($slot + [llength $rows] - 1) / [llength $rows]}] columns"
+  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters"
 }
+global_connect
 
 # the placer's routability estimate uses the same layer adjustment as a first global route
 set_global_routing_layer_adjustment Metal2-Metal5 0.3

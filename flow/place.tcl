@@ -4,7 +4,7 @@ estimate_parasitics -placement
 
 # a buffer at every port, then slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 repair_setup 0.1 -max_utilization 70
 

@@ -5,10 +5,11 @@ load_stage cts
 # trunks on Metal4 and Metal5 (the router counts every clock net without a register pin as a trunk)
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# global route: Metal2 and Metal3 held back less than usual, since the SRAM pin channels route out on them
-# and overflowed at their mouths with 0.65 and 0.5
+# Global route: Metal2 and Metal3 held back less than usual, since the SRAM pin channels route out on them
+# and overflowed at their mouths with 0.65 and 0.5. With the capture flops in the channels every read-data
+# net leaves through a mouth on Metal3 or Metal5, and 0.3 on Metal3 overflowed there by one track.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -23,16 +24,18 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 # slew and capacitance on placement parasitics: with global-route parasitics repair_design legalized
 # the placement after every few buffers, a minute each time
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion {*}$iterations
 
 # timing on global-route parasitics
+# The hold margin covers the fast corner's extraction, whose capacitance is 12% under the flow's
+# estimate: the layout of record missed hold by 5 ps at a margin of 50 ps.
 estimate_parasitics -global_routing
 repair_setup 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion {*}$iterations
@@ -52,8 +55,14 @@ save_stage global_route
 set route_args [list \
   -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode {*}$congestion
+# The sign-off counted a net at 228 that the router's own check passed, so every round repairs with a
+# margin, and the router runs again only where diodes were added.
+for {set round 0} {$round < 3} {incr round} {
+  set cells [llength [[ord::get_db_block] getInsts]]
+  repair_antennas $antenna_diode -ratio_margin 20 {*}$congestion
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+  puts "route: antenna round $round, $added diodes"
+  if {!$added} break
   detailed_route {*}$route_args
 }
 check_antennas -report_file $out/antenna.rpt

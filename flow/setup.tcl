@@ -28,10 +28,11 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set flow_sdc [file join $flow_dir .. constraints efov_flow.sdc]
 
 proc load_stage {stage} {
-  global out flow_sdc platform dont_use
+  global out flow_sdc platform dont_use flow_dir
   read_db $out/$stage.odb
   read_sdc $flow_sdc
   source $platform/setRC.tcl
+  source [file join $flow_dir layer_rc.tcl]
   set_dont_use $dont_use
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
@@ -77,8 +78,9 @@ proc remove_buffer_chains {} {
   }
 }
 
+# Buffer removal is off because it would take out the macros' channel repeaters, which carry no logic.
 proc repair_setup {margin args} {
-  repair_timing -setup -setup_margin $margin {*}$args
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal {*}$args
   remove_buffer_chains
-  repair_timing -setup -setup_margin $margin -skip_buffering {*}$args
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal {*}$args
 }

@@ -19,6 +19,12 @@ sdc = ["constraints/efov_func.sdc"]
 name = "shift"
 sdc = ["constraints/efov_shift.sdc"]
 
+# scan inputs in mission mode, which the chip may leave toggling: half a core period outside
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
