@@ -717,8 +717,10 @@ the RTL needs a reason from a report, a review or a failing test.
 The warp's row stepping was changed after freeze, because the sign-off of
 the layout of commit ``0c28511`` missed setup at the slow corner by
 0.044 ns on 16 endpoints of its accumulators. Every step of it now takes two
-cycles, with the low 14 bits of each sum added in the first cycle and the
-high bits in the second.
+cycles. Both 14-bit halves of each sum are added in the first cycle, the high
+half once for each carry that the low half can give, and the second cycle
+picks one. The decode of the step and the selects of its operands are
+registered a cycle ahead, from the next state.
 
 The macros stand in two columns at the west and east core edges, with the
 logic between them. Each column is built of facing pairs: the upper macro

@@ -142,10 +142,12 @@ foreach inst [dict values $macros] {
 }
 
 # keep-outs: no rows under a macro and its halo, nothing between back-to-back macros, and a
-# density cap in the pin channels so that the capture flops stay clear of the pin escapes. The
-# cap is a soft blockage, which global placement obeys and the legalizer ignores: the legalizer
-# treats any other blockage as hard and fails on the cells in the channels (DPL-0036), and
-# create_blockage -soft with -max_density leaves the blockage hard.
+# density cap in the pin channels. The channels' own cells (capture flops and input repeaters) are
+# placed there by script, and the cap keeps other logic out: a mosaic write-data driver that the
+# placer put in one channel fed the other over 2.4 mm around the macro, since the channels end
+# at the core edge. The cap is a soft blockage, which global placement obeys and the legalizer
+# ignores: the legalizer treats any other blockage as hard and fails on the cells in the channels
+# (DPL-0036), and create_blockage -soft with -max_density leaves the blockage hard.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {side pairs} $columns {
   for {set index 1} {$index < [llength $pairs]} {incr index} {
@@ -162,7 +164,7 @@ foreach {name channel_box} $channels {
   set cap [odb::dbBlockage_create $block [expr {round($x1 * $units)}] [expr {round(($y1 + $macro_halo) * $units)}] \
                                          [expr {round($x2 * $units)}] [expr {round(($y2 - $macro_halo) * $units)}]]
   $cap setSoft
-  $cap setMaxDensity 40
+  $cap setMaxDensity 20
 }
 
 # ties: synthesis leaves one of each kind, so each is split into ties of at most eight loads,

@@ -152,7 +152,8 @@ module efov_warp_blend (
   logic [1:0]       landed_bank;
   logic [63:0]      landed_word;
   logic [63:0]      old_held;
-  logic [63:0]      old_word;
+  logic             take_lower;
+  logic [3:0]       take_captured;
 
   always_ff @(posedge clk)
     captured <= mosaic_rdata;
@@ -179,8 +180,21 @@ module efov_warp_blend (
       old_held <= landed_word;
 
   // When no hold came between, the first half of a word arrives two cycles after its read and
-  // takes the word straight from the capture flops.
-  assign old_word = !term_half && landed ? landed_word : old_held;
+  // takes the word straight from the capture flops. Its byte selects are registered a cycle ahead
+  // from the next term_half, landed and landed_bank, to keep their decode off the blend.
+  logic next_term_half;
+
+  assign next_term_half = run ? vertical_half : term_half;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_lower <= 1'b1;
+      take_captured <= '0;
+    end else begin
+      take_lower <= !next_term_half && !landing;
+      for (int b = 0; b < 4; b++)
+        take_captured[b] <= !next_term_half && landing && landing_bank == 2'(b);
+    end
 
   // blend as (64 old + 32 + alpha (val - old)) >> 6, unsigned as above
   logic [3:0][7:0]  old_byte;
@@ -192,7 +206,12 @@ module efov_warp_blend (
   logic [3:0][7:0]  fill;
 
   for (genvar j = 0; j < 4; j++) begin : g_mix
-    assign old_byte[j] = term_half ? old_word[32 + 8 * j +: 8] : old_word[8 * j +: 8];
+    assign old_byte[j] = ({8{term_half}} & old_held[32 + 8 * j +: 8])
+                       | ({8{take_lower}} & old_held[8 * j +: 8])
+                       | ({8{take_captured[0]}} & captured[0][8 * j +: 8])
+                       | ({8{take_captured[1]}} & captured[1][8 * j +: 8])
+                       | ({8{take_captured[2]}} & captured[2][8 * j +: 8])
+                       | ({8{take_captured[3]}} & captured[3][8 * j +: 8]);
     assign difference[j] = {1'b1, term_value[j]} - {1'b0, old_byte[j]};
     assign product[j] = term_alpha[j][6] ? 14'({difference[j], 6'd0}) : 14'(difference[j] * term_alpha[j][5:0]);
     assign total[j] = {old_byte[j], 6'd32} + product[j] - 14'({term_alpha[j], 8'd0});

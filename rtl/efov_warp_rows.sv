@@ -38,11 +38,13 @@ module efov_warp_rows (
   } state_t;
 
   state_t     state;
+  state_t     next_state;
   logic [4:0] count;
   logic [6:0] row;
 
-  // Every step after IDLE takes two cycles, the low 14 bits of its sums in the first and the high
-  // bits in the second, so no carry runs over more than half the accumulator in one cycle.
+  // Every step after IDLE takes two cycles. Both 14-bit halves of its sums are added in the first,
+  // the high half once for each carry that the low half can give (0, 1 or 2), and the second cycle
+  // only picks one, so no carry runs over more than half the accumulator in one cycle.
   logic half;
   logic step_done;
 
@@ -127,11 +129,28 @@ module efov_warp_rows (
 
   assign bit_u = row_xf[0];
   assign bit_v = row_yf[0];
-  assign sign_step = count == 5'd18;
   assign c_times_u = bit_u ? c_wide : '0;
   assign s_times_v = bit_v ? s_wide : '0;
   assign c_times_v = bit_v ? c_wide : '0;
   assign s_times_u = bit_u ? s_wide : '0;
+
+  // The step decode and the operand selects are registered from the next state, so that they come
+  // straight from flops in the first cycle of a step.
+  logic next_sign_step;
+  logic at_offset;
+  logic add_multiply;
+  logic sub_multiply;
+  logic at_init;
+  logic at_emit;
+  logic at_step;
+  logic add_c_eight;
+  logic sub_c_eight;
+  logic add_s_eight;
+  logic sub_s_eight;
+
+  // fraction of the transform is zero, registered with it to keep the zero test off the adder
+  logic zero_fraction_x;
+  logic zero_fraction_y;
 
   logic signed [PW-1:0] x_a;
   logic signed [PW-1:0] x_b;
@@ -144,11 +163,13 @@ module efov_warp_rows (
   logic signed [PW-1:0] sum_x;
   logic signed [PW-1:0] sum_y;
 
-  // low halves with their carries, held for the second cycle
+  // low halves with their carries and high halves for each carry, held for the second cycle
   logic [15:0] low_sum_x;
   logic [15:0] low_sum_y;
   logic [15:0] low_x;
   logic [15:0] low_y;
+  logic [2:0][13:0] high_x;
+  logic [2:0][13:0] high_y;
 
   assign low_sum_x = 16'(x_a[13:0]) + 16'(x_b[13:0]) + 16'(x_c[13:0]) + 16'(x_k[13:0]);
   assign low_sum_y = 16'(y_a[13:0]) + 16'(y_b[13:0]) + 16'(y_c[13:0]) + 16'(y_k[13:0]);
@@ -157,64 +178,51 @@ module efov_warp_rows (
     if (!half) begin
       low_x <= low_sum_x;
       low_y <= low_sum_y;
+      for (int carry = 0; carry < 3; carry++) begin
+        high_x[carry] <= 14'(carry) + x_a[27:14] + x_b[27:14] + x_c[27:14] + x_k[27:14];
+        high_y[carry] <= 14'(carry) + y_a[27:14] + y_b[27:14] + y_c[27:14] + y_k[27:14];
+      end
     end
 
-  assign sum_x = {x_a[27:14] + x_b[27:14] + x_c[27:14] + x_k[27:14] + 14'(low_x[15:14]), low_x[13:0]};
-  assign sum_y = {y_a[27:14] + y_b[27:14] + y_c[27:14] + y_k[27:14] + 14'(low_y[15:14]), low_y[13:0]};
+  // three low terms below 2^14 and x_k, y_k below 4 carry at most 2
+  assign sum_x = {low_x[15] ? high_x[2] : high_x[low_x[14]], low_x[13:0]};
+  assign sum_y = {low_y[15] ? high_y[2] : high_y[low_y[14]], low_y[13:0]};
 
-  always_comb begin
-    x_a = acc_x;
-    x_b = '0;
-    x_c = '0;
-    x_k = '0;
-    y_a = acc_y;
-    y_b = '0;
-    y_c = '0;
-    y_k = '0;
-    case (state)
-      // high halves of the offsets
-      OFFSET: begin
-        x_a = PW'(window_origin);
-        x_b = ~PW'(signed'(acc_x[18:0]));
-        x_k = PW'(row_xf[12:0] == 13'd0);
-        y_a = '0;
-        y_b = ~PW'(signed'(acc_y[18:0]));
-        y_k = PW'(row_yf[12:0] == 13'd0);
-      end
-      // the sign bit of the multiplier weighs -2^18
-      MULTIPLY: begin
-        x_b = sign_step ? ~c_times_u : c_times_u;
-        x_c = sign_step ? ~s_times_v : s_times_v;
-        x_k = sign_step ? PW'(2) : PW'(0);
-        y_b = sign_step ? ~c_times_v : c_times_v;
-        y_c = sign_step ? s_times_u : ~s_times_u;
-        y_k = PW'(1);
-      end
-      INIT: begin
-        x_b = c_wide <<< 3;
-        x_c = ~c_wide;
-        x_k = PW'(1);
-      end
-      SEEK,
-      ADJUST: begin
-        x_b = acc_x[PW-1] ? c_wide <<< 3 : ~(c_wide <<< 3);
-        x_k = acc_x[PW-1] ? PW'(0) : PW'(1);
-        y_b = acc_x[PW-1] ? ~(s_wide <<< 3) : s_wide <<< 3;
-        y_k = acc_x[PW-1] ? PW'(1) : PW'(0);
-      end
-      EMIT: begin
-        x_b = ~(c_wide <<< 3);
-        x_c = c_wide;
-        x_k = PW'(1);
-      end
-      STEP: begin
-        x_b = s_wide;
-        y_b = c_wide;
-      end
-      default: begin
-      end
-    endcase
-  end
+  // operands
+  // The step flags are one-hot, so each operand is an AND-OR of its sources. In MULTIPLY the sign
+  // bit of the multiplier weighs -2^18.
+  assign x_a = at_offset ? PW'(window_origin) : acc_x;
+
+  assign x_b = ({PW{at_offset}} & ~PW'(signed'(acc_x[18:0])))
+             | ({PW{add_multiply}} & c_times_u)
+             | ({PW{sub_multiply}} & ~c_times_u)
+             | ({PW{add_c_eight}} & (c_wide <<< 3))
+             | ({PW{sub_c_eight}} & ~(c_wide <<< 3))
+             | ({PW{at_step}} & s_wide);
+
+  assign x_c = ({PW{add_multiply}} & s_times_v)
+             | ({PW{sub_multiply}} & ~s_times_v)
+             | ({PW{at_init}} & ~c_wide)
+             | ({PW{at_emit}} & c_wide);
+
+  assign x_k = ({PW{at_offset}} & PW'(zero_fraction_x))
+             | ({PW{sub_multiply}} & PW'(2))
+             | PW'(sub_c_eight || at_init);
+
+  assign y_a = at_offset ? '0 : acc_y;
+
+  assign y_b = ({PW{at_offset}} & ~PW'(signed'(acc_y[18:0])))
+             | ({PW{add_multiply}} & c_times_v)
+             | ({PW{sub_multiply}} & ~c_times_v)
+             | ({PW{add_s_eight}} & (s_wide <<< 3))
+             | ({PW{sub_s_eight}} & ~(s_wide <<< 3))
+             | ({PW{at_step}} & c_wide);
+
+  assign y_c = ({PW{add_multiply}} & ~s_times_u)
+             | ({PW{sub_multiply}} & s_times_u);
+
+  assign y_k = ({PW{at_offset}} & PW'(zero_fraction_y))
+             | PW'(add_multiply || sub_multiply || sub_s_eight);
 
   // a row's first word moves by at most one a row, because |s| < 8 c
   logic word_step;
@@ -223,16 +231,93 @@ module efov_warp_rows (
   assign word_step = acc_x[PW-1] ? word_first != 6'd32 : !sum_x[PW-1] && word_first != 6'd0;
   assign row_empty = word_first == 6'd32 || sum_x >= FRAME_LIMIT;
 
+  // next state
+  always_comb begin
+    next_state = state;
+    if (step_done)
+      case (state)
+        IDLE,
+        FINISH: begin
+          if (start)
+            next_state = LOAD;
+        end
+        LOAD:
+          next_state = OFFSET;
+        OFFSET:
+          next_state = CLAMP;
+        CLAMP:
+          next_state = MULTIPLY;
+        MULTIPLY: begin
+          if (sign_step)
+            next_state = BASE;
+        end
+        BASE:
+          next_state = INIT;
+        INIT:
+          next_state = SEEK;
+        SEEK: begin
+          if (!word_step)
+            next_state = EMIT;
+        end
+        EMIT: begin
+          if (row_empty || !row_valid) begin
+            if (row == 7'd127)
+              next_state = FINISH;
+            else
+              next_state = STEP;
+          end
+        end
+        STEP:
+          next_state = ADJUST;
+        ADJUST:
+          next_state = EMIT;
+        default:
+          next_state = IDLE;
+      endcase
+  end
+
+  // Every step that enters or stays in SEEK or ADJUST loads acc_x with sum_x, so the sign that
+  // steers the seek there is sum_x's at the end of a step and acc_x's within one.
+  logic seeking;
+  logic seek_right;
+
+  assign seeking = next_state == SEEK || next_state == ADJUST;
+  assign seek_right = step_done ? sum_x[PW-1] : acc_x[PW-1];
+  assign next_sign_step = step_done ? state == MULTIPLY && count == 5'd17 : sign_step;
+
   // control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
+      at_offset <= 1'b0;
+      add_multiply <= 1'b0;
+      sub_multiply <= 1'b0;
+      at_init <= 1'b0;
+      at_emit <= 1'b0;
+      at_step <= 1'b0;
+      add_c_eight <= 1'b0;
+      sub_c_eight <= 1'b0;
+      add_s_eight <= 1'b0;
+      sub_s_eight <= 1'b0;
       half <= 1'b0;
       count <= '0;
+      sign_step <= 1'b0;
       row <= '0;
       word_first <= '0;
       row_valid <= 1'b0;
     end else begin
+      state <= next_state;
+      sign_step <= next_sign_step;
+      at_offset <= next_state == OFFSET;
+      add_multiply <= next_state == MULTIPLY && !next_sign_step;
+      sub_multiply <= next_state == MULTIPLY && next_sign_step;
+      at_init <= next_state == INIT;
+      at_emit <= next_state == EMIT;
+      at_step <= next_state == STEP;
+      add_c_eight <= next_state == INIT || (seeking && seek_right);
+      sub_c_eight <= next_state == EMIT || (seeking && !seek_right);
+      add_s_eight <= seeking && !seek_right;
+      sub_s_eight <= seeking && seek_right;
       if (row_take)
         row_valid <= 1'b0;
       half <= !step_done;
@@ -240,58 +325,35 @@ module efov_warp_rows (
         case (state)
           IDLE,
           FINISH: begin
-            if (start) begin
-              state <= LOAD;
+            if (start)
               row_valid <= 1'b0;
-            end
-          end
-          LOAD:
-            state <= OFFSET;
-          OFFSET:
-            state <= CLAMP;
-          CLAMP: begin
-            state <= MULTIPLY;
-            count <= '0;
           end
           MULTIPLY: begin
-            count <= count + 5'd1;
             if (sign_step)
-              state <= BASE;
+              count <= '0;
+            else
+              count <= count + 5'd1;
           end
-          BASE:
-            state <= INIT;
           INIT: begin
-            state <= SEEK;
             word_first <= '0;
             row <= '0;
           end
           SEEK: begin
             if (word_step)
               word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
-            else
-              state <= EMIT;
           end
           EMIT: begin
-            if (row_empty || !row_valid) begin
-              if (!row_empty)
-                row_valid <= 1'b1;
-              if (row == 7'd127)
-                state <= FINISH;
-              else
-                state <= STEP;
-            end
+            if (!row_empty && !row_valid)
+              row_valid <= 1'b1;
           end
-          STEP: begin
-            state <= ADJUST;
+          STEP:
             row <= row + 7'd1;
-          end
           ADJUST: begin
-            state <= EMIT;
             if (word_step)
               word_first <= acc_x[PW-1] ? word_first + 6'd1 : word_first - 6'd1;
           end
-          default:
-            state <= IDLE;
+          default: begin
+          end
         endcase
     end
 
@@ -306,6 +368,8 @@ module efov_warp_rows (
           acc_y <= PW'(transform_y[31:13]);
           row_xf <= PW'(transform_x[12:0]);
           row_yf <= PW'(transform_y[12:0]);
+          zero_fraction_x <= transform_x[12:0] == 13'd0;
+          zero_fraction_y <= transform_y[12:0] == 13'd0;
         end
         OFFSET: begin
           acc_x <= sum_x;
