@@ -98,9 +98,14 @@ model:
 
 include flow/back.mk
 
-# every stage to GDS, the whole sign-off and the project's own checks
+# every stage to GDS and the ECO round on it, then the whole sign-off, the project's own checks and the
+# hand-off views, all of the ECO's database
+SIGNOFF_RUN ?= $(ECO_OUT)
 .PHONY: signoff
-signoff: $(FLOW_OUT)/final.odb
-	signoff run signoff/efov.toml --out build/signoff/efov; status=$$?; \
-	  $(MAKE) --no-print-directory -k checks || status=1; \
+signoff: $(SIGNOFF_RUN)/final.odb
+	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov; status=$$?; \
+	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
 	  exit $$status
+
+include flow/views.mk

@@ -1,70 +1,459 @@
 Integration notes
 =================
 
-``efov`` is a flat hard block for the chip's top level. These notes give what
-the chip must provide and what it receives.
+.. |record| replace:: layout of record, commit ``0c28511``
+
+``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
+level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
+the strip west of it is a routing corridor of the block. Ten SRAM macros
+stand in a west and an east column with the logic between them. The block
+is timed at the long-life grade and is delivered as the views below. The
+functional behaviour at the ports is in :doc:`interface`.
+
+Every figure in these notes names the run it comes from. Until the release
+run replaces them, the figures are from the |record| and from its full
+sign-off run, and each table says so in its caption.
 
 Hand-off views
 --------------
 
-``make signoff`` builds the views from a clean checkout into ``build/flow/``.
+``make views`` builds the views from a finished run folder
+(``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
+(``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
+never writes into it, and it empties its own folder first. ``make signoff``
+builds the views after the sign-off and the project's own checks. Views are
+never committed.
+
+.. list-table:: Views, with their sizes from ``make views`` on the |record|
+   :header-rows: 1
+
+   * - view
+     - file
+     - size
+     - made by
+   * - layout
+     - ``efov.gds``
+     - 85.9 MB
+     - the finishing stage, the DEF streamed with the kit's cell layouts
+   * - abstract
+     - ``efov.lef``
+     - 38 kB
+     - the finishing stage (``write_abstract_lef -bloat_occupied_layers``)
+   * - netlist
+     - ``efov.v``
+     - 15.7 MB
+     - the finishing stage, with fill and tie cells
+   * - timing, function mode
+     - ``efov_slow.lib``, ``efov_typ.lib``, ``efov_fast.lib``
+     - 174 kB each
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - parasitics
+     - ``efov_slow.spef``, ``efov_typ.spef``, ``efov_fast.spef``
+     - 72 MB each
+     - the finishing stage's extraction with the kit's rules
+   * - constraints
+     - ``efov_func.sdc``, ``efov_shift.sdc``
+     - 85 kB, 87 kB
+     - each mode's SDC read on the final database and written out
+   * - reports
+     - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
+     - 58 kB, 0.3 kB, 2.9 kB
+     - copied from the own checks of the same run (``make checks``)
+   * - port table
+     - ``port_table.rst``
+     - 2.6 kB
+     - ``scripts/views/port_table.tcl``, the table under Ports below
+
+``SHA256SUMS`` lists a checksum for every view. The corners are
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` for the cells.
+The kit's SRAM views are characterized at ``fast_1p32V_m55C``, and the fast
+views use them. The slow and fast parasitics scale the capacitance of the
+kit's nominal rules by 1.12 and 0.88. The sign-off extracts its own
+parasitics, and its figures in these notes rest on those.
+
+Each timing view is written in a session that has only its own corner
+loaded, because with several corners loaded the fast view gets the slow
+clock-to-output. The ports' driving cell is left out of the SDC for these
+sessions, since it would be counted into every arc of the view.
+
+The constraint views stand alone. They source nothing, and the port
+budgets that the project's SDC takes from the mean clock arrival at the
+registers are resolved into plain ``set_input_delay`` and
+``set_output_delay`` commands with a ``-reference_pin``. That pin is the
+register nearest the mean arrival at the slow corner. The grade's derates,
+transition limits and fanout limit are carried as values. The reasons for
+each exception are given in the project's SDC, ``constraints/efov_func.sdc``
+and ``constraints/efov_shift.sdc``, and not in the views.
+
+``make views`` fails on a missing input and on each of these checks:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``final.gds``
+     - check
    * - abstract
-     - ``efov.lef``
-   * - timing, per corner
-     - ``efov_slow_1p08V_125C.lib``, ``efov_typ_1p20V_25C.lib``, ``efov_fast_1p32V_m40C.lib``
-   * - netlist
-     - ``final.v``
-   * - parasitics, per corner
-     - ``final_CORNER.spef``
+     - size equal to the final DEF's die, ``VDD`` (power) and ``VSS`` (ground) on TopMetal1 alone, signal pins on Metal2 to Metal5, and no pin or obstruction on TopMetal2
+   * - timing
+     - each clock pin has its minimum and maximum clock tree path, equal within 1 ps to the earliest and latest register arrival of that session without derates, positive, at most 3.0 ns, spread at most 0.6 ns, and below the next slower corner's
    * - constraints
-     - ``constraints/efov_func.sdc``, ``constraints/efov_shift.sdc``, both sourcing ``constraints/efov_grade.sdc``
+     - no ``source`` or arrival helper left, read back in a fresh session to the same constraints, a reference pin on every port delay, and the grade's seven derates and limits at their values
+   * - port table
+     - the table of these notes is the one generated from the run
+   * - reports
+     - each report holds its check's verdict
 
-The timing views are written one corner to a session, so that the fast view
-carries the fast clock-to-output.
+The reports are copied with whatever verdict the check gave. A failing own
+check is a sign-off matter and does not stop the views.
 
-Supplies
---------
+Outline and keep-outs
+---------------------
 
-The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
-``VSS``. The chip joins them from TopMetal2, which the block leaves empty.
-The static IR drop inside the block is held to its share of the chip's 2%
-budget per rail, because the drops of the chip grid and the block add. The
-sign-off judges it with the block fed where four TopMetal2 straps of the
-chip, running east to west at equal spacing, cross each TopMetal1 strap of
-the same net (``signoff/efov.sources.toml``, generated by ``make
-supply-sources``). A chip grid with fewer crossings needs the drop judged
-again.
+The abstract obstructs Metal1 to TopMetal1 over the block from (0, 0) to
+(2,949.60, 1,939.77) um. The top 10.71 um of the die carry no obstruction
+and nothing is drawn there. TopMetal2 is the chip's over the whole block.
+The chip places no cells inside the outline. A placement halo of 10 um
+around the outline, the same that the block keeps around its own macros,
+leaves the router room to reach the edge pins.
 
-Clocks and resets
------------------
-
-``clk`` (100 MHz) enters at the middle of the south edge, and ``reg_clk``
-(50 MHz) beside it. The two clocks are asynchronous. Each reset is
-active low, may assert asynchronously and must be held for at least 160 ns.
-The block synchronizes the release itself.
-
-Test
-----
-
-In mission mode the chip must hold ``scan_en`` and ``test_mode`` at 0 and
-tie ``scan_in[7:0]`` low. The function SDC holds ``scan_in`` at 0 by case
-analysis, so a toggling ``scan_in`` would be untimed. In shift mode both
-clocks come from the tester at 25 MHz. Chains 0 to 6 hold the ``clk`` flops
-and chain 7 the ``reg_clk`` flops.
+The abstract carries no antenna areas, so the chip's antenna check cannot
+see the gates behind the block's inputs. A diode (``sg13g2_antennanp``)
+beside each input pin, on the chip's side, protects a long chip net.
 
 Ports
 -----
 
-The frame source must raise ``in_valid`` with a frame's first beat without
-waiting for ``in_ready``, which is 0 while the block waits. The tile
+Every port is a single rectangle at the die edge. The position is the pin
+center along its edge, in um from the die's lower left corner. Every
+budget is a maximum delay outside the block, counted from the mean clock
+arrival at the registers, with a minimum of 0 ns. Each input is assumed
+driven by ``sg13g2_buf_4`` and each output loaded with 10 fF. In ``shift``
+every port has 10 ns in and out.
+
+The table is generated by ``scripts/views/port_table.tcl`` (``make views``)
+from the final database of the |record| and its function-mode SDC view.
+
+.. csv-table::
+   :header: "port", "direction", "edge", "layer", "position (um)", "clock", "budget in func"
+
+   "``in_data[31:0]``", "input", "west", "Metal3", "y 683.76 to 1120.56", "``clk``", "4.0 ns in"
+   "``in_ready``", "output", "west", "Metal3", "y 684.60", "``clk``", "4.0 ns out"
+   "``in_valid``", "input", "west", "Metal3", "y 692.16", "``clk``", "4.0 ns in"
+   "``in_sof``", "input", "west", "Metal3", "y 694.68", "``clk``", "4.0 ns in"
+   "``in_eol``", "input", "west", "Metal3", "y 695.52", "``clk``", "4.0 ns in"
+   "``scan_in[6:0]``", "input", "south", "Metal2", "x 1274.88 to 1280.64", "``clk``", "5.0 ns in"
+   "``scan_in[7]``", "input", "south", "Metal2", "x 1281.60", "``reg_clk``", "5.0 ns in"
+   "``scan_out[7:0]``", "output", "south", "Metal2", "x 1463.04 to 1474.56", "", "none"
+   "``test_mode``", "input", "south", "Metal2", "x 1464.00", "", "held at 0"
+   "``reg_clk``", "input", "south", "Metal2", "x 1466.88", "``reg_clk``", "period 20 ns"
+   "``reg_rst_n``", "input", "south", "Metal2", "x 1467.84", "``reg_clk``", "asynchronous, 10 ns bound"
+   "``rst_n``", "input", "south", "Metal2", "x 1468.80", "``clk``", "asynchronous, 10 ns bound"
+   "``scan_en``", "input", "south", "Metal2", "x 1469.76", "", "held at 0"
+   "``clk``", "input", "south", "Metal4", "x 1494.72", "``clk``", "period 10 ns"
+   "``reg_wdata[31:0]``", "input", "south", "Metal2", "x 1514.88 to 1584.00", "``reg_clk``", "9.0 ns in"
+   "``reg_we``", "input", "south", "Metal2", "x 1517.76", "``reg_clk``", "9.0 ns in"
+   "``reg_addr[7:0]``", "input", "south", "Metal2", "x 1519.68 to 1573.44", "``reg_clk``", "9.0 ns in"
+   "``reg_rdata[31:0]``", "output", "south", "Metal2", "x 1521.60 to 1584.96", "``reg_clk``", "9.0 ns out"
+   "``reg_req``", "input", "south", "Metal2", "x 1534.08", "``reg_clk``", "9.0 ns in"
+   "``reg_ack``", "output", "south", "Metal2", "x 1585.92", "``reg_clk``", "9.0 ns out"
+   "``tile_addr[15:0]``", "output", "east", "Metal3", "y 684.60 to 727.44", "``clk``", "5.0 ns out"
+   "``tile_valid``", "output", "east", "Metal3", "y 685.44", "``clk``", "5.0 ns out"
+   "``tile_ready``", "input", "east", "Metal3", "y 686.28", "``clk``", "5.0 ns in"
+   "``tile_last``", "output", "east", "Metal3", "y 687.12", "``clk``", "5.0 ns out"
+   "``tile_data[63:0]``", "output", "east", "Metal3", "y 687.96 to 1451.52", "``clk``", "5.0 ns out"
+   "``irq``", "output", "east", "Metal3", "y 719.88", "``clk``", "5.0 ns out"
+
+The bits of a bus are interleaved with other ports along the edge, so the
+abstract gives each bit's place. The frame source must raise ``in_valid``
+with a frame's first beat without waiting for ``in_ready``. The tile
 receiver must keep its stored byte wherever a tile that it already holds
-comes again with a zero byte. :doc:`interface` gives the full port and
-register behaviour.
+comes again with a zero byte.
+
+Clocks
+------
+
+``clk`` (100 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other.
+The chip balances its own tree against the block's insertion delay, which
+is given three ways. The own clock-tree check gives the first and last
+register arrival with the grade's late derates and the port's driving
+cell. The timing views carry the same range without derates or driver as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin. The
+sign-off gives the mean arrival, from which the port budgets count.
+
+.. list-table:: Clock insertion and skew, |record| (own clock-tree check, timing views, sign-off)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, derated
+     - skew
+     - clock tree path in the view
+     - mean arrival
+   * - ``clk``
+     - slow
+     - 1.722 to 2.226 ns
+     - 0.504 ns
+     - 1.533 to 1.994 ns
+     - 1.835 ns
+   * - ``clk``
+     - typ
+     - 1.136 to 1.449 ns
+     - 0.313 ns
+     - 1.016 to 1.303 ns
+     - 1.206 ns
+   * - ``clk``
+     - fast
+     - 0.795 to 1.019 ns
+     - 0.224 ns
+     - 0.713 to 0.921 ns
+     - 0.844 ns
+   * - ``reg_clk``
+     - slow
+     - 0.577 to 0.592 ns
+     - 0.015 ns
+     - 0.437 to 0.451 ns
+     - 0.550 ns
+   * - ``reg_clk``
+     - typ
+     - 0.366 to 0.377 ns
+     - 0.012 ns
+     - 0.284 to 0.295 ns
+     - 0.350 ns
+   * - ``reg_clk``
+     - fast
+     - 0.241 to 0.253 ns
+     - 0.012 ns
+     - 0.193 to 0.204 ns
+     - 0.234 ns
+
+``clk`` reaches 8,671 sinks (flops and the SRAM clock pins) and
+``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
+tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
+clock slew. The worst clock slew of the |record| is 0.391 ns at the slow
+corner.
+
+Resets
+------
+
+Both resets are active low. Each may assert asynchronously and is released
+through a two-flop synchronizer in its own domain, so its release needs no
+timing relation to the clocks. The SDC bounds the path from each reset pin
+inside the block to 10 ns. A reset must be held for at least its minimum
+length with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 160 ns
+     - the sequencer, every unit and register, with the transform, window and configuration back at their reset values, then the mosaic store (1,024 cycles). ``reg_ack`` falls within three ``reg_clk`` cycles and stays low until both domains are out of reset
+   * - ``reg_rst_n``
+     - 160 ns
+     - the register port's side of the bridge only. The core, its registers and a frame in progress are kept. An access that had reached the core completes there and its result is dropped
+   * - both
+     - 160 ns
+     - as ``rst_n``
+
+With ``in_valid`` at 1 from the release of ``rst_n`` on, ``in_ready``
+rises on the 1,031st rising ``clk`` edge after the release. The 160 ns
+are eight ``reg_clk`` cycles, which cover each domain's synchronizer, the
+synchronizer into the other domain and the clearing of the bridge. The
+specification states the resets in its section on clocks, resets and
+modes.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V typical, with ground ``VSS``.
+The SRAMs' array supply is joined to ``VDD`` inside. The supply pins are
+the block's vertical TopMetal1 straps, 2.20 um wide and running from
+y = 11.12 to 1,939.36 um. Each net has a strap every 75.60 um, ``VDD``
+38 straps from x = 69.72 um and ``VSS`` 39 straps from x = 63.52 um
+(strap centers), so a ``VSS`` strap stands 6.20 um west of each ``VDD``
+strap. The chip joins them from its TopMetal2 straps with TopVia2 where
+they cross.
+
+The sign-off judges the static IR drop with the block fed where four
+TopMetal2 straps of each net, running east to west at equal spacing,
+cross every TopMetal1 strap of that net. The feed points lie at
+y = 252.31, 734.26, 1,216.21 and 1,698.16 um (``signoff/efov.sources.toml``,
+written by ``make supply-sources``). A chip grid with fewer straps over the
+block, or straps that cover only part of it, lengthens the TopMetal1 path
+and needs the drop judged again with its own feed points. The block's drop
+adds to the chip grid's within the specification's 2% per rail.
+
+.. list-table:: Supply current and IR drop, |record| (sign-off power and IR drop, own idle-power check)
+   :header-rows: 1
+
+   * - state
+     - power
+     - current in ``VDD`` and ``VSS``
+     - worst static drop
+   * - busy, workload frames
+     - 45.16 mW
+     - 37.6 mA
+     - 1.32 mV on ``VDD`` (0.11%), 1.41 mV on ``VSS`` (0.12%)
+   * - idle, waiting for a frame
+     - 3.34 mW
+     - 2.8 mA
+     - not run
+
+The current is the power divided by 1.2 V at the typical corner, which is
+the corner of both power figures.
+
+TopMetal2 over the block
+------------------------
+
+The block draws nothing on TopMetal2 (own TopMetal2 check on the GDS of
+the |record|: 0 shapes). The chip's TopMetal2 over the block, power straps
+and rings included, must keep the kit's rule TM2.bR: 5 um between two
+TopMetal2 lines where one of them is wider than 5 um and they run side by
+side for more than 50 um.
+
+Test
+----
+
+The block has full scan with eight chains, ``scan_in[k]`` to
+``scan_out[k]``. No chain mixes the two clocks, and each runs north on the
+western half of its flops and back south on the eastern half, so that it
+starts and ends near its pins on the south edge. Every clock gate (11) has
+its test enable on ``scan_en``.
+
+.. list-table:: Scan chains, |record| (own scan-chain check and scan shift simulation)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 6
+     - ``clk``
+     - 1,236, 1,237, 1,237, 1,238, 1,239, 1,237, 1,237
+   * - 7
+     - ``reg_clk``
+     - 81
+
+The shift simulation on the routed netlist passed every chain without a
+wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mission mode (``func``)
+     - scan shift (``shift``)
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+   * - ``clk``, ``reg_clk``
+     - 100 MHz and 50 MHz
+     - 25 MHz each from the tester
+   * - ``rst_n``, ``reg_rst_n``
+     - as needed
+     - 1, since ``test_mode`` bypasses the reset synchronizers
+   * - ``scan_in[7:0]``
+     - free, timed with the budget in the port table
+     - scan data, 10 ns
+   * - ``scan_out[7:0]``
+     - 0
+     - scan data, 10 ns
+
+In ``shift`` the clock gates are held open and the tester drives both
+resets straight to the flops. ``scan_out`` is gated by ``test_mode`` inside
+the block and reads 0 in mission mode. Only shift is constrained. A
+capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 has no SDC of
+its own.
+
+Power
+-----
+
+The workload is the testbench's sweep of eight frames, sent back to back,
+with the register clock running. Busy is the window from the first
+frame's input to the last frame's done event (26,063 to 2,507,795 ns).
+Idle is 200 us of waiting for a frame after the sweep and its flush. The
+worst frame took 30,195 cycles.
+
+.. list-table:: Power at the typical corner, |record| (sign-off power for busy, own idle-power check for idle)
+   :header-rows: 1
+
+   * - state
+     - standard cells
+     - of which clock tree
+     - SRAMs
+     - total
+   * - busy
+     - 41.91 mW
+     - 17.97 mW
+     - 3.25 mW
+     - 45.16 mW
+   * - idle
+     - 3.33 mW
+     - 1.83 mW
+     - 0.006 mW
+     - 3.34 mW
+
+The idle-power check compares idle with its own busy figure of 41.52 mW
+for the standard cells. Idle is 8.0% of busy against the specification's
+limit of 15%.
+
+Grade and constraints
+---------------------
+
+The block is timed at the long-life grade, which the SDC carries as
+follows (``constraints/efov_grade.sdc``, derived from the kit by
+``make grade``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - value
+     - stands for
+   * - ``set_timing_derate -early`` on cells and nets
+     - 0.95
+     - on-chip variation of 5%, early paths
+   * - ``set_timing_derate -late -cell_delay``
+     - 1.092
+     - on-chip variation of 5% and end-of-life aging of 4% on late cell delays (1.05 x 1.04)
+   * - ``set_timing_derate -late -net_delay``
+     - 1.05
+     - on-chip variation of 5% on late wire delays
+   * - ``set_max_transition``
+     - 0.9 ns
+     - data slew limit of the grade, tighter than the kit's 2.51 ns. The SRAM pins keep their own Liberty limits
+   * - ``set_max_transition -clock_path``
+     - 0.4 ns
+     - clock slew limit of the grade
+   * - ``set_max_fanout``
+     - 8
+     - the kit's fanout limit, on clock nets too
+   * - ``set_clock_uncertainty``
+     - 0.3 ns setup, 0.05 ns hold
+     - the specification's uncertainties
+
+The grade's third rule, clock trunks on Metal4 and Metal5 at double width,
+is a layout rule and is reported in ``trunk_rule.rpt``. Setup is closed at
+the slow corner and hold at the slow and fast corners. Crossings between
+the clocks and the asynchronous resets keep a bound of 10 ns.
+
+Open
+----
+
+The block is not signed off. At the |record| these items are open, each
+with its figure in the project's pending list:
+
+* setup -0.044 ns at the slow corner on 16 endpoints of the warp's row
+  stepping, and hold -0.005 ns at the fast corner on 4 SRAM write-data
+  inputs;
+* 714 pins over the slew limits and 81 over capacitance at the slow corner;
+* one antenna violation inside the block (ratio 228 against 200);
+* the trunk rule at 98.13% of trunk length, with 209 nets missing;
+* mutants caught 25 of 30 against a bar of 26, and 60,614 placed cells
+  against the planned 32,000.
+
+For the views themselves, the timing views cover ``func`` only, the
+constraint views fix their reference registers at the slow corner, and
+the idle state has no IR-drop run. The figures in these notes are replaced
+from the release run when it exists.

@@ -1,29 +1,3 @@
-# timing views, a session each, since with several corners loaded every view gets the slow clock-to-output
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  set out $::env(FLOW_OUT)
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib
-  foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$sram_corner.lib
-  }
-  read_db $out/final.odb
-  read_spef $out/$corner.spef
-
-  # the ports' driving cell would be counted into every arc of the view, so the SDC is read without it
-  set ::clock_tree_built 1
-  rename set_driving_cell keep_driving_cell
-  proc set_driving_cell {args} {}
-  read_sdc [file join [file dirname [info script]] .. constraints efov_func.sdc]
-  rename set_driving_cell {}
-  rename keep_driving_cell set_driving_cell
-  set_clock_latency -source 0 [all_clocks]
-
-  write_timing_model -library_name efov_$corner -cell_name efov $out/efov_$corner.lib
-  exit
-}
-
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage route
@@ -81,10 +55,3 @@ print("gds: %d cells written to %s" % (merged.cells(), gds_out))
 }
 puts [exec $::env(PYTHON_EXE) - $platform/sg13g2.lyt $platform/sg13g2.map $out/final.def $out/final.gds \
   [[ord::get_db_block] getName] [join $lefs] [join $gds_files] << $stream]
-
-foreach corner {slow typ fast} {
-  set ::env(VIEW_CORNER) $corner
-  exec openroad -exit -no_init [info script] >& $out/view_$corner.log
-  puts "finish: $out/efov_$corner.lib"
-}
-unset ::env(VIEW_CORNER)
