@@ -280,6 +280,40 @@ proc clock_nets {} {
   return [dict values $seen]
 }
 
+proc register_clock {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::register_clock $key]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    dict set ::register_clock $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+  }
+  return [dict get $::register_clock $key]
+}
+
+set register_clock {}
+
+# The tree builder hangs a few registers on nets that also drive leaf buffers. Such registers get a
+# leaf buffer of their own, so that every net above the leaf buffers is a trunk net and takes the rule.
+set lifted 0
+foreach net [clock_nets] {
+  set registers {}
+  set drivers 0
+  foreach iterm [loads $net] {
+    if {[register_clock $iterm]} {
+      lappend registers $iterm
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr drivers }
+    }
+  }
+  if {![llength $registers] || !$drivers} continue
+  set members [lmap iterm $registers { concat [list $iterm] [pin_location $iterm] }]
+  set leaf [add_buffer [$net getName]_leaf sg13g2_buf_8 $net [centroid $members]]
+  move_loads $registers $leaf
+  incr lifted
+}
+puts "cts: $lifted nets drove both registers and buffers, their registers now under a leaf buffer"
+
 set split_nets 0
 set queue [clock_nets]
 while {[llength $queue]} {
@@ -303,15 +337,6 @@ detailed_placement
 # repeaters on trunk branches long enough to break the clock slew limit
 estimate_parasitics -placement
 repair_clock_nets
-
-proc register_clock {iterm} {
-  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $::register_clock $key]} {
-    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
-    dict set ::register_clock $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
-  }
-  return [dict get $::register_clock $key]
-}
 
 # register and macro clock pins below a tap
 proc tap_sinks {net} {

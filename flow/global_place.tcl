@@ -61,6 +61,7 @@ set site_width [$site getWidth]
 set core [$block getCoreArea]
 set held {}
 set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
+set cluster_span [expr {100 * $units}]
 
 proc snap {x} {
   global core site_width
@@ -122,41 +123,56 @@ foreach channel $channels {
   }
   set moved 0
   set added 0
-  dict for {name pins} $groups {
+  dict for {name net_pins} $groups {
     set net [$block findNet $name]
-    set x 0
-    set y 0
-    foreach iterm $pins {
-      lassign [pin_center $iterm] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {min(max($y / [llength $pins], $bottom + $macro_halo), $top - $macro_halo - [$site getHeight])}]
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && $loads == [llength $pins]
-        && [[$driver getInst] getPlacementStatus] ne "FIRM"} {
-      set inst [$driver getInst]
-      incr moved
-    } else {
-      set inst [odb::dbInst_create $block $repeater_master channel${channel_index}_repeater_$added]
-      set output [odb::dbNet_create $block channel${channel_index}_repeater_net_$added]
-      foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $output
+
+    # pins of one net more than 100 um apart (the two halves of a frame word) get a repeater each
+    set clusters {}
+    set start 0
+    foreach item [lsort -integer -index 1 [lmap iterm $net_pins { list $iterm [lindex [pin_center $iterm] 0] }]] {
+      lassign $item iterm x
+      if {![llength $clusters] || $x - $start > $cluster_span} {
+        lappend clusters {}
+        set start $x
       }
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $output
-      incr added
+      lset clusters end [concat [lindex $clusters end] [list $iterm]]
     }
-    set row_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
-    $inst setLocation [snap [expr {$x - [[$inst getMaster] getWidth] / 2}]] $row_y
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+
+    foreach pins $clusters {
+      set x 0
+      set y 0
+      foreach iterm $pins {
+        lassign [pin_center $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set x [expr {$x / [llength $pins]}]
+      set y [expr {min(max($y / [llength $pins], $bottom + $macro_halo), $top - $macro_halo - [$site getHeight])}]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && $loads == [llength $pins]
+          && [[$driver getInst] getPlacementStatus] ne "FIRM"} {
+        set inst [$driver getInst]
+        incr moved
+      } else {
+        set inst [odb::dbInst_create $block $repeater_master channel${channel_index}_repeater_$added]
+        set output [odb::dbNet_create $block channel${channel_index}_repeater_net_$added]
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        incr added
+      }
+      set row_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+      $inst setLocation [snap [expr {$x - [[$inst getMaster] getWidth] / 2}]] $row_y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
   }
   puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters"
 }

@@ -175,6 +175,47 @@ foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
 }
 if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells stand inside macro halos" }
 
+# macro-side cells: each macro's read data goes only to cells in its own channel, and each of its
+# inputs is driven from within about 100 um, ties and the clock aside
+set reach [expr {round(120 * $units)}]
+set far_loads 0
+set far_drivers 0
+dict for {bank channel_box} $channels {
+  lassign $channel_box side bottom top
+  foreach macro [list [dict get $macros $bank] [dict get $macros [regsub {\d$} $bank [expr {[string index $bank end] + 1}]]]] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      regsub {\[.*} [[$iterm getMTerm] getName] {} pin
+      if {$net eq "NULL" || $pin ni {A_DOUT A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}} continue
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        set x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+        set y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+        if {$pin eq "A_DOUT"} {
+          if {$y < $bottom || $y > $top || abs($x - $pin_x) > $reach} {
+            incr far_loads
+            if {$far_loads <= 5} { fail "[$inst getName] takes [$macro getName]/[[$iterm getMTerm] getName] outside its channel" }
+          }
+        } elseif {[$other isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+            incr far_drivers
+            if {$far_drivers <= 5} {
+              fail "[$inst getName] drives [$macro getName]/[[$iterm getMTerm] getName] from [format %.0f [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]] um"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+if {$far_loads > 5} { fail "[expr {$far_loads - 5}] more read-data loads outside their channel" }
+if {$far_drivers > 5} { fail "[expr {$far_drivers - 5}] more macro inputs driven from over 120 um" }
+
 # pins: each on its edge, frame input at the frame channels' west mouths, tile output at the
 # mosaic channels' east mouths, clock in the middle of the south edge
 proc mouths {banks} {

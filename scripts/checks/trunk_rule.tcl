@@ -30,8 +30,8 @@ proc register_clock {iterm} {
   return [dict get $::register_clock $key]
 }
 
-# the trees from the clock ports, where a net with a register or macro clock pin among its loads is a
-# leaf net and every other net is a trunk net
+# the trees from the clock ports, where a net that drives only register or macro clock pins is a leaf
+# net and every other net is a trunk net, including one that drives registers beside buffers
 set clock_ports {}
 foreach port {clk reg_clk} {
   set bterm [$block findBTerm $port]
@@ -49,6 +49,7 @@ while {[llength $queue]} {
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
   set sinks 0
+  set drives 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[register_clock $iterm]} {
@@ -56,10 +57,13 @@ while {[llength $queue]} {
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        incr drives
+      }
     }
   }
-  if {$sinks} { incr leaves } else { lappend trunks $net }
+  if {$sinks && !$drives} { incr leaves } else { lappend trunks $net }
 }
 
 proc pin_boxes {net} {
