@@ -62,6 +62,7 @@ set core [$block getCoreArea]
 set held {}
 set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
 set cluster_span [expr {100 * $units}]
+set fanout_limit 8
 
 proc snap {x} {
   global core site_width
@@ -126,12 +127,13 @@ foreach channel $channels {
   dict for {name net_pins} $groups {
     set net [$block findNet $name]
 
-    # pins of one net more than 100 um apart (the two halves of a frame word) get a repeater each
+    # Pins of one net more than 100 um apart (the two halves of a frame word) get a repeater each, and
+    # a repeater takes at most eight pins, the fanout limit: a byte mask shared by two banks has 16.
     set clusters {}
     set start 0
     foreach item [lsort -integer -index 1 [lmap iterm $net_pins { list $iterm [lindex [pin_center $iterm] 0] }]] {
       lassign $item iterm x
-      if {![llength $clusters] || $x - $start > $cluster_span} {
+      if {![llength $clusters] || $x - $start > $cluster_span || [llength [lindex $clusters end]] == $fanout_limit} {
         lappend clusters {}
         set start $x
       }
