@@ -1,5 +1,6 @@
 ECO_OUT ?= build/eco
-ECO_PARASITICS ?= build/signoff/efov/parasitics
+ECO_BASE_SIGNOFF ?= $(ECO_OUT)/base_signoff
+ECO_PARASITICS ?= $(ECO_BASE_SIGNOFF)/parasitics
 CHECK_RUN ?= $(FLOW_OUT)
 CHECK_OUT = $(CHECK_RUN)/checks
 PYTHON_EXE ?= python3
@@ -30,21 +31,31 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/trun
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
 
-# final database, GDS, netlist, SPEF and Liberty for each corner, LEF abstract
+# final database, GDS, netlist, SPEF for each corner, LEF abstract
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || { tail -20 $(FLOW_OUT)/finish.log; exit 1; }
 	@grep '^gds:\|^finish:' $(FLOW_OUT)/finish.log
 
-# an ECO round on the finished database, then the same finishing steps
-$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb flow/eco.tcl flow/setup.tcl $(CONSTRAINTS)
+# An ECO round on the finished database, repaired against the sign-off's own extraction of that database,
+# then the same finishing steps. make signoff judges the result.
+$(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
+	@mkdir -p $(ECO_OUT)
+	signoff run signoff/efov.toml -D run=$(FLOW_OUT) --only parasitics -j $(FLOW_THREADS) --out $(ECO_BASE_SIGNOFF) \
+	  > $(ECO_OUT)/base_signoff.log 2>&1 || { tail -20 $(ECO_OUT)/base_signoff.log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(ECO_BASE_SIGNOFF)/parasitics/$$corner.spef || { echo "eco: no $$corner.spef from the sign-off"; exit 1; }; \
+	done
+
+$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/setup.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
 	cp $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \
 	  > $(ECO_OUT)/eco.log 2>&1 || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_OUT)/eco.log
 
-$(ECO_OUT)/final.odb: $(ECO_OUT)/route.odb flow/finish.tcl
+$(ECO_OUT)/final.odb: $(ECO_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CONSTRAINTS)
 	FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/finish.tcl > $(ECO_OUT)/finish.log 2>&1 || { tail -20 $(ECO_OUT)/finish.log; exit 1; }
+	@grep '^gds:\|^finish:' $(ECO_OUT)/finish.log
 
 # own checks, on the run in CHECK_RUN
 checks: check-sdc-grade check-four-state check-utilization check-trunk-rule check-topmetal2 check-clock-tree \
