@@ -3,7 +3,7 @@ CONTENT_DATES := $(shell python3 scripts/build/content_dates.py)
 
 DESIGN_JSON ?= design.json
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys

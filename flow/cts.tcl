@@ -338,6 +338,37 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 
+# repair_clock_nets only mends the wire from the clock pin to the root. A gate's driver at the center
+# feeds taps in the pin channels over 1 to 1.5 mm, and the far taps saw up to 0.9 ns of slew, so
+# every trunk branch over 500 um gets strong repeaters at most 500 um apart along its way.
+set branch_limit [dbu 500]
+set repeaters 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set registers 0
+  foreach iterm [loads $net] {
+    if {[register_clock $iterm]} { incr registers }
+  }
+  if {$registers} continue
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [loads $net] {
+    lassign [pin_location $iterm] x y
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set segments [expr {int(ceil(double($length) / $branch_limit))}]
+    set feed $net
+    for {set step 1} {$step < $segments} {incr step} {
+      set fraction [expr {double($step) / $segments}]
+      set location [list [expr {round($driver_x + $fraction * ($x - $driver_x))}] [expr {round($driver_y + $fraction * ($y - $driver_y))}]]
+      set feed [add_buffer [$net getName]_repeat_$repeaters $trunk_buffer $feed $location]
+      incr repeaters
+    }
+    if {$feed ne $net} { move_loads [list $iterm] $feed }
+  }
+}
+puts "cts: $repeaters repeaters on long trunk branches"
+detailed_placement
+
 # register and macro clock pins below a tap
 proc tap_sinks {net} {
   set found {}
