@@ -98,9 +98,10 @@ model:
 
 include flow/back.mk
 
-# every stage to GDS and the ECO round on it, then the whole sign-off, the project's own checks and the
-# hand-off views, all of the ECO's database
-SIGNOFF_RUN ?= $(ECO_OUT)
+# every stage to GDS, then the whole sign-off, the project's own checks and the hand-off views of the
+# finished database. The ECO round (make eco) is kept out of this chain until it improves every figure
+# on a trial; SIGNOFF_RUN=$(ECO_OUT) judges its database instead.
+SIGNOFF_RUN ?= $(FLOW_OUT)
 .PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb
 	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov; status=$$?; \

@@ -11,18 +11,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
 
 # sign-off parasitics of the base database
-foreach {corner signoff_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  set spef $::env(ECO_PARASITICS)/$signoff_corner.spef
-  if {![file exists $spef]} {
-    error "eco: no sign-off parasitics $spef"
+foreach signoff_corner {slow_1p08V_125C fast_1p32V_m40C} {
+  if {![file exists $::env(ECO_PARASITICS)/$signoff_corner.spef]} {
+    error "eco: no sign-off parasitics $::env(ECO_PARASITICS)/$signoff_corner.spef"
   }
-  puts "eco: $corner parasitics from $spef"
-  read_spef -corner $corner $spef
 }
-report_parasitic_annotation
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 
 # clock nets: from the clock ports through buffers, delay cells and clock gates to the register clock pins
 proc clock_nets {} {
@@ -52,7 +45,7 @@ proc wire_code {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
   set code {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
+  for {set index 0} {$index < [$wire length]} {incr index} {
     lappend code [$wire getOpcode $index] [$wire getData $index]
   }
   return $code
@@ -77,6 +70,35 @@ proc wire_shapes {wire} {
     }
   }
   return $shapes
+}
+
+# The path walk above leaves out a wire's RECT patches, which the router adds at pin vias. Held trunks
+# without them let the router run signal wires into the patches (a Metal3 short and five spacing misses
+# at sign-off, none in the router's own report). The decoder gives each patch's layer and point, the
+# wire's raw stream (opcode 14 and three operands) its offsets.
+proc wire_patches {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set corners {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      4 { set point [lrange [$decoder getPoint] 0 1] }
+      5 { set point [lrange [$decoder getPoint_ext] 0 1] }
+      8 { lappend corners [list [$decoder getLayer] {*}$point] }
+    }
+  }
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) != 14} continue
+    set corners [lassign $corners corner]
+    lassign $corner layer x y
+    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+    lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
+  if {[llength $corners]} {
+    error "eco: patches of [[$wire getNet] getName] do not decode"
+  }
+  return $patches
 }
 
 # Clock nets and the tree's buffers are kept out of repair. Registers are held by their masters instead,
@@ -106,10 +128,22 @@ dict for {name net} $clocks {
 set_dont_use {sg13g2_dfr* sg13g2_dlh* sg13g2_dll* sg13g2_sdf*}
 puts "eco: [dict size $clocks] clock nets out of repair, $trunk_count of them trunks"
 
+# the repair's own figures, compared at its end
+proc repair_figures {} {
+  return [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    setup [worst_slack -max] hold [worst_slack -min]]
+}
+
+# each cell's master, location and the net on each pin
 proc snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
   }
   return $cells
 }
@@ -120,34 +154,241 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
   set congestion -allow_congestion
 }
 
-remove_fillers
-set before [snapshot]
-global_route -start_incremental
+# Takes a new buffer out by odb, since remove_buffers is a repair command and would stop on the nets
+# that legalization has just moved (EST-0104). Its loads go back onto its input net.
+proc drop_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$input eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getId] == [$output getId]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return 1
+}
 
-# new and changed nets have no wire parasitics here (EST-0027), so slew and capacitance get a margin
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+# whether a cell stands within max_move of the box around the other pins of its nets
+proc near_nets {inst max_move} {
+  set margin [expr {round($max_move * 1000)}]
+  set box {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getId] == [$inst getId]} continue
+      set pin [$other getBBox]
+      if {![llength $box]} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+        [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  if {![llength $box]} { return 0 }
+  lassign $box x0 y0 x1 y1
+  set cell [$inst getBBox]
+  return [expr {[$cell xMin] >= $x0 - $margin && [$cell xMax] <= $x1 + $margin \
+    && [$cell yMin] >= $y0 - $margin && [$cell yMax] <= $y1 + $margin}]
+}
 
-# only new and resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalization moves only new and resized cells. One that lands over max_move from where repair put it,
+# and outside the box of its nets, no longer fits them: a new buffer is removed and a resized cell gets
+# its old master and place back.
+set max_move 20.0
+proc legalize {before max_move} {
+  set block [ord::get_db_block]
+  set dropped 0
+  set reverted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set start [snapshot]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if {![llength $changed]} {
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+      break
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set far_buffers {}
+    set far_resized 0
+    foreach inst $changed {
+      set name [$inst getName]
+      lassign [dict get $start $name] master x y
+      lassign [$inst getLocation] x1 y1
+      if {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0 <= $max_move || [near_nets $inst $max_move]} continue
+      if {![dict exists $before $name]} {
+        if {[regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
+          lappend far_buffers $name
+        } else {
+          puts "eco: new cell $name moved [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}] um"
+        }
+        continue
+      }
+      if {$pass == 2} {
+        puts "eco: resized cell $name moved [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}] um"
+        continue
+      }
+      lassign [dict get $before $name] master x y
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr far_resized
+    }
+    foreach name $far_buffers {
+      incr dropped [drop_buffer [$block findInst $name]]
+    }
+    incr reverted $far_resized
+    if {!$far_resized} break
+  }
+  puts "eco: legalization dropped $dropped new buffers and reverted $reverted resized cells moved over $max_move um"
+}
+
+# nets that lost or gained a pin, or whose cells are new, resized or moved, since the snapshot before
+proc touched_nets {before clocks} {
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name cell} [snapshot] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
+    set old_nets {}
+    set moved 1
+    if {[dict exists $before $name]} {
+      set old_nets [lindex [dict get $before $name] 3]
+      set moved [expr {[lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]}]
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      set old_name [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      set nets {}
+      if {$net ne "NULL" && ($moved || [$net getName] ne $old_name)} { lappend nets $net }
+      if {$old_name ne "" && ($net eq "NULL" || [$net getName] ne $old_name)} {
+        set old_net [$block findNet $old_name]
+        if {$old_net ne "NULL"} { lappend nets $old_net }
+      }
+      foreach net $nets {
+        if {[$net isSpecial]} continue
+        if {[dict exists $clocks [$net getName]]} {
+          error "eco: clock net [$net getName] touched by $name"
+        }
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# SPEF of the base without the nets that repair changed
+set spef_filter {
+import sys
+
+source, target, names = sys.argv[1:4]
+dropped = set(name.replace("\\", "") for name in open(names).read().split())
+keys = {}
+in_map = False
+keep = True
+with open(source) as spef, open(target, "w") as out:
+    for line in spef:
+        fields = line.split()
+        if line.startswith("*NAME_MAP"):
+            in_map = True
+        elif in_map and fields and fields[0].startswith("*"):
+            if len(fields) == 2 and fields[0][1:].isdigit():
+                keys[fields[0]] = fields[1]
+            else:
+                in_map = False
+        if line.startswith("*D_NET"):
+            keep = keys.get(fields[1], fields[1]).replace("\\", "") not in dropped
+        if keep:
+            out.write(line)
+        if line.startswith("*END"):
+            keep = True
+}
+
+# Repair times the nets that it leaves alone on the sign-off's extraction, and every net that it adds or
+# changes on placement estimates with the calibrated layer RC. With the SPEF files alone, new nets got no
+# wire parasitics (EST-0027), and fanout buffers were sized for their pins only (480 fF on a sg13g2_buf_1
+# at sign-off). The estimator refuses a repair after any edit outside one (EST-0104), so every round
+# estimates afresh and reads the SPEF files over the estimates, less the nets changed so far.
+proc read_parasitics {touched} {
+  global out spef_filter
+  estimate_parasitics -placement
+  set names $out/eco_changed_nets.txt
+  set stream [open $names w]
+  puts $stream [join [dict keys $touched] \n]
+  close $stream
+  foreach {corner signoff_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef $::env(ECO_PARASITICS)/$signoff_corner.spef
+    if {[dict size $touched]} {
+      exec $::env(PYTHON_EXE) - $spef $out/eco_$corner.spef $names << $spef_filter
+      set spef $out/eco_$corner.spef
+    }
+    read_spef -corner $corner $spef
   }
 }
-set placed [snapshot]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+remove_fillers
+global_route -start_incremental
+set before [snapshot]
+read_parasitics {}
+report_parasitic_annotation
+set start_figures [repair_figures]
+puts "eco: at start $start_figures"
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+# Repair in rounds, each legalized and estimated again before the next. Pin swaps stay out, since they
+# change a net's pins without moving or resizing a cell.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.04 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  legalize $before $max_move
+  read_parasitics [touched_nets $before $clocks]
+  set end_figures [repair_figures]
+  puts "eco: after round $round $end_figures"
+  if {![dict get $end_figures slew] && ![dict get $end_figures capacitance]} break
+}
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+report_worst_slack -max
+report_worst_slack -min
+
+# the stage fails where repair left any figure worse than it found it
+set worse {}
+foreach key {slew capacitance} {
+  if {[dict get $end_figures $key] > [dict get $start_figures $key]} { lappend worse $key }
+}
+foreach key {setup hold} {
+  if {[dict get $end_figures $key] < [dict get $start_figures $key] - 0.001} { lappend worse $key }
+}
+if {[llength $worse]} {
+  error "eco: repair made [join $worse {, }] worse: from $start_figures to $end_figures"
 }
 
-if {![llength $changed]} {
+set after [snapshot]
+set changed {}
+dict for {name cell} $after {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $cell 0]} {
+    lappend changed [$block findInst $name]
+  }
+}
+
+set touched [touched_nets $before $clocks]
+if {![dict size $touched]} {
   puts "eco: nothing to repair"
   global_route -end_incremental {*}$congestion
   if {![design_is_routed]} {
@@ -158,33 +399,6 @@ if {![llength $changed]} {
   exit
 }
 
-set largest 0
-set farthest {}
-foreach inst $changed {
-  lassign [dict get $placed [$inst getName]] master x y
-  lassign [$inst getLocation] x1 y1
-  set distance [expr {(abs($x1 - $x) + abs($y1 - $y)) / 1000.0}]
-  if {$distance > $largest} {
-    set largest $distance
-    set farthest [$inst getName]
-  }
-}
-puts "eco: legalization moved $farthest by $largest um, the most of any new or resized cell"
-
-# rewire every net on a cell that is new, resized or moved
-set after [snapshot]
-set touched {}
-dict for {name cell} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[dict exists $clocks [$net getName]]} {
-      error "eco: clock net [$net getName] touched by $name"
-    }
-    dict set touched [$net getName] $net
-  }
-}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -203,7 +417,7 @@ dict for {name net} $clocks {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set wire [$net getWire]
   set special [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
+  foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
     if {[llength $shape] == 3} {
       lassign $shape via x y
       set box [$via getBBox]
