@@ -383,6 +383,15 @@ module efov_tb;
   localparam int HELD_ACK_EARLIEST = 9;
   localparam int HELD_ACK_LATEST = 11;
 
+  // read raised halfway into the reset
+  task automatic raise_held_read();
+    #(RESET_NS / 2.0);
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_wdata = $urandom;
+    reg_req = 1'b1;
+  endtask
+
   task automatic check_held_request(input bit core, input bit register_side);
     int earliest = (core && !register_side) ? HELD_ACK_EARLIEST_CORE : HELD_ACK_EARLIEST;
     int edges = 0;
@@ -391,13 +400,7 @@ module efov_tb;
     reg_lock();
     fork
       apply_reset(core, register_side, RESET_NS);
-      begin
-        #(RESET_NS / 2.0);
-        reg_we = 1'b0;
-        reg_addr = ADDR_ID;
-        reg_wdata = $urandom;
-        reg_req = 1'b1;
-      end
+      raise_held_read();
     join
 
     while (edges <= HELD_ACK_LATEST && reg_ack !== 1'b1) begin
