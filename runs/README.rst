@@ -84,3 +84,48 @@ main figures of the sign-off run on the layout of record, as written by
      - 0
      - 0
      - 1,138,763
+   * - wire RC calibration (:doc:`rc_calibration`)
+     - ``0c28511``
+     - analysis of the layout of record
+     -
+     -
+     -
+     -
+     -
+     -
+   * - channel placement, first trial (:doc:`channel_placement`)
+     - scripts as committed with ``9783e28``, netlist of ``0c28511``
+     - global route
+     - -0.72 (after the tree)
+     - -77.0
+     - +0.10
+     - 1
+     - not run
+     - see record
+   * - channel placement, second trial (:doc:`channel_placement`)
+     - netlist of ``9297853``
+     - sign-off of timing, electrical and antenna
+     - -0.018
+     - -0.018
+     - -0.021
+     - 0
+     - 0
+     - 1,170,048
+   * - ECO trials on the second channel trial (:doc:`closure`)
+     - ``24c21d7`` and the working tree of ``445d058``
+     - sign-off of timing, electrical, antenna and routing
+     - -2.224, then -0.438
+     - see record
+     - +0.032, then +0.042
+     - 0
+     - 6 routing errors, then 0
+     - see record
+   * - first layout of the new netlist (:doc:`closure`)
+     - ``d8bd6e6``
+     - full sign-off, ``SIGNOFF FAIL``
+     - +0.372
+     - 0.000
+     - -0.026
+     - 0
+     - 0
+     - 1,182,031
