@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: layout of record, commit ``0c28511``
+.. |record| replace:: layout of record built from the scripts of commit ``ed20d13``
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -33,7 +33,7 @@ never committed.
      - made by
    * - layout
      - ``efov.gds``
-     - 85.9 MB
+     - 90.0 MB
      - the finishing stage, the DEF streamed with the kit's cell layouts
    * - abstract
      - ``efov.lef``
@@ -41,7 +41,7 @@ never committed.
      - the finishing stage (``write_abstract_lef -bloat_occupied_layers``)
    * - netlist
      - ``efov.v``
-     - 15.7 MB
+     - 16.0 MB
      - the finishing stage, with fill and tie cells
    * - timing, function mode
      - ``efov_slow.lib``, ``efov_typ.lib``, ``efov_fast.lib``
@@ -49,19 +49,19 @@ never committed.
      - ``write_timing_model``, one OpenROAD session for each corner
    * - parasitics
      - ``efov_slow.spef``, ``efov_typ.spef``, ``efov_fast.spef``
-     - 72 MB each
+     - 77 MB each
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
-     - 85 kB, 87 kB
+     - 81 kB, 84 kB
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
-     - 58 kB, 0.3 kB, 2.9 kB
+     - 77 kB, 0.3 kB, 2.9 kB
      - copied from the own checks of the same run (``make checks``)
    * - port table
      - ``port_table.rst``
-     - 2.6 kB
+     - 2.5 kB
      - ``scripts/views/port_table.tcl``, the table under Ports below
 
 ``SHA256SUMS`` lists a checksum for every view. The corners are
@@ -191,45 +191,45 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 1.722 to 2.226 ns
-     - 0.504 ns
-     - 1.533 to 1.994 ns
-     - 1.835 ns
+     - 2.005 to 2.449 ns
+     - 0.443 ns
+     - 1.788 to 2.197 ns
+     - 2.146 ns
    * - ``clk``
      - typ
-     - 1.136 to 1.449 ns
-     - 0.313 ns
-     - 1.016 to 1.303 ns
-     - 1.206 ns
+     - 1.292 to 1.597 ns
+     - 0.304 ns
+     - 1.156 to 1.437 ns
+     - 1.389 ns
    * - ``clk``
      - fast
-     - 0.795 to 1.019 ns
-     - 0.224 ns
-     - 0.713 to 0.921 ns
-     - 0.844 ns
+     - 0.892 to 1.107 ns
+     - 0.214 ns
+     - 0.802 to 1.001 ns
+     - 0.958 ns
    * - ``reg_clk``
      - slow
-     - 0.577 to 0.592 ns
-     - 0.015 ns
-     - 0.437 to 0.451 ns
-     - 0.550 ns
+     - 0.539 to 0.556 ns
+     - 0.018 ns
+     - 0.420 to 0.437 ns
+     - 0.514 ns
    * - ``reg_clk``
      - typ
-     - 0.366 to 0.377 ns
-     - 0.012 ns
-     - 0.284 to 0.295 ns
-     - 0.350 ns
+     - 0.343 to 0.358 ns
+     - 0.015 ns
+     - 0.273 to 0.287 ns
+     - 0.330 ns
    * - ``reg_clk``
      - fast
-     - 0.241 to 0.253 ns
-     - 0.012 ns
-     - 0.193 to 0.204 ns
-     - 0.234 ns
+     - 0.228 to 0.243 ns
+     - 0.014 ns
+     - 0.186 to 0.200 ns
+     - 0.222 ns
 
-``clk`` reaches 8,671 sinks (flops and the SRAM clock pins) and
+``clk`` reaches 8,808 sinks (flops and the SRAM clock pins) and
 ``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
 tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
-clock slew. The worst clock slew of the |record| is 0.391 ns at the slow
+clock slew. The worst clock slew of the |record| is 0.178 ns at the slow
 corner.
 
 Resets
@@ -293,12 +293,12 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 45.16 mW
-     - 37.6 mA
-     - 1.32 mV on ``VDD`` (0.11%), 1.41 mV on ``VSS`` (0.12%)
+     - 48.10 mW
+     - 40.1 mA
+     - 1.33 mV on ``VDD`` (0.11%), 1.21 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
-     - 3.34 mW
-     - 2.8 mA
+     - 3.92 mW
+     - 3.3 mA
      - not run
 
 The current is the power divided by 1.2 V at the typical corner, which is
@@ -330,7 +330,7 @@ its test enable on ``scan_en``.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 1,236, 1,237, 1,237, 1,238, 1,239, 1,237, 1,237
+     - 1,256, 1,256, 1,257, 1,259, 1,257, 1,256, 1,257
    * - 7
      - ``reg_clk``
      - 81
@@ -371,9 +371,9 @@ Power
 
 The workload is the testbench's sweep of eight frames, sent back to back,
 with the register clock running. Busy is the window from the first
-frame's input to the last frame's done event (26,063 to 2,507,795 ns).
+frame's input to the last frame's done event (26,223 to 2,510,755 ns).
 Idle is 200 us of waiting for a frame after the sweep and its flush. The
-worst frame took 30,195 cycles.
+worst frame took 30,229 cycles.
 
 .. list-table:: Power at the typical corner, |record| (sign-off power for busy, own idle-power check for idle)
    :header-rows: 1
@@ -384,18 +384,18 @@ worst frame took 30,195 cycles.
      - SRAMs
      - total
    * - busy
-     - 41.91 mW
-     - 17.97 mW
-     - 3.25 mW
-     - 45.16 mW
+     - 44.89 mW
+     - 20.54 mW
+     - 3.21 mW
+     - 48.10 mW
    * - idle
-     - 3.33 mW
-     - 1.83 mW
+     - 3.91 mW
+     - 2.41 mW
      - 0.006 mW
-     - 3.34 mW
+     - 3.92 mW
 
-The idle-power check compares idle with its own busy figure of 41.52 mW
-for the standard cells. Idle is 8.0% of busy against the specification's
+The idle-power check compares idle with its own busy figure of 44.68 mW
+for the standard cells. Idle is 8.8% of busy against the specification's
 limit of 15%.
 
 Grade and constraints
@@ -444,14 +444,16 @@ Open
 The block is not signed off. At the |record| these items are open, each
 with its figure in the project's pending list:
 
-* setup -0.044 ns at the slow corner on 16 endpoints of the warp's row
-  stepping, and hold -0.005 ns at the fast corner on 4 SRAM write-data
-  inputs;
-* 714 pins over the slew limits and 81 over capacitance at the slow corner;
-* one antenna violation inside the block (ratio 228 against 200);
-* the trunk rule at 98.13% of trunk length, with 209 nets missing;
-* mutants caught 25 of 30 against a bar of 26, and 60,614 placed cells
-  against the planned 32,000.
+* 404 pins over the slew limit at the slow corner, 68 at the typical and
+  12 at the fast corner, the worst ``channel5_repeater_34/A`` with 2.08 ns
+  against 0.9 ns, and none over capacitance;
+* the trunk rule at 97.65% of the trunk length outside pin access, with
+  266 of the 585 trunk nets missing it where the detailed router reaches
+  the strong tree buffers' pins on Metal2 and Metal3.
+
+The sign-off passes setup, hold and antenna at every corner and in both
+modes. The ECO round that repairs slew on the sign-off's extraction is not
+part of ``make signoff``, and the figures above are without it.
 
 For the views themselves, the timing views cover ``func`` only, the
 constraint views fix their reference registers at the slow corner, and

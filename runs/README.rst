@@ -75,7 +75,7 @@ main figures of the sign-off run on the layout of record, as written by
      - 0
      - 0
      - 1,139,137
-   * - layout of record (:doc:`revised_floorplan`)
+   * - previous layout of record (:doc:`revised_floorplan`)
      - ``0c28511``
      - sign-off, see the README
      - -0.044
@@ -129,3 +129,12 @@ main figures of the sign-off run on the layout of record, as written by
      - 0
      - 0
      - 1,182,031
+   * - layout of record (:doc:`closure`)
+     - ``ed20d13``
+     - full sign-off; antenna, slack pass, electrical open
+     - +0.397
+     - 0.000
+     - +0.007
+     - 0
+     - 0
+     - 1,183,455

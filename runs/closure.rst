@@ -135,3 +135,80 @@ worse than it started. It still lost setup on a long new fanout net
 about twice the estimate), and its last form was not run end to end. The
 ECO is therefore kept out of ``make signoff``, which judges the flow's own
 database, and stays open.
+
+Layout of record, scripts of commit ``ed20d13``
+-----------------------------------------------
+
+The clock-tree stage with repeaters on long trunk branches was run on the
+same placement (``build/flow2``, eight threads), then routed and
+finished. Global routing ended without overflow and detailed routing
+without a marker; antenna repair added 248, 22 and 4 diodes in its three
+rounds. The full sign-off run on it (``signoff run -D run=build/flow2
+--record``, 44 minutes) passed every check but electrical. It reported
+antenna and slack as failed only because their pending rows, written for
+the layout of record of ``0c28511``, no longer failed; with the rows
+removed, a rerun of those checks gave::
+
+   PASS  antenna      1 of 1 items passed, 66 s
+   OPEN  electrical   13 of 19 items passed, 99 s
+   PASS  slack        39 of 39 items passed, 102 s
+
+The own checks all passed but the trunk rule::
+
+   clock_tree: slow func clk 8808 sinks, insertion 2.005 to 2.449 ns, skew 0.443 ns
+   clock_tree: slow func 15157 tree pins, worst slew 0.178 ns at u_cg_search_drive_repeat_38_buffer/A, 0 over 0.4 ns
+   idle_power: idle 3.9133 mW over 200000 ns, busy 44.6768 mW over 2484532 ns, 8.8% (limit 15%)
+   trunk_rule: 585 trunk nets, 1623 leaf nets, 134035.0 um of trunk, ... 97.65% of the trunk length outside pin access on the rule
+   trunk_rule: FAIL 266 trunk nets miss the rule
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout (``d8bd6e6``)
+     - layout of record (``ed20d13``)
+   * - setup, slow corner
+     - +0.372 ns
+     - +0.397 ns
+   * - hold, fast corner
+     - -0.026 ns, 1 endpoint
+     - +0.007 ns
+   * - pins over the slew limit, slow / typical / fast corner
+     - 332 / 41 / 1
+     - 404 / 68 / 12
+   * - pins over the capacitance limit
+     - 0
+     - 0
+   * - nets over the antenna ratio
+     - 1 (206.6)
+     - 0
+   * - clock skew, insertion, slow corner (own check)
+     - 0.686 ns, 2.390 ns
+     - 0.443 ns, 2.449 ns
+   * - worst clock-tree slew, slow corner (own check)
+     - 0.900 ns
+     - 0.178 ns
+   * - trunk rule (own check)
+     - 97.65%, 245 nets
+     - 97.65%, 266 nets
+   * - idle power (own check)
+     - not run (testbench build)
+     - 8.8%
+   * - static IR drop
+     - 0.10%
+     - 0.11%
+   * - placed cells
+     - 67,060
+     - 67,038
+
+The slew misses are long nets that placement parasitics underestimate:
+47 of the worst pins of the first layout were channel repeater inputs,
+fed from the logic region along the channels, and most of the rest are
+capture-flop outputs leaving the channels and the buffers that repair put
+on them. Their number moves from layout to layout (298, 332, 404) with
+the routes that the router finds, not with the change made. The ECO round
+that would repair them on the sign-off's extraction is not yet sound (see
+above), and repair on global-route parasitics legalizes the placement
+after every few buffers. Both stay open. The trunk rule's misses are the
+router's pin access on Metal2 and Metal3 beside the strong tree buffers,
+which reaches over the 3 um that the check allows.
