@@ -101,10 +101,12 @@ include flow/back.mk
 # every stage to GDS, then the whole sign-off, the project's own checks and the hand-off views of the
 # finished database. The ECO round (make eco) is kept out of this chain until it improves every figure
 # on a trial; SIGNOFF_RUN=$(ECO_OUT) judges its database instead.
+# SIGNOFF_ARGS=--record also writes the run's figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(FLOW_OUT)
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb
-	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov; status=$$?; \
+	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
 	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
 	  exit $$status

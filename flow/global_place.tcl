@@ -62,6 +62,7 @@ set core [$block getCoreArea]
 set held {}
 set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
 set cluster_span [expr {100 * $units}]
+set mouth_reach [expr {150 * $units}]
 set fanout_limit 8
 
 proc snap {x} {
@@ -124,6 +125,7 @@ foreach channel $channels {
   }
   set moved 0
   set added 0
+  set feeds {}
   dict for {name net_pins} $groups {
     set net [$block findNet $name]
 
@@ -168,6 +170,7 @@ foreach channel $channels {
         }
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $output
+        dict lappend feeds $name $inst
         incr added
       }
       set row_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
@@ -176,14 +179,92 @@ foreach channel $channels {
       lappend held $inst
     }
   }
-  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters"
+
+  # Mouth repeaters. A channel opens only at its core end, and the macros block Metal1 to Metal4, so a
+  # net that reaches repeaters in two channels, or one deep in a channel from outside it, routes round
+  # through the mouths: a mosaic write-data net estimated at 830 um was routed over 2,450 um, and the
+  # layout of record missed the slew limit by up to 1.2 ns on such nets. Each net that feeds repeaters
+  # deep in this channel therefore enters it through one repeater of its own at the mouth, so that
+  # every wire that placement and repair estimate runs where the router can lay it: along the channel,
+  # or in the core between the mouths.
+  set box [$lower getBBox]
+  set west [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]}]
+  set mouth_x [expr {$west ? [$box xMax] : [$box xMin]}]
+  set mouth_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} continue
+    if {[$row_box xMin] > $mouth_x || [$row_box xMax] < $mouth_x} continue
+    lappend mouth_rows [list [$row_box yMin] [$row getOrient]]
+  }
+  set mouth_rows [lsort -integer -index 0 -unique $mouth_rows]
+  set row_cursor [dict create]
+  set mouths 0
+  dict for {name deep} $feeds {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
+    set y 0
+    set far 0
+    foreach inst $deep {
+      lassign [$inst getLocation] x inst_y
+      set y [expr {$y + $inst_y}]
+      if {abs($x - $mouth_x) > $mouth_reach} { set far 1 }
+    }
+    if {!$far} continue
+    set y [expr {$y / [llength $deep]}]
+    set best {}
+    foreach row $mouth_rows {
+      set distance [expr {abs([lindex $row 0] - $y)}]
+      set used [expr {[dict exists $row_cursor [lindex $row 0]] ? [dict get $row_cursor [lindex $row 0]] : 0}]
+      set cost [expr {$distance + 4 * $used}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost {*}$row] }
+    }
+    lassign $best cost row_y orient
+    set width [$repeater_master getWidth]
+    set used [expr {[dict exists $row_cursor $row_y] ? [dict get $row_cursor $row_y] : 0}]
+    set offset [expr {$macro_halo + $used}]
+    set x [snap [expr {$west ? $mouth_x - $offset - $width : $mouth_x + $offset}]]
+    dict set row_cursor $row_y [expr {$used + 2 * $width}]
+    set inst [odb::dbInst_create $block $repeater_master channel${channel_index}_mouth_$mouths]
+    set output [odb::dbNet_create $block channel${channel_index}_mouth_net_$mouths]
+    foreach repeater $deep {
+      set input [$repeater findITerm A]
+      $input disconnect
+      $input connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr mouths
+  }
+  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters"
 }
 global_connect
 
 # the placer's routability estimate uses the same layer adjustment as a first global route
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# The channels take only their own cells while the rest is placed. With the density cap alone the
+# placer put logic fed from one channel in the next (a mosaic write-data inverter in one channel drove
+# the other's repeaters round the macro), since its wire estimate does not see the macros. The hard
+# blockages go again before legalization, which would fail on the held cells under them (DPL-0036).
+set channel_blocks {}
+foreach channel $channels {
+  lassign $channel lower upper bottom top
+  set box [$lower getBBox]
+  lappend channel_blocks [odb::dbBlockage_create $block [$box xMin] [expr {$bottom + $macro_halo}] \
+                                                          [$box xMax] [expr {$top - $macro_halo}]]
+}
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+foreach blockage $channel_blocks {
+  odb::dbBlockage_destroy $blockage
+}
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
