@@ -351,17 +351,56 @@ set start_figures [repair_figures]
 puts "eco: at start $start_figures"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+# Nets over the slew or capacitance limit on the sign-off's extraction get a strong buffer beside their
+# driver, which then drives the wire that the router laid. repair_design buffers for the straight wire
+# between the pins instead: on its trials it strung new fanout nets far over their estimates (860 um,
+# 456 fF) and lost setup. A net that a strong buffer already drives is left to repair_design, which
+# only runs on it with ECO_REPAIR=design.
+set drive_count 0
+proc drive_long_nets {} {
+  global clocks drive_count
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -max_count 100000 }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $clocks [$db_net getName]] || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    dict set nets [$db_net getName] [list $net $driver]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name item} $nets {
+    lassign $item net driver
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
+      -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr drive_count
+  }
+  puts "eco: [dict size $nets] nets over the limits get a strong driver"
+}
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
+
 # Repair in rounds, each legalized and estimated again before the next. Pin swaps stay out, since they
 # change a net's pins without moving or resizing a cell.
 for {set round 1} {$round <= 2} {incr round} {
-  repair_design -slew_margin 10 -cap_margin 10
+  drive_long_nets
+  if {$eco_repair eq "design"} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.04 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   legalize $before $max_move
   read_parasitics [touched_nets $before $clocks]
   set end_figures [repair_figures]
   puts "eco: after round $round $end_figures"
-  if {![dict get $end_figures slew] && ![dict get $end_figures capacitance]} break
+  if {![dict get $end_figures slew] && ![dict get $end_figures capacitance]
+      && [dict get $end_figures hold] >= min(0.0, [dict get $start_figures hold])} break
+  report_checks -path_delay min -group_path_count 3 -format end
 }
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 report_worst_slack -max
