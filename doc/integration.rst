@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: layout of record built from the scripts of commit ``ed20d13``
+.. |record| replace:: release 1.0 run (``make signoff`` from a clean checkout of commit ``a4b0232``)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -10,9 +10,9 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-Every figure in these notes names the run it comes from. Until the release
-run replaces them, the figures are from the |record| and from its full
-sign-off run, and each table says so in its caption.
+Every figure in these notes names the run it comes from. The figures are
+from the |record|: its layout, its full sign-off run, its own checks and
+its views. Each table says so in its caption.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ never committed.
      - made by
    * - layout
      - ``efov.gds``
-     - 90.0 MB
+     - 91.5 MB
      - the finishing stage, the DEF streamed with the kit's cell layouts
    * - abstract
      - ``efov.lef``
@@ -41,7 +41,7 @@ never committed.
      - the finishing stage (``write_abstract_lef -bloat_occupied_layers``)
    * - netlist
      - ``efov.v``
-     - 16.0 MB
+     - 16.1 MB
      - the finishing stage, with fill and tie cells
    * - timing, function mode
      - ``efov_slow.lib``, ``efov_typ.lib``, ``efov_fast.lib``
@@ -49,15 +49,15 @@ never committed.
      - ``write_timing_model``, one OpenROAD session for each corner
    * - parasitics
      - ``efov_slow.spef``, ``efov_typ.spef``, ``efov_fast.spef``
-     - 77 MB each
+     - 78 MB each
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
-     - 81 kB, 84 kB
+     - 84 kB, 87 kB
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
-     - 77 kB, 0.3 kB, 2.9 kB
+     - 82 kB, 0.3 kB, 2.9 kB
      - copied from the own checks of the same run (``make checks``)
    * - port table
      - ``port_table.rst``
@@ -191,45 +191,45 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 2.005 to 2.449 ns
-     - 0.443 ns
-     - 1.788 to 2.197 ns
-     - 2.146 ns
+     - 2.000 to 2.468 ns
+     - 0.467 ns
+     - 1.782 to 2.213 ns
+     - 2.165 ns
    * - ``clk``
      - typ
-     - 1.292 to 1.597 ns
-     - 0.304 ns
-     - 1.156 to 1.437 ns
-     - 1.389 ns
+     - 1.291 to 1.616 ns
+     - 0.325 ns
+     - 1.153 to 1.454 ns
+     - 1.400 ns
    * - ``clk``
      - fast
-     - 0.892 to 1.107 ns
-     - 0.214 ns
-     - 0.802 to 1.001 ns
-     - 0.958 ns
+     - 0.893 to 1.122 ns
+     - 0.229 ns
+     - 0.802 to 1.015 ns
+     - 0.966 ns
    * - ``reg_clk``
      - slow
-     - 0.539 to 0.556 ns
-     - 0.018 ns
-     - 0.420 to 0.437 ns
-     - 0.514 ns
+     - 0.550 to 0.567 ns
+     - 0.017 ns
+     - 0.434 to 0.450 ns
+     - 0.524 ns
    * - ``reg_clk``
      - typ
-     - 0.343 to 0.358 ns
-     - 0.015 ns
-     - 0.273 to 0.287 ns
-     - 0.330 ns
+     - 0.350 to 0.365 ns
+     - 0.016 ns
+     - 0.280 to 0.295 ns
+     - 0.336 ns
    * - ``reg_clk``
      - fast
-     - 0.228 to 0.243 ns
-     - 0.014 ns
-     - 0.186 to 0.200 ns
-     - 0.222 ns
+     - 0.232 to 0.249 ns
+     - 0.017 ns
+     - 0.190 to 0.206 ns
+     - 0.226 ns
 
 ``clk`` reaches 8,808 sinks (flops and the SRAM clock pins) and
 ``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
 tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
-clock slew. The worst clock slew of the |record| is 0.178 ns at the slow
+clock slew. The worst clock slew of the |record| is 0.183 ns at the slow
 corner.
 
 Resets
@@ -293,11 +293,11 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.10 mW
-     - 40.1 mA
-     - 1.33 mV on ``VDD`` (0.11%), 1.21 mV on ``VSS`` (0.10%)
+     - 48.75 mW
+     - 40.6 mA
+     - 1.21 mV on ``VDD`` (0.10%), 1.22 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
-     - 3.92 mW
+     - 3.94 mW
      - 3.3 mA
      - not run
 
@@ -330,7 +330,7 @@ its test enable on ``scan_en``.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 1,256, 1,256, 1,257, 1,259, 1,257, 1,256, 1,257
+     - 1,256, 1,256, 1,259, 1,257, 1,257, 1,256, 1,257
    * - 7
      - ``reg_clk``
      - 81
@@ -384,18 +384,18 @@ worst frame took 30,229 cycles.
      - SRAMs
      - total
    * - busy
-     - 44.89 mW
-     - 20.54 mW
+     - 45.54 mW
+     - 21.07 mW
      - 3.21 mW
-     - 48.10 mW
+     - 48.75 mW
    * - idle
-     - 3.91 mW
-     - 2.41 mW
+     - 3.93 mW
+     - 2.43 mW
      - 0.006 mW
-     - 3.92 mW
+     - 3.94 mW
 
-The idle-power check compares idle with its own busy figure of 44.68 mW
-for the standard cells. Idle is 8.8% of busy against the specification's
+The idle-power check compares idle with its own busy figure of 45.33 mW
+for the standard cells. Idle is 8.7% of busy against the specification's
 limit of 15%.
 
 Grade and constraints
@@ -444,18 +444,18 @@ Open
 The block is not signed off. At the |record| these items are open, each
 with its figure in the project's pending list:
 
-* 404 pins over the slew limit at the slow corner, 68 at the typical and
-  12 at the fast corner, the worst ``channel5_repeater_34/A`` with 2.08 ns
-  against 0.9 ns, and none over capacitance;
-* the trunk rule at 97.65% of the trunk length outside pin access, with
-  266 of the 585 trunk nets missing it where the detailed router reaches
-  the strong tree buffers' pins on Metal2 and Metal3.
+* 39 pins over the slew limit at the slow corner and 13 at the typical
+  corner, none at the fast corner, the worst ``place24648/A`` with
+  1.789 ns against 0.9 ns, and none over capacitance or fanout;
+* the trunk rule at 97.89% of the trunk length outside pin access, with
+  274 of the 622 trunk nets missing it where the detailed router reaches
+  the strong tree buffers' and clock gates' pins on Metal2 and Metal3.
 
-The sign-off passes setup, hold and antenna at every corner and in both
-modes. The ECO round that repairs slew on the sign-off's extraction is not
-part of ``make signoff``, and the figures above are without it.
+The sign-off passes setup (+0.161 ns), hold (+0.018 ns) and antenna at
+every corner and in both modes. The ECO stage that gives the slew nets
+strong drivers on the sign-off's extraction is not part of the release's
+``make signoff``, and the figures above are without it.
 
 For the views themselves, the timing views cover ``func`` only, the
 constraint views fix their reference registers at the slow corner, and
-the idle state has no IR-drop run. The figures in these notes are replaced
-from the release run when it exists.
+the idle state has no IR-drop run.

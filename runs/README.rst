@@ -6,8 +6,8 @@ are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
-main figures of the sign-off run on the layout of record, as written by
-``signoff run --record``, and later runs are compared with it.
+main figures of the sign-off run of release 1.0 (:doc:`release-1.0`), as
+written by ``signoff run --record``, and later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,30 @@ main figures of the sign-off run on the layout of record, as written by
      - 0
      - 0
      - 1,183,455
+   * - ECO with strong drivers on the layout of record of ``ed20d13`` (:doc:`closure`)
+     - ``9df9134``
+     - sign-off of timing, electrical, antenna and routing
+     - +0.377
+     - 0.000
+     - +0.032
+     - 0
+     - not run
+     - see record
+   * - release 1.0 (:doc:`release-1.0`, :doc:`closure`)
+     - ``a4b0232``
+     - clean ``make signoff``, ``SIGNOFF OPEN`` (electrical)
+     - +0.161
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 1,203,250
+   * - ECO with strong drivers on the release 1.0 database (:doc:`closure`)
+     - ``9df9134``
+     - full sign-off, ``SIGNOFF OPEN`` (electrical, 1 pin)
+     - +0.230
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 1,203,700

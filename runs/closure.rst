@@ -212,3 +212,150 @@ above), and repair on global-route parasitics legalizes the placement
 after every few buffers. Both stay open. The trunk rule's misses are the
 router's pin access on Metal2 and Metal3 beside the strong tree buffers,
 which reaches over the 3 um that the check allows.
+
+Slew at its cause, scripts of commit ``a4b0232``
+-------------------------------------------------
+
+The 404 slew pins of the layout of record sit on 157 nets. Each was read
+on the final database with the sign-off's extraction (driver, loads and
+their places, the router's wire length by layer). Their routes run 1.5 to
+2.5 times the length that placement and repair estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins' half-perimeter
+     - routed length (Metal2 / 3 / 4 / 5)
+     - slew, placement estimate / sign-off
+   * - ``u_mosaic_store.bank_wdata[121]`` (``sg13g2_inv_2`` in the lower
+       east channel, repeaters in both east channels)
+     - 987 um
+     - 2,449 um (464 / 769 / 433 / 784)
+     - 0.70 / 1.74 ns at ``channel5_repeater_50/A``
+   * - ``net26090`` (frame input buffer at the west mouth to a multiplexer in the logic region)
+     - 1,637 um
+     - 2,262 um (391 / 322 / 246 / 1,303)
+     - 0.61 / 0.92 ns at ``_139515_/A0``
+   * - ``u_warp.u_crossbar.captured[9]`` (capture flop deep in a frame
+       channel to the logic region)
+     - 862 um
+     - 1,637 um (4 / 882 / 598 / 154)
+     - see below
+
+The first kind crosses a macro column. A channel opens only at its core
+end and the macros block Metal1 to Metal4, so a net between two channels
+goes out through one mouth and in through the other. 89 of the 157 nets
+joined cells in two channels: the placer had put their drivers, or the
+buffers that repair added, in one channel (the 20% density cap let it),
+and its wire model does not see the macros. The third kind stays in its
+channel on paper: the capture flop's route left the frame channel west
+through the corridor, ran north on Metal4 and east along the 20 um gap
+between two back-to-back macros, because each frame channel carries 384
+capture outputs and 104 macro inputs out of one mouth. 65 nets ran from
+a channel to the logic region.
+
+Three changes went into the scripts, each judged at global route:
+
+- while the rest is placed, the channels are hard placement blockages
+  around their own cells (capture flops and repeaters); the blockages go
+  again before legalization;
+- each net that feeds repeaters deep in a channel enters it through a
+  repeater of its own at the mouth, 388 in all (58, 58, 126, 73 and 73 a
+  channel), so that every estimated wire runs where the router can lay
+  it;
+- after global routing, repair runs on the global routes' parasitics,
+  written once and read back as annotation (the nets that repair changes
+  are estimated from placement), in two rounds, and each net still over
+  a limit on its route gets a ``sg13g2_buf_8`` beside its driver.
+
+On the clock-tree database of the layout of record, the first round alone
+took the global routes' misses from 278 to 41 in 8 minutes (four
+threads); repair counts the rest repaired and adds nothing, because its
+buffering follows the straight wire. On the new layout the route stage
+printed::
+
+   route: round 1, 287 slew and 3 capacitance misses on global-route parasitics
+   route: round 2, 78 slew and 0 capacitance misses on global-route parasitics
+   route: 26 nets long on their routes get a strong driver
+   route: after repair, 0 slew and 0 capacitance misses on global-route parasitics
+
+Global routing ended without overflow (Metal2 29.1%, Metal3 40.9%,
+Metal4 9.8%, Metal5 12.9% of resources).
+
+ECO with strong drivers, commit ``9df9134``
+-------------------------------------------
+
+The ECO stage (``flow/eco.tcl``) now repairs as the route stage's last
+step does: each net over the slew or capacitance limit on the sign-off's
+extraction gets a ``sg13g2_buf_8`` beside its driver, and ``repair_design``
+runs only with ``ECO_REPAIR=design``. Setup and hold repair, legalization,
+held trunks and the stage's own failure on any figure made worse are as
+before. A round that leaves hold worse than it found it is followed by a
+second round.
+
+On the layout of record of ``ed20d13`` (``build/flow2``, six threads,
+its sign-off parasitics), the stage printed::
+
+   eco: at start slew 404 capacitance 0 setup -0.4045728311320756 hold 0.0069542151783256925
+   eco: 157 nets over the limits get a strong driver
+   eco: after round 1 slew 0 capacitance 0 setup -0.4045728311320756 hold -0.14565260521056547
+   eco: after round 2 slew 0 capacitance 0 setup -0.4045728311320756 hold 0.010097922783764408
+   eco: 167 cells new or resized, 334 nets rewired
+   eco: 585 trunk nets unchanged, 22 of 1623 leaf nets rerouted and checked
+
+(The setup figure is the flow constraints' ``test_mode`` to
+``scan_out[7]`` path, which the sign-off's modes hold by case analysis.)
+The first round's faster edges broke hold at the frame banks' ``A_DIN``
+pins by 0.15 ns, and the second round's hold repair mended it. The
+sign-off on the result (``--only parasitics,slack,electrical,antenna,routing``)::
+
+   PASS  antenna      1 of 1 items passed, 46 s
+   OPEN  electrical   13 of 19 items passed, 146 s
+         fail slew/func/slow_1p08V_125C: 48 pins over; worst _149815_/B1 1.313 ns (at most 0.9), channel5_repeater_26/A 1.201 ns (at most 0.9)
+         fail slew/func/typ_1p20V_25C: 8 pins over; worst _149815_/B1 1.094 ns (at most 0.9)
+         fail slew/func/fast_1p32V_m40C: 1 pins over; worst _149815_/B1 0.9206 ns (at most 0.9)
+   PASS  parasitics   3 of 3 items passed, 148 s
+   PASS  slack        39 of 39 items passed, 149 s
+   PASS  routing      6 of 6 items passed, 213 s
+   figures: wire_length_um=4.9585e+06 period_ns=10 setup_slack_ns=0.37661 hold_slack_ns=0.031781
+
+Slew fell from 404 to 48 pins, setup stayed at +0.377 ns (from +0.397),
+and hold rose from +0.007 to +0.032 ns. The 48 are new nets that the
+stage estimates from placement and the router laid longer. DRC and LVS
+were not run on this database.
+
+On the release 1.0 database (:doc:`release-1.0`, six threads, the
+release's own sign-off parasitics) the stage printed::
+
+   eco: at start slew 39 capacitance 0 setup -0.44730931336145674 hold 0.01845890159637863
+   eco: 18 nets over the limits get a strong driver
+   eco: after round 1 slew 1 capacitance 0 setup -0.44730931336145674 hold 0.047865601725908355
+   eco: 0 nets over the limits get a strong driver
+   eco: after round 2 slew 1 capacitance 0 setup -0.44730931336145674 hold 0.047865601725908355
+   eco: 19 cells new or resized, 39 nets rewired
+   eco: 622 trunk nets unchanged, 13 of 1666 leaf nets rerouted and checked
+
+The full sign-off of the result (``signoff run -D run=build/eco-rel``,
+with the locked limits beside the checkout) passed every check but
+electrical::
+
+   OPEN  electrical   17 of 19 items passed, 161 s
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst _181119_/A1 0.9022 ns (at most 0.9)
+         fail slew/shift/slow_1p08V_125C: 1 pins over; worst _181119_/A1 0.9022 ns (at most 0.9)
+   PASS  slack        39 of 39 items passed, 163 s
+   PASS  routing      6 of 6 items passed, 499 s
+   PASS  lvs          11 of 11 items passed, 785 s
+   PASS  drc          3 of 3 items passed, 2396 s
+   SIGNOFF OPEN efov (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.230 ns (release +0.161), hold +0.047 ns (release +0.018)
+and power 48.74 mW. The one pin left is on a net that the route stage
+had already given a ``sg13g2_buf_8``, so the ECO left it alone: the
+driver stands in the upper east channel and ``_181119_`` in the lower
+one. The global placer had put that gate on the 20 um gap between two
+back-to-back macros (at y = 1,067.6 um), and legalization moved it 357 um
+into the lower channel. After global placement 3,374 free cells stood in
+the macro columns, in the channels or over the macros, although the
+channels were hard blockages: the placer lets cells into blocked bins at
+its final overflow, and legalization takes them to the nearest rows.

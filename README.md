@@ -9,27 +9,28 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-![Routed layout of record: macro columns west and east, logic between](runs/final.png)
+![Routed layout of release 1.0: macro columns west and east, logic between](runs/final.png)
 
-The picture is the routed layout of record with Metal2 to TopMetal1 shown
-([runs/closure.rst](runs/closure.rst)).
+The picture is the routed layout of release 1.0 with Metal2 to TopMetal1
+shown ([runs/release-1.0.rst](runs/release-1.0.rst)).
+
+## Release 1.0
+
+Release 1.0 is commit `a4b0232`. Its record is one `make signoff` from a
+clean checkout of that commit (eight threads, 1 h 50 min), which built
+every stage from synthesis to GDS, ran the full sign-off, the project's
+own checks and the hand-off views: [runs/release-1.0.rst](runs/release-1.0.rst).
+Every figure in this README comes from that run unless it names another.
+Later commits change the ECO stage, documents, `runs/` and the pending
+list; the stages that built the release database are unchanged.
+
+The block is **not signed off**. The sign-off ended
+`SIGNOFF OPEN efov (not signed off): 27 passed; open: electrical`, and
+the project's own checks all passed but the trunk rule. The checkout had
+no locked limits beside it, so the lock was compared afterwards in the
+same checkout (`PASS lock`). `signoff run --release` was not run.
 
 ## Status
-
-The design is **not signed off**. The figures below come from the layout
-of record, built by `make` from the scripts of commit `ed20d13` (eight
-threads from global placement on), from the full `signoff run` on it, and from the project's own
-checks on it. Later commits change documents, `runs/`, the pending list
-and the bench's structure only (the bench's stimulus and checks are
-unchanged, commit `cbdf206`).
-
-Every check of the sign-off passed except electrical, which is open with
-its figure in `signoff/pending`. The full run (`signoff run -D
-run=build/flow2 --record`) ended `SIGNOFF FAIL` on antenna and slack only
-because it began before their pending rows were removed and nothing failed
-under them. A rerun of antenna, slack and electrical against the current
-list gave `PASS`, `PASS` and `OPEN`. The project's own checks all pass but
-the trunk rule.
 
 Closed:
 - the specification, interface, design review, reference model and its
@@ -37,31 +38,37 @@ Closed:
   in the top-level bench (8 runs, coverage 99.8% of lines and 99.5% of
   branches, mutants 27 of 30 and 18 of 20 in control);
 - setup at the slow corner with OCV and aging, and hold at every corner,
-  in both modes, after the warp's row stepping and blend selects were
-  registered a cycle ahead (a change after RTL freeze, with its reason in
-  the specification);
+  in both modes;
 - antenna, routing, DRC, LVS, IR drop, power, crossings, equivalence,
-  gate-level simulation, clocks and the constraints checks of the sign-off;
+  gate-level simulation, clocks, corners, macros and the constraints
+  checks of the sign-off, and both goals;
 - the project's own checks of clock insertion, skew and slew at every
   corner and mode, scan chains and scan flush, idle power, utilization,
   TopMetal2, four-state reset simulation and the SDC grade;
-- the hand-off views (`make views`) and the integration notes.
+- the hand-off views (`make views`, every view's check passed) and the
+  integration notes.
 
 Open:
-- slew: 404 pins over the 0.9 ns limit at the slow corner (68 at typical,
-  12 at fast), on long nets into the pin channels' repeaters and out of
-  the capture flops; none over capacitance or fanout;
-- the trunk rule at 97.65% of trunk length (266 of 585 trunk nets), where
-  the router reaches the strong tree buffers' pins on Metal2 and Metal3
-  over more than the 3 um that the check allows for pin access;
-- the ECO round (`make eco`), which repairs on the sign-off's extraction,
-  still loses setup on its trials and is kept out of `make signoff`;
+- slew: 39 pins over the 0.9 ns limit at the slow corner and 13 at the
+  typical corner (worst `place24648/A`, 1.789 ns), none at the fast
+  corner and none over capacitance or fanout. They were 404 on the
+  previous layout; the route stage now repairs on the global routes and
+  drives nets that route long with strong buffers
+  ([runs/closure.rst](runs/closure.rst)). The rest are nets that the
+  detailed router laid longer than the global routes;
+- the ECO stage (`make eco`), which gives such nets strong drivers on
+  the sign-off's extraction, is not part of the release's `make signoff`.
+  On the release database it took the slew misses from 39 to 1 (0.902 ns)
+  with every other check of a full sign-off passing, setup +0.230 ns and
+  hold +0.047 ns; a second form with a 5% margin is on trial
+  ([runs/closure.rst](runs/closure.rst));
+- the trunk rule at 97.89% of trunk length (274 of 622 trunk nets), where
+  the router reaches the strong tree buffers' and clock gates' pins on
+  Metal2 and Metal3 over more than the 3 um that the check allows for
+  pin access;
 - three mutants that no port shows (a warp-start guard that no input
   sequence reaches, a clamp whose result the base clamp after it masks,
-  and the mosaic clock gate held open, which changes only power);
-- release 1.0: the views are built, but the release record needs a
-  `make signoff` from a clean checkout of the release commit, which was
-  not run.
+  and the mosaic clock gate held open, which changes only power).
 
 The planned size is about 61,000 placed cells, corrected from a first
 estimate of 32,000 by the trial synthesis (three search rows is the
@@ -72,20 +79,21 @@ corridor on the west side.
 
 ## Targets
 
-| target | limit | measured | run |
+| target | limit | release 1.0 | from |
 | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,229, worst frame of the workload | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.397 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.142 ns at the slow corner, +0.007 ns at the fast corner | sign-off |
-| transitions, data | 0.9 ns | 404 pins over at the slow corner (worst 2.08 ns) | sign-off |
-| transitions, clock | 0.4 ns | 0.178 ns worst tree pin at the slow corner | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.443 ns, 2.449 ns at the slow corner | own clock-tree check |
-| trunk rule | 100% | 97.65%, 266 of 585 nets miss | own trunk check |
-| idle power | <= 15% of busy | 8.8% (3.91 against 44.68 mW) | own idle-power check |
-| static IR drop | <= 2% a rail | 0.11% (1.33 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | 52.4% at the floorplan, 56.3% routed | own utilization check |
-| cells | about 61,000 placed (planned) | 67,038 placed, 50,593 synthesized without buffers | sign-off size and placement |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.161 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.018 ns | sign-off |
+| transitions, data | 0.9 ns | 39 pins over at the slow corner, 13 at typical, 0 at fast (worst 1.789 ns) | sign-off |
+| transitions, clock | 0.4 ns | 0.183 ns worst tree pin at the slow corner | own clock-tree check |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.467 ns, 2.468 ns at the slow corner | own clock-tree check |
+| trunk rule | 100% | 97.89%, 274 of 622 nets miss | own trunk check |
+| idle power | <= 15% of busy | 8.7% (3.93 against 45.33 mW) | own idle-power check |
+| static IR drop | <= 2% a rail | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.4% at the floorplan, 56.7% routed | own utilization check |
+| cells | about 61,000 placed (planned) | 67,669 placed, 107,617 synthesized with buffers | own utilization check, sign-off size |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | own TopMetal2 check |
+| die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | sign-off goals |
 
 The runs behind these figures are in [runs/README.rst](runs/README.rst).
 
@@ -120,7 +128,7 @@ platform in `$FLOW_HOME`.
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | every stage to GDS, the full `signoff run`, the project's own checks and the hand-off views |
+| `make signoff` | every stage to GDS, the full `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`) |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
 | `make eco` | an ECO round on the finished database, into `build/eco` |
 | `make supply-sources` | the sign-off's supply feed points, from the grid stage |
@@ -133,3 +141,8 @@ mode standing alone, and the trunk-rule, idle-power and clock-tree reports.
 every result and can be deleted at any time; `make` redoes a stage when the
 content of one of its inputs changed, and runs with eight threads so that
 its results repeat.
+
+To rebuild release 1.0, check out commit `a4b0232` beside the locked
+limits, link `build` to an empty folder and run `make signoff`: on 15
+cores it took 1 h 50 min: 57 min to GDS, 39 min of sign-off (most of it
+DRC), 12 min of own checks and 2 min of views.
