@@ -98,11 +98,11 @@ model:
 
 include flow/back.mk
 
-# every stage to GDS, then the whole sign-off, the project's own checks and the hand-off views of the
-# finished database. The ECO round (make eco) is kept out of this chain until it improves every figure
-# on a trial; SIGNOFF_RUN=$(ECO_OUT) judges its database instead.
-# SIGNOFF_ARGS=--record also writes the run's figures into runs/signoff.csv.
-SIGNOFF_RUN ?= $(FLOW_OUT)
+# every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
+# sign-off, the project's own checks and the hand-off views of the ECO's database. On its trial on the
+# release 1.0 database the ECO improved every figure (runs/closure.rst). SIGNOFF_RUN=$(FLOW_OUT) judges
+# the flow's own database instead. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
+SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb

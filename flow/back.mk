@@ -37,7 +37,8 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CO
 	@grep '^gds:\|^finish:' $(FLOW_OUT)/finish.log
 
 # An ECO round on the finished database, repaired against the sign-off's own extraction of that database,
-# then the same finishing steps. make signoff judges the result.
+# then the same finishing steps. make signoff judges the result; the floorplan goes along for the
+# utilization check.
 $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
 	@mkdir -p $(ECO_OUT)
 	signoff run signoff/efov.toml -D run=$(FLOW_OUT) --only parasitics -j $(FLOW_THREADS) --out $(ECO_BASE_SIGNOFF) \
@@ -48,7 +49,7 @@ $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
 
 $(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/setup.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
-	cp $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v
+	cp $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.odb $(ECO_OUT)/
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \
 	  > $(ECO_OUT)/eco.log 2>&1 || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_OUT)/eco.log

@@ -351,15 +351,26 @@ set start_figures [repair_figures]
 puts "eco: at start $start_figures"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-# Nets over the slew or capacitance limit on the sign-off's extraction get a strong buffer beside their
-# driver, which then drives the wire that the router laid. repair_design buffers for the straight wire
-# between the pins instead: on its trials it strung new fanout nets far over their estimates (860 um,
-# 456 fF) and lost setup. A net that a strong buffer already drives is left to repair_design, which
-# only runs on it with ECO_REPAIR=design.
+# Nets over 95% of the slew limit, or over the capacitance limit, on the sign-off's extraction get a
+# strong buffer beside their driver, which then drives the wire that the router laid; a net that a
+# sg13g2_buf_8 already drives gets a sg13g2_buf_16 in its place. repair_design buffers for the straight
+# wire between the pins instead: on its trials it strung new fanout nets far over their estimates
+# (860 um, 456 fF) and lost setup, so it only runs with ECO_REPAIR=design. The margin covers the new
+# nets, which are estimated from placement until the sign-off extracts them: without it one pin of
+# the release 1.0 database stayed at 0.902 ns.
+set grade_sdc [file join $flow_dir .. constraints efov_grade.sdc]
+set stream [open $grade_sdc]
+set grade_text [read $stream]
+close $stream
+if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $grade_text -> slew_limit]} {
+  error "eco: no data transition limit in $grade_sdc"
+}
 set drive_count 0
 proc drive_long_nets {} {
-  global clocks drive_count
+  global clocks drive_count slew_limit
+  set_max_transition [expr {0.95 * $slew_limit}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -max_count 100000 }
+  set_max_transition $slew_limit [current_design]
   set nets {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
@@ -370,18 +381,25 @@ proc drive_long_nets {} {
     set db_net [sta::sta_to_db_net $net]
     if {[dict exists $clocks [$db_net getName]] || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
     set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL" || [regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} continue
     dict set nets [$db_net getName] [list $net $driver]
   }
   set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set resized 0
   dict for {name item} $nets {
     lassign $item net driver
-    lassign [[$driver getInst] getLocation] x y
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr resized
+      continue
+    }
+    lassign [$inst getLocation] x y
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
       -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr drive_count
   }
-  puts "eco: [dict size $nets] nets over the limits get a strong driver"
+  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $resized a stronger one"
 }
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
 

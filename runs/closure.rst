@@ -359,3 +359,32 @@ into the lower channel. After global placement 3,374 free cells stood in
 the macro columns, in the channels or over the macros, although the
 channels were hard blockages: the placer lets cells into blocked bins at
 its final overflow, and legalization takes them to the nearest rows.
+
+ECO with a margin
+-----------------
+
+The stage now also takes nets over 95% of the slew limit, since the new
+nets are estimated from placement until the sign-off extracts them, and
+swaps a ``sg13g2_buf_8`` driver for a ``sg13g2_buf_16``. On the release
+1.0 database (six threads)::
+
+   eco: at start slew 39 capacitance 0 setup -0.44730931336145674 hold 0.01845890159637863
+   eco: 26 nets over 95% of the slew limit or over the capacitance limit, 24 get a strong driver, 2 a stronger one
+   eco: after round 1 slew 0 capacitance 0 setup -0.44730931336145674 hold 0.047865601725908355
+   eco: 622 trunk nets unchanged, 13 of 1666 leaf nets rerouted and checked
+
+and the sign-off of timing, electrical, antenna and routing on the
+result::
+
+   PASS  antenna      1 of 1 items passed, 58 s
+   FAIL  electrical   19 of 20 items passed, 158 s
+         fail pending/*: nothing fails under the pending row efov:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 160 s
+   PASS  slack        39 of 39 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 226 s
+   figures: wire_length_um=5.4688e+06 period_ns=10 setup_slack_ns=0.23018 hold_slack_ns=0.047101
+
+Every slew, capacitance and fanout item passed at every corner and mode;
+the one failure is the pending row, which no longer had anything to
+hold. ``make signoff`` now runs this ECO on the flow's database and
+judges the result, and the electrical row is gone from the pending list.

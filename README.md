@@ -128,9 +128,9 @@ platform in `$FLOW_HOME`.
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | every stage to GDS, the full `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction (from release 1.1), the full `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; `SIGNOFF_RUN=build/flow` judges the flow's database without the ECO) |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
-| `make eco` | an ECO round on the finished database, into `build/eco` |
+| `make eco` | the ECO round on the flow's finished database, into `build/eco` |
 | `make supply-sources` | the sign-off's supply feed points, from the grid stage |
 | `make model` | the model's self-checks and a regeneration check of `tests/cases/` |
 
