@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 1.0 run (``make signoff`` from a clean checkout of commit ``a4b0232``)
+.. |record| replace:: release 1.1 run (``make signoff`` from a clean checkout of commit ``628ed1a``)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -11,8 +11,9 @@ is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
 Every figure in these notes names the run it comes from. The figures are
-from the |record|: its layout, its full sign-off run, its own checks and
-its views. Each table says so in its caption.
+from the |record|: its layout (the ECO round's database), its full
+sign-off run, its own checks and its views. Each table says so in its
+caption.
 
 Hand-off views
 --------------
@@ -21,8 +22,8 @@ Hand-off views
 (``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
 (``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
 never writes into it, and it empties its own folder first. ``make signoff``
-builds the views after the sign-off and the project's own checks. Views are
-never committed.
+builds the views of the ECO round's database (``build/eco``) after the
+sign-off and the project's own checks. Views are never committed.
 
 .. list-table:: Views, with their sizes from ``make views`` on the |record|
    :header-rows: 1
@@ -191,21 +192,21 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 2.000 to 2.468 ns
-     - 0.467 ns
-     - 1.782 to 2.213 ns
-     - 2.165 ns
+     - 2.001 to 2.466 ns
+     - 0.465 ns
+     - 1.782 to 2.211 ns
+     - 2.164 ns
    * - ``clk``
      - typ
-     - 1.291 to 1.616 ns
-     - 0.325 ns
-     - 1.153 to 1.454 ns
+     - 1.291 to 1.614 ns
+     - 0.323 ns
+     - 1.154 to 1.453 ns
      - 1.400 ns
    * - ``clk``
      - fast
      - 0.893 to 1.122 ns
-     - 0.229 ns
-     - 0.802 to 1.015 ns
+     - 0.228 ns
+     - 0.802 to 1.014 ns
      - 0.966 ns
    * - ``reg_clk``
      - slow
@@ -293,7 +294,7 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.75 mW
+     - 48.74 mW
      - 40.6 mA
      - 1.21 mV on ``VDD`` (0.10%), 1.22 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
@@ -384,17 +385,17 @@ worst frame took 30,229 cycles.
      - SRAMs
      - total
    * - busy
-     - 45.54 mW
+     - 45.53 mW
      - 21.07 mW
      - 3.21 mW
-     - 48.75 mW
+     - 48.74 mW
    * - idle
      - 3.93 mW
      - 2.43 mW
-     - 0.006 mW
+     - 0.0055 mW
      - 3.94 mW
 
-The idle-power check compares idle with its own busy figure of 45.33 mW
+The idle-power check compares idle with its own busy figure of 45.32 mW
 for the standard cells. Idle is 8.7% of busy against the specification's
 limit of 15%.
 
@@ -441,20 +442,20 @@ the clocks and the asynchronous resets keep a bound of 10 ns.
 Open
 ----
 
-The block is not signed off. At the |record| these items are open, each
-with its figure in the project's pending list:
+The sign-off passes every check of the |record| in both modes at every
+corner: setup (+0.230 ns), hold (+0.047 ns), slew, capacitance, fanout,
+antenna, DRC, LVS and the rest. One requirement is open, with its figure
+in the project's pending list:
 
-* 39 pins over the slew limit at the slow corner and 13 at the typical
-  corner, none at the fast corner, the worst ``place24648/A`` with
-  1.789 ns against 0.9 ns, and none over capacitance or fanout;
 * the trunk rule at 97.89% of the trunk length outside pin access, with
   274 of the 622 trunk nets missing it where the detailed router reaches
-  the strong tree buffers' and clock gates' pins on Metal2 and Metal3.
+  the strong tree buffers' and clock gates' pins on Metal2 and Metal3:
+  2,888.8 um of single-width wire beside the cells, against 140,120.1 um
+  of trunk. The clock-tree figures above include it.
 
-The sign-off passes setup (+0.161 ns), hold (+0.018 ns) and antenna at
-every corner and in both modes. The ECO stage that gives the slew nets
-strong drivers on the sign-off's extraction is not part of the release's
-``make signoff``, and the figures above are without it.
+The database of the views is the ECO round's (``build/eco``), which
+gave 24 slew nets strong drivers and swapped two drivers for stronger
+ones on the sign-off's extraction of the flow's database.
 
 For the views themselves, the timing views cover ``func`` only, the
 constraint views fix their reference registers at the slow corner, and

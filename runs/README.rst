@@ -6,7 +6,7 @@ are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
-main figures of the sign-off run of release 1.0 (:doc:`release-1.0`), as
+main figures of the sign-off run of release 1.1 (:doc:`release-1.1`), as
 written by ``signoff run --record``, and later runs are compared with it.
 
 .. list-table::
@@ -165,3 +165,21 @@ written by ``signoff run --record``, and later runs are compared with it.
      - 0
      - 0
      - 1,203,700
+   * - ECO with a margin on the release 1.0 database (:doc:`closure`)
+     - ``628ed1a``
+     - sign-off of timing, electrical, antenna and routing
+     - +0.230
+     - 0.000
+     - +0.047
+     - 0
+     - not run
+     - see record
+   * - release 1.1 (:doc:`release-1.1`)
+     - ``628ed1a``
+     - clean ``make signoff`` with the ECO, ``SIGNOFF PASS``
+     - +0.230
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 1,203,876

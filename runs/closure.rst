@@ -388,3 +388,15 @@ Every slew, capacitance and fanout item passed at every corner and mode;
 the one failure is the pending row, which no longer had anything to
 hold. ``make signoff`` now runs this ECO on the flow's database and
 judges the result, and the electrical row is gone from the pending list.
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of ``628ed1a`` (:doc:`release-1.1`)
+built the same flow database as release 1.0, stage for stage, ran the ECO
+on the sign-off's extraction of it with the same result as the trial
+above (24 strong drivers, 2 stronger ones, hold +0.048 ns on the flow's
+estimate), and its sign-off ended ``SIGNOFF PASS efov: 29 passed``, with
+setup +0.230 ns and hold +0.047 ns. ``signoff run --release`` on the same
+database also gave ``SIGNOFF PASS``. The trunk rule is the one
+requirement left open.

@@ -9,26 +9,33 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-![Routed layout of release 1.0: macro columns west and east, logic between](runs/final.png)
+![Routed layout of release 1.1: macro columns west and east, logic between](runs/final.png)
 
-The picture is the routed layout of release 1.0 with Metal2 to TopMetal1
-shown ([runs/release-1.0.rst](runs/release-1.0.rst)).
+The picture is the routed layout of release 1.1 with Metal2 to TopMetal1
+shown ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `a4b0232`. Its record is one `make signoff` from a
-clean checkout of that commit (eight threads, 1 h 50 min), which built
-every stage from synthesis to GDS, ran the full sign-off, the project's
-own checks and the hand-off views: [runs/release-1.0.rst](runs/release-1.0.rst).
-Every figure in this README comes from that run unless it names another.
-Later commits change the ECO stage, documents, `runs/` and the pending
-list; the stages that built the release database are unchanged.
+Release 1.1 is commit `628ed1a`. Its record is one `make signoff` from a
+clean checkout of that commit beside the locked limits (eight threads,
+2 h 0 min), which built every stage from synthesis to GDS, ran the ECO
+round on the sign-off's extraction, the full sign-off of the ECO's
+database, the project's own checks and the hand-off views:
+[runs/release-1.1.rst](runs/release-1.1.rst). Every figure in this README
+comes from that run unless it names another. Later commits change
+documents, `runs/` and the pending list only.
 
-The block is **not signed off**. The sign-off ended
-`SIGNOFF OPEN efov (not signed off): 27 passed; open: electrical`, and
-the project's own checks all passed but the trunk rule. The checkout had
-no locked limits beside it, so the lock was compared afterwards in the
-same checkout (`PASS lock`). `signoff run --release` was not run.
+The sign-off ended `SIGNOFF PASS efov: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`: the block is **signed off** by the
+project's sign-off. `signoff run --release` on the same database also gave `SIGNOFF PASS`. The project's own checks all passed
+but the trunk rule (97.89% of trunk length against 100%), so the block
+does **not yet meet every target** of the requirements; that item stays
+open with its figure in `signoff/pending`.
+
+Release 1.0 (commit `a4b0232`, [runs/release-1.0.rst](runs/release-1.0.rst))
+was not signed off: 39 pins over the slew limit. Release 1.1 adds the ECO
+round to `make signoff`; the stages up to the flow's finished database are
+the same, and their figures (placement, routing, and the sign-off figures
+that the ECO started from) came out the same.
 
 ## Status
 
@@ -37,11 +44,13 @@ Closed:
   generated cases; the whole RTL at full size, bit-exact against the model
   in the top-level bench (8 runs, coverage 99.8% of lines and 99.5% of
   branches, mutants 27 of 30 and 18 of 20 in control);
-- setup at the slow corner with OCV and aging, and hold at every corner,
-  in both modes;
-- antenna, routing, DRC, LVS, IR drop, power, crossings, equivalence,
-  gate-level simulation, clocks, corners, macros and the constraints
-  checks of the sign-off, and both goals;
+- every check of the sign-off in both modes at every corner: setup with
+  OCV and aging, hold, slew, capacitance and fanout, antenna, routing, DRC,
+  LVS, IR drop, power, crossings, equivalence, gate-level simulation,
+  clocks, corners, macros, the constraints checks, the lock and both
+  goals. The slew misses (404 on the layout before release 1.0, 39 in
+  release 1.0) were closed at their cause in placement and routing and by
+  the ECO round ([runs/closure.rst](runs/closure.rst));
 - the project's own checks of clock insertion, skew and slew at every
   corner and mode, scan chains and scan flush, idle power, utilization,
   TopMetal2, four-state reset simulation and the SDC grade;
@@ -49,26 +58,14 @@ Closed:
   integration notes.
 
 Open:
-- slew: 39 pins over the 0.9 ns limit at the slow corner and 13 at the
-  typical corner (worst `place24648/A`, 1.789 ns), none at the fast
-  corner and none over capacitance or fanout. They were 404 on the
-  previous layout; the route stage now repairs on the global routes and
-  drives nets that route long with strong buffers
-  ([runs/closure.rst](runs/closure.rst)). The rest are nets that the
-  detailed router laid longer than the global routes;
-- the ECO stage (`make eco`), which gives such nets strong drivers on
-  the sign-off's extraction, is not part of the release's `make signoff`.
-  On the release database it took the slew misses from 39 to 1 (0.902 ns)
-  with every other check of a full sign-off passing, setup +0.230 ns and
-  hold +0.047 ns; a second form with a 5% margin is on trial
-  ([runs/closure.rst](runs/closure.rst));
-- the trunk rule at 97.89% of trunk length (274 of 622 trunk nets), where
-  the router reaches the strong tree buffers' and clock gates' pins on
-  Metal2 and Metal3 over more than the 3 um that the check allows for
+- the trunk rule at 97.89% of trunk length (274 of 622 trunk nets), where the
+  detailed router reaches the strong tree buffers' and clock gates' pins
+  on Metal2 and Metal3 over more than the 3 um that the check allows for
   pin access;
 - three mutants that no port shows (a warp-start guard that no input
   sequence reaches, a clamp whose result the base clamp after it masks,
-  and the mosaic clock gate held open, which changes only power).
+  and the mosaic clock gate held open, which changes only power); the
+  sign-off's mutant bar passes with them.
 
 The planned size is about 61,000 placed cells, corrected from a first
 estimate of 32,000 by the trial synthesis (three search rows is the
@@ -79,19 +76,19 @@ corridor on the west side.
 
 ## Targets
 
-| target | limit | release 1.0 | from |
+| target | limit | release 1.1 | from |
 | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,229, worst frame of the workload | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.161 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.018 ns | sign-off |
-| transitions, data | 0.9 ns | 39 pins over at the slow corner, 13 at typical, 0 at fast (worst 1.789 ns) | sign-off |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.230 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.047 ns | sign-off |
+| transitions, data | 0.9 ns | no pin over at any corner or mode | sign-off |
 | transitions, clock | 0.4 ns | 0.183 ns worst tree pin at the slow corner | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.467 ns, 2.468 ns at the slow corner | own clock-tree check |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.465 ns, 2.466 ns at the slow corner | own clock-tree check |
 | trunk rule | 100% | 97.89%, 274 of 622 nets miss | own trunk check |
-| idle power | <= 15% of busy | 8.7% (3.93 against 45.33 mW) | own idle-power check |
+| idle power | <= 15% of busy | 8.7% (3.93 against 45.32 mW) | own idle-power check |
 | static IR drop | <= 2% a rail | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
 | utilization | 52% at the floorplan | 52.4% at the floorplan, 56.7% routed | own utilization check |
-| cells | about 61,000 placed (planned) | 67,669 placed, 107,617 synthesized with buffers | own utilization check, sign-off size |
+| cells | about 61,000 placed (planned) | 67,694 placed, 107,617 synthesized with buffers | own utilization check, sign-off size |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | sign-off goals |
 
@@ -142,7 +139,8 @@ every result and can be deleted at any time; `make` redoes a stage when the
 content of one of its inputs changed, and runs with eight threads so that
 its results repeat.
 
-To rebuild release 1.0, check out commit `a4b0232` beside the locked
+To rebuild release 1.1, check out commit `628ed1a` beside the locked
 limits, link `build` to an empty folder and run `make signoff`: on 15
-cores it took 1 h 50 min: 57 min to GDS, 39 min of sign-off (most of it
-DRC), 12 min of own checks and 2 min of views.
+cores it took 2 h 0 min: 54 min to GDS, 13 min for the extraction, the
+ECO round and its finishing, 40 min of sign-off (most of it DRC), 11 min
+of own checks and 2 min of views.
