@@ -66,6 +66,13 @@ Open:
   sequence reaches, a clamp whose result the base clamp after it masks,
   and the mosaic clock gate held open, which changes only power); the
   sign-off's mutant bar passes with them.
+- a weakness of the placement: after global placement about 3,400 free
+  cells stand over the macro columns, since the placer does not hold the
+  channels' hard blockages at its final overflow, and legalization moves
+  some of them hundreds of um into the pin channels. The route stage's
+  repair and the ECO round absorb the long nets that this leaves
+  ([runs/closure.rst](runs/closure.rst)); a fence for the logic region
+  was not tried.
 
 The planned size is about 61,000 placed cells, corrected from a first
 estimate of 32,000 by the trial synthesis (three search rows is the
