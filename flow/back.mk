@@ -28,8 +28,15 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/trun
 	$(OPENROAD_RUN) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
 	@grep '^cts:' $(FLOW_OUT)/cts.log
 
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl $(CONSTRAINTS)
+# global route and repair, then the clock trunks' detailed route alone; every other net in a session of
+# its own
+$(FLOW_OUT)/trunk_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
+	@grep '^route:' $(FLOW_OUT)/route.log
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/trunk_route.odb flow/detailed_route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(OPENROAD_RUN) flow/detailed_route.tcl > $(FLOW_OUT)/detailed_route.log 2>&1 || { tail -20 $(FLOW_OUT)/detailed_route.log; exit 1; }
+	@grep '^route:' $(FLOW_OUT)/detailed_route.log
 
 # final database, GDS, netlist, SPEF for each corner, LEF abstract
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CONSTRAINTS)
@@ -47,7 +54,7 @@ $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
 	  test -s $(ECO_BASE_SIGNOFF)/parasitics/$$corner.spef || { echo "eco: no $$corner.spef from the sign-off"; exit 1; }; \
 	done
 
-$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/setup.tcl $(CONSTRAINTS)
+$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
 	cp $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.odb $(ECO_OUT)/
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \

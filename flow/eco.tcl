@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir held_nets.tcl]
 set ::clock_tree_built 1
 
 set base $::env(ECO_BASE)
@@ -49,56 +50,6 @@ proc wire_code {net} {
     lappend code [$wire getOpcode $index] [$wire getData $index]
   }
   return $code
-}
-
-proc wire_shapes {wire} {
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $path_itr begin $wire
-  set shapes {}
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lappend shapes [list $via [$shape xMin] [$shape yMin]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-# The path walk above leaves out a wire's RECT patches, which the router adds at pin vias. Held trunks
-# without them let the router run signal wires into the patches (a Metal3 short and five spacing misses
-# at sign-off, none in the router's own report). The decoder gives each patch's layer and point, the
-# wire's raw stream (opcode 14 and three operands) its offsets.
-proc wire_patches {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set corners {}
-  while {[set opcode [$decoder next]] != 12} {
-    switch $opcode {
-      4 { set point [lrange [$decoder getPoint] 0 1] }
-      5 { set point [lrange [$decoder getPoint_ext] 0 1] }
-      8 { lappend corners [list [$decoder getLayer] {*}$point] }
-    }
-  }
-  set patches {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) != 14} continue
-    set corners [lassign $corners corner]
-    lassign $corner layer x y
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
-    lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-  }
-  if {[llength $corners]} {
-    error "eco: patches of [[$wire getNet] getName] do not decode"
-  }
-  return $patches
 }
 
 # Clock nets and the tree's buffers are kept out of repair. Registers are held by their masters instead,
@@ -468,56 +419,14 @@ global_route -end_incremental {*}$congestion
 # set aside meanwhile, since the router stops on guides of a special net (DRT-0218). Leaf nets stay
 # ordinary: held the same way, their copies read as spacing violations against about 2,600 untouched
 # neighbours at the register pins, and the route stalled at 48 markers that no reroute could clear.
-set held {}
-set held_guides {}
+set trunks {}
 dict for {name net} $clocks {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set wire [$net getWire]
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
-    if {[llength $shape] == 3} {
-      lassign $shape via x y
-      set box [$via getBBox]
-      odb::dbSBox_create $special $via [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}] NONE
-    } else {
-      odb::dbSBox_create $special {*}$shape NONE
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set held_guides $name $guides
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  dict set held $name $wire
+  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net }
 }
+set held [hold_nets $trunks]
 puts "eco: [dict size $held] trunk nets held"
 
-# With the trunks held, the router crashed writing its access points back (dbITerm::setAccessPoint) after
-# a clean route, on the unchanged base database too. Every cell's pin access is therefore cleared before
-# each detailed route, which computes it afresh anyway.
-proc clear_pin_access {} {
-  set block [ord::get_db_block]
-  set patterns 0
-  set masters {}
-  foreach inst [$block getInsts] {
-    set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}]
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    $inst setPinAccessIdx -1
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < $patterns} {incr index} { $mpin clearPinAccess $index }
-      }
-    }
-  }
-  foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
-}
-
+# every detailed route computes pin access afresh (clear_pin_access)
 set antenna_diode sg13g2_antennanp
 set route_args [list -output_drc $out/route_drc.rpt -verbose 1]
 clear_pin_access
@@ -548,20 +457,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-dict for {name wire} $held {
-  set net [$block findNet $name]
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  $wire attach $net
-  foreach guide [dict get $held_guides $name] {
-    lassign $guide layer via_layer box congested jumper connected
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $connected
-  }
-}
+release_nets $held
 
 # the stage fails on any router marker, an unrouted net, a trunk whose wiring changed, or a leaf net
 # that leaves Metal1 to Metal5 or misses one of its pins
