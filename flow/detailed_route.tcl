@@ -20,8 +20,8 @@ foreach net [$block getNets] {
 set held [hold_nets $trunks]
 puts "route: [dict size $held] trunk nets held"
 
-# every other net, with antenna repair
-set locked [lock_placed_cells]
+# every other net, with antenna repair; the cells on the held trunks keep their places
+set locked [lock_placed_cells $trunks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 route_with_antenna_rounds signal [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1] \
   $antenna_diode $congestion

@@ -190,11 +190,24 @@ proc read_held {file} {
   return $held
 }
 
-# Diodes go into free sites only while nets are held: every placed cell is locked meanwhile, since the
-# held wires and the set-aside guides follow the placement.
-proc lock_placed_cells {} {
+# While nets are held, cells that they reach must not move: diodes then go into free sites beside them.
+# With nothing given, every placed cell is locked (the set-aside nets' guides follow the placement);
+# given the held routed nets, only the cells on them, so that legalizing a diode elsewhere can still
+# move its neighbours. With every cell locked, the signal route's antenna rounds added 75, 6 and 42
+# diodes and left 10 nets over the ratio, all on repeaters deep in the channels; with no cell locked
+# (release 1.1) they had added 339, 9 and 3 and left none.
+proc lock_placed_cells {{nets {}}} {
+  set cells {}
+  if {[llength $nets]} {
+    foreach net $nets {
+      foreach iterm [$net getITerms] { lappend cells [$iterm getInst] }
+    }
+    set cells [lsort -unique $cells]
+  } else {
+    set cells [[ord::get_db_block] getInsts]
+  }
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
