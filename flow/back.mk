@@ -28,11 +28,15 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/trun
 	$(OPENROAD_RUN) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
 	@grep '^cts:' $(FLOW_OUT)/cts.log
 
-# global route and repair, then the clock trunks' detailed route alone; every other net in a session of
-# its own
-$(FLOW_OUT)/trunk_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+# global route and repair; the clock trunks' detailed route alone; every other net; each in a session
+# of its own
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
 	@grep '^route:' $(FLOW_OUT)/route.log
+
+$(FLOW_OUT)/trunk_route.odb: $(FLOW_OUT)/global_route.odb flow/trunk_route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+	$(OPENROAD_RUN) flow/trunk_route.tcl > $(FLOW_OUT)/trunk_route.log 2>&1 || { tail -20 $(FLOW_OUT)/trunk_route.log; exit 1; }
+	@grep '^route:' $(FLOW_OUT)/trunk_route.log
 
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/trunk_route.odb flow/detailed_route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/detailed_route.tcl > $(FLOW_OUT)/detailed_route.log 2>&1 || { tail -20 $(FLOW_OUT)/detailed_route.log; exit 1; }

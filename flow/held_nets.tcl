@@ -193,9 +193,7 @@ proc read_held {file} {
 # While nets are held, cells that they reach must not move: diodes then go into free sites beside them.
 # With nothing given, every placed cell is locked (the set-aside nets' guides follow the placement);
 # given the held routed nets, only the cells on them, so that legalizing a diode elsewhere can still
-# move its neighbours. With every cell locked, the signal route's antenna rounds added 75, 6 and 42
-# diodes and left 10 nets over the ratio, all on repeaters deep in the channels; with no cell locked
-# (release 1.1) they had added 339, 9 and 3 and left none.
+# move its neighbours. (On the trial on release 1.1's global routes both gave the same antenna rounds.)
 proc lock_placed_cells {{nets {}}} {
   set cells {}
   if {[llength $nets]} {
@@ -237,4 +235,24 @@ proc route_with_antenna_rounds {label route_args diode repair_args} {
     clear_pin_access
     detailed_route {*}$route_args
   }
+}
+
+# the nets among those given that have no wire, or a wire segment on a layer not in the list (vias
+# are left out: a via stack joins the pins below)
+proc wire_off_layers {nets layers} {
+  set off {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend off [$net getName]
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      if {[llength $shape] == 5 && [[lindex $shape 0] getName] ni $layers} {
+        lappend off [$net getName]
+        break
+      }
+    }
+  }
+  return $off
 }
