@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 1.1 run (``make signoff`` from a clean checkout of commit ``628ed1a``)
+.. |record| replace:: release 1.2 run (``make signoff`` from a clean checkout of commit ``28229c6``)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -54,11 +54,11 @@ sign-off and the project's own checks. Views are never committed.
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
-     - 84 kB, 87 kB
+     - 86 kB, 89 kB
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
-     - 82 kB, 0.3 kB, 2.9 kB
+     - 72 kB, 0.3 kB, 2.9 kB
      - copied from the own checks of the same run (``make checks``)
    * - port table
      - ``port_table.rst``
@@ -192,40 +192,40 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 2.001 to 2.466 ns
-     - 0.465 ns
-     - 1.782 to 2.211 ns
-     - 2.164 ns
+     - 1.998 to 2.465 ns
+     - 0.467 ns
+     - 1.782 to 2.213 ns
+     - 2.159 ns
    * - ``clk``
      - typ
-     - 1.291 to 1.614 ns
-     - 0.323 ns
-     - 1.154 to 1.453 ns
+     - 1.291 to 1.617 ns
+     - 0.326 ns
+     - 1.155 to 1.457 ns
      - 1.400 ns
    * - ``clk``
      - fast
-     - 0.893 to 1.122 ns
-     - 0.228 ns
-     - 0.802 to 1.014 ns
-     - 0.966 ns
+     - 0.895 to 1.125 ns
+     - 0.230 ns
+     - 0.805 to 1.018 ns
+     - 0.969 ns
    * - ``reg_clk``
      - slow
-     - 0.550 to 0.567 ns
-     - 0.017 ns
-     - 0.434 to 0.450 ns
-     - 0.524 ns
+     - 0.543 to 0.563 ns
+     - 0.020 ns
+     - 0.428 to 0.447 ns
+     - 0.521 ns
    * - ``reg_clk``
      - typ
-     - 0.350 to 0.365 ns
-     - 0.016 ns
-     - 0.280 to 0.295 ns
-     - 0.336 ns
+     - 0.344 to 0.363 ns
+     - 0.019 ns
+     - 0.275 to 0.293 ns
+     - 0.335 ns
    * - ``reg_clk``
      - fast
-     - 0.232 to 0.249 ns
-     - 0.017 ns
-     - 0.190 to 0.206 ns
-     - 0.226 ns
+     - 0.226 to 0.246 ns
+     - 0.020 ns
+     - 0.184 to 0.203 ns
+     - 0.225 ns
 
 ``clk`` reaches 8,808 sinks (flops and the SRAM clock pins) and
 ``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
@@ -294,7 +294,7 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.74 mW
+     - 48.71 mW
      - 40.6 mA
      - 1.21 mV on ``VDD`` (0.10%), 1.22 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
@@ -385,17 +385,17 @@ worst frame took 30,229 cycles.
      - SRAMs
      - total
    * - busy
-     - 45.53 mW
-     - 21.07 mW
+     - 45.50 mW
+     - 21.04 mW
      - 3.21 mW
-     - 48.74 mW
+     - 48.71 mW
    * - idle
      - 3.93 mW
      - 2.43 mW
      - 0.0055 mW
      - 3.94 mW
 
-The idle-power check compares idle with its own busy figure of 45.32 mW
+The idle-power check compares idle with its own busy figure of 45.29 mW
 for the standard cells. Idle is 8.7% of busy against the specification's
 limit of 15%.
 
@@ -443,19 +443,17 @@ Open
 ----
 
 The sign-off passes every check of the |record| in both modes at every
-corner: setup (+0.230 ns), hold (+0.047 ns), slew, capacitance, fanout,
-antenna, DRC, LVS and the rest. One requirement is open, with its figure
-in the project's pending list:
-
-* the trunk rule at 97.89% of the trunk length outside pin access, with
-  274 of the 622 trunk nets missing it where the detailed router reaches
-  the strong tree buffers' and clock gates' pins on Metal2 and Metal3:
-  2,888.8 um of single-width wire beside the cells, against 140,120.1 um
-  of trunk. The clock-tree figures above include it.
+corner: setup (+0.260 ns), hold (+0.049 ns), slew, capacitance, fanout,
+antenna, DRC, LVS and the rest. Every one of the project's own checks
+passes too, the trunk rule at 100.00% of the trunk length outside pin
+access (140,252.0 um of trunk, 1,913.1 um of it pin access). No
+requirement is open, and the project's pending list is empty.
 
 The database of the views is the ECO round's (``build/eco``), which
-gave 24 slew nets strong drivers and swapped two drivers for stronger
-ones on the sign-off's extraction of the flow's database.
+gave 22 slew nets strong drivers and swapped seven drivers for stronger
+ones on the sign-off's extraction of the flow's database. Its antenna
+repair added 46 diodes, after which the router's check found no net over
+the ratio; the route stage had left 10.
 
 For the views themselves, the timing views cover ``func`` only, the
 constraint views fix their reference registers at the slow corner, and

@@ -771,6 +771,9 @@ The clock enters at the middle of the south edge and runs north on a trunk
 to the root buffer and the unit gates at the center of the logic region.
 Every clock net above the leaf buffers is a trunk, routed on Metal4 and
 Metal5 at double width, and reaches the macro columns through the channels.
+The trunks are routed before every other net, alone, with Metal4 as the
+lowest routing layer, so that each of their pins is reached by a via
+stack; every other net is then routed around them.
 The trunks are built with strong buffers 500 to 1,000 um apart, because the
 kit's default buffer distance would put too many stages on the 2,900 um
 from the clock pin to the far end of the kernel channel.

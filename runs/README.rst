@@ -6,7 +6,7 @@ are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
-main figures of the sign-off run of release 1.1 (:doc:`release-1.1`), as
+main figures of the sign-off run of release 1.2 (:doc:`release-1.2`), as
 written by ``signoff run --record``, and later runs are compared with it.
 
 .. list-table::
@@ -183,3 +183,21 @@ written by ``signoff run --record``, and later runs are compared with it.
      - 0
      - 0
      - 1,203,876
+   * - trunks routed alone first, trial on the global routes of release 1.1 (:doc:`trunk_rule`)
+     - ``d4e19b8``
+     - detailed route, trunk check 100%
+     -
+     -
+     -
+     - 0
+     - 0
+     - see record
+   * - release 1.2, trunks routed alone first (:doc:`release-1.2`, :doc:`trunk_rule`)
+     - ``28229c6``
+     - clean ``make signoff`` with the ECO, ``SIGNOFF PASS``, every own check passed
+     - +0.260
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 1,202,990

@@ -400,3 +400,21 @@ estimate), and its sign-off ended ``SIGNOFF PASS efov: 29 passed``, with
 setup +0.230 ns and hold +0.047 ns. ``signoff run --release`` on the same
 database also gave ``SIGNOFF PASS``. The trunk rule is the one
 requirement left open.
+
+Trunk rule, release 1.2
+-----------------------
+
+The trunk rule's misses lay at the pins of the tree's own buffers: the
+detailed router reached them over single-width Metal2 and Metal3 pieces
+of 3 to 25 um, and did so nearly as often with the trunks routed alone
+on the whole stack, so the cause was the router's pin access and layer
+choice, not congestion. Routed alone with Metal4 as the lowest routing
+layer, the trunks reach every pin by a via stack. The route stage now
+does that in a session of its own and routes every other net around the
+held trunks (:doc:`trunk_rule`). ``make signoff`` from a clean checkout of
+``28229c6`` (:doc:`release-1.2`) ended ``SIGNOFF PASS efov: 29 passed``
+with setup +0.260 ns and hold +0.049 ns, and every own check passed, the
+trunk rule at 100.00% of trunk length::
+
+   trunk_rule: 622 trunk nets, 1666 leaf nets, 140252.0 um of trunk, 65010.0 on Metal4 and 73328.9 on Metal5 at double width, 1913.1 pin access, 0.0 elsewhere, 100.00% of the trunk length outside pin access on the rule
+   trunk_rule: PASS

@@ -255,3 +255,27 @@ The two idle power runs were made at the same time with
 ``FLOW_THREADS=2`` each, to stay within four threads. The workload run on
 the bad netlist still ended with ``BENCH PASS``, with ``frame_cycles``
 30,200 against 30,195.
+
+Trunk route stage
+-----------------
+
+``flow/trunk_route.tcl`` fails when a trunk net has no wire or a wire
+segment off Metal4 and Metal5 (``wire_off_layers`` in
+``flow/held_nets.tcl``). Its bad input is a real one: the
+``trunk_route.odb`` of the clean run of commit ``8801ee7``, whose trunks
+were routed on Metal2 to Metal5 (:doc:`trunk_rule`), copied to
+``build/negative/trunk_route/bad.odb``. A short session read it, sourced
+``flow/held_nets.tcl`` and called the procedure on the nets with the
+trunk rule, as the stage does::
+
+   read_db build/negative/trunk_route/bad.odb
+   set trunks {}
+   foreach net [[ord::get_db_block] getNets] {
+     if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} { lappend trunks $net }
+   }
+   set off [wire_off_layers $trunks {Metal4 Metal5}]
+
+It named 475 of the 622 trunks, the first
+``u_cg_kernel_channel2_0_delay_0``. On the trunk pass of release 1.2
+(:doc:`release-1.2`) the stage ran to its end, so the procedure named
+none there.

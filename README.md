@@ -9,33 +9,39 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-![Routed layout of release 1.1: macro columns west and east, logic between](runs/final.png)
+![Routed layout of release 1.2: macro columns west and east, logic between](runs/final.png)
 
-The picture is the routed layout of release 1.1 with Metal2 to TopMetal1
-shown ([runs/release-1.1.rst](runs/release-1.1.rst)).
+The picture is the routed layout of release 1.2 with Metal2 to TopMetal1
+shown ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `628ed1a`. Its record is one `make signoff` from a
+Release 1.2 is commit `28229c6`. Its record is one `make signoff` from a
 clean checkout of that commit beside the locked limits (eight threads,
-2 h 0 min), which built every stage from synthesis to GDS, ran the ECO
+1 h 53 min), which built every stage from synthesis to GDS, ran the ECO
 round on the sign-off's extraction, the full sign-off of the ECO's
 database, the project's own checks and the hand-off views:
-[runs/release-1.1.rst](runs/release-1.1.rst). Every figure in this README
+[runs/release-1.2.rst](runs/release-1.2.rst). Every figure in this README
 comes from that run unless it names another. Later commits change
-documents, `runs/` and the pending list only.
+documents, `runs/` and the pending list, and add a probe that lists trunk
+wire segments (`scripts/calibrate/trunk_segments.tcl`); no stage's input
+changed.
 
-The sign-off ended `SIGNOFF PASS efov: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`: the block is **signed off** by the
-project's sign-off. `signoff run --release` on the same database also gave `SIGNOFF PASS`. The project's own checks all passed
-but the trunk rule (97.89% of trunk length against 100%), so the block
-does **not yet meet every target** of the requirements; that item stays
-open with its figure in `signoff/pending`.
+The sign-off ended `SIGNOFF PASS efov: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
+and `signoff run --release` on the same database also gave `SIGNOFF PASS`:
+the block is **signed off** by the project's sign-off. Every one of the
+project's own checks passed as well, the trunk rule at 100.00% of trunk
+length among them, and `make signoff` ended with status 0: the block
+**meets every target** of the requirements. `signoff/pending` is empty.
 
-Release 1.0 (commit `a4b0232`, [runs/release-1.0.rst](runs/release-1.0.rst))
-was not signed off: 39 pins over the slew limit. Release 1.1 adds the ECO
-round to `make signoff`; the stages up to the flow's finished database are
-the same, and their figures (placement, routing, and the sign-off figures
-that the ECO started from) came out the same.
+Release 1.2 changes the route stage only: the clock trunks are routed
+first, alone, on Metal4 and Metal5, so that the router reaches each of
+their pins by a via stack, and every other net is routed around them
+([runs/trunk_rule.rst](runs/trunk_rule.rst)). Release 1.1 (commit
+`628ed1a`, [runs/release-1.1.rst](runs/release-1.1.rst)) was signed off
+with the trunk rule at 97.89%; release 1.0 (commit `a4b0232`,
+[runs/release-1.0.rst](runs/release-1.0.rst)) was not signed off (39 pins
+over the slew limit).
 
 ## Status
 
@@ -52,16 +58,14 @@ Closed:
   release 1.0) were closed at their cause in placement and routing and by
   the ECO round ([runs/closure.rst](runs/closure.rst));
 - the project's own checks of clock insertion, skew and slew at every
-  corner and mode, scan chains and scan flush, idle power, utilization,
-  TopMetal2, four-state reset simulation and the SDC grade;
+  corner and mode, the trunk rule (100.00% of trunk length, from 97.89% in
+  release 1.1, [runs/trunk_rule.rst](runs/trunk_rule.rst)), scan chains and
+  scan flush, idle power, utilization, TopMetal2, four-state reset
+  simulation and the SDC grade;
 - the hand-off views (`make views`, every view's check passed) and the
   integration notes.
 
-Open:
-- the trunk rule at 97.89% of trunk length (274 of 622 trunk nets), where the
-  detailed router reaches the strong tree buffers' and clock gates' pins
-  on Metal2 and Metal3 over more than the 3 um that the check allows for
-  pin access;
+Open (none of them a target or a sign-off item):
 - three mutants that no port shows (a warp-start guard that no input
   sequence reaches, a clamp whose result the base clamp after it masks,
   and the mosaic clock gate held open, which changes only power); the
@@ -73,6 +77,13 @@ Open:
   repair and the ECO round absorb the long nets that this leaves
   ([runs/closure.rst](runs/closure.rst)); a fence for the logic region
   was not tried.
+- a weakness of the route stage: its antenna rounds end with 10 nets over
+  the ratio by the router's own check, all nets of channel mouth
+  repeaters with loads up to 770 um away along a channel. The ECO round's
+  antenna repair added 46 diodes in release 1.2 and left no net over the
+  ratio, so only the ECO's
+  database (`build/eco`) is antenna-clean; the flow's own (`build/flow`)
+  was not judged by the sign-off in release 1.2.
 
 The planned size is about 61,000 placed cells, corrected from a first
 estimate of 32,000 by the trial synthesis (three search rows is the
@@ -83,19 +94,19 @@ corridor on the west side.
 
 ## Targets
 
-| target | limit | release 1.1 | from |
+| target | limit | release 1.2 | from |
 | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,229, worst frame of the workload | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.230 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.047 ns | sign-off |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.260 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.049 ns | sign-off |
 | transitions, data | 0.9 ns | no pin over at any corner or mode | sign-off |
 | transitions, clock | 0.4 ns | 0.183 ns worst tree pin at the slow corner | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.465 ns, 2.466 ns at the slow corner | own clock-tree check |
-| trunk rule | 100% | 97.89%, 274 of 622 nets miss | own trunk check |
-| idle power | <= 15% of busy | 8.7% (3.93 against 45.32 mW) | own idle-power check |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.467 ns, 2.465 ns at the slow corner | own clock-tree check |
+| trunk rule | 100% | 100.00% (140,252.0 um of trunk, 1,913.1 um of it pin access) | own trunk check |
+| idle power | <= 15% of busy | 8.7% (3.93 against 45.29 mW) | own idle-power check |
 | static IR drop | <= 2% a rail | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
 | utilization | 52% at the floorplan | 52.4% at the floorplan, 56.7% routed | own utilization check |
-| cells | about 61,000 placed (planned) | 67,694 placed, 107,617 synthesized with buffers | own utilization check, sign-off size |
+| cells | about 61,000 placed (planned) | 67,691 placed, 107,617 synthesized with buffers | own utilization check, sign-off size |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | sign-off goals |
 
@@ -146,8 +157,9 @@ every result and can be deleted at any time; `make` redoes a stage when the
 content of one of its inputs changed, and runs with eight threads so that
 its results repeat.
 
-To rebuild release 1.1, check out commit `628ed1a` beside the locked
+To rebuild release 1.2, check out commit `28229c6` beside the locked
 limits, link `build` to an empty folder and run `make signoff`: on 15
-cores it took 2 h 0 min: 54 min to GDS, 13 min for the extraction, the
-ECO round and its finishing, 40 min of sign-off (most of it DRC), 11 min
-of own checks and 2 min of views.
+cores it took 1 h 53 min: 49 min to GDS (19 min of it to the global
+routes, 29 min of detailed routing), 16 min for the extraction, the ECO
+round and its finishing, 36 min of sign-off (most of it DRC), then the
+own checks and the views (12 min together).
