@@ -34,10 +34,12 @@ project's own checks passed as well, the trunk rule at 100.00% of trunk
 length among them, and `make signoff` ended with status 0: the block
 **meets every target** of the requirements. `signoff/pending` is empty.
 
-Release 1.2 changes the route stage only: the clock trunks are routed
-first, alone, on Metal4 and Metal5, so that the router reaches each of
-their pins by a via stack, and every other net is routed around them
-([runs/trunk_rule.rst](runs/trunk_rule.rst)). Release 1.1 (commit
+Release 1.2 changes the route stage: the clock trunks are routed first,
+alone, on Metal4 and Metal5, so that the router reaches each of their
+pins by a via stack, and every other net is routed around them
+([runs/trunk_rule.rst](runs/trunk_rule.rst)). The ECO stage's code that
+holds the trunks moved into a file shared with it, with the same
+results. Release 1.1 (commit
 `628ed1a`, [runs/release-1.1.rst](runs/release-1.1.rst)) was signed off
 with the trunk rule at 97.89%; release 1.0 (commit `a4b0232`,
 [runs/release-1.0.rst](runs/release-1.0.rst)) was not signed off (39 pins
