@@ -112,3 +112,4 @@ signoff: $(SIGNOFF_RUN)/final.odb
 	  exit $$status
 
 include flow/views.mk
+include flow/eco1.mk
