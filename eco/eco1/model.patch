@@ -55,6 +55,22 @@
          self._compose(fit)
  
          sine, cosine = coefficients(self.angle)
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -260,8 +260,12 @@
+                     efov.SHARPNESS, efov.OUTLIER, efov.FEATHER, efov.DET_FLOOR,
+                     efov.WINDOW_ORIGIN, efov.TRANSFORM_ANGLE, efov.TRANSFORM_X,
+                     efov.TRANSFORM_Y, efov.MOTION_ANGLE, efov.MOTION_X,
+-                    efov.MOTION_Y, efov.FIT_STATUS, efov.FRAME_COUNT, 0x06, 0x4C, 0xFC):
++                    efov.MOTION_Y, efov.FIT_STATUS, efov.FRAME_COUNT, efov.IRQ_ENABLE,
++                    0x06, 0x50, 0xFC):
+         case.check(address)
++    case.write(efov.IRQ_ENABLE, 0xFFFFFFFC)
++    case.check(efov.IRQ_ENABLE)
++    case.write(efov.IRQ_ENABLE, 3)
+     case.check(efov.STATUS, 0x8)
+     case.write(efov.ID, 0)
+     case.check(efov.ID)
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -194,7 +194,7 @@
