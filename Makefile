@@ -84,7 +84,7 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench ci-flow signoff-early
+ci: model bench eco1-bench ci-flow signoff-early
 
 bench:
 	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
@@ -98,17 +98,32 @@ model:
 
 include flow/back.mk
 
-# every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
-# sign-off, the project's own checks and the hand-off views of the ECO's database. On its trial on the
-# release 1.0 database the ECO improved every figure (runs/closure.rst). SIGNOFF_RUN=$(FLOW_OUT) judges
-# the flow's own database instead. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
+# Release 1.2 and release 1.3. Every stage to GDS, the ECO round on the sign-off's extraction of the
+# flow's database and the whole sign-off of level efov, with the project's own checks; beside that sign-off,
+# ECO 1 on the same database, then the sign-off of level efov_eco1, the own checks on the ECO's database
+# and the hand-off views of release 1.3. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database at the
+# efov level instead. SIGNOFF_ARGS=--record also writes the figures of both levels into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-release
 signoff: $(SIGNOFF_RUN)/final.odb
+	@mkdir -p build/signoff
+	status=0; \
+	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \
+	  release=$$!; \
+	  $(MAKE) --no-print-directory eco1 || status=1; \
+	  wait $$release || status=1; \
+	  cat build/signoff/efov.log; \
+	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	  $(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(ECO1_OUT) || status=1; \
+	  exit $$status
+
+# release 1.2 alone, as it was signed off
+signoff-release: $(SIGNOFF_RUN)/final.odb
 	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
 	  exit $$status
 
 include flow/views.mk

@@ -11,7 +11,8 @@ tile beat and the transform registers against the reference model.
 The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
 sign-off crossings and port budgets on the final netlist) have been run on
-the layout of record. Every other row has been run as well.
+the layout of release 1.2. Every other row of the reviews of release 1.2
+has been run as well.
 
 Plan review
 -----------
@@ -140,3 +141,37 @@ loads and clock fanout.
      - minor
      - The clock-tree stage adds a level of buffers under every clock net with more than eight loads.
      - the sign-off fanout check
+
+ECO 1 review
+------------
+
+The change of release 1.3 (:doc:`specification`, Release 1.3) was reviewed in
+the same way before the ECO was built, against the requirements and the
+released design. Its bench runs are those of the patched testbench in the
+build copy. The runs on the ECO database had not been made when these rows
+were written, and their results go into the run records of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The released sweep case reads 0x4C and expects 0. With ``IRQ_ENABLE`` reset to 0x3 the workload run fails on the changed design, and the ``frame_cycles`` figure and the activity for power are lost with it.
+     - serious
+     - The model changes with the RTL, as a patch in ``eco/eco1``, and the ECO's cases are written again from the patched model in the build copy. The released cases stay as they are.
+     - the ECO level's bench, every run with ``test=workload`` among them, on the patched RTL and the regenerated cases (``signoff run signoff/efov_eco1.toml``, check ``bench``); the released bench still passing on release 1.2 (``signoff run signoff/efov.toml``, check ``bench``)
+   * - A new flop joined to the nearest leaf clock net could land on a ``reg_clk`` leaf (``IRQ_ENABLE`` writes lost and an unsynchronized crossing into ``irq``), on a leaf behind a clock gate (writes while the block waits never load), or on a leaf that already drives eight loads (over the fanout limit).
+     - serious
+     - New flops are clocked from leaf nets of the ungated ``clk`` branch that clocks ``irq_status``, each with room under the fanout limit of 8. The ECO stage fails if a new flop's clock is another clock or passes through a gate. No trunk is rerouted.
+     - the sign-off ``equiv`` (clocks) and ``electrical`` checks on the ECO database; the ECO stage's own clock check in ``flow/eco1.tcl``, seen failing once on a flop put on a gated leaf (``runs/own_checks.rst``); ``test=irq_enable``, with ``IRQ_ENABLE`` written while the block waits
+   * - With ``fit_failed`` set whatever its enable, a release 1.2 driver that clears ``frame_done`` by writing 0x1 after a failed fit leaves ``IRQ_STATUS`` at 0x4 and ``irq`` at 0, against the rule that ``irq`` is 1 while any status bit is 1.
+     - medium
+     - ``fit_failed`` is set only while its enable is 1, and the enable resets to 0x3, so software that never writes ``IRQ_ENABLE`` sees the registers and ``irq`` of release 1.2.
+     - ``test=fit_irq``, the released interrupt sequence with a failing fit at the reset value of ``IRQ_ENABLE``, then with bit 2 enabled
+   * - Bounds on the cells added, removed, resized and moved and on the nets rerouted, if stated from the resynthesized cones alone, are exceeded by the repair round (hold, drive and antenna diodes) and by the router's reroutes of neighbouring nets.
+     - medium
+     - The bounds are set from a trial of the whole ECO stage on a scratch copy of the release database and fixed before the final run.
+     - the trial record ``runs/eco1_trial.rst``; the goals of ``signoff/efov_eco1.toml``, judged by its sign-off run

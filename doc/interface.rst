@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of ``efov``,
 fully enough to verify the block from outside. The function behind it is in
 :doc:`specification`.
 
+The document covers releases 1.2 and 1.3. Release 1.3 adds the interrupt
+enable register ``IRQ_ENABLE`` and a third interrupt cause, bit 2 of
+``IRQ_STATUS``, and is otherwise the same. Both are marked as release 1.3
+where they appear.
+
 Ports
 -----
 
@@ -130,7 +135,7 @@ Ports
      - 1
      - ``clk``
      - east
-     - interrupt, a level, the OR of ``IRQ_STATUS``
+     - interrupt, a level (see Interrupt)
    * - ``reg_req``
      - in
      - 1
@@ -209,11 +214,46 @@ byte where the new tile has 0.
 Interrupt
 ---------
 
-``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1. ``frame_done`` is set
-in the cycle in which a frame is done, and ``flush_done`` when a flush
-ends. Writing 1 to a bit clears it. A set and a clear of the same bit in
+``IRQ_STATUS`` holds one bit for each interrupt cause. A bit is set by its
+event and cleared by writing 1 to it. A set and a clear of the same bit in
 the same cycle leave it set. A bit that is left set stays set across later
 frames, and frames go on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - cause
+     - set in the cycle in which
+     - releases
+   * - 0
+     - ``frame_done``
+     - a frame is done
+     - 1.2 and 1.3
+   * - 1
+     - ``flush_done``
+     - a flush ends
+     - 1.2 and 1.3
+   * - 2
+     - ``fit_failed``
+     - the fit writes ``FIT_STATUS`` with ``failed`` at 1, if ``IRQ_ENABLE`` bit 2 is 1 in that cycle
+     - 1.3
+
+In release 1.2, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1.
+
+In release 1.3, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
+with the same bit of ``IRQ_ENABLE``. ``irq`` is loaded on the same ``clk``
+edge as both registers and from their new values, so a status change and
+an ``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the next
+cycle. Bits 0 and 1 are set whatever their enables, so a bit that was set
+while its enable was 0 raises ``irq`` once the enable is written to 1.
+Bit 2 is never set while its enable is 0, and a failed fit is then seen
+only in ``FIT_STATUS``. A first frame (``FIT_STATUS.skipped``) never sets
+bit 2.
+
+``IRQ_ENABLE`` resets to 0x3, which leaves bit 2 at 0 and makes ``irq`` the
+OR of ``IRQ_STATUS``. Software that never writes ``IRQ_ENABLE`` therefore
+sees exactly the registers and ``irq`` of release 1.2.
 
 Register port
 -------------
@@ -272,6 +312,9 @@ to ``reg_clk`` may still raise ``reg_ack`` in one of the first three
 edge after the assertion. A write that had reached the core has been
 performed, unless ``rst_n`` then returned the register to its reset value.
 
+``IRQ_ENABLE`` (release 1.3) is a core register like the others. ``rst_n``
+returns it to 0x3, and ``reg_rst_n`` alone leaves it as it was.
+
 A ``reg_req`` that is raised while a reset is asserted and held over its
 release gets ``reg_ack`` within the following window, counted in rising
 ``reg_clk`` edges after the release, with both clocks at their nominal
@@ -327,7 +370,7 @@ Registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``frame_done``; bit 1 ``flush_done``
+     - bit 0 ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed`` (release 1.3)
    * - 0x10
      - ``SEARCH_RANGE``
      - RW
@@ -403,8 +446,15 @@ Registers
      - RO
      - 0
      - last frame's ``frame_cycles``, saturating at 2^32 - 1
+   * - 0x4C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x3
+     - release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``
 
-Fields that are not listed read 0. ``CTRL`` reads give the commands that
+Fields that are not listed read 0. Release 1.2 has no register at 0x4C,
+so a read of it returns 0, and its ``IRQ_STATUS`` bit 2 reads 0.
+``CTRL`` reads give the commands that
 are held and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
 next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
 field is above its range. With the reset transform, frame pixel
@@ -439,8 +489,12 @@ register or resource is fixed as follows.
      - cannot meet, since the update happens only while busy; the update stands
    * - such a write in the cycle in which the sequencer leaves its wait state
      - performed; the frame uses the new value
-   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle
+   * - a write of ``IRQ_ENABLE`` while busy (release 1.3)
+     - performed, since it is not a frame setting
+   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, bit 2 (release 1.3) included
      - the bit stays 1
+   * - a write of ``IRQ_ENABLE`` in the cycle in which an ``IRQ_STATUS`` bit is set (release 1.3)
+     - both are performed. Bit 2 is set only if ``IRQ_ENABLE`` bit 2 was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
    * - ``CTRL.flush`` or ``CTRL.start`` while busy
      - held, and carried out when the sequencer next waits
    * - a held flush, a held start and ``in_valid`` at once in the wait state
@@ -453,6 +507,8 @@ register or resource is fixed as follows.
      - not accepted; the beat waits at the port
    * - a register access while ``rst_n`` is asserted
      - no ``reg_ack``; served after the reset, if ``reg_req`` is still 1
+   * - an access to 0x4C in the first ``reg_clk`` cycle after either reset ends
+     - served once both domains are out of reset. In release 1.3 a read returns 0x3 after ``rst_n`` and the value from before the reset after ``reg_rst_n`` alone, and a write is performed. In release 1.2 a read returns 0 and a write does nothing
    * - a read of ``MOTION_*``, ``TRANSFORM_*`` or ``FIT_STATUS`` while the fit step updates them
      - either the old or the new value of each register; all three of a group change in the same cycle
    * - a write of ``STATUS.input_error`` and an input error in the same cycle

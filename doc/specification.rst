@@ -14,7 +14,10 @@ SRAM macros, a 100 MHz core clock ``clk`` and a 50 MHz register clock
 ``reg_clk``. The ports and registers are specified in the interface
 document (:doc:`interface`). This document fixes the function bit by bit,
 so that the reference model in ``model/`` and the RTL give identical
-results, and derives the sizes, budgets and floorplan.
+results, and derives the sizes, budgets and floorplan. It holds for
+releases 1.2 and 1.3, which differ only in the interrupt (see Registers and
+interrupt). Release 1.3 is built as an ECO on release 1.2's layout (see
+Release 1.3).
 
 Coordinates and numbers
 -----------------------
@@ -387,7 +390,9 @@ residual, in 1/256 pixel, is
 
 and a vector with ``|ex| + |ey| > 64 OUTLIER`` gets weight 0. The system is
 solved again with the remaining vectors. If either solve fails, the frame's
-motion is zero and ``FIT_STATUS.failed`` is set. When the first solve fails
+motion is zero and ``FIT_STATUS.failed`` is set. In release 1.3 this
+also sets ``IRQ_STATUS.fit_failed`` while it is enabled (see Registers and
+interrupt). When the first solve fails
 there is no outlier pass, and the count of kept vectors is 0. Otherwise the motion is
 the refit's ``(theta_q, tx_q, ty_q)``. ``FIT_STATUS`` also gives the number
 of weighted vectors and of vectors that were kept after the outlier pass.
@@ -542,6 +547,52 @@ Clear after reset
 After a core reset, the manager writes zeros to all 1,024 words of the four
 mosaic banks in parallel (1,024 cycles) before the sequencer accepts a
 frame. ``in_valid`` is not answered until then.
+
+Registers and interrupt
+-----------------------
+
+The register file ``u_regs`` is in the core domain, on the ungated branch
+of ``clk``, and is reached through the bridge described under Clocks,
+resets and modes. Its addresses and fields, and the outcome where
+requests meet, are given in :doc:`interface`. Frame settings written while
+the sequencer is busy are dropped, so that a frame runs with the values
+it started with, and commands in ``CTRL`` are held until the sequencer
+waits.
+
+``IRQ_STATUS`` collects the interrupt causes. The done step sets
+``frame_done`` and the end of a flush sets ``flush_done``. Each bit stays
+set until a write of 1 clears it, and a set wins over a clear in the same
+cycle. ``irq`` is a ``clk`` register loaded on the same edge as
+``IRQ_STATUS``.
+
+Release 1.3 adds the register ``IRQ_ENABLE`` at 0x4C, three bits with
+reset value 0x3, and the cause ``fit_failed`` in bit 2 of ``IRQ_STATUS``.
+At every ``clk`` edge ``irq`` is loaded from the values that
+``IRQ_STATUS`` and ``IRQ_ENABLE`` (``status`` and ``enable``) take at the
+same edge, so a write or an event shows at ``irq`` in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``irq``
+   * - 1.2
+     - OR of the bits of ``status``
+   * - 1.3
+     - OR of the bits of ``status AND enable``
+
+The fit sets ``fit_failed`` in the cycle in which it writes ``FIT_STATUS``
+with ``failed`` at 1, and only if ``IRQ_ENABLE`` bit 2 is 1 in that cycle.
+A write of ``IRQ_ENABLE`` in the same cycle does not change that outcome.
+A first frame writes ``skipped`` and never sets the bit. ``frame_done`` and
+``flush_done`` are set as in release 1.2, whatever their enables.
+``IRQ_ENABLE`` is not a frame setting, so a write to it is performed while
+busy. ``rst_n`` sets it to 0x3, and ``reg_rst_n`` alone leaves it.
+
+At the reset value bit 2 is never set, and ``irq`` is the OR of
+``IRQ_STATUS``, so software that does not write ``IRQ_ENABLE`` sees the
+registers and ``irq`` of release 1.2. In release 1.2 address 0x4C holds no
+register and reads 0.
 
 Clocks, resets and modes
 ------------------------
@@ -835,3 +886,44 @@ Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. Port
 registers stand near their pins. The register port's inputs are registered
 on ``reg_clk`` and ``reg_rdata`` comes from a ``reg_clk`` register, so the
 port keeps its hold check.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the interrupt enable and the fit-failure
+interrupt, made as a functional ECO on release 1.2's routed and signed-off
+database. Release 1.2's RTL, model, testbench, cases and scripts stay as
+they are, and ``make signoff`` still rebuilds its database.
+
+The RTL and model changes are patches in ``eco/eco1``. The build applies
+them to a copy of the released sources under ``build/eco1/src`` and writes
+the test cases again there from the patched model, because the released
+sweep case reads 0 at 0x4C. The patched RTL is synthesized with the
+release's synthesis script.
+
+The ECO stage (``flow/eco1.tcl``) copies the fan-in cones of the changed registers from that
+netlist into the release database, where the register names match. The
+change adds four flops to ``u_regs``, the three of ``IRQ_ENABLE`` and bit 2
+of ``IRQ_STATUS``. They are scan flops, stitched into the scan chain that
+holds the other core flops of ``u_regs``, which therefore grows by four
+flops. Each is clocked from a leaf net of the ungated ``clk`` branch that
+clocks ``irq_status``, on a leaf with room under the fanout limit of 8. A
+flop on a ``reg_clk`` leaf would be an unsynchronized crossing, and one
+behind a clock gate would miss writes while the block waits, so the stage
+fails if a new flop's clock comes from another clock or passes through a
+gate. No clock trunk is rerouted. After the routing of the changed nets,
+the release's repair round on the sign-off's extraction runs again.
+
+Release 1.3 has its own sign-off configuration,
+``signoff/efov_eco1.toml``, at level ``efov_eco1``, with the same limits as
+``efov``. Its [frozen] table compares the final layout with the release
+database and lists each added, removed or resized cell as an exception with
+its reason. Its goals bound the cells added, removed, resized and moved and
+the nets rerouted. They are set from a trial of the whole ECO stage on a
+scratch copy of the release database and fixed before the final run,
+because the repair round and the router's reroutes of neighbouring nets
+reach beyond the cones. Equivalence and the RTL check compare the final
+netlist with the patched RTL. The testbench, coverage and mutants run on
+the patched design with the regenerated cases, and the project's own
+checks run on the ECO database, the scan flush through the longer chain
+among them.

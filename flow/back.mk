@@ -13,6 +13,8 @@ MODES := func shift
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_SOURCES := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+CHECK_NETLIST ?= $(FLOW_OUT)/synth.v
+CHECK_BENCH ?= tb/efov_tb.sv
 GATE_MODELS := $(CHECK_OUT)/cells.v scripts/checks/clock_gate_cell.v $(SRAM_SOURCES)
 VERILATOR_BUILD = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -j $(FLOW_THREADS)
 
@@ -98,10 +100,10 @@ check-utilization: | $(CHECK_OUT)
 	  [ $$status -eq 0 ] && grep -q '^utilization: PASS' $(CHECK_OUT)/utilization.log
 
 check-sdc-grade: | $(CHECK_OUT)
-	@test -f $(FLOW_OUT)/synth.v || { echo "sdc_grade: FAIL no $(FLOW_OUT)/synth.v"; exit 1; }
+	@test -f $(CHECK_NETLIST) || { echo "sdc_grade: FAIL no $(CHECK_NETLIST)"; exit 1; }
 	@failed=0; for sdc in constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_flow.sdc; do \
 	  log=$(CHECK_OUT)/sdc_grade_$$(basename $$sdc .sdc).log; \
-	  CHECK_NETLIST=$(FLOW_OUT)/synth.v CHECK_SDC=$$sdc CHECK_OUT=$(CHECK_OUT) $(STA) -no_init -exit scripts/checks/sdc_grade.tcl > $$log 2>&1; \
+	  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$$sdc CHECK_OUT=$(CHECK_OUT) $(STA) -no_init -exit scripts/checks/sdc_grade.tcl > $$log 2>&1; \
 	  status=$$?; grep '^sdc_grade:' $$log || tail -5 $$log; \
 	  [ $$status -eq 0 ] && grep -q "^sdc_grade: PASS $$sdc$$" $$log || failed=1; \
 	done; exit $$failed
@@ -138,13 +140,13 @@ check-idle-power: $(CHECK_OUT)/cells.v
 	@mkdir -p $(CHECK_OUT)/idle_power
 	awk '/^[[:space:]]*efov dut \(/ { start = NR } start && !stop && /\);/ { stop = NR } \
 	  END { if (!start || !stop) exit 1; print "`verilator_config"; \
-	        print "tracing_off -file \"tb/efov_tb.sv\" -lines 1-" start - 1; \
-	        print "tracing_off -file \"tb/efov_tb.sv\" -lines " stop + 1 "-" NR; \
+	        print "tracing_off -file \"$(CHECK_BENCH)\" -lines 1-" start - 1; \
+	        print "tracing_off -file \"$(CHECK_BENCH)\" -lines " stop + 1 "-" NR; \
 	        print "tracing_off -file \"*/cells.v\""; print "tracing_off -file \"scripts/checks/clock_gate_cell.v\""; \
-	        print "tracing_off -file \"*/RM_IHPSG13_1P_*\"" }' tb/efov_tb.sv > $(CHECK_OUT)/idle_power/trace.vlt \
-	  || { echo "idle_power: FAIL no dut instance in tb/efov_tb.sv"; exit 1; }
+	        print "tracing_off -file \"*/RM_IHPSG13_1P_*\"" }' $(CHECK_BENCH) > $(CHECK_OUT)/idle_power/trace.vlt \
+	  || { echo "idle_power: FAIL no dut instance in $(CHECK_BENCH)"; exit 1; }
 	$(VERILATOR_BUILD) --trace --trace-underscore --top-module idle_power_top -Mdir $(CHECK_OUT)/idle_power/sim -o idle_power \
-	  $(CHECK_OUT)/idle_power/trace.vlt $(GATE_MODELS) $(CHECK_RUN)/final.v tb/efov_tb.sv scripts/checks/idle_power_top.sv \
+	  $(CHECK_OUT)/idle_power/trace.vlt $(GATE_MODELS) $(CHECK_RUN)/final.v $(CHECK_BENCH) scripts/checks/idle_power_top.sv \
 	  > $(CHECK_OUT)/idle_power_build.log 2>&1 || { tail -20 $(CHECK_OUT)/idle_power_build.log; exit 1; }
 	FLOW_OUT=$(CHECK_RUN) CHECK_OUT=$(CHECK_OUT) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -exit -no_init scripts/checks/idle_power.tcl \
 	  > $(CHECK_OUT)/idle_power.log 2>&1; status=$$?; grep '^idle_power:' $(CHECK_OUT)/idle_power.log || tail -5 $(CHECK_OUT)/idle_power.log; \
