@@ -279,3 +279,24 @@ It named 475 of the 622 trunks, the first
 ``u_cg_kernel_channel2_0_delay_0``. On the trunk pass of release 1.2
 (:doc:`release-1.2`) the stage ran to its end, so the procedure named
 none there.
+
+ECO 1 clock check
+-----------------
+
+The ECO 1 stage (``flow/eco1.tcl``) fails when a new flop's clock net
+does not lead back to the port ``clk`` through buffers alone, or has more
+than eight sinks. ``ECO1_CLOCK_LEAF`` puts the first new flop on a leaf
+net of the stage's choosing, and was set to a leaf behind the fit's unit
+gate, with six sinks before the change, in a run on a copy of the release
+1.2 database (``build/negative/eco1_clock``)::
+
+   ECO1_CLOCK_LEAF=clknet_leaf_20_u_cg_fit_logic_0 ECO1_BASE=build/eco \
+     FLOW_OUT=build/negative/eco1_clock openroad -exit -no_init flow/eco1.tcl
+
+The stage stopped before it swept, placed or routed anything::
+
+   Error: eco1.tcl, 397 eco1: u_regs.irq_status\[2\] clocked by clknet_leaf_20_u_cg_fit_logic_0, from port 'clk' through 1 clock gates with 7 sinks
+
+Without the variable the stage puts the four new flops on two leaves of
+the ungated branch that clocks ``irq_status`` and runs to its end
+(:doc:`eco1_trial`).
