@@ -13,19 +13,25 @@ RELEASED_SOURCES = $(shell git ls-files rtl model tb tests/cases)
 eco1-src: $(ECO1_SRC)/.patched
 eco1-synth: $(ECO1_SYNTH)/synth.v
 
+# The copy is built aside and synced by content, so that a file whose content did not change keeps its
+# date and a change of the bench alone leaves the synthesis and the ECO stage alone.
 $(ECO1_SRC)/.patched: $(ECO1_PATCHES) $(RELEASED_SOURCES)
-	rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	git ls-files -z rtl model tb tests/cases | xargs -0 cp --parents -t $(ECO1_SRC)
+	rm -rf $(ECO1_OUT)/src.new
+	@mkdir -p $(ECO1_OUT)/src.new $(ECO1_SRC)
+	git ls-files -z rtl model tb tests/cases | xargs -0 cp --parents -t $(ECO1_OUT)/src.new
 	@for patch in $(ECO1_PATCHES); do \
-	  echo "patch $$patch"; patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
+	  echo "patch $$patch"; patch -p1 -s -d $(ECO1_OUT)/src.new < $$patch || exit 1; \
 	done
-	cd $(ECO1_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py
+	cd $(ECO1_OUT)/src.new && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py
+	rsync -rc --delete --exclude .patched $(ECO1_OUT)/src.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1_OUT)/src.new
 	touch $@
 
 ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_JSON)"))["files"]))')
 
-$(ECO1_SYNTH)/synth.v: $(ECO1_SRC)/.patched flow/synth.tcl $(ECO1_JSON)
+$(ECO1_RTL): $(ECO1_SRC)/.patched ;
+
+$(ECO1_SYNTH)/synth.v: $(ECO1_RTL) flow/synth.tcl $(ECO1_JSON) | $(ECO1_SRC)/.patched
 	@mkdir -p $(ECO1_SYNTH)
 	FLOW_OUT=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL)" CLOCK_PERIOD_PS=10000 $(YOSYS) -c flow/synth.tcl \
 	  > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }

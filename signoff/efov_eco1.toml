@@ -15,8 +15,20 @@ gds = "$run/final.gds"
 [frozen]
 start = "build/eco/final.odb"
 keep = ["ports", "pin_order", "outline", "placement"]
-reason = "ECO 1 changes u_regs alone; ports, outline and the released cells' places stay"
-except = []
+reason = "ECO 1 changes u_regs alone, so ports, outline and the released cells' places stay. The cells under except are removed: they made up the old fan-in cones of the registers whose next state changed (u_regs.irq and u_regs.u_bridge.core_rdata bits 0 to 2) and were left without a load once the new cones were in"
+except = [
+  # gates of the old cones
+  "_133232_", "_185684_", "_185686_", "_185687_", "_185688_", "_185689_", "_185691_", "_185694_",
+  "_185696_", "_185698_", "_185700_", "_185702_", "_185703_", "_185704_", "_185705_", "_185707_",
+  "_185709_", "_185714_", "_185716_", "_185718_", "_185720_", "_185722_", "_185723_", "_185725_",
+  "_185727_", "_185729_", "_185730_", "_185731_", "_185733_", "_185734_", "_185735_", "_185737_",
+  "_185739_", "_185741_", "_185742_", "_185744_", "_185746_", "_185747_", "_185752_", "_185754_",
+  "_185756_", "_185757_", "_185758_", "_185760_", "_185761_", "_185762_", "_185763_", "_185764_",
+  "_185766_", "_185768_", "_185769_", "_185770_", "_185772_", "_185773_", "_185775_", "_185776_",
+  "_185777_", "_185779_", "_185781_",
+  # placement's repair buffers inside those cones
+  "place19752", "place19841", "place19975", "place19976", "place20077",
+]
 
 [[mode]]
 name = "func"
@@ -112,3 +124,26 @@ reason = "FRAME_CYCLES saturates only after 2^32 - 1 cycles, 43 s of core time, 
 module = "efov_reset_sync"
 text = ["assign rst_n_out = test_mode ? rst_n : stage2;"]
 reason = "test_mode is 1 only in scan test, where the scan shift simulation on the netlist covers the bypass. The functional testbench holds it at 0 as the func mode requires."
+
+# ECO 1's own bounds, from the trial of the whole ECO stage on a copy of the release database
+# (runs/eco1_trial.rst): 162 cells added, 64 removed, 1 resized, none moved, 545 nets rerouted. The
+# margins on added cells and rerouted nets allow for a few antenna diodes and repair buffers more.
+[[goal]]
+figure = "cells_added"
+max = 170
+
+[[goal]]
+figure = "cells_removed"
+max = 64
+
+[[goal]]
+figure = "cells_resized"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 580
