@@ -98,3 +98,8 @@ eco1-checks: $(ECO1_OUT)/final.odb
 # bench, mutants and coverage of the patched design, in CI
 eco1-bench: eco1-src
 	signoff run signoff/efov_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)-eco1
+
+# the routed layout around the cells that the ECO added, for runs/
+$(ECO1_OUT)/eco1.png: $(ECO1_OUT)/final.odb flow/eco1_image.py
+	klayout -zz -rd def_file=$(ECO1_OUT)/final.def -rd start_def=$(ECO_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd image=$@ -r flow/eco1_image.py

@@ -1,9 +1,25 @@
-# Renders the routed layout around the cells that an ECO added, each added cell outlined in red.
-#   klayout -zz -rd def_file=... -rd lefs=... -rd added=NAMES_FILE -rd image=... -r flow/eco1_image.py
+# Renders the routed layout around the cells that an ECO added to its start, each added cell in red.
+#   klayout -zz -rd def_file=... -rd start_def=... -rd lefs=... -rd image=... -r flow/eco1_image.py
 import pya
 
 shown = {"OUTLINE", "Metal2", "Metal3", "Metal4", "Metal5"}
-names = set(open(added).read().split())
+
+
+def components(path):
+    names = set()
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.startswith("    - "):
+            names.add(line.split()[1])
+    return names
+
+
+# fill is placed anew by every finishing step, so it is left out
+names = {name for name in components(def_file) - components(start_def) if not name.startswith("FILLER_")}
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.read_lef_with_def = False
