@@ -63,7 +63,8 @@ $(ECO1_CONE)/final.odb: $(ECO_OUT)/final.odb $(ECO1_OUT)/cones.tcl flow/eco1.tcl
 eco1_timing = mkdir -p $(ECO1_TIMING); for mode in $(MODES); do for corner in $(SIGNOFF_CORNERS); do \
 	  TIMING_DB=$(1) TIMING_SPEF=$(2) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	  $(OPENROAD) -exit -no_init flow/eco1_timing.tcl > $(ECO1_TIMING)/$(3)_$${mode}_$$corner.log 2>&1 & \
-	done; done; wait; cat $(ECO1_TIMING)/$(3)_*.log | grep '^eco1_timing:' | sed 's/^eco1_timing:/eco1_timing: $(3)/'
+	done; done; wait; grep -h '^eco1_timing:' $(ECO1_TIMING)/$(3)_*.log | sed 's/^eco1_timing:/eco1_timing: $(3)/'; \
+	test $$(grep -h '^eco1_timing:' $(ECO1_TIMING)/$(3)_*.log | wc -l) -eq 4 || { echo "eco1_timing: FAIL a timing session of $(3) ended without its figures"; exit 1; }
 
 $(ECO1_CONE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(ECO1_CONE)/final.odb
 	signoff run signoff/efov_eco1.toml -D run=$(ECO1_CONE) --only parasitics -j $(FLOW_THREADS) --out $(ECO1_CONE_SIGNOFF) \
