@@ -148,8 +148,8 @@ ECO 1 review
 The change of release 1.3 (:doc:`specification`, Release 1.3) was reviewed in
 the same way before the ECO was built, against the requirements and the
 released design. Its bench runs are those of the patched testbench in the
-build copy. The runs on the ECO database had not been made when these rows
-were written, and their results go into the run records of release 1.3.
+build copy. The runs on the ECO database are those of the release 1.3 run
+(``runs/release-1.3.rst``), and the trial is ``runs/eco1_trial.rst``.
 
 .. list-table::
    :header-rows: 1

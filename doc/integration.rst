@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 1.2 run (``make signoff`` from a clean checkout of commit ``28229c6``)
+.. |record| replace:: release 1.3 run (``make signoff`` at commit ``8ce0802`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -10,9 +10,16 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
+The views are those of release 1.3, which is release 1.2 with the
+interrupt enable register ``IRQ_ENABLE`` and a third interrupt cause, made
+as an ECO on release 1.2's routed database. Ports, pins, outline and every
+placed cell of release 1.2 stay where they were. Release 1.3 changes the
+``irq`` port's behaviour only for software that writes ``IRQ_ENABLE`` (see
+Interrupt below) and lengthens one scan chain (see Test).
+
 Every figure in these notes names the run it comes from. The figures are
-from the |record|: its layout (the ECO round's database), its full
-sign-off run, its own checks and its views. Each table says so in its
+from the |record|: its layout (ECO 1's database, ``build/eco1``), the
+full sign-off run of level ``efov_eco1``, its own checks and its views. Each table says so in its
 caption.
 
 Hand-off views
@@ -22,7 +29,7 @@ Hand-off views
 (``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
 (``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
 never writes into it, and it empties its own folder first. ``make signoff``
-builds the views of the ECO round's database (``build/eco``) after the
+builds the views of ECO 1's database (``build/eco1``) after both levels'
 sign-off and the project's own checks. Views are never committed.
 
 .. list-table:: Views, with their sizes from ``make views`` on the |record|
@@ -34,7 +41,7 @@ sign-off and the project's own checks. Views are never committed.
      - made by
    * - layout
      - ``efov.gds``
-     - 91.5 MB
+     - 91.7 MB
      - the finishing stage, the DEF streamed with the kit's cell layouts
    * - abstract
      - ``efov.lef``
@@ -54,7 +61,7 @@ sign-off and the project's own checks. Views are never committed.
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
-     - 86 kB, 89 kB
+     - 85 kB, 88 kB
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
@@ -170,6 +177,22 @@ with a frame's first beat without waiting for ``in_ready``. The tile
 receiver must keep its stored byte wherever a tile that it already holds
 comes again with a zero byte.
 
+Interrupt
+---------
+
+``irq`` is a level from a ``clk`` register, on the east edge with the tile
+output. In release 1.3 it is 1 while any bit of ``IRQ_STATUS`` is 1 with
+the same bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on
+``rst_n``, which enables ``frame_done`` and ``flush_done`` and leaves the
+new cause ``fit_failed`` (bit 2) off. A driver written for release 1.2
+therefore sees the same ``irq`` as before. A driver that sets bit 2 gets
+``irq`` on a frame whose fit failed, and must clear ``IRQ_STATUS`` bit 2
+by writing 1 to it. A write of ``IRQ_ENABLE`` shows at ``irq`` in the
+next ``clk`` cycle after the write reaches the core, so masking a cause
+with a status bit set lowers ``irq`` and unmasking it raises ``irq``. The
+interface document gives the registers and the outcome where requests
+meet.
+
 Clocks
 ------
 
@@ -210,7 +233,7 @@ sign-off gives the mean arrival, from which the port budgets count.
      - 0.969 ns
    * - ``reg_clk``
      - slow
-     - 0.543 to 0.563 ns
+     - 0.544 to 0.564 ns
      - 0.020 ns
      - 0.428 to 0.447 ns
      - 0.521 ns
@@ -227,7 +250,7 @@ sign-off gives the mean arrival, from which the port budgets count.
      - 0.184 to 0.203 ns
      - 0.225 ns
 
-``clk`` reaches 8,808 sinks (flops and the SRAM clock pins) and
+``clk`` reaches 8,812 sinks (flops and the SRAM clock pins) and
 ``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
 tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
 clock slew. The worst clock slew of the |record| is 0.183 ns at the slow
@@ -294,11 +317,11 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.71 mW
+     - 48.75 mW
      - 40.6 mA
      - 1.21 mV on ``VDD`` (0.10%), 1.22 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
-     - 3.94 mW
+     - 3.97 mW
      - 3.3 mA
      - not run
 
@@ -331,13 +354,17 @@ its test enable on ``scan_en``.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 1,256, 1,256, 1,259, 1,257, 1,257, 1,256, 1,257
+     - 1,256, 1,256, 1,263, 1,257, 1,257, 1,256, 1,257
    * - 7
      - ``reg_clk``
      - 81
 
 The shift simulation on the routed netlist passed every chain without a
-wrong bit.
+wrong bit. Chain 2 holds the core flops of ``u_regs`` and is four flops
+longer than in release 1.2 (1,259), since release 1.3 adds the three flops
+of ``IRQ_ENABLE`` and bit 2 of ``IRQ_STATUS`` to it, ahead of
+``u_regs.irq_status[0]``. A tester program written for release 1.2 must
+shift chain 2 four cycles longer.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +399,7 @@ Power
 
 The workload is the testbench's sweep of eight frames, sent back to back,
 with the register clock running. Busy is the window from the first
-frame's input to the last frame's done event (26,223 to 2,510,755 ns).
+frame's input to the last frame's done event (26,943 to 2,511,475 ns).
 Idle is 200 us of waiting for a frame after the sweep and its flush. The
 worst frame took 30,229 cycles.
 
@@ -385,17 +412,17 @@ worst frame took 30,229 cycles.
      - SRAMs
      - total
    * - busy
-     - 45.50 mW
-     - 21.04 mW
+     - 45.54 mW
+     - 21.05 mW
      - 3.21 mW
-     - 48.71 mW
+     - 48.75 mW
    * - idle
-     - 3.93 mW
-     - 2.43 mW
+     - 3.96 mW
+     - 2.44 mW
      - 0.0055 mW
-     - 3.94 mW
+     - 3.97 mW
 
-The idle-power check compares idle with its own busy figure of 45.29 mW
+The idle-power check compares idle with its own busy figure of 45.32 mW
 for the standard cells. Idle is 8.7% of busy against the specification's
 limit of 15%.
 
@@ -442,18 +469,21 @@ the clocks and the asynchronous resets keep a bound of 10 ns.
 Open
 ----
 
-The sign-off passes every check of the |record| in both modes at every
-corner: setup (+0.260 ns), hold (+0.049 ns), slew, capacitance, fanout,
-antenna, DRC, LVS and the rest. Every one of the project's own checks
-passes too, the trunk rule at 100.00% of the trunk length outside pin
-access (140,252.0 um of trunk, 1,913.1 um of it pin access). No
-requirement is open, and the project's pending list is empty.
+The sign-off passes every check of the |record| at both levels, ``efov``
+on release 1.2's database and ``efov_eco1`` on release 1.3's, in both modes
+at every corner: setup (+0.260 ns), hold (+0.049 ns), slew, capacitance,
+fanout, antenna, DRC, LVS and the rest, and at ``efov_eco1`` the
+``[frozen]`` check against release 1.2 and the ECO's own bounds. Every one
+of the project's own checks passes on both databases too, the trunk rule
+at 100.00% of the trunk length outside pin access (140,252.0 um of trunk,
+1,913.1 um of it pin access). No requirement is open, and the project's
+pending list is empty.
 
-The database of the views is the ECO round's (``build/eco``), which
-gave 22 slew nets strong drivers and swapped seven drivers for stronger
-ones on the sign-off's extraction of the flow's database. Its antenna
-repair added 46 diodes, after which the router's check found no net over
-the ratio; the route stage had left 10.
+The database of the views is ECO 1's (``build/eco1``). It holds release
+1.2's ECO round (22 strong drivers, seven stronger drivers and 46 antenna
+diodes on the flow's database), ECO 1's 160 new cells in place of 64 swept
+ones, and the two strong drivers and one stronger driver of ECO 1's own
+repair round.
 
 For the views themselves, the timing views cover ``func`` only, the
 constraint views fix their reference registers at the slow corner, and

@@ -917,8 +917,9 @@ the release's repair round on the sign-off's extraction runs again.
 Release 1.3 has its own sign-off configuration,
 ``signoff/efov_eco1.toml``, at level ``efov_eco1``, with the same limits as
 ``efov``. Its [frozen] table compares the final layout with the release
-database and lists each added, removed or resized cell as an exception with
-its reason. Its goals bound the cells added, removed, resized and moved and
+database and keeps its ports, pin order, outline and placement. The cells
+that this flags, the 64 gates and buffers of the old cones that the ECO
+removes, are listed as exceptions with their reason. Its goals bound the cells added, removed, resized and moved and
 the nets rerouted. They are set from a trial of the whole ECO stage on a
 scratch copy of the release database and fixed before the final run,
 because the repair round and the router's reroutes of neighbouring nets

@@ -6,8 +6,10 @@ are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
-main figures of the sign-off run of release 1.2 (:doc:`release-1.2`), as
-written by ``signoff run --record``, and later runs are compared with it.
+main figures of the sign-off runs of release 1.3 (:doc:`release-1.3`) at
+both levels, ``efov`` (release 1.2's database) and ``efov_eco1`` (ECO 1's),
+as written by ``signoff run --record``, and later runs are compared with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,21 @@ written by ``signoff run --record``, and later runs are compared with it.
      - 0
      - 0
      - 1,202,990
+   * - ECO 1 trial on a copy of release 1.2's database (:doc:`eco1_trial`)
+     - ``df72cf0``
+     - ECO stage to GDS, sign-off with ``[frozen]`` unlisted, ``SIGNOFF FAIL`` on ``frozen`` and ``record`` only
+     - +0.260
+     - 0.000
+     - +0.049
+     - not reported (incremental)
+     - 0
+     - 1,203,987
+   * - release 1.3, ECO 1 on release 1.2 (:doc:`release-1.3`, :doc:`eco1`)
+     - ``8ce0802``
+     - ``make signoff``, ``SIGNOFF PASS`` at ``efov`` and ``efov_eco1``, ``--release`` pass at ``efov_eco1``, every own check passed on both databases
+     - +0.260
+     - 0.000
+     - +0.049
+     - not reported (incremental)
+     - 0
+     - 1,203,987

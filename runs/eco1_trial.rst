@@ -159,10 +159,21 @@ cells and rerouted nets allow a few more antenna diodes or repair buffers
 where the rebuilt database differs, and the exceptions would then fail by
 name.
 
-Not covered by the trial
-------------------------
+Sign-off and own checks of the trial
+------------------------------------
 
-The trial's sign-off run used the ``[frozen]`` table without exceptions and
-no goals, so its verdict is not the ECO level's. The own checks on the
-trial's database and its whole sign-off are in the release record of
-release 1.3.
+The same sign-off run passed 29 checks and failed two: ``frozen``, on the
+removed cells above, and ``record``, because ``runs/signoff.csv`` had no
+row for level ``efov_eco1`` yet::
+
+   SIGNOFF FAIL efov_eco1 (not signed off): 29 passed; failed: frozen, record; not applicable: rebuilt, levels, faults
+
+Its DRC took 43 minutes beside the flow runs of other work. With the
+exceptions and goals of commit ``bbec167`` in place, ``--only
+frozen,goals`` on the same database passed ``frozen`` (``frozen.except
+allows 64 changes``) and every ECO goal. The project's own checks (``make
+checks`` with the patched RTL, bench and netlist, on ``build/eco1/trial``)
+all passed: scan chain 2 holds 1,263 flops and flushed without a wrong bit,
+the trunk rule stood at 100.00%, skew at 0.467 ns and insertion at 2.465 ns
+at the slow corner, idle power at 8.7% of busy (3.96 against 45.32 mW).
+These figures are the trial's; the release's are in its own record.

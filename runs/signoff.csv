@@ -17,3 +17,21 @@ efov,setup_slack_ns,0.260435
 efov,synth_cells,107617
 efov,timed_endpoints,39995
 efov,wire_length_um,5.47276e+06
+efov_eco1,bench_busy_from_ns,26943
+efov_eco1,bench_busy_to_ns,2.51148e+06
+efov_eco1,bench_frame_cycles,30229
+efov_eco1,bench_idle_from_ns,2.55932e+06
+efov_eco1,bench_idle_to_ns,2.75932e+06
+efov_eco1,cell_area_um2,1.20399e+06
+efov_eco1,core_area_um2,5.57057e+06
+efov_eco1,die_area_um2,5.75314e+06
+efov_eco1,excepted_endpoints,3186
+efov_eco1,exceptions,14
+efov_eco1,hold_slack_ns,0.049299
+efov_eco1,max_delays_ns,10
+efov_eco1,period_ns,10
+efov_eco1,power_mw,48.7456
+efov_eco1,setup_slack_ns,0.260435
+efov_eco1,synth_cells,108011
+efov_eco1,timed_endpoints,40019
+efov_eco1,wire_length_um,5.48408e+06
