@@ -49,7 +49,9 @@
       "+test=errors",
       "+test=collide",
       "+test=irq",
-      "+test=resets"
+      "+test=resets",
+      "+test=irq_enable",
+      "+test=fit_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ MOTION_Y = 0x3C
 FIT_STATUS = 0x40
 FRAME_COUNT = 0x44
 FRAME_CYCLES = 0x48
+IRQ_ENABLE = 0x4C
 
 ID_VALUE = 0x45464F56
 
@@ -132,6 +133,7 @@ class EfovModel:
         self.frame_count = 0
         self.input_error = False
         self.irq_status = 0
+        self.irq_enable = 3
         self.held_start = False
         self.held_flush = False
         self.busy = False
@@ -141,6 +143,9 @@ class EfovModel:
         self.pending = None
 
     # register port
+
+    def irq(self):
+        return bool(self.irq_status & self.irq_enable)
 
     def read(self, address):
         if address == FRAME_CYCLES:
@@ -182,6 +187,8 @@ class EfovModel:
             return self.fit.status()
         if address == FRAME_COUNT:
             return self.frame_count
+        if address == IRQ_ENABLE:
+            return self.irq_enable
         return 0
 
     def write(self, address, data):
@@ -197,7 +204,9 @@ class EfovModel:
         if address == STATUS and data & 8:
             self.input_error = False
         elif address == IRQ_STATUS:
-            self.irq_status &= ~data & 3
+            self.irq_status &= ~data & 7
+        elif address == IRQ_ENABLE:
+            self.irq_enable = data & 7
         elif address == SEARCH_RANGE:
             self.search_range = data & 0xFF
         elif address == SHARPNESS:
@@ -271,6 +280,8 @@ class EfovModel:
             fit = self._fit(result.vectors)
         self.fit = fit
         result.fit = fit
+        if fit.failed and self.irq_enable & 4:
+            self.irq_status |= 4
         self._compose(fit)
 
         sine, cosine = coefficients(self.angle)

@@ -260,8 +260,12 @@ def case_sweep():
                     efov.SHARPNESS, efov.OUTLIER, efov.FEATHER, efov.DET_FLOOR,
                     efov.WINDOW_ORIGIN, efov.TRANSFORM_ANGLE, efov.TRANSFORM_X,
                     efov.TRANSFORM_Y, efov.MOTION_ANGLE, efov.MOTION_X,
-                    efov.MOTION_Y, efov.FIT_STATUS, efov.FRAME_COUNT, 0x06, 0x4C, 0xFC):
+                    efov.MOTION_Y, efov.FIT_STATUS, efov.FRAME_COUNT, efov.IRQ_ENABLE,
+                    0x06, 0x50, 0xFC):
         case.check(address)
+    case.write(efov.IRQ_ENABLE, 0xFFFFFFFC)
+    case.check(efov.IRQ_ENABLE)
+    case.write(efov.IRQ_ENABLE, 3)
     case.check(efov.STATUS, 0x8)
     case.write(efov.ID, 0)
     case.check(efov.ID)

@@ -194,7 +194,7 @@ def test_registers():
     model = efov.EfovModel()
     resets = {efov.ID: 0x45464F56, efov.SEARCH_RANGE: 0x48, efov.SHARPNESS: 64,
               efov.OUTLIER: 8, efov.FEATHER: 8, efov.DET_FLOOR: 1,
-              efov.TRANSFORM_X: 0x4000, efov.TRANSFORM_Y: 0x4000, 0x4C: 0}
+              efov.TRANSFORM_X: 0x4000, efov.TRANSFORM_Y: 0x4000, efov.IRQ_ENABLE: 3}
     for address, value in resets.items():
         assert model.read(address) == value
 
@@ -208,6 +208,31 @@ def test_registers():
     assert model.read(efov.OUTLIER) == 8
     assert len(result.flush_tiles) == 4 * 512
     assert model.read(efov.IRQ_STATUS) == 3 and model.read(efov.FRAME_COUNT) == 1
+
+
+def test_fit_interrupt():
+    uniform = np.full((efov.SIZE, efov.SIZE), 90, dtype=np.int64)
+    model = efov.EfovModel()
+    model.write(efov.IRQ_ENABLE, 0xFFFFFFFF)
+    assert model.read(efov.IRQ_ENABLE) == 7
+    model.frame(uniform)
+    assert model.read(efov.IRQ_STATUS) == 1
+
+    # a failed fit with its enable at the reset value leaves the released status
+    model.write(efov.IRQ_ENABLE, 3)
+    assert model.frame(uniform).fit.failed
+    assert model.read(efov.IRQ_STATUS) == 1 and model.irq()
+
+    model.write(efov.IRQ_ENABLE, 4)
+    assert not model.irq()
+    model.frame(uniform, busy_writes=((efov.IRQ_ENABLE, 7),))
+    assert model.read(efov.IRQ_ENABLE) == 7 and model.read(efov.IRQ_STATUS) == 5 and model.irq()
+
+    model.write(efov.IRQ_STATUS, 1)
+    model.write(efov.IRQ_ENABLE, 3)
+    assert model.read(efov.IRQ_STATUS) == 4 and not model.irq()
+    model.write(efov.IRQ_STATUS, 0xFFFFFFFF)
+    assert model.read(efov.IRQ_STATUS) == 0
 
 
 def main():
