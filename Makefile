@@ -18,6 +18,18 @@ export RTL_FILES
 CONSTRAINTS := constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_flow.sdc constraints/efov_grade.sdc
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
+# Setup and hold of a stage in each sign-off mode at the slow and fast corners, from the modes' own
+# constraints: the database, its parasitics (CORNER and SHORT stand for the corner's names) or nothing for
+# placement estimates, 1 once the tree is built, and the stage's name. Fails unless all four sessions
+# gave their figures.
+SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+stage_timing = mkdir -p $(dir $(1))timing; for mode in func shift; do for corner in $(SIGNOFF_CORNERS); do \
+	  TIMING_DB=$(1) TIMING_SPEF="$(2)" TIMING_TREE=$(3) TIMING_STAGE=$(4) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	  $(OPENROAD) -exit -no_init -threads 2 flow/stage_timing.tcl > $(dir $(1))timing/$(4)_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; grep -h '^stage_timing:' $(dir $(1))timing/$(4)_*.log; \
+	test $$(grep -h '^stage_timing: $(4) ' $(dir $(1))timing/$(4)_*.log | wc -l) -eq 4 \
+	  || { echo "stage_timing: FAIL a timing session of $(4) ended without its figures"; exit 1; }
+
 .PHONY: ci model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
   supply-sources
 
@@ -43,12 +55,15 @@ $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v flow/floorplan.tcl flow/setup.tcl
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/setup.tcl
 	$(OPENROAD_RUN) flow/pdn.tcl > $(FLOW_OUT)/pdn.log 2>&1 || { tail -20 $(FLOW_OUT)/pdn.log; exit 1; }
 
-$(FLOW_OUT)/global.odb: $(FLOW_OUT)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/global.odb: $(FLOW_OUT)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/global_place.tcl > $(FLOW_OUT)/global.log 2>&1 || { tail -20 $(FLOW_OUT)/global.log; exit 1; }
+	@grep '^global_place: .*\(free cells\|spares\)' $(FLOW_OUT)/global.log || true
+	@$(call stage_timing,$(FLOW_OUT)/global.odb,,0,global)
 
-$(FLOW_OUT)/place.odb: $(FLOW_OUT)/global.odb flow/place.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/global.odb flow/place.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { tail -20 $(FLOW_OUT)/place.log; exit 1; }
-	@grep '^place:' $(FLOW_OUT)/place.log
+	@grep '^place:\|^channels: .* legalization' $(FLOW_OUT)/place.log
+	@$(call stage_timing,$(FLOW_OUT)/place.odb,,0,place)
 
 # synthesis through global placement, then the constraints of every mode, the macros, the supplies
 # and the floorplan and scan targets
@@ -84,7 +99,7 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench eco1-bench ci-flow signoff-early
+ci: model bench ci-flow signoff-early
 
 bench:
 	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
@@ -98,33 +113,24 @@ model:
 
 include flow/back.mk
 
-# Release 1.2 and release 1.3. Every stage to GDS, the ECO round on the sign-off's extraction of the
-# flow's database and the whole sign-off of level efov, with the project's own checks; beside that sign-off,
-# ECO 1 on the same database, then the sign-off of level efov_eco1, the own checks on the ECO's database
-# and the hand-off views of release 1.3. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database at the
-# efov level instead. SIGNOFF_ARGS=--record also writes the figures of both levels into runs/signoff.csv.
+# Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
+# sign-off of level efov on the ECO's database beside the project's own checks, then the hand-off views.
+# SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database instead. SIGNOFF_ARGS=--record also writes the
+# figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-release
+.PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
 	status=0; \
 	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \
 	  release=$$!; \
-	  $(MAKE) --no-print-directory eco1 || status=1; \
+	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
 	  wait $$release || status=1; \
 	  cat build/signoff/efov.log; \
-	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	  $(MAKE) --no-print-directory -k eco1-checks || status=1; \
-	  $(MAKE) --no-print-directory views VIEWS_RUN=$(ECO1_OUT) || status=1; \
-	  exit $$status
-
-# release 1.2 alone, as it was signed off
-signoff-release: $(SIGNOFF_RUN)/final.odb
-	signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
 	  exit $$status
 
 include flow/views.mk
-include flow/eco1.mk
+include flow/spares.mk
+include flow/frozen.mk

@@ -1,8 +1,13 @@
 source [file join [file dirname [info script]] efov_func.sdc]
 
-# the flow times shift paths as well, so that the chains get hold repair: scan_en and test_mode stay free
+# The flow times shift paths as well, so that the chains get hold repair: scan_en and test_mode stay
+# free, and both arcs of every scan mux and reset bypass mux are timed.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+# Both modes hold scan_en and test_mode constant, so no mode times a path from them; timed here as data
+# they gave the flow a worst path (test_mode through the chain 7 output gate to scan_out[7]) that no
+# mode has. ci_checks.tcl shows in each mode that no timed path starts at either port.
+set_false_path -from [get_ports {scan_en test_mode}]
 
 # scan ports at a quarter of the period, as in shift; chain 7 holds the reg_clk flops
 set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -175,3 +175,43 @@ build copy. The runs on the ECO database are those of the release 1.3 run
      - medium
      - The bounds are set from a trial of the whole ECO stage on a scratch copy of the release database and fixed before the final run.
      - the trial record ``runs/eco1_trial.rst``; the goals of ``signoff/efov_eco1.toml``, judged by its sign-off run
+
+Release 2.0 review
+------------------
+
+Release 2.0 builds the block anew from release 1.3's function, with spare
+cells and with the flow's three known weaknesses fixed
+(:doc:`specification`, Release 2.0). The plan for it was reviewed in the
+same way, against the requirements, the released flow, its checks and its
+records. The runs named below are those of the release 2.0 run
+(``runs/release-2.0.rst``) and of the layout record
+(``runs/release-2.0-layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Spare flops with a tied clock pin are unclocked registers. With 40 to 60 islands, 80 to 120 register clock pins carry no clock in ``func`` or ``shift``, so the sign-off's ``constrained`` item, CI's flow check and ``signoff run --early`` all fail once the spares stand in the global placement database. As scan flops in no chain they also fail CI's floorplan check.
+     - serious
+     - Before the clock tree each spare flop's clock joins the clock net that most of the registers around its island use, so the tree gives it a leaf. Its D, scan data and scan enable are tied low and its reset held inactive. Spares are exempted by name in the floorplan check and in the own chain check.
+     - CI's flow check (``make ci-flow``, every mode) and ``signoff run --early`` on the global placement database with the spares; the sign-off's ``constrained`` item in both modes; the floorplan check and the own chain check, each seen failing on an unexempted spare (``runs/own_checks.rst``)
+   * - Holding the channels to their own cells with an exclusive region pushes out every cell that a later stage adds without a group: the clock-tree leaves of the 640 read-data capture flops, hold delay cells at the frame banks' ``A_DIN`` and the diodes of the channel-mouth nets, whose gates stand up to 770 um deep in a channel.
+     - serious
+     - No region holds the channels after global placement. Cells that the placer leaves in the macro columns are moved beside their column before legalization, and every legalization of every stage is counted per channel, by kind and by the cells that it moved in from outside.
+     - the per-channel count of every stage (``channels:`` lines of each stage's log, summed up in ``runs/release-2.0-layout.rst``); the router's antenna check at zero on the route stage's database; the own clock-tree check; the sign-off's hold at ``A_DIN``
+   * - The spare set could not carry a change of the size that this block has needed. ECO 1 took three fanout buffers, two drive-8 drivers, a drive-16 resize and an antenna diode, one driver inside the lower frame pair's pin channel, and release 1.0's ECO round took hold delay cells. With only a drive-4 buffer an island and no spare in the channels, a metal-only change fails ``[frozen] base_layers``.
+     - serious
+     - Each island holds a drive-8 buffer and a delay cell beside the gates, inverters, drive-4 buffer and two flops, and each pin channel has a group of its own. The spare map gives each island's distance to nets with room of the ungated clock, the core reset and ``scan_en``. A metal-only change repairs antennas by jumpers alone.
+     - the spare map and the own spare check in the release 2.0 run; the next release's trial metal-only change on a copy of release 2.0's database under ``[frozen] base_layers``, which this release has not run
+   * - ``--release`` compares with ``runs/signoff.csv``, whose ``efov`` row is release 1.2's. The spares alone add 1% to 2% of cell area, about the record's 2% window, and a layout placed anew moves setup by more than 0.2 ns, so a release run made in one go fails its ``record`` item.
+     - medium
+     - The release run records first (``make signoff SIGNOFF_ARGS=--record``), the new row is committed, and ``signoff run --release`` then runs on the same database in the same checkout. The run record compares the figures with release 1.3's.
+     - the release record ``runs/release-2.0.rst``: the ``--release`` run's ``record`` item against the committed release 2.0 row
+   * - With the lock now holding release 1.3's folded RTL and testbench and no ECO-level limits, a sign-off at release 1.2's or 1.3's commit fails its ``lock`` item, so the old releases stay buildable for their databases only.
+     - medium
+     - An old release signs off beside the files locked for that release, which are that commit's own copies; ``scripts/build/release_lock.sh`` writes them from the commit.
+     - the README's rebuild note, tried on the ``lock`` item at commits ``8ce0802`` (levels ``efov`` and ``efov_eco1``) and ``28229c6`` (level ``efov``): passing beside each commit's own lock, failing beside the present one

@@ -887,44 +887,88 @@ registers stand near their pins. The register port's inputs are registered
 on ``reg_clk`` and ``reg_rdata`` comes from a ``reg_clk`` register, so the
 port keeps its hold check.
 
-Release 1.3
------------
+Releases
+--------
 
-Release 1.3 is release 1.2 with the interrupt enable and the fit-failure
-interrupt, made as a functional ECO on release 1.2's routed and signed-off
-database. Release 1.2's RTL, model, testbench, cases and scripts stay as
-they are, and ``make signoff`` still rebuilds its database.
+Release 1.2 was the first signed-off layout. Release 1.3 added the
+interrupt enable and the fit-failure interrupt (``IRQ_ENABLE`` at 0x4C and
+bit 2 of ``IRQ_STATUS``, :doc:`interface`) as a functional ECO on release
+1.2's routed database: the changed registers' fan-in cones were copied from
+the patched netlist into that database and only the new cells were placed
+and routed. Release 2.0 is built anew from one RTL, release 1.2's with the
+ECO folded in, so the database of record needs no patch. Its die, core,
+ports, pin order and pin shapes are release 1.3's, so the chip floorplan is
+unchanged, and it carries spare cells. Each release is rebuilt from its own
+commit (see the README).
 
-The RTL and model changes are patches in ``eco/eco1``. The build applies
-them to a copy of the released sources under ``build/eco1/src`` and writes
-the test cases again there from the patched model, because the released
-sweep case reads 0 at 0x4C. The patched RTL is synthesized with the
-release's synthesis script.
+Spare cells
+~~~~~~~~~~~
 
-The ECO stage (``flow/eco1.tcl``) copies the fan-in cones of the changed registers from that
-netlist into the release database, where the register names match. The
-change adds four flops to ``u_regs``, the three of ``IRQ_ENABLE`` and bit 2
-of ``IRQ_STATUS``. They are scan flops, stitched into the scan chain that
-holds the other core flops of ``u_regs``, which therefore grows by four
-flops. Each is clocked from a leaf net of the ungated ``clk`` branch that
-clocks ``irq_status``, on a leaf with room under the fanout limit of 8. A
-flop on a ``reg_clk`` leaf would be an unsynchronized crossing, and one
-behind a clock gate would miss writes while the block waits, so the stage
-fails if a new flop's clock comes from another clock or passes through a
-gate. No clock trunk is rerouted. After the routing of the changed nets,
-the release's repair round on the sign-off's extraction runs again.
+Spare cells let a change found after tape-out be made in the metal layers
+alone. Islands of spares stand in the standard-cell area on a staggered
+lattice, rows 195 um apart and islands 390 um apart along a row, so that
+every point of a standard-cell row outside the macro columns lies within
+250 um (Manhattan) of an island's center. Each pin channel holds a group
+of its own at the middle of its length, under the channel's density cap.
 
-Release 1.3 has its own sign-off configuration,
-``signoff/efov_eco1.toml``, at level ``efov_eco1``, with the same limits as
-``efov``. Its [frozen] table compares the final layout with the release
-database and keeps its ports, pin order, outline and placement. The cells
-that this flags, the 64 gates and buffers of the old cones that the ECO
-removes, are listed as exceptions with their reason. Its goals bound the cells added, removed, resized and moved and
-the nets rerouted. They are set from a trial of the whole ECO stage on a
-scratch copy of the release database and fixed before the final run,
-because the repair round and the router's reroutes of neighbouring nets
-reach beyond the cones. Equivalence and the RTL check compare the final
-netlist with the patched RTL. The testbench, coverage and mutants run on
-the patched design with the regenerated cases, and the project's own
-checks run on the ECO database, the scan flush through the longer chain
-among them.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - island
+     - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xnor2_1``, ``mux2_1``, two ``inv_1``, ``buf_4``, ``buf_8``, ``dlygate4sd3_1``, two ``sdfrbpq_1``, three ``tielo`` and a ``tiehi``
+   * - channel group
+     - ``nand2_1``, ``nor2_1``, ``mux2_1``, two ``inv_1``, ``buf_4``, ``buf_8``, ``dlygate4sd3_1`` and two ``tielo``
+
+Every spare is named ``spare_GROUP_KIND``, with ``GROUP`` ``iNN`` for an
+island and ``cN`` for the channel group of channel N (west column north to
+south, then east). Gate inputs are tied to the group's own tie cells, each
+of which drives at most eight pins, and outputs are left open. A spare
+flop's D, scan data and scan enable are tied low and its reset is tied
+high. Its clock pin joins, before the clock tree is built, the clock net
+that most of the 16 registers nearest its island use, so that the tree
+gives it a leaf and every register clock pin carries a clock in both
+modes. No spare flop is in a scan chain. The spares are placed after global
+placement with placement status FIRM, so that no later stage moves them,
+and the gates and ties are kept out of repair (``dont_touch``). Spare flops
+are not, because a ``dont_touch`` flop stops the clock-tree builder. The
+spares take 1% to 2% of the standard-cell area.
+
+The spare map is a hand-off view. It gives each spare's name, cell, group
+and place, and for each group the distance to the nearest net with room
+under the fanout limit of 8 of the ungated ``clk`` branch, of the core
+reset and of ``scan_en``.
+
+Placement of the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement holds the channel cells (capture flops, input flops, input
+repeaters, mouth repeaters and their diodes) and blocks the channels to
+other cells. The placer still lets cells into blocked and fully used bins
+at its final overflow, so every free cell that it leaves in a macro column
+is then moved to the nearest point beside the column, at its inner edge or
+below its foot, before legalization. After global placement no free cell
+stands in a column. No region holds the channels after that, because later
+stages add cells there for the channels' own flops (clock-tree leaves, hold
+and drive repair, antenna diodes) without a group. Each legalization counts,
+per channel, the cells by kind and the cells that it moved into the channel
+from outside.
+
+A repeater deep in a channel ends a mouth net that runs along the channel
+on Metal3, and its small gate breaks the antenna ratio on the longest of
+them. Each repeater more than 300 um from its mouth repeater therefore gets
+an antenna diode beside its input when it is placed.
+
+Timing in the flow
+~~~~~~~~~~~~~~~~~~
+
+The flow repairs on one set of constraints that times what both modes time:
+the functional constraints with ``scan_en`` and ``test_mode`` left free, so
+that both arcs of every scan and reset bypass multiplexer are timed, and
+every path from those two ports cut, because each mode holds both constant.
+Each stage then prints its setup and hold in ``func`` and ``shift`` at the
+slow and fast corners with the modes' own constraints, on placement
+estimates up to the clock tree, on the global routes' parasitics after
+global routing and on the extraction after routing.
+

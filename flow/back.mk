@@ -26,28 +26,31 @@ route: $(FLOW_OUT)/route.odb
 finish: $(FLOW_OUT)/final.odb
 eco: $(ECO_OUT)/final.odb
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/trunk_rule.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/channels.tcl flow/trunk_rule.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
-	@grep '^cts:' $(FLOW_OUT)/cts.log
+	@grep '^cts:\|^channels: .* legalization' $(FLOW_OUT)/cts.log
+	@$(call stage_timing,$(FLOW_OUT)/cts.odb,,1,cts)
 
 # global route and repair; the clock trunks' detailed route alone; every other net; each in a session
 # of its own
-$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
-	@grep '^route:' $(FLOW_OUT)/route.log
+	@grep '^route:\|^channels: .* legalization' $(FLOW_OUT)/route.log
+	@$(call stage_timing,$(FLOW_OUT)/global_route.odb,$(FLOW_OUT)/global_route_SHORT.spef,1,global_route)
 
-$(FLOW_OUT)/trunk_route.odb: $(FLOW_OUT)/global_route.odb flow/trunk_route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/trunk_route.odb: $(FLOW_OUT)/global_route.odb flow/trunk_route.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/trunk_route.tcl > $(FLOW_OUT)/trunk_route.log 2>&1 || { tail -20 $(FLOW_OUT)/trunk_route.log; exit 1; }
 	@grep '^route:' $(FLOW_OUT)/trunk_route.log
 
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/trunk_route.odb flow/detailed_route.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/trunk_route.odb flow/detailed_route.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/detailed_route.tcl > $(FLOW_OUT)/detailed_route.log 2>&1 || { tail -20 $(FLOW_OUT)/detailed_route.log; exit 1; }
 	@grep '^route:' $(FLOW_OUT)/detailed_route.log
 
 # final database, GDS, netlist, SPEF for each corner, LEF abstract
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/finish.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/finish.tcl > $(FLOW_OUT)/finish.log 2>&1 || { tail -20 $(FLOW_OUT)/finish.log; exit 1; }
 	@grep '^gds:\|^finish:' $(FLOW_OUT)/finish.log
+	@$(call stage_timing,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/SHORT.spef,1,final)
 
 # An ECO round on the finished database, repaired against the sign-off's own extraction of that database,
 # then the same finishing steps. make signoff judges the result; the floorplan goes along for the
@@ -60,20 +63,21 @@ $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
 	  test -s $(ECO_BASE_SIGNOFF)/parasitics/$$corner.spef || { echo "eco: no $$corner.spef from the sign-off"; exit 1; }; \
 	done
 
-$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/held_nets.tcl flow/setup.tcl $(CONSTRAINTS)
+$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
 	cp $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.odb $(ECO_OUT)/
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \
 	  > $(ECO_OUT)/eco.log 2>&1 || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_OUT)/eco.log
 
-$(ECO_OUT)/final.odb: $(ECO_OUT)/route.odb flow/finish.tcl flow/setup.tcl $(CONSTRAINTS)
+$(ECO_OUT)/final.odb: $(ECO_OUT)/route.odb flow/finish.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/finish.tcl > $(ECO_OUT)/finish.log 2>&1 || { tail -20 $(ECO_OUT)/finish.log; exit 1; }
 	@grep '^gds:\|^finish:' $(ECO_OUT)/finish.log
+	@$(call stage_timing,$(ECO_OUT)/final.odb,$(ECO_OUT)/SHORT.spef,1,eco)
 
 # own checks, on the run in CHECK_RUN
 checks: check-sdc-grade check-four-state check-utilization check-trunk-rule check-topmetal2 check-clock-tree \
-  check-scan-flush check-idle-power
+  check-scan-flush check-idle-power check-interface check-spares
 
 $(CHECK_OUT):
 	@mkdir -p $@
@@ -154,9 +158,13 @@ check-idle-power: $(CHECK_OUT)/cells.v
 
 # pictures of the routed layout for runs/: the layout and the routing density
 .PHONY: pictures
-pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png
+pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png $(FLOW_OUT)/channel.png
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/layout_image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd layers="OUTLINE Metal2 Metal3 Metal4 Metal5 TopMetal1" -rd image=$@ -r flow/layout_image.py
 $(FLOW_OUT)/density.png: $(FLOW_OUT)/final.odb flow/density_map.py
 	$(PYTHON_EXE) flow/density_map.py $(FLOW_OUT)/final.gds $@
+# the upper frame pair's pin channel and its east mouth, cells and pins alone
+$(FLOW_OUT)/channel.png: $(FLOW_OUT)/final.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" -rd layers="OUTLINE Metal2.PIN Metal3.PIN" \
+	  -rd box="0 1000 1000 1330" -rd image=$@ -r flow/layout_image.py

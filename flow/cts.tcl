@@ -246,7 +246,7 @@ if {[llength $free_sinks]} {
 }
 lappend tap_nets [[[$block findBTerm reg_clk] getNet] getName]
 
-detailed_placement
+legalize_cells cts_trunk
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
 }
@@ -332,7 +332,7 @@ while {[llength $queue]} {
   incr split_nets
 }
 puts "cts: $split_nets clock nets split to meet the fanout limit"
-detailed_placement
+legalize_cells cts_split
 
 # repeaters on trunk branches long enough to break the clock slew limit
 estimate_parasitics -placement
@@ -367,7 +367,7 @@ foreach net [clock_nets] {
   }
 }
 puts "cts: $repeaters repeaters on long trunk branches"
-detailed_placement
+legalize_cells cts_repeaters
 
 # register and macro clock pins below a tap
 proc tap_sinks {net} {
@@ -446,7 +446,7 @@ for {set round 0} {$round < 8} {incr round} {
   puts "cts: balancing round $round, target [format %.3f $target] ns, [llength $inserted] delay stages"
   if {![llength $inserted]} break
 }
-detailed_placement
+legalize_cells cts_balance
 
 # trunk rule: every clock net that reaches no register or macro clock pin
 proc trunk_nets {} {
@@ -494,7 +494,7 @@ report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
 repair_setup 0.05
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+legalize_cells cts_repair
 check_placement -verbose
 
 estimate_parasitics -placement

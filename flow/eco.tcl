@@ -173,7 +173,7 @@ proc legalize {before max_move} {
       foreach inst $locked { $inst setPlacementStatus PLACED }
       break
     }
-    detailed_placement
+    legalize_cells eco_round
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     set far_buffers {}

@@ -63,6 +63,8 @@ set held {}
 set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
 set cluster_span [expr {100 * $units}]
 set mouth_reach [expr {150 * $units}]
+set diode_reach [expr {300 * $units}]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set fanout_limit 8
 
 proc snap {x} {
@@ -200,6 +202,7 @@ foreach channel $channels {
   set mouth_rows [lsort -integer -index 0 -unique $mouth_rows]
   set row_cursor [dict create]
   set mouths 0
+  set diodes 0
   dict for {name deep} $feeds {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -240,8 +243,24 @@ foreach channel $channels {
     $inst setPlacementStatus FIRM
     lappend held $inst
     incr mouths
+
+    # A repeater deep in the channel ends a mouth net that runs along the channel on Metal3 alone, and
+    # its small gate broke the antenna ratio on such nets after the route stage's last antenna round
+    # (10 nets of 396 to 765 um in release 1.2, each round's new diodes rerouting others). So each
+    # repeater beyond the diode reach gets its diode here, beside its input, as a channel cell.
+    foreach repeater $deep {
+      lassign [$repeater getLocation] repeater_x repeater_y
+      if {abs($repeater_x - $x) + abs($repeater_y - $row_y) <= $diode_reach} continue
+      set diode [odb::dbInst_create $block $diode_master channel${channel_index}_diode_$diodes]
+      [$diode findITerm A] connect $output
+      $diode setOrient [$repeater getOrient]
+      $diode setLocation [expr {$repeater_x - [$diode_master getWidth]}] $repeater_y
+      $diode setPlacementStatus FIRM
+      lappend held $diode
+      incr diodes
+    }
   }
-  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters"
+  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters, $diodes diodes"
 }
 global_connect
 
@@ -266,9 +285,14 @@ foreach blockage $channel_blocks {
   odb::dbBlockage_destroy $blockage
 }
 
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+# The placer lets cells into blocked and fully used bins at its final overflow: 3,374 free cells stood
+# in the macro columns in release 1.1, over the macros, on the gaps between them and in the channels,
+# and legalization took them to the nearest rows, hundreds of microns away in the pin channels. Each
+# such cell goes to the nearest point of the logic area beside its column, at the column's inner edge
+# or below its foot, so that legalization only spreads them there. (A region that bounds the placer
+# itself re-placed the whole netlist within it: 13% more wire and 3.4 ns more setup at this stage.)
+settle_columns global_place 0
+
 
 # ties
 # Each tie serves at most eight loads within one 40 um square, so that no tie net runs along a
@@ -315,7 +339,15 @@ foreach {master_name output_name} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 
 stitch_scan_chains $out/sync_flops.txt
 
-# supplies of the cells that timing-driven placement, stitching and the ties added
+# Spares after the chains, so that no spare flop is stitched, and with the channel cells still held,
+# so that the channel groups go round them. The channel cells are then released to legalization.
+source [file join $flow_dir spares.tcl]
+insert_spares
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# supplies of the cells that timing-driven placement, stitching, the ties and the spares added
 global_connect
 
 estimate_parasitics -placement

@@ -28,6 +28,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
+# a window in um (-rd box="x1 y1 x2 y2"), else the whole block
+if "box" in globals():
+    view.zoom_box(pya.DBox(*[float(value) for value in box.split()]))
+else:
+    view.zoom_fit()
 view.save_image_with_options(image, 1500, 1000, 0, 0, 0, pya.DBox(), False)
 print("layout image:", image)

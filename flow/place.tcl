@@ -8,13 +8,13 @@ repair_design -slew_margin 20 -cap_margin 20
 
 repair_setup 0.1 -max_utilization 70
 
-detailed_placement
+legalize_cells place_repair
 optimize_mirroring
 
 # legalization moves cells by up to a few hundred microns off the macros, so repair once more
 estimate_parasitics -placement
 repair_setup 0.1 -max_utilization 70
-detailed_placement
+legalize_cells place_setup
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

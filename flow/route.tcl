@@ -25,7 +25,7 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 # the placement after every few buffers, a minute each time
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize_cells route_repair
 
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose {*}$congestion {*}$iterations
@@ -47,7 +47,7 @@ for {set round 1} {$round <= 2} {incr round} {
   read_spef -corner slow $out/global_route_slow.spef
   read_spef -corner fast $out/global_route_fast.spef
   repair_design -slew_margin 20 -cap_margin 20
-  detailed_placement
+  legalize_cells route_slew
   global_route -end_incremental -congestion_report_file $out/congestion_design.rpt {*}$congestion {*}$iterations
 }
 
@@ -88,7 +88,7 @@ if {[dict size $long_nets]} {
     incr count
   }
   puts "route: $count nets long on their routes get a strong driver"
-  detailed_placement
+  legalize_cells route_drive
   global_route -end_incremental -congestion_report_file $out/congestion_drive.rpt {*}$congestion {*}$iterations
 }
 estimate_parasitics -global_routing
@@ -101,7 +101,7 @@ estimate_parasitics -global_routing
 repair_setup 0.05
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
-detailed_placement
+legalize_cells route_timing
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion {*}$iterations
 
 set antenna_diode sg13g2_antennanp
@@ -109,7 +109,8 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 {*}$congestion
 check_placement -verbose
 check_antennas -report_file $out/antenna_global.rpt
 
-estimate_parasitics -global_routing
+# the routes' parasitics of the saved database, for the modes' timing of this stage
+estimate_parasitics -global_routing -spef_file $out/global_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

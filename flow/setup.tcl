@@ -27,6 +27,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # the flow's constraints leave scan_en and test_mode free
 set flow_sdc [file join $flow_dir .. constraints efov_flow.sdc]
 
+source [file join $flow_dir channels.tcl]
+
 proc load_stage {stage} {
   global out flow_sdc platform dont_use flow_dir
   read_db $out/$stage.odb

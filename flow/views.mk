@@ -15,7 +15,7 @@ views_script = $(OPENROAD_RUN) $(1) > $(2) 2>&1; status=$$?; grep '^$(3):' $(2) 
 .PHONY: views views-inputs views-layout views-abstract views-timing views-constraints views-reports
 
 # hand-off views of the run in VIEWS_RUN, which is read and never written
-views: views-layout views-abstract views-timing views-constraints views-reports
+views: views-layout views-abstract views-timing views-constraints views-reports views-spares
 	cd $(VIEWS_OUT) && sha256sum efov* port_table.rst *.rpt > SHA256SUMS
 	@echo "views: $(VIEWS_RUN) -> $(VIEWS_OUT)"
 	@cd $(VIEWS_OUT) && ls -l efov* port_table.rst *.rpt SHA256SUMS | awk '{ print "views:", $$5, $$9 }'

@@ -105,3 +105,9 @@ reason = "FRAME_CYCLES saturates only after 2^32 - 1 cycles, 43 s of core time, 
 module = "efov_reset_sync"
 text = ["assign rst_n_out = test_mode ? rst_n : stage2;"]
 reason = "test_mode is 1 only in scan test, where the scan shift simulation on the netlist covers the bypass. The functional testbench holds it at 0 as the func mode requires."
+
+# the chip's floorplan holds release 1.3's outline and pins
+[frozen]
+start = "signoff/efov_release13.def"
+keep = ["ports", "pin_order", "pins", "outline"]
+reason = "Release 2.0 is laid out anew from release 1.3's function and keeps release 1.3's die, core, ports, pin order and pin shapes, so the chip floorplan is unchanged."

@@ -415,12 +415,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {!$gated} { fail "chain $chain does not end at scan_out\[$chain\] through a test_mode gate" }
   puts "scan: chain $chain, $length flops on [dict keys $clocks]"
 }
+# Spare flops are exempted by name because they stand in no chain. The spare check holds their
+# scan pins tied and their outputs open.
+set spare_flops spare_*
 set unchained 0
+set exempted 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master] && ![dict exists $in_chain [$inst getName]]} { incr unchained }
+  if {[string match sg13g2_sdf* $master] && ![dict exists $in_chain [$inst getName]]} {
+    if {[string match $spare_flops [$inst getName]]} {
+      incr exempted
+    } else {
+      incr unchained
+    }
+  }
   if {[string match sg13g2_df* $master]} { fail "[$inst getName] is a $master without scan" }
 }
+puts "scan: $exempted spare flops in no chain, exempted by name"
 if {$unchained} { fail "$unchained scan flops are in no chain" }
 
 if {$failures} {

@@ -48,15 +48,22 @@ proc describe {source} {
   return "port $source"
 }
 
-# every flop is a scan flop and takes its scan data from a port or from another flop's Q
+# Every flop is a scan flop and takes its scan data from a port or from another flop's Q. Spare
+# flops are exempted by name because they stand in no chain. The spare check holds their scan pins.
+set spare_flops spare_*
 set successor {}
 set scan_flops {}
+set exempted 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL"} {
     if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
       miss "[$inst getName] ([$master getName]) is a flop without scan"
     }
+    continue
+  }
+  if {[string match $spare_flops [$inst getName]]} {
+    incr exempted
     continue
   }
   lappend scan_flops $inst
@@ -85,7 +92,7 @@ foreach inst [$block getInsts] {
     miss "clock gate [$inst getName] has its SCE driven by [describe $source], not by scan_en"
   }
 }
-puts "scan_chains: $gates clock gates, [llength $scan_flops] scan flops"
+puts "scan_chains: $gates clock gates, [llength $scan_flops] scan flops, $exempted spare flops exempted by name"
 
 # each chain from its scan_in to its scan_out, which reads the last flop through a gate on test_mode
 set lengths {}
