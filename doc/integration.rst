@@ -466,6 +466,51 @@ is a layout rule and is reported in ``trunk_rule.rpt``. Setup is closed at
 the slow corner and hold at the slow and fast corners. Crossings between
 the clocks and the asynchronous resets keep a bound of 10 ns.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a change found after tape-out can
+be made in the metal layers alone while the chip's base masks stay. The
+islands stand on a staggered lattice over the standard-cell area, so that
+every point of a standard-cell row outside the macro columns lies within
+250 um (Manhattan) of an island's center, and each pin channel has a group
+of its own at the middle of its length. The specification lists each
+group's cells (Releases, Spare cells).
+
+Every spare is named ``spare_GROUP_KIND``. Gate inputs are tied to the
+group's own tie cells and outputs are open. A spare flop has D, scan data
+and scan enable tied low and its reset tied high, and its clock pin is a
+leaf of the clock tree, on the clock net that most registers around its
+island use. No spare flop is in a scan chain. The spares have placement
+status FIRM, and the gates and ties are ``dont_touch``.
+
+The spare map is a hand-off view in two files. ``efov_spare_map.csv``
+gives each spare's name, cell, group, place (um) and orientation.
+``efov_spare_islands.csv`` gives each group's center and, for each of the
+ungated ``clk`` branch, the core reset and ``scan_en``, the nearest net
+with room under the fanout limit of 8 and the Manhattan distance to its
+nearest pin. Both are written by the own spare check
+(``scripts/checks/spares.tcl``) on the final database.
+
+A metal-only change on release 2.0's database takes these steps.
+
+#. Start from the final database of ``make signoff`` at the release commit
+   (``build/eco/final.odb``) and the spare map of the same run.
+#. Pick spares near the change from the map. Take an input off its tie net
+   and onto the wanted net, and give the output its load. A tie that loses
+   all its loads stays.
+#. A spare flop keeps its clock leaf. A flop that needs another branch
+   (the ungated ``clk`` or another unit's gate) joins a leaf net with room
+   from the islands file. Its scan data stays tied, so it stays out of the
+   chains.
+#. Route only the changed nets with the clock trunks held, as the ECO round
+   does (``flow/held_nets.tcl``), and repair antennas with jumpers alone
+   (``repair_antennas -jumper_only``), because a diode is a new cell.
+#. Sign off with a ``[frozen]`` table that keeps ``base_layers`` against
+   release 2.0's database, so that the same cells stand in the same places.
+
+No such change has been made on release 2.0 yet.
+
 Open
 ----
 

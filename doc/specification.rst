@@ -965,8 +965,11 @@ Timing in the flow
 
 The flow repairs on one set of constraints that times what both modes time:
 the functional constraints with ``scan_en`` and ``test_mode`` left free, so
-that both arcs of every scan and reset bypass multiplexer are timed, and
-every path from those two ports cut, because each mode holds both constant.
+that both arcs of every scan and reset bypass multiplexer are timed. Every
+path from ``test_mode`` is cut, because each mode holds it constant. The
+flow still times ``scan_en`` as data at the core clock, although neither
+mode times its change between shift and capture, so that repair buffers
+its tree to the 8,894 scan enable pins like data.
 Each stage then prints its setup and hold in ``func`` and ``shift`` at the
 slow and fast corners with the modes' own constraints, on placement
 estimates up to the clock tree, on the global routes' parasitics after

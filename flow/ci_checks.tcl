@@ -43,35 +43,16 @@ set found [string trim [read $fh]]
 close $fh
 file delete $report
 
-# The flow's own constraints cut every path from scan_en, so the scan enable pins that it alone drives
-# are the flow's only endpoints without a path. Each mode holds scan_en constant (shown below).
-if {$mode eq "flow"} {
-  set kept {}
-  set enables 0
-  set listing 0
-  foreach line [split $found \n] {
-    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} {
-      set listing 1
-    } elseif {$listing && [regexp {^\s+(\S+)/SCE$} $line -> instance]} {
-      incr enables
-    } else {
-      set listing [expr {$listing && [regexp {^\s} $line]}]
-      lappend kept $line
-    }
-  }
-  puts "ci_checks flow: $enables scan enable pins without a path, since scan_en is cut"
-  set found [string trim [join $kept \n]]
-}
 if {$found ne ""} {
   fail "check_setup in $mode:\n$found"
 }
 
-# The flow's constraints cut every path from scan_en and test_mode. That removes nothing that a mode
-# times only while each mode holds both ports constant, so no timed path may start at them here.
+# The flow's constraints cut every path from test_mode. That removes nothing that a mode times only
+# while each mode holds it constant, so no timed path may start at it here.
 if {$mode ne "flow"} {
-  set from_test [find_timing_paths -from [get_ports {scan_en test_mode}] -path_delay min_max -group_path_count 1]
+  set from_test [find_timing_paths -from [get_ports test_mode] -path_delay min_max -group_path_count 1]
   if {[llength $from_test]} {
-    fail "$mode times [llength $from_test] path groups from scan_en or test_mode, which the flow leaves untimed"
+    fail "$mode times [llength $from_test] path groups from test_mode, which the flow leaves untimed"
   }
 }
 

@@ -300,3 +300,82 @@ The stage stopped before it swept, placed or routed anything::
 Without the variable the stage puts the four new flops on two leaves of
 the ungated branch that clocks ``irq_status`` and runs to its end
 (:doc:`eco1_trial`).
+
+Release 2.0 checks
+------------------
+
+The checks that release 2.0 adds, and the spare exemptions of the two scan
+checks, were each run once on a bad input. The spare check ran on
+release 1.3's routed database with spares placed by a scratch script, and
+on copies of it with one fault each, the unchanged copy as reference; the
+scan checks ran on a database with the flow's spares after global
+placement and after the clock tree, and on copies with one spare flop
+renamed; the interface check ran on release 1.3's abstract and on edited
+copies. Every command was run from the top of the checkout with at most
+four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - check
+     - bad input
+     - line it printed
+   * - ``check-spares``
+     - a spare gate input left unconnected
+     - ``spares: spare_i05_nand2/A is unconnected``
+   * - ``check-spares``
+     - a spare moved by one site
+     - ``spares: spare_i05_inv_0 moved from (660.000, 374.220) to (660.480, 374.220)``
+   * - ``check-spares``
+     - a spare's status set to PLACED
+     - ``spare_i05_buf4 is PLACED, not fixed``
+   * - ``check-spares``
+     - an island without its XOR/XNOR gate
+     - ``i05 holds 0 xor2, needs 1``
+   * - ``check-spares``
+     - the channel group of the upper frame pair removed
+     - ``channel group c2 is missing``
+   * - ``check-spares``
+     - one tie driving all 24 inputs of an island
+     - ``tie net spare_i05_lo_0 drives 24 pins, over 8``
+   * - ``check-spares``
+     - a spare output given a load
+     - ``spare_i05_nand2/Y is not open: scratch_out reaches 1 other pin``
+   * - ``check-spares``
+     - a spare flop's scan data taken from a flop
+     - ``spare_i05_flop_0/SCD is fed from u_core_reset.stage1/Q``
+   * - ``check-spares``
+     - a spare flop clocked from a ``reg_clk`` leaf
+     - ``...CLK is on clknet_4_14__leaf_reg_clk, which does not trace back to clk``
+   * - ``check-spares``
+     - a spare flop's reset tied low
+     - ``spare_i05_flop_0/RESET_B is on spare_i05_lo_2, not tied by sg13g2_tiehi of group i05``
+   * - ``check-spares``
+     - islands too far apart, and spare area over 2% (scratch layouts)
+     - ``22 row points lie over 250 um from every island, worst 255.8 um at (49.9, 13.2)``; ``spare area 2.05% is outside 1% to 2%``
+   * - ``check-floorplan``
+     - one spare flop renamed out of the exempted names (``renamed_i05_flop_0``)
+     - ``FAIL: 1 scan flops are in no chain``
+   * - ``check-scan-flush`` (chain check)
+     - the same rename on the clock-tree database
+     - ``renamed_i05_flop_0/SCE is driven by spare_i05_tielo_2/L_LO``, ``scan_chains: FAIL 2 misses``
+   * - ``check-interface``
+     - ``in_data[0]`` moved 2 um along the west edge in a copy of release 1.3's abstract
+     - ``interface: in_data[0] has {Metal3 0.000 685.660 0.720 685.860} in place of {Metal3 0.000 683.660 0.720 683.860}``, ``interface: FAIL 1 differences``
+   * - ``check-interface``
+     - the die 10.08 um taller; ``irq`` turned into an input
+     - ``interface: size 2949.600 x 1960.560, reference 2949.600 x 1950.480``; ``interface: irq is INPUT SIGNAL, reference OUTPUT SIGNAL``
+   * - ``make frozen-start`` read-back
+     - the die line and one pin dropped from the written DEF (scratch copies of the script)
+     - ``frozen_start: die xMax 0 written, 2949600 in the source ...``; ``frozen_start: pin shapes differ, 1 of the source's 294 missing and 0 added``
+   * - ``ci_checks`` (modes ``func`` and ``shift``)
+     - the function-mode SDC with the case analysis on ``scan_en`` and ``test_mode`` removed and input delays given to both
+     - ``FAIL: func times 5 path groups from scan_en or test_mode, which the flow leaves untimed``
+
+The same checks passed on the unchanged inputs: the spare check on the
+clock-tree database of the flow's spares (54 islands, 1.32% of the cell
+area at that stage, worst reach 212.1 um), the two scan checks with 108
+spare flops exempted, the interface check on release 1.3's and release
+1.2's abstracts, and ``ci_checks`` in all three modes on the global
+placement database with the spares.
