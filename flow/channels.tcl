@@ -148,6 +148,26 @@ proc channel_census {label {before {}}} {
   return $foreign
 }
 
+# the mean place of the other pins on a cell's nets, or the given place for a cell without any
+proc pin_centroid {inst place} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $::channel_net_limit} continue
+    foreach other [concat [$net getITerms] [$net getBTerms]] {
+      if {[string match *dbITerm* $other] && [$other getInst] eq $inst} continue
+      set pin [$other getBBox]
+      set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} { return $place }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
 # Cells that stand in a macro column and are not a channel's own: over a macro, on the gap between two,
 # in a halo, or in a channel none of whose pins they reach; after global placement (to_channels 0)
 # every free cell in a column.
@@ -214,10 +234,14 @@ proc settle_columns {label {to_channels 1}} {
       set new_y [expr {min(max($old_y, $y1 + $halo), $y2 - $halo - $height)}]
       incr sent
     } else {
+      # The inner edge or the foot, whichever lies nearer the pins that the cell connects: nearness to
+      # the cell's own place sent cells over the lowest mosaic macro down to the strip below the east
+      # column, 700 um from their logic, and put the worst setup path of the first layout through them.
       lassign $column x1 y1 x2 y2
       set side_x [expr {$x1 <= [$core xMin] ? $x2 + $margin : $x1 - $margin - $width}]
       set foot_y [expr {$y1 - $margin - $height}]
-      if {abs($side_x - $old_x) <= abs($foot_y - $old_y)} {
+      lassign [pin_centroid $inst [list $old_x $old_y]] pull_x pull_y
+      if {abs($side_x - $pull_x) + abs($old_y - $pull_y) <= abs($old_x - $pull_x) + abs($foot_y - $pull_y)} {
         set new_x $side_x
         set new_y $old_y
       } else {
