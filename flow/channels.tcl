@@ -2,10 +2,9 @@
 #
 # Only the channels' own cells belong in them: the capture flops, input flops and repeaters that
 # global_place.tcl sets there, the channel's spares, and what later stages add for those cells (clock
-# leaves, hold and drive repair, antenna diodes). No region holds the channels after global placement,
-# since an exclusive one pushes out every cell that a later stage adds without a group. Instead every
-# legalization is run through legalize_cells, which counts per channel the cells by kind and the cells that
-# it moved into a channel from outside, the foreign cells.
+# leaves, hold and drive repair, antenna diodes). Every legalization is run through legalize_cells,
+# which counts per channel the cells by kind, the cells that it moved into a channel from outside, and
+# the foreign cells, those on no net that reaches the channel's pins.
 
 # macro boxes and the pin channels between facing pairs, {name {x1 y1 x2 y2}} from north to south,
 # west column first
@@ -148,113 +147,6 @@ proc channel_census {label {before {}}} {
   return $foreign
 }
 
-# the mean place of the other pins on a cell's nets, or the given place for a cell without any
-proc pin_centroid {inst place} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $::channel_net_limit} continue
-    foreach other [concat [$net getITerms] [$net getBTerms]] {
-      if {[string match *dbITerm* $other] && [$other getInst] eq $inst} continue
-      set pin [$other getBBox]
-      set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2}]
-      set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2}]
-      incr count
-    }
-  }
-  if {!$count} { return $place }
-  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-}
-
-# Cells that stand in a macro column and are not a channel's own: over a macro, on the gap between two,
-# in a halo, or in a channel none of whose pins they reach; after global placement (to_channels 0)
-# every free cell in a column.
-# Repair and the tree builder put buffers on the straight line between their pins, which can cross a
-# macro, and legalization would take such a cell to the nearest rows, often another channel. Each goes
-# instead to the nearest point of the channel that holds most of the pins on its nets, or, with no
-# such channel, beside its column at the inner edge or below the foot.
-proc settle_columns {label {to_channels 1}} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set halo [expr {10 * $units}]
-  set margin [expr {15 * $units}]
-  set columns [column_boxes $halo]
-  set channels [channel_boxes]
-  set sent 0
-  set beside 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED} || ![$inst isPlaced]} continue
-    lassign [cell_center $inst] x y
-    set column ""
-    foreach box $columns {
-      if {[inside $box $x $y]} { set column $box }
-    }
-    if {$column eq ""} continue
-    set own 0
-    foreach {name box} $channels {
-      lassign $box x1 y1 x2 y2
-      if {[inside [list $x1 [expr {$y1 + $halo}] $x2 [expr {$y2 - $halo}]] $x $y] && [joined $inst [channel_reach $box]]} {
-        set own 1
-      }
-    }
-    if {$own && $to_channels} continue
-    set width [$master getWidth]
-    set height [$master getHeight]
-    lassign [$inst getLocation] old_x old_y
-
-    # the channel with most pins of this cell's nets
-    set best ""
-    if {$to_channels} {
-      set votes [dict create]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $::channel_net_limit} continue
-        foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst} continue
-          set box [$other getBBox]
-          set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-          foreach {name channel} $channels {
-            if {[inside [channel_reach $channel] $pin_x $pin_y]} { dict incr votes $name }
-          }
-        }
-      }
-      set most 0
-      dict for {name count} $votes {
-        if {$count > $most} { set most $count; set best $name }
-      }
-    }
-    if {$best ne ""} {
-      lassign [dict get $channels $best] x1 y1 x2 y2
-      set new_x [expr {min(max($old_x, $x1), $x2 - $width)}]
-      set new_y [expr {min(max($old_y, $y1 + $halo), $y2 - $halo - $height)}]
-      incr sent
-    } else {
-      # The inner edge or the foot, whichever lies nearer the pins that the cell connects: nearness to
-      # the cell's own place sent cells over the lowest mosaic macro down to the strip below the east
-      # column, 700 um from their logic, and put the worst setup path of the first layout through them.
-      lassign $column x1 y1 x2 y2
-      set side_x [expr {$x1 <= [$core xMin] ? $x2 + $margin : $x1 - $margin - $width}]
-      set foot_y [expr {$y1 - $margin - $height}]
-      lassign [pin_centroid $inst [list $old_x $old_y]] pull_x pull_y
-      if {abs($side_x - $pull_x) + abs($old_y - $pull_y) <= abs($old_x - $pull_x) + abs($foot_y - $pull_y)} {
-        set new_x $side_x
-        set new_y $old_y
-      } else {
-        set new_x $old_x
-        set new_y $foot_y
-      }
-      incr beside
-    }
-    $inst setLocation $new_x $new_y
-  }
-  puts "channels: $label [expr {$sent + $beside}] cells in the macro columns, $sent to the channel of their pins, $beside beside the column"
-}
-
 # Where the pins of a channel's own cells lie: the channel, the halo above and below it, where the
 # macros' pins lie, and out to the die edge at its outer end, where the ports lie.
 proc channel_reach {box} {
@@ -296,7 +188,6 @@ proc foreign_cells {name box} {
 
 # detailed placement with the census around it
 proc legalize_cells {label args} {
-  settle_columns $label
   set before [cell_places]
   detailed_placement {*}$args
   set moved [channel_census $label $before]

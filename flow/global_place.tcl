@@ -285,14 +285,15 @@ foreach blockage $channel_blocks {
   odb::dbBlockage_destroy $blockage
 }
 
-# The placer lets cells into blocked and fully used bins at its final overflow: 3,374 free cells stood
-# in the macro columns in release 1.1, over the macros, on the gaps between them and in the channels,
-# and legalization took them to the nearest rows, hundreds of microns away in the pin channels. Each
-# such cell goes to the nearest point of the logic area beside its column, at the column's inner edge
-# or below its foot, so that legalization only spreads them there. (A region that bounds the placer
-# itself re-placed the whole netlist within it: 13% more wire and 3.4 ns more setup at this stage.)
-settle_columns global_place 0
-
+# free cells that the placer left in the macro columns
+lassign [column_boxes $macro_halo] west_column east_column
+set in_columns 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+  lassign [cell_center $inst] x y
+  if {[inside $west_column $x $y] || [inside $east_column $x $y]} { incr in_columns }
+}
+puts "global_place: $in_columns free cells in the macro columns after global placement"
 
 # ties
 # Each tie serves at most eight loads within one 40 um square, so that no tie net runs along a
