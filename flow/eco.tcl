@@ -234,7 +234,7 @@ proc touched_nets {before clocks} {
       }
       foreach net $nets {
         if {[$net isSpecial]} continue
-        if {[dict exists $clocks [$net getName]]} {
+        if {[dict exists $clocks [$net getName]] && ![dict exists $::spare_leaves [$net getName]]} {
           error "eco: clock net [$net getName] touched by $name"
         }
         dict set touched [$net getName] $net
@@ -302,6 +302,83 @@ set start_figures [repair_figures]
 puts "eco: at start $start_figures"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+# A spare flop at a corner of the core ends a long branch of its gate's tree: in the first release 2.0
+# layout the two of island i07 were clocked 0.1 ns after every register and set the tree's skew at
+# 0.625 ns, over the 0.6 ns limit. A spare flop clocked later than the limit allows (less a margin of
+# 0.03 ns) joins the nearest leaf net of clk with room under the fanout limit whose registers are
+# clocked early enough to take the new wire, reckoned at 0.2 ns a millimetre. Both leaf nets are then
+# rerouted and checked like the others.
+set skew_limit 0.6
+set skew_margin 0.03
+set wire_delay 0.0002
+set spare_leaves {}
+set register_arrivals {}
+set late_spares {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set pin_name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  dict set register_arrivals $pin_name $arrival
+  if {[string match spare_* $pin_name]} {
+    lappend late_spares [list [$block findInst [string range $pin_name 0 [string last / $pin_name]-1]] $arrival]
+  }
+}
+set earliest [tcl::mathfunc::min {*}[dict values $register_arrivals]]
+set allowed [expr {$earliest + $skew_limit - $skew_margin}]
+puts [format "eco: clk registers clocked from %.3f ns, spare flops allowed up to %.3f ns" $earliest $allowed]
+set leaves {}
+dict for {name net} $clocks {
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  set loads 0
+  set arrival ""
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    lappend places [[$iterm getInst] getLocation]
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$arrival eq "" && [dict exists $register_arrivals $pin_name] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set arrival [dict get $register_arrivals $pin_name]
+    }
+  }
+  if {$arrival eq "" || $arrival > $allowed} continue
+  dict set leaves $name [list $net $loads $places $arrival]
+}
+foreach item $late_spares {
+  lassign $item inst arrival
+  if {$arrival <= $allowed} continue
+  lassign [$inst getLocation] x y
+  set best {}
+  dict for {name leaf} $leaves {
+    lassign $leaf net loads places leaf_arrival
+    if {$loads >= 8} continue
+    foreach place $places {
+      lassign $place load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$leaf_arrival + $wire_delay * $distance / 1000.0 > $allowed} continue
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name] }
+    }
+  }
+  if {$best eq ""} { error "eco: no leaf net with room for [$inst getName]" }
+  lassign $best distance name
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set new_net [lindex [dict get $leaves $name] 0]
+  dict set spare_leaves [$old_net getName] 1
+  dict set spare_leaves $name 1
+  $old_net setDoNotTouch 0
+  $new_net setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  $old_net setDoNotTouch 1
+  $new_net setDoNotTouch 1
+  dict set leaves $name [lreplace [dict get $leaves $name] 1 1 [expr {[lindex [dict get $leaves $name] 1] + 1}]]
+  puts [format "eco: spare flop %s clocked at %.3f ns, over %.3f ns, joins %s %.0f um away" \
+    [$inst getName] $arrival $allowed $name [expr {$distance / 1000.0}]]
+}
+if {[dict size $spare_leaves]} {
+  read_parasitics [dict map {name value} $spare_leaves { $block findNet $name }]
+}
+
 # Nets over 95% of the slew limit, or over the capacitance limit, on the sign-off's extraction get a
 # strong buffer beside their driver, which then drives the wire that the router laid; a net that a
 # sg13g2_buf_8 already drives gets a sg13g2_buf_16 in its place. repair_design buffers for the straight
@@ -337,20 +414,37 @@ proc drive_long_nets {} {
   }
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set resized 0
+  set halved 0
   dict for {name item} $nets {
     lassign $item net driver
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+    lassign [$inst getLocation] x y
+
+    # A net over 600 um to its farthest load is slow by its wire, which a stronger driver hardly helps:
+    # in the first release 2.0 layout a sg13g2_buf_8 beside the driver left a 1,185 um net at 0.997 ns
+    # on the sign-off's extraction. Such a net gets its strong buffer halfway to that load instead.
+    set farthest {}
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $load_x $load_y] }
+    }
+    if {$farthest ne "" && [lindex $farthest 0] > 600 * $units} {
+      lassign $farthest distance load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+      incr halved
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
       incr resized
       continue
     }
-    lassign [$inst getLocation] x y
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
       -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr drive_count
   }
-  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $resized a stronger one"
+  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one"
 }
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
 
