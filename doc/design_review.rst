@@ -11,8 +11,9 @@ tile beat and the transform registers against the reference model.
 The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
 sign-off crossings and port budgets on the final netlist) have been run on
-the layout of release 1.2. Every other row of the reviews of release 1.2
-has been run as well.
+the layout of release 2.0 (``runs/release-2.0.rst``). Every other row of
+the reviews has been run as well, except the release 2.0 review's trial
+metal-only change, which belongs to the next release.
 
 Plan review
 -----------
@@ -201,7 +202,7 @@ records. The runs named below are those of the release 2.0 run
      - CI's flow check (``make ci-flow``, every mode) and ``signoff run --early`` on the global placement database with the spares; the sign-off's ``constrained`` item in both modes; the floorplan check and the own chain check, each seen failing on an unexempted spare (``runs/own_checks.rst``)
    * - Holding the channels to their own cells with an exclusive region pushes out every cell that a later stage adds without a group: the clock-tree leaves of the 640 read-data capture flops, hold delay cells at the frame banks' ``A_DIN`` and the diodes of the channel-mouth nets, whose gates stand up to 770 um deep in a channel.
      - serious
-     - No region holds the channels after global placement. Cells that the placer leaves in the macro columns are moved beside their column before legalization, and every legalization of every stage is counted per channel, by kind and by the cells that it moved in from outside.
+     - No region holds the channels after global placement. Every legalization of every stage is counted per channel, by kind, by the cells that it moved in from outside and by the foreign cells, those on no net that reaches the channel's pins. Moving the placer's leftovers out of the columns before legalization was tried and not kept, since it crowded the channel mouths; the weakness stays listed.
      - the per-channel count of every stage (``channels:`` lines of each stage's log, summed up in ``runs/release-2.0-layout.rst``); the router's antenna check at zero on the route stage's database; the own clock-tree check; the sign-off's hold at ``A_DIN``
    * - The spare set could not carry a change of the size that this block has needed. ECO 1 took three fanout buffers, two drive-8 drivers, a drive-16 resize and an antenna diode, one driver inside the lower frame pair's pin channel, and release 1.0's ECO round took hold delay cells. With only a drive-4 buffer an island and no spare in the channels, a metal-only change fails ``[frozen] base_layers``.
      - serious

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 1.3 run (``make signoff`` at commit ``8ce0802`` in a checkout whose build began empty)
+.. |record| replace:: release 2.0 run (``make signoff`` at commit ``f156581`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -10,17 +10,19 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The views are those of release 1.3, which is release 1.2 with the
-interrupt enable register ``IRQ_ENABLE`` and a third interrupt cause, made
-as an ECO on release 1.2's routed database. Ports, pins, outline and every
-placed cell of release 1.2 stay where they were. Release 1.3 changes the
-``irq`` port's behaviour only for software that writes ``IRQ_ENABLE`` (see
-Interrupt below) and lengthens one scan chain (see Test).
+The views are those of release 2.0. Release 2.0 lays the block out anew
+from release 1.3's function, with spare cells so that a later change can be
+made in the metal layers alone (see Spare cells). The ports, pins and
+outline are release 1.3's, and the own interface check compares the
+abstract with release 1.3's abstract, pin by pin. Release 2.0 changes no
+port behaviour. The new layout moves the clock insertion delay (see
+Clocks), the power (see Supplies and Power) and the lengths of the scan
+chains (see Test).
 
 Every figure in these notes names the run it comes from. The figures are
-from the |record|: its layout (ECO 1's database, ``build/eco1``), the
-full sign-off run of level ``efov_eco1``, its own checks and its views. Each table says so in its
-caption.
+from the |record|: its layout (the ECO round's database, ``build/eco``),
+the full sign-off run of level ``efov``, its own checks and its views. Each
+table says so in its caption.
 
 Hand-off views
 --------------
@@ -29,8 +31,9 @@ Hand-off views
 (``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
 (``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
 never writes into it, and it empties its own folder first. ``make signoff``
-builds the views of ECO 1's database (``build/eco1``) after both levels'
-sign-off and the project's own checks. Views are never committed.
+builds the views of the ECO round's database (``build/eco``) after the
+sign-off of level ``efov`` and the project's own checks. Views are never
+committed.
 
 .. list-table:: Views, with their sizes from ``make views`` on the |record|
    :header-rows: 1
@@ -41,7 +44,7 @@ sign-off and the project's own checks. Views are never committed.
      - made by
    * - layout
      - ``efov.gds``
-     - 91.7 MB
+     - 92.3 MB
      - the finishing stage, the DEF streamed with the kit's cell layouts
    * - abstract
      - ``efov.lef``
@@ -49,7 +52,7 @@ sign-off and the project's own checks. Views are never committed.
      - the finishing stage (``write_abstract_lef -bloat_occupied_layers``)
    * - netlist
      - ``efov.v``
-     - 16.1 MB
+     - 16.2 MB
      - the finishing stage, with fill and tie cells
    * - timing, function mode
      - ``efov_slow.lib``, ``efov_typ.lib``, ``efov_fast.lib``
@@ -57,7 +60,7 @@ sign-off and the project's own checks. Views are never committed.
      - ``write_timing_model``, one OpenROAD session for each corner
    * - parasitics
      - ``efov_slow.spef``, ``efov_typ.spef``, ``efov_fast.spef``
-     - 78 MB each
+     - 79 MB each
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
@@ -65,12 +68,16 @@ sign-off and the project's own checks. Views are never committed.
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
-     - 72 kB, 0.3 kB, 2.9 kB
+     - 73 kB, 0.3 kB, 2.9 kB
      - copied from the own checks of the same run (``make checks``)
    * - port table
      - ``port_table.rst``
      - 2.5 kB
      - ``scripts/views/port_table.tcl``, the table under Ports below
+   * - spare map
+     - ``efov_spare_map.csv``, ``efov_spare_islands.csv``
+     - 53 kB, 5.5 kB
+     - the own spare check of the same run (``scripts/checks/spares.tcl``), see Spare cells
 
 ``SHA256SUMS`` lists a checksum for every view. The corners are
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` for the cells.
@@ -110,6 +117,8 @@ and ``constraints/efov_shift.sdc``, and not in the views.
      - the table of these notes is the one generated from the run
    * - reports
      - each report holds its check's verdict
+   * - spare map
+     - the own spare check of the run passed
 
 The reports are copied with whatever verdict the check gave. A failing own
 check is a sign-off matter and does not stop the views.
@@ -181,7 +190,7 @@ Interrupt
 ---------
 
 ``irq`` is a level from a ``clk`` register, on the east edge with the tile
-output. In release 1.3 it is 1 while any bit of ``IRQ_STATUS`` is 1 with
+output. Since release 1.3 it is 1 while any bit of ``IRQ_STATUS`` is 1 with
 the same bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on
 ``rst_n``, which enables ``frame_done`` and ``flush_done`` and leaves the
 new cause ``fit_failed`` (bit 2) off. A driver written for release 1.2
@@ -215,44 +224,44 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 1.998 to 2.465 ns
-     - 0.467 ns
-     - 1.782 to 2.213 ns
-     - 2.159 ns
+     - 1.938 to 2.463 ns
+     - 0.525 ns
+     - 1.725 to 2.210 ns
+     - 2.165 ns
    * - ``clk``
      - typ
-     - 1.291 to 1.617 ns
-     - 0.326 ns
-     - 1.155 to 1.457 ns
-     - 1.400 ns
+     - 1.255 to 1.612 ns
+     - 0.357 ns
+     - 1.121 to 1.452 ns
+     - 1.404 ns
    * - ``clk``
      - fast
-     - 0.895 to 1.125 ns
-     - 0.230 ns
-     - 0.805 to 1.018 ns
-     - 0.969 ns
+     - 0.866 to 1.119 ns
+     - 0.253 ns
+     - 0.778 to 1.013 ns
+     - 0.971 ns
    * - ``reg_clk``
      - slow
-     - 0.544 to 0.564 ns
-     - 0.020 ns
-     - 0.428 to 0.447 ns
-     - 0.521 ns
+     - 0.538 to 0.551 ns
+     - 0.012 ns
+     - 0.423 to 0.435 ns
+     - 0.509 ns
    * - ``reg_clk``
      - typ
-     - 0.344 to 0.363 ns
-     - 0.019 ns
-     - 0.275 to 0.293 ns
-     - 0.335 ns
+     - 0.346 to 0.355 ns
+     - 0.009 ns
+     - 0.277 to 0.285 ns
+     - 0.327 ns
    * - ``reg_clk``
      - fast
-     - 0.226 to 0.246 ns
-     - 0.020 ns
-     - 0.184 to 0.203 ns
-     - 0.225 ns
+     - 0.232 to 0.239 ns
+     - 0.007 ns
+     - 0.190 to 0.196 ns
+     - 0.220 ns
 
-``clk`` reaches 8,812 sinks (flops and the SRAM clock pins) and
-``reg_clk`` 81 flops. The ``shift`` figures are the same, because the
-tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
+``clk`` reaches 8,920 sinks (flops, the 108 spare flops among them, and
+the SRAM clock pins) and ``reg_clk`` 81 flops. The ``shift`` figures are
+the same, because the tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
 clock slew. The worst clock slew of the |record| is 0.183 ns at the slow
 corner.
 
@@ -317,12 +326,12 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.75 mW
+     - 48.77 mW
      - 40.6 mA
-     - 1.21 mV on ``VDD`` (0.10%), 1.22 mV on ``VSS`` (0.10%)
+     - 1.19 mV on ``VDD`` (0.10%), 1.25 mV on ``VSS`` (0.10%)
    * - idle, waiting for a frame
-     - 3.97 mW
-     - 3.3 mA
+     - 4.13 mW
+     - 3.4 mA
      - not run
 
 The current is the power divided by 1.2 V at the typical corner, which is
@@ -354,17 +363,17 @@ its test enable on ``scan_en``.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 1,256, 1,256, 1,263, 1,257, 1,257, 1,256, 1,257
+     - 1,257, 1,257, 1,259, 1,258, 1,257, 1,257, 1,257
    * - 7
      - ``reg_clk``
      - 81
 
-The shift simulation on the routed netlist passed every chain without a
-wrong bit. Chain 2 holds the core flops of ``u_regs`` and is four flops
-longer than in release 1.2 (1,259), since release 1.3 adds the three flops
-of ``IRQ_ENABLE`` and bit 2 of ``IRQ_STATUS`` to it, ahead of
-``u_regs.irq_status[0]``. A tester program written for release 1.2 must
-shift chain 2 four cycles longer.
+The chains hold 8,883 scan flops, and the shift simulation on the routed
+netlist passed every chain without a wrong bit. Release 2.0 stitches the
+chains anew by location on its own placement, so their lengths and the
+order of their flops are release 2.0's own. A tester program must be
+generated again from release 2.0's netlist. The 108 spare flops are in no
+chain, and the own chain check exempts them by name.
 
 .. list-table::
    :header-rows: 1
@@ -412,18 +421,18 @@ worst frame took 30,229 cycles.
      - SRAMs
      - total
    * - busy
-     - 45.54 mW
-     - 21.05 mW
+     - 45.56 mW
+     - 20.85 mW
      - 3.21 mW
-     - 48.75 mW
+     - 48.77 mW
    * - idle
-     - 3.96 mW
-     - 2.44 mW
+     - 4.13 mW
+     - 2.60 mW
      - 0.0055 mW
-     - 3.97 mW
+     - 4.13 mW
 
-The idle-power check compares idle with its own busy figure of 45.32 mW
-for the standard cells. Idle is 8.7% of busy against the specification's
+The idle-power check compares idle with its own busy figure of 45.35 mW
+for the standard cells. Idle is 9.1% of busy against the specification's
 limit of 15%.
 
 Grade and constraints
@@ -475,14 +484,20 @@ islands stand on a staggered lattice over the standard-cell area, so that
 every point of a standard-cell row outside the macro columns lies within
 250 um (Manhattan) of an island's center, and each pin channel has a group
 of its own at the middle of its length. The specification lists each
-group's cells (Releases, Spare cells).
+group's cells (Releases, Spare cells). The |record| has 54 islands and 5
+channel groups with 968 spare cells, 108 of them flops, which take 1.31% of
+the standard-cell area. The farthest point of the rows lies 212.1 um from
+its nearest island.
 
 Every spare is named ``spare_GROUP_KIND``. Gate inputs are tied to the
 group's own tie cells and outputs are open. A spare flop has D, scan data
 and scan enable tied low and its reset tied high, and its clock pin is a
 leaf of the clock tree, on the clock net that most registers around its
-island use. No spare flop is in a scan chain. The spares have placement
-status FIRM, and the gates and ties are ``dont_touch``.
+island use. The ECO round moves a spare flop that the sign-off's extraction
+clocks later than the skew limit allows onto the nearest leaf net of
+``clk`` with room under the fanout limit that is clocked early enough. No
+spare flop is in a scan chain. The spares have placement status FIRM, and
+the gates and ties are ``dont_touch``.
 
 The spare map is a hand-off view in two files. ``efov_spare_map.csv``
 gives each spare's name, cell, group, place (um) and orientation.
@@ -514,22 +529,32 @@ No such change has been made on release 2.0 yet.
 Open
 ----
 
-The sign-off passes every check of the |record| at both levels, ``efov``
-on release 1.2's database and ``efov_eco1`` on release 1.3's, in both modes
-at every corner: setup (+0.260 ns), hold (+0.049 ns), slew, capacitance,
-fanout, antenna, DRC, LVS and the rest, and at ``efov_eco1`` the
-``[frozen]`` check against release 1.2 and the ECO's own bounds. Every one
-of the project's own checks passes on both databases too, the trunk rule
-at 100.00% of the trunk length outside pin access (140,252.0 um of trunk,
-1,913.1 um of it pin access). No requirement is open, and the project's
-pending list is empty.
+The sign-off of level ``efov`` on the |record| ended ``SIGNOFF OPEN``,
+with every check passed in both modes at every corner except ``[frozen]``,
+which is on the pending list. The worst setup slack is +0.129 ns and the
+worst hold slack +0.044 ns.
 
-The database of the views is ECO 1's (``build/eco1``). It holds release
-1.2's ECO round (22 strong drivers, seven stronger drivers and 46 antenna
-diodes on the flow's database), ECO 1's 160 new cells in place of 64 swept
-ones, and the two strong drivers and one stronger driver of ECO 1's own
-repair round.
+The ``[frozen]`` check is meant to keep release 1.3's ports, pin order,
+pins and outline, but it stops on its start DEF, which holds release 1.3's
+die, core rows, pins and supply pins and no component. It stays open under
+a pending row whose reason starts with ``tool:``, and the own interface
+check stands in for it. That check compares the abstract's size and every
+pin's direction, use, layers and rectangles, supply pins included, with
+release 1.3's abstract. It passed (2,949.600 x 1,950.480 um, 219 pins).
 
-For the views themselves, the timing views cover ``func`` only, the
-constraint views fix their reference registers at the slow corner, and
-the idle state has no IR-drop run.
+Every one of the project's own checks passed, so no target of the
+specification is open. The trunk rule holds on 100.00% of the trunk length
+outside pin access (159,617.9 um of trunk, 1,546.8 um of it pin access).
+
+The database of the views is the ECO round's (``build/eco``). The round
+repairs the flow's database on the sign-off's own extraction. In the
+|record| it gave 22 long nets a strong driver, 19 of them halfway to
+their farthest load, and one a stronger one, so 23 cells are new or
+resized. It moved the two spare flops of island ``i07``, which the tree
+clocked at 2.563 ns, onto a leaf net clocked early enough, and added 3
+antenna diodes.
+
+The sign-off's DRC did not check density, and DRC and LVS take the SRAM
+macros as the kit's black boxes. For the views themselves, the timing
+views cover ``func`` only, the constraint views fix their reference
+registers at the slow corner, and the idle state has no IR-drop run.

@@ -935,6 +935,12 @@ and the gates and ties are kept out of repair (``dont_touch``). Spare flops
 are not, because a ``dont_touch`` flop stops the clock-tree builder. The
 spares take 1% to 2% of the standard-cell area.
 
+A spare flop at a corner of the core ends a long branch of its gate's
+tree. The ECO round therefore moves any spare flop that the sign-off's
+extraction clocks later than the skew limit allows onto the nearest leaf
+net of ``clk`` with room under the fanout limit that is clocked early
+enough to take the new wire.
+
 The spare map is a hand-off view. It gives each spare's name, cell, group
 and place, and for each group the distance to the nearest net with room
 under the fanout limit of 8 of the ungated ``clk`` branch, of the core
@@ -946,14 +952,16 @@ Placement of the channels
 Global placement holds the channel cells (capture flops, input flops, input
 repeaters, mouth repeaters and their diodes) and blocks the channels to
 other cells. The placer still lets cells into blocked and fully used bins
-at its final overflow, so every free cell that it leaves in a macro column
-is then moved to the nearest point beside the column, at its inner edge or
-below its foot, before legalization. After global placement no free cell
-stands in a column. No region holds the channels after that, because later
-stages add cells there for the channels' own flops (clock-tree leaves, hold
-and drive repair, antenna diodes) without a group. Each legalization counts,
-per channel, the cells by kind and the cells that it moved into the channel
-from outside.
+at its final overflow, and legalization takes them to the nearest rows,
+some of them in the channels. No region holds the channels after global
+placement, because later stages add cells there for the channels' own
+flops (clock-tree leaves, hold and drive repair, antenna diodes) without a
+group. Each legalization counts, per channel, the cells by kind, the cells
+that it moved into the channel from outside, and the foreign cells, those
+on no net that reaches a pin of the channel (its cells, its two macros'
+pins or the ports at its outer end). Moving the placer's leftovers beside
+the columns before legalization was tried and not kept, because it crowded
+the channels' mouths (``runs/release-2.0-layout.rst``).
 
 A repeater deep in a channel ends a mouth net that runs along the channel
 on Metal3, and its small gate breaks the antenna ratio on the longest of

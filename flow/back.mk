@@ -157,14 +157,15 @@ check-idle-power: $(CHECK_OUT)/cells.v
 	  [ $$status -eq 0 ] && grep -q '^idle_power: PASS$$' $(CHECK_OUT)/idle_power.log
 
 # pictures of the routed layout for runs/: the layout and the routing density
-.PHONY: pictures
-pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png $(FLOW_OUT)/channel.png
+.PHONY: pictures channel-picture
+pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/layout_image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd layers="OUTLINE Metal2 Metal3 Metal4 Metal5 TopMetal1" -rd image=$@ -r flow/layout_image.py
 $(FLOW_OUT)/density.png: $(FLOW_OUT)/final.odb flow/density_map.py
 	$(PYTHON_EXE) flow/density_map.py $(FLOW_OUT)/final.gds $@
-# the upper frame pair's pin channel and its east mouth, cells and pins alone
-$(FLOW_OUT)/channel.png: $(FLOW_OUT)/final.odb flow/layout_image.py
-	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" -rd layers="OUTLINE Metal2.PIN Metal3.PIN" \
-	  -rd box="0 1000 1000 1330" -rd image=$@ -r flow/layout_image.py
+# the upper frame pair's pin channel and its east mouth at detailed placement, cells and pins alone
+channel-picture: $(FLOW_OUT)/channel.png
+$(FLOW_OUT)/channel.png: $(FLOW_OUT)/place.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(FLOW_OUT)/place.def -rd lefs="$(IMAGE_LEFS)" -rd layers="OUTLINE Metal2.PIN Metal3.PIN" \
+	  -rd box="550 1060 1000 1270" -rd image=$@ -r flow/layout_image.py

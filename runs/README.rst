@@ -6,10 +6,10 @@ are at the slow corner unless a column says otherwise. WNS and TNS are
 setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
-main figures of the sign-off runs of release 1.3 (:doc:`release-1.3`) at
-both levels, ``efov`` (release 1.2's database) and ``efov_eco1`` (ECO 1's),
-as written by ``signoff run --record``, and later runs are compared with
-it.
+main figures of the sign-off, as written by ``signoff run --record``: its
+``efov`` rows are release 2.0's (:doc:`release-2.0`), and later runs are
+compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
+(:doc:`release-1.3`), which release 2.0 no longer has.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +221,48 @@ it.
      - not reported (incremental)
      - 0
      - 1,203,987
+   * - release 2.0, first trial (:doc:`release-2.0-layout`, dev)
+     - scripts of ``aeb11f0`` in a working checkout
+     - finishing; the cells left in the macro columns moved beside them, ``scan_en`` cut in the flow's SDC
+     - -0.558 (extracted)
+     - see record
+     - +0.031
+     - 0 after 82 extra rounds, one trunk's width dropped
+     - 0
+     - see record
+   * - release 2.0, candidate 1 (:doc:`release-2.0-layout`)
+     - ``c977141``
+     - detailed routing, stopped; the same placement, ``scan_en`` timed again
+     - not kept
+     - not kept
+     - not kept
+     - 0 after extra rounds, one trunk's width dropped
+     - not run
+     - see record
+   * - release 2.0, candidate P (:doc:`release-2.0-layout`)
+     - ``7cd772a``
+     - global route and repair, stopped; cells moved beside the columns by their pins
+     - +0.127 (global routes)
+     - see record
+     - -0.335 (global routes, fast)
+     - 0 after 42 extra rounds
+     - not run
+     - see record
+   * - release 2.0, candidate R (:doc:`release-2.0-layout`)
+     - ``68d4e4f``
+     - clean ``make signoff``, ``SIGNOFF FAIL`` on ``electrical`` (2 pins at 0.997 ns), ``frozen`` open; own clock-tree check failed on skew (0.625 ns)
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,224,159
+   * - release 2.0 (:doc:`release-2.0`)
+     - ``f156581``
+     - clean ``make signoff``, ``SIGNOFF OPEN`` on ``frozen`` alone (a ``tool:`` row), every own check passed
+     - +0.129
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,224,201
