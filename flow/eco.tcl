@@ -394,6 +394,21 @@ if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $grade_text -> sl
   error "eco: no data transition limit in $grade_sdc"
 }
 set drive_count 0
+
+# whether a point lies over a macro or the 10 um halo round it
+proc over_macro {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc drive_long_nets {} {
   global clocks drive_count slew_limit
   set_max_transition [expr {0.95 * $slew_limit}] [current_design]
@@ -415,6 +430,7 @@ proc drive_long_nets {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set resized 0
   set halved 0
+  set over_macros 0
   dict for {name item} $nets {
     lassign $item net driver
     set inst [$driver getInst]
@@ -422,7 +438,10 @@ proc drive_long_nets {} {
 
     # A net over 600 um to its farthest load is slow by its wire, which a stronger driver hardly helps:
     # in the first release 2.0 layout a sg13g2_buf_8 beside the driver left a 1,185 um net at 0.997 ns
-    # on the sign-off's extraction. Such a net gets its strong buffer halfway to that load instead.
+    # on the sign-off's extraction. Such a net gets its strong buffer halfway to that load instead,
+    # unless halfway lies over a macro or its halo: legalization then took the buffer of a 722 um net
+    # between two east pin channels to its load's channel, where the weak driver kept the whole wire
+    # (0.17 ns more on the worst path of release 2.0), so such a net keeps it beside the driver.
     set farthest {}
     foreach iterm [[sta::sta_to_db_net $net] getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -430,10 +449,17 @@ proc drive_long_nets {} {
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $load_x $load_y] }
     }
+    set halfway {}
     if {$farthest ne "" && [lindex $farthest 0] > 600 * $units} {
       lassign $farthest distance load_x load_y
-      set x [expr {($x + $load_x) / 2}]
-      set y [expr {($y + $load_y) / 2}]
+      set halfway [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]]
+      if {[over_macro {*}$halfway]} {
+        set halfway {}
+        incr over_macros
+      }
+    }
+    if {[llength $halfway]} {
+      lassign $halfway x y
       incr halved
     } elseif {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
@@ -444,7 +470,7 @@ proc drive_long_nets {} {
       -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr drive_count
   }
-  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one"
+  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro kept beside the driver"
 }
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
 

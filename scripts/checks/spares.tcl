@@ -390,6 +390,29 @@ foreach name [dict keys $spare_names] {
 }
 odb::dbDatabase_destroy $reference
 
+# keep: every spare gate and tie, and each tie's output net, is dont_touch, so that no repair sizes,
+# buffers or removes it; a spare flop is not, since a dont_touch flop stops the clock-tree builder
+set kept 0
+foreach name [dict keys $spare_names] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isSequential]} {
+    if {[$inst isDoNotTouch]} { miss keep "$name is a dont_touch flop" }
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    miss keep "$name is not dont_touch"
+    continue
+  }
+  incr kept
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [signal_pins $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} { miss keep "tie net [$net getName] of $name is not dont_touch" }
+    }
+  }
+}
+puts "spares: $kept spare gates and ties dont_touch"
+
 # nets that an ECO may tap, with room under the fanout limit
 set fanout_limit 8
 proc tree_nets {nets follow} {
