@@ -30,7 +30,7 @@ stage_timing = mkdir -p $(dir $(1))timing; for mode in func shift; do for corner
 	test $$(grep -h '^stage_timing: $(4) ' $(dir $(1))timing/$(4)_*.log | wc -l) -eq 4 \
 	  || { echo "stage_timing: FAIL a timing session of $(4) ended without its figures"; exit 1; }
 
-.PHONY: ci model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
+.PHONY: ci unit-mutants model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
   supply-sources
 
 grade:
@@ -99,7 +99,12 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench ci-flow signoff-early
+ci: model bench unit-mutants ci-flow signoff-early
+
+# unit tests of the mutants that the block's ports do not show, and the proof of the one that is equivalent
+unit-mutants:
+	$(MAKE) -C tests/unit/warp mutants proof
+	$(MAKE) -C tests/unit/top mutants
 
 bench:
 	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)

@@ -17,14 +17,15 @@ CASES := $(BUILD)/cases
 
 # a run passes on its own BENCH PASS line with no error or failed assertion anywhere in its log
 CHECK := sh -c '! grep -qE "^BENCH FAIL|^ERROR|%Error|Assertion failed|^\*\* " "$$0" && grep -qx "BENCH PASS" "$$0"'
+FAILS := sh -c 'grep -qE "$$1" "$$0" && ! grep -qx "BENCH PASS" "$$0"'
 
 # The bench must fail on a wrong expected word and on a bank taken by a unit that
 # does not own the store.
 NEGATIVE := $(BUILD)/negative
 
-.PHONY: all verilator icarus synth negative clean
+.PHONY: all verilator icarus synth negative mutants clean
 
-all: verilator icarus negative synth
+all: verilator icarus negative mutants synth
 
 $(CASES)/count0.txt: $(CURDIR)/top_cases.py $(ROOT)/model/efov_model.py
 	python3 $(CURDIR)/top_cases.py $(CASES)
@@ -51,6 +52,27 @@ negative: $(BUILD)/obj/efov_top_tb $(CASES)/count0.txt
 	@grep -m1 "Assertion failed" $(BUILD)/negative_conflict.log
 	@echo "PASS negative"
 
+# Sequencer mutants that no port of the block shows, each built from a copy of efov_ctrl.sv: the
+# mosaic gate held open (frame_end stuck at 1 in its enable) and the search gate opened for the fit
+# of a first frame (~first_frame stuck at 1). The bench must fail on each with the named message.
+MUTANTS := $(BUILD)/mutants
+
+define ctrl_mutant
+	mkdir -p $(MUTANTS)/$(1)
+	sed '$(2)' $(ROOT)/rtl/efov_ctrl.sv > $(MUTANTS)/$(1)/efov_ctrl.sv
+	@! cmp -s $(ROOT)/rtl/efov_ctrl.sv $(MUTANTS)/$(1)/efov_ctrl.sv || { echo "FAIL: no change made for $(1)"; exit 1; }
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module efov_top_tb \
+	  -Mdir $(MUTANTS)/$(1)/obj -o efov_top_tb $(MODELS) -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v \
+	  $(filter-out %/efov_ctrl.sv,$(RTL)) $(MUTANTS)/$(1)/efov_ctrl.sv $(BENCH) > $(MUTANTS)/$(1)/build.log 2>&1
+	cd $(ROOT) && $(MUTANTS)/$(1)/obj/efov_top_tb +cases=$(CASES) > $(MUTANTS)/$(1).log 2>&1 || true
+	@$(FAILS) $(MUTANTS)/$(1).log "^ERROR.*$(3)" || { echo "FAIL: mutant $(1) passed, see $(MUTANTS)/$(1).log"; exit 1; }
+	@echo "PASS mutant $(1) caught: $$(grep -m1 '^ERROR' $(MUTANTS)/$(1).log)"
+endef
+
+mutants: $(CASES)/count0.txt
+	$(call ctrl_mutant,mosaic_gate,s/| pending_column | frame_end |/| pending_column | 1'\''b1 |/,unit clocks run while idle: mosaic)
+	$(call ctrl_mutant,search_gate,s/(fit_running \& ~first_frame)/(fit_running \& 1'\''b1)/,the search unit is clocked during a first frame)
+
 # the kit's cell library does not parse in Icarus, so the one gate cell is taken out of it
 $(BUILD)/sg13g2_slgcp_1.v: $(CELLS)/sg13g2_stdcell.v
 	sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' $< > $@
@@ -76,4 +98,4 @@ synth: $(OWN)
 	done
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/*.log $(BUILD)/*.vvp $(CASES)
+	rm -rf $(BUILD)/obj $(BUILD)/mutants $(BUILD)/*.log $(BUILD)/*.vvp $(CASES)

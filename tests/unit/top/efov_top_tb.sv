@@ -268,6 +268,7 @@ module efov_top_tb;
   longint clear_begin;
   longint column_begin;
   int input_errors = 0;
+  logic search_clock_seen = 1'b0;
 
   // four-state: no control output or macro control pin is unknown once the core reset has acted
   // (a reduction, because the Icarus $isunknown misreads wide concatenations)
@@ -313,6 +314,11 @@ module efov_top_tb;
       if (dut.frame_done) begin
         done_cycle = cycle;
       end
+      // a first frame has no search and fits no vectors, so the search unit stays unclocked
+      if (dut.first_frame && dut.enable_search && !search_clock_seen) begin
+        fail("the search unit is clocked during a first frame");
+      end
+      search_clock_seen = dut.first_frame && dut.enable_search;
       if (dut.input_error) begin
         input_errors++;
       end
@@ -363,9 +369,17 @@ module efov_top_tb;
   endtask
 
   task automatic check_idle_gates();
-    if (dut.enable_input || dut.enable_search || dut.enable_fit || dut.enable_warp || dut.enable_mosaic
-        || dut.enable_frame || dut.enable_kernel || dut.enable_mstore) begin
-      fail("a unit clock runs while idle");
+    string running = "";
+    if (dut.enable_input) running = {running, " input"};
+    if (dut.enable_search) running = {running, " search"};
+    if (dut.enable_fit) running = {running, " fit"};
+    if (dut.enable_warp) running = {running, " warp"};
+    if (dut.enable_mosaic) running = {running, " mosaic"};
+    if (dut.enable_frame) running = {running, " frame store"};
+    if (dut.enable_kernel) running = {running, " kernel store"};
+    if (dut.enable_mstore) running = {running, " mosaic store"};
+    if (running != "") begin
+      fail({"unit clocks run while idle:", running});
     end
   endtask
 

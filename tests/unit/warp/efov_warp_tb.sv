@@ -104,6 +104,7 @@ module efov_warp_tb;
   int first_case;
   int last_case;
   int reset_case;
+  int late_start_case;
   string names [MAX_CASES];
 
   task automatic load_case(input int n);
@@ -122,8 +123,9 @@ module efov_warp_tb;
     end
   endtask
 
-  // a second start in the middle of a frame must be ignored; a reset ends the frame early
-  task automatic run_frame(input int n, input int reset_at, output int cycles, output logic [7:0] slots);
+  // a second start while the frame runs must be ignored; a reset ends the frame early
+  task automatic run_frame(input int n, input int second_start, input int reset_at, output int cycles,
+                           output logic [7:0] slots);
     @(negedge clk);
     coef_c = 18'(parameters[1 + n * 8]);
     coef_s = 18'(parameters[1 + n * 8 + 1]);
@@ -139,7 +141,7 @@ module efov_warp_tb;
     cycles = 1;
     slots = '0;
     while (!done && cycles < WATCHDOG) begin
-      start = cycles == 50;
+      start = cycles == second_start;
       if (cycles == reset_at) begin
         rst_n = 1'b0;
         @(negedge clk);
@@ -160,7 +162,7 @@ module efov_warp_tb;
     start = 1'b0;
     @(negedge clk);
     if (done) begin
-      $display("ERROR done longer than one cycle");
+      $display("ERROR case %0d: done longer than one cycle", n);
       errors++;
     end
     running = 1'b0;
@@ -220,6 +222,8 @@ module efov_warp_tb;
       last_case = case_count - 1;
     if (!$value$plusargs("reset_case=%d", reset_case))
       reset_case = -1;
+    if (!$value$plusargs("late_start_case=%d", late_start_case))
+      late_start_case = -1;
 
     errors = 0;
     running = 1'b0;
@@ -244,12 +248,27 @@ module efov_warp_tb;
     for (int n = first_case; n <= last_case; n++) begin
       if (n == reset_case) begin
         load_case(n);
-        run_frame(n, 1000, cycles, slots);
+        run_frame(n, 50, 1000, cycles, slots);
         $display("case %0d %s: reset after %0d cycles", n, names[n], cycles);
       end
       load_case(n);
-      run_frame(n, 0, cycles, slots);
+      run_frame(n, 50, 0, cycles, slots);
       check_case(n, cycles, slots);
+
+      // The same case again with the second start in the last cycle of the frame, the one
+      // before done rises. The frame must still end with a single done.
+      if (n == late_start_case) begin
+        int expected_cycles;
+        expected_cycles = cycles;
+        load_case(n);
+        run_frame(n, expected_cycles - 1, 0, cycles, slots);
+        if (cycles != expected_cycles) begin
+          $display("ERROR case %0d: %0d cycles with a start in its last cycle, %0d without", n, cycles,
+                   expected_cycles);
+          errors++;
+        end
+        check_case(n, cycles, slots);
+      end
     end
 
     if (errors == 0)
