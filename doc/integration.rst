@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 2.0 run (``make signoff`` at commit ``f156581`` in a checkout whose build began empty)
+.. |record| replace:: release 2.0 run (``make signoff`` at commit ``36d5668`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -531,7 +531,7 @@ Open
 
 The sign-off of level ``efov`` on the |record| ended ``SIGNOFF OPEN``,
 with every check passed in both modes at every corner except ``[frozen]``,
-which is on the pending list. The worst setup slack is +0.129 ns and the
+which is on the pending list. The worst setup slack is +0.261 ns and the
 worst hold slack +0.044 ns.
 
 The ``[frozen]`` check is meant to keep release 1.3's ports, pin order,
@@ -548,11 +548,12 @@ outside pin access (159,617.9 um of trunk, 1,546.8 um of it pin access).
 
 The database of the views is the ECO round's (``build/eco``). The round
 repairs the flow's database on the sign-off's own extraction. In the
-|record| it gave 22 long nets a strong driver, 19 of them halfway to
-their farthest load, and one a stronger one, so 23 cells are new or
-resized. It moved the two spare flops of island ``i07``, which the tree
-clocked at 2.563 ns, onto a leaf net clocked early enough, and added 3
-antenna diodes.
+|record| it gave 18 long nets a new strong driver, 5 of them halfway to
+their farthest load and the rest beside their driver, since halfway lay
+over a macro, and 4 nets a stronger one, so 22 cells are new or resized.
+It moved the two spare flops of island ``i07``, which the tree clocked at
+2.563 ns, onto a leaf net clocked early enough, and added one antenna
+diode.
 
 The sign-off's DRC did not check density, and DRC and LVS take the SRAM
 macros as the kit's black boxes. For the views themselves, the timing

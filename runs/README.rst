@@ -257,7 +257,7 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - 0
      - 0
      - 1,224,159
-   * - release 2.0 (:doc:`release-2.0`)
+   * - release 2.0, first release run (:doc:`release-2.0`)
      - ``f156581``
      - clean ``make signoff``, ``SIGNOFF OPEN`` on ``frozen`` alone (a ``tool:`` row), every own check passed
      - +0.129
@@ -266,3 +266,30 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - 0
      - 0
      - 1,224,201
+   * - placer overflow 0.05 and 0.02 (:doc:`release-2.0-layout`)
+     - ``f156581``
+     - detailed placement (0.05); global placement stopped, diverged (0.02)
+     - +0.045 (0.05)
+     - 0.000
+     - +0.041
+     - not run
+     - not run
+     - not read
+   * - ECO round with buffers beside the driver over macros, on the release's flow database (:doc:`release-2.0`)
+     - ``36d5668``
+     - ECO round, ``signoff --only parasitics,slack,electrical,antenna,clocks,routing`` passed
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - not read
+   * - release 2.0 (:doc:`release-2.0`)
+     - ``36d5668``
+     - clean ``make signoff``, ``SIGNOFF OPEN`` on ``frozen`` alone (a ``tool:`` row), every own check passed
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,224,161

@@ -352,6 +352,9 @@ four threads.
      - a spare flop's reset tied low
      - ``spare_i05_flop_0/RESET_B is on spare_i05_lo_2, not tied by sg13g2_tiehi of group i05``
    * - ``check-spares``
+     - on a copy of the final database of the first release 2.0 run (commit ``f156581``): ``dont_touch`` taken off one spare gate and one tie net, and put on one spare flop
+     - ``spares: tie net spare_i06_lo_2 of spare_i06_tielo_2 is not dont_touch``, ``spare_i05_flop_0 is a dont_touch flop``, ``spare_i05_nand2 is not dont_touch``, ``spares: FAIL 3 misses (keep)``
+   * - ``check-spares``
      - islands too far apart, and spare area over 2% (scratch layouts)
      - ``22 row points lie over 250 um from every island, worst 255.8 um at (49.9, 13.2)``; ``spare area 2.05% is outside 1% to 2%``
    * - ``check-floorplan``
@@ -378,4 +381,36 @@ clock-tree database of the flow's spares (54 islands, 1.32% of the cell
 area at that stage, worst reach 212.1 um), the two scan checks with 108
 spare flops exempted, the interface check on release 1.3's and release
 1.2's abstracts, and ``ci_checks`` in all three modes on the global
-placement database with the spares.
+placement database with the spares. The spare check with its ``dont_touch``
+test passed on that database and in the release 2.0 run
+(``spares: 860 spare gates and ties dont_touch``, ``spares: PASS``).
+
+The unit tests of the four mutants that the block's testbench does not
+show (``make unit-mutants``) were each seen failing on their mutant, made
+by ``sed`` from the RTL file into the build folder, and pass on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - line it printed
+   * - ``efov_warp``: the start guard without ``!busy``
+     - ``PASS busy mutant caught: ERROR case 1: done longer than one cycle``
+   * - ``efov_ctrl``: the mosaic gate's enable held by ``frame_end`` stuck at 1
+     - ``PASS mutant mosaic_gate caught: ERROR at cycle 1053: unit clocks run while idle: mosaic``
+   * - ``efov_ctrl``: the search gate's enable without ``~first_frame``
+     - ``PASS mutant search_gate caught: ERROR at cycle 5553: the search unit is clocked during a first frame``
+   * - ``efov_warp_rows``: bit 2 of the x offset stuck at 0 in the clamp's nonzero test
+     - ``PASS clamp mutant equivalent: Induction step proven: SUCCESS!`` (k-induction, closed at length 3)
+   * - the same bit stuck in the y clamp, which no later clamp masks
+     - ``PASS twin mutant not proved: Reached maximum number of time steps -> proof failed.``
+
+The proof assumes the coefficients held from each start within the range
+that ``efov_warp`` asserts, which the specification's angle limit keeps
+them in, and it stops at the ports of ``efov_warp_rows`` where
+``efov_warp`` reads them (row data only with ``row_valid``). The twin's
+failure is an induction that does not close, not a counterexample trace.
+The warp mutant's test is a rule of the unit (a start while a frame runs
+is ignored, also in its last cycle); the sequencer never starts a busy
+warp, so no port of the block shows it.

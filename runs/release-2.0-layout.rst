@@ -174,6 +174,72 @@ capture gate that the tree script put in the lower mosaic channel on the
 straight line to its load (``u_mosaic_u_cg_capture_drive_repeat_58_buffer``).
 
 
+Where the leftovers stand, and a fourth trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 607 free cells that the release's global placement leaves in the
+macro columns were sorted by place on the release run's global placement
+database (a scratch script over ``column_boxes``; the synthesis ties among
+them are replaced by the stage, so they were counted by difference): 172
+synthesis ties and one flop, and 434 logic cells and buffers, of which
+
+- 97 stand over a macro (56 logic cells and 41 buffers of the placer's
+  timing repair),
+- 320 stand inside the five pin channels, whose middles are blocked while
+  the rest is placed: 160 fanout buffers and 48 other buffers of the
+  placer's timing repair, and 112 logic cells, each between the channel's
+  own cells that it connects,
+- 17 stand in the 10 um halo beside a column or a macro.
+
+The placer stops at its overflow target of 0.1 (iteration 1,271, the last
+timing-driven repair at an overflow of 0.19), with about 1% of the cell
+area still in blocked bins. A fourth trial asked the placer itself for
+less overflow, on the release's grid database with four threads
+(``-overflow`` on the stage's one ``global_placement``); the first 1,271
+iterations were the same as the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (overflow 0.1)
+     - overflow 0.05
+     - overflow 0.02
+   * - iterations
+     - 1,271
+     - 1,324
+     - stopped at 3,460, overflow 0.022
+   * - wire length at the end (HPWL)
+     - 4.67 m
+     - 5.09 m (+9%)
+     - 42.9 m, the density penalty at 5e28 (diverged)
+   * - free cells in the macro columns
+     - 607
+     - 127
+     - not reached
+   * - worst setup after the stage (placement estimate, before repair)
+     - -2.49 ns
+     - -9.69 ns
+     -
+   * - cells that legalization at placement moved into a channel
+     - 404
+     - 308
+     -
+   * - foreign cells after placement
+     - 0
+     - 3 (``wire27993``, ``_181717_``, ``place23225``)
+     -
+   * - buffers after placement, setup at placement
+     - 11,722, +0.067 ns
+     - 12,093, +0.045 ns
+     -
+
+Less overflow spread the whole netlist further (9% more wire), still left
+127 cells in the columns, and brought foreign cells into three channels,
+so it was not taken further. The cells over the macros are a sixth of the
+leftovers; most stand inside the channels beside the cells that they
+connect, which is where legalization then puts them.
+
 Antenna at the route stage
 --------------------------
 

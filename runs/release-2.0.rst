@@ -1,13 +1,24 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit ``f156581``. Its record is one ``make signoff
+Release 2.0 is commit ``36d5668``. Its record is one ``make signoff
 SIGNOFF_ARGS=--record`` at that commit with eight threads, in a clean
 checkout (``git clone``, ``build`` a link to an empty folder) beside the
 locked limits, on a machine of 15 cores and 48 GB, with no stop between,
 then ``signoff run signoff/efov.toml --release -D run=build/eco`` in the
-same checkout on the same database. It ran from 10:27 to 12:23 UTC on 2026-12-26,
-1 h 55 min wall clock:
+same checkout on the same database. It ran from 13:12 to 15:01 UTC on
+2026-12-26, 1 h 49 min wall clock, and the release run after it from
+15:06 to 15:22.
+
+A first release run at commit ``f156581`` (10:27 to 12:39 the same day)
+ended the same way, with setup at +0.129 ns. Its ECO round put the strong
+buffer of a 722 um net halfway along it, which lay over a mosaic macro, and
+legalization took the buffer 365 um on to the far load's channel, so the
+net's ``sg13g2_buf_4`` driver kept 246 fF of wire. Commit ``36d5668``
+keeps such a buffer beside the driver, and adds the ``dont_touch`` test to
+the spare check. The stages before the ECO round are the same in both
+commits and gave a byte-identical ``build/flow/final.def``. The figures
+below are this run's, with the first run's where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -15,26 +26,26 @@ same checkout on the same database. It ran from 10:27 to 12:23 UTC on 2026-12-26
    * - from
      - to
      - step
-   * - 10:27
-     - 10:35
+   * - 13:12
+     - 13:19
      - synthesis, floorplan, grid, global placement with the spares and the scan chains
-   * - 10:35
-     - 10:41
+   * - 13:19
+     - 13:24
      - detailed placement and the clock tree
-   * - 10:41
-     - 10:56
+   * - 13:24
+     - 13:39
      - global routes and repair, the trunks' detailed route
-   * - 10:56
-     - 11:25
+   * - 13:39
+     - 14:04
      - every other net's detailed route, finishing and the flow's GDS
-   * - 11:25
-     - 11:39
+   * - 14:04
+     - 14:17
      - the sign-off's extraction of the flow's database, the ECO round and its finishing
-   * - 11:39
-     - 12:20
-     - the sign-off of level ``efov`` on ``build/eco``, beside the own checks (11:39 to 11:52)
-   * - 12:20
-     - 12:23
+   * - 14:18
+     - 14:58
+     - the sign-off of level ``efov`` on ``build/eco``, beside the own checks (14:18 to 14:30)
+   * - 14:58
+     - 15:01
      - the views
 
 Each stage's timing in the sign-off's modes (``stage_timing:`` lines of
@@ -69,7 +80,7 @@ the fast corner in ``shift``:
      - +0.238
      - +0.044
    * - ECO round's finished database
-     - +0.129
+     - +0.305 (first run +0.129)
      - +0.238
      - +0.044
 
@@ -88,10 +99,10 @@ the ECO round's database::
 
    SIGNOFF OPEN efov (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
 
-Every check passed in both modes at every corner: setup +0.129 ns at the
-slow corner, hold +0.044 ns, no pin over the slew limit (worst 0.840 ns,
+Every check passed in both modes at every corner: setup +0.261 ns at the
+slow corner (first run +0.129 ns), hold +0.044 ns, no pin over the slew limit (worst 0.840 ns,
 ``channel1_repeater_19/A``), capacitance or fanout, antenna, routing,
-grid, IR drop 0.10% (1.25 mV), DRC (2,432 s with the extra rules), LVS,
+grid, IR drop 0.10% (1.25 mV), DRC (2,443 s with the extra rules), LVS,
 equivalence, crossings, gate simulation, bench (``frame_cycles`` 30,229),
 coverage (99.8% of lines and 99.5% of branches), mutants (27 of 30 and 19
 of 20 in control logic) and the lock, and both goals were met. The
@@ -105,11 +116,11 @@ wrote the figures into ``runs/signoff.csv`` (the ``efov`` rows; the
 ``efov_eco1`` rows are release 1.3's, as that file held them).
 
 ``signoff run signoff/efov.toml --release -D run=build/eco`` ran in the
-same checkout on the same database from 12:25 to 12:39, after the
+same checkout on the same database from 15:06 to 15:22, after the
 sign-off above had written ``runs/signoff.csv`` and beside the views, with
 its own output folder::
 
-   ERROR frozen       0 of 1 items passed, 176 s
+   ERROR frozen       0 of 1 items passed, 217 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL efov (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
 
@@ -117,7 +128,7 @@ Every other check passed again, its ``record`` check against the new
 ``efov`` row among them (fault S4's cover). A release run takes no pending
 row, so the ``tool:`` row of ``[frozen]`` counts as a failure there. Its
 DRC left out the kit's extra rules, as a release run of over 10,000 cells
-does (799 s against 2,432 s for the full rules in the run above, which
+does (861 s against 2,443 s for the full rules in the run above, which
 passed them).
 
 
@@ -136,7 +147,7 @@ Every own check passed on ``build/eco``:
    * - four-state reset simulation
      - PASS, 2,983 samples, no unknown output
    * - utilization
-     - 52.5% at the floorplan, 57.0% routed, 68,991 cells
+     - 52.5% at the floorplan, 57.0% routed, 68,987 cells
    * - trunk rule
      - 100.00% of 159,617.9 um, 1,546.8 um of it pin access
    * - TopMetal2
@@ -150,7 +161,7 @@ Every own check passed on ``build/eco``:
    * - interface
      - PASS, size 2,949.600 x 1,950.480 um and 219 pins as in release 1.3's abstract
    * - spares
-     - PASS, 59 groups, 968 cells, 1.31% of the standard-cell area, worst reach 212.1 um
+     - PASS, 59 groups, 968 cells, 1.31% of the standard-cell area, worst reach 212.1 um, 860 gates and ties ``dont_touch``
 
 
 Against release 1.3
@@ -164,7 +175,7 @@ Against release 1.3
      - release 2.0
    * - setup slack, slow corner
      - +0.260 ns
-     - +0.129 ns
+     - +0.261 ns
    * - hold slack
      - +0.049 ns
      - +0.044 ns
@@ -176,10 +187,10 @@ Against release 1.3
      - 0.10% (1.25 mV)
    * - cell area, placed cells
      - 1,203,987 um2, 67,789
-     - 1,224,201 um2, 69,603 (sign-off, fill aside)
+     - 1,224,161 um2, 69,597 (sign-off, fill aside)
    * - wire length
      - 5,484,080 um
-     - 5,560,334 um
+     - 5,562,831 um
    * - synthesized cells
      - 108,011
      - 108,011
@@ -198,10 +209,33 @@ Against release 1.3
 
 The spares take 16,043 um2 of the 20,214 um2 of cell area that release
 2.0 adds, and the 358 channel diodes about 1,950 um2. The trunk is longer
-with the spare flops' leaves spread over the core. Setup is 0.13 ns lower
-than candidate R's (+0.261 ns), whose ECO round put every strong buffer
-beside its driver; in this run 19 of them stand halfway along their nets.
-The path that sets the new figure was not read.
+with the spare flops' leaves spread over the core.
+
+The worst setup path runs from ``tile_ready`` to
+``u_mosaic.skid_data[0]`` (+0.261 ns), as in candidate R. In the first
+release run it ran from ``u_mosaic.capture_pointer[7]`` to
+``u_mosaic.skid_data[58]`` through 26 repeaters (+0.129 ns). There the ECO
+round's ``eco_drive_628328`` (``sg13g2_buf_8``) stood beside the far load
+in the upper mosaic channel, and its driver ``wire26924``
+(``sg13g2_buf_4``) drove the 722 um up the east column::
+
+   2   246.0972    0.4000    0.3724    6.5939 ^ wire26924/X (sg13g2_buf_4)
+   1     5.5910    0.0474    0.3640    6.9579 ^ eco_drive_628328/X (sg13g2_buf_8)
+
+With the buffer beside the driver, the same path reads +0.300 ns on
+candidate R's database and +0.311 ns on this run's, in an OpenSTA session
+with the sign-off's slow extraction and the function-mode SDC: the three
+cells from ``wire26924`` to ``place21380`` take 0.70 to 0.71 ns, where the
+first run's took 0.88 ns. In this
+run's ECO round 14 of the 19 halfway points lay over a macro or its halo
+and kept their buffer beside the driver::
+
+   eco: 23 nets over 95% of the slew limit or over the capacitance limit, 19 get a strong driver, 5 of them halfway, 4 a stronger one; 14 halfway points over a macro kept beside the driver
+   eco: legalization dropped 1 new buffers and reverted 0 resized cells moved over 20.0 um
+
+The dropped buffer found no room within 20 um of its driver and outside
+its nets' box, so its net kept the flow's driver; the sign-off found no
+pin over the slew limit.
 
 
 Channels, stage by stage
@@ -266,13 +300,13 @@ the west column first: 1 kernel, 2 and 3 frame, 4 and 5 mosaic.
      -
      - 2
    * - ECO round
-     - 0, 5, 1, 5, 3
-     - 375.2 um
+     - 0 (first run 0, 5, 1, 5, 3, the longest 375.2 um)
+     -
      - 2
 
-The ECO round's legalization moved 14 of its new cells into the channels,
-the longest 375 um in the mosaic channels; each is on a net that reaches
-its channel's pins. The 11 foreign cells after the first clock-tree step are the taps that
+The ECO round's legalization moved no cell into a channel. In the first
+run it moved 14 of its new cells there, the halfway buffers over the
+mosaic macros among them. The 11 foreign cells after the first clock-tree step are the taps that
 ``flow/cts.tcl`` sets at the centroid of a channel's flops, whose nets
 then carry all those flops, more than the count reads. Once the tree
 builder has put leaf buffers under them they count as the channel's own.
@@ -356,7 +390,10 @@ Not run or open
   (:doc:`release-2.0-layout`).
 - The trial metal-only change on a copy of this database, which the review
   names for fault S3, was not run.
-- The release run repeats candidate R's stages before the ECO round with
-  the same result (byte-identical ``build/flow/final.def``), since the
-  commit changed only the ECO round; it was built again from an empty
-  folder all the same.
+- The release run repeats the stages of candidate R and of the first
+  release run before the ECO round with the same result (byte-identical
+  ``build/flow/final.def``), since the commits changed only the ECO round
+  and the own checks; it was built again from an empty folder all the
+  same.
+- ``[frozen]`` was tried again with signoff 1.6d, on the first release
+  run's database and in this run, and stopped the same way.

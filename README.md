@@ -20,7 +20,7 @@ Release 2.0 is the tape-out base. It builds the block once more from one
 RTL, release 1.3's function (release 1.2's RTL with ECO 1's interrupt
 enable and fit-failure interrupt folded in), so that the database of record
 needs no patch, and it carries spare cells so that a change after tape-out
-can be made in the metal layers alone. It is commit `f156581`. Its record
+can be made in the metal layers alone. It is commit `36d5668`. Its record
 is one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of that commit beside the locked limits, with eight threads and a
 build that began empty, then `signoff run signoff/efov.toml --release` on
@@ -42,6 +42,12 @@ above.
 Release 2.0 therefore meets every target of the requirements, but it is
 **not signed off**: only `SIGNOFF PASS` counts, and the open `[frozen]`
 row keeps the verdict at `SIGNOFF OPEN`.
+
+A first release run at commit `f156581` ended the same way with setup at
++0.129 ns, where an ECO buffer meant for the middle of a long net over a
+mosaic macro was legalized at its far end. Commit `36d5668` keeps such a
+buffer beside its driver and adds the `dont_touch` test to the spare
+check; its stages before the ECO round gave the same flow database.
 
 ### What changed for the chip
 
@@ -77,7 +83,9 @@ the integration notes give release 2.0's figures.
 - Every legalization counts, per pin channel, the cells by kind, the cells
   that it moved in and the foreign cells.
 - The ECO round on the sign-off's extraction gives a net over 600 um to
-  its farthest load its strong buffer halfway there, and moves a spare
+  its farthest load its strong buffer halfway there, unless that point
+  lies over a macro or its halo, where the buffer stays beside the
+  driver, and moves a spare
   flop clocked later than the skew limit allows onto the nearest leaf net
   with room that is clocked early enough.
 - `signoff/efov.toml` holds release 1.3's ports, pin order, pins and
@@ -95,8 +103,10 @@ Closed:
   the model in the top-level bench (10 runs, `frame_cycles` 30,229;
   mutants 27 of 30 over all modules and 19 of 20 in control logic; coverage 99.8% of lines and 99.5% of branches);
 - spare cells: 54 islands and five channel groups, 968 cells, within reach
-  and area, tied, in no chain, kept by every stage, with their map as a
-  hand-off view (own spare check);
+  and area, tied, in no chain, kept by every stage (gates and ties
+  `dont_touch`), with their map as a hand-off view (own spare check);
+- the tests of the four mutants that the block's testbench does not show
+  (see Open for the sign-off's count);
 - release 1.3's interface: die, core, ports, pin order and pin shapes, by
   the own interface check;
 - the route stage antenna-clean by the router's check (weakness 2);
@@ -104,7 +114,7 @@ Closed:
   prints setup and hold in `func` and `shift` at the slow and fast corners
   (weakness 3);
 - every check of the sign-off but `[frozen]`, in both modes at every
-  corner (setup +0.129 ns, hold +0.044 ns, DRC, LVS, antenna, IR drop,
+  corner (setup +0.261 ns, hold +0.044 ns, DRC, LVS, antenna, IR drop,
   electrical), and both goals;
 - every own check on the final database: clock insertion, skew and slew
   at every corner and mode, the trunk rule, scan chains and scan flush,
@@ -123,7 +133,9 @@ Open:
   the abstract's size and every pin's direction, layer and rectangles with
   release 1.3's abstract, and passed (219 pins). With that row open, the
   sign-off's verdict is `SIGNOFF OPEN` and `--release` cannot pass, so
-  release 2.0 is **not signed off** by the command.
+  release 2.0 is **not signed off** by the command. The check was tried
+  again with signoff 1.6d, on the first release run's database and in the
+  release run, and stopped the same way.
 - Placement over the macro columns (weakness 1) stays. The placer leaves
   607 free cells in the macro columns, and legalization at placement moves
   404 cells into the pin channels, the longest 365 um, although each of
@@ -131,8 +143,13 @@ Open:
   channels reach none of their channel's pins. Moving the leftovers beside
   the columns before legalization, by nearness and by their pins, crowded
   the channel mouths and cost slew and hold at the route stage, and a
-  placer region placed the whole netlist again with 13% more wire; none
-  was kept ([runs/release-2.0-layout.rst](runs/release-2.0-layout.rst)).
+  placer region placed the whole netlist again with 13% more wire. A
+  lower overflow target for the placer (0.05) left 127 cells there for 9%
+  more wire and three foreign cells in the channels, and 0.02 diverged.
+  None was kept ([runs/release-2.0-layout.rst](runs/release-2.0-layout.rst)).
+  Of the 434 logic cells and buffers among the 607, 97 stand over a macro
+  and 320 inside the pin channels, beside the channel cells that they
+  connect.
 - The flow times `scan_en` as data at the core clock, a path that neither
   mode times, because cutting it left the enable tree to slew repair alone
   (56 pins over the slew limit on the global routes).
@@ -147,24 +164,34 @@ Open:
 - The trial metal-only change that uses a spare gate, driver and flop with
   antenna repair by jumpers alone, the review's cover for fault S3, is the
   next release's and was not run.
-- The spare check does not check which spares are `dont_touch`, and its
-  trace of the core reset follows the synchronizer's flops through buffers
+- The spare check's trace of the core reset follows the synchronizer's flops through buffers
   and the bypass multiplexer only, so another netlist shape makes it fail
   rather than pass.
-- Four mutants that no port shows survive the draw, as in release 1.3: a
-  warp-start guard that no input sequence reaches (`efov_warp`), a clamp
-  whose result the base clamp after it masks (`efov_warp_rows`), and the
-  search and mosaic clock-gate enables held open (`efov_ctrl`), which change
-  only power. The sign-off's mutant bars pass with them.
+- The sign-off's mutant draw still reports four survivors, since it runs
+  the block's own testbench, whose ports do not show them. Unit tests
+  catch three (`make unit-mutants`, in CI): the warp unit's start guard
+  (`efov_warp`, a start in the last cycle of a frame, a rule of the unit
+  rather than of the specification, since the sequencer never starts a
+  busy warp), and the search and mosaic unit gates held open
+  (`efov_ctrl`, seen in the top unit testbench's gate monitor). The
+  fourth, a clamp in `efov_warp_rows`, is proved equivalent by
+  k-induction where the warp unit reads its rows, under the coefficient
+  range that the angle limit gives. The sign-off's mutant bars pass with
+  all four.
 - The spare check repeats six lines of the flow's channel search, so that
   it reads the layout without the flow's code.
+- The ECO round dropped one of its 19 new strong buffers in the release
+  run, since legalization found it no room within 20 um of its driver. Its
+  net kept the flow's driver and passed the slew limit at sign-off. Of the
+  19 nets over 600 um, 14 have their halfway point over a macro, so their
+  buffers stand beside the driver.
 
 ## Targets
 
 | target | limit | release 2.0 | release 1.3 | from |
 | --- | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000 | 30,229, worst frame of the workload | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.129 ns | +0.260 ns | sign-off |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.261 ns | +0.260 ns | sign-off |
 | hold, slow and fast | slack >= 0 | +0.044 ns | +0.049 ns | sign-off |
 | transitions, data | 0.9 ns | no pin over at any corner or mode (worst 0.840 ns) | none over (worst 0.853 ns) | sign-off |
 | transitions, clock | 0.4 ns | 0.183 ns worst tree pin at the slow corner | 0.183 ns | own clock-tree check |
@@ -173,7 +200,7 @@ Open:
 | idle power | <= 15% of busy | 9.1% (4.13 against 45.35 mW) | 8.7% | own idle-power check |
 | static IR drop | <= 2% a rail | 0.10% (1.25 mV) | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
 | utilization | 52% at the floorplan | 52.5% at the floorplan, 57.0% routed | 52.4%, 56.7% | own utilization check |
-| cells | about 61,000 placed (planned) | 68,991 placed, 108,011 synthesized with buffers | 67,789, 108,011 | own utilization check, sign-off size |
+| cells | about 61,000 placed (planned) | 68,987 placed, 108,011 synthesized with buffers | 67,789, 108,011 | own utilization check, sign-off size |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | the same | sign-off goals |
 | pins and outline (plan) | release 1.3's | 219 pins and the size as in release 1.3's abstract | | own interface check; sign-off `[frozen]` open (tool) |
@@ -213,7 +240,8 @@ Python 3 with NumPy, GNU make and git, and the IHP SG13G2 kit in
 | command | does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
+| `make ci` | lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
+| `make unit-mutants` | the warp and top unit testbenches on the mutants that the block's ports do not show, and the equivalence proof of the warp row clamp's mutant |
 | `make place` | synthesis through detailed placement |
 | `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, then the sign-off of level `efov` on `build/eco` beside the project's own checks, then the hand-off views (`SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv`) |
 | `make checks CHECK_RUN=DIR` | the project's own checks on a finished run |
@@ -255,7 +283,7 @@ make signoff
 
 | release | commit | levels | record |
 | --- | --- | --- | --- |
-| 2.0 | `f156581` | `efov` | [runs/release-2.0.rst](runs/release-2.0.rst) |
+| 2.0 | `36d5668` | `efov` | [runs/release-2.0.rst](runs/release-2.0.rst) |
 | 1.3 | `8ce0802` | `efov` (release 1.2's database) and `efov_eco1` | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `28229c6` | `efov` | [runs/release-1.2.rst](runs/release-1.2.rst) |
 
