@@ -207,7 +207,7 @@ Against release 1.3
      - 56.7%
      - 57.0%
 
-The spares take 16,043 um2 of the 20,214 um2 of cell area that release
+The spares take 16,043 um2 of the 20,174 um2 of cell area that release
 2.0 adds, and the 358 channel diodes about 1,950 um2. The trunk is longer
 with the spare flops' leaves spread over the core.
 
