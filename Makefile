@@ -118,15 +118,16 @@ model:
 
 include flow/back.mk
 
-# Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
-# sign-off of level efov on the ECO's database beside the project's own checks, then the hand-off views.
-# SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database instead. SIGNOFF_ARGS=--record also writes the
-# figures into runs/signoff.csv.
+# Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, the comparison
+# with the taped-out base's digest, then the whole sign-off of level efov on the ECO's database beside the
+# project's own checks, then the hand-off views. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database
+# instead, without the comparison. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
+	$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory check-base)
 	status=0; \
 	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \
 	  release=$$!; \
@@ -139,3 +140,4 @@ signoff: $(SIGNOFF_RUN)/final.odb
 include flow/views.mk
 include flow/spares.mk
 include flow/frozen.mk
+include flow/base.mk

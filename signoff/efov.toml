@@ -106,8 +106,8 @@ module = "efov_reset_sync"
 text = ["assign rst_n_out = test_mode ? rst_n : stage2;"]
 reason = "test_mode is 1 only in scan test, where the scan shift simulation on the netlist covers the bypass. The functional testbench holds it at 0 as the func mode requires."
 
-# the chip's floorplan holds release 1.3's outline and pins
+# the chip's floorplan holds release 1.3's outline, pins and macros
 [frozen]
 start = "signoff/efov_release13.def"
 keep = ["ports", "pin_order", "pins", "outline"]
-reason = "Release 2.0 is laid out anew from release 1.3's function and keeps release 1.3's die, core, ports, pin order and pin shapes, so the chip floorplan is unchanged."
+reason = "Release 2.0 is laid out anew from release 1.3's function and keeps release 1.3's die, core, ports, pin order and pin shapes, so the chip floorplan is unchanged. The start is release 1.3's floorplan: die, core rows, pins, supply pins and the ten SRAM macros in their places, without standard cells or wiring."
