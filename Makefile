@@ -141,3 +141,4 @@ include flow/views.mk
 include flow/spares.mk
 include flow/frozen.mk
 include flow/base.mk
+include flow/eco2_src.mk

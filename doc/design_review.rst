@@ -216,3 +216,43 @@ records. The runs named below are those of the release 2.0 run
      - medium
      - An old release signs off beside the files locked for that release, which are that commit's own copies; ``scripts/build/release_lock.sh`` writes them from the commit.
      - the README's rebuild note, tried on the ``lock`` item at commits ``8ce0802`` (levels ``efov`` and ``efov_eco1``) and ``28229c6`` (level ``efov``): passing beside each commit's own lock, failing beside the present one
+
+ECO 2 review
+------------
+
+ECO 2 adds the input-error interrupt to release 2.0 as a change in the
+metal and via layers alone (:doc:`specification`, Release 2.1). The plan
+for it, and the start of release 2.0's ``[frozen]`` check, were reviewed
+against the requirements, the released register block and bridge, the
+spare and ECO scripts and release 2.0's record. The start (release 1.3's
+die, rows, pins, supply pins and ten macros) was found sound by reading
+and shown by ``signoff run --only frozen`` before it was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The read-data cut at ``core_rdata[3]``'s D pin lies behind the bridge's qualification. The kit has no enable flop, so the load-on-access and zero-on-write logic is gates in front of that pin. A spare gate selected by the address alone returns bit 3 on a write to ``IRQ_STATUS``, and after a read of 0x0C the held address keeps reloading ``core_rdata[3]`` every cycle, so an input error during the acknowledge changes it under the ``reg_clk`` capture.
+     - serious
+     - The new term is ORed into bit 3 of ``u_regs``' read data ahead of the bridge, whose qualification stays. The decode is counted against the island stock.
+     - the sign-off's ``equiv`` and ``crossings`` on the mapped netlist before routing, and on the final netlist; the patched testbench's read back after a write of 0x8 to ``IRQ_STATUS`` with bit 3 set, and its input error during a read's acknowledge
+   * - The own scan-chain check skips every spare, so a used spare flop stitched into a chain breaks the walk (wrong chain end, flops on no chain, a chain two short handed to the scan flush). The own spare check fails the same database where used inputs left their ties, used outputs are loaded, a used flop's scan data comes from a register, and ``dont_touch`` was cleared to reconnect.
+     - serious
+     - The mapping script writes the used spares with their roles. Both checks read the list, treat a used flop as a chain flop, check a used gate against the mapping and every other spare as before.
+     - both checks on the trial database, passing with the list and failing without it; the scan flush with the chain two flops longer
+   * - Holding only the trunks, as the flow's held-net method does, lets the router move neighbours, which a metal-only change has no cell to repair, and holding leaf nets the same way stalled the route at 48 markers.
+     - serious
+     - Every unchanged net is held as special wiring in a scratch session from the DEF, the changed nets are routed, and their wiring is spliced into the patched database. The stage fails if any other net's wiring differs.
+     - the trial's comparison of every net's wiring with release 2.0's, zero router markers, and the sign-off's DRC on the spliced result
+   * - A new flop's clock leaf chosen by distance can break skew or hold. Release 2.0 clocks its registers from 1.938 to 2.463 ns at the slow corner, so a new sink has about 75 ps before the skew limit, and a late leaf, a 250 um branch (about 50 ps) and the extra load on the leaf's sinks can break skew or the +0.044 ns hold, with no cell to recover it.
+     - medium
+     - The leaf is chosen by its extracted arrival at every corner with a margin, and every sink on it is timed again.
+     - the own clock-tree check and the sign-off's timing on the trial database at every corner and mode
+   * - Nothing ties the ECO's start to the taped-out base. ``[frozen]`` and the mask comparison use release 2.0 as ``make signoff`` rebuilds it, and a rebuild with another tool version or thread count can move a repair buffer, so ``base_layers`` would pass against a database that the silicon does not match.
+     - serious
+     - Release 2.0's release run commits a digest of each GDS layer and of the placed components (``scripts/checks/base_digest.py``). ``make signoff`` fails when the rebuild differs from it, the ECO stage stops unless its start matches, and the mask comparison is made against that base.
+     - the digest check on the rebuild in the release run (``runs/release-2.0.rst``), and a scratch copy with one filler moved that fails it (``runs/own_checks.rst``, Release 2.0 start and base digest)

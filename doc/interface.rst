@@ -5,10 +5,13 @@ This document gives what is seen at the ports and registers of ``efov``,
 fully enough to verify the block from outside. The function behind it is in
 :doc:`specification`.
 
-The document covers releases 1.2 and 1.3. Release 1.3 adds the interrupt
-enable register ``IRQ_ENABLE`` and a third interrupt cause, bit 2 of
-``IRQ_STATUS``, and is otherwise the same. Both are marked as release 1.3
-where they appear.
+The document covers releases 1.2 to 2.1, which differ only in the
+interrupt. Release 1.3 adds the interrupt enable register ``IRQ_ENABLE``
+and a third interrupt cause, bit 2 of ``IRQ_STATUS``. Release 2.0 has the
+function of release 1.3. Release 2.1 adds a fourth cause, the input error,
+in bit 3 of ``IRQ_STATUS`` with its enable in bit 3 of ``IRQ_ENABLE``.
+Each of these is marked with the release that adds it, and every later
+release keeps it.
 
 Ports
 -----
@@ -215,9 +218,9 @@ Interrupt
 ---------
 
 ``IRQ_STATUS`` holds one bit for each interrupt cause. A bit is set by its
-event and cleared by writing 1 to it. A set and a clear of the same bit in
-the same cycle leave it set. A bit that is left set stays set across later
-frames, and frames go on.
+event and cleared by writing 1 to it. The outcome of a set and a clear in
+the same cycle is given under Requests that meet. A bit that is left set
+stays set across later frames, and frames go on.
 
 .. list-table::
    :header-rows: 1
@@ -225,35 +228,49 @@ frames, and frames go on.
    * - bit
      - cause
      - set in the cycle in which
-     - releases
+     - added in release
    * - 0
      - ``frame_done``
      - a frame is done
-     - 1.2 and 1.3
+     - 1.2
    * - 1
      - ``flush_done``
      - a flush ends
-     - 1.2 and 1.3
+     - 1.2
    * - 2
      - ``fit_failed``
      - the fit writes ``FIT_STATUS`` with ``failed`` at 1, if ``IRQ_ENABLE`` bit 2 is 1 in that cycle
      - 1.3
+   * - 3
+     - ``input_error``
+     - the input unit reports an input error, which also sets ``STATUS.input_error``, if ``IRQ_ENABLE`` bit 3 is 1 in that cycle
+     - 2.1
 
 In release 1.2, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1.
 
-In release 1.3, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
-with the same bit of ``IRQ_ENABLE``. ``irq`` is loaded on the same ``clk``
-edge as both registers and from their new values, so a status change and
-an ``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the next
-cycle. Bits 0 and 1 are set whatever their enables, so a bit that was set
-while its enable was 0 raises ``irq`` once the enable is written to 1.
-Bit 2 is never set while its enable is 0, and a failed fit is then seen
-only in ``FIT_STATUS``. A first frame (``FIT_STATUS.skipped``) never sets
-bit 2.
+From release 1.3 on, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1
+together with the same bit of ``IRQ_ENABLE``, over bits 2:0 in releases
+1.3 and 2.0 and over bits 3:0 in release 2.1. ``irq`` is loaded on the
+same ``clk`` edge as both registers and from their new values, so a status
+change and an ``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the
+next cycle. Bits 0 and 1 are set whatever their enables, so a bit that was
+set while its enable was 0 raises ``irq`` once the enable is written to 1.
+Bits 2 and 3 are never set while their enables are 0. A failed fit is then
+seen only in ``FIT_STATUS`` and an input error only in ``STATUS``. A first
+frame (``FIT_STATUS.skipped``) never sets bit 2. Every input error sets
+``STATUS.input_error``, whatever ``IRQ_ENABLE`` holds.
 
-``IRQ_ENABLE`` resets to 0x3, which leaves bit 2 at 0 and makes ``irq`` the
-OR of ``IRQ_STATUS``. Software that never writes ``IRQ_ENABLE`` therefore
-sees exactly the registers and ``irq`` of release 1.2.
+The input unit reports an input error in the cycle after the ``clk`` edge
+that accepts the beat in error, and ``STATUS.input_error``, bit 3 and
+``irq`` change on the next edge. The beat in error is the ``in_eol`` beat
+of a short line, the 32nd beat of a long line, each beat dropped for a
+missing start, and the ``in_sof`` beat of a repeated start.
+
+``IRQ_ENABLE`` resets to 0x3, which leaves bits 2 and 3 at 0 and makes
+``irq`` the OR of ``IRQ_STATUS``. Software that never writes ``IRQ_ENABLE``
+therefore sees exactly the registers and ``irq`` of release 1.2, and
+software that never writes 1 to ``IRQ_ENABLE`` bit 3 sees exactly those of
+release 2.0.
 
 Register port
 -------------
@@ -370,7 +387,7 @@ Registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed`` (release 1.3)
+     - bit 0 ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed`` (release 1.3); bit 3 ``input_error`` (release 2.1)
    * - 0x10
      - ``SEARCH_RANGE``
      - RW
@@ -450,10 +467,12 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0x3
-     - release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``
+     - release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``; bit 3 ``input_error`` (release 2.1)
 
 Fields that are not listed read 0. Release 1.2 has no register at 0x4C,
-so a read of it returns 0, and its ``IRQ_STATUS`` bit 2 reads 0.
+so a read of it returns 0, and its ``IRQ_STATUS`` bit 2 reads 0. Before
+release 2.1, bit 3 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` reads 0 and a
+write to it does nothing.
 ``CTRL`` reads give the commands that
 are held and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
 next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
@@ -491,10 +510,10 @@ register or resource is fixed as follows.
      - performed; the frame uses the new value
    * - a write of ``IRQ_ENABLE`` while busy (release 1.3)
      - performed, since it is not a frame setting
-   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, bit 2 (release 1.3) included
+   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, bits 2 (release 1.3) and 3 (release 2.1) included
      - the bit stays 1
    * - a write of ``IRQ_ENABLE`` in the cycle in which an ``IRQ_STATUS`` bit is set (release 1.3)
-     - both are performed. Bit 2 is set only if ``IRQ_ENABLE`` bit 2 was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
+     - both are performed. Bit 2, and bit 3 in release 2.1, is set only if its ``IRQ_ENABLE`` bit was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
    * - ``CTRL.flush`` or ``CTRL.start`` while busy
      - held, and carried out when the sequencer next waits
    * - a held flush, a held start and ``in_valid`` at once in the wait state

@@ -15,9 +15,9 @@ SRAM macros, a 100 MHz core clock ``clk`` and a 50 MHz register clock
 document (:doc:`interface`). This document fixes the function bit by bit,
 so that the reference model in ``model/`` and the RTL give identical
 results, and derives the sizes, budgets and floorplan. It holds for
-releases 1.2 and 1.3, which differ only in the interrupt (see Registers and
-interrupt). Release 1.3 is built as an ECO on release 1.2's layout (see
-Release 1.3).
+releases 1.2 to 2.1, which differ only in the interrupt (see Registers and
+interrupt). Release 1.3 is built as an ECO on release 1.2's layout, and
+release 2.0 has release 1.3's function (see Releases).
 
 Coordinates and numbers
 -----------------------
@@ -235,6 +235,8 @@ frame word, under the bit mask.
 A frame is complete when its 128th line ends, that is, on the beat with
 ``in_eol`` that ends line 127 or on the 32nd beat of line 127, whichever
 comes first. Errors are handled as follows, and each sets ``STATUS.input_error``.
+In release 2.1 each also sets ``IRQ_STATUS.input_error`` while it is
+enabled (see Registers and interrupt).
 
 .. list-table::
    :header-rows: 1
@@ -561,15 +563,17 @@ waits.
 
 ``IRQ_STATUS`` collects the interrupt causes. The done step sets
 ``frame_done`` and the end of a flush sets ``flush_done``. Each bit stays
-set until a write of 1 clears it, and a set wins over a clear in the same
-cycle. ``irq`` is a ``clk`` register loaded on the same edge as
-``IRQ_STATUS``.
+set until a write of 1 clears it. ``irq`` is a ``clk`` register loaded on
+the same edge as ``IRQ_STATUS``. Where a write and an event meet in one
+cycle, the outcome is given in :doc:`interface` (Requests that meet).
 
 Release 1.3 adds the register ``IRQ_ENABLE`` at 0x4C, three bits with
 reset value 0x3, and the cause ``fit_failed`` in bit 2 of ``IRQ_STATUS``.
-At every ``clk`` edge ``irq`` is loaded from the values that
-``IRQ_STATUS`` and ``IRQ_ENABLE`` (``status`` and ``enable``) take at the
-same edge, so a write or an event shows at ``irq`` in the next cycle.
+Release 2.1 widens both registers to four bits with the cause
+``input_error`` in bit 3, and ``IRQ_ENABLE`` still resets to 0x3. At every
+``clk`` edge ``irq`` is loaded from the values that ``IRQ_STATUS`` and
+``IRQ_ENABLE`` (``status`` and ``enable``) take at the same edge, so a
+write or an event shows at ``irq`` in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -578,21 +582,28 @@ same edge, so a write or an event shows at ``irq`` in the next cycle.
      - ``irq``
    * - 1.2
      - OR of the bits of ``status``
-   * - 1.3
-     - OR of the bits of ``status AND enable``
+   * - 1.3 and 2.0
+     - OR of bits 2:0 of ``status AND enable``
+   * - 2.1
+     - OR of bits 3:0 of ``status AND enable``
 
 The fit sets ``fit_failed`` in the cycle in which it writes ``FIT_STATUS``
 with ``failed`` at 1, and only if ``IRQ_ENABLE`` bit 2 is 1 in that cycle.
-A write of ``IRQ_ENABLE`` in the same cycle does not change that outcome.
-A first frame writes ``skipped`` and never sets the bit. ``frame_done`` and
-``flush_done`` are set as in release 1.2, whatever their enables.
-``IRQ_ENABLE`` is not a frame setting, so a write to it is performed while
-busy. ``rst_n`` sets it to 0x3, and ``reg_rst_n`` alone leaves it.
+A first frame writes ``skipped`` and never sets the bit. In release 2.1 the
+input unit sets ``input_error`` in the cycle in which it reports an input
+error of any of the four cases under Input and kernel capture, the same
+event that sets ``STATUS.input_error``, and only if ``IRQ_ENABLE`` bit 3 is
+1 in that cycle. ``STATUS.input_error`` is set whatever the enable.
+``frame_done`` and ``flush_done`` are set as in release 1.2, whatever their
+enables. ``IRQ_ENABLE`` is not a frame setting, so a write to it is
+performed while busy. ``rst_n`` sets it to 0x3, and ``reg_rst_n`` alone
+leaves it.
 
-At the reset value bit 2 is never set, and ``irq`` is the OR of
+At the reset value bits 2 and 3 are never set, and ``irq`` is the OR of
 ``IRQ_STATUS``, so software that does not write ``IRQ_ENABLE`` sees the
-registers and ``irq`` of release 1.2. In release 1.2 address 0x4C holds no
-register and reads 0.
+registers and ``irq`` of release 1.2. Software that never writes 1 to
+``IRQ_ENABLE`` bit 3 sees those of release 2.0. In release 1.2 address 0x4C
+holds no register and reads 0.
 
 Clocks, resets and modes
 ------------------------

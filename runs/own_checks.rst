@@ -414,3 +414,48 @@ failure is an induction that does not close, not a counterexample trace.
 The warp mutant's test is a rule of the unit (a start while a frame runs
 is ignored, also in its last cycle); the sequencer never starts a busy
 warp, so no port of the block shows it.
+
+Release 2.0 start and base digest
+---------------------------------
+
+The ``[frozen]`` start of level ``efov`` is written by
+``scripts/signoff/frozen_start.tcl`` from release 1.3's final database
+(``build/eco1/final.odb`` of ``make signoff`` at ``8ce0802``). The script
+reads the DEF back and compares its die, rows, pins and macros with the
+source. On the start as written it printed::
+
+   frozen_start: PASS 219 pins, 510 rows, 10 macros, die 2949600 x 1950480 in signoff/efov_release13.def
+
+A copy with ``u_frame_store.u_bank2.u_macro`` moved up by 0.42 um was
+given to the same read-back (``make frozen-verify
+FROZEN_SOURCE=... FROZEN_VERIFY=build/frozen-bad/moved_macro.def``), which
+exited 1::
+
+   frozen_start: FAIL macros differ, 1 of the source's 10 missing and 1 added (first missing: u_frame_store.u_bank2.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist 49920 702440 R0 FIRM) (first added: u_frame_store.u_bank2.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist 49920 702860 R0 FIRM)
+
+``signoff run signoff/efov.toml --only frozen -D run=build/eco`` on the
+database of the ``36d5668`` release run, with this start, gave
+``PASS frozen 4 of 4 items passed, 34 s``.
+
+The base digest (``signoff/efov_release20.digest``) was written by ``make
+base-digest`` from the same database: 34 GDS layers and 264,449 placed
+components, fillers included, in 2,683 bins of one row by 184.35 um.
+``make check-base`` passed on that database and on a copy of its GDS
+written again by KLayout with every cell under another index
+(``base_digest: PASS 34 layers and 264449 components``). On a scratch copy
+with the filler ``FILLER_509_3209`` moved by one site in both the database
+and the GDS it exited 1, naming the filler's nine layers and its bin, and
+with the base's own component list on the machine
+(``BASE_COMPONENTS=...``) the filler itself::
+
+   base_digest: layer 1/0 differs: 265684 7bf1dd6073318705 in the base, 265684 50f54d3471c02c32 here
+   ...
+   base_digest: components differ at y 1939.14 to 1942.92 um, x 1474.80 to 1659.15 um: 48 de731fe3b4d3aa4a in the base, 48 da3f44f14e2febdb here
+   base_digest: component FILLER_509_3209: FILLER_509_3209 sg13g2_fill_1 1590240 1939140 MX PLACED in the base, FILLER_509_3209 sg13g2_fill_1 1590720 1939140 MX PLACED here
+   base_digest: FAIL 9 layers and 1 component bins differ from signoff/efov_release20.digest
+
+The nine layers are those of ``sg13g2_fill_1`` (Activ, GatPoly, Cont,
+Metal1 with its pin and text layers, NWell, pSD and the cell outline).
+The committed digest holds bins rather than every component, so a clean
+checkout without the base's own list names the bin and the components that
+stand in it, not the one that moved.
