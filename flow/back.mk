@@ -117,7 +117,7 @@ $(CHECK_OUT)/cells.v: | $(CHECK_OUT)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
 
 check-scan-flush: $(CHECK_OUT)/cells.v
-	FLOW_OUT=$(CHECK_RUN) CHECK_STAGE=final CHECK_OUT=$(CHECK_OUT) $(OPENROAD) -exit -no_init scripts/checks/scan_chains.tcl \
+	FLOW_OUT=$(CHECK_RUN) CHECK_STAGE=final CHECK_OUT=$(CHECK_OUT) SPARE_USED=$(SPARE_USED) $(OPENROAD) -exit -no_init scripts/checks/scan_chains.tcl \
 	  > $(CHECK_OUT)/scan_chains.log 2>&1; status=$$?; grep '^scan_chains:' $(CHECK_OUT)/scan_chains.log || tail -5 $(CHECK_OUT)/scan_chains.log; \
 	  [ $$status -eq 0 ] && grep -q '^scan_chains: PASS' $(CHECK_OUT)/scan_chains.log
 	$(VERILATOR_BUILD) --top-module scan_flush_tb -Mdir $(CHECK_OUT)/scan_flush -o scan_flush \

@@ -5,7 +5,7 @@ SPARE_REFERENCE ?= $(FLOW_OUT)/global.odb
 # spares of the run in CHECK_RUN against the global placement in which they were placed
 check-spares:
 	@mkdir -p $(CHECK_OUT)
-	FLOW_OUT=$(CHECK_RUN) CHECK_OUT=$(CHECK_OUT) SPARE_REFERENCE=$(SPARE_REFERENCE) $(OPENROAD) -exit -no_init scripts/checks/spares.tcl \
+	FLOW_OUT=$(CHECK_RUN) CHECK_OUT=$(CHECK_OUT) SPARE_REFERENCE=$(SPARE_REFERENCE) SPARE_USED=$(SPARE_USED) $(OPENROAD) -exit -no_init scripts/checks/spares.tcl \
 	  > $(CHECK_OUT)/spares.log 2>&1; status=$$?; grep '^spares:' $(CHECK_OUT)/spares.log || tail -5 $(CHECK_OUT)/spares.log; \
 	  [ $$status -eq 0 ] && grep -q '^spares: PASS$$' $(CHECK_OUT)/spares.log
 

@@ -1,5 +1,15 @@
 set out $::env(FLOW_OUT)
 set chain_count 8
+
+# used spares, from the list that the spare mapping writes
+source [file join [file dirname [info script]] used_spares.tcl]
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used_registers {}
+dict for {name entry} [read_used_spares $used_path scan_chains] {
+  lassign $entry cell role pin_nets
+  if {[string match "register *" $role]} { dict set used_registers $name $pin_nets }
+}
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db $out/$::env(CHECK_STAGE).odb
@@ -49,11 +59,13 @@ proc describe {source} {
 }
 
 # Every flop is a scan flop and takes its scan data from a port or from another flop's Q. Spare
-# flops are exempted by name because they stand in no chain. The spare check holds their scan pins.
+# flops are exempted by name because they stand in no chain, unless the list names them as used
+# registers. The spare check holds the scan pins of the others.
 set spare_flops spare_*
 set successor {}
 set scan_flops {}
 set exempted 0
+set exempted_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL"} {
@@ -62,8 +74,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[string match $spare_flops [$inst getName]]} {
+  if {[string match $spare_flops [$inst getName]] && ![dict exists $used_registers [$inst getName]]} {
     incr exempted
+    lappend exempted_flops $inst
     continue
   }
   lappend scan_flops $inst
@@ -93,6 +106,46 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan_chains: $gates clock gates, [llength $scan_flops] scan flops, $exempted spare flops exempted by name"
+
+# used spare flops: each a spare scan flop, wired as the list gives it
+if {$used_path ne ""} {
+  puts "scan_chains: [dict size $used_registers] used spare flops from $used_path chained like any other flop"
+}
+dict for {name pin_nets} $used_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    miss "$name is listed as a used register but is no scan flop of the database"
+    continue
+  }
+  set present {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    lappend present $pin
+    set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+    if {![dict exists $pin_nets $pin]} {
+      miss "$name/$pin is on $net, which the list leaves out"
+    } elseif {[dict get $pin_nets $pin] ne $net} {
+      miss "$name/$pin is on $net, the list gives [dict get $pin_nets $pin]"
+    }
+  }
+  foreach pin [dict keys $pin_nets] {
+    if {$pin ni $present} { miss "$name has no pin $pin of the list" }
+  }
+}
+
+# every other spare flop on no chain: scan data from neither a flop nor a port, output into no scan input
+foreach inst $exempted_flops {
+  set name [$inst getName]
+  set source [source_of [pin_net $inst SCD]]
+  if {[string match scan_in* $source] ||
+      ([string match *odb* $source] && [[[$source getInst] getMaster] isSequential])} {
+    miss "$name takes its scan data from [describe $source] but is not a used register in the list"
+  }
+  if {[dict exists $successor $name]} {
+    miss "$name feeds the scan input of [dict get $successor $name] but is not a used register in the list"
+  }
+}
 
 # each chain from its scan_in to its scan_out, which reads the last flop through a gate on test_mode
 set lengths {}

@@ -15,6 +15,12 @@ foreach path [list $run/final.odb $reference_path] {
 }
 file mkdir $check_out
 
+# Used spares, from the list that the spare mapping writes (name,cell,role,pins). A listed spare must be
+# wired exactly as the list gives it, and every other spare is held to the rules of an unused one.
+source [file join [file dirname [info script]] used_spares.tcl]
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used [read_used_spares $used_path spares]
+
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db $run/final.odb
 set block [ord::get_db_block]
@@ -52,6 +58,10 @@ proc signal_pins {inst direction} {
     lappend pins $iterm
   }
   return $pins
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
 }
 
 proc driver {net} {
@@ -193,6 +203,27 @@ foreach channel $channels {
 }
 puts "spares: [dict size $groups] groups ([llength $islands] logic islands, [llength $channel_groups] channel groups),\
 [dict size $spare_names] cells"
+
+# used spares: a spare of the database, of the listed cell, in a role that its cell can take
+dict for {name entry} $used {
+  lassign $entry cell role
+  if {![dict exists $spare_names $name]} {
+    miss list "$name of the list is no spare of the database"
+    dict unset used $name
+    continue
+  }
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {$master ne $cell} { miss list "$name is a $master, the list gives $cell" }
+  set flop [string match sg13g2_sdf* $master]
+  switch -glob -- $role {
+    register* { set fits $flop }
+    hold { set fits [string match sg13g2_dlygate* $master] }
+    repeater { set fits [expr {[cell_kind $inst] in {buffer inverter}}] }
+    default { set fits [expr {!$flop && ![string match sg13g2_tie* $master]}] }
+  }
+  if {!$fits} { miss list "$name ($master) cannot serve as [lindex [split $role] 0]" }
+}
 set holders [lmap {name group} $channel_holder { string cat "$group below $name" }]
 puts "spares: channel groups [expr {[llength $holders] ? [join $holders {, }] : {none}}]"
 
@@ -291,6 +322,7 @@ proc data_source {net} {
 
 # connections: inputs on the group's own ties, the flop clock on a clk leaf, outputs open
 set flop_count 0
+set used_flops {}
 foreach name [lsort [dict keys $spare_names]] {
   set inst [$block findInst $name]
   set group [dict get $spare_names $name]
@@ -313,6 +345,47 @@ foreach name [lsort [dict keys $spare_names]] {
   }
   set flop [string match sg13g2_sdf* $master]
   if {$flop} { incr flop_count }
+
+  # a used spare: every signal pin on the net of the list, its output loaded, and a flop in a chain
+  if {[dict exists $used $name]} {
+    set pin_nets [lindex [dict get $used $name] 2]
+    set present {}
+    foreach iterm [concat [signal_pins $inst INPUT] [signal_pins $inst OUTPUT]] {
+      set pin [[$iterm getMTerm] getName]
+      lappend present $pin
+      set net [net_name [$iterm getNet]]
+      if {![dict exists $pin_nets $pin]} {
+        miss list "$name/$pin is on $net, which the list leaves out"
+      } elseif {[dict get $pin_nets $pin] ne $net} {
+        miss list "$name/$pin is on $net, the list gives [dict get $pin_nets $pin]"
+      }
+    }
+    foreach pin [dict keys $pin_nets] {
+      if {$pin ni $present} { miss list "$name has no pin $pin of the list" }
+    }
+    foreach output [signal_pins $inst OUTPUT] {
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        miss used "$name/[[$output getMTerm] getName] is open, though the list has $name as used"
+      }
+    }
+    if {$flop} {
+      set net [[$inst findITerm SCD] getNet]
+      set source [expr {$net eq "NULL" ? "NULL" : [data_source $net]}]
+      set chained [expr {[string match *odb* $source] ? [register [$source getInst]] : [string match scan_in* $source]}]
+      if {!$chained} {
+        set text [expr {[string match *odb* $source] ? "[[$source getInst] getName]/[[$source getMTerm] getName]" : $source}]
+        miss used "$name/SCD of a used flop is fed from $text, not from a chain flop or scan_in"
+      }
+      set net [[$inst findITerm SCE] getNet]
+      if {$net eq "NULL" || [data_source $net] ne "scan_en"} {
+        miss used "$name/SCE of a used flop is not on scan_en"
+      }
+      lappend used_flops $inst
+    }
+    continue
+  }
+
   foreach input [signal_pins $inst INPUT] {
     set pin [[$input getMTerm] getName]
     set net [$input getNet]
@@ -391,9 +464,11 @@ foreach name [dict keys $spare_names] {
 odb::dbDatabase_destroy $reference
 
 # keep: every spare gate and tie, and each tie's output net, is dont_touch, so that no repair sizes,
-# buffers or removes it; a spare flop is not, since a dont_touch flop stops the clock-tree builder
+# buffers or removes it; a spare flop is not, since a dont_touch flop stops the clock-tree builder.
+# A used spare is left out, because the mapping clears dont_touch to reconnect it.
 set kept 0
 foreach name [dict keys $spare_names] {
+  if {[dict exists $used $name]} continue
   set inst [$block findInst $name]
   if {[[$inst getMaster] isSequential]} {
     if {[$inst isDoNotTouch]} { miss keep "$name is a dont_touch flop" }
@@ -471,6 +546,55 @@ set scan_open [with_room $scan_nets ""]
 puts "spares: nets with room under $fanout_limit loads: [llength $clock_open] of [llength $clock_nets] ungated clk nets,\
 [llength $reset_open] of [llength $reset_nets] core reset nets, [llength $scan_open] of [llength $scan_nets] scan_en nets"
 
+# used flops: the clock on a leaf net of the ungated clk branch within the fanout limit, the reset on
+# the core reset tree that resets u_regs
+if {[llength $used_flops]} {
+  set clock_names [lmap net $clock_nets { $net getName }]
+  set reset_names [lmap net $reset_nets { $net getName }]
+  set resets_regs 0
+  foreach net $reset_nets {
+    foreach load [loads $net] {
+      set inst [$load getInst]
+      if {[string match u_regs.* [$inst getName]] && [[$load getMTerm] getName] eq "RESET_B" && [register $inst]} {
+        set resets_regs 1
+      }
+    }
+  }
+  if {!$resets_regs} { miss used "the core reset tree resets no flop of u_regs" }
+}
+
+# A leaf drives register clock pins and dummy loads alone, as in the trunk rule.
+foreach inst $used_flops {
+  set name [$inst getName]
+  set clock [[$inst findITerm CLK] getNet]
+  set reset [[$inst findITerm RESET_B] getNet]
+  set sinks [expr {$clock eq "NULL" ? {} : [loads $clock]}]
+  set others 0
+  set drives 0
+  foreach load $sinks {
+    set sink [$load getInst]
+    if {[[$load getMTerm] getName] eq "CLK" && [register $sink]} {
+      if {$sink ne $inst} { incr others }
+      continue
+    }
+    if {[[$sink getMaster] isBlock]} continue
+    foreach output [signal_pins $sink OUTPUT] {
+      if {[$output getNet] ne "NULL"} { incr drives }
+    }
+  }
+  if {[net_name $clock] ni $clock_names} {
+    miss used "$name/CLK is on [net_name $clock], not on the ungated clk branch"
+  } elseif {!$others || $drives} {
+    miss used "$name/CLK is on [net_name $clock], which is no leaf net"
+  } elseif {[llength $sinks] > $fanout_limit} {
+    miss used "$name/CLK is on [net_name $clock], which drives [llength $sinks] pins, over $fanout_limit"
+  }
+  if {[net_name $reset] ni $reset_names} {
+    miss used "$name/RESET_B is on [net_name $reset], not on the core reset tree"
+  }
+  puts "spares: used flop $name clocked by [net_name $clock] ([llength $sinks] loads), reset by [net_name $reset]"
+}
+
 proc pin_points {nets} {
   set points {}
   foreach net $nets {
@@ -505,12 +629,17 @@ dict for {kind points} $taps {
 set map_path $check_out/spare_map.csv
 set fh [open $map_path w]
 puts $fh "# written by scripts/checks/spares.tcl from $run/final.odb"
-puts $fh "name,cell,group,x_um,y_um,orientation"
+# With a list of used spares the map gains a last column, the role of each used spare.
+puts $fh "name,cell,group,x_um,y_um,orientation[expr {$used_path eq {} ? {} : {,use}}]"
 foreach name [lsort [dict keys $spare_names]] {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  puts $fh [format "%s,%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [dict get $spare_names $name] \
+  set line [format "%s,%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [dict get $spare_names $name] \
     [microns $x] [microns $y] [$inst getOrient]]
+  if {$used_path ne ""} {
+    append line , [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 1] : ""}]
+  }
+  puts $fh $line
 }
 close $fh
 
@@ -542,6 +671,9 @@ if {[dict size $worst_tap]} {
     format {%s %.1f um (%s, %s)} $kind [microns [lindex $entry 0]] [lindex $entry 1] [lindex $entry 2] }] {, }]"
 }
 puts "spares: $flop_count spare flops, map in $map_path and $islands_path"
+if {$used_path ne ""} {
+  puts "spares: [dict size $used] used spares ([llength $used_flops] flops) checked against $used_path"
+}
 
 dict for {topic count} $shown {
   if {$count > 5} { puts "spares: [expr {$count - 5}] more misses of $topic" }
