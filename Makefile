@@ -99,7 +99,7 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench unit-mutants ci-flow signoff-early
+ci: model bench eco2-bench unit-mutants ci-flow signoff-early
 
 # unit tests of the mutants that the block's ports do not show, and the proof of the one that is equivalent
 unit-mutants:
@@ -142,3 +142,4 @@ include flow/spares.mk
 include flow/frozen.mk
 include flow/base.mk
 include flow/eco2_src.mk
+include flow/eco2.mk
