@@ -143,3 +143,4 @@ include flow/frozen.mk
 include flow/base.mk
 include flow/eco2_src.mk
 include flow/eco2.mk
+include flow/eco2_map.mk
