@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |record| replace:: release 2.0 run (``make signoff`` at commit ``36d5668`` in a checkout whose build began empty)
+.. |record| replace:: release 2.0 run (``make signoff`` at commit ``c229d7e`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -529,18 +529,26 @@ No such change has been made on release 2.0 yet.
 Open
 ----
 
-The sign-off of level ``efov`` on the |record| ended ``SIGNOFF OPEN``,
-with every check passed in both modes at every corner except ``[frozen]``,
-which is on the pending list. The worst setup slack is +0.261 ns and the
-worst hold slack +0.044 ns.
+The sign-off of level ``efov`` on the |record| ended ``SIGNOFF PASS``,
+with every check passed in both modes at every corner, and ``signoff run
+--release`` on the same database passed. The worst setup slack is +0.261
+ns and the worst hold slack +0.044 ns.
 
-The ``[frozen]`` check is meant to keep release 1.3's ports, pin order,
-pins and outline, but it stops on its start DEF, which holds release 1.3's
-die, core rows, pins and supply pins and no component. It stays open under
-a pending row whose reason starts with ``tool:``, and the own interface
-check stands in for it. That check compares the abstract's size and every
-pin's direction, use, layers and rectangles, supply pins included, with
-release 1.3's abstract. It passed (2,949.600 x 1,950.480 um, 219 pins).
+The ``[frozen]`` check keeps release 1.3's ports, pin order, pins and
+outline. Its start is release 1.3's floorplan (``signoff/efov_release13.def``):
+die, core rows, pins, supply pins and the ten SRAM macros in their places,
+without standard cells or wiring. The own interface check also compares
+the abstract's size and every pin's direction, use, layers and rectangles,
+supply pins included, with release 1.3's abstract. It passed (2,949.600 x
+1,950.480 um, 219 pins).
+
+The database of record is the taped-out base. ``signoff/efov_release20.digest``
+holds a digest of each of its GDS layers (34) and of its placed components
+(264,449, fillers included, by name, cell, place, orientation and status,
+summed in bins of one row by 184.35 um). ``make signoff`` compares every
+rebuild with it before the sign-off and stops on a difference, and a
+metal-only change compares its GDS with it layer by layer to name the
+masks that it changes.
 
 Every one of the project's own checks passed, so no target of the
 specification is open. The trunk rule holds on 100.00% of the trunk length

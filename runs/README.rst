@@ -284,9 +284,18 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - 0
      - 0
      - not read
-   * - release 2.0 (:doc:`release-2.0`)
+   * - release 2.0, second release run (:doc:`release-2.0`)
      - ``36d5668``
      - clean ``make signoff``, ``SIGNOFF OPEN`` on ``frozen`` alone (a ``tool:`` row), every own check passed
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,224,161
+   * - release 2.0 (:doc:`release-2.0`)
+     - ``c229d7e``
+     - clean ``make signoff``, base digest passed, ``SIGNOFF PASS``, every own check passed; ``--release`` ``SIGNOFF PASS``
      - +0.261
      - 0.000
      - +0.044

@@ -1,24 +1,38 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit ``36d5668``. Its record is one ``make signoff
+Release 2.0 is commit ``c229d7e``. Its record is one ``make signoff
 SIGNOFF_ARGS=--record`` at that commit with eight threads, in a clean
 checkout (``git clone``, ``build`` a link to an empty folder) beside the
 locked limits, on a machine of 15 cores and 48 GB, with no stop between,
 then ``signoff run signoff/efov.toml --release -D run=build/eco`` in the
-same checkout on the same database. It ran from 13:12 to 15:01 UTC on
-2026-12-26, 1 h 49 min wall clock, and the release run after it from
-15:06 to 15:22.
+same checkout on the same database. It ran from 16:32 to 18:30 UTC on
+2026-12-26, 1 h 58 min wall clock, and the release run after it from
+18:30 to 18:43.
 
-A first release run at commit ``f156581`` (10:27 to 12:39 the same day)
-ended the same way, with setup at +0.129 ns. Its ECO round put the strong
-buffer of a 722 um net halfway along it, which lay over a mosaic macro, and
+Commit ``c229d7e`` changes no input of the layout. Its ``[frozen]`` start
+is release 1.3's floorplan with the ten macros in their places, which the
+check can read as a netlist, and ``make signoff`` compares the rebuilt
+database and GDS with the committed digest of the taped-out base before
+the sign-off. The run rebuilt the database of the ``36d5668`` release run
+byte for byte (``build/flow/final.def`` and ``build/eco/final.def``
+identical, every figure line of ``make.log`` the same), and the digest
+check passed::
+
+   base_digest: PASS 34 layers and 264449 components as in signoff/efov_release20.digest
+
+Two earlier release runs were stopped by ``[frozen]`` alone, whose start
+then held release 1.3's die, rows and pins without a component
+(``start.v holds no cell in efov``). The first, at ``f156581`` (10:27 to
+12:39), had setup at +0.129 ns. Its ECO round put the strong buffer of a
+722 um net halfway along it, which lay over a mosaic macro, and
 legalization took the buffer 365 um on to the far load's channel, so the
-net's ``sg13g2_buf_4`` driver kept 246 fF of wire. Commit ``36d5668``
-keeps such a buffer beside the driver, and adds the ``dont_touch`` test to
-the spare check. The stages before the ECO round are the same in both
-commits and gave a byte-identical ``build/flow/final.def``. The figures
-below are this run's, with the first run's where they differ.
+net's ``sg13g2_buf_4`` driver kept 246 fF of wire. The second, at
+``36d5668`` (13:12 to 15:01), keeps such a buffer beside the driver and
+gave the database of record, from which the digest was written. The stage
+times, stage figures and own-check figures below are those of the
+``36d5668`` run, which this run repeated line for line, with the first
+run's where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -97,39 +111,35 @@ Verdicts
 ``make signoff`` ended with status 0. Its sign-off of level ``efov`` on
 the ECO round's database::
 
-   SIGNOFF OPEN efov (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 203 s
+   PASS  drc          3 of 3 items passed, 2444 s
+   SIGNOFF PASS efov: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Every check passed in both modes at every corner: setup +0.261 ns at the
-slow corner (first run +0.129 ns), hold +0.044 ns, no pin over the slew limit (worst 0.840 ns,
+slow corner, hold +0.044 ns, no pin over the slew limit (worst 0.840 ns,
 ``channel1_repeater_19/A``), capacitance or fanout, antenna, routing,
-grid, IR drop 0.10% (1.25 mV), DRC (2,443 s with the extra rules), LVS,
-equivalence, crossings, gate simulation, bench (``frame_cycles`` 30,229),
-coverage (99.8% of lines and 99.5% of branches), mutants (27 of 30 and 19
-of 20 in control logic) and the lock, and both goals were met. The
-``[frozen]`` item stopped on its start DEF::
-
-   OPEN  frozen       0 of 1 items passed, 188 s
-         error run: .../build/signoff/efov/frozen/start.v holds no cell in efov [open: tool: ...]
-
-which stands in ``signoff/pending`` (README, Open). Its ``record`` check
-wrote the figures into ``runs/signoff.csv`` (the ``efov`` rows; the
-``efov_eco1`` rows are release 1.3's, as that file held them).
+grid, IR drop 0.10% (1.25 mV), DRC with the extra rules, LVS, equivalence,
+crossings, gate simulation, bench (``frame_cycles`` 30,229), coverage
+(99.8% of lines and 99.5% of branches), mutants (27 of 30 and 19 of 20 in
+control logic), the lock, ``[frozen]`` (ports, pin order, pins and
+outline as release 1.3's) and both goals. ``signoff/pending`` is empty.
+The ``record`` check wrote the same figures into ``runs/signoff.csv`` as
+the ``36d5668`` run had, so the file did not change.
 
 ``signoff run signoff/efov.toml --release -D run=build/eco`` ran in the
-same checkout on the same database from 15:06 to 15:22, after the
-sign-off above had written ``runs/signoff.csv`` and beside the views, with
-its own output folder::
+same checkout on the same database from 18:30 to 18:43, beside the views,
+with its own output folder::
 
-   ERROR frozen       0 of 1 items passed, 217 s
    PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF FAIL efov (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS efov: 31 passed; not applicable: rebuilt, levels, faults
 
-Every other check passed again, its ``record`` check against the new
-``efov`` row among them (fault S4's cover). A release run takes no pending
-row, so the ``tool:`` row of ``[frozen]`` counts as a failure there. Its
-DRC left out the kit's extra rules, as a release run of over 10,000 cells
-does (861 s against 2,443 s for the full rules in the run above, which
-passed them).
+Its DRC left out the kit's extra rules, as a release run of over 10,000
+cells does; the run above passed them.
+
+The earlier runs' verdicts were ``SIGNOFF OPEN efov (not signed off): 29
+passed; open: frozen`` from ``make signoff`` and ``SIGNOFF FAIL efov (not
+signed off): 30 passed; failed: frozen`` from ``--release``, at both
+commits, with every other check passing.
 
 
 Own checks
@@ -382,18 +392,11 @@ the two macros' pin edges, and the logic meets the mouth from the east.
 Not run or open
 ---------------
 
-- ``[frozen]`` is open under its ``tool:`` row, so the verdict is
-  ``SIGNOFF OPEN`` and release 2.0 is not signed off by the command. The
-  own interface check stood in and passed.
 - The placer's cells in the macro columns (607) and the cells that
   legalization moves into the channels stay, as in release 1.3
   (:doc:`release-2.0-layout`).
-- The trial metal-only change on a copy of this database, which the review
-  names for fault S3, was not run.
-- The release run repeats the stages of candidate R and of the first
-  release run before the ECO round with the same result (byte-identical
-  ``build/flow/final.def``), since the commits changed only the ECO round
-  and the own checks; it was built again from an empty folder all the
-  same.
-- ``[frozen]`` was tried again with signoff 1.6d, on the first release
-  run's database and in this run, and stopped the same way.
+- The trial metal-only change that the review names for fault S3 is ECO
+  2's trial (:doc:`eco2_trial`), made on a copy of this database.
+- The digest check names differing component bins, and names single
+  components only where the base's own component list is still on the
+  machine.

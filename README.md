@@ -20,7 +20,7 @@ Release 2.0 is the tape-out base. It builds the block once more from one
 RTL, release 1.3's function (release 1.2's RTL with ECO 1's interrupt
 enable and fit-failure interrupt folded in), so that the database of record
 needs no patch, and it carries spare cells so that a change after tape-out
-can be made in the metal layers alone. It is commit `36d5668`. Its record
+can be made in the metal layers alone. It is commit `c229d7e`. Its record
 is one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of that commit beside the locked limits, with eight threads and a
 build that began empty, then `signoff run signoff/efov.toml --release` on
@@ -28,26 +28,21 @@ the same database in the same checkout
 ([runs/release-2.0.rst](runs/release-2.0.rst)). Every figure in this
 README comes from that run unless it names another.
 
-The sign-off ended
-`SIGNOFF OPEN efov (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record`.
-Every check passed in both modes at every corner, the lock compared and
-both goals met, except `[frozen]`, which the command cannot run on a start
-without components and which stands in `signoff/pending` under a `tool:`
-row (see Open). Every one of the project's own checks passed, the
-interface check that stands in for `[frozen]` among them. `signoff run signoff/efov.toml --release` on the same
-database ended `SIGNOFF FAIL efov (not signed off): 30 passed; failed: frozen`,
-since a release run takes no pending row: its `record` item passed against
-the new row of `runs/signoff.csv` (20 figures), and `[frozen]` stopped as
-above.
-Release 2.0 therefore meets every target of the requirements, but it is
-**not signed off**: only `SIGNOFF PASS` counts, and the open `[frozen]`
-row keeps the verdict at `SIGNOFF OPEN`.
+The sign-off ended `SIGNOFF PASS efov: 30 passed; not applicable: rebuilt,
+levels, faults, record`, with every check passed in both modes at every
+corner, `[frozen]` among them, the lock compared, both goals met and the
+pending list empty. Every one of the project's own checks passed.
+`signoff run signoff/efov.toml --release` on the same database ended
+`SIGNOFF PASS efov: 31 passed; not applicable: rebuilt, levels, faults`. Release 2.0 is **signed off**.
 
-A first release run at commit `f156581` ended the same way with setup at
-+0.129 ns, where an ECO buffer meant for the middle of a long net over a
-mosaic macro was legalized at its far end. Commit `36d5668` keeps such a
-buffer beside its driver and adds the `dont_touch` test to the spare
-check; its stages before the ECO round gave the same flow database.
+The rebuild matched the taped-out base: the digest of every GDS layer and
+placed component that the `36d5668` release run's database gave
+(`signoff/efov_release20.digest`) passed on this run's database and GDS,
+which repeat that run's byte for byte. The two earlier release runs, at
+`f156581` and `36d5668`, were stopped by `[frozen]` alone, whose start then
+held release 1.3's die, rows and pins without a component, which the check
+cannot read as a netlist. The start now carries release 1.3's ten macros
+in their places.
 
 ### What changed for the chip
 
@@ -89,9 +84,14 @@ the integration notes give release 2.0's figures.
   flop clocked later than the skew limit allows onto the nearest leaf net
   with room that is clocked early enough.
 - `signoff/efov.toml` holds release 1.3's ports, pin order, pins and
-  outline under `[frozen]`, from a DEF of release 1.3's die, rows and pins
-  (`signoff/efov_release13.def`, written by `make frozen-start` from that
-  release's final database); the check is open (see Open).
+  outline under `[frozen]`, from a DEF of release 1.3's floorplan: die,
+  core rows, pins, supply pins and the ten macros in their places, without
+  standard cells or wiring (`signoff/efov_release13.def`, written by `make
+  frozen-start` from that release's final database, which reads the DEF
+  back and compares it with the source).
+- `make signoff` compares the rebuilt database and GDS with the digest of
+  the taped-out base (`make check-base`) before the sign-off and fails on
+  any difference, naming the layers and the component bins that differ.
 
 ## Status
 
@@ -108,14 +108,18 @@ Closed:
 - the tests of the four mutants that the block's testbench does not show
   (see Open for the sign-off's count);
 - release 1.3's interface: die, core, ports, pin order and pin shapes, by
-  the own interface check;
+  the sign-off's `[frozen]` on a start of release 1.3's floorplan with its
+  macros, and by the own interface check;
+- the taped-out base: the digest of release 2.0's GDS layers and placed
+  components, checked by `make signoff` on every rebuild;
 - the route stage antenna-clean by the router's check (weakness 2);
 - the flow's constraints time no path from `test_mode`, and every stage
   prints setup and hold in `func` and `shift` at the slow and fast corners
   (weakness 3);
-- every check of the sign-off but `[frozen]`, in both modes at every
-  corner (setup +0.261 ns, hold +0.044 ns, DRC, LVS, antenna, IR drop,
-  electrical), and both goals;
+- release 2.0's sign-off: `SIGNOFF PASS` at level `efov`, every check in
+  both modes at every corner (setup +0.261 ns, hold +0.044 ns, DRC, LVS,
+  antenna, IR drop, electrical, `[frozen]`), both goals, and `--release`
+  passing;
 - every own check on the final database: clock insertion, skew and slew
   at every corner and mode, the trunk rule, scan chains and scan flush,
   four-state reset simulation, idle power, utilization, TopMetal2, the SDC
@@ -124,18 +128,6 @@ Closed:
   spare map among them, and the integration notes.
 
 Open:
-- The sign-off's `[frozen]` item, which is to hold release 1.3's ports,
-  pin order, pins and outline, stays open under a pending row whose reason
-  starts with `tool:`: the check stops on a start DEF that holds no
-  component (`start.v holds no cell in efov`), whatever the keep list, and
-  the start is release 1.3's die, core rows, pins and supply pins alone.
-  The own interface check stands in (`make check-interface`): it compares
-  the abstract's size and every pin's direction, layer and rectangles with
-  release 1.3's abstract, and passed (219 pins). With that row open, the
-  sign-off's verdict is `SIGNOFF OPEN` and `--release` cannot pass, so
-  release 2.0 is **not signed off** by the command. The check was tried
-  again with signoff 1.6d, on the first release run's database and in the
-  release run, and stopped the same way.
 - Placement over the macro columns (weakness 1) stays. The placer leaves
   607 free cells in the macro columns, and legalization at placement moves
   404 cells into the pin channels, the longest 365 um, although each of
@@ -203,7 +195,8 @@ Open:
 | cells | about 61,000 placed (planned) | 68,987 placed, 108,011 synthesized with buffers | 67,789, 108,011 | own utilization check, sign-off size |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | the same | sign-off goals |
-| pins and outline (plan) | release 1.3's | 219 pins and the size as in release 1.3's abstract | | own interface check; sign-off `[frozen]` open (tool) |
+| pins and outline (plan) | release 1.3's | 219 pins and the size as in release 1.3's abstract | | sign-off `[frozen]`, own interface check |
+| taped-out base (plan) | the committed digest | 34 layers and 264,449 components as in the digest | | own digest check |
 | spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island | 1.31%, 212.1 um at worst | none | own spare check |
 | antenna at the route stage (plan) | clean by the router's check | 0 nets | 10 nets (release 1.2's route stage) | route stage |
 
@@ -283,7 +276,7 @@ make signoff
 
 | release | commit | levels | record |
 | --- | --- | --- | --- |
-| 2.0 | `36d5668` | `efov` | [runs/release-2.0.rst](runs/release-2.0.rst) |
+| 2.0 | `c229d7e` | `efov` | [runs/release-2.0.rst](runs/release-2.0.rst) |
 | 1.3 | `8ce0802` | `efov` (release 1.2's database) and `efov_eco1` | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `28229c6` | `efov` | [runs/release-1.2.rst](runs/release-1.2.rst) |
 
