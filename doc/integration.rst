@@ -507,24 +507,32 @@ with room under the fanout limit of 8 and the Manhattan distance to its
 nearest pin. Both are written by the own spare check
 (``scripts/checks/spares.tcl``) on the final database.
 
-A metal-only change on release 2.0's database takes these steps.
+A metal-only change on release 2.0's database takes these steps, which
+``make eco2-map``, ``make eco2`` and ``make signoff-eco2`` script for
+release 2.1.
 
 #. Start from the final database of ``make signoff`` at the release commit
-   (``build/eco/final.odb``) and the spare map of the same run.
-#. Pick spares near the change from the map. Take an input off its tie net
-   and onto the wanted net, and give the output its load. A tie that loses
-   all its loads stays.
-#. A spare flop keeps its clock leaf. A flop that needs another branch
-   (the ungated ``clk`` or another unit's gate) joins a leaf net with room
-   from the islands file. Its scan data stays tied, so it stays out of the
-   chains.
-#. Route only the changed nets with the clock trunks held, as the ECO round
-   does (``flow/held_nets.tcl``), and repair antennas with jumpers alone
-   (``repair_antennas -jumper_only``), because a diode is a new cell.
+   (``build/eco/final.odb``) and check it against the base digest (``make
+   check-base``).
+#. Pick spares by distance to the pins that each gate connects. Take an
+   input off its tie net and onto the wanted net, and give the output its
+   load. A tie that loses all its loads stays.
+#. A used flop takes a leaf net of the ungated ``clk`` branch with room,
+   chosen by its extracted arrival at every corner, the core reset net of
+   the registers that it joins, and a place in their scan chain, so that
+   the design keeps full scan.
+#. Route only the changed nets, with every other net held as special
+   wiring in a session of its own, splice their wiring into the changed
+   database, and repair antennas by layer changes alone, because a diode
+   is a new cell.
 #. Sign off with a ``[frozen]`` table that keeps ``base_layers`` against
-   release 2.0's database, so that the same cells stand in the same places.
+   release 2.0's database, and compare the GDS with the base digest
+   (``make eco2-masks``) to list the masks that change, which must be
+   metal, via and fill layers only.
 
-No such change has been made on release 2.0 yet.
+Release 2.1 (ECO 2) is the first such change. Its trial on a copy of
+release 2.0's database is recorded in ``runs/eco2_trial.rst``. Release 2.1
+has not been built or signed off yet.
 
 Open
 ----

@@ -909,8 +909,12 @@ the patched netlist into that database and only the new cells were placed
 and routed. Release 2.0 is built anew from one RTL, release 1.2's with the
 ECO folded in, so the database of record needs no patch. Its die, core,
 ports, pin order and pin shapes are release 1.3's, so the chip floorplan is
-unchanged, and it carries spare cells. Each release is rebuilt from its own
-commit (see the README).
+unchanged, and it carries spare cells. Release 2.0's database is the
+taped-out base, and a digest of its GDS layers and placed components is
+part of the repository. Release 2.1 adds the input-error interrupt (bit 3
+of ``IRQ_STATUS`` and ``IRQ_ENABLE``, :doc:`interface`) as a change in the
+metal and via layers alone on that base (Metal-only change, below). Each
+release is rebuilt from its own commit (see the README).
 
 Spare cells
 ~~~~~~~~~~~
@@ -956,6 +960,35 @@ The spare map is a hand-off view. It gives each spare's name, cell, group
 and place, and for each group the distance to the nearest net with room
 under the fanout limit of 8 of the ungated ``clk`` branch, of the core
 reset and of ``scan_en``.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 is made on release 2.0's final database, which must first
+match the base digest. The patched RTL is synthesized and compared with the
+released netlist, register by register, to find the change. Its logic is
+expressed in the spare kinds, existing nets that already carry a needed
+term (an address decode or a write strobe) are reused, and each gate goes
+to the spare nearest the pins that it connects. A used input leaves its
+tie net. The new read term is ORed into bit 3 of ``u_regs``' read data in
+front of the bridge's load and write qualification, so that a write or a
+held address never reloads the captured read data. No cell is added,
+removed, moved or resized.
+
+Each used flop keeps or takes a leaf net of the ungated ``clk`` branch
+with room under the fanout limit, chosen by its extracted arrival at every
+corner against the skew limit, takes the core reset net of ``u_regs`` and
+joins the scan chain that holds ``u_regs``' core flops, which grows by
+two. The mapping writes the used spares with their roles, and the own
+scan-chain and spare checks read that list.
+
+Only the nets whose pins changed are routed. Every other net is held as
+special wiring in a scratch session from the DEF, the changed nets are
+routed there, and their wiring is spliced into the changed database. The
+stage fails if any other net's wiring differs from the base's or if any
+cell changed. Antennas are repaired by layer changes alone, because a
+diode is a base-layer cell. The changed masks are the layers whose digest
+differs from the base's, and they must be metal, via or fill layers.
 
 Placement of the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -151,15 +151,29 @@ def compare(arguments):
     print(f"base_digest: PASS {len(layers)} layers and {total.count} components as in {arguments.digest}")
 
 
+# the kit's metal and via layers, whose drawing, pin, text and fill shapes a metal-only change may alter
+METAL_AND_VIA = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
+                 66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
+
+
 def layers_changed(arguments):
     # the masks of a change: layers whose shapes differ from the base's digest
     base_layers, _, _ = read_digest(arguments.digest)
     layers = {name: digest.text() for name, digest in layer_digests(arguments.gds).items()}
-    changed = sorted(name for name in set(base_layers) | set(layers) if base_layers.get(name) != layers.get(name))
+    changed = sorted((name for name in set(base_layers) | set(layers) if base_layers.get(name) != layers.get(name)),
+                     key=lambda text: tuple(int(part) for part in text.split("/")))
+    base_layer = [name for name in changed if int(name.split("/")[0]) not in METAL_AND_VIA]
     with open(arguments.out, "w") as file:
+        file.write(f"# written by scripts/checks/base_digest.py from {arguments.gds} against {arguments.digest}\n")
         for name in changed:
-            file.write(f"{name} {base_layers.get(name, 'none')} {layers.get(name, 'none')}\n")
-    print(f"base_digest: {len(changed)} layers differ from the base: {' '.join(changed)}")
+            kind = METAL_AND_VIA.get(int(name.split("/")[0]), "base layer")
+            file.write(f"{name} {kind} {base_layers.get(name, 'none')} {layers.get(name, 'none')}\n")
+    for name in changed:
+        print(f"base_digest: layer {name} ({METAL_AND_VIA.get(int(name.split('/')[0]), 'base layer')}) differs from the base")
+    if base_layer:
+        print(f"base_digest: FAIL {len(base_layer)} base layers differ from the base: {' '.join(base_layer)}")
+        sys.exit(1)
+    print(f"base_digest: PASS {len(changed)} layers differ from the base, all metal, via or fill: {' '.join(changed)}")
 
 
 parser = argparse.ArgumentParser()
