@@ -144,3 +144,4 @@ include flow/base.mk
 include flow/eco2_src.mk
 include flow/eco2.mk
 include flow/eco2_map.mk
+include flow/eco2_route.mk

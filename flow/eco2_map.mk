@@ -11,7 +11,7 @@ ECO2_PARASITICS ?= $(patsubst %/,%,$(dir $(realpath $(ECO2_BASE)/final.odb)))
 eco2-map: $(ECO2_MAP)/mapped.odb
 
 $(ECO2_MAP)/mapped.odb: $(ECO2_BASE)/final.odb $(ECO2_BASE)/final.gds $(BASE_DIGEST) scripts/checks/base_digest.py \
-  scripts/checks/components.tcl $(ECO2_SYNTH)/synth.v flow/eco2_map.tcl flow/eco2_change.py flow/layer_rc.tcl \
+  scripts/checks/components.tcl $(ECO2_SYNTH)/synth.v flow/eco2_map.tcl flow/eco2_change.py flow/eco2_wiring.tcl flow/held_nets.tcl flow/layer_rc.tcl \
   constraints/efov_func.sdc constraints/efov_grade.sdc
 	@mkdir -p $(ECO2_MAP)
 	rm -f $@ $(ECO2_MAP)/mapped.v $(ECO2_MAP)/changed_nets.txt $(ECO2_MAP)/used_spares.csv

@@ -470,11 +470,82 @@ dict for {role element} $elements {
   puts "eco2_map: gate $role = $function [join $inputs {, }], in [join $cells { or }]"
 }
 
-# spares that stand as release 2.0 left them: inputs on their group's ties, outputs open
+# Metal2 shapes of the base's routed nets in 20 um bins. Every unchanged net keeps its wiring, so a spare
+# pin that another net's Metal2 covers has no landing for a via, and the router cannot reach it.
+source [file join $flow_dir eco2_wiring.tcl]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set metal2_bins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [concat [wire_shapes [$net getWire]] [wire_patches [$net getWire]]] {
+    if {[llength $shape] == 5} {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer ne $metal2} continue
+    } else {
+      lassign $shape via x y
+      set box ""
+      foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] eq $metal2} { set box $via_box }
+      }
+      if {$box eq ""} continue
+      set outline [$via getBBox]
+      set x1 [expr {$x - [$outline xMin] + [$box xMin]}]
+      set y1 [expr {$y - [$outline yMin] + [$box yMin]}]
+      set x2 [expr {$x - [$outline xMin] + [$box xMax]}]
+      set y2 [expr {$y - [$outline yMin] + [$box yMax]}]
+    }
+    for {set bin_x [expr {$x1 / 20000}]} {$bin_x <= $x2 / 20000} {incr bin_x} {
+      for {set bin_y [expr {$y1 / 20000}]} {$bin_y <= $y2 / 20000} {incr bin_y} {
+        dict lappend metal2_bins $bin_x,$bin_y [list [$net getName] $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+set metal2_tracks [[$block findTrackGrid $metal2] getGridX]
+
+# a spot on a Metal2 track inside the pin's box where a via landing (0.20 x 0.29 um) keeps 0.21 um from
+# every other net's Metal2
+proc pin_has_landing {iterm} {
+  set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  set box [$iterm getBBox]
+  foreach x $::metal2_tracks {
+    if {$x - 100 < [$box xMin] - 60 || $x + 100 > [$box xMax] + 60} continue
+    for {set y [expr {[$box yMin] + 145}]} {$y <= [$box yMax] - 144} {incr y 60} {
+      set clear 1
+      set key [expr {$x / 20000}],[expr {$y / 20000}]
+      if {[dict exists $::metal2_bins $key]} {
+        foreach other [dict get $::metal2_bins $key] {
+          lassign $other name x1 y1 x2 y2
+          if {$name eq $own} continue
+          if {$x1 < $x + 310 && $x2 > $x - 310 && $y1 < $y + 355 && $y2 > $y - 355} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} { return 1 }
+    }
+  }
+  return 0
+}
+
+# spares that stand as release 2.0 left them (inputs on their group's ties, outputs open) and whose
+# signal pins other than the clock can all be reached
 set spare_pool {}
+set blocked_spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(i\d+|c\d)_} [$inst getName]]} continue
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
   set intact 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    if {![pin_has_landing $iterm]} {
+      set intact 0
+      incr blocked_spares
+      puts "eco2_map: [$inst getName] left out, pin [[$iterm getMTerm] getName] has no clear Metal2 landing"
+      break
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { set intact 0 }
@@ -484,6 +555,7 @@ foreach inst [$block getInsts] {
   }
   if {$intact} { dict lappend spare_pool [[$inst getMaster] getName] $inst }
 }
+puts "eco2_map: $blocked_spares spares left out for a pin that the base's Metal2 wiring covers"
 
 # registers of u_regs on the core clock, and their reset nets
 proc clock_port {iterm} {
@@ -770,6 +842,10 @@ for {set step 0} {$step < 50} {incr step} {
   if {$shift < $units} break
 }
 
+# A gate and its output inverter stand in one group, since a one-drive gate over hundreds of um to its
+# inverter breaks the slew limit.
+set inverter_reach [expr {60 * $units}]
+
 # the cheapest form and free spares for a role at the current points, {cost form gate inverter}
 set placement {}
 set taken {}
@@ -789,6 +865,7 @@ proc best_choice {role points} {
         foreach candidate [dict get $spare_pool [lindex $form 2]] {
           if {![free $candidate $role]} continue
           set length [distance $point [center $candidate]]
+          if {$length > $::inverter_reach} continue
           if {$inverter eq "" || $length < [lindex $inverter 0]} { set inverter [list $length $candidate] }
         }
         if {$inverter eq ""} continue
@@ -878,6 +955,7 @@ for {set step 0} {$step < 4000} {incr step} {
       foreach candidate [dict get $spare_pool [lindex $form 2]] {
         if {![free $candidate $role]} continue
         set length [distance [center $spare] [center $candidate]]
+        if {$length > $inverter_reach} continue
         if {$inverter eq "" || $length < [lindex $inverter 0]} { set inverter [list $length $candidate] }
       }
       if {$inverter eq ""} continue
@@ -1297,7 +1375,8 @@ foreach name [list $first $second] {
   if {[dict exists $timed_leaves [$leaf getName]]} continue
   dict set timed_leaves [$leaf getName] 1
   foreach iterm [$leaf getITerms] {
-    if {![$iterm isInputSignal]} continue
+    # the tree's dummy loads have no clock pin
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
     set after [register_arrival [$iterm getInst]]
     set text [join [lmap {corner late} $after { format %.3f $late }] " "]
     puts "eco2_map: clock [$leaf getName] sink [[$iterm getInst] getName], arrival $text ns (slow typ fast)"
