@@ -226,7 +226,11 @@ for it, and the start of release 2.0's ``[frozen]`` check, were reviewed
 against the requirements, the released register block and bridge, the
 spare and ECO scripts and release 2.0's record. The start (release 1.3's
 die, rows, pins, supply pins and ten macros) was found sound by reading
-and shown by ``signoff run --only frozen`` before it was committed.
+and shown by ``signoff run --only frozen`` before it was committed. The
+ECO 2 trial stopped at the routing of the changed nets
+(``runs/eco2_trial.rst``), so the covers below that need the routed trial
+database (the wiring comparison, DRC, timing and the checks on it) have
+not run yet.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
 ``efov`` rows are release 2.0's (:doc:`release-2.0`), and later runs are
 compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
-(:doc:`release-1.3`), which release 2.0 no longer has.
+(:doc:`release-1.3`), which release 2.0 no longer has. ECO 2 has no row there yet.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +302,21 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - 0
      - 0
      - 1,224,161
+   * - ECO 2 trial, first mapping (:doc:`eco2_trial`)
+     - ``adc229d``
+     - mapping onto 18 spares, ``equiv`` and ``crossings`` passed on the mapped database; route of the 37 changed nets stopped at 42 markers on spare pins under kept Metal2
+     - not run
+     - not run
+     - not run
+     - 0
+     - 42
+     - unchanged
+   * - ECO 2 trial, second mapping (:doc:`eco2_trial`)
+     - ``104ab72``
+     - mapping without the 79 blocked spares stopped on a tapped net's slew estimate (0.933 ns)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged

@@ -459,3 +459,47 @@ Metal1 with its pin and text layers, NWell, pSD and the cell outline).
 The committed digest holds bins rather than every component, so a clean
 checkout without the base's own list names the bin and the components that
 stand in it, not the one that moved.
+
+ECO 2 checks
+------------
+
+The checks that ECO 2 adds were each run once on a bad input, on scratch
+copies of release 2.0's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - check
+     - bad input
+     - result
+   * - ``check-spares`` and ``check-scan-flush`` with ``SPARE_USED``
+     - a scratch ECO with two spare flops stitched into chain 3 and a spare ``nand2`` feeding one, checked without the list
+     - ``spares: FAIL 15 misses (inputs, chains, outputs, keep)`` and ``scan_chains: FAIL 5 misses`` (chain 3 ends after 94 flops, 1,164 flops on no chain)
+   * - the same
+     - the list with one flop's clock net misstated
+     - ``spares: FAIL 1 misses (list)``, ``scan_chains: FAIL 1 misses``
+   * - ``check-spares``
+     - the list with the ``nand2``'s B net misstated
+     - ``spares: FAIL 1 misses (list)``
+   * - the ECO 2 route stage's comparison
+     - a copy with one unchanged net's wiring deleted and another's segment lengthened by 0.48 um
+     - ``other nets differing 2``, both nets named in ``route_compare.txt``
+   * - the same
+     - a copy with one filler resized
+     - ``cells resized 1``
+   * - ``eco2-masks`` (``base_digest.py layers``)
+     - the GDS with one filler moved
+     - ``base_digest: FAIL 6 base layers differ from the base: 1/0 5/0 6/0 14/0 31/0 189/4``
+   * - the sign-off's ``equiv`` on the mapped database
+     - the read multiplexer's inputs swapped
+     - ``FAIL equiv`` at ``u_regs.u_bridge.core_rdata[3]``
+   * - testbench runs ``input_irq`` and ``input_irq_resets``
+     - release 2.0's RTL, and eight mutants of a bit 3 written beside it (set whatever the enable, the new enable in the error's cycle, clear winning, ``irq`` from the old values, a set one cycle late, the enable reset to 1, read data reloaded after the access, bit 3 returned on a write)
+     - every mutant failed ``input_irq``; release 2.0's RTL failed both runs (``IRQ_ENABLE`` read 0x7 for 0xF)
+
+With the list, both checks passed on the scratch ECO (chain 3 at 1,260
+flops in the flush), and release 2.0's database passed both without a
+list with the release run's figures. ``eco2-masks`` on the synthetic route
+change of the route stage's own test passed with nine metal and via
+layers changed.

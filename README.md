@@ -93,6 +93,26 @@ the integration notes give release 2.0's figures.
   the taped-out base (`make check-base`) before the sign-off and fails on
   any difference, naming the layers and the component bins that differ.
 
+## ECO 2 (release 2.1), in progress
+
+Release 2.1 adds a fourth interrupt cause, the input error, in bit 3 of
+`IRQ_STATUS` with its enable in bit 3 of `IRQ_ENABLE`, as a change in the
+metal and via layers alone on release 2.0's database, the taped-out base
+([doc/interface.rst](doc/interface.rst), Interrupt). Release 2.0's RTL,
+model, cases, testbench and flow stay as they are; the RTL, model, case
+generator and testbench changes are patches in `eco/eco2/`, which make
+applies to a copy under `build/eco2/src`, and level `efov_eco2`
+(`signoff/efov_eco2.toml`) keeps ports, pin order, pins, outline and base
+layers against release 2.0's database with no exception.
+
+Release 2.1 is **not built and not signed off**. The patched design passes
+its bench (12 runs, two of them new), mutants and coverage in CI. The
+mapping onto release 2.0's spares and its equivalence and crossings before
+routing passed in a trial, but the routing of the changed nets did not
+converge, because release 2.0 routed other nets' Metal2 over some spare
+pins ([runs/eco2_trial.rst](runs/eco2_trial.rst)). `make signoff` builds
+and signs off release 2.0 alone.
+
 ## Status
 
 Closed:
@@ -125,9 +145,36 @@ Closed:
   four-state reset simulation, idle power, utilization, TopMetal2, the SDC
   grade, spares and the interface;
 - the hand-off views of release 2.0 (`make views` on `build/eco`), the
-  spare map among them, and the integration notes.
+  spare map among them, and the integration notes;
+- ECO 2's function as patches (RTL, model with its self-checks, case
+  generator, testbench with the runs `input_irq` and `input_irq_resets`),
+  passing bench, mutants (27 of 30, 18 of 20 in control logic) and
+  coverage (99.8% of lines, 99.5% of branches) in CI, and its review rows
+  (M1 to M5). Of their covers, the bench's (M1), equivalence and crossings
+  on the trial's mapped database (M1), the checks on a scratch ECO (M2) and
+  the digest (M5) have run; the routed trial's comparison, DRC and timing
+  (M2 to M4) have not;
+- the own scan-chain and spare checks reading the used-spare list (fault
+  M2), each passing with it and failing without it on a scratch ECO.
 
 Open:
+- Release 2.1 (ECO 2). The first trial mapping took 18 spares of islands
+  `i11` and `i19` and passed `equiv` and `crossings` on the mapped
+  database, but the route of its 37 changed nets stopped at 42 markers:
+  Metal2 shorts where a kept neighbour's wire runs over a used spare's
+  output pin. 79 of release 2.0's 742 spare output pins have no clear
+  Metal2 landing. The mapping now leaves those spares out, and then stops
+  on the slew estimate of a tapped net (0.933 ns on `_032162_`, no spare
+  buffer within 150 um). Still to do: a spare choice that counts each
+  tapped net's slew, the routed trial with its wiring comparison, the bound
+  on `nets_rerouted`, the masks and own checks on the trial database, the
+  ECO 2 stages in `make signoff`, and the release run.
+- `flow/eco2_finish.tcl` repeats 48 lines of `flow/finish.tcl`'s output
+  steps, because `flow/finish.tcl` stays as release 2.0 built it.
+- The base digest holds bins of components, not each component, so a
+  clean checkout names the bin that differs and the components in it; the
+  component itself is named only where the base's component list is on the
+  machine.
 - Placement over the macro columns (weakness 1) stays. The placer leaves
   607 free cells in the macro columns, and legalization at placement moves
   404 cells into the pin channels, the longest 365 um, although each of
@@ -217,7 +264,9 @@ figures are in [runs/README.rst](runs/README.rst).
 | `constraints/` | SDC by mode and the generated grade |
 | `flow/` | synthesis, floorplan, grid, scan, placement, spares, clock tree, routing, finishing, ECO and views scripts |
 | `scripts/` | grade derivation, calibration, build helpers, views, the release 1.3 interface start and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, release 1.3's interface (DEF and abstract) and pending items |
+| `signoff/` | sign-off configuration of both levels, locked limits, release 1.3's interface (DEF and abstract), the base digest and pending items |
+| `eco/eco2/` | ECO 2's RTL, model and testbench patches |
+| `designs/` | the design description of the patched design |
 | `runs/` | run table, run records and the layout pictures |
 
 ## Tools
@@ -233,7 +282,7 @@ Python 3 with NumPy, GNU make and git, and the IHP SG13G2 kit in
 | command | does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
+| `make ci` | lock, design, bench, mutants and coverage of release 2.0 and of the ECO 2 patched design, the unit tests of the surviving mutants, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
 | `make unit-mutants` | the warp and top unit testbenches on the mutants that the block's ports do not show, and the equivalence proof of the warp row clamp's mutant |
 | `make place` | synthesis through detailed placement |
 | `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, then the sign-off of level `efov` on `build/eco` beside the project's own checks, then the hand-off views (`SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv`) |
@@ -241,7 +290,10 @@ Python 3 with NumPy, GNU make and git, and the IHP SG13G2 kit in
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
 | `make eco` | the ECO round on the flow's finished database, into `build/eco` |
 | `make pictures`, `make channel-picture` | the layout and routing density pictures of a finished run, and the upper frame channel at placement |
-| `make frozen-start FROZEN_SOURCE=ODB` | release 1.3's die, rows and pins as a DEF, from that release's final database |
+| `make frozen-start FROZEN_SOURCE=ODB` | release 1.3's floorplan (die, rows, pins, macros) as a DEF, from that release's final database, read back and compared |
+| `make base-digest BASE_RUN=DIR`, `make check-base` | the digest of the taped-out base from release 2.0's release database, and the comparison of `build/eco` with it |
+| `make eco2-src`, `make eco2-synth`, `make eco2-bench` | ECO 2's patched copy, its synthesis, and its bench, mutants and coverage |
+| `make eco2-map`, `make eco2`, `make signoff-eco2`, `make eco2-checks`, `make eco2-masks` | ECO 2's mapping onto the spares, its route and finishing, its sign-off, own checks and changed masks (`ECO2_BASE`, `ECO2_OUT` for a trial) |
 | `make supply-sources` | the sign-off's supply feed points, from the grid stage |
 | `make model` | the model's self-checks and a regeneration check of `tests/cases/` |
 
