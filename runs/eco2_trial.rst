@@ -89,9 +89,14 @@ the slew estimate of a tapped existing net::
    eco2_map: _032162_ over 0.77 ns slew, no repeater: 1 far loads of the mapping, no free spare buffer within 150 um of their branch
    Error: eco2_map.tcl, 1392 eco2_map: slew 0.933 ns on _032162_
 
-``net26099`` and ``net26310`` were over the repeater threshold too. The
-next step is a spare choice that counts the slew of each tapped existing
-net, and a repeater reach that finds the buffers of the next island.
+``net26099`` and ``net26310`` were over the repeater threshold too. A
+repeater reach of 250 um, the islands' own reach, was tried in a third
+folder (``build/eco2-trial3``) and not kept: ``net26099`` took
+``spare_i20_buf8`` 244.9 um from its branch, but ``_032162_`` and
+``net26310`` still found no free buffer, since the buffers near the change
+were taken or blocked, and the mapping stopped the same way. The next step
+is a spare choice that counts the slew of each tapped existing net, so
+that a gate on a long tap is not chosen where no repeater can serve it.
 
 Not run
 -------
