@@ -119,12 +119,18 @@ model:
 include flow/back.mk
 
 # Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, the comparison
-# with the taped-out base's digest, then the whole sign-off of level efov on the ECO's database beside the
-# project's own checks, then the hand-off views. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database
-# instead, without the comparison. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
+# with the taped-out base's digest, then the whole sign-off of level efov on the ECO's database, which is
+# release 2.0, beside the project's own checks, and its hand-off views in build/views-2.0. ECO 2 follows
+# on that database: the mapping (which compares it with the digest again), the route of the changed nets,
+# the sign-off of level efov_eco2 beside the own checks, the masks that change and the picture of the
+# changed routing, then the hand-off views of ECO 2's database in build/views. SIGNOFF_RUN=$(FLOW_OUT)
+# judges the flow's own database instead, without the comparison or ECO 2. SIGNOFF_ARGS=--record also
+# writes the figures of both levels into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
+ECO2_OUT ?= build/eco2
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+BASE_VIEWS_OUT ?= build/views-2.0
+.PHONY: signoff signoff-eco2-all
 signoff: $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
 	$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory check-base)
@@ -134,7 +140,25 @@ signoff: $(SIGNOFF_RUN)/final.odb
 	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
 	  wait $$release || status=1; \
 	  cat build/signoff/efov.log; \
-	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) \
+	    VIEWS_OUT=$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(BASE_VIEWS_OUT),build/views) || status=1; \
+	  exit $$status
+	$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory signoff-eco2-all ECO2_BASE=$(ECO_OUT))
+
+# ECO 2 on release 2.0's database: its sign-off beside its own checks and mask comparison, its picture
+# and its hand-off views
+signoff-eco2-all: $(ECO2_OUT)/final.odb
+	@mkdir -p build/signoff
+	status=0; \
+	  signoff run signoff/efov_eco2.toml -D run=$(ECO2_OUT) -D base=$(ECO2_BASE) --out build/signoff/efov_eco2 $(SIGNOFF_ARGS) \
+	    > build/signoff/efov_eco2.log 2>&1 & \
+	  release=$$!; \
+	  $(MAKE) --no-print-directory -k eco2-checks || status=1; \
+	  $(MAKE) --no-print-directory eco2-masks || status=1; \
+	  wait $$release || status=1; \
+	  cat build/signoff/efov_eco2.log; \
+	  $(MAKE) --no-print-directory $(ECO2_OUT)/eco2.png || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(ECO2_OUT) VIEWS_OUT=build/views || status=1; \
 	  exit $$status
 
 include flow/views.mk

@@ -423,51 +423,66 @@ set cut_outputs [dict create irq_next $irq_pin read_next $read_pin]
 
 # Each function in the spare cells of an island: {master {pin {input polarity} ...} ?inverter?}. A form
 # with inverted inputs serves only where the base carries those terms inverted, and a form that ends in
-# an inverter takes a spare inverter beside its gate.
+# an inverter takes a spare inverter beside its gate. A copy gives a term from a net that carries it, in a
+# buffer or in a gate whose inputs share that net, or from a net that carries it inverted, in an inverting
+# cell; a repeat gives a term's complement from a net that carries it inverted, in a buffer or such a
+# gate, for the forms that take the term inverted.
 set forms {
   and  {{sg13g2_and2_1 {A {0 +} B {1 +}}} {sg13g2_nor2_1 {A {0 -} B {1 -}}} {sg13g2_nand2_1 {A {0 +} B {1 +}} sg13g2_inv_1}}
   or   {{sg13g2_or2_1 {A {0 +} B {1 +}}} {sg13g2_nand2_1 {A {0 -} B {1 -}}} {sg13g2_nor2_1 {A {0 +} B {1 +}} sg13g2_inv_1}}
   nand {{sg13g2_nand2_1 {A {0 +} B {1 +}}} {sg13g2_or2_1 {A {0 -} B {1 -}}} {sg13g2_and2_1 {A {0 +} B {1 +}} sg13g2_inv_1}}
   mux  {{sg13g2_mux2_1 {S {0 +} A0 {1 +} A1 {2 +}}} {sg13g2_mux2_1 {S {0 -} A0 {2 +} A1 {1 +}}}}
   flop {{sg13g2_sdfrbpq_1 {D {0 +}}}}
+  copy {{sg13g2_buf_8 {A {0 +}}} {sg13g2_buf_4 {A {0 +}}} {sg13g2_and2_1 {A {0 +} B {0 +}}} {sg13g2_or2_1 {A {0 +} B {0 +}}}
+        {sg13g2_inv_1 {A {0 -}}} {sg13g2_nand2_1 {A {0 -} B {0 -}}} {sg13g2_nor2_1 {A {0 -} B {0 -}}}}
+  repeat {{sg13g2_buf_8 {A {0 -}}} {sg13g2_buf_4 {A {0 -}}} {sg13g2_and2_1 {A {0 -} B {0 -}}} {sg13g2_or2_1 {A {0 -} B {0 -}}}}
 }
 set output_pins {sg13g2_mux2_1 X sg13g2_and2_1 X sg13g2_or2_1 X sg13g2_nand2_1 Y sg13g2_nor2_1 Y sg13g2_inv_1 Y
   sg13g2_sdfrbpq_1 Q sg13g2_buf_4 X sg13g2_buf_8 X}
 
-# elements: role -> {function {source ...} {form ...}}, a source being {term NAME}, {cut NAME} or {element NAME}
-set elements {}
-foreach {role function inputs} $patch { dict set elements $role [list $function $inputs] }
-dict for {name register} $registers { dict set elements $name [list flop [list [lindex $register 1]]] }
-dict for {role element} $elements {
-  lassign $element function inputs
-  set sources {}
-  foreach input $inputs {
-    if {[dict exists $cuts $input]} {
-      lappend sources [list cut $input]
-    } elseif {[dict exists $terms $input]} {
-      lappend sources [list term $input]
-    } else {
-      lappend sources [list element $input]
-    }
-  }
-  set usable {}
-  foreach form [dict get $forms $function] {
-    set fits 1
-    foreach {pin wanted} [lindex $form 1] {
-      lassign $wanted index polarity
-      lassign [lindex $sources $index] kind name
-      if {$kind eq "term"} {
-        if {![llength [dict get $terms $name [expr {$polarity eq "+" ? "positive" : "negative"}]]]} { set fits 0 }
-      } elseif {$polarity ne "+"} {
-        set fits 0
+# elements of a patch: role -> {function {source ...} {form ...}}, a source being {term NAME}, {cut NAME}
+# or {element NAME}; a repeat's output is its term inverted, every other role's is its function
+proc patch_elements {patch {report 0}} {
+  global registers cuts terms forms
+  set elements {}
+  foreach {role function inputs} $patch { dict set elements $role [list $function $inputs] }
+  dict for {name register} $registers { dict set elements $name [list flop [list [lindex $register 1]]] }
+  dict for {role element} $elements {
+    lassign $element function inputs
+    set sources {}
+    foreach input $inputs {
+      if {[dict exists $cuts $input]} {
+        lappend sources [list cut $input]
+      } elseif {[dict exists $terms $input]} {
+        lappend sources [list term $input]
+      } else {
+        lappend sources [list element $input]
       }
     }
-    if {$fits} { lappend usable $form }
+    set usable {}
+    foreach form [dict get $forms $function] {
+      set fits 1
+      foreach {pin wanted} [lindex $form 1] {
+        lassign $wanted index polarity
+        lassign [lindex $sources $index] kind name
+        if {$kind eq "term"} {
+          if {![llength [dict get $terms $name [expr {$polarity eq "+" ? "positive" : "negative"}]]]} { set fits 0 }
+        } elseif {$kind eq "element" && [lindex [dict get $elements $name] 0] eq "repeat"} {
+          if {$polarity ne "-"} { set fits 0 }
+        } elseif {$polarity ne "+"} {
+          set fits 0
+        }
+      }
+      if {$fits} { lappend usable $form }
+    }
+    if {![llength $usable]} { error "eco2_map: no spare form of $function serves $role with the terms that the base carries" }
+    dict set elements $role [list $function $sources $usable]
+    if {$report} {
+      set cells [lmap form $usable { join [lmap name [concat [lindex $form 0] [lrange $form 2 end]] { string range $name 7 end }] + }]
+      puts "eco2_map: gate $role = $function [join $inputs {, }], in [join $cells { or }]"
+    }
   }
-  if {![llength $usable]} { error "eco2_map: no spare form of $function serves $role with the terms that the base carries" }
-  dict set elements $role [list $function $sources $usable]
-  set cells [lmap form $usable { join [lmap name [concat [lindex $form 0] [lrange $form 2 end]] { string range $name 7 end }] + }]
-  puts "eco2_map: gate $role = $function [join $inputs {, }], in [join $cells { or }]"
+  return $elements
 }
 
 # Metal2 shapes of the base's routed nets in 20 um bins. Every unchanged net keeps its wiring, so a spare
@@ -530,7 +545,9 @@ proc pin_has_landing {iterm} {
 }
 
 # spares that stand as release 2.0 left them (inputs on their group's ties, outputs open) and whose
-# signal pins other than the clock can all be reached
+# signal pins can all be reached; a flop's clock pin counts too, since its clock moves to another leaf
+# whose new branch must reach the pin where the old leaf's wiring is taken off (the first routed
+# mapping ended with a spacing marker at such a pin)
 set spare_pool {}
 set blocked_spares 0
 foreach inst [$block getInsts] {
@@ -538,7 +555,7 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
   set intact 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    if {[$iterm getSigType] ne "SIGNAL"} continue
     if {![pin_has_landing $iterm]} {
       set intact 0
       incr blocked_spares
@@ -675,13 +692,8 @@ read_sdc [file join $flow_dir .. constraints efov_func.sdc]
 # pin with room under the fanout limit, to the cut pins, and to the other roles that it shares a net
 # with; a flop also counts the nearest reset, scan enable and clock leaf nets with room. Each role is
 # first set at the weighted mean of the points that it connects to, in turns until the points settle,
-# and takes the form and free spares nearest its point, flops first; an annealing search follows.
-set consumers {}
-dict for {role element} $elements {
-  foreach source [lindex $element 1] {
-    if {[lindex $source 0] eq "element"} { dict lappend consumers [lindex $source 1] $role }
-  }
-}
+# and takes the form and free spares nearest its point, flops first; an annealing search follows. The
+# choice runs for each variant of the patch, and the cheapest stands.
 
 set drives {}
 proc drive {master pin} {
@@ -726,8 +738,8 @@ set base_slews {}
 proc base_slew {net} {
   if {![dict exists $::base_slews [$net getName]]} {
     set worst 0.0
-    foreach iterm [loads $net] {
-      if {[$iterm getObjectType] ne "dbITerm"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set slew [get_property [get_pins [rtl_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] slew_max]
       set worst [expr {max($worst, $slew)}]
     }
@@ -791,14 +803,19 @@ proc connections {role form point points} {
   return $found
 }
 
-# A driver's resistance times the wire that a role adds to its net adds up to 0.3 ns of slew for each
+# A driver's resistance times the wire that a role adds to its net adds up to 0.21 ns of slew for each
 # 1,000 kohm um on release 2.0's layers, on top of the net's slew in the release (0.05 ns for a new
-# net). Where that passes 0.7 ns, a margin to the 0.9 ns limit, the excess counts ten times.
-set slew_slope 0.0003
-set slew_target 0.7
+# net): the first mapping's placement estimates gave 0.20 to 0.22 ns on its four new nets of 390 to 410
+# um from one-drive gates, and 0.93 ns on a nand2_1's net tapped 356 um from its nearest pin. Where the
+# prediction passes 0.75 ns, a margin to the 0.9 ns limit, the excess counts ten times, and past
+# 0.85 ns a thousand times more, so that a choice over the limit stands only where no other exists.
+set slew_slope 0.00021
+set slew_target 0.75
+set slew_bound 0.85
 proc slew_penalty {slew cost} {
   set predicted [expr {$slew + $::slew_slope * $cost / $::units}]
-  return [expr {10 * max(0.0, $predicted - $::slew_target) / $::slew_slope * $::units}]
+  return [expr {(10 * max(0.0, $predicted - $::slew_target) + 10000 * max(0.0, $predicted - $::slew_bound)) \
+    / $::slew_slope * $::units}]
 }
 proc cost {role form point points} {
   set sum 0.0
@@ -814,41 +831,11 @@ proc cost {role form point points} {
   return [expr {$sum + [slew_penalty 0.05 $output]}]
 }
 
-# points: start at the mean of the cut pins, then each role at the weighted mean of what it connects to
-set start {0 0}
-foreach iterm [dict values $cuts] {
-  lassign [center $iterm] x y
-  set start [list [expr {[lindex $start 0] + $x / [dict size $cuts]}] [expr {[lindex $start 1] + $y / [dict size $cuts]}]]
-}
-set points {}
-dict for {role element} $elements { dict set points $role [list {*}$start [lindex $element 2 0]] }
-for {set step 0} {$step < 50} {incr step} {
-  set shift 0
-  dict for {role entry} $points {
-    lassign $entry x0 y0 form
-    set xs 0.0
-    set ys 0.0
-    set weights 0.0
-    foreach {pin cost length x y slew} [connections $role $form [list $x0 $y0] $points] {
-      set weight [expr {$length > 0 ? $cost / $length : 1.0}]
-      set xs [expr {$xs + $weight * $x}]
-      set ys [expr {$ys + $weight * $y}]
-      set weights [expr {$weights + $weight}]
-    }
-    set moved [list [expr {round($xs / $weights)}] [expr {round($ys / $weights)}]]
-    set shift [expr {max($shift, [distance [list $x0 $y0] $moved])}]
-    dict set points $role [list {*}$moved $form]
-  }
-  if {$shift < $units} break
-}
-
 # A gate and its output inverter stand in one group, since a one-drive gate over hundreds of um to its
 # inverter breaks the slew limit.
 set inverter_reach [expr {60 * $units}]
 
 # the cheapest form and free spares for a role at the current points, {cost form gate inverter}
-set placement {}
-set taken {}
 proc free {spare role} {
   return [expr {![dict exists $::taken [$spare getName]] || [dict get $::taken [$spare getName]] eq $role}]
 }
@@ -894,20 +881,6 @@ proc spare_points {} {
   return [dict map {role entry} $::placement { list {*}[center [lindex $entry 1]] [lindex $entry 0] }]
 }
 proc cell_of {role} { return [lindex [dict get $::placement $role] 1] }
-set order [concat [dict keys $registers] [lmap role [dict keys $elements] { if {[dict exists $registers $role]} continue; set role }]]
-foreach role $order {
-  set ideal [dict get $points $role]
-  set best {}
-  foreach form [lindex [dict get $elements $role] 2] {
-    foreach spare [dict get $spare_pool [lindex $form 0]] {
-      if {![free $spare $role]} continue
-      set length [distance [lrange $ideal 0 1] [center $spare]]
-      if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $form $spare] }
-    }
-  }
-  set mixed [dict merge $points [spare_points]]
-  take $role [best_choice $role [dict replace $mixed $role [list {*}[center [lindex $best 2]] [lindex $best 1]]]]
-}
 
 # Annealing: a role moves to another form and free spares within 600 um, or swaps with a role whose
 # cells are of the same masters, and the move stays if it lowers the total or, less and less often as
@@ -925,66 +898,165 @@ proc masters {entry} {
   lassign $entry form gate inverter
   return [list [lindex $form 0] [lrange $form 2 end]]
 }
-expr {srand(20)}
-set reach [expr {600 * $units}]
-set current [total_cost]
-set temperature [expr {0.02 * $current}]
-for {set step 0} {$step < 4000} {incr step} {
-  set role [lindex $order [expr {int(rand() * [llength $order])}]]
-  set entry [dict get $placement $role]
-  set choices [lindex [dict get $elements $role] 2]
-  set form [lindex $choices [expr {int(rand() * [llength $choices])}]]
-  set pool {}
-  foreach spare [dict get $spare_pool [lindex $form 0]] {
-    if {[distance [center $spare] [center [lindex $entry 1]]] <= $reach} { lappend pool $spare }
+
+# Variants of the patch. A term that the base carries only on nets whose drivers are weaker than a
+# one-drive buffer comes to its role either straight from such a net or through a copy or, where the base
+# carries it inverted, a repeat; every set of these is a variant, and the choice runs for each.
+set weak_terms {}
+dict for {term nets} $terms {
+  set strong 0
+  foreach name [concat {*}[dict values $nets]] {
+    if {[net_drive [$block findNet $name]] <= 1.1 * $reference_drive} { set strong 1 }
   }
-  set spare [lindex $pool [expr {int(rand() * [llength $pool])}]]
-  if {$spare eq "" || $spare eq [lindex $entry 1]} continue
-  set saved [list $placement $taken]
-  set other [expr {[dict exists $taken [$spare getName]] ? [dict get $taken [$spare getName]] : ""}]
-  if {$other ne ""} {
-    set other_entry [dict get $placement $other]
-    if {[masters $other_entry] ne [masters [list $form $spare {}]] || [masters $entry] ne [masters $other_entry]} continue
-    take $role [list 0 $form [lindex $other_entry 1] [lindex $other_entry 2]]
-    take $other [list 0 [lindex $other_entry 0] [lindex $entry 1] [lindex $entry 2]]
-    dict set taken [[lindex $other_entry 1] getName] $role
-    if {[lindex $other_entry 2] ne ""} { dict set taken [[lindex $other_entry 2] getName] $role }
-  } else {
-    set inverter ""
-    if {[llength $form] > 2} {
-      foreach candidate [dict get $spare_pool [lindex $form 2]] {
-        if {![free $candidate $role]} continue
-        set length [distance [center $spare] [center $candidate]]
-        if {$length > $inverter_reach} continue
-        if {$inverter eq "" || $length < [lindex $inverter 0]} { set inverter [list $length $candidate] }
+  if {!$strong} { lappend weak_terms $term }
+}
+set variants [list $patch]
+foreach term $weak_terms {
+  set ways [list {} copy]
+  if {[llength [dict get $terms $term negative]]} { lappend ways repeat }
+  set grown {}
+  foreach variant $variants {
+    foreach way $ways {
+      if {$way eq ""} { lappend grown $variant; continue }
+      set role ${way}_$term
+      set changed {}
+      foreach {name function inputs} $variant {
+        lappend changed $name $function [lmap input $inputs { expr {$input eq $term ? $role : $input} }]
       }
-      if {$inverter eq ""} continue
-      set inverter [lindex $inverter 1]
+      lappend grown [concat $changed [list $role $way [list $term]]]
     }
-    take $role [list 0 $form $spare $inverter]
   }
-  set next [total_cost]
-  if {$next <= $current || rand() < exp(($current - $next) / $temperature)} {
-    set current $next
-  } else {
-    lassign $saved placement taken
-  }
-  set temperature [expr {$temperature * 0.999}]
+  set variants $grown
 }
-for {set round 0} {$round < 10} {incr round} {
-  set moved 0
+puts "eco2_map: terms carried by weak drivers alone: [join $weak_terms {, }]; [llength $variants] variants of the patch"
+
+set best_variant {}
+set variant_index 0
+foreach variant $variants {
+  set elements [patch_elements $variant]
+  set consumers {}
+  dict for {role element} $elements {
+    foreach source [lindex $element 1] {
+      if {[lindex $source 0] eq "element"} { dict lappend consumers [lindex $source 1] $role }
+    }
+  }
+  # points: start at the mean of the cut pins, then each role at the weighted mean of what it connects to
+  set start {0 0}
+  foreach iterm [dict values $cuts] {
+    lassign [center $iterm] x y
+    set start [list [expr {[lindex $start 0] + $x / [dict size $cuts]}] [expr {[lindex $start 1] + $y / [dict size $cuts]}]]
+  }
+  set points {}
+  dict for {role element} $elements { dict set points $role [list {*}$start [lindex $element 2 0]] }
+  for {set step 0} {$step < 50} {incr step} {
+    set shift 0
+    dict for {role entry} $points {
+      lassign $entry x0 y0 form
+      set xs 0.0
+      set ys 0.0
+      set weights 0.0
+      foreach {pin cost length x y slew} [connections $role $form [list $x0 $y0] $points] {
+        set weight [expr {$length > 0 ? $cost / $length : 1.0}]
+        set xs [expr {$xs + $weight * $x}]
+        set ys [expr {$ys + $weight * $y}]
+        set weights [expr {$weights + $weight}]
+      }
+      set moved [list [expr {round($xs / $weights)}] [expr {round($ys / $weights)}]]
+      set shift [expr {max($shift, [distance [list $x0 $y0] $moved])}]
+      dict set points $role [list {*}$moved $form]
+    }
+    if {$shift < $units} break
+  }
+
+  set placement {}
+  set taken {}
+  set order [concat [dict keys $registers] [lmap role [dict keys $elements] { if {[dict exists $registers $role]} continue; set role }]]
   foreach role $order {
-    set here [spare_points]
-    lassign [dict get $placement $role] form gate inverter
-    set now [cost $role $form [center $gate] $here]
-    set choice [best_choice $role $here]
-    if {[lindex $choice 0] < $now - 1e-6} {
-      take $role $choice
-      incr moved
+    set ideal [dict get $points $role]
+    set best {}
+    foreach form [lindex [dict get $elements $role] 2] {
+      foreach spare [dict get $spare_pool [lindex $form 0]] {
+        if {![free $spare $role]} continue
+        set length [distance [lrange $ideal 0 1] [center $spare]]
+        if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $form $spare] }
+      }
     }
+    set mixed [dict merge $points [spare_points]]
+    take $role [best_choice $role [dict replace $mixed $role [list {*}[center [lindex $best 2]] [lindex $best 1]]]]
   }
-  if {!$moved} break
+
+  expr {srand(20)}
+  set reach [expr {600 * $units}]
+  set current [total_cost]
+  set temperature [expr {0.02 * $current}]
+  for {set step 0} {$step < 4000} {incr step} {
+    set role [lindex $order [expr {int(rand() * [llength $order])}]]
+    set entry [dict get $placement $role]
+    set choices [lindex [dict get $elements $role] 2]
+    set form [lindex $choices [expr {int(rand() * [llength $choices])}]]
+    set pool {}
+    foreach spare [dict get $spare_pool [lindex $form 0]] {
+      if {[distance [center $spare] [center [lindex $entry 1]]] <= $reach} { lappend pool $spare }
+    }
+    set spare [lindex $pool [expr {int(rand() * [llength $pool])}]]
+    if {$spare eq "" || $spare eq [lindex $entry 1]} continue
+    set saved [list $placement $taken]
+    set other [expr {[dict exists $taken [$spare getName]] ? [dict get $taken [$spare getName]] : ""}]
+    if {$other ne ""} {
+      set other_entry [dict get $placement $other]
+      if {[masters $other_entry] ne [masters [list $form $spare {}]] || [masters $entry] ne [masters $other_entry]} continue
+      take $role [list 0 $form [lindex $other_entry 1] [lindex $other_entry 2]]
+      take $other [list 0 [lindex $other_entry 0] [lindex $entry 1] [lindex $entry 2]]
+      dict set taken [[lindex $other_entry 1] getName] $role
+      if {[lindex $other_entry 2] ne ""} { dict set taken [[lindex $other_entry 2] getName] $role }
+    } else {
+      set inverter ""
+      if {[llength $form] > 2} {
+        foreach candidate [dict get $spare_pool [lindex $form 2]] {
+          if {![free $candidate $role]} continue
+          set length [distance [center $spare] [center $candidate]]
+          if {$length > $inverter_reach} continue
+          if {$inverter eq "" || $length < [lindex $inverter 0]} { set inverter [list $length $candidate] }
+        }
+        if {$inverter eq ""} continue
+        set inverter [lindex $inverter 1]
+      }
+      take $role [list 0 $form $spare $inverter]
+    }
+    set next [total_cost]
+    if {$next <= $current || rand() < exp(($current - $next) / $temperature)} {
+      set current $next
+    } else {
+      lassign $saved placement taken
+    }
+    set temperature [expr {$temperature * 0.999}]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set moved 0
+    foreach role $order {
+      set here [spare_points]
+      lassign [dict get $placement $role] form gate inverter
+      set now [cost $role $form [center $gate] $here]
+      set choice [best_choice $role $here]
+      if {[lindex $choice 0] < $now - 1e-6} {
+        take $role $choice
+        incr moved
+      }
+    }
+    if {!$moved} break
+  }
+  set variant_cost [total_cost]
+  set extra [lmap {role function inputs} $variant { if {$function ni {copy repeat}} continue; set role }]
+  puts [format "eco2_map: variant %d (%s): cost %.0f kohm um" $variant_index \
+    [expr {[llength $extra] ? [join $extra {, }] : "no copies"}] [expr {$variant_cost / $units}]]
+  if {$best_variant eq "" || $variant_cost < [lindex $best_variant 0] - 1e-6} {
+    set best_variant [list $variant_cost $variant_index $variant $elements $consumers $placement $taken]
+  }
+  incr variant_index
 }
+lassign $best_variant variant_cost variant_index patch elements consumers placement taken
+patch_elements $patch 1
+puts "eco2_map: variant $variant_index stands"
 puts [format "eco2_map: spare choice cost %.0f kohm um" [expr {[total_cost] / $units}]]
 set here [spare_points]
 dict for {role entry} $placement {
@@ -996,7 +1068,9 @@ dict for {role entry} $placement {
   foreach {pin cost part px py slew} $found { incr length $part }
   puts [format "eco2_map: spare %s for %s (%s) at (%.1f, %.1f), %.1f um to its pins: %s" $cells $role \
     [join [lmap name [concat [lindex $form 0] [lrange $form 2 end]] { string range $name 7 end }] +] [microns $x] [microns $y] \
-    [microns $length] [join [lmap {pin cost part px py slew} $found { format "%s %.1f" $pin [microns $part] }] {, }]]
+    [microns $length] [join [lmap {pin cost part px py slew} $found {
+      format "%s %.1f%s" $pin [microns $part] [expr {$slew eq "" ? "" : [format " (%.2f ns)" [expr {$slew + $slew_slope * $cost / $units}]]}]
+    }] {, }]]
 }
 
 # reset and scan enable: the nearest net with room among those of u_regs' core flops and of the chain
@@ -1149,6 +1223,7 @@ set scan_data [[$follower findITerm SCD] getNet]
 # Moves a pin to a net. The dont_touch marks of the cell and of both nets are cleared for the move and
 # set back afterwards, since release 2.0 keeps its spare gates, ties, tie nets and clock nets so.
 set changed_nets {}
+set lost_pins {}
 set cleared {}
 set connected {}
 proc reconnect {iterm net} {
@@ -1168,6 +1243,7 @@ proc reconnect {iterm net} {
   if {$old ne "NULL"} {
     $iterm disconnect
     dict set changed_nets [$old getName] $old
+    dict set ::lost_pins [$old getName] 1
   }
   $iterm connect $net
   dict set ::connected [$iterm getId] 1
@@ -1191,7 +1267,13 @@ dict for {role entry} $placement {
   set net [odb::dbNet_create $block $name]
   dict set outputs $role $net
   set master [lindex $form 0]
-  dict set used [$gate getName] [expr {[dict exists $registers $role] ? "register [lindex [dict get $registers $role] 0]" : "logic"}]
+  if {[dict exists $registers $role]} {
+    dict set used [$gate getName] "register [lindex [dict get $registers $role] 0]"
+  } elseif {[cell_kind $master] in {buffer inverter}} {
+    dict set used [$gate getName] repeater
+  } else {
+    dict set used [$gate getName] logic
+  }
   if {$inverter eq ""} {
     reconnect [$gate findITerm [dict get $output_pins $master]] $net
   } else {
@@ -1391,15 +1473,21 @@ foreach name [list $first $second] {
 }
 if {[llength $timing_misses]} { error "eco2_map: [join $timing_misses {; }]" }
 
-# outputs: the changed nets lose their wiring, to be routed again
+# outputs: a changed net that lost a pin loses its wiring, to be routed again; one that only gained
+# loads keeps it, and the route stage joins a branch to it (eco2_taps.tcl)
 set unwired 0
+set kept 0
 dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} continue
+  if {[dict exists $lost_pins $name]} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
+  } else {
+    incr kept
   }
 }
-puts "eco2_map: wiring taken off $unwired of the [dict size $changed_nets] changed nets, the others are new or were unrouted"
+puts "eco2_map: wiring taken off $unwired of the [dict size $changed_nets] changed nets and kept on $kept that only gained\
+  loads, the others are new or were unrouted"
 write_db $out/mapped.odb
 write_verilog $out/mapped.v
 set stream [open $out/changed_nets.txt w]

@@ -6,7 +6,7 @@ ECO2_OUT ?= build/eco2
 ECO2_BASE ?= $(ECO_OUT)
 ECO2_MAP = $(ECO2_OUT)/map
 ECO2_ROUTE = $(ECO2_OUT)/route
-ECO2_ROUTE_SCRIPTS := flow/eco2_wiring.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl
+ECO2_ROUTE_SCRIPTS := flow/eco2_wiring.tcl flow/eco2_taps.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl
 ECO2_FINAL_VIEWS = $(ECO2_OUT)/final.def $(ECO2_OUT)/final.v $(ECO2_OUT)/final.gds $(ECO2_OUT)/efov.lef \
   $(ECO2_OUT)/slow.spef $(ECO2_OUT)/typ.spef $(ECO2_OUT)/fast.spef
 

@@ -4,6 +4,7 @@
 # wires go to a file for eco2_splice.tcl.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir eco2_wiring.tcl]
+source [file join $flow_dir eco2_taps.tcl]
 foreach lef $lefs { read_lef $lef }
 read_def $out/mapped.def
 set block [ord::get_db_block]
@@ -20,9 +21,13 @@ foreach name [read_names $::env(ECO2_CHANGED)] {
 }
 if {![dict size $changed]} { error "eco2_route: $::env(ECO2_CHANGED) names no net" }
 
-# changed nets start without wiring
+# Tapped nets keep the base's wiring in the signal pass, with their new loads on branch nets (see
+# eco2_taps.tcl); every other changed net starts without wiring.
+set tapped {}
+if {$pass eq "signal"} { set tapped [tap_prepare $changed] }
 set cleared 0
 dict for {name net} $changed {
+  if {[dict exists $tapped $name]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
@@ -38,7 +43,7 @@ if {$carried ne ""} {
   while {[gets $stream line] >= 0} {
     lassign $line name calls shapes
     set net [$block findNet $name]
-    build_wire $net $calls
+    if {[llength $calls]} { build_wire $net $calls }
     if {[net_shapes $net] ne $shapes} { error "eco2_route: $name does not come back as routed" }
     dict set wires $name [list $calls $shapes]
   }
@@ -61,8 +66,9 @@ switch $pass {
   }
   signal {
     dict for {name net} $changed {
-      if {[$net getNonDefaultRule] eq "NULL"} { lappend routed $net }
+      if {[$net getNonDefaultRule] eq "NULL" && ![dict exists $tapped $name]} { lappend routed $net }
     }
+    dict for {name entry} $tapped { lappend routed [lindex $entry 0] }
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   }
   antenna {
@@ -70,7 +76,8 @@ switch $pass {
     set_routing_layers -signal Metal2-Metal3 -clock Metal4-Metal5
   }
 }
-puts "eco2_route: $pass pass, [llength $routed] changed nets to route ($cleared had wiring in the mapped database)"
+puts "eco2_route: $pass pass, [llength $routed] changed nets to route ($cleared had wiring in the mapped database),\
+  [dict size $tapped] tapped nets kept with branches for their new loads"
 
 # every other net is held
 if {[llength $routed]} {
@@ -80,6 +87,54 @@ if {[llength $routed]} {
   }
   set held [hold_nets $others]
   puts "eco2_route: [dict size $held] nets held as special wiring"
+}
+set places [tap_places $tapped]
+set branches {}
+dict for {name entry} $tapped { dict set branches [[lindex $entry 0] getName] $name }
+
+# The detailed router reads a special wire's rectangle as a path along its long side and extends the
+# path by half its width at each end, so a held wire would stand 0.1 um longer at both ends than it
+# is. With the held nets as they came from hold_nets, the route's markers beside held wires were 0.1
+# um past the wire's real end (1212.28 for a wire that ends at 1212.38), where the release's own
+# wiring keeps the spacing. Each held rectangle that stays longer than wide is therefore shortened by
+# half its width at both ends for the router, so that its extended path is the wire as drawn; vias,
+# shorter rectangles and the supply nets stay as they are, a little larger for the router than drawn.
+if {[llength $routed]} {
+  set fitted 0
+  dict for {name item} $held {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      set boxes {}
+      foreach box [$special getWires] {
+        if {[$box isVia]} continue
+        lappend boxes $box
+      }
+      foreach box $boxes {
+        set layer [$box getTechLayer]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set type [$box getWireShapeType]
+        set long [expr {max($x2 - $x1, $y2 - $y1)}]
+        set short [expr {min($x2 - $x1, $y2 - $y1)}]
+        # a rectangle that would not stay longer than wide, or of odd width, keeps its size
+        if {$long <= 2 * $short || $short % 2} continue
+        set half [expr {$short / 2}]
+        if {$y2 - $y1 < $x2 - $x1} {
+          set x1 [expr {$x1 + $half}]
+          set x2 [expr {$x2 - $half}]
+        } else {
+          set y1 [expr {$y1 + $half}]
+          set y2 [expr {$y2 - $half}]
+        }
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 $type
+        incr fitted
+      }
+    }
+  }
+  puts "eco2_route: $fitted held rectangles fitted to the router's path ends"
 }
 
 # A global route of the unheld nets, jumpers where the global routes break the antenna rule, a
@@ -116,6 +171,8 @@ if {[llength $routed]} {
     puts "eco2_route: marker $type on $layer at $box: $sources"
   }
   if {$markers || [file size $out/${pass}_drc.rpt] > 0} {
+    # the scratch session as routed, to read the markers against
+    write_def $out/${pass}_markers.def
     error "eco2_route: the $pass route left markers in $out/${pass}_drc.rpt"
   }
 }
@@ -132,34 +189,27 @@ if {$pass eq "trunk"} {
 
 # every routed net touches each of its pins
 set missed {}
+# a net left with one pin, a tie whose loads all went to the change, needs no wire
 foreach net $routed {
   if {[$net getWire] eq "NULL"} {
-    lappend missed [$net getName]
+    if {[pin_count $net] > 1} { lappend missed [$net getName] }
     continue
   }
-  set boxes {}
-  foreach shape [net_shapes $net] {
-    if {[llength $shape] == 5} {
-      lappend boxes [lrange $shape 1 4]
-      continue
-    }
-    lassign $shape name x y
-    set via [[ord::get_db_tech] findVia $name]
-    if {$via eq "NULL"} { set via [$block findVia $name] }
-    set box [$via getBBox]
-    lappend boxes [list $x $y [expr {$x + [$box xMax] - [$box xMin]}] [expr {$y + [$box yMax] - [$box yMin]}]]
-  }
+  set boxes [wire_boxes $net]
   foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set reached 0
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {$x1 <= [$pin xMax] && $x2 >= [$pin xMin] && $y1 <= [$pin yMax] && $y2 >= [$pin yMin]} {
-        set reached 1
-        break
+    if {![touches $boxes $iterm]} { lappend missed [$net getName]/[[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set reached 0
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$x1 <= [$pin_box xMax] && $x2 >= [$pin_box xMin] && $y1 <= [$pin_box yMax] && $y2 >= [$pin_box yMin]} { set reached 1 }
+        }
+        if {!$reached} { lappend missed [$net getName]/[$bterm getName] }
       }
     }
-    if {!$reached} { lappend missed [$net getName]/[[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   }
 }
 if {[llength $missed]} {
@@ -167,18 +217,26 @@ if {[llength $missed]} {
 }
 
 # Nets that still break the antenna rule leave the signal pass for the antenna pass; in any other
-# pass the stage stops on them.
+# pass the stage stops on them. A branch has no driver here, whose diffusion the joined net has, so
+# its count is only shown, and the antenna check of the spliced database judges the joined net.
 set failing {}
 if {$violations} {
   if {$pass ne "signal"} {
     error "eco2_route: $violations nets of the $pass pass break the antenna rule, see $out/${pass}_antenna.rpt"
   }
+  set branch_count 0
   foreach net $routed {
-    if {[check_antennas -net [$net getName]]} { lappend failing [$net getName] }
+    if {![check_antennas -net [$net getName]]} continue
+    if {[dict exists $branches [$net getName]]} {
+      incr branch_count
+    } else {
+      lappend failing [$net getName]
+    }
   }
-  if {[llength $failing] != $violations} {
-    error "eco2_route: [llength $failing] of $violations nets breaking the antenna rule found by net"
+  if {[llength $failing] + $branch_count != $violations} {
+    error "eco2_route: [expr {[llength $failing] + $branch_count}] of $violations nets breaking the antenna rule found by net"
   }
+  if {$branch_count} { puts "eco2_route: $branch_count branches over the antenna ratio without their driver, judged after the splice" }
 }
 if {$pass eq "signal"} {
   set stream [open $out/antenna_nets.txt w]
@@ -188,9 +246,23 @@ if {$pass eq "signal"} {
 }
 
 foreach net $routed {
-  if {[lsearch -exact $failing [$net getName]] < 0} {
+  if {[dict exists $branches [$net getName]]} continue
+  if {[lsearch -exact $failing [$net getName]] >= 0} continue
+  if {[$net getWire] eq "NULL"} {
+    dict set wires [$net getName] [list {} {}]
+  } else {
     dict set wires [$net getName] [list [wire_calls [$net getWire]] [net_shapes $net]]
   }
+}
+# each tapped net with its base wiring, its branch and the via between them, its shapes as a scratch
+# net of the session takes them
+dict for {name entry} $tapped {
+  lassign $entry branch base_calls
+  set calls [tap_calls $base_calls [wire_calls [$branch getWire]] [dict get $places $name]]
+  set joined [odb::dbNet_create $block eco2_joined]
+  build_wire $joined $calls
+  dict set wires $name [list $calls [net_shapes $joined]]
+  odb::dbNet_destroy $joined
 }
 set stream [open $out/[dict get {trunk trunk_wires.txt signal signal_wires.txt antenna wires.txt} $pass] w]
 dict for {name wire} $wires {

@@ -27,6 +27,12 @@ dict for {name wire} $wires {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco2_route: changed net $name is not in $::env(ECO2_MAPPED)" }
   if {[$net getWire] ne "NULL"} { incr rewired }
+  if {![llength $calls]} {
+    # a net with one pin left, without wire
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[pin_count $net] > 1} { error "eco2_route: $name has [pin_count $net] pins and no wiring from the scratch route" }
+    continue
+  }
   build_wire $net $calls
   if {[net_shapes $net] ne $shapes} { lappend differing $name }
 }

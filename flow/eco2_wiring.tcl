@@ -15,6 +15,8 @@ proc read_names {file} {
   return $names
 }
 
+proc pin_count {net} { return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] }
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

@@ -8,7 +8,7 @@ stage = "final"
 base = "build/eco"
 
 [files]
-synth = "build/eco2/synth/synth.v"
+synth = "$run/synth/synth.v"
 odb = "$run/$stage.odb"
 gds = "$run/final.gds"
 
@@ -128,3 +128,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The trial on a copy of release 2.0's database rerouted 50 nets (runs/eco2_trial.rst): the 19 new
+# nets, 12 tapped nets that kept their wiring and gained a branch, and 19 nets that lost a pin. The
+# bound adds 4, room for one more repeater or tap of a mapping that chooses otherwise.
+[[goal]]
+figure = "nets_rerouted"
+max = 54

@@ -105,13 +105,14 @@ applies to a copy under `build/eco2/src`, and level `efov_eco2`
 (`signoff/efov_eco2.toml`) keeps ports, pin order, pins, outline and base
 layers against release 2.0's database with no exception.
 
-Release 2.1 is **not built and not signed off**. The patched design passes
-its bench (12 runs, two of them new), mutants and coverage in CI. The
-mapping onto release 2.0's spares and its equivalence and crossings before
-routing passed in a trial, but the routing of the changed nets did not
-converge, because release 2.0 routed other nets' Metal2 over some spare
-pins ([runs/eco2_trial.rst](runs/eco2_trial.rst)). `make signoff` builds
-and signs off release 2.0 alone.
+Release 2.1 is **not yet signed off**. The patched design passes its bench
+(12 runs, two of them new), mutants and coverage in CI. A trial on a copy
+of release 2.0's database mapped the change onto 19 spares, routed its 50
+changed nets with no router marker, no other net's wiring and no cell
+changed, and passed `[frozen]` with `base_layers`
+([runs/eco2_trial.rst](runs/eco2_trial.rst)). `make signoff` now builds
+release 2.0, signs it off, makes ECO 2 on it and signs off level
+`efov_eco2`; its release run has not finished.
 
 ## Status
 
