@@ -35,7 +35,9 @@ proc touches {boxes iterm} {
 }
 
 # The tapped nets among the changed ones, each with its new loads moved to a branch net of its own:
-# {name {branch calls loads}}, calls being the base wiring's encoder calls.
+# {name {branch calls loads segments pads}}, calls being the base wiring's encoder calls, segments its
+# path segments, {layer x1 y1 x2 y2}, without the patches that the router adds at vias, and pads the
+# layer boxes of its vias, {layer x1 y1 x2 y2}.
 proc tap_prepare {changed} {
   set block [ord::get_db_block]
   set tapped {}
@@ -59,7 +61,21 @@ proc tap_prepare {changed} {
       $iterm disconnect
       $iterm connect $branch
     }
-    dict set tapped $name [list $branch [wire_calls [$net getWire]] $loads]
+    set segments {}
+    set pads {}
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[llength $shape] == 5} {
+        lappend segments [list [[lindex $shape 0] getName] {*}[lrange $shape 1 4]]
+        continue
+      }
+      lassign $shape via x y
+      set outline [$via getBBox]
+      foreach part [$via getBoxes] {
+        lappend pads [list [[$part getTechLayer] getName] [expr {$x - [$outline xMin] + [$part xMin]}] [expr {$y - [$outline yMin] + [$part yMin]}] \
+          [expr {$x - [$outline xMin] + [$part xMax]}] [expr {$y - [$outline yMin] + [$part yMax]}]]
+      }
+    }
+    dict set tapped $name [list $branch [wire_calls [$net getWire]] $loads $segments $pads]
   }
   return $tapped
 }
@@ -130,13 +146,15 @@ proc tap_clear {bins layer own box space} {
   return 1
 }
 
-# For each tapped net, the point on its own segments nearest its new loads where the via up from the
-# segment fits: on a Metal2 or Metal4 segment in the layer's vertical direction or a Metal3 one in its
-# horizontal direction, on a track of the layer above, the via's lower enclosure on the segment (the
-# router's vias overhang a wire of minimum width by 5 nm each side) and clear of other nets, its cut
-# and upper enclosure clear of every shape, the net's own among them, by the layers' spacing. The
-# upper enclosure becomes the branch's pin.
+# For each tapped net, the end of one of its own segments nearest its new loads where the via up from
+# the segment fits: a Metal2 or Metal4 segment in the layer's vertical direction or a Metal3 one in its
+# horizontal direction, the via's lower enclosure clear of other nets, its cut and a wire of minimum
+# area on the layer above clear of every shape, the net's own among them, by the layers' spacing. That
+# wire becomes the branch's pin, and the joined net keeps it.
 # Returns {name {layer via x y}}.
+# half the length of the wire on the layer above, between the ends of its path: with the path's
+# extension of half the width, 0.78 um by 0.2 um, over the layers' minimum area of 0.144 um2
+set tap_reach 290
 proc tap_places {tapped} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
@@ -144,8 +162,7 @@ proc tap_places {tapped} {
   set bins [tap_obstacles {Metal2 Metal3 Metal4 Metal5 Via2 Via3 Via4}]
   set places {}
   dict for {name entry} $tapped {
-    lassign $entry branch calls loads
-    set net [$block findNet $name]
+    lassign $entry branch calls loads segments pads
     set xs 0
     set ys 0
     foreach iterm $loads {
@@ -155,63 +172,74 @@ proc tap_places {tapped} {
     }
     set target [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
     set best {}
-    # the net is held by now, so its base wiring is special wiring
-    foreach special [$net getSWires] {
-      foreach box [$special getWires] {
-        if {[$box isVia]} continue
-        set layer [[$box getTechLayer] getName]
-        if {![dict exists $steps $layer]} continue
-        lassign [dict get $steps $layer] via_name cut upper direction
-        set x1 [$box xMin]
-        set y1 [$box yMin]
-        set x2 [$box xMax]
-        set y2 [$box yMax]
-        set vertical [expr {$y2 - $y1 > $x2 - $x1}]
-        if {$vertical != ($direction eq "vertical")} continue
-        set via [$tech findVia $via_name]
-        set parts {}
-        foreach part [$via getBoxes] { dict set parts [[$part getTechLayer] getName] [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] }
-        set grid [$block findTrackGrid [$tech findLayer $upper]]
-        set tracks [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}]
-        foreach track $tracks {
-          if {$vertical} {
-            set x [expr {($x1 + $x2) / 2}]
-            set y $track
-          } else {
-            set x $track
-            set y [expr {($y1 + $y2) / 2}]
-          }
-          lassign [dict get $parts $layer] lx1 ly1 lx2 ly2
-          set lower [list [expr {$x + $lx1}] [expr {$y + $ly1}] [expr {$x + $lx2}] [expr {$y + $ly2}]]
-          if {[lindex $lower 0] < $x1 - 5 || [lindex $lower 2] > $x2 + 5 || [lindex $lower 1] < $y1 - 5 || [lindex $lower 3] > $y2 + 5} continue
-          set length [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
-          if {$best ne "" && $length >= [lindex $best 0]} continue
-          set shapes {}
-          foreach part_layer [list $layer $cut $upper] {
-            lassign [dict get $parts $part_layer] px1 py1 px2 py2
-            lappend shapes $part_layer [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
-          }
-          # the net's own shapes count on the cut and the layer above, since in this session the branch
-          # is a net apart from the held net
-          set clear 1
-          foreach {part_layer part_box} $shapes {
-            set space [[$tech findLayer $part_layer] getSpacing]
-            set own [expr {$part_layer eq $layer ? $name : ""}]
-            if {![tap_clear $bins $part_layer $own $part_box $space]} { set clear 0; break }
-          }
-          if {!$clear} continue
-          set best [list $length $layer $via_name $x $y [dict get $shapes $upper] $upper]
+    # path segments only: the extraction joins a via to a segment's path, and not to a patch
+    foreach segment $segments {
+      lassign $segment layer x1 y1 x2 y2
+      if {![dict exists $steps $layer]} continue
+      lassign [dict get $steps $layer] via_name cut upper direction
+      set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+      if {$vertical != ($direction eq "vertical")} continue
+      set via [$tech findVia $via_name]
+      set parts {}
+      foreach part [$via getBoxes] { dict set parts [[$part getTechLayer] getName] [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] }
+      # the two ends of the segment's path, where the wire ends inside the via's enclosure as at the
+      # router's own vias (a via along a wire of minimum width leaves 5 nm steps that the routing check
+      # of the sign-off marks)
+      if {$vertical} {
+        set half [expr {($x2 - $x1) / 2}]
+        set ends [list [list [expr {$x1 + $half}] [expr {$y1 + $half}]] [list [expr {$x1 + $half}] [expr {$y2 - $half}]]]
+      } else {
+        set half [expr {($y2 - $y1) / 2}]
+        set ends [list [list [expr {$x1 + $half}] [expr {$y1 + $half}]] [list [expr {$x2 - $half}] [expr {$y1 + $half}]]]
+      }
+      foreach end $ends {
+        lassign $end x y
+        set length [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+        if {$best ne "" && $length >= [lindex $best 0]} continue
+        set shapes {}
+        foreach part_layer [list $layer $cut] {
+          lassign [dict get $parts $part_layer] px1 py1 px2 py2
+          lappend shapes $part_layer [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
         }
+        # the net's own via enclosures on the segment's layer stand on the same point or apart by the
+        # layer's spacing, since two enclosures a little wider than the wire and closer than that leave
+        # a notch between them (the routing check marked one 0.13 um and one 0.19 um apart)
+        lassign [dict get $shapes $layer] mx1 my1 mx2 my2
+        set space [[$tech findLayer $layer] getSpacing]
+        set notched 0
+        foreach pad $pads {
+          lassign $pad pad_layer px1 py1 px2 py2
+          if {$pad_layer ne $layer} continue
+          if {($px1 + $px2) / 2 == $x && ($py1 + $py2) / 2 == $y} continue
+          if {$px1 < $mx2 + $space && $px2 > $mx1 - $space && $py1 < $my2 + $space && $py2 > $my1 - $space} { set notched 1 }
+        }
+        if {$notched} continue
+        # on the layer above, a wire of the layer's direction and minimum area around the via
+        if {$vertical} {
+          lappend shapes $upper [list [expr {$x - $::tap_reach - 100}] [expr {$y - 100}] [expr {$x + $::tap_reach + 100}] [expr {$y + 100}]]
+        } else {
+          lappend shapes $upper [list [expr {$x - 100}] [expr {$y - $::tap_reach - 100}] [expr {$x + 100}] [expr {$y + $::tap_reach + 100}]]
+        }
+        # the net's own shapes count on the cut and the layer above, since in this session the branch
+        # is a net apart from the held net
+        set clear 1
+        foreach {part_layer part_box} $shapes {
+          set space [[$tech findLayer $part_layer] getSpacing]
+          set own [expr {$part_layer eq $layer ? $name : ""}]
+          if {![tap_clear $bins $part_layer $own $part_box $space]} { set clear 0; break }
+        }
+        if {!$clear} continue
+        set best [list $length $layer $via_name $x $y [dict get $shapes $upper] $upper $vertical]
       }
     }
     if {$best eq ""} { error "eco2_taps: no clear spot for a via on the segments of $name" }
-    lassign $best length layer via_name x y pin upper
+    lassign $best length layer via_name x y pin upper vertical
     set bterm [odb::dbBTerm_create $branch [$branch getName]]
     $bterm setIoType INPUT
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $upper] {*}$pin
     $bpin setPlacementStatus FIRM
-    dict set places $name [list $layer $via_name $x $y]
+    dict set places $name [list $layer $via_name $x $y $upper [expr {!$vertical}]]
     puts [format "eco2_route: tap of %s on %s at (%.3f, %.3f), %s up to the branch %s, %.1f um from its %d new loads" \
       $name $layer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $via_name [$branch getName] [expr {$length / 1000.0}] [llength $loads]]
   }
@@ -221,7 +249,7 @@ proc tap_places {tapped} {
 # The tapped net's wiring: the base's, the branch's and the via, as encoder calls; junctions of the
 # branch are renamed so that they stay apart from the base's.
 proc tap_calls {base_calls branch_calls place} {
-  lassign $place layer via_name x y
+  lassign $place layer via_name x y upper upper_vertical
   set calls $base_calls
   foreach call $branch_calls {
     switch [lindex $call 0] {
@@ -232,5 +260,10 @@ proc tap_calls {base_calls branch_calls place} {
   }
   set type [lindex [lsearch -inline -index 0 $base_calls path] 2]
   lappend calls [list path $layer $type] [list point t0 $x $y] [list tech_via t1 $via_name]
+  if {$upper_vertical} {
+    lappend calls [list path $upper $type] [list point t2 $x [expr {$y - $::tap_reach}]] [list point t3 $x [expr {$y + $::tap_reach}]]
+  } else {
+    lappend calls [list path $upper $type] [list point t2 [expr {$x - $::tap_reach}] $y] [list point t3 [expr {$x + $::tap_reach}] $y]
+  }
   return $calls
 }
