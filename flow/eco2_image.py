@@ -44,6 +44,8 @@ found = 0
 section = None
 net = None
 points = []
+routing = False
+skip_group = False
 segments = 0
 
 
@@ -80,12 +82,21 @@ for line in open(def_file):
         if fields and fields[0] == "-":
             flush_points()
             net = fields[1] if fields[1] in changed_names else None
+            routing = False
+            skip_group = False
         if net is None:
             continue
+        # points follow ROUTED or NEW; a net's pins "( INST PIN )" come before them, and a patch's
+        # offsets "RECT ( dx1 dy1 dx2 dy2 )" are no point
         for index, token in enumerate(fields):
             if token in ("ROUTED", "NEW", "FIXED", "COVER"):
                 flush_points()
-            elif token == "(" and index + 2 < len(fields):
+                routing = True
+            elif token == "RECT":
+                skip_group = True
+            elif token == "(" and skip_group:
+                skip_group = False
+            elif token == "(" and routing and index + 2 < len(fields):
                 x, y = fields[index + 1], fields[index + 2]
                 last = points[-1] if points else (0.0, 0.0)
                 point = (last[0] if x == "*" else float(x) / def_units, last[1] if y == "*" else float(y) / def_units)
