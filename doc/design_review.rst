@@ -227,10 +227,13 @@ against the requirements, the released register block and bridge, the
 spare and ECO scripts and release 2.0's record. The start (release 1.3's
 die, rows, pins, supply pins and ten macros) was found sound by reading
 and shown by ``signoff run --only frozen`` before it was committed. The
-ECO 2 trial stopped at the routing of the changed nets
-(``runs/eco2_trial.rst``), so the covers below that need the routed trial
-database (the wiring comparison, DRC, timing and the checks on it) have
-not run yet.
+covers below ran on the routed trial database (``runs/eco2_trial.rst``)
+and on release 2.1's (``runs/release-2.1.rst``). The trials also found
+three faults of the route stage that the plan did not name: the router
+read held wires 0.1 um longer at both ends than drawn, a tapped net routed
+afresh found no clean access at some of its old pins, and a branch joined
+to a router patch was open to the extraction. Each has its fix and run in
+the trial record.
 
 .. list-table::
    :header-rows: 1

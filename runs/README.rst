@@ -9,7 +9,7 @@ the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
 ``efov`` rows are release 2.0's (:doc:`release-2.0`), and later runs are
 compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
-(:doc:`release-1.3`), which release 2.0 no longer has. ECO 2 has no row there yet.
+(:doc:`release-1.3`), which release 2.0 no longer has. ECO 2 has no row there until its release run records one.
 
 .. list-table::
    :header-rows: 1
@@ -319,4 +319,13 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - not run
      - not run
      - not run
+     - unchanged
+   * - ECO 2 trial, third mapping, routes ``build/eco2-t4`` to ``build/eco2-t8`` (:doc:`eco2_trial`)
+     - ``cfcdf4c``
+     - 19 spares, 50 changed nets routed with no marker, no other net or cell changed; whole sign-off passed but its ``record`` item (no ``efov_eco2`` row yet); every own check passed
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
      - unchanged

@@ -4,10 +4,11 @@ ECO 2 trial
 ECO 2 (the input-error interrupt of release 2.1) was tried on a copy of
 release 2.0's database, the ``36d5668`` release run's ``build/eco``, which
 the ``c229d7e`` release run rebuilt byte for byte. The trial base is
-``build/base20``, links to that database and GDS, and each trial has its
-own output folder. Every command ran from the top of the checkout with two
-threads. The trial stopped at the routing of the changed nets, so no
-ECO 2 database was finished, signed off or checked.
+``build/base20``, links to that database, its GDS and floorplan, and each
+trial has its own output folder. Every command ran from the top of the
+checkout, the mapping with two threads and the route with eight. The first
+two mappings stopped before a routed database; the third, at ``cfcdf4c``,
+was routed, signed off with ``--out`` of its own, and checked.
 
 Mapping
 -------
@@ -98,17 +99,127 @@ were taken or blocked, and the mapping stopped the same way. The next step
 is a spare choice that counts the slew of each tapped existing net, so
 that a gate on a long tap is not chosen where no repeater can serve it.
 
+Third mapping
+-------------
+
+The mapping's slew lookup of an existing net read no load pin, so every
+tapped net was costed as if its slew in release 2.0 were 0; it now reads
+each load's slew at the slow corner. The model was set from the second
+mapping's placement estimates: 0.20 to 0.22 ns for each 1,000 kohm um that
+a driver's resistance times the added wire gives, on four new nets of 390
+to 410 um from one-drive gates. A choice whose foretold slew passes 0.75 ns
+counts ten times, and past 0.85 ns ten thousand times more.
+
+The four decode and strobe terms (``IRQ_STATUS`` and ``IRQ_ENABLE`` write
+strobes and address decodes) are carried by one-drive nand and nor gates
+alone, around (1,400, 220) um, while the usable spares nearest them are
+island ``i11``'s seven cells; every other island is about 390 um away. The
+choice therefore runs for each of 36 variants of the patch, where each of
+those terms comes straight from its net, through a copy (a buffer, or a
+gate with both inputs on the net, or an inverting cell where the base
+carries the term inverted) or through a repeat (a buffer of the inverted
+net, for the forms that take it inverted), and the cheapest stands::
+
+   eco2_map: terms carried by weak drivers alone: status_write, enable_write, status_address, enable_address; 36 variants of the patch
+   eco2_map: variant 29 stands
+   eco2_map: spare choice cost 62458 kohm um
+
+In ``build/eco2-t5`` it took 19 spares of islands ``i03``, ``i04``,
+``i11``, ``i19`` and ``i20`` (listed with their roles in the used-spare
+list): the two flops, 11 gates and inverters, a nand2 copy of the enable
+write strobe, ``buf_8`` and ``buf_4`` copies and repeats of the other
+terms, and two ``buf_8`` repeaters. 50 nets change: 19 new, 12 existing
+nets that only gain loads (tapped) and 19 that lose a pin (the spares' ties
+and old clock leaves, the cut nets and the scan link). The worst slew
+estimate is 0.799 ns on the nand2 copy's 376 um net, which no spare buffer
+within 150 um could repeat; the limit is 0.9 ns. The flops take
+``clknet_4_15__leaf_clk_free_logic_0_leaf`` (2.420 ns at the slow corner)
+and ``clknet_leaf_65_clk_free_logic_0`` (2.440 ns), inside the window of
+1.893 to 2.508 ns, and join chain 3 between ``core_rdata[17]`` and
+``core_rdata[29]``, which grows from 1,258 to 1,260 flops. The mapping
+took 7 min 24 s.
+
+Routing with taps
+-----------------
+
+Routed afresh, the tapped nets had to reach their old pins again beside
+held neighbours, and the detailed router stopped at three Metal2 spacing
+markers at old pins (``build/eco2-t4``; the same three after 20, 30 and
+more iterations of a 64-iteration run). Each marker lay 0.1 um past the end
+of a held wire: the router reads a held (special) rectangle as a path along
+its long side and extends it by half its width at both ends. Two changes
+followed:
+
+- held rectangles longer than twice their width are shortened by half
+  their width at each end for the router, so that its extended path is the
+  wire as drawn (583,023 rectangles);
+- a tapped net keeps release 2.0's wiring and is held with the other nets;
+  its new loads go to a branch net whose other pin is a wire of minimum
+  area on the layer above the end of one of the net's path segments, clear
+  of every other shape and of the net's own vias; after the route a via
+  joins branch and net (``flow/eco2_taps.tcl``).
+
+Three trial routes on the same mapping fixed the tap itself: a tap on a
+router patch left the net open to the extraction (``build/eco2-t5``), taps
+along a wire of minimum width left 5 nm steps that the sign-off's routing
+check marked (``build/eco2-t6``), and taps close to the net's own vias left
+two notches (``build/eco2-t7``). In ``build/eco2-t8`` the stage ran
+clean::
+
+   eco2_route: router markers (signal): 0
+   eco2_route: 2 nets left to the antenna pass: eco2_repeat_0 net20109
+   eco2_route: router markers (antenna): 0
+   eco2_route: nets routed 50 (0 with the trunk rule), wirelength added 9780.9 um, vias added 670
+   eco2_route: antenna nets on the spliced database: 0
+   eco2_route: nets compared 68059, changed and rerouted 50, other nets differing 0
+   eco2_route: cells added 0, removed 0, moved 0, resized 0
+
+The wirelength and via figures count the whole wiring of the 50 nets,
+release 2.0's wiring of the 12 tapped nets among it. The route stage took
+7 min 10 s at eight threads.
+
+``signoff run signoff/efov_eco2.toml -D run=build/eco2-t8 -D
+base=build/base20 --only parasitics,routing,antenna,frozen`` gave::
+
+   PASS  antenna      1 of 1 items passed, 57 s
+   PASS  parasitics   3 of 3 items passed, 93 s
+   PASS  frozen       5 of 5 items passed, 106 s
+   PASS  routing      6 of 6 items passed, 235 s
+
+and its ``report.json`` gives ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0 and ``nets_rerouted`` 50. The bound on ``nets_rerouted`` in ``signoff/efov_eco2.toml`` is this 50 plus
+4.
+
+Sign-off and own checks of the trial
+------------------------------------
+
+The whole sign-off of the trial database, ``signoff run
+signoff/efov_eco2.toml -D run=build/eco2-t8 -D base=build/base20 --out
+build/signoff-t8`` (22:59 to 23:46, beside the release run), passed 30
+checks, DRC (2,781 s), LVS, ``[frozen]`` with ``base_layers``, the timing
+in both modes at every corner, ``equiv`` and ``crossings`` among them, and
+its eight goals (``nets_rerouted`` 50 against 54). Its ``record`` item
+failed, since ``runs/signoff.csv`` held no ``efov_eco2`` row before the
+release run. Setup slack was +0.261 ns and hold slack +0.044 ns, as in
+release 2.0.
+
+``make eco2-checks`` on the same database, with the used-spare list,
+passed every own check: the SDC grade, four-state reset simulation,
+utilization (57.0% routed), the trunk rule, clock trees in both modes at
+every corner, scan chains (chain 3 at 1,260 flops, the two used flops
+chained like any other), the scan flush, idle power, the interface and the
+spare check (19 used spares, 2 of them flops, as listed). ``make
+eco2-masks`` found nine layers that differ from the base digest, all metal
+or via: Metal1 to Metal5 and Via1 to Via4 (``8/0 10/0 19/0 29/0 30/0 49/0
+50/0 66/0 67/0``). ``make views`` on it built every view. The picture
+``build/eco2-t8/eco2.png`` failed at first on the DEF's pin lists and was
+made after the fix of ``flow/eco2_image.py``.
+
 Not run
 -------
 
-- No ECO 2 database was finished, so the wiring comparison with release
-  2.0, the sign-off items after equivalence and crossings, the own checks
-  (the spare check with the list among them) and the mask comparison did
-  not run on the trial, and the bound on ``nets_rerouted`` is not fixed.
-- The route stage itself ran to its end on a synthetic change of five nets
-  on the same base (``build/eco2-h4``): 0 markers, no other net's wiring
-  changed, no cell changed, and ``frozen`` (``base_layers`` among its
-  items), ``antenna``, ``routing``, ``parasitics``, ``slack``,
-  ``electrical`` and ``clocks`` of the sign-off passed, with
-  ``nets_rerouted`` 5.
-- Shift-mode timing of the new scan links was not run.
+- The tap's own error paths (no clear spot for a via, a kept net with no
+  new pin) and the route stage's check that a branch reaches its pin were
+  not seen failing on a bad input.
+- The route stage's figures of added wire count the whole wiring of the
+  tapped nets.
