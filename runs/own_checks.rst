@@ -494,6 +494,9 @@ copies of release 2.0's database.
    * - the sign-off's ``equiv`` on the mapped database
      - the read multiplexer's inputs swapped
      - ``FAIL equiv`` at ``u_regs.u_bridge.core_rdata[3]``
+   * - the route stage's tap stops (``tests/eco2/taps_bad_input.tcl`` on the trial's scratch DEF, ``build/eco2-t8/route/mapped.def``)
+     - a routed net with no new pin handed over as tapped, and a tapped net whose only segment lies on Metal1
+     - ``eco2_taps: scan_en keeps its wiring but gained no pin`` and ``eco2_taps: no clear spot for a via on the segments of scan_en``
    * - testbench runs ``input_irq`` and ``input_irq_resets``
      - release 2.0's RTL, and eight mutants of a bit 3 written beside it (set whatever the enable, the new enable in the error's cycle, clear winning, ``irq`` from the old values, a set one cycle late, the enable reset to 1, read data reloaded after the access, bit 3 returned on a write)
      - every mutant failed ``input_irq``; release 2.0's RTL failed both runs (``IRQ_ENABLE`` read 0x7 for 0xF)
@@ -503,3 +506,7 @@ flops in the flush), and release 2.0's database passed both without a
 list with the release run's figures. ``eco2-masks`` on the synthetic route
 change of the route stage's own test passed with nine metal and via
 layers changed.
+
+Not seen failing on a bad input: the route stage's check that a branch
+reaches its pin on the layer above the tap, and the splice's stop on a net
+of two or more pins without wiring.
