@@ -35,3 +35,21 @@ efov_eco1,setup_slack_ns,0.260435
 efov_eco1,synth_cells,108011
 efov_eco1,timed_endpoints,40019
 efov_eco1,wire_length_um,5.48408e+06
+efov_eco2,bench_busy_from_ns,26943
+efov_eco2,bench_busy_to_ns,2.51148e+06
+efov_eco2,bench_frame_cycles,30229
+efov_eco2,bench_idle_from_ns,2.55932e+06
+efov_eco2,bench_idle_to_ns,2.75932e+06
+efov_eco2,cell_area_um2,1.22416e+06
+efov_eco2,core_area_um2,5.57057e+06
+efov_eco2,die_area_um2,5.75314e+06
+efov_eco2,excepted_endpoints,3182
+efov_eco2,exceptions,14
+efov_eco2,hold_slack_ns,0.043528
+efov_eco2,max_delays_ns,10
+efov_eco2,period_ns,10
+efov_eco2,power_mw,48.7852
+efov_eco2,setup_slack_ns,0.260859
+efov_eco2,synth_cells,107713
+efov_eco2,timed_endpoints,40023
+efov_eco2,wire_length_um,5.56921e+06
