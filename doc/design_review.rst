@@ -207,7 +207,7 @@ records. The runs named below are those of the release 2.0 run
    * - The spare set could not carry a change of the size that this block has needed. ECO 1 took three fanout buffers, two drive-8 drivers, a drive-16 resize and an antenna diode, one driver inside the lower frame pair's pin channel, and release 1.0's ECO round took hold delay cells. With only a drive-4 buffer an island and no spare in the channels, a metal-only change fails ``[frozen] base_layers``.
      - serious
      - Each island holds a drive-8 buffer and a delay cell beside the gates, inverters, drive-4 buffer and two flops, and each pin channel has a group of its own. The spare map gives each island's distance to nets with room of the ungated clock, the core reset and ``scan_en``. A metal-only change repairs antennas by jumpers alone.
-     - the spare map and the own spare check in the release 2.0 run; the next release's trial metal-only change on a copy of release 2.0's database under ``[frozen] base_layers``, which this release has not run
+     - the spare map and the own spare check in the release 2.0 run; release 2.1, a metal-only change on release 2.0's database that uses two spare flops, 13 gates and inverters and four drive-4 and drive-8 buffers, with antenna repair by jumpers and a route on Metal2 and Metal3 alone, passing ``[frozen] base_layers`` (``runs/eco2_trial.rst``, ``runs/release-2.1.rst``)
    * - ``--release`` compares with ``runs/signoff.csv``, whose ``efov`` row is release 1.2's. The spares alone add 1% to 2% of cell area, about the record's 2% window, and a layout placed anew moves setup by more than 0.2 ns, so a release run made in one go fails its ``record`` item.
      - medium
      - The release run records first (``make signoff SIGNOFF_ARGS=--record``), the new row is committed, and ``signoff run --release`` then runs on the same database in the same checkout. The run record compares the figures with release 1.3's.

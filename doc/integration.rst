@@ -2,6 +2,7 @@ Integration notes
 =================
 
 .. |record| replace:: release 2.0 run (``make signoff`` at commit ``c229d7e`` in a checkout whose build began empty)
+.. |record21| replace:: release 2.1 run (``make signoff`` at commit ``bb08645`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
 level. Its core of 2,889.60 x 1,927.80 um starts at (49.92, 11.34) um, and
@@ -10,7 +11,10 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The views are those of release 2.0. Release 2.0 lays the block out anew
+The views are those of release 2.1, a change in the metal and via layers
+alone on release 2.0's database (see Release 2.1 below): the same die,
+cells and fill, the input-error interrupt added, and nine masks to order
+again. Release 2.0 lays the block out anew
 from release 1.3's function, with spare cells so that a later change can be
 made in the metal layers alone (see Spare cells). The ports, pins and
 outline are release 1.3's, and the own interface check compares the
@@ -21,8 +25,13 @@ chains (see Test).
 
 Every figure in these notes names the run it comes from. The figures are
 from the |record|: its layout (the ECO round's database, ``build/eco``),
-the full sign-off run of level ``efov``, its own checks and its views. Each
-table says so in its caption.
+the full sign-off run of level ``efov``, its own checks and its views,
+unless they are release 2.1's, from the |record21| (ECO 2's database,
+``build/eco2``, its sign-off of level ``efov_eco2``, own checks and views).
+Each table says so in its caption. Release 2.1 changes only what the
+Release 2.1 section, the Interrupt section and the Test section give;
+every other figure of release 2.0 holds for it, since its cells, their
+places and every other net's wiring are release 2.0's.
 
 Hand-off views
 --------------
@@ -31,9 +40,11 @@ Hand-off views
 (``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
 (``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
 never writes into it, and it empties its own folder first. ``make signoff``
-builds the views of the ECO round's database (``build/eco``) after the
-sign-off of level ``efov`` and the project's own checks. Views are never
-committed.
+builds release 2.0's views of the ECO round's database (``build/eco``) into
+``build/views-2.0`` after the sign-off of level ``efov`` and the project's
+own checks, and release 2.1's views of ECO 2's database (``build/eco2``)
+into ``build/views`` after the sign-off of level ``efov_eco2`` and the own
+checks on that database. Views are never committed.
 
 .. list-table:: Views, with their sizes from ``make views`` on the |record|
    :header-rows: 1
@@ -194,7 +205,12 @@ output. Since release 1.3 it is 1 while any bit of ``IRQ_STATUS`` is 1 with
 the same bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on
 ``rst_n``, which enables ``frame_done`` and ``flush_done`` and leaves the
 new cause ``fit_failed`` (bit 2) off. A driver written for release 1.2
-therefore sees the same ``irq`` as before. A driver that sets bit 2 gets
+therefore sees the same ``irq`` as before. Release 2.1 adds bit 3,
+``input_error``, set in a cycle in which the input unit reports an input
+error while ``IRQ_ENABLE`` bit 3 is 1, and cleared by writing 1 to it;
+``IRQ_ENABLE`` bit 3 resets to 0, so ``IRQ_ENABLE`` still resets to 0x3
+and a driver that never sets bit 3 sees release 2.0's registers and
+``irq``. A driver that sets bit 2 gets
 ``irq`` on a frame whose fit failed, and must clear ``IRQ_STATUS`` bit 2
 by writing 1 to it. A write of ``IRQ_ENABLE`` shows at ``irq`` in the
 next ``clk`` cycle after the write reaches the core, so masking a cause
@@ -375,6 +391,16 @@ order of their flops are release 2.0's own. A tester program must be
 generated again from release 2.0's netlist. The 108 spare flops are in no
 chain, and the own chain check exempts them by name.
 
+Release 2.1 stitches its two new registers, ``u_regs.irq_status[3]`` and
+``u_regs.irq_enable[3]`` (spare flops ``spare_i04_flop_1`` and
+``spare_i03_flop_1``), into chain 3 between ``u_regs.u_bridge.core_rdata[17]``
+and ``u_regs.u_bridge.core_rdata[29]``. Chain 3 then holds 1,260 flops and
+the chains 8,885 scan flops, and the shift simulation on release 2.1's
+routed netlist passed every chain without a wrong bit (own scan-chain
+check and scan shift simulation, |record21|). The other chains keep their
+flops and order. A tester program must be generated again from release
+2.1's netlist.
+
 .. list-table::
    :header-rows: 1
 
@@ -530,9 +556,55 @@ release 2.1.
    (``make eco2-masks``) to list the masks that change, which must be
    metal, via and fill layers only.
 
-Release 2.1 (ECO 2) is the first such change. Its trial on a copy of
-release 2.0's database is recorded in ``runs/eco2_trial.rst``. Release 2.1
-has not been built or signed off yet.
+Release 2.1
+-----------
+
+Release 2.1 (ECO 2) is the first such change. Its function is in the
+Interrupt section above and in :doc:`interface`. For the chip it changes
+the masks below and nothing else: the die, the cells, their places,
+orientations and sizes, the fill and every net that the change does not
+touch are release 2.0's, as the sign-off's ``[frozen]`` check with
+``base_layers`` and the route stage's comparison of every net's wiring
+showed on the |record21|.
+
+.. list-table:: Masks that release 2.1 changes, against the taped-out base's digest (``make eco2-masks``, |record21|)
+   :header-rows: 1
+
+   * - GDS layer
+     - name
+   * - 8/0
+     - Metal1
+   * - 19/0
+     - Via1
+   * - 10/0
+     - Metal2
+   * - 29/0
+     - Via2
+   * - 30/0
+     - Metal3
+   * - 49/0
+     - Via3
+   * - 50/0
+     - Metal4
+   * - 66/0
+     - Via4
+   * - 67/0
+     - Metal5
+
+Every other layer of the digest (25 of its 34), the base layers among them,
+TopMetal1 and TopMetal2 too, is unchanged, so only these nine masks are
+ordered again. Metal1 changes only at the used spares' pins, where the new
+wiring's Via1 enclosures land.
+
+The change uses 19 of the 968 spare cells: the two flops above, 13 gates
+and inverters and 4 buffers in islands ``i03``, ``i04``, ``i11``, ``i19``
+and ``i20``. ``build/eco2/map/used_spares.csv`` lists each with its role
+and pins, and the spare map of release 2.1's views marks them. 949 spare
+cells remain, 106 of them flops, for a later change. The used spares'
+inputs left their ties and the unused spares stand as release 2.0 left
+them (own spare check with the used-spare list). 50 nets were routed again:
+19 new, 12 existing nets that gained a load and keep their wiring with a
+branch joined by a via, and 19 that lost a pin.
 
 Open
 ----
@@ -541,6 +613,13 @@ The sign-off of level ``efov`` on the |record| ended ``SIGNOFF PASS``,
 with every check passed in both modes at every corner, and ``signoff run
 --release`` on the same database passed. The worst setup slack is +0.261
 ns and the worst hold slack +0.044 ns.
+
+On the |record21|, the sign-off of level ``efov`` on the rebuilt release
+2.0 database and the sign-off of level ``efov_eco2`` on ECO 2's database
+both ended ``SIGNOFF PASS``, with every check passed in both modes at every
+corner, ``[frozen]`` with ``base_layers`` and the goals of no cell changed
+and at most 54 nets rerouted among them. The worst setup slack of release 2.1 is +0.261 ns and the
+worst hold slack +0.044 ns, as release 2.0's.
 
 The ``[frozen]`` check keeps release 1.3's ports, pin order, pins and
 outline. Its start is release 1.3's floorplan (``signoff/efov_release13.def``):

@@ -8,8 +8,10 @@ global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
 ``efov`` rows are release 2.0's (:doc:`release-2.0`), and later runs are
-compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
-(:doc:`release-1.3`), which release 2.0 no longer has. ECO 2 has no row there until its release run records one.
+compared with them. Its ``efov_eco2`` rows are release 2.1's ECO 2 level,
+written by the release 2.1 run (:doc:`release-2.1`). Its ``efov_eco1``
+rows are release 1.3's ECO level (:doc:`release-1.3`), which release 2.0
+no longer has.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +331,12 @@ compared with them. Its ``efov_eco1`` rows are release 1.3's ECO level
      - 0
      - 0
      - unchanged
+   * - release 2.1 (:doc:`release-2.1`)
+     - ``bb08645``
+     - clean ``make signoff``: release 2.0 rebuilt, base digest passed, ``SIGNOFF PASS efov``; ECO 2 mapped, routed with no marker, ``SIGNOFF PASS efov_eco2``, every own check on both databases passed, nine metal and via masks changed; ``--release`` started after the rows were committed
+     - +0.261
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,224,161 (release 2.0's cells)

@@ -9,10 +9,89 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
+The latest release is 2.1, a change in the metal and via layers alone on
+release 2.0, the tape-out base. Release 2.0's layout below holds for it,
+except for the changed wiring shown under Release 2.1.
+
 ![Routed layout of release 2.0: macro columns west and east, logic between](runs/release-2.0.png)
 
 The picture is the routed layout of release 2.0 with Metal2 to TopMetal1
 shown ([runs/release-2.0.rst](runs/release-2.0.rst)).
+
+## Release 2.1
+
+Release 2.1 adds a fourth interrupt cause, the input error, in bit 3 of
+`IRQ_STATUS` with its enable in bit 3 of `IRQ_ENABLE`, as a change in the
+metal and via layers alone on release 2.0's database, the taped-out base
+([doc/interface.rst](doc/interface.rst), Interrupt). It is commit
+`bb08645`. Its record is one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit beside the
+locked limits, with eight threads and a build that began empty, which
+rebuilt release 2.0, compared it with the taped-out base's digest, signed
+it off, made ECO 2 on it and signed off level `efov_eco2`, then `signoff
+run signoff/efov_eco2.toml --release` on the same database in the same
+checkout ([runs/release-2.1.rst](runs/release-2.1.rst)). Every figure of
+release 2.1 in this README comes from that run unless it names another.
+
+The run's sign-offs ended `SIGNOFF PASS efov: 30 passed; not applicable:
+rebuilt, levels, faults, record` on the rebuilt release 2.0 database,
+which matched the taped-out base's digest, and `SIGNOFF PASS efov_eco2: 30
+passed; not applicable: rebuilt, levels, faults, record` on ECO 2's
+database, with every check passed in both modes at every corner,
+`[frozen]` with `base_layers` among them, its eight goals met (no cell
+added, removed, resized or moved, 50 nets rerouted against at most 54) and
+the pending list empty. Every own check passed on both databases, and the
+mask comparison found nine metal and via layers changed and no other. The
+`record` item wrote the level's first rows into `runs/signoff.csv`, which
+are committed. The `--release` run of level `efov_eco2` on the same
+database is recorded in [runs/release-2.1.rst](runs/release-2.1.rst).
+
+![Changed routing of release 2.1 (blue) around the 19 used spares (red)](runs/release-2.1.png)
+
+The picture shows the wiring of the 50 nets that release 2.1 changes,
+with the whole wiring of the 12 tapped nets, over the block's Metal2 to
+Metal5, around the used spares ([runs/release-2.1.rst](runs/release-2.1.rst)).
+
+### What changed for the chip
+
+| item | release 2.0 | release 2.1 |
+| --- | --- | --- |
+| registers | `IRQ_STATUS` and `IRQ_ENABLE` bits 2:0 | bit 3 of each (the input error), `IRQ_ENABLE` still resets to 0x3; software that never writes `IRQ_ENABLE` bit 3 sees release 2.0's registers and `irq` |
+| die, core, ports, pin order, pin shapes, cells, fill | | unchanged (`[frozen]` with `base_layers`) |
+| masks | | nine change, all metal and via: Metal1 to Metal5 and Via1 to Via4 (GDS `8/0 10/0 19/0 29/0 30/0 49/0 50/0 66/0 67/0`); the other 25 layers of the digest are unchanged |
+| scan chains | chain 3 of 1,258 flops | chain 3 of 1,260 flops: `irq_status[3]` and `irq_enable[3]` between `core_rdata[17]` and `core_rdata[29]`; the other chains unchanged |
+| spares | 968 cells, 108 of them flops | 19 used: 2 flops, 13 gates and inverters (one nand2 a copy of a write strobe) and 4 buffers (two copies or repeats of decode terms, two repeaters), listed with their roles in `build/eco2/map/used_spares.csv`; 949 left, 106 of them flops |
+| nets | | 50 rerouted: 19 new, 12 tapped nets keeping their wiring with a branch, 19 that lost a pin; no other net's wiring changed |
+| views | of `build/eco` | of `build/eco2`, ECO 2's database |
+
+### How release 2.1 is built
+
+- `flow/eco2_src.mk` applies the patches in `eco/eco2/` (RTL, model and
+  case generator, testbench) to a copy of the released sources under
+  `build/eco2/src`, writes the cases again and synthesizes the patched RTL
+  with the release's script. Release 2.0's own files are not changed.
+- `flow/eco2_map.tcl` first compares its start with the taped-out base's
+  digest, finds the change by comparing the patched synthesis with the
+  released netlist, proves the existing nets that carry each needed term,
+  cuts the read data ahead of the bridge's qualification (review fault
+  M1), and maps the new logic and registers onto spares. The spare choice
+  runs for each of 36 variants of the patch (copies or repeats of the four
+  terms that only one-drive gates carry) and counts each tapped net's
+  release slew. It chooses each new flop's clock leaf by its extracted
+  arrival at every corner (M4), stitches both flops into chain 3, and
+  writes the used-spare list that the own scan-chain and spare checks
+  read (M2).
+- `flow/eco2_route.tcl` holds every other net as special wiring in a
+  scratch session, fitted to the router's path ends, routes the changed
+  nets (a tapped net keeps its wiring and gains a branch through a via,
+  `flow/eco2_taps.tcl`), splices their wiring into the mapped database,
+  and `flow/eco2_finish.tcl` fails on any other net's wiring or any cell
+  that differs from release 2.0's (M3).
+- `signoff/efov_eco2.toml` keeps ports, pin order, pins, outline and base
+  layers against release 2.0's database with no exception, with goals of
+  no cell added, removed, resized or moved and at most 54 nets rerouted.
+- `make eco2-masks` lists the GDS layers that differ from the digest of
+  the taped-out base (M5) and fails on any that is not metal, via or fill.
 
 ## Release 2.0
 
@@ -25,8 +104,8 @@ is one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of that commit beside the locked limits, with eight threads and a
 build that began empty, then `signoff run signoff/efov.toml --release` on
 the same database in the same checkout
-([runs/release-2.0.rst](runs/release-2.0.rst)). Every figure in this
-README comes from that run unless it names another.
+([runs/release-2.0.rst](runs/release-2.0.rst)). Every figure of release
+2.0 in this README comes from that run unless it names another.
 
 The sign-off ended `SIGNOFF PASS efov: 30 passed; not applicable: rebuilt,
 levels, faults, record`, with every check passed in both modes at every
@@ -93,30 +172,28 @@ the integration notes give release 2.0's figures.
   the taped-out base (`make check-base`) before the sign-off and fails on
   any difference, naming the layers and the component bins that differ.
 
-## ECO 2 (release 2.1), in progress
-
-Release 2.1 adds a fourth interrupt cause, the input error, in bit 3 of
-`IRQ_STATUS` with its enable in bit 3 of `IRQ_ENABLE`, as a change in the
-metal and via layers alone on release 2.0's database, the taped-out base
-([doc/interface.rst](doc/interface.rst), Interrupt). Release 2.0's RTL,
-model, cases, testbench and flow stay as they are; the RTL, model, case
-generator and testbench changes are patches in `eco/eco2/`, which make
-applies to a copy under `build/eco2/src`, and level `efov_eco2`
-(`signoff/efov_eco2.toml`) keeps ports, pin order, pins, outline and base
-layers against release 2.0's database with no exception.
-
-Release 2.1 is **not yet signed off**. The patched design passes its bench
-(12 runs, two of them new), mutants and coverage in CI. A trial on a copy
-of release 2.0's database mapped the change onto 19 spares, routed its 50
-changed nets with no router marker, no other net's wiring and no cell
-changed, and passed `[frozen]` with `base_layers`
-([runs/eco2_trial.rst](runs/eco2_trial.rst)). `make signoff` now builds
-release 2.0, signs it off, makes ECO 2 on it and signs off level
-`efov_eco2`; its release run has not finished.
-
 ## Status
 
-Closed:
+Closed (release 2.1 adds):
+- ECO 2: the input-error interrupt in `IRQ_STATUS` and `IRQ_ENABLE` bit 3,
+  as patches to release 2.0's RTL, model, case generator and testbench
+  (bench of 12 runs, mutants 27 of 30 and 18 of 20 in control logic,
+  coverage 99.8% of lines and 99.5% of branches, in CI), mapped onto 19
+  of release 2.0's spares and routed in the metal and via layers alone;
+- release 2.1's sign-off at level `efov_eco2` with `[frozen]` keeping
+  ports, pin order, pins, outline and base layers against release 2.0,
+  its eight goals (no cell added, removed, resized or moved, at most 54
+  nets rerouted, and the specification's goals) and `--release`;
+- every own check on both databases, the scan flush with chain 3 two
+  flops longer, the own spare and scan-chain checks with the used-spare
+  list (fault M2);
+- the mask comparison with the taped-out base: nine metal and via layers
+  change, none other (fault M5);
+- the review rows M1 to M5 with their tests and runs, and three route
+  faults that the trials found, each fixed and recorded
+  ([runs/eco2_trial.rst](runs/eco2_trial.rst)).
+
+Closed (release 2.0 and before):
 - the specification, interface, design review (the release 2.0 review's
   five faults with their tests and runs), reference model and generated
   cases;
@@ -145,31 +222,32 @@ Closed:
   at every corner and mode, the trunk rule, scan chains and scan flush,
   four-state reset simulation, idle power, utilization, TopMetal2, the SDC
   grade, spares and the interface;
-- the hand-off views of release 2.0 (`make views` on `build/eco`), the
-  spare map among them, and the integration notes;
-- ECO 2's function as patches (RTL, model with its self-checks, case
-  generator, testbench with the runs `input_irq` and `input_irq_resets`),
-  passing bench, mutants (27 of 30, 18 of 20 in control logic) and
-  coverage (99.8% of lines, 99.5% of branches) in CI, and its review rows
-  (M1 to M5). Of their covers, the bench's (M1), equivalence and crossings
-  on the trial's mapped database (M1), the checks on a scratch ECO (M2) and
-  the digest (M5) have run; the routed trial's comparison, DRC and timing
-  (M2 to M4) have not;
+- the hand-off views (`make views` on `build/eco` for release 2.0, on
+  `build/eco2` for release 2.1), the spare map among them, and the
+  integration notes;
 - the own scan-chain and spare checks reading the used-spare list (fault
-  M2), each passing with it and failing without it on a scratch ECO.
+  M2), each passing with it and failing without it on a scratch ECO;
+- the release 2.0 review's cover for fault S3: release 2.1 uses spare
+  flops, gates and drive-4 and drive-8 buffers, with antenna repair by
+  jumpers and layer changes alone, under `[frozen] base_layers`.
 
 Open:
-- Release 2.1 (ECO 2). The first trial mapping took 18 spares of islands
-  `i11` and `i19` and passed `equiv` and `crossings` on the mapped
-  database, but the route of its 37 changed nets stopped at 42 markers:
-  Metal2 shorts where a kept neighbour's wire runs over a used spare's
-  output pin. 79 of release 2.0's 742 spare output pins have no clear
-  Metal2 landing. The mapping now leaves those spares out, and then stops
-  on the slew estimate of a tapped net (0.933 ns on `_032162_`, no spare
-  buffer within 150 um). Still to do: a spare choice that counts each
-  tapped net's slew, the routed trial with its wiring comparison, the bound
-  on `nets_rerouted`, the masks and own checks on the trial database, the
-  ECO 2 stages in `make signoff`, and the release run.
+- Release 2.1's route of the changed nets rests on three fixes of its own
+  that the plan did not have (runs/eco2_trial.rst): held wires shortened
+  by half their width at each end for the router, which reads them as
+  paths and extends them; tapped nets that keep their wiring and gain a
+  branch through a via at a segment's end; and the spare choice's
+  variants with copies of the decode terms. 79 of release 2.0's 742 spare
+  outputs have no clear Metal2 landing under release 2.0's wiring, so a
+  metal-only change cannot use them; a base-layer change would need
+  routing keep-outs over spare pins.
+- Release 2.1's worst slew estimate at mapping is 0.799 ns, on the net of
+  a one-drive nand2 copy of the `IRQ_ENABLE` write strobe over 376 um,
+  which no spare buffer within 150 um could repeat; the sign-off found no
+  pin over the 0.9 ns limit.
+- The route stage's check that a branch reaches its pin, and the splice's
+  stop on a net of two or more pins without wiring, were not seen failing
+  on a bad input.
 - `flow/eco2_finish.tcl` repeats 48 lines of `flow/finish.tcl`'s output
   steps, because `flow/finish.tcl` stays as release 2.0 built it.
 - The base digest holds bins of components, not each component, so a
@@ -201,9 +279,6 @@ Open:
   majority of an island's 16 nearest registers, which the spare check
   would fail (no island in this layout). The ECO round's move of a late
   spare flop reckons the new wire at 0.2 ns a millimetre.
-- The trial metal-only change that uses a spare gate, driver and flop with
-  antenna repair by jumpers alone, the review's cover for fault S3, is the
-  next release's and was not run.
 - The spare check's trace of the core reset follows the synchronizer's flops through buffers
   and the bypass multiplexer only, so another netlist shape makes it fail
   rather than pass.
@@ -228,27 +303,30 @@ Open:
 
 ## Targets
 
-| target | limit | release 2.0 | release 1.3 | from |
-| --- | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000 | 30,229, worst frame of the workload | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.261 ns | +0.260 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.044 ns | +0.049 ns | sign-off |
-| transitions, data | 0.9 ns | no pin over at any corner or mode (worst 0.840 ns) | none over (worst 0.853 ns) | sign-off |
-| transitions, clock | 0.4 ns | 0.183 ns worst tree pin at the slow corner | 0.183 ns | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.525 ns, 2.463 ns at the slow corner | 0.467 ns, 2.465 ns | own clock-tree check |
-| trunk rule | 100% | 100.00% (159,617.9 um of trunk, 1,546.8 um of it pin access) | 100.00% | own trunk check |
-| idle power | <= 15% of busy | 9.1% (4.13 against 45.35 mW) | 8.7% | own idle-power check |
-| static IR drop | <= 2% a rail | 0.10% (1.25 mV) | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | 52.5% at the floorplan, 57.0% routed | 52.4%, 56.7% | own utilization check |
-| cells | about 61,000 placed (planned) | 68,987 placed, 108,011 synthesized with buffers | 67,789, 108,011 | own utilization check, sign-off size |
-| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
-| die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | the same | sign-off goals |
-| pins and outline (plan) | release 1.3's | 219 pins and the size as in release 1.3's abstract | | sign-off `[frozen]`, own interface check |
-| taped-out base (plan) | the committed digest | 34 layers and 264,449 components as in the digest | | own digest check |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island | 1.31%, 212.1 um at worst | none | own spare check |
-| antenna at the route stage (plan) | clean by the router's check | 0 nets | 10 nets (release 1.2's route stage) | route stage |
+| target | limit | release 2.1 | release 2.0 | release 1.3 | from |
+| --- | --- | --- | --- | --- | --- |
+| frame time (`frame_cycles`) | under 36,000 | 30,229 | 30,229, worst frame of the workload | 30,229 | sign-off bench |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.261 ns | +0.261 ns | +0.260 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.044 ns | +0.044 ns | +0.049 ns | sign-off |
+| transitions, data | 0.9 ns | none over (worst 0.840 ns) | no pin over at any corner or mode (worst 0.840 ns) | none over (worst 0.853 ns) | sign-off |
+| transitions, clock | 0.4 ns | 0.183 ns | 0.183 ns worst tree pin at the slow corner | 0.183 ns | own clock-tree check |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.525 ns, 2.463 ns | 0.525 ns, 2.463 ns at the slow corner | 0.467 ns, 2.465 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% | 100.00% (159,617.9 um of trunk, 1,546.8 um of it pin access) | 100.00% | own trunk check |
+| idle power | <= 15% of busy | 9.1% (4.14 against 45.36 mW) | 9.1% (4.13 against 45.35 mW) | 8.7% | own idle-power check |
+| static IR drop | <= 2% a rail | 0.10% (1.25 mV) | 0.10% (1.25 mV) | 0.10% (1.22 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.5%, 57.0% | 52.5% at the floorplan, 57.0% routed | 52.4%, 56.7% | own utilization check |
+| cells | about 61,000 placed (planned) | 68,987 placed (release 2.0's), 107,713 synthesized from the patched RTL | 68,987 placed, 108,011 synthesized with buffers | 67,789, 108,011 | own utilization check, sign-off size |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | 0 shapes | own TopMetal2 check |
+| die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 (2,949.60 x 1,950.48 um) | the same | sign-off goals |
+| pins and outline (plan) | release 1.3's | as release 2.0's | 219 pins and the size as in release 1.3's abstract | | sign-off `[frozen]`, own interface check |
+| taped-out base (plan) | the committed digest; a metal-only change alters metal, via and fill layers only | 9 layers differ, all metal and via | 34 layers and 264,449 components as in the digest | | own digest check, mask comparison |
+| cells changed (goal of release 2.1) | none added, removed, resized or moved | none | | | sign-off `[frozen]` and goals |
+| nets rerouted (goal of release 2.1) | at most 54 | 50 | | | sign-off goals |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island | 19 used, 949 left | 1.31%, 212.1 um at worst | none | own spare check |
+| antenna at the route stage (plan) | clean by the router's check | 0 nets | 0 nets | 10 nets (release 1.2's route stage) | route stage |
 
-The release 1.3 column is from release 1.3's record
+The release 2.1 column is from the release 2.1 run, the release 1.3
+column from release 1.3's record
 ([runs/release-1.3.rst](runs/release-1.3.rst)). The runs behind these
 figures are in [runs/README.rst](runs/README.rst).
 
@@ -286,7 +364,7 @@ Python 3 with NumPy, GNU make and git, and the IHP SG13G2 kit in
 | `make ci` | lock, design, bench, mutants and coverage of release 2.0 and of the ECO 2 patched design, the unit tests of the surviving mutants, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
 | `make unit-mutants` | the warp and top unit testbenches on the mutants that the block's ports do not show, and the equivalence proof of the warp row clamp's mutant |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, then the sign-off of level `efov` on `build/eco` beside the project's own checks, then the hand-off views (`SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction and the base digest check (release 2.0), the sign-off of level `efov` on `build/eco` beside the project's own checks and its views in `build/views-2.0`; then ECO 2 on that database (release 2.1), the sign-off of level `efov_eco2` on `build/eco2` beside the own checks and the mask comparison, its picture and the hand-off views in `build/views` (`SIGNOFF_ARGS=--record` also writes the figures of both levels into `runs/signoff.csv`) |
 | `make checks CHECK_RUN=DIR` | the project's own checks on a finished run |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
 | `make eco` | the ECO round on the flow's finished database, into `build/eco` |
@@ -329,6 +407,7 @@ make signoff
 
 | release | commit | levels | record |
 | --- | --- | --- | --- |
+| 2.1 | `bb08645` | `efov` (release 2.0's database, rebuilt) and `efov_eco2` | [runs/release-2.1.rst](runs/release-2.1.rst) |
 | 2.0 | `c229d7e` | `efov` | [runs/release-2.0.rst](runs/release-2.0.rst) |
 | 1.3 | `8ce0802` | `efov` (release 1.2's database) and `efov_eco1` | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `28229c6` | `efov` | [runs/release-1.2.rst](runs/release-1.2.rst) |
