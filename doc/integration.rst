@@ -618,7 +618,8 @@ On the |record21|, the sign-off of level ``efov`` on the rebuilt release
 2.0 database and the sign-off of level ``efov_eco2`` on ECO 2's database
 both ended ``SIGNOFF PASS``, with every check passed in both modes at every
 corner, ``[frozen]`` with ``base_layers`` and the goals of no cell changed
-and at most 54 nets rerouted among them. The worst setup slack of release 2.1 is +0.261 ns and the
+and at most 54 nets rerouted among them, and ``signoff run --release`` of
+level ``efov_eco2`` on the same database passed. The worst setup slack of release 2.1 is +0.261 ns and the
 worst hold slack +0.044 ns, as release 2.0's.
 
 The ``[frozen]`` check keeps release 1.3's ports, pin order, pins and

@@ -333,7 +333,7 @@ no longer has.
      - unchanged
    * - release 2.1 (:doc:`release-2.1`)
      - ``bb08645``
-     - clean ``make signoff``: release 2.0 rebuilt, base digest passed, ``SIGNOFF PASS efov``; ECO 2 mapped, routed with no marker, ``SIGNOFF PASS efov_eco2``, every own check on both databases passed, nine metal and via masks changed; ``--release`` started after the rows were committed
+     - clean ``make signoff``: release 2.0 rebuilt, base digest passed, ``SIGNOFF PASS efov``; ECO 2 mapped, routed with no marker, ``SIGNOFF PASS efov_eco2``, every own check on both databases passed, nine metal and via masks changed; ``--release`` ``SIGNOFF PASS`` (31 passed, record 20 of 20)
      - +0.261
      - 0.000
      - +0.044

@@ -43,8 +43,9 @@ added, removed, resized or moved, 50 nets rerouted against at most 54) and
 the pending list empty. Every own check passed on both databases, and the
 mask comparison found nine metal and via layers changed and no other. The
 `record` item wrote the level's first rows into `runs/signoff.csv`, which
-are committed. The `--release` run of level `efov_eco2` on the same
-database is recorded in [runs/release-2.1.rst](runs/release-2.1.rst).
+are committed. `signoff run signoff/efov_eco2.toml --release` on the same
+database then ended `SIGNOFF PASS efov_eco2: 31 passed; not applicable:
+rebuilt, levels, faults`. Release 2.1 is **signed off**.
 
 ![Changed routing of release 2.1 (blue) around the 19 used spares (red)](runs/release-2.1.png)
 
