@@ -30,7 +30,7 @@ stage_timing = mkdir -p $(dir $(1))timing; for mode in func shift; do for corner
 	test $$(grep -h '^stage_timing: $(4) ' $(dir $(1))timing/$(4)_*.log | wc -l) -eq 4 \
 	  || { echo "stage_timing: FAIL a timing session of $(4) ended without its figures"; exit 1; }
 
-.PHONY: ci unit-mutants model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
+.PHONY: ci unit-mutants model bench bench-cases signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
   supply-sources
 
 grade:
@@ -99,14 +99,21 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench eco2-bench unit-mutants ci-flow signoff-early
+ci: model bench unit-mutants ci-flow signoff-early
 
 # unit tests of the mutants that the block's ports do not show, and the proof of the one that is equivalent
 unit-mutants:
 	$(MAKE) -C tests/unit/warp mutants proof
 	$(MAKE) -C tests/unit/top mutants
 
-bench:
+# The testbench reads its cases from build/eco2/src/tests/cases, where release 2.1 wrote them, so the
+# committed cases are copied there by content first.
+BENCH_CASES := build/eco2/src/tests/cases
+bench-cases:
+	@mkdir -p $(BENCH_CASES)
+	rsync -rc --delete tests/cases/ $(BENCH_CASES)/
+
+bench: bench-cases
 	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW_OUT)/global.odb
@@ -118,54 +125,27 @@ model:
 
 include flow/back.mk
 
-# Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, the comparison
-# with the taped-out base's digest, then the whole sign-off of level efov on the ECO's database, which is
-# release 2.0, beside the project's own checks, and its hand-off views in build/views-2.0. ECO 2 follows
-# on that database: the mapping (which compares it with the digest again), the route of the changed nets,
-# the sign-off of level efov_eco2 beside the own checks, the masks that change and the picture of the
-# changed routing, then the hand-off views of ECO 2's database in build/views. SIGNOFF_RUN=$(FLOW_OUT)
-# judges the flow's own database instead, without the comparison or ECO 2. SIGNOFF_ARGS=--record also
-# writes the figures of both levels into runs/signoff.csv.
+# Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
+# sign-off of level efov on the ECO's database beside the project's own checks, the comparison with the
+# base digest and the hand-off views. Where signoff/efov_release30.digest is not yet committed, the run
+# writes it from its own database instead. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database
+# instead, without the digest. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
-ECO2_OUT ?= build/eco2
 SIGNOFF_ARGS ?=
-BASE_VIEWS_OUT ?= build/views-2.0
-.PHONY: signoff signoff-eco2-all
+.PHONY: signoff
 signoff: $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
-	$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory check-base)
 	status=0; \
 	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \
 	  release=$$!; \
 	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory base-digest-or-check || status=1;) \
 	  wait $$release || status=1; \
 	  cat build/signoff/efov.log; \
-	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) \
-	    VIEWS_OUT=$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(BASE_VIEWS_OUT),build/views) || status=1; \
-	  exit $$status
-	$(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory signoff-eco2-all ECO2_BASE=$(ECO_OUT))
-
-# ECO 2 on release 2.0's database: its sign-off beside its own checks and mask comparison, its picture
-# and its hand-off views
-signoff-eco2-all: $(ECO2_OUT)/final.odb
-	@mkdir -p build/signoff
-	status=0; \
-	  signoff run signoff/efov_eco2.toml -D run=$(ECO2_OUT) -D base=$(ECO2_BASE) --out build/signoff/efov_eco2 $(SIGNOFF_ARGS) \
-	    > build/signoff/efov_eco2.log 2>&1 & \
-	  release=$$!; \
-	  $(MAKE) --no-print-directory -k eco2-checks || status=1; \
-	  $(MAKE) --no-print-directory eco2-masks || status=1; \
-	  wait $$release || status=1; \
-	  cat build/signoff/efov_eco2.log; \
-	  $(MAKE) --no-print-directory $(ECO2_OUT)/eco2.png || status=1; \
-	  $(MAKE) --no-print-directory views VIEWS_RUN=$(ECO2_OUT) VIEWS_OUT=build/views || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_RUN=$(SIGNOFF_RUN) || status=1; \
 	  exit $$status
 
 include flow/views.mk
 include flow/spares.mk
 include flow/frozen.mk
 include flow/base.mk
-include flow/eco2_src.mk
-include flow/eco2.mk
-include flow/eco2_map.mk
-include flow/eco2_route.mk

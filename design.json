@@ -51,7 +51,9 @@
       "+test=irq",
       "+test=resets",
       "+test=irq_enable",
-      "+test=fit_irq"
+      "+test=fit_irq",
+      "+test=input_irq",
+      "+test=input_irq_resets"
     ]
   },
   "spec": "doc/specification.rst",

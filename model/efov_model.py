@@ -147,6 +147,14 @@ class EfovModel:
     def irq(self):
         return bool(self.irq_status & self.irq_enable)
 
+    def _interrupt(self, events=0, clear=0, enable=None):
+        # One core cycle of IRQ_STATUS and IRQ_ENABLE. The fit-failure and
+        # input-error events set their bits under the enable from before a
+        # write in the same cycle, and a set wins over a clear.
+        self.irq_status = (events & (3 | self.irq_enable)) | (self.irq_status & ~clear & 0xF)
+        if enable is not None:
+            self.irq_enable = enable & 0xF
+
     def read(self, address):
         if address == FRAME_CYCLES:
             raise ValueError("FRAME_CYCLES depends on cycle timing")
@@ -204,9 +212,9 @@ class EfovModel:
         if address == STATUS and data & 8:
             self.input_error = False
         elif address == IRQ_STATUS:
-            self.irq_status &= ~data & 7
+            self._interrupt(clear=data)
         elif address == IRQ_ENABLE:
-            self.irq_enable = data & 7
+            self._interrupt(enable=data)
         elif address == SEARCH_RANGE:
             self.search_range = data & 0xFF
         elif address == SHARPNESS:
@@ -280,8 +288,8 @@ class EfovModel:
             fit = self._fit(result.vectors)
         self.fit = fit
         result.fit = fit
-        if fit.failed and self.irq_enable & 4:
-            self.irq_status |= 4
+        if fit.failed:
+            self._interrupt(4)
         self._compose(fit)
 
         sine, cosine = coefficients(self.angle)
@@ -308,7 +316,7 @@ class EfovModel:
             self.window -= 1
 
         self.frame_count = (self.frame_count + 1) & 0xFFFFFFFF
-        self.irq_status |= 1
+        self._interrupt(1)
         self.busy = False
         result.flush_tiles = self._wait()
         return result
@@ -323,7 +331,7 @@ class EfovModel:
         for index, (data, sof, eol) in enumerate(beats):
             if not started:
                 if not sof:
-                    self.input_error = True
+                    self._input_error()
                     continue
                 started = True
             elif tail:
@@ -331,7 +339,7 @@ class EfovModel:
                     tail = False
                 continue
             elif sof:
-                self.input_error = True
+                self._input_error()
                 self._drop_half_word(line, position)
                 line = 0
                 position = 0
@@ -343,12 +351,12 @@ class EfovModel:
 
             if eol:
                 if position < BEATS_PER_LINE - 1:
-                    self.input_error = True
+                    self._input_error()
                     self._drop_half_word(line, position + 1)
                 line += 1
                 position = 0
             elif position == BEATS_PER_LINE - 1:
-                self.input_error = True
+                self._input_error()
                 line += 1
                 position = 0
                 tail = True
@@ -358,6 +366,10 @@ class EfovModel:
             if line == SIZE:
                 return index + 1
         raise ValueError("beat stream ends before the frame is complete")
+
+    def _input_error(self):
+        self.input_error = True
+        self._interrupt(8)
 
     def _drop_half_word(self, line, position):
         # A short line or a restart after an odd number of beats leaves half
@@ -549,7 +561,7 @@ class EfovModel:
             self.pending = None
         for column in range(self.window, self.window + SLOTS):
             tiles += self._retire(column)
-        self.irq_status |= 2
+        self._interrupt(2)
         return tiles
 
 

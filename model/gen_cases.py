@@ -385,6 +385,7 @@ def case_errors():
     def finish(frame_beats):
         case.frame(beats=frame_beats)
         case.check(efov.STATUS, 0x8)
+        case.check(efov.IRQ_STATUS, 0x8)
         case.write(efov.STATUS, 0x8)
         case.check(efov.STATUS, 0x8)
         case.flush()

@@ -214,7 +214,7 @@ def test_fit_interrupt():
     uniform = np.full((efov.SIZE, efov.SIZE), 90, dtype=np.int64)
     model = efov.EfovModel()
     model.write(efov.IRQ_ENABLE, 0xFFFFFFFF)
-    assert model.read(efov.IRQ_ENABLE) == 7
+    assert model.read(efov.IRQ_ENABLE) == 0xF
     model.frame(uniform)
     assert model.read(efov.IRQ_STATUS) == 1
 
@@ -233,6 +233,93 @@ def test_fit_interrupt():
     assert model.read(efov.IRQ_STATUS) == 4 and not model.irq()
     model.write(efov.IRQ_STATUS, 0xFFFFFFFF)
     assert model.read(efov.IRQ_STATUS) == 0
+
+
+def error_beats(kind):
+    beats = efov.frame_to_beats(np.full((efov.SIZE, efov.SIZE), 90, dtype=np.int64))
+    lines = [beats[32 * y:32 * y + 32] for y in range(efov.SIZE)]
+    if kind == "missing start":
+        lines[0] = [(0x11223344, False, False)] + lines[0]
+    elif kind == "repeated start":
+        lines = lines[:3] + [lines[0][:1] + lines[3][1:5]] + lines
+    elif kind == "short line":
+        lines[7] = lines[7][:11] + [(lines[7][11][0], False, True)]
+    else:
+        lines[7][31] = (lines[7][31][0], False, False)
+        lines[7] += [(0x55667788, False, True)]
+    return [beat for line in lines for beat in line]
+
+
+def errored(kind, enable, busy_writes=()):
+    """A model after a first frame, then a started frame with an input error."""
+    model = efov.EfovModel()
+    model.frame(sample_frame(PANORAMA, START))
+    model.write(efov.IRQ_STATUS, 0xF)
+    model.write(efov.IRQ_ENABLE, enable)
+    model.write(efov.CTRL, 1)
+    model.frame_beats(error_beats(kind), busy_writes)
+    return model
+
+
+def test_input_error_interrupt():
+    for kind in ("missing start", "repeated start", "short line", "long line"):
+        # at the reset enable only STATUS shows the error, as in release 2.0
+        model = errored(kind, 3)
+        assert model.read(efov.STATUS) & 8 and model.read(efov.IRQ_STATUS) == 1, kind
+        model.write(efov.IRQ_STATUS, 1)
+        assert not model.irq()
+
+        model = errored(kind, 0xB)
+        assert model.read(efov.IRQ_STATUS) == 9, kind
+        model.write(efov.IRQ_STATUS, 1)
+        assert model.read(efov.IRQ_STATUS) == 8 and model.irq()
+        model.write(efov.IRQ_STATUS, 8)
+        assert model.read(efov.IRQ_STATUS) == 0 and not model.irq()
+        assert model.read(efov.STATUS) & 8
+
+    # an enable written while busy comes after the input, so the error finds it clear
+    model = errored("short line", 3, busy_writes=((efov.IRQ_ENABLE, 0xF),))
+    assert model.read(efov.IRQ_ENABLE) == 0xF and model.read(efov.IRQ_STATUS) == 1
+
+    # a frame without an error leaves bit 3 clear under its enable
+    model.write(efov.STATUS, 8)
+    model.write(efov.IRQ_STATUS, 1)
+    model.write(efov.IRQ_ENABLE, 8)
+    model.write(efov.CTRL, 1)
+    model.frame(sample_frame(PANORAMA, START))
+    assert model.read(efov.STATUS) & 8 == 0 and model.read(efov.IRQ_STATUS) == 1 and not model.irq()
+
+
+def test_interrupt_collisions():
+    model = efov.EfovModel()
+
+    # a set and a clear of one bit in one cycle leave it set
+    model.write(efov.IRQ_ENABLE, 0xF)
+    model._interrupt(0xF, clear=0xF)
+    assert model.read(efov.IRQ_STATUS) == 0xF and model.irq()
+
+    # an event meets an enable write: the enable from before the write decides
+    model.write(efov.IRQ_STATUS, 0xF)
+    model._interrupt(8, enable=0)
+    assert model.read(efov.IRQ_STATUS) == 8 and not model.irq()
+    model._interrupt(0xC, enable=3)
+    assert model.read(efov.IRQ_STATUS) == 8 and model.read(efov.IRQ_ENABLE) == 3
+    model._interrupt(enable=8)
+    assert model.irq()
+
+    # done events set their bits whatever the enable
+    model.write(efov.IRQ_STATUS, 0xF)
+    model._interrupt(3, enable=0)
+    assert model.read(efov.IRQ_STATUS) == 3 and not model.irq()
+
+    # enables and clears that leave bit 3 of IRQ_ENABLE at 0 never set bit 3 of IRQ_STATUS
+    rng = np.random.default_rng(11)
+    model = efov.EfovModel()
+    for _ in range(2000):
+        enable = int(rng.integers(0, 1 << 32)) & ~8 if rng.integers(0, 4) == 0 else None
+        model._interrupt(int(rng.integers(0, 16)), int(rng.integers(0, 1 << 32)), enable)
+        assert model.read(efov.IRQ_STATUS) & 8 == 0
+        assert model.irq() == bool(model.read(efov.IRQ_STATUS) & model.read(efov.IRQ_ENABLE) & 7)
 
 
 def main():

@@ -314,6 +314,7 @@ module efov #(
   ) u_search (
     .clk           (clk_search),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start         (search_start),
     .done          (search_done),
     .cfg_lateral   (cfg_lateral),
@@ -334,6 +335,7 @@ module efov #(
   efov_fit u_fit (
     .clk                  (clk_fit),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .start                (fit_start),
     .first                (fit_first),
     .done                 (fit_done),
@@ -367,6 +369,7 @@ module efov #(
   efov_warp u_warp (
     .clk           (clk_warp),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start         (warp_start),
     .done          (warp_done),
     .coef_c        (coef_c),
@@ -427,6 +430,7 @@ module efov #(
     .reg_rdata            (reg_rdata),
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .cfg_lateral          (cfg_lateral),
     .cfg_axial            (cfg_axial),
     .cfg_sharpness        (cfg_sharpness),

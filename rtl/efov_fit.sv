@@ -1,6 +1,7 @@
 module efov_fit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // sequencer; first = 1 computes only the coefficients, with zero motion
   input  logic               start,

@@ -3,6 +3,7 @@ module efov_search #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // sequencer
   input  logic              start,

@@ -1,6 +1,7 @@
 module efov_warp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // sequencer
   input  logic               start,

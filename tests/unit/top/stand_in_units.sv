@@ -8,6 +8,7 @@ module efov_search #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   output logic              done,
   input  logic [3:0]        cfg_lateral,
@@ -81,6 +82,7 @@ endmodule
 module efov_fit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               first,
   output logic               done,
@@ -171,6 +173,7 @@ endmodule
 module efov_warp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   output logic               done,
   input  logic signed [17:0] coef_c,

@@ -1,102 +1,0 @@
-{
-  "top": "efov",
-  "files": [
-    "build/eco2/src/rtl/efov_sync.sv",
-    "build/eco2/src/rtl/efov_reset_sync.sv",
-    "build/eco2/src/rtl/efov_clock_gate.sv",
-    "build/eco2/src/rtl/efov_sram_512x64.sv",
-    "build/eco2/src/rtl/efov_sram_1024x64.sv",
-    "build/eco2/src/rtl/efov_bridge.sv",
-    "build/eco2/src/rtl/efov_regs.sv",
-    "build/eco2/src/rtl/efov_ctrl.sv",
-    "build/eco2/src/rtl/efov_input.sv",
-    "build/eco2/src/rtl/efov_search_element.sv",
-    "build/eco2/src/rtl/efov_search_row.sv",
-    "build/eco2/src/rtl/efov_search_compare.sv",
-    "build/eco2/src/rtl/efov_search.sv",
-    "build/eco2/src/rtl/efov_fit_multiplier.sv",
-    "build/eco2/src/rtl/efov_fit_divider.sv",
-    "build/eco2/src/rtl/efov_fit.sv",
-    "build/eco2/src/rtl/efov_warp_rows.sv",
-    "build/eco2/src/rtl/efov_warp_crossbar.sv",
-    "build/eco2/src/rtl/efov_warp_blend.sv",
-    "build/eco2/src/rtl/efov_warp.sv",
-    "build/eco2/src/rtl/efov_mosaic.sv",
-    "build/eco2/src/rtl/efov_frame_store.sv",
-    "build/eco2/src/rtl/efov_kernel_store.sv",
-    "build/eco2/src/rtl/efov_mosaic_store.sv",
-    "build/eco2/src/rtl/efov.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 20,
-      "target_ns": 20
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "efov_tb",
-    "files": [
-      "build/eco2/src/tb/efov_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco2/src/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=uniform",
-      "+test=limits",
-      "+test=stall",
-      "+test=errors",
-      "+test=collide",
-      "+test=irq",
-      "+test=resets",
-      "+test=irq_enable",
-      "+test=fit_irq",
-      "+test=input_irq",
-      "+test=input_irq_resets"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco2/src/model/efov_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/setup.tcl",
-    "sdc": [
-      "constraints/efov_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_frame_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,137 +1,0 @@
-include = ["signoff/efov_eco2.limits.toml", "signoff/efov.sources.toml"]
-design = "designs/efov_eco2.json"
-patience = 4
-
-[vars]
-run = "build/eco2"
-stage = "final"
-base = "build/eco"
-
-[files]
-synth = "$run/synth/synth.v"
-odb = "$run/$stage.odb"
-gds = "$run/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/efov_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/efov_shift.sdc"]
-
-# scan inputs in mission mode, which the chip may leave toggling: half a core period outside
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 5.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains after synthesis"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its domain's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are bypassed and the tester drives both resets directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_bridge.core_ack", "u_regs.u_bridge.request"]
-reason = "four-phase bridge: the request level crosses to clk and the acknowledge level back to reg_clk, each through a two-flop efov_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
-reason = "each domain's synchronized reset is synchronized again, assertion and release, into the other domain, where it clears that half of the bridge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_bridge.core_rdata"]
-to = ["u_regs.u_bridge.reg_rdata"]
-reason = "read data held in the core until the acknowledge is withdrawn; reg_rdata loads only under the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.access_write"]
-reason = "request fields held on reg_clk from the start of a request to its acknowledge; the core uses them only on the synchronized request"
-
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "busy_from_ns"
-to_ns = "busy_to_ns"
-
-[[coverage.exclude]]
-module = "*"
-text = ["if (rst_n)"]
-reason = "Guard of an assertion block. Behind a unit clock gate its empty arm would run only on a clock edge during the core reset, and the gates are closed then because their enables reset to 0."
-
-[[coverage.exclude]]
-module = "efov_ctrl"
-text = ["default: state_next = STATE_WAIT;"]
-reason = "The state register holds only the nine codes that the case names, so no input reaches the default."
-
-[[coverage.exclude]]
-module = "efov_fit"
-text = ["default: begin"]
-reason = "The state register holds only the codes that the case names, so no input reaches the default."
-
-[[coverage.exclude]]
-module = "efov_mosaic"
-text = ["default: mode <= MODE_IDLE;"]
-reason = "The mode register holds only the six codes that the case names, so no input reaches the default."
-
-[[coverage.exclude]]
-module = "efov_ctrl"
-text = ["assign elapsed_next = (elapsed == 32'hFFFF_FFFF) ? elapsed : elapsed + 32'd1;"]
-reason = "FRAME_CYCLES saturates only after 2^32 - 1 cycles, 43 s of core time, which no testbench run can reach."
-
-[[coverage.exclude]]
-module = "efov_reset_sync"
-text = ["assign rst_n_out = test_mode ? rst_n : stage2;"]
-reason = "test_mode is 1 only in scan test, where the scan shift simulation on the netlist covers the bypass. The functional testbench holds it at 0 as the func mode requires."
-
-# release 2.0's signed-off database, the taped-out base: a metal-only change
-[frozen]
-start = "$base/final.odb"
-keep = ["ports", "pin_order", "pins", "outline", "base_layers"]
-reason = "ECO 2 is made in the metal and via layers alone on release 2.0's database, so that the chip's base masks stay. Its logic and registers are spare cells that release 2.0 already holds, so no cell is added, removed, moved or resized, fillers included."
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The trial on a copy of release 2.0's database rerouted 50 nets (runs/eco2_trial.rst): the 19 new
-# nets, 12 tapped nets that kept their wiring and gained a branch, and 19 nets that lost a pin. The
-# bound adds 4, room for one more repeater or tap of a mapping that chooses otherwise.
-[[goal]]
-figure = "nets_rerouted"
-max = 54
