@@ -76,6 +76,11 @@ workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 
+# release 3.0's busy-power goal, from the power recovery by clock gating; release 2.0 gave 48.77 mW
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
 [[coverage.exclude]]
 module = "*"
 text = ["if (rst_n)"]
@@ -110,4 +115,4 @@ reason = "test_mode is 1 only in scan test, where the scan shift simulation on t
 [frozen]
 start = "signoff/efov_release13.def"
 keep = ["ports", "pin_order", "pins", "outline"]
-reason = "Release 2.0 is laid out anew from release 1.3's function and keeps release 1.3's die, core, ports, pin order and pin shapes, so the chip floorplan is unchanged. The start is release 1.3's floorplan: die, core rows, pins, supply pins and the ten SRAM macros in their places, without standard cells or wiring."
+reason = "Release 3.0 is laid out anew and keeps the die, core, ports, pin order, pin shapes and macro places of releases 1.3 and 2.0, so the chip floorplan is unchanged. The start is release 1.3's floorplan: die, core rows, pins, supply pins and the ten SRAM macros in their places, without standard cells or wiring."
