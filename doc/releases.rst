@@ -1,0 +1,330 @@
+Releases
+========
+
+Every release of ``efov`` is one commit, signed off by one recorded run of
+``make signoff`` from a clean checkout of that commit, at eight threads and
+with a ``build`` folder that began empty. Its record is kept under
+``runs/``. Release 2.0 is the tape-out base, and release 2.1, the latest
+signed-off release, changes its metal and via layers alone. Release 3.0,
+a new tape-out base with release 2.1's function and clock gating to cut
+its power (:doc:`specification`, Clock gating), is in progress and not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 36 16 30
+
+   * - release
+     - commit
+     - change
+     - levels
+     - sign-off
+   * - 1.0
+     - ``a4b0232``
+     - first layout from RTL to GDS
+     - ``efov``
+     - ``SIGNOFF OPEN`` on slew, not signed off
+   * - 1.1
+     - ``628ed1a``
+     - ECO round on the sign-off's extraction
+     - ``efov``
+     - ``SIGNOFF PASS``, own trunk-rule check failing
+   * - 1.2
+     - ``28229c6``
+     - trunks routed first, in a session of their own
+     - ``efov``
+     - ``SIGNOFF PASS``, every own check passing
+   * - 1.3
+     - ``8ce0802``
+     - ECO 1 on release 1.2's database: ``IRQ_ENABLE`` and ``IRQ_STATUS`` bit 2
+     - ``efov``, ``efov_eco1``
+     - ``SIGNOFF PASS`` at both levels
+   * - 2.0
+     - ``c229d7e``
+     - built anew from release 1.3's function, with spare cells; the tape-out base
+     - ``efov``
+     - ``SIGNOFF PASS``
+   * - 2.1
+     - ``bb08645``
+     - ECO 2 on release 2.0, in the metal and via layers alone: bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - ``efov``, ``efov_eco2``
+     - ``SIGNOFF PASS`` at both levels
+
+The records are ``runs/release-1.0.rst`` to ``runs/release-2.1.rst``, one
+for each release. The register bits that each release added are marked in
+:doc:`interface`.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout of the block from synthesis to GDS. Its
+run ended::
+
+   SIGNOFF OPEN efov (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with 39 pins over the 0.9 ns slew limit at the slow corner and 13 at the
+typical corner. The own trunk-rule check failed at 97.89% of the trunk
+length (274 of 622 trunk nets). Setup slack was +0.161 ns, hold slack
++0.018 ns and power 48.75 mW.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ECO round, which repairs the flow's database on the
+sign-off's own extraction with a 5% slew margin. It gave 24 nets a strong
+driver and 2 a stronger one, and every slew pin was repaired. The
+sign-off and the release run on the same database ended::
+
+   SIGNOFF PASS efov: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS efov: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` still ended with status 2, because the own trunk-rule
+check stayed at 97.89%.
+
+Release 1.2
+-----------
+
+Release 1.2 routes the clock trunks before every other net, alone, in a
+session that fails on any trunk wire off Metal4 and Metal5
+(``runs/trunk_rule.rst``). The sign-off and the release run ended as
+release 1.1's, with 29 and 30 checks passed, and every own check passed,
+the trunk rule at 100.00% among them. It is the first release whose own
+checks all passed.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the interrupt enable register ``IRQ_ENABLE`` and the
+fit-failure interrupt (``IRQ_STATUS`` bit 2) as a functional ECO on
+release 1.2's routed database. The fan-in cones of the changed registers
+were copied from a new synthesis into that database, and only the new
+cells were placed and routed. Its own level ``efov_eco1`` kept the ports,
+pin order, outline and placement under ``[frozen]`` with 64 listed
+exceptions, and its goals passed at the trial's figures: 162 cells added,
+64 removed, 1 resized, none moved and 545 nets rerouted. The run signed
+off both levels::
+
+   SIGNOFF PASS efov: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS efov_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS efov_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The last line is the release run of level ``efov_eco1``. The scan chains
+held 1,256, 1,256, 1,263, 1,257, 1,257, 1,256 and 1,257 flops on ``clk``
+and 81 on ``reg_clk``.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the block once more from one RTL with release 1.3's
+function, so that the database of record needs no patch, and carries spare
+cells so that a change after tape-out can be made in the metal layers
+alone. Its record is ``make signoff SIGNOFF_ARGS=--record``, then
+``signoff run signoff/efov.toml --release`` on the same database in the
+same checkout::
+
+   SIGNOFF PASS efov: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS efov: 31 passed; not applicable: rebuilt, levels, faults
+
+Every check passed in both modes at every corner, ``[frozen]`` among them,
+both goals were met, the pending list was empty and every own check
+passed. The rebuild matched the taped-out base: the digest of every GDS
+layer and placed component (34 layers and 264,449 components) that the
+release run at ``36d5668`` had given passed on this run's database and
+GDS, which repeat that run's byte for byte. The two earlier release runs,
+at ``f156581`` and ``36d5668``, were stopped by ``[frozen]`` alone,
+because its start then held release 1.3's die, rows and pins without a
+component, which the check cannot read as a netlist. The start at
+``c229d7e`` carries release 1.3's ten macros in their places.
+
+.. list-table:: What release 2.0 changed for the chip
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - die, core, ports, pin order, pin shapes
+     -
+     - unchanged; the own interface check compares the abstract with release 1.3's, pin by pin
+   * - function at the ports and registers
+     - release 1.2's with ``IRQ_ENABLE`` and ``IRQ_STATUS`` bit 2
+     - the same
+   * - layout
+     - release 1.2's database with ECO 1
+     - placed and routed anew
+   * - spare cells
+     - none
+     - 54 islands and a group in each of the five pin channels, 968 cells, 1.31% of the standard-cell area
+   * - scan chains
+     - see Release 1.3
+     - stitched anew: 1,257, 1,257, 1,259, 1,258, 1,257, 1,257 and 1,257 flops on ``clk``, 81 on ``reg_clk``; the 108 spare flops in none
+   * - views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, reports
+     - the same and the spare map
+
+The flow changed as follows.
+
+- The spares are placed after global placement, once the scan chains are
+  stitched: islands on a staggered lattice that keeps every point of a
+  standard-cell row within 250 um of an island, and a group in the middle
+  of each pin channel (:doc:`specification`, Spare cells).
+- Each input repeater deep in a pin channel gets an antenna diode when it
+  is placed, so the route stage is antenna-clean by the router's check.
+- The flow's constraints cut every path from ``test_mode``, and every stage
+  prints setup and hold in ``func`` and ``shift`` at the slow and fast
+  corners with the modes' own constraints.
+- Every legalization counts, per pin channel, the cells by kind, the cells
+  that it moved in and the foreign cells.
+- The ECO round gives a net over 600 um to its farthest load a strong
+  buffer halfway there, or beside the driver where halfway lies over a
+  macro or its halo, and moves a spare flop clocked later than the skew
+  limit allows onto an earlier leaf net with room.
+- ``[frozen]`` holds release 1.3's ports, pin order, pins and outline, from
+  a DEF of release 1.3's floorplan with its ten macros
+  (``signoff/efov_release13.def``, written by ``make frozen-start``).
+- ``make signoff`` compared the rebuilt database and GDS with the digest of
+  the taped-out base (``signoff/efov_release20.digest``) and failed on any
+  difference.
+
+Release 2.1
+-----------
+
+Release 2.1 adds a fourth interrupt cause, the input error, in bit 3 of
+``IRQ_STATUS`` with its enable in bit 3 of ``IRQ_ENABLE``, as a change in
+the metal and via layers alone on release 2.0's database. Its record is
+one uninterrupted ``make signoff SIGNOFF_ARGS=--record``, which rebuilt
+release 2.0, compared it with the taped-out base's digest, signed it off,
+made ECO 2 on it and signed off level ``efov_eco2``, then ``signoff run
+signoff/efov_eco2.toml --release`` on the same database in the same
+checkout::
+
+   SIGNOFF PASS efov: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS efov_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS efov_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+Every check passed in both modes at every corner at both levels. At level
+``efov_eco2`` these included ``[frozen]`` with ``base_layers`` and its
+eight goals: no cell added, removed, resized or moved, and 50 nets
+rerouted against at most 54. The pending list was empty, every own check
+passed on both databases, and the mask comparison found nine metal and via
+layers changed and no other.
+
+.. list-table:: What release 2.1 changed for the chip
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - registers
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 2:0
+     - bit 3 of each (the input error); ``IRQ_ENABLE`` still resets to 0x3, and software that never writes ``IRQ_ENABLE`` bit 3 sees release 2.0's registers and ``irq``
+   * - die, core, ports, pin order, pin shapes, cells, fill
+     -
+     - unchanged (``[frozen]`` with ``base_layers``)
+   * - masks
+     -
+     - nine change, all metal and via: Metal1 to Metal5 and Via1 to Via4 (GDS ``8/0 10/0 19/0 29/0 30/0 49/0 50/0 66/0 67/0``); the other 25 layers of the digest are unchanged
+   * - scan chains
+     - chain 3 of 1,258 flops
+     - chain 3 of 1,260 flops: ``irq_status[3]`` and ``irq_enable[3]`` between ``core_rdata[17]`` and ``core_rdata[29]``; the other chains unchanged
+   * - spares
+     - 968 cells, 108 of them flops
+     - 19 used: 2 flops, 13 gates and inverters (one ``nand2`` a copy of a write strobe) and 4 buffers (two copies or repeats of decode terms, two repeaters); 949 left, 106 of them flops
+   * - nets
+     -
+     - 50 rerouted: 19 new, 12 tapped nets keeping their wiring with a branch, 19 that lost a pin; no other net's wiring changed
+   * - views
+     - of release 2.0's database
+     - of ECO 2's database
+
+ECO 2 found the change by synthesizing the new RTL and comparing it with
+release 2.0's netlist, mapped it onto spares by distance, cut the read
+data ahead of the bridge's qualification, chose each new flop's clock
+leaf by its extracted arrival at every corner and stitched both flops into
+chain 3. It routed the changed nets with every other net held as special
+wiring and spliced their wiring into the database. The trials and their
+three route faults are in ``runs/eco2_trial.rst``.
+
+These weaknesses were left at release 2.1. Its route of the changed nets
+rested on three fixes that the plan did not have: held wires shortened by
+half their width at each end, tapped nets that keep their wiring and gain
+a branch through a via, and variants of the mapping with copies of the
+decode terms. 79 of release 2.0's 742 spare outputs had no clear Metal2
+landing under its wiring, so a metal-only change could not use them. The
+worst slew estimate at mapping was 0.799 ns, on a one-drive ``nand2``
+copy of the ``IRQ_ENABLE`` write strobe over 376 um, and the sign-off
+found no pin over the limit. The route stage's check that a branch
+reaches its pin, and the splice's stop on a net of two or more pins
+without wiring, were not seen failing on a bad input. ECO 2's stages left
+the repository with the start of release 3.0.
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from its own commit, beside the files that were
+locked for it. The sign-off's ``lock`` item compares the checkout with the
+lock folder that ``signoff`` reads beside it, and the present lock holds
+release 2.1's testbench, model, case generator and cases and the limits of
+level ``efov``, but no RTL, since release 3.0 changes it. An old commit's
+``lock`` item fails beside it.
+
+``scripts/build/release_lock.sh COMMIT DEST`` writes such a lock into
+``DEST/lock`` from the commit's own copies of ``rtl/``,
+``model/efov_model.py``, ``model/gen_cases.py``, ``tb/efov_tb.sv``,
+``tests/cases/`` and every ``signoff/*.limits.toml``, taken with ``git
+archive`` from the repository in which it is run. It stops if
+``DEST/lock`` exists, and prints the number of files written. ``DEST`` is
+the folder beside the checkout in which ``signoff lock`` looks for the
+lock, as in the example below. Releases 2.0 and 2.1 are both rebuilt from ``bb08645``, whose
+``make signoff`` builds release 2.0, checks it against the taped-out
+base's digest and signs it off, then makes and signs off ECO 2:
+
+.. code-block:: sh
+
+   release=/scratch/release-2.1
+   git clone . $release/efov
+   git -C $release/efov checkout bb08645
+   scripts/build/release_lock.sh bb08645 $release/shared
+   mkdir $release/build
+   cd $release/efov
+   ln -s $release/build build
+   make signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - rebuild from
+     - levels
+     - files in the lock
+   * - 2.0 and 2.1
+     - ``bb08645``
+     - ``efov`` (release 2.0) and ``efov_eco2`` (release 2.1)
+     - 49
+   * - 1.3
+     - ``8ce0802``
+     - ``efov`` (release 1.2's database) and ``efov_eco1``
+     - 49
+   * - 1.2
+     - ``28229c6``
+     - ``efov``
+     - 48
+   * - 1.1
+     - ``628ed1a``
+     - ``efov``
+     - 48
+   * - 1.0
+     - ``a4b0232``
+     - ``efov``
+     - 48
+
+Release 2.0 alone is also built by its own commit, ``c229d7e``.
+
+Only the ``lock`` item has been tried this way, on a checkout of each
+commit beside the lock that the script wrote for it
+(``signoff run CONFIG --only lock``). It passed at every commit of the
+table, at both levels of ``bb08645`` and at ``c229d7e``. At ``8ce0802``
+and ``28229c6`` it failed beside release 2.0's lock, on the five files
+that release 2.0's lock changed. At ``bb08645`` it failed beside the
+present lock, on ``model/efov_model.py``, ``model/gen_cases.py``,
+``tb/efov_tb.sv`` and two of the cases. No release has yet been rebuilt in
+full beside a lock that the script wrote.
