@@ -11,9 +11,10 @@ tile beat and the transform registers against the reference model.
 The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
 sign-off crossings and port budgets on the final netlist) have been run on
-the layout of release 2.0 (``runs/release-2.0.rst``). Every other row of
-the reviews has been run as well, except the release 2.0 review's trial
-metal-only change, which belongs to the next release.
+the layouts of releases 2.0 and 2.1 (``runs/release-2.0.rst``,
+``runs/release-2.1.rst``). Every row of the reviews up to ECO 2 has been
+run. The rows of the release 3.0 review wait for its trial tree and its
+release run.
 
 Plan review
 -----------
@@ -146,7 +147,7 @@ loads and clock fanout.
 ECO 1 review
 ------------
 
-The change of release 1.3 (:doc:`specification`, Release 1.3) was reviewed in
+The change of release 1.3 (:doc:`releases`, Release 1.3) was reviewed in
 the same way before the ECO was built, against the requirements and the
 released design. Its bench runs are those of the patched testbench in the
 build copy. The runs on the ECO database are those of the release 1.3 run
@@ -182,7 +183,7 @@ Release 2.0 review
 
 Release 2.0 builds the block anew from release 1.3's function, with spare
 cells and with the flow's three known weaknesses fixed
-(:doc:`specification`, Release 2.0). The plan for it was reviewed in the
+(:doc:`releases`, Release 2.0). The plan for it was reviewed in the
 same way, against the requirements, the released flow, its checks and its
 records. The runs named below are those of the release 2.0 run
 (``runs/release-2.0.rst``) and of the layout record
@@ -207,7 +208,7 @@ records. The runs named below are those of the release 2.0 run
    * - The spare set could not carry a change of the size that this block has needed. ECO 1 took three fanout buffers, two drive-8 drivers, a drive-16 resize and an antenna diode, one driver inside the lower frame pair's pin channel, and release 1.0's ECO round took hold delay cells. With only a drive-4 buffer an island and no spare in the channels, a metal-only change fails ``[frozen] base_layers``.
      - serious
      - Each island holds a drive-8 buffer and a delay cell beside the gates, inverters, drive-4 buffer and two flops, and each pin channel has a group of its own. The spare map gives each island's distance to nets with room of the ungated clock, the core reset and ``scan_en``. A metal-only change repairs antennas by jumpers alone.
-     - the spare map and the own spare check in the release 2.0 run; release 2.1, a metal-only change on release 2.0's database that uses two spare flops, 13 gates and inverters and four drive-4 and drive-8 buffers, with antenna repair by jumpers and a route on Metal2 and Metal3 alone, passing ``[frozen] base_layers`` (``runs/eco2_trial.rst``, ``runs/release-2.1.rst``)
+     - the spare map and the own spare check in the release 2.0 run; release 2.1, a metal-only change on release 2.0's database that uses two spare flops, 13 gates and inverters and four drive-4 and drive-8 buffers, with antenna repair by jumpers and layer changes alone, passing ``[frozen] base_layers`` (``runs/eco2_trial.rst``, ``runs/release-2.1.rst``)
    * - ``--release`` compares with ``runs/signoff.csv``, whose ``efov`` row is release 1.2's. The spares alone add 1% to 2% of cell area, about the record's 2% window, and a layout placed anew moves setup by more than 0.2 ns, so a release run made in one go fails its ``record`` item.
      - medium
      - The release run records first (``make signoff SIGNOFF_ARGS=--record``), the new row is committed, and ``signoff run --release`` then runs on the same database in the same checkout. The run record compares the figures with release 1.3's.
@@ -215,13 +216,13 @@ records. The runs named below are those of the release 2.0 run
    * - With the lock now holding release 1.3's folded RTL and testbench and no ECO-level limits, a sign-off at release 1.2's or 1.3's commit fails its ``lock`` item, so the old releases stay buildable for their databases only.
      - medium
      - An old release signs off beside the files locked for that release, which are that commit's own copies; ``scripts/build/release_lock.sh`` writes them from the commit.
-     - the README's rebuild note, tried on the ``lock`` item at commits ``8ce0802`` (levels ``efov`` and ``efov_eco1``) and ``28229c6`` (level ``efov``): passing beside each commit's own lock, failing beside the present one
+     - the rebuild note (:doc:`releases`, Rebuilding a release), tried on the ``lock`` item at commits ``8ce0802`` (levels ``efov`` and ``efov_eco1``) and ``28229c6`` (level ``efov``): passing beside each commit's own lock, failing beside the present one
 
 ECO 2 review
 ------------
 
 ECO 2 adds the input-error interrupt to release 2.0 as a change in the
-metal and via layers alone (:doc:`specification`, Release 2.1). The plan
+metal and via layers alone (:doc:`releases`, Release 2.1). The plan
 for it, and the start of release 2.0's ``[frozen]`` check, were reviewed
 against the requirements, the released register block and bridge, the
 spare and ECO scripts and release 2.0's record. The start (release 1.3's
@@ -263,3 +264,43 @@ the trial record.
      - serious
      - Release 2.0's release run commits a digest of each GDS layer and of the placed components (``scripts/checks/base_digest.py``). ``make signoff`` fails when the rebuild differs from it, the ECO stage stops unless its start matches, and the mask comparison is made against that base.
      - the digest check on the rebuild in the release run (``runs/release-2.0.rst``), and a scratch copy with one filler moved that fails it (``runs/own_checks.rst``, Release 2.0 start and base digest)
+
+Release 3.0 review
+------------------
+
+Release 3.0 builds the block once more from one RTL with release 2.1's
+function and cuts its busy and idle power with leaf clock gates
+(:doc:`specification`, Clock gating). The plan for it was reviewed in the
+same way, against the requirements, the earlier reviews and the released
+specification, RTL, constraints, clock-tree script, idle-power check and
+release records, with the power and skew figures recomputed from the
+kit's Liberty and the records. Three faults were found. These were found
+sound by reading: no cycle changes where a gate samples the enable that
+the multiplexer used, register writes, a write and an event in one cycle,
+the resets, scan shift, the trunk rule and the fanout limit with gate
+inputs as trunks, enable hold, insertion, the idle target, and power
+measured over the same window, workload and corner before and after.
+
+The release run of release 3.0 has not yet been made, so none of the
+three rows below is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A gate in place of a leaf buffer cannot drive its registers. ``sg13g2_slgcp_1`` has drive 1, and eight register clock pins (22 fF) with about 80 um of leaf wire (15 fF) give about 0.16 ns at the typical corner, over the sign-off's 150 ps limit at register clock pins, while the slow corner stays under the grade's 0.4 ns, so only the sign-off would fail.
+     - serious
+     - A leaf gate never drives registers. It is followed by a buffer one level above the leaf buffers, which drives at most eight of them, as at the unit gates, so a leaf gate clocks at most 64 registers.
+     - the trial tree's own checks (``make trial-tree``, record ``runs/trial_tree.rst``); the sign-off's ``clocks`` check and the own clock-tree check on the release run, which has not yet been made
+   * - Gated leaves arrive later than ungated ones under the same tap. At 40 fF the gate takes 0.350 ns where ``sg13g2_buf_8`` takes 0.175 ns, so a gated register clocked at 2.40 ns moves to about 2.59 ns against the earliest at 1.938 ns, 0.65 ns of skew against the 0.6 ns limit. Paths from ungated registers into a gated group lose about 0.14 ns of hold at the fast corner against the +0.044 ns of release 2.0, and gated port registers move in the sign-off's window around the mean arrival.
+     - serious
+     - The tree is balanced with each gate counted as a stage with its own delay, so gated and ungated registers under one tap arrive together. A trial tree with the planned gates on the placed database gives skew, hold at the fast corner in both modes and the port window before the groups are fixed.
+     - the trial tree (``make trial-tree``, record ``runs/trial_tree.rst``), before and after; the sign-off's timing (setup, hold, port window) in both modes at every corner on the release run, which has not yet been made
+   * - A busy-power goal of 40.0 mW, to be locked before the breakdown, is out of reach with holding groups alone. The busy window of 248,454 cycles holds eight frames, seven searches of 24,832 cycles fill 70% of it, and about 3,700 of the search unit's 4,200 registers load in every cycle by design (row windows and kernel words, accumulators and dump chain, 384 read captures, the 672-flop vector ring, the compare pipeline). Gating every holding group stops about 1,100 register clock pins a cycle, which gives about 42 to 44 mW at best and about 46 mW in practice, against 48.77 mW.
+     - serious
+     - The search's own stores are part of the release: the vector ring holds its contents and loads on a write, and the dump chain and read captures are gated outside the cycles in which they are used. The goal, a target of a late change, stands at 42.0 mW in ``signoff/efov.toml`` rather than in the locked limits, and the breakdown comes first.
+     - the breakdown record ``runs/power_breakdown.rst``; ``power_mw`` of the release run against the goal in ``signoff/efov.toml``. The release run has not yet been made. A miss after three different, well-founded attempts stays listed with its best figure and cause

@@ -11,27 +11,28 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The views are those of release 2.1, a change in the metal and via layers
-alone on release 2.0's database (see Release 2.1 below): the same die,
-cells and fill, the input-error interrupt added, and nine masks to order
-again. Release 2.0 lays the block out anew
-from release 1.3's function, with spare cells so that a later change can be
-made in the metal layers alone (see Spare cells). The ports, pins and
-outline are release 1.3's, and the own interface check compares the
-abstract with release 1.3's abstract, pin by pin. Release 2.0 changes no
-port behaviour. The new layout moves the clock insertion delay (see
-Clocks), the power (see Supplies and Power) and the lengths of the scan
-chains (see Test).
+The latest signed-off release is 2.1, a change in the metal and via
+layers alone on release 2.0's database (see Release 2.1 below): the same
+die, cells and fill, the input-error interrupt added, and nine masks to
+order again. Release 2.0 laid the block out anew from release 1.3's
+function, with spare cells so that a later change can be made in the
+metal layers alone (see Spare cells). The ports, pins and outline are
+release 1.3's, and the own interface check compares the abstract with
+release 1.3's abstract, pin by pin. Release 3.0, in progress, lays the
+block out once more with clock gating and keeps the ports, pins, outline
+and macro places (see Release 3.0). The releases are listed in
+:doc:`releases`.
 
 Every figure in these notes names the run it comes from. The figures are
-from the |record|: its layout (the ECO round's database, ``build/eco``),
-the full sign-off run of level ``efov``, its own checks and its views,
-unless they are release 2.1's, from the |record21| (ECO 2's database,
-``build/eco2``, its sign-off of level ``efov_eco2``, own checks and views).
-Each table says so in its caption. Release 2.1 changes only what the
-Release 2.1 section, the Interrupt section and the Test section give;
-every other figure of release 2.0 holds for it, since its cells, their
-places and every other net's wiring are release 2.0's.
+release 2.0's, from the |record|: its layout (the ECO round's database,
+``build/eco``), the full sign-off run of level ``efov``, its own checks
+and its views. Figures marked as release 2.1's come from the |record21|
+(ECO 2's database, its sign-off of level ``efov_eco2``, own checks and
+views). Each table says so in its caption. Release 2.1 changes only what
+the Release 2.1 section, the Interrupt section and the Test section give,
+and every other figure of release 2.0 holds for it, since its cells, their
+places and every other net's wiring are release 2.0's. No figure of
+release 3.0 exists yet.
 
 Hand-off views
 --------------
@@ -40,11 +41,10 @@ Hand-off views
 (``VIEWS_RUN``, by default the flow's ``build/flow``) into one folder
 (``VIEWS_OUT``, by default ``build/views``). It reads the run folder and
 never writes into it, and it empties its own folder first. ``make signoff``
-builds release 2.0's views of the ECO round's database (``build/eco``) into
-``build/views-2.0`` after the sign-off of level ``efov`` and the project's
-own checks, and release 2.1's views of ECO 2's database (``build/eco2``)
-into ``build/views`` after the sign-off of level ``efov_eco2`` and the own
-checks on that database. Views are never committed.
+builds the views of the ECO round's database (``build/eco``) into
+``build/views`` after the sign-off of level ``efov`` and the project's own
+checks. Release 2.1's views were built the same way from ECO 2's database
+by ``make signoff`` at its commit. Views are never committed.
 
 .. list-table:: Views, with their sizes from ``make views`` on the |record|
    :header-rows: 1
@@ -201,16 +201,14 @@ Interrupt
 ---------
 
 ``irq`` is a level from a ``clk`` register, on the east edge with the tile
-output. Since release 1.3 it is 1 while any bit of ``IRQ_STATUS`` is 1 with
-the same bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on
-``rst_n``, which enables ``frame_done`` and ``flush_done`` and leaves the
-new cause ``fit_failed`` (bit 2) off. A driver written for release 1.2
-therefore sees the same ``irq`` as before. Release 2.1 adds bit 3,
-``input_error``, set in a cycle in which the input unit reports an input
-error while ``IRQ_ENABLE`` bit 3 is 1, and cleared by writing 1 to it;
-``IRQ_ENABLE`` bit 3 resets to 0, so ``IRQ_ENABLE`` still resets to 0x3
-and a driver that never sets bit 3 sees release 2.0's registers and
-``irq``. A driver that sets bit 2 gets
+output. It is 1 while any of bits 3:0 of ``IRQ_STATUS`` is 1 with the same
+bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on ``rst_n``,
+which enables ``frame_done`` and ``flush_done`` and leaves ``fit_failed``
+(bit 2, from release 1.3) and ``input_error`` (bit 3, from release 2.1)
+off. A driver written for release 1.2 therefore sees the same ``irq`` as
+before, and a driver that never sets bit 3 sees the ``irq`` of releases
+1.3 and 2.0. Bit 3 is set in a cycle in which the input unit reports an
+input error while ``IRQ_ENABLE`` bit 3 is 1. A driver that sets bit 2 gets
 ``irq`` on a frame whose fit failed, and must clear ``IRQ_STATUS`` bit 2
 by writing 1 to it. A write of ``IRQ_ENABLE`` shows at ``irq`` in the
 next ``clk`` cycle after the write reaches the core, so masking a cause
@@ -368,8 +366,8 @@ Test
 The block has full scan with eight chains, ``scan_in[k]`` to
 ``scan_out[k]``. No chain mixes the two clocks, and each runs north on the
 western half of its flops and back south on the eastern half, so that it
-starts and ends near its pins on the south edge. Every clock gate (11) has
-its test enable on ``scan_en``.
+starts and ends near its pins on the south edge. Every clock gate (11 in
+release 2.0) has its test enable on ``scan_en``.
 
 .. list-table:: Scan chains, |record| (own scan-chain check and scan shift simulation)
    :header-rows: 1
@@ -533,9 +531,9 @@ with room under the fanout limit of 8 and the Manhattan distance to its
 nearest pin. Both are written by the own spare check
 (``scripts/checks/spares.tcl``) on the final database.
 
-A metal-only change on release 2.0's database takes these steps, which
-``make eco2-map``, ``make eco2`` and ``make signoff-eco2`` script for
-release 2.1.
+A metal-only change on a released database takes these steps, which
+release 2.1 took on release 2.0's (:doc:`specification`, Metal-only
+change). Its scripts left the repository with release 3.0.
 
 #. Start from the final database of ``make signoff`` at the release commit
    (``build/eco/final.odb``) and check it against the base digest (``make
@@ -552,9 +550,8 @@ release 2.1.
    database, and repair antennas by layer changes alone, because a diode
    is a new cell.
 #. Sign off with a ``[frozen]`` table that keeps ``base_layers`` against
-   release 2.0's database, and compare the GDS with the base digest
-   (``make eco2-masks``) to list the masks that change, which must be
-   metal, via and fill layers only.
+   the base's database, and compare the GDS with the base digest to list
+   the masks that change, which must be metal, via and fill layers only.
 
 Release 2.1
 -----------
@@ -567,7 +564,7 @@ touch are release 2.0's, as the sign-off's ``[frozen]`` check with
 ``base_layers`` and the route stage's comparison of every net's wiring
 showed on the |record21|.
 
-.. list-table:: Masks that release 2.1 changes, against the taped-out base's digest (``make eco2-masks``, |record21|)
+.. list-table:: Masks that release 2.1 changes, against the taped-out base's digest (mask comparison, |record21|)
    :header-rows: 1
 
    * - GDS layer
@@ -598,13 +595,35 @@ wiring's Via1 enclosures land.
 
 The change uses 19 of the 968 spare cells: the two flops above, 13 gates
 and inverters and 4 buffers in islands ``i03``, ``i04``, ``i11``, ``i19``
-and ``i20``. ``build/eco2/map/used_spares.csv`` lists each with its role
-and pins, and the spare map of release 2.1's views marks them. 949 spare
-cells remain, 106 of them flops, for a later change. The used spares'
-inputs left their ties and the unused spares stand as release 2.0 left
-them (own spare check with the used-spare list). 50 nets were routed again:
-19 new, 12 existing nets that gained a load and keep their wiring with a
+and ``i20``. The used-spare list of that run gives each with its role and
+pins, and the spare map of release 2.1's views marks them. 949 spare cells
+remained, 106 of them flops. The used spares' inputs left their ties and the unused spares stand as release 2.0 left
+them (own spare check with the used-spare list, |record21|). 50 nets were
+routed again: 19 new, 12 existing nets that gained a load and keep their wiring with a
 branch joined by a via, and 19 that lost a pin.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new tape-out base with release 2.1's function at the
+ports and registers. It keeps release 2.0's die, core, ports, pin order,
+pin shapes and macro places, so the chip floorplan is unchanged and the
+port table above holds. The rest is laid out anew. Clock gating adds
+leaf gates in the units (:doc:`specification`, Clock gating), and the
+cells, their places, the wiring, the scan chains and the spare map are
+release 3.0's own. The spares are placed as in release 2.0, with a Metal1
+and a Metal2 access point kept free at every spare pin. The chip takes
+release 3.0's clock insertion delay, power, timing views, parasitics and
+netlist in place of release 2.1's, and its tester program must be
+generated again from release 3.0's netlist.
+
+Release 3.0 is in progress and not signed off. Its release run has not
+been made, so no figure of it exists yet. The clock insertion and skew,
+the power at busy, at idle and on average at 250 frames a second, the
+clock-gating share, the gate count, the scan chains and the views will
+come from that run and replace the release 2.0 figures in these notes.
+Its base digest, ``signoff/efov_release30.digest``, is written by the same
+run and then compared with every rebuild.
 
 Open
 ----
@@ -630,16 +649,19 @@ the abstract's size and every pin's direction, use, layers and rectangles,
 supply pins included, with release 1.3's abstract. It passed (2,949.600 x
 1,950.480 um, 219 pins).
 
-The database of record is the taped-out base. ``signoff/efov_release20.digest``
-holds a digest of each of its GDS layers (34) and of its placed components
-(264,449, fillers included, by name, cell, place, orientation and status,
-summed in bins of one row by 184.35 um). ``make signoff`` compares every
-rebuild with it before the sign-off and stops on a difference, and a
-metal-only change compares its GDS with it layer by layer to name the
-masks that it changes.
+Release 2.0's database is the taped-out base of releases 2.0 and 2.1. Its
+digest, committed up to release 2.1 as ``signoff/efov_release20.digest``,
+holds each of its GDS layers (34) and its placed components (264,449,
+fillers included, by name, cell, place, orientation and status, summed in
+bins of one row by 184.35 um). ``make signoff`` at ``bb08645`` compares
+the rebuild with it before the sign-off and stops on a difference, and
+release 2.1 compared its GDS with it layer by layer to name the masks that
+it changes. Release 3.0's release run writes its own digest,
+``signoff/efov_release30.digest``, in the same form.
 
-Every one of the project's own checks passed, so no target of the
-specification is open. The trunk rule holds on 100.00% of the trunk length
+Every one of the project's own checks passed on the |record| and on the
+|record21|, so no target of the specification is open for those
+releases. The trunk rule holds on 100.00% of the trunk length
 outside pin access (159,617.9 um of trunk, 1,546.8 um of it pin access).
 
 The database of the views is the ECO round's (``build/eco``). The round

@@ -5,13 +5,11 @@ This document gives what is seen at the ports and registers of ``efov``,
 fully enough to verify the block from outside. The function behind it is in
 :doc:`specification`.
 
-The document covers releases 1.2 to 2.1, which differ only in the
-interrupt. Release 1.3 adds the interrupt enable register ``IRQ_ENABLE``
-and a third interrupt cause, bit 2 of ``IRQ_STATUS``. Release 2.0 has the
-function of release 1.3. Release 2.1 adds a fourth cause, the input error,
-in bit 3 of ``IRQ_STATUS`` with its enable in bit 3 of ``IRQ_ENABLE``.
-Each of these is marked with the release that adds it, and every later
-release keeps it.
+The function is release 2.1's, which release 3.0 keeps. The ports and
+registers are those of release 1.2, with two additions to the interrupt.
+Release 1.3 added the enable register ``IRQ_ENABLE`` and bit 2 of
+``IRQ_STATUS``, and release 2.1 added bit 3 of both. The tables below
+name the release that added each of these bits (:doc:`releases`).
 
 Ports
 -----
@@ -246,14 +244,11 @@ stays set across later frames, and frames go on.
      - the input unit reports an input error, which also sets ``STATUS.input_error``, if ``IRQ_ENABLE`` bit 3 is 1 in that cycle
      - 2.1
 
-In release 1.2, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1.
-
-From release 1.3 on, ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1
-together with the same bit of ``IRQ_ENABLE``, over bits 2:0 in releases
-1.3 and 2.0 and over bits 3:0 in release 2.1. ``irq`` is loaded on the
-same ``clk`` edge as both registers and from their new values, so a status
-change and an ``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the
-next cycle. Bits 0 and 1 are set whatever their enables, so a bit that was
+``irq`` is 1 while any of bits 3:0 of ``IRQ_STATUS`` is 1 together with
+the same bit of ``IRQ_ENABLE``. It is loaded on the same ``clk`` edge as
+both registers and from their new values, so a status change and an
+``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the next
+cycle. Bits 0 and 1 are set whatever their enables, so a bit that was
 set while its enable was 0 raises ``irq`` once the enable is written to 1.
 Bits 2 and 3 are never set while their enables are 0. A failed fit is then
 seen only in ``FIT_STATUS`` and an input error only in ``STATUS``. A first
@@ -267,10 +262,10 @@ of a short line, the 32nd beat of a long line, each beat dropped for a
 missing start, and the ``in_sof`` beat of a repeated start.
 
 ``IRQ_ENABLE`` resets to 0x3, which leaves bits 2 and 3 at 0 and makes
-``irq`` the OR of ``IRQ_STATUS``. Software that never writes ``IRQ_ENABLE``
-therefore sees exactly the registers and ``irq`` of release 1.2, and
-software that never writes 1 to ``IRQ_ENABLE`` bit 3 sees exactly those of
-release 2.0.
+``irq`` the OR of ``IRQ_STATUS``. For software that never writes
+``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` therefore behave as in release
+1.2, and for software that never writes 1 to ``IRQ_ENABLE`` bit 3 they
+behave as in releases 1.3 and 2.0.
 
 Register port
 -------------
@@ -329,7 +324,7 @@ to ``reg_clk`` may still raise ``reg_ack`` in one of the first three
 edge after the assertion. A write that had reached the core has been
 performed, unless ``rst_n`` then returned the register to its reset value.
 
-``IRQ_ENABLE`` (release 1.3) is a core register like the others. ``rst_n``
+``IRQ_ENABLE`` is a core register like the others. ``rst_n``
 returns it to 0x3, and ``reg_rst_n`` alone leaves it as it was.
 
 A ``reg_req`` that is raised while a reset is asserted and held over its
@@ -467,14 +462,11 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0x3
-     - release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``; bit 3 ``input_error`` (release 2.1)
+     - added in release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``; bit 3 ``input_error`` (release 2.1)
 
-Fields that are not listed read 0. Release 1.2 has no register at 0x4C,
-so a read of it returns 0, and its ``IRQ_STATUS`` bit 2 reads 0. Before
-release 2.1, bit 3 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` reads 0 and a
-write to it does nothing.
-``CTRL`` reads give the commands that
-are held and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
+Every register is release 1.2's except where a release is named. Fields
+that are not listed read 0. ``CTRL`` reads give the commands that are held
+and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
 next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
 field is above its range. With the reset transform, frame pixel
 ``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
@@ -508,12 +500,12 @@ register or resource is fixed as follows.
      - cannot meet, since the update happens only while busy; the update stands
    * - such a write in the cycle in which the sequencer leaves its wait state
      - performed; the frame uses the new value
-   * - a write of ``IRQ_ENABLE`` while busy (release 1.3)
+   * - a write of ``IRQ_ENABLE`` while busy
      - performed, since it is not a frame setting
-   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, bits 2 (release 1.3) and 3 (release 2.1) included
+   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, any of bits 3:0
      - the bit stays 1
-   * - a write of ``IRQ_ENABLE`` in the cycle in which an ``IRQ_STATUS`` bit is set (release 1.3)
-     - both are performed. Bit 2, and bit 3 in release 2.1, is set only if its ``IRQ_ENABLE`` bit was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
+   * - a write of ``IRQ_ENABLE`` in the cycle in which an ``IRQ_STATUS`` bit is set
+     - both are performed. Bit 2 or 3 is set only if its ``IRQ_ENABLE`` bit was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
    * - ``CTRL.flush`` or ``CTRL.start`` while busy
      - held, and carried out when the sequencer next waits
    * - a held flush, a held start and ``in_valid`` at once in the wait state
@@ -527,7 +519,7 @@ register or resource is fixed as follows.
    * - a register access while ``rst_n`` is asserted
      - no ``reg_ack``; served after the reset, if ``reg_req`` is still 1
    * - an access to 0x4C in the first ``reg_clk`` cycle after either reset ends
-     - served once both domains are out of reset. In release 1.3 a read returns 0x3 after ``rst_n`` and the value from before the reset after ``reg_rst_n`` alone, and a write is performed. In release 1.2 a read returns 0 and a write does nothing
+     - served once both domains are out of reset. A read returns 0x3 after ``rst_n`` and the value from before the reset after ``reg_rst_n`` alone, and a write is performed
    * - a read of ``MOTION_*``, ``TRANSFORM_*`` or ``FIT_STATUS`` while the fit step updates them
      - either the old or the new value of each register; all three of a group change in the same cycle
    * - a write of ``STATUS.input_error`` and an input error in the same cycle

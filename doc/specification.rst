@@ -14,10 +14,10 @@ SRAM macros, a 100 MHz core clock ``clk`` and a 50 MHz register clock
 ``reg_clk``. The ports and registers are specified in the interface
 document (:doc:`interface`). This document fixes the function bit by bit,
 so that the reference model in ``model/`` and the RTL give identical
-results, and derives the sizes, budgets and floorplan. It holds for
-releases 1.2 to 2.1, which differ only in the interrupt (see Registers and
-interrupt). Release 1.3 is built as an ECO on release 1.2's layout, and
-release 2.0 has release 1.3's function (see Releases).
+results, and derives the sizes, budgets and floorplan. The function is
+release 2.1's, which release 3.0 keeps, and the release history is in
+:doc:`releases`. Release 3.0 adds the clock gating described under Clock
+gating.
 
 Coordinates and numbers
 -----------------------
@@ -234,9 +234,9 @@ frame word, under the bit mask.
 
 A frame is complete when its 128th line ends, that is, on the beat with
 ``in_eol`` that ends line 127 or on the 32nd beat of line 127, whichever
-comes first. Errors are handled as follows, and each sets ``STATUS.input_error``.
-In release 2.1 each also sets ``IRQ_STATUS.input_error`` while it is
-enabled (see Registers and interrupt).
+comes first. Errors are handled as follows, and each sets
+``STATUS.input_error``, and ``IRQ_STATUS.input_error`` while it is enabled
+(see Registers and interrupt).
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +392,10 @@ residual, in 1/256 pixel, is
 
 and a vector with ``|ex| + |ey| > 64 OUTLIER`` gets weight 0. The system is
 solved again with the remaining vectors. If either solve fails, the frame's
-motion is zero and ``FIT_STATUS.failed`` is set. In release 1.3 this
-also sets ``IRQ_STATUS.fit_failed`` while it is enabled (see Registers and
-interrupt). When the first solve fails
-there is no outlier pass, and the count of kept vectors is 0. Otherwise the motion is
+motion is zero and ``FIT_STATUS.failed`` is set, and
+``IRQ_STATUS.fit_failed`` while it is enabled (see Registers and
+interrupt). When the first solve fails there is no outlier pass, and the
+count of kept vectors is 0. Otherwise the motion is
 the refit's ``(theta_q, tx_q, ty_q)``. ``FIT_STATUS`` also gives the number
 of weighted vectors and of vectors that were kept after the outlier pass.
 
@@ -561,49 +561,30 @@ the sequencer is busy are dropped, so that a frame runs with the values
 it started with, and commands in ``CTRL`` are held until the sequencer
 waits.
 
-``IRQ_STATUS`` collects the interrupt causes. The done step sets
-``frame_done`` and the end of a flush sets ``flush_done``. Each bit stays
-set until a write of 1 clears it. ``irq`` is a ``clk`` register loaded on
-the same edge as ``IRQ_STATUS``. Where a write and an event meet in one
-cycle, the outcome is given in :doc:`interface` (Requests that meet).
+``IRQ_STATUS`` collects four interrupt causes and ``IRQ_ENABLE`` at 0x4C
+enables each of them. Both are four bits wide, and ``IRQ_ENABLE`` resets
+to 0x3. Each status bit stays set until a write of 1 clears it. ``irq`` is
+a ``clk`` register, loaded at every edge from the values that
+``IRQ_STATUS`` and ``IRQ_ENABLE`` take at the same edge, so a write or an
+event shows at ``irq`` in the next cycle. It is the OR of bits 3:0 of
+``IRQ_STATUS AND IRQ_ENABLE``. Where a write and an event meet in one
+cycle, the outcome is given in :doc:`interface` (Requests that meet),
+which also names the release that added each bit.
 
-Release 1.3 adds the register ``IRQ_ENABLE`` at 0x4C, three bits with
-reset value 0x3, and the cause ``fit_failed`` in bit 2 of ``IRQ_STATUS``.
-Release 2.1 widens both registers to four bits with the cause
-``input_error`` in bit 3, and ``IRQ_ENABLE`` still resets to 0x3. At every
-``clk`` edge ``irq`` is loaded from the values that ``IRQ_STATUS`` and
-``IRQ_ENABLE`` (``status`` and ``enable``) take at the same edge, so a
-write or an event shows at ``irq`` in the next cycle.
+The done step sets ``frame_done`` (bit 0) and the end of a flush sets
+``flush_done`` (bit 1), whatever their enables. The fit sets
+``fit_failed`` (bit 2) in the cycle in which it writes ``FIT_STATUS`` with
+``failed`` at 1, and the input unit sets ``input_error`` (bit 3) in the
+cycle in which it reports an input error of any of the four cases under
+Input and kernel capture, the event that also sets
+``STATUS.input_error``. Bits 2 and 3 are set only if their
+``IRQ_ENABLE`` bit is 1 in that cycle.
 
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - ``irq``
-   * - 1.2
-     - OR of the bits of ``status``
-   * - 1.3 and 2.0
-     - OR of bits 2:0 of ``status AND enable``
-   * - 2.1
-     - OR of bits 3:0 of ``status AND enable``
-
-The fit sets ``fit_failed`` in the cycle in which it writes ``FIT_STATUS``
-with ``failed`` at 1, and only if ``IRQ_ENABLE`` bit 2 is 1 in that cycle.
-A first frame writes ``skipped`` and never sets the bit. In release 2.1 the
-input unit sets ``input_error`` in the cycle in which it reports an input
-error of any of the four cases under Input and kernel capture, the same
-event that sets ``STATUS.input_error``, and only if ``IRQ_ENABLE`` bit 3 is
-1 in that cycle. ``STATUS.input_error`` is set whatever the enable.
-``frame_done`` and ``flush_done`` are set as in release 1.2, whatever their
-enables. ``IRQ_ENABLE`` is not a frame setting, so a write to it is
-performed while busy. ``rst_n`` sets it to 0x3, and ``reg_rst_n`` alone
-leaves it.
-
-At the reset value bits 2 and 3 are never set, and ``irq`` is the OR of
-``IRQ_STATUS``, so software that does not write ``IRQ_ENABLE`` sees the
-registers and ``irq`` of release 1.2. Software that never writes 1 to
-``IRQ_ENABLE`` bit 3 sees those of release 2.0. In release 1.2 address 0x4C
-holds no register and reads 0.
+A first frame writes ``skipped`` and never sets ``fit_failed``.
+``STATUS.input_error`` is set whatever the enable. ``IRQ_ENABLE`` is not a
+frame setting, so a write to it is performed while busy. ``rst_n`` sets it
+to 0x3, and ``reg_rst_n`` alone leaves it. At the reset value bits 2 and 3
+are never set, and ``irq`` is the OR of ``IRQ_STATUS``.
 
 Clocks, resets and modes
 ------------------------
@@ -690,15 +671,18 @@ close during shift. There are eight scan chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and no chain mixes the two clocks or ends on a
 synchronizer's first stage.
 
-Clock gating and idle power
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock gating
+------------
 
-The core tree is gated at two levels. The unit gates stand next to the root
-buffer at the center of the logic region, one for each of ``u_input``,
-``u_search``, ``u_fit``, ``u_warp`` and ``u_mosaic``, and one each for the
-frame, kernel and mosaic stores. Their enables come from registers in the
-sequencer, one cycle ahead of use. Leaf gates in the units use the same
-wrapper for register groups that share an enable.
+The core tree is gated at two levels. Eight unit gates stand next to the
+root buffer at the center of the logic region, one for each of
+``u_input``, ``u_search``, ``u_fit``, ``u_warp`` and ``u_mosaic``, and one
+each for the frame, kernel and mosaic stores. Their enables are registers
+of ``u_ctrl`` loaded from the sequencer's next state, so a gate opens in
+the cycle that carries its unit's start pulse and closes one edge after
+the done pulse. Leaf gates in the units stop register groups that share an
+enable. Release 2.0 has three: the read captures of ``u_input`` and of
+``u_mosaic``, and the sequencer's frame statistics.
 
 While the block waits for a frame, only the sequencer, the register file,
 the bridge and the wake logic on ``in_valid`` are clocked. ``u_mosaic`` and
@@ -706,6 +690,139 @@ the mosaic store stay clocked while a column is pending or a flush runs,
 because an unclocked stream-out would miss a beat that ``tile_ready``
 accepts. The block counts as idle only after that. Idle standard-cell power
 must be at most 15% of the power while a frame is processed.
+
+Leaf gates of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 cuts the busy and idle power with leaf gates. A register group
+of eight or more bits whose load enable is low in most busy cycles gets a
+leaf gate on that enable, and its feedback multiplexer is removed. Such
+groups are the kernel and pixel holding registers, the configuration
+copies, the best-match registers, the fit's coefficient and result
+registers, the warp's per-frame setup, the mosaic manager's tile
+bookkeeping and the register file's core-side copies. The last of these
+and the statistics registers load only on a write or an event, so their
+gates also cut the idle tree.
+
+The search fills about 70% of the busy window, and most of its registers
+load in every cycle, so gating the holding groups alone saves only a few
+mW. The search unit's own stores are therefore gated as well. The vector
+ring holds its contents and loads on a write, instead of turning every
+cycle, and the dump chain and the read captures are gated outside the
+cycles in which they are used. Groups that load in every cycle of their
+phase, such as the accumulators and the datapath pipeline stages, stay on
+their unit gate alone.
+
+A leaf gate's enable is the OR of every load condition of its group, so a
+register write and an event in the same cycle both load. It comes from a
+register or from shallow logic after one, because the gate must see it
+settled earlier in the cycle than a register's data input.
+
+``sg13g2_slgcp_1``, the kit's only gate with a test pin, has drive 1. With
+eight register clock pins and their leaf wire it exceeds the sign-off's
+150 ps limit on register clock pins at the typical corner, and at the slow
+corner it is about 0.18 ns slower than the leaf buffer that it would
+replace. A gate therefore never drives registers. As at the unit gates,
+each leaf gate is followed by a buffer, which stands one level above the
+leaf buffers and drives at most eight of them. A leaf buffer drives at
+most eight registers, so one leaf gate clocks at most 64 registers. A
+larger group takes more than one gate on the same enable, and a gated
+group has at least one leaf cluster of its own. Under the grade's trunk
+rule the gate's input is a trunk and the leaf buffers' nets are leaves.
+
+The tree is balanced with each gate counted as a stage with its own delay,
+so that gated and ungated registers under one tap arrive together. A trial
+tree with the planned gates, on the placed database, gives skew, hold at
+the fast corner in both modes and the window of the port registers before
+the groups are fixed.
+
+Gating changes no cycle, so ``frame_cycles`` stays at 30,229 on the
+workload. Release 3.0 has the targets below beside every other target of
+this specification, and they are judged on its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - judged by
+   * - busy power, ``power_mw`` (sign-off workload, typical corner, macros included)
+     - at most 42.0 mW (release 2.0: 48.77 mW)
+     - the sign-off, a goal in ``signoff/efov.toml``
+   * - idle standard-cell power
+     - at most 3.5 mW (release 2.0: 4.13 mW) and at most 15% of busy
+     - own idle-power check
+   * - average standard-cell power at 250 frames/s, busy for ``frame_cycles`` of each 400,000 cycles and idle for the rest
+     - stated against release 2.0's
+     - the release record
+   * - clock-gating share, the register clock-pin cycles that the gates remove in the busy window
+     - stated against release 2.0's
+     - the release record
+   * - placed cells, standard-cell area and gate count
+     - stated against release 2.0's (68,987 placed cells, 11 gates)
+     - the release record
+
+The gates are listed below. The release adds a row for each leaf gate, and
+the count of registers and the share of busy cycles in which each gate is
+open come from the sign-off workload's activity in the release run.
+
+.. list-table:: Clock gates of release 3.0
+   :header-rows: 1
+
+   * - gate
+     - unit
+     - group
+     - bits
+     - enable
+     - share of busy cycles open
+   * - ``u_cg_input``
+     - ``u_input``
+     - the unit's registers outside its leaf gates
+     - from the release run
+     - input next, or the kernel copy running
+     - from the release run
+   * - ``u_cg_search``
+     - ``u_search``
+     - the unit's registers outside its leaf gates
+     - from the release run
+     - search next, or the fit running on a frame with a search, since the fit reads the vector ring
+     - from the release run
+   * - ``u_cg_fit``
+     - ``u_fit``
+     - the unit's registers outside its leaf gates
+     - from the release run
+     - the fit running
+     - from the release run
+   * - ``u_cg_warp``
+     - ``u_warp``
+     - the unit's registers outside its leaf gates
+     - from the release run
+     - warp next
+     - from the release run
+   * - ``u_cg_mosaic``
+     - ``u_mosaic``
+     - the unit's registers outside its leaf gates
+     - from the release run
+     - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, or a write of ``WINDOW_ORIGIN``
+     - from the release run
+   * - ``u_cg_frame``
+     - ``u_frame_store``
+     - clock pins of the four 512x64 macros
+     - none
+     - input, search or warp next, or the kernel copy running
+     - from the release run
+   * - ``u_cg_kernel``
+     - ``u_kernel_store``
+     - clock pins of the two 512x64 macros
+     - none
+     - search next, or the kernel copy running
+     - from the release run
+   * - ``u_cg_mstore``
+     - ``u_mosaic_store``
+     - clock pins of the four 1024x64 macros
+     - none
+     - clear, flush, window move or warp next, or a pending column
+     - from the release run
 
 Search rows
 -----------
@@ -898,23 +1015,18 @@ registers stand near their pins. The register port's inputs are registered
 on ``reg_clk`` and ``reg_rdata`` comes from a ``reg_clk`` register, so the
 port keeps its hold check.
 
-Releases
---------
+Tape-out base
+-------------
 
-Release 1.2 was the first signed-off layout. Release 1.3 added the
-interrupt enable and the fit-failure interrupt (``IRQ_ENABLE`` at 0x4C and
-bit 2 of ``IRQ_STATUS``, :doc:`interface`) as a functional ECO on release
-1.2's routed database: the changed registers' fan-in cones were copied from
-the patched netlist into that database and only the new cells were placed
-and routed. Release 2.0 is built anew from one RTL, release 1.2's with the
-ECO folded in, so the database of record needs no patch. Its die, core,
-ports, pin order and pin shapes are release 1.3's, so the chip floorplan is
-unchanged, and it carries spare cells. Release 2.0's database is the
-taped-out base, and a digest of its GDS layers and placed components is
-part of the repository. Release 2.1 adds the input-error interrupt (bit 3
-of ``IRQ_STATUS`` and ``IRQ_ENABLE``, :doc:`interface`) as a change in the
-metal and via layers alone on that base (Metal-only change, below). Each
-release is rebuilt from its own commit (see the README).
+From release 2.0 on, the block is built as a tape-out base: from one RTL,
+with release 1.3's die, core, ports, pin order and pin shapes, so that the
+chip floorplan stays, and with spare cells, so that a change found after
+tape-out can be made in the metal and via layers alone while the base
+masks stay. Release 3.0 also keeps release 2.0's macro places. The release
+run of a base writes a digest of its GDS layers and placed components,
+which is committed, and ``make signoff`` compares every later rebuild with
+it (``signoff/efov_release30.digest`` for release 3.0). The releases are
+listed in :doc:`releases`.
 
 Spare cells
 ~~~~~~~~~~~
@@ -961,34 +1073,44 @@ and place, and for each group the distance to the nearest net with room
 under the fanout limit of 8 of the ungated ``clk`` branch, of the core
 reset and of ``scan_en``.
 
+From release 3.0 on, the route stage keeps a Metal1 and a Metal2 access
+point free at every spare pin, and the own spare check fails a spare pin
+that has none after routing. 79 of release 2.0's 742 spare outputs had no
+Metal2 landing left under its wiring, so a metal-only change could not use
+them.
+
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-Release 2.1 is made on release 2.0's final database, which must first
-match the base digest. The patched RTL is synthesized and compared with the
-released netlist, register by register, to find the change. Its logic is
-expressed in the spare kinds, existing nets that already carry a needed
-term (an address decode or a write strobe) are reused, and each gate goes
-to the spare nearest the pins that it connects. A used input leaves its
-tie net. The new read term is ORed into bit 3 of ``u_regs``' read data in
-front of the bridge's load and write qualification, so that a write or a
-held address never reloads the captured read data. No cell is added,
-removed, moved or resized.
+A change in the metal and via layers alone is made on the base's final
+database as ``make signoff`` rebuilds it, which must first match the base
+digest. The new RTL is synthesized and compared with the base's netlist,
+register by register, to find the change. Its logic is expressed in the
+spare kinds, existing nets that already carry a needed term (an address
+decode or a write strobe) are reused, and each gate goes to the spare
+nearest the pins that it connects. A used input leaves its tie net. A new
+read term is ORed into ``u_regs``' read data in front of the bridge's load
+and write qualification, so that a write or a held address never reloads
+the captured read data. No cell is added, removed, moved or resized.
 
-Each used flop keeps or takes a leaf net of the ungated ``clk`` branch
-with room under the fanout limit, chosen by its extracted arrival at every
-corner against the skew limit, takes the core reset net of ``u_regs`` and
-joins the scan chain that holds ``u_regs``' core flops, which grows by
-two. The mapping writes the used spares with their roles, and the own
-scan-chain and spare checks read that list.
+Each used flop takes a leaf net of the ungated ``clk`` branch with room
+under the fanout limit, chosen by its extracted arrival at every corner
+against the skew limit, the core reset net of the registers that it joins,
+and a place in their scan chain, so that the design keeps full scan. The
+used spares are listed with their roles, and the own scan-chain and spare
+checks read that list.
 
 Only the nets whose pins changed are routed. Every other net is held as
 special wiring in a scratch session from the DEF, the changed nets are
 routed there, and their wiring is spliced into the changed database. The
-stage fails if any other net's wiring differs from the base's or if any
+change fails if any other net's wiring differs from the base's or if any
 cell changed. Antennas are repaired by layer changes alone, because a
 diode is a base-layer cell. The changed masks are the layers whose digest
 differs from the base's, and they must be metal, via or fill layers.
+
+Release 2.1 was made this way on release 2.0. Its mapping, route and mask
+stages left the repository with release 3.0, which keeps the own checks
+that read the list of used spares.
 
 Placement of the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
