@@ -60,6 +60,8 @@ module efov_search #(
   logic        read_odd_kernel;
   logic        capture_odd_row;
   logic        capture_odd_kernel;
+  logic        frame_read;
+  logic [1:0]  kernel_read;
 
   logic [3:0][63:0]  frame_capture;
   logic [1:0][63:0]  kernel_capture;
@@ -73,28 +75,38 @@ module efov_search #(
   logic [SEARCH_ROWS-1:0][15:0] last_total;
   logic [15:0]                  tail;
   logic                         stream_start;
+  logic                         streaming;
+  logic                         chain_enable;
+  logic                         tail_clock;
 
   logic              vector_write;
   logic [4:0]        vector_kernel;
   logic signed [6:0] vector_write_dx;
   logic signed [5:0] vector_write_dy;
   logic [7:0]        vector_write_weight;
-  logic              pending;
-  logic [4:0]        pending_kernel;
-  logic [20:0]       pending_vector;
-  logic              pending_store;
-  logic [3:0]        rotation;
-  logic [3:0]        read_place;
+  logic [20:0]       vector_data;
+  logic [31:0]       vector_select;
+  logic [20:0]       vector_store [32];
   logic [20:0]       read_vector;
-  logic [20:0]       vector_ring [2][16];
+  logic [3:0]        rotation;
+  logic              last_pending;
+
+  logic              configuration_clock;
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  efov_clock_gate u_cg_configuration (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (configuration_clock)
+  );
+
+  always_ff @(posedge configuration_clock or negedge rst_n) begin
     if (!rst_n) begin
       axial_range <= '0;
       lateral_range <= '0;
       sharpness <= '0;
-    end else if (start) begin
+    end else begin
       axial_range <= cfg_axial > 4'd4 ? 3'd4 : cfg_axial[2:0];
       lateral_range <= cfg_lateral > 4'd8 ? 4'd8 : cfg_lateral;
       sharpness <= cfg_sharpness;
@@ -102,7 +114,7 @@ module efov_search #(
   end
 
   // step timing
-  assign last_vector = pending_store && pending_kernel == 5'd31;
+  assign last_vector = last_pending && rotation == 4'd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,23 +204,57 @@ module efov_search #(
   assign kernel_addr = {2{kernel_address}};
 
   // read data capture
-  always_ff @(posedge clk) begin
-    frame_capture <= frame_rdata;
-    kernel_capture <= kernel_rdata;
-  end
-
+  // each capture is clocked only in the cycle in which its bank's read data is valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_read <= 1'b0;
+      kernel_read <= '0;
       read_odd_row <= 1'b0;
       read_odd_kernel <= 1'b0;
       capture_odd_row <= 1'b0;
       capture_odd_kernel <= 1'b0;
     end else begin
+      frame_read <= frame_en[0];
+      kernel_read <= kernel_en;
       read_odd_row <= request_odd_row;
       read_odd_kernel <= request_odd_kernel;
       capture_odd_row <= read_odd_row;
       capture_odd_kernel <= read_odd_kernel;
     end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_frame_capture
+    logic        capture_clock;
+    logic [63:0] capture;
+
+    efov_clock_gate u_cg_frame_capture (
+      .clk     (clk),
+      .enable  (frame_read),
+      .scan_en (scan_en),
+      .gclk    (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock)
+      capture <= frame_rdata[bank];
+
+    assign frame_capture[bank] = capture;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_kernel_capture
+    logic        capture_clock;
+    logic [63:0] capture;
+
+    efov_clock_gate u_cg_kernel_capture (
+      .clk     (clk),
+      .enable  (kernel_read[bank]),
+      .scan_en (scan_en),
+      .gclk    (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock)
+      capture <= kernel_rdata[bank];
+
+    assign kernel_capture[bank] = capture;
   end
 
   // an odd frame row starts its search row in bank 2
@@ -255,22 +301,36 @@ module efov_search #(
     end
 
     efov_search_row u_row (
-      .clk         (clk),
-      .load_window (load_window[row]),
-      .load_kernel (load_kernel[row]),
-      .first       (first[row]),
-      .window_word (window_word),
-      .kernel_word (kernel_word),
-      .carry_load  (carry_load),
-      .carry_sum   (carry_sum),
-      .shift_in    (shift_in),
-      .head        (head[row]),
-      .last_total  (last_total[row])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .chain_enable (chain_enable),
+      .load_window  (load_window[row]),
+      .load_kernel  (load_kernel[row]),
+      .first        (first[row]),
+      .window_word  (window_word),
+      .kernel_word  (kernel_word),
+      .carry_load   (carry_load),
+      .carry_sum    (carry_sum),
+      .shift_in     (shift_in),
+      .head         (head[row]),
+      .last_total   (last_total[row])
     );
   end
 
+  // dump chain clock
+  // the chain is clocked from the dump of row 0 to the end of the stream, and
+  // only the shifts that reach the stream need to be correct
+  assign chain_enable = stream_start || streaming;
+
+  efov_clock_gate u_cg_tail (
+    .clk     (clk),
+    .enable  (chain_enable),
+    .scan_en (scan_en),
+    .gclk    (tail_clock)
+  );
+
   // the chain fills with zeros behind the last dump
-  always_ff @(posedge clk)
+  always_ff @(posedge tail_clock)
     tail <= first[SEARCH_ROWS - 1] ? last_total[SEARCH_ROWS - 1] : '0;
 
   efov_search_compare #(
@@ -278,12 +338,14 @@ module efov_search #(
   ) u_compare (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (start),
     .axial_range   (axial_range),
     .lateral_range (lateral_range),
     .sharpness     (sharpness),
     .stream_start  (stream_start),
     .sample        (head[0]),
+    .streaming     (streaming),
     .vector_write  (vector_write),
     .vector_kernel (vector_kernel),
     .vector_dx     (vector_write_dx),
@@ -292,46 +354,48 @@ module efov_search #(
   );
 
   // motion vector store
-  // the even and odd rings turn every cycle, which saves an enable multiplexer
-  // on each of the 672 flops
-  // a finished vector waits in pending for its place (at most 16 cycles), and
-  // kernels end at least 17 cycles apart
-  assign pending_store = pending && pending_kernel[4:1] == rotation;
+  // every entry has its own gate, opened only by the write of its kernel
+  assign vector_data = {vector_write_dx, vector_write_dy, vector_write_weight};
+  assign vector_select = vector_write ? 32'd1 << vector_kernel : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rotation <= '0;
-      pending <= 1'b0;
-    end else begin
-      rotation <= rotation + 4'd1;
-      if (vector_write)
-        pending <= 1'b1;
-      else if (pending_store)
-        pending <= 1'b0;
-    end
+  for (genvar entry = 0; entry < 32; entry++) begin : g_vector
+    logic        vector_clock;
+    logic [20:0] vector;
+
+    efov_clock_gate u_cg_vector (
+      .clk     (clk),
+      .enable  (vector_select[entry]),
+      .scan_en (scan_en),
+      .gclk    (vector_clock)
+    );
+
+    always_ff @(posedge vector_clock)
+      vector <= vector_data;
+
+    assign vector_store[entry] = vector;
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_write) begin
-      pending_kernel <= vector_kernel;
-      pending_vector <= {vector_write_dx, vector_write_dy, vector_write_weight};
-    end
-    for (int parity = 0; parity < 2; parity++) begin
-      for (int place = 0; place < 15; place++)
-        vector_ring[parity][place] <= vector_ring[parity][place + 1];
-      if (pending_store && pending_kernel[0] == 1'(parity))
-        vector_ring[parity][15] <= pending_vector;
-      else
-        vector_ring[parity][15] <= vector_ring[parity][0];
-    end
-  end
-
-  // place 0 holds the slot equal to rotation
-  assign read_place = vector_index[4:1] - rotation;
-  assign read_vector = vector_ring[vector_index[0]][read_place];
+  assign read_vector = vector_store[vector_index];
   assign vector_dx = 8'(signed'(read_vector[20:14]));
   assign vector_dy = 8'(signed'(read_vector[13:8]));
   assign vector_weight = read_vector[7:0];
+
+  // search end
+  // done still waits after the last vector until rotation reaches 15, where
+  // the former rotating store took kernel 31, so that frame times stay as
+  // released
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation <= '0;
+      last_pending <= 1'b0;
+    end else begin
+      rotation <= rotation + 4'd1;
+      if (vector_select[31])
+        last_pending <= 1'b1;
+      else if (last_vector)
+        last_pending <= 1'b0;
+    end
+  end
 
   // schedule checks
   always_ff @(posedge clk)
@@ -340,7 +404,7 @@ module efov_search #(
 
   always_ff @(posedge clk)
     if (rst_n)
-      assert (!(vector_write && pending));
+      assert (!(vector_write && last_pending));
 
   always_ff @(posedge clk)
     if (rst_n)

@@ -3,6 +3,7 @@ module efov_search_compare #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,
   input  logic [2:0]        axial_range,
@@ -12,6 +13,7 @@ module efov_search_compare #(
   // dump stream, element 0 in the cycle after stream_start
   input  logic              stream_start,
   input  logic [15:0]       sample,
+  output logic              streaming,
 
   output logic              vector_write,
   output logic [4:0]        vector_kernel,
@@ -20,7 +22,6 @@ module efov_search_compare #(
   output logic [7:0]        vector_weight
 );
 
-  logic       streaming;
   logic [4:0] lateral_index;
   logic [2:0] burst_row;
   logic [5:0] kernel;
@@ -36,6 +37,7 @@ module efov_search_compare #(
   logic       end_kernel;
 
   logic [16:0][15:0] previous;
+  logic [16:0][15:0] previous_next;
 
   logic [15:0] best_sum;
   logic [4:0]  best_lateral;
@@ -49,6 +51,7 @@ module efov_search_compare #(
   logic        lateral_plus_valid;
   logic        axial_minus_valid;
   logic        axial_plus_valid;
+  logic [1:0]  best_clock;
 
   logic better;
   logic neighbour;
@@ -75,6 +78,7 @@ module efov_search_compare #(
   logic [2:0]        lateral_step;
   logic [2:0]        axial_step;
   logic signed [3:0] axial_offset;
+  logic [1:0]        parabola_clock;
 
   // sample position in the stream
   assign last_lateral = lateral_index == 5'd16;
@@ -123,10 +127,26 @@ module efov_search_compare #(
   assign begin_kernel = axial_index == 4'd0 && lateral_index == lateral_lower;
   assign end_kernel = valid && last_axial && last_lateral;
 
-  // previous dump for the axial minus neighbour
-  always_ff @(posedge clk) begin
-    if (streaming)
-      previous <= {previous[15:0], sample};
+  // previous dump for the axial minus neighbour, four sums under each gate
+  assign previous_next = {previous[15:0], sample};
+
+  for (genvar part = 0; part < 5; part++) begin : g_previous
+    localparam int LOW = 4 * part;
+    localparam int HIGH = LOW + 3 > 16 ? 16 : LOW + 3;
+    logic                  previous_clock;
+    logic [HIGH:LOW][15:0] sums;
+
+    efov_clock_gate u_cg_previous (
+      .clk     (clk),
+      .enable  (streaming),
+      .scan_en (scan_en),
+      .gclk    (previous_clock)
+    );
+
+    always_ff @(posedge previous_clock)
+      sums <= previous_next[HIGH:LOW];
+
+    assign previous[HIGH:LOW] = sums;
   end
 
   // best and second best
@@ -140,47 +160,64 @@ module efov_search_compare #(
   assign lateral_plus_hit = axial_index == best_axial && lateral_index == best_lateral + 5'd1;
   assign axial_plus_hit = axial_index == best_axial + 4'd1 && lateral_index == best_lateral;
 
-  always_ff @(posedge clk) begin
-    if (considered) begin
-      if (begin_kernel) begin
-        best_sum <= sample;
-        best_lateral <= lateral_index;
-        best_axial <= axial_index;
-        second_sum <= 16'hffff;
-        lateral_minus_valid <= 1'b0;
-        lateral_plus_valid <= 1'b0;
-        axial_minus_valid <= 1'b0;
-        axial_plus_valid <= 1'b0;
-      end else if (better) begin
-        best_sum <= sample;
-        best_lateral <= lateral_index;
-        best_axial <= axial_index;
-        if (!neighbour && best_below_second)
-          second_sum <= best_sum;
+  // positions and sums, then the neighbour sums, both clocked only for
+  // considered samples
+  for (genvar part = 0; part < 2; part++) begin : g_best
+    efov_clock_gate u_cg_best (
+      .clk     (clk),
+      .enable  (considered),
+      .scan_en (scan_en),
+      .gclk    (best_clock[part])
+    );
+  end
+
+  always_ff @(posedge best_clock[0]) begin
+    if (begin_kernel) begin
+      best_sum <= sample;
+      best_lateral <= lateral_index;
+      best_axial <= axial_index;
+      second_sum <= 16'hffff;
+      lateral_minus_valid <= 1'b0;
+      lateral_plus_valid <= 1'b0;
+      axial_minus_valid <= 1'b0;
+      axial_plus_valid <= 1'b0;
+    end else if (better) begin
+      best_sum <= sample;
+      best_lateral <= lateral_index;
+      best_axial <= axial_index;
+      if (!neighbour && best_below_second)
+        second_sum <= best_sum;
+      lateral_minus_valid <= lateral_index != lateral_lower;
+      axial_minus_valid <= axial_index != 4'd0;
+      lateral_plus_valid <= 1'b0;
+      axial_plus_valid <= 1'b0;
+    end else begin
+      if (!neighbour && sample_below_second)
+        second_sum <= sample;
+      if (lateral_plus_hit)
+        lateral_plus_valid <= 1'b1;
+      if (axial_plus_hit)
+        axial_plus_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge best_clock[1]) begin
+    if (!begin_kernel) begin
+      if (better) begin
         lateral_minus <= previous[0];
-        lateral_minus_valid <= lateral_index != lateral_lower;
         axial_minus <= previous[16];
-        axial_minus_valid <= axial_index != 4'd0;
-        lateral_plus_valid <= 1'b0;
-        axial_plus_valid <= 1'b0;
       end else begin
-        if (!neighbour && sample_below_second)
-          second_sum <= sample;
-        if (lateral_plus_hit) begin
+        if (lateral_plus_hit)
           lateral_plus <= sample;
-          lateral_plus_valid <= 1'b1;
-        end
-        if (axial_plus_hit) begin
+        if (axial_plus_hit)
           axial_plus <= sample;
-          axial_plus_valid <= 1'b1;
-        end
       end
     end
   end
 
   // vector pipeline
-  // kernels end at least 17 samples apart, so the stages load every cycle and
-  // only their valid bits are qualified
+  // the parabola stage loads under finish, and the vector is written from it
+  // in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish <= 1'b0;
@@ -191,18 +228,32 @@ module efov_search_compare #(
     end
   end
 
-  // e = Sm - Sp and d = Sm + Sp - 2 Sb of each axis
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     finish_kernel <= kernel[4:0];
+
+  for (genvar part = 0; part < 2; part++) begin : g_parabola
+    efov_clock_gate u_cg_parabola (
+      .clk     (clk),
+      .enable  (finish),
+      .scan_en (scan_en),
+      .gclk    (parabola_clock[part])
+    );
+  end
+
+  // e = Sm - Sp and d = Sm + Sp - 2 Sb of each axis
+  always_ff @(posedge parabola_clock[0]) begin
     parabola_kernel <= finish_kernel;
     parabola_lateral <= best_lateral;
+    lateral_fit <= lateral_minus_valid && lateral_plus_valid;
+    lateral_slope <= {1'b0, lateral_minus} - {1'b0, lateral_plus};
+    lateral_curvature <= {1'b0, lateral_minus} + {1'b0, lateral_plus} - {best_sum, 1'b0};
+  end
+
+  always_ff @(posedge parabola_clock[1]) begin
     parabola_axial <= best_axial;
     parabola_margin <= second_sum - best_sum;
-    lateral_fit <= lateral_minus_valid && lateral_plus_valid;
     axial_fit <= axial_minus_valid && axial_plus_valid;
-    lateral_slope <= {1'b0, lateral_minus} - {1'b0, lateral_plus};
     axial_slope <= {1'b0, axial_minus} - {1'b0, axial_plus};
-    lateral_curvature <= {1'b0, lateral_minus} + {1'b0, lateral_plus} - {best_sum, 1'b0};
     axial_curvature <= {1'b0, axial_minus} + {1'b0, axial_plus} - {best_sum, 1'b0};
   end
 

@@ -1,5 +1,6 @@
 module efov_search_row (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   input  logic                  load_window,
   input  logic                  load_kernel,
@@ -9,6 +10,7 @@ module efov_search_row (
   input  logic [7:0][7:0]       kernel_word,
 
   // dump chain
+  input  logic                  chain_enable,
   input  logic                  carry_load,
   input  logic [15:0]           carry_sum,
   input  logic [15:0]           shift_in,
@@ -20,6 +22,7 @@ module efov_search_row (
   logic [7:0][7:0]   kernel;
   logic [16:0][15:0] total;
   logic [15:0][15:0] held;
+  logic [15:0][15:0] held_next;
 
   // search row window
   // the top pixel is read only in the cycle after a load, so it loads every cycle
@@ -54,14 +57,32 @@ module efov_search_row (
   // the totals still hold the previous task in the first cycle of a task
   // rows dump one cycle apart while the chain shifts, so a segment takes 16
   // sums and passes the 17th to the first place of the next segment
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (first) begin
-      held <= total[15:0];
+      held_next = total[15:0];
     end else begin
-      held <= {shift_in, held[15:1]};
+      held_next = {shift_in, held[15:1]};
       if (carry_load)
-        held[0] <= carry_sum;
+        held_next[0] = carry_sum;
     end
+  end
+
+  // four sums under each gate
+  for (genvar part = 0; part < 4; part++) begin : g_held
+    logic             held_clock;
+    logic [3:0][15:0] sums;
+
+    efov_clock_gate u_cg_held (
+      .clk     (clk),
+      .enable  (chain_enable),
+      .scan_en (scan_en),
+      .gclk    (held_clock)
+    );
+
+    always_ff @(posedge held_clock)
+      sums <= held_next[4 * part +: 4];
+
+    assign held[4 * part +: 4] = sums;
   end
 
   assign head = held[0];

@@ -20,6 +20,7 @@ module efov_search_tb;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic              start = 1'b0;
   logic              done;
   logic [3:0]        cfg_lateral = 4'd8;
@@ -41,6 +42,7 @@ module efov_search_tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (start),
     .done          (done),
     .cfg_lateral   (cfg_lateral),
