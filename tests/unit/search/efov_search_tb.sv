@@ -68,6 +68,7 @@ module efov_search_tb;
   int          margins [32];
   int          boundaries = 0;
   int          searches = 0;
+  int unsigned core_edges = 0;
 
   logic [7:0]  previous_frame [128][128];
   logic [7:0]  current_frame [128][128];
@@ -106,6 +107,10 @@ module efov_search_tb;
     for (int bank = 0; bank < 2; bank++)
       kernel_rdata[bank] <= kernel_en[bank] ? kernel_bank[bank][kernel_addr[bank]] : {$urandom, $urandom};
   end
+
+  // clock edges since reset, which the search's rotation counter follows
+  always @(posedge clk or negedge rst_n)
+    core_edges <= rst_n ? core_edges + 1 : 0;
 
   // bank ownership and access counts
   always @(posedge clk) begin
@@ -380,10 +385,13 @@ module efov_search_tb;
     int lateral_range;
     int steps;
     int bound;
+    int last_write;
+    int done_rotation;
     axial_range = axial > 4 ? 4 : axial;
     lateral_range = lateral > 8 ? 8 : lateral;
     steps = (32 * (2 * axial_range + 1) + SEARCH_ROWS - 1) / SEARCH_ROWS;
     bound = 256 * steps + 256;
+    last_write = 256 * steps + 17 * ((32 * (2 * axial_range + 1) - 1) % SEARCH_ROWS) + 24;
     load_stores();
     trace_scene(axial, lateral, sharpness);
     @(negedge clk);
@@ -410,6 +418,7 @@ module efov_search_tb;
       $display("ERROR no done after %0d cycles", cycles);
       return;
     end
+    done_rotation = int'(core_edges % 16);
     @(negedge clk);
     searching = 1'b0;
     if (done) begin
@@ -422,6 +431,13 @@ module efov_search_tb;
     if (cycles > bound) begin
       errors++;
       $display("ERROR search over its bound");
+    end
+    // the last vector is written from the stream after its task, and done
+    // follows in the first cycle after it in which the rotation is back at 0
+    if (cycles < last_write + 2 || cycles > last_write + 17 || done_rotation != 0) begin
+      errors++;
+      $display("ERROR done after %0d cycles at rotation %0d, last vector written after %0d", cycles,
+               done_rotation, last_write);
     end
     if (frame_reads != 16 * 32 * (2 * axial_range + 1) || kernel_reads != 2 * frame_reads) begin
       errors++;
