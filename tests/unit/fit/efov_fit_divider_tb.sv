@@ -4,6 +4,7 @@ module efov_fit_divider_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        start;
   logic [42:0] dividend_high;
   logic [15:0] dividend_low;

@@ -8,6 +8,7 @@ module efov_fit_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               start;
   logic               first;
   logic               done;

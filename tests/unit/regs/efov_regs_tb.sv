@@ -12,6 +12,7 @@ module efov_regs_tb;
   localparam logic [7:0] DET_FLOOR_ADDR = 8'h20;
   localparam logic [7:0] WINDOW_ORIGIN_ADDR = 8'h24;
   localparam logic [7:0] TRANSFORM_ANGLE_ADDR = 8'h28;
+  localparam logic [7:0] IRQ_ENABLE_ADDR = 8'h4C;
 
   localparam int SETTINGS = 8;
   localparam int TRANSFER_LIMIT = 64;
@@ -33,6 +34,7 @@ module efov_regs_tb;
   logic reg_rst_pin_n = 1'b1;
   logic rst_n;
   logic reg_rst_n;
+  logic scan_en = 1'b0;
 
   logic               reg_req = 1'b0;
   logic               reg_we;
@@ -137,7 +139,8 @@ module efov_regs_tb;
   // register model
   logic [31:0] setting_model [SETTINGS];
   logic [1:0]  command_model;
-  logic [1:0]  irq_model;
+  logic [3:0]  irq_model;
+  logic [3:0]  irq_enable_model;
   logic        input_error_model;
   logic [13:0] window_model;
   logic [31:0] motion_angle_model;
@@ -223,7 +226,7 @@ module efov_regs_tb;
       8'h00: return 32'h4546_4F56;
       8'h04: return {30'd0, command_model};
       8'h08: return {27'd0, first_frame, input_error_model, pending_column, flushing, busy};
-      8'h0C: return {30'd0, irq_model};
+      8'h0C: return {28'd0, irq_model};
       8'h24: return {18'd0, window_model};
       8'h34: return motion_angle_model;
       8'h38: return motion_x_model;
@@ -231,6 +234,7 @@ module efov_regs_tb;
       8'h40: return fit_status_model;
       8'h44: return frame_count;
       8'h48: return frame_cycles;
+      8'h4C: return {28'd0, irq_enable_model};
       default: return 32'd0;
     endcase
   endfunction
@@ -240,7 +244,8 @@ module efov_regs_tb;
       setting_model[index] = setting_reset(index);
     end
     command_model = 2'b00;
-    irq_model = 2'b00;
+    irq_model = 4'b0000;
+    irq_enable_model = 4'b0011;
     input_error_model = 1'b0;
     window_model = 14'd0;
     motion_angle_model = 32'd0;
@@ -264,7 +269,10 @@ module efov_regs_tb;
       input_error_model = input_error_model & ~data[3];
     end
     if (address == IRQ_STATUS_ADDR) begin
-      irq_model = irq_model & ~data[1:0];
+      irq_model = irq_model & ~data[3:0];
+    end
+    if (address == IRQ_ENABLE_ADDR) begin
+      irq_enable_model = data[3:0];
     end
   endtask
 
@@ -482,7 +490,7 @@ module efov_regs_tb;
   endtask
 
   task automatic read_all();
-    for (int address = 0; address <= 8'h48; address += 4) begin
+    for (int address = 0; address <= 8'h4C; address += 4) begin
       read_register(address[7:0]);
     end
   endtask
@@ -496,8 +504,8 @@ module efov_regs_tb;
     if ({cmd_flush, cmd_start} !== command_model) begin
       fail("command outputs differ from the model");
     end
-    if (irq !== |irq_model) begin
-      fail($sformatf("irq %b with IRQ_STATUS %b", irq, irq_model));
+    if (irq !== |(irq_model & irq_enable_model)) begin
+      fail($sformatf("irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, irq_model, irq_enable_model));
     end
     if (window_origin !== window_model) begin
       fail("window origin differs from the model");
@@ -524,7 +532,10 @@ module efov_regs_tb;
     case (which)
       0: irq_model[0] = 1'b1;
       1: irq_model[1] = 1'b1;
-      2: input_error_model = 1'b1;
+      2: begin
+        input_error_model = 1'b1;
+        irq_model[3] = irq_model[3] | irq_enable_model[3];
+      end
       3: command_model[0] = 1'b0;
       default: command_model[1] = 1'b0;
     endcase
@@ -952,7 +963,6 @@ module efov_regs_tb;
 
     // reset values, and addresses that name no register
     read_all();
-    read_register(8'h4C);
     read_register(8'h80);
     read_register(8'hFC);
     read_register(8'h01);
@@ -965,10 +975,13 @@ module efov_regs_tb;
     write_register(8'h81, $urandom);
     read_all();
     check_outputs();
-    for (int address = 0; address <= 8'h48; address += 4) begin
+    for (int address = 0; address <= 8'h4C; address += 4) begin
       write_register(address[7:0], 32'hFFFF_FFFF);
     end
     read_all();
+    write_register(IRQ_STATUS_ADDR, 32'hF);
+    write_register(IRQ_ENABLE_ADDR, 32'h3);
+    read_register(IRQ_ENABLE_ADDR);
     pulse(3);
     pulse(4);
     read_register(CTRL_ADDR);
@@ -1023,6 +1036,44 @@ module efov_regs_tb;
     write_register(STATUS_ADDR, 32'h8);
     read_register(STATUS_ADDR);
 
+    // input error and failed fit, each only while enabled
+    write_register(IRQ_ENABLE_ADDR, 32'hC);
+    pulse(2);
+    clk_edge();
+    check_outputs();
+    read_register(IRQ_STATUS_ADDR);
+    write_register(IRQ_STATUS_ADDR, 32'h8);
+    read_register(IRQ_STATUS_ADDR);
+    check_outputs();
+    write_register(STATUS_ADDR, 32'h8);
+    busy = 1'b1;
+    for (int failed = 0; failed < 2; failed++) begin
+      clk_edge();
+      motion_update = 1'b1;
+      fit_failed = failed[0];
+      clk_edge();
+      motion_update = 1'b0;
+      fit_failed = 1'b0;
+      irq_model[2] = irq_model[2] | failed[0];
+      motion_angle_model = {{14{motion_angle[17]}}, motion_angle};
+      motion_x_model = {{16{motion_x[15]}}, motion_x};
+      motion_y_model = {{16{motion_y[15]}}, motion_y};
+      fit_status_model = {14'd0, fit_skipped, failed[0], 2'd0, fit_kept, 2'd0, fit_weighted};
+      clk_edge();
+      check_outputs();
+      read_register(IRQ_STATUS_ADDR);
+      read_register(8'h40);
+    end
+    busy = 1'b0;
+    write_register(IRQ_STATUS_ADDR, 32'h4);
+    write_register(IRQ_ENABLE_ADDR, 32'h3);
+    pulse(2);
+    clk_edge();
+    check_outputs();
+    read_register(IRQ_STATUS_ADDR);
+    write_register(STATUS_ADDR, 32'h8);
+    read_register(STATUS_ADDR);
+
     // live status and counters
     for (int pattern = 0; pattern < 16; pattern++) begin
       {first_frame, pending_column, flushing} = pattern[2:0];
@@ -1070,6 +1121,7 @@ module efov_regs_tb;
       clk_edge();
       transform_update = 1'b0;
       motion_update = 1'b0;
+      irq_model[2] = irq_model[2] | (fit_failed & irq_enable_model[2]);
       setting_model[5] = transform_angle_next;
       setting_model[6] = transform_x_next;
       setting_model[7] = transform_y_next;

@@ -31,6 +31,7 @@ $(CASES)/count0.txt: $(CURDIR)/top_cases.py $(ROOT)/model/efov_model.py
 	python3 $(CURDIR)/top_cases.py $(CASES)
 
 $(BUILD)/obj/efov_top_tb: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
 	  --top-module efov_top_tb -Mdir $(BUILD)/obj -o efov_top_tb \
 	  $(MODELS) -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v $(RTL) $(BENCH)

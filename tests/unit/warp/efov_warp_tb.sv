@@ -32,6 +32,7 @@ module efov_warp_tb;
   efov_warp dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .start         (start),
     .done          (done),
     .coef_c        (coef_c),
