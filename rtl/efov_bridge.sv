@@ -12,6 +12,7 @@ module efov_bridge (
   // core side, one access cycle for each request
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        access,
   output logic        access_write,
   output logic [7:0]  access_addr,
@@ -28,6 +29,9 @@ module efov_bridge (
   logic        request_seen;
   logic        core_ack;
   logic [31:0] core_rdata;
+  logic        clk_request;
+  logic        clk_read_data;
+  logic        clk_core_read_data;
 
   // core reset and acknowledge into reg_clk
   efov_sync u_core_reset_sync (
@@ -63,18 +67,29 @@ module efov_bridge (
   // held request fields
   // no reset here: a reset edge would change the address or data under an
   // access that the core still performs before the reset has crossed to it
-  always_ff @(posedge reg_clk) begin
-    if (start) begin
-      access_write <= reg_we;
-      access_addr <= reg_addr;
-      access_wdata <= reg_wdata;
-    end
+  efov_clock_gate u_cg_request (
+    .clk     (reg_clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    access_write <= reg_we;
+    access_addr <= reg_addr;
+    access_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (ack_rise) begin
-      reg_rdata <= core_rdata;
-    end
+  // read data, under the synchronized acknowledge
+  efov_clock_gate u_cg_read_data (
+    .clk     (reg_clk),
+    .enable  (ack_rise),
+    .scan_en (scan_en),
+    .gclk    (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    reg_rdata <= core_rdata;
   end
 
   // register port reset and request into clk
@@ -103,10 +118,16 @@ module efov_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      core_rdata <= access_write ? 32'd0 : access_rdata;
-    end
+  // held read data
+  efov_clock_gate u_cg_core_read_data (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (clk_core_read_data)
+  );
+
+  always_ff @(posedge clk_core_read_data) begin
+    core_rdata <= access_write ? 32'd0 : access_rdata;
   end
 
 endmodule

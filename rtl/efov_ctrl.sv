@@ -99,6 +99,7 @@ module efov_ctrl (
   logic        mosaic_running;
 
   logic        clk_statistics;
+  logic        clk_frame_figures;
   logic        counting;
   logic        statistics_enable;
   logic [31:0] elapsed;
@@ -306,18 +307,28 @@ module efov_ctrl (
   always_ff @(posedge clk_statistics or negedge rst_n) begin
     if (!rst_n) begin
       elapsed <= 32'd0;
+    end else if (state == STATE_INPUT) begin
+      elapsed <= 32'd2;
+    end else begin
+      elapsed <= elapsed_next;
+    end
+  end
+
+  // frame count and time, once a frame
+  efov_clock_gate u_cg_frame_figures (
+    .clk     (clk),
+    .enable  (frame_end),
+    .scan_en (scan_en),
+    .gclk    (clk_frame_figures)
+  );
+
+  always_ff @(posedge clk_frame_figures or negedge rst_n) begin
+    if (!rst_n) begin
       frame_count <= 32'd0;
       frame_cycles <= 32'd0;
     end else begin
-      if (state == STATE_INPUT) begin
-        elapsed <= 32'd2;
-      end else begin
-        elapsed <= elapsed_next;
-      end
-      if (frame_end) begin
-        frame_count <= frame_count + 32'd1;
-        frame_cycles <= elapsed_next;
-      end
+      frame_count <= frame_count + 32'd1;
+      frame_cycles <= elapsed_next;
     end
   end
 

@@ -171,6 +171,52 @@ module efov_fit (
   logic [5:0]         vector_count;
   logic               below_floor;
 
+  // gated register groups
+  logic               clk_vector;
+  logic               clk_keep;
+  logic               clk_sum_w;
+  logic               clk_sum_x;
+  logic               clk_sum_y;
+  logic               clk_sum_r;
+  logic               clk_sum_u;
+  logic               clk_sum_v;
+  logic               clk_sum_dy_px;
+  logic               clk_sum_dx_py;
+  logic               clk_accumulator_a;
+  logic               clk_accumulator_b;
+  logic               clk_error_x;
+  logic               clk_error_y;
+  logic               clk_theta;
+  logic               clk_tx;
+  logic               clk_ty;
+  logic               clk_angle;
+  logic               clk_transform;
+  logic               clk_square;
+  logic               clk_sine;
+  logic               clk_cosine;
+  logic               clk_footprint;
+  logic               keep_load;
+  logic               sum_clear;
+  logic               sum_w_load;
+  logic               sum_x_load;
+  logic               sum_y_load;
+  logic               sum_r_load;
+  logic               sum_u_load;
+  logic               sum_v_load;
+  logic               sum_dy_px_load;
+  logic               sum_dx_py_load;
+  logic               accumulator_a_load;
+  logic               accumulator_b_load;
+  logic               error_x_load;
+  logic               motion_clear;
+  logic               theta_load;
+  logic               tx_load;
+  logic               ty_load;
+  logic               taken;
+  logic               angle_load;
+  logic               transform_load;
+  logic signed [17:0] angle_limited;
+
   // kernel centers in quarter pixels from the frame center
   function automatic logic signed [8:0] kernel_center_x(input logic [1:0] column);
     case (column)
@@ -400,6 +446,7 @@ module efov_fit (
   efov_fit_divider u_divider (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (divide_start),
     .dividend_high (dividend_high),
     .dividend_low  (dividend_low),
@@ -588,127 +635,302 @@ module efov_fit (
     end
   end
 
-  // vector capture and outlier mask
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      weight <= (pass == PASS_REFIT && !keep[0]) ? 8'd0 : vector_weight;
-      delta_x <= vector_dx;
-      delta_y <= vector_dy;
-      if (pass == PASS_REFIT)
-        keep <= keep >> 1;
-    end
-    if (slot_end && pass == PASS_RESIDUAL)
+  // vector capture
+  efov_clock_gate u_cg_vector (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (clk_vector)
+  );
+
+  always_ff @(posedge clk_vector) begin
+    weight <= (pass == PASS_REFIT && !keep[0]) ? 8'd0 : vector_weight;
+    delta_x <= vector_dx;
+    delta_y <= vector_dy;
+  end
+
+  // outlier mask
+  assign keep_load = (capture && pass == PASS_REFIT) || (slot_end && pass == PASS_RESIDUAL);
+
+  efov_clock_gate u_cg_keep (
+    .clk     (clk),
+    .enable  (keep_load),
+    .scan_en (scan_en),
+    .gclk    (clk_keep)
+  );
+
+  always_ff @(posedge clk_keep) begin
+    if (pass == PASS_REFIT)
+      keep <= keep >> 1;
+    else
       keep <= {keep_vector, keep[31:1]};
   end
 
   // weighted sums
-  always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      sum_w <= '0;
-      sum_x <= '0;
-      sum_y <= '0;
-      sum_r <= '0;
-      sum_u <= '0;
-      sum_v <= '0;
-      sum_dy_px <= '0;
-      sum_dx_py <= '0;
-    end else begin
-      if (state == PASS && step == 5'd0 && pass != PASS_RESIDUAL)
-        sum_w <= sum_w + {5'd0, weight};
-      case (product_tag)
-        TAG_SUM_U: sum_u <= sum_u + product[20:0];
-        TAG_SUM_V: sum_v <= sum_v + product[20:0];
-        TAG_SUM_R: sum_r <= product[29:0];
-        TAG_SUM_X: sum_x <= product[21:0];
-        TAG_SUM_Y: sum_y <= product[21:0];
-        TAG_SUM_DX_PY: sum_dx_py <= product[28:0];
-        TAG_SUM_DY_PX: sum_dy_px <= product[28:0];
-        default: ;
-      endcase
-    end
-  end
+  assign sum_clear = state == FETCH;
+  assign sum_w_load = sum_clear || (state == PASS && step == 5'd0 && pass != PASS_RESIDUAL);
+  assign sum_x_load = sum_clear || product_tag == TAG_SUM_X;
+  assign sum_y_load = sum_clear || product_tag == TAG_SUM_Y;
+  assign sum_r_load = sum_clear || product_tag == TAG_SUM_R;
+  assign sum_u_load = sum_clear || product_tag == TAG_SUM_U;
+  assign sum_v_load = sum_clear || product_tag == TAG_SUM_V;
+  assign sum_dy_px_load = sum_clear || product_tag == TAG_SUM_DY_PX;
+  assign sum_dx_py_load = sum_clear || product_tag == TAG_SUM_DX_PY;
+
+  efov_clock_gate u_cg_sum_w (
+    .clk     (clk),
+    .enable  (sum_w_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_w)
+  );
+
+  always_ff @(posedge clk_sum_w)
+    sum_w <= sum_clear ? '0 : sum_w + {5'd0, weight};
+
+  efov_clock_gate u_cg_sum_x (
+    .clk     (clk),
+    .enable  (sum_x_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_x)
+  );
+
+  always_ff @(posedge clk_sum_x)
+    sum_x <= sum_clear ? '0 : product[21:0];
+
+  efov_clock_gate u_cg_sum_y (
+    .clk     (clk),
+    .enable  (sum_y_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_y)
+  );
+
+  always_ff @(posedge clk_sum_y)
+    sum_y <= sum_clear ? '0 : product[21:0];
+
+  efov_clock_gate u_cg_sum_r (
+    .clk     (clk),
+    .enable  (sum_r_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_r)
+  );
+
+  always_ff @(posedge clk_sum_r)
+    sum_r <= sum_clear ? '0 : product[29:0];
+
+  efov_clock_gate u_cg_sum_u (
+    .clk     (clk),
+    .enable  (sum_u_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_u)
+  );
+
+  always_ff @(posedge clk_sum_u)
+    sum_u <= sum_clear ? '0 : sum_u + product[20:0];
+
+  efov_clock_gate u_cg_sum_v (
+    .clk     (clk),
+    .enable  (sum_v_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_v)
+  );
+
+  always_ff @(posedge clk_sum_v)
+    sum_v <= sum_clear ? '0 : sum_v + product[20:0];
+
+  efov_clock_gate u_cg_sum_dy_px (
+    .clk     (clk),
+    .enable  (sum_dy_px_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_dy_px)
+  );
+
+  always_ff @(posedge clk_sum_dy_px)
+    sum_dy_px <= sum_clear ? '0 : product[28:0];
+
+  efov_clock_gate u_cg_sum_dx_py (
+    .clk     (clk),
+    .enable  (sum_dx_py_load),
+    .scan_en (scan_en),
+    .gclk    (clk_sum_dx_py)
+  );
+
+  always_ff @(posedge clk_sum_dx_py)
+    sum_dx_py <= sum_clear ? '0 : product[28:0];
 
   // Of a numerator and its negation, only the one that is not negative is
   // loaded, so the divider always sees a magnitude.
+  assign accumulator_a_load = product_tag == TAG_A || ((product_tag == TAG_A_DIRECT || product_tag == TAG_A_NEGATED) && !product[43]);
+  assign accumulator_b_load = product_tag == TAG_B || ((product_tag == TAG_B_DIRECT || product_tag == TAG_B_NEGATED) && !product[43]);
+
+  efov_clock_gate u_cg_accumulator_a (
+    .clk     (clk),
+    .enable  (accumulator_a_load),
+    .scan_en (scan_en),
+    .gclk    (clk_accumulator_a)
+  );
+
+  always_ff @(posedge clk_accumulator_a)
+    accumulator_a <= product;
+
+  efov_clock_gate u_cg_accumulator_b (
+    .clk     (clk),
+    .enable  (accumulator_b_load),
+    .scan_en (scan_en),
+    .gclk    (clk_accumulator_b)
+  );
+
+  always_ff @(posedge clk_accumulator_b)
+    accumulator_b <= product;
+
   always_ff @(posedge clk) begin
-    case (product_tag)
-      TAG_A: accumulator_a <= product;
-      TAG_B: accumulator_b <= product;
-      default: ;
-    endcase
-    if ((product_tag == TAG_A_DIRECT || product_tag == TAG_A_NEGATED) && !product[43]) begin
-      accumulator_a <= product;
+    if ((product_tag == TAG_A_DIRECT || product_tag == TAG_A_NEGATED) && !product[43])
       negative_a <= (product_tag == TAG_A_NEGATED);
-    end
-    if ((product_tag == TAG_B_DIRECT || product_tag == TAG_B_NEGATED) && !product[43]) begin
-      accumulator_b <= product;
+    if ((product_tag == TAG_B_DIRECT || product_tag == TAG_B_NEGATED) && !product[43])
       negative_b <= (product_tag == TAG_B_NEGATED);
-    end
   end
 
   // residuals in 1/256 pixel
   assign error = product[26:10] - ((product_tag == TAG_ERROR_X) ? 17'(tx_q) : 17'(ty_q));
+  assign error_x_load = product_tag == TAG_ERROR_X || product_tag == TAG_ERROR_Y;
 
-  always_ff @(posedge clk) begin
-    if (product_tag == TAG_ERROR_X)
-      error_x <= error;
-    if (product_tag == TAG_ERROR_Y) begin
-      error_y <= error;
+  efov_clock_gate u_cg_error_x (
+    .clk     (clk),
+    .enable  (error_x_load),
+    .scan_en (scan_en),
+    .gclk    (clk_error_x)
+  );
+
+  always_ff @(posedge clk_error_x) begin
+    if (product_tag == TAG_ERROR_Y)
       error_x <= error_x[16] ? -error_x : error_x;
-    end
+    else
+      error_x <= error;
   end
+
+  efov_clock_gate u_cg_error_y (
+    .clk     (clk),
+    .enable  (product_tag == TAG_ERROR_Y),
+    .scan_en (scan_en),
+    .gclk    (clk_error_y)
+  );
+
+  always_ff @(posedge clk_error_y)
+    error_y <= error;
 
   // motion, cleared on a first frame and on a failed solve
-  always_ff @(posedge clk) begin
-    if ((state == IDLE && start) || state == FAILED) begin
-      theta_q <= '0;
-      tx_q <= '0;
-      ty_q <= '0;
-    end
-    if (state == DIVIDE_ANGLE && divide_done)
-      theta_q <= quotient_signed;
-    if (state == DIVIDE_X && divide_done)
-      tx_q <= quotient_signed;
-    if (state == DIVIDE_Y && divide_done)
-      ty_q <= quotient_signed;
-  end
+  assign motion_clear = (state == IDLE && start) || state == FAILED;
+  assign theta_load = motion_clear || (state == DIVIDE_ANGLE && divide_done);
+  assign tx_load = motion_clear || (state == DIVIDE_X && divide_done);
+  assign ty_load = motion_clear || (state == DIVIDE_Y && divide_done);
 
-  // transform, coefficients and footprint
+  efov_clock_gate u_cg_theta (
+    .clk     (clk),
+    .enable  (theta_load),
+    .scan_en (scan_en),
+    .gclk    (clk_theta)
+  );
+
+  always_ff @(posedge clk_theta)
+    theta_q <= motion_clear ? '0 : quotient_signed;
+
+  efov_clock_gate u_cg_tx (
+    .clk     (clk),
+    .enable  (tx_load),
+    .scan_en (scan_en),
+    .gclk    (clk_tx)
+  );
+
+  always_ff @(posedge clk_tx)
+    tx_q <= motion_clear ? '0 : quotient_signed;
+
+  efov_clock_gate u_cg_ty (
+    .clk     (clk),
+    .enable  (ty_load),
+    .scan_en (scan_en),
+    .gclk    (clk_ty)
+  );
+
+  always_ff @(posedge clk_ty)
+    ty_q <= motion_clear ? '0 : quotient_signed;
+
+  // transform
   assign difference = angle_next - 18'(theta_q);
-  assign position = {transform_x_next[31], transform_x_next[31:8]};
-  assign half = {18'd0, product[22:16]};
+  assign angle_limited = (difference > ANGLE_LIMIT) ? ANGLE_LIMIT : (difference < -ANGLE_LIMIT) ? -ANGLE_LIMIT : difference;
+  assign taken = state == IDLE && start;
+  assign angle_load = taken || (state == COMPOSE && step == 5'd0);
+  assign transform_load = taken || state == UPDATE;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      angle_next <= transform_angle[17:0];
+  efov_clock_gate u_cg_angle (
+    .clk     (clk),
+    .enable  (angle_load),
+    .scan_en (scan_en),
+    .gclk    (clk_angle)
+  );
+
+  always_ff @(posedge clk_angle)
+    angle_next <= taken ? transform_angle[17:0] : angle_limited;
+
+  efov_clock_gate u_cg_transform (
+    .clk     (clk),
+    .enable  (transform_load),
+    .scan_en (scan_en),
+    .gclk    (clk_transform)
+  );
+
+  always_ff @(posedge clk_transform) begin
+    if (taken) begin
       transform_x_next <= transform_x;
       transform_y_next <= transform_y;
-    end
-
-    if (state == COMPOSE && step == 5'd0) begin
-      if (difference > ANGLE_LIMIT)
-        angle_next <= ANGLE_LIMIT;
-      else if (difference < -ANGLE_LIMIT)
-        angle_next <= -ANGLE_LIMIT;
-      else
-        angle_next <= difference;
-    end
-
-    if (state == UPDATE) begin
+    end else begin
       transform_x_next <= transform_x_next - {{4{accumulator_a[43]}}, accumulator_a[43:16]};
       transform_y_next <= transform_y_next - {{4{accumulator_b[43]}}, accumulator_b[43:16]};
     end
+  end
 
-    case (product_tag)
-      TAG_SQUARE: square <= product[28:16];
-      TAG_SINE: coef_s <= product[33:16];
-      TAG_COSINE: coef_c <= 18'sd65536 - {6'd0, square[12:1]} + {6'd0, product[27:16]};
-      TAG_HALF_WIDTH: begin
-        footprint_min <= position - half;
-        footprint_max <= position + half;
-      end
-      default: ;
-    endcase
+  // coefficients and footprint
+  assign position = {transform_x_next[31], transform_x_next[31:8]};
+  assign half = {18'd0, product[22:16]};
+
+  efov_clock_gate u_cg_square (
+    .clk     (clk),
+    .enable  (product_tag == TAG_SQUARE),
+    .scan_en (scan_en),
+    .gclk    (clk_square)
+  );
+
+  always_ff @(posedge clk_square)
+    square <= product[28:16];
+
+  efov_clock_gate u_cg_sine (
+    .clk     (clk),
+    .enable  (product_tag == TAG_SINE),
+    .scan_en (scan_en),
+    .gclk    (clk_sine)
+  );
+
+  always_ff @(posedge clk_sine)
+    coef_s <= product[33:16];
+
+  efov_clock_gate u_cg_cosine (
+    .clk     (clk),
+    .enable  (product_tag == TAG_COSINE),
+    .scan_en (scan_en),
+    .gclk    (clk_cosine)
+  );
+
+  always_ff @(posedge clk_cosine)
+    coef_c <= 18'sd65536 - {6'd0, square[12:1]} + {6'd0, product[27:16]};
+
+  efov_clock_gate u_cg_footprint (
+    .clk     (clk),
+    .enable  (product_tag == TAG_HALF_WIDTH),
+    .scan_en (scan_en),
+    .gclk    (clk_footprint)
+  );
+
+  always_ff @(posedge clk_footprint) begin
+    footprint_min <= position - half;
+    footprint_max <= position + half;
   end
 
   assign transform_angle_next = 32'(angle_next);

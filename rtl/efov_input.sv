@@ -70,8 +70,10 @@ module efov_input (
   logic [8:0]       capture_odd_word;
   logic [8:0]       capture_even_word;
 
-  logic             clk_capture;
-  logic [3:0][63:0] capture;
+  logic             copy_running;
+  logic             clk_copy;
+  logic             capture_load;
+  logic [63:0]      capture [4];
 
   // beat reception
   assign accept = in_valid & in_ready;
@@ -151,13 +153,41 @@ module efov_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_active <= 1'b0;
-      copy_count <= 10'd0;
     end else if (copy_start) begin
       copy_active <= 1'b1;
-      copy_count <= 10'd0;
     end else if (copy_active) begin
       copy_active <= ~copy_count[9];
-      copy_count <= copy_count + 10'd1;
+    end
+  end
+
+  // copy counter and word tags
+  // The gate stays open until the last word has left the macro stage.
+  assign copy_running = copy_start | copy_active | read_odd_valid | read_even_valid | macro_odd_valid | macro_even_valid;
+
+  efov_clock_gate u_cg_copy (
+    .clk     (clk),
+    .enable  (copy_running),
+    .scan_en (scan_en),
+    .gclk    (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_count <= 10'd0;
+      read_odd_word <= 9'd0;
+      read_even_word <= 9'd0;
+      macro_odd_word <= 9'd0;
+      macro_even_word <= 9'd0;
+      capture_odd_word <= 9'd0;
+      capture_even_word <= 9'd0;
+    end else begin
+      copy_count <= copy_start ? 10'd0 : copy_count + 10'd1;
+      read_odd_word <= odd_word;
+      read_even_word <= even_word;
+      macro_odd_word <= read_odd_word;
+      macro_even_word <= read_even_word;
+      capture_odd_word <= macro_odd_word;
+      capture_even_word <= macro_even_word;
     end
   end
 
@@ -182,49 +212,45 @@ module efov_input (
     end
   end
 
-  // copy stream tags: request, macro output, capture
+  // copy stream valids: request, macro output, capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_odd_valid <= 1'b0;
       read_even_valid <= 1'b0;
-      read_odd_word <= 9'd0;
-      read_even_word <= 9'd0;
       macro_odd_valid <= 1'b0;
       macro_even_valid <= 1'b0;
-      macro_odd_word <= 9'd0;
-      macro_even_word <= 9'd0;
       capture_odd_valid <= 1'b0;
       capture_even_valid <= 1'b0;
-      capture_odd_word <= 9'd0;
-      capture_even_word <= 9'd0;
       copy_done <= 1'b0;
     end else begin
       read_odd_valid <= odd_issue;
       read_even_valid <= even_issue;
-      read_odd_word <= odd_word;
-      read_even_word <= even_word;
       macro_odd_valid <= read_odd_valid;
       macro_even_valid <= read_even_valid;
-      macro_odd_word <= read_odd_word;
-      macro_even_word <= read_even_word;
       capture_odd_valid <= macro_odd_valid;
       capture_even_valid <= macro_even_valid;
-      capture_odd_word <= macro_odd_word;
-      capture_even_word <= macro_even_word;
       copy_done <= macro_even_valid & (macro_even_word == 9'd511);
     end
   end
 
   // capture flops, straight from the macros
-  efov_clock_gate u_cg_capture (
-    .clk     (clk),
-    .enable  (macro_odd_valid | macro_even_valid),
-    .scan_en (scan_en),
-    .gclk    (clk_capture)
-  );
+  assign capture_load = macro_odd_valid | macro_even_valid;
 
-  always_ff @(posedge clk_capture) begin
-    capture <= frame_rdata;
+  for (genvar b = 0; b < 4; b++) begin : g_capture
+    logic        clk_word;
+    logic [63:0] word;
+
+    efov_clock_gate u_cg_capture (
+      .clk     (clk),
+      .enable  (capture_load),
+      .scan_en (scan_en),
+      .gclk    (clk_word)
+    );
+
+    always_ff @(posedge clk_word)
+      word <= frame_rdata[b];
+
+    assign capture[b] = word;
   end
 
   // kernel bank writes

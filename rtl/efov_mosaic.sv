@@ -102,8 +102,25 @@ module efov_mosaic (
   logic               capture_take;
   logic [63:0]        captured_beat;
 
-  logic               clk_capture;
-  logic [3:0][63:0]   capture;
+  logic [63:0]        capture [4];
+
+  logic               wipe_load;
+  logic               window_load;
+  logic               fetch_load;
+  logic               accept_load;
+  logic               clear_load;
+  logic               tile_load;
+  logic               clk_wipe;
+  logic               clk_window;
+  logic               clk_stream_column;
+  logic               clk_fetch_pointer;
+  logic               clk_accept_count;
+  logic               clk_clear_pointer;
+  logic               clk_macro_pointer;
+  logic               clk_capture_pointer;
+  logic               clk_skid;
+  logic               clk_tile_data;
+  logic               clk_tile_address;
 
   // footprint against the window, in tile columns
   // A tile-column boundary is a multiple of 32, so comparing u against
@@ -145,7 +162,6 @@ module efov_mosaic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_IDLE;
-      wipe_address <= 10'd0;
       flush_index <= 4'd0;
       clear_done <= 1'b0;
       move_done <= 1'b0;
@@ -158,7 +174,6 @@ module efov_mosaic (
         MODE_IDLE: begin
           if (clear_start) begin
             mode <= MODE_WIPE;
-            wipe_address <= 10'd0;
           end else if (move_start) begin
             mode <= MODE_MOVE_WAIT;
           end else if (flush_start) begin
@@ -167,7 +182,6 @@ module efov_mosaic (
           end
         end
         MODE_WIPE: begin
-          wipe_address <= wipe_address + 10'd1;
           if (wipe_address == 10'd1023) begin
             mode <= MODE_IDLE;
             clear_done <= 1'b1;
@@ -205,20 +219,54 @@ module efov_mosaic (
     end
   end
 
-  // window origin and slot state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // wipe address
+  assign wipe_load = (mode == MODE_WIPE) | ((mode == MODE_IDLE) & clear_start);
+
+  efov_clock_gate u_cg_wipe (
+    .clk     (clk),
+    .enable  (wipe_load),
+    .scan_en (scan_en),
+    .gclk    (clk_wipe)
+  );
+
+  always_ff @(posedge clk_wipe or negedge rst_n) begin
+    if (!rst_n) begin
+      wipe_address <= 10'd0;
+    end else if (mode == MODE_WIPE) begin
+      wipe_address <= wipe_address + 10'd1;
+    end else begin
+      wipe_address <= 10'd0;
+    end
+  end
+
+  // window origin
+  assign window_load = window_write | move_right | move_left;
+
+  efov_clock_gate u_cg_window (
+    .clk     (clk),
+    .enable  (window_load),
+    .scan_en (scan_en),
+    .gclk    (clk_window)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
     if (!rst_n) begin
       window_origin <= 14'd0;
+    end else if (window_write) begin
+      window_origin <= window_wdata;
+    end else if (move_right) begin
+      window_origin <= window_origin + 14'd1;
+    end else begin
+      window_origin <= window_origin - 14'd1;
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       dirty <= 8'd0;
       pending_column <= 1'b0;
     end else begin
-      if (window_write) begin
-        window_origin <= window_wdata;
-      end else if (move_right) begin
-        window_origin <= window_origin + 14'd1;
-      end else if (move_left) begin
-        window_origin <= window_origin - 14'd1;
-      end
       for (int s = 0; s < 8; s++) begin
         if (stream_end && stream_column[2:0] == 3'(s)) begin
           dirty[s] <= 1'b0;
@@ -252,29 +300,83 @@ module efov_mosaic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      stream_column <= 14'd0;
-      fetch_pointer <= 10'd0;
-      accept_count <= 10'd0;
-      clear_pointer <= 10'd0;
     end else if (begin_stream) begin
       stream_active <= 1'b1;
+    end else if (stream_end) begin
+      stream_active <= 1'b0;
+    end
+  end
+
+  // stream column and pointers
+  efov_clock_gate u_cg_stream_column (
+    .clk     (clk),
+    .enable  (begin_stream),
+    .scan_en (scan_en),
+    .gclk    (clk_stream_column)
+  );
+
+  always_ff @(posedge clk_stream_column or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_column <= 14'd0;
+    end else begin
       stream_column <= begin_column;
+    end
+  end
+
+  assign fetch_load = begin_stream | fetch_issue;
+
+  efov_clock_gate u_cg_fetch_pointer (
+    .clk     (clk),
+    .enable  (fetch_load),
+    .scan_en (scan_en),
+    .gclk    (clk_fetch_pointer)
+  );
+
+  always_ff @(posedge clk_fetch_pointer or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_pointer <= 10'd0;
+    end else if (begin_stream) begin
+      fetch_pointer <= 10'd0;
+    end else begin
+      fetch_pointer <= fetch_pointer + 10'd1;
+    end
+  end
+
+  assign accept_load = begin_stream | accept;
+
+  efov_clock_gate u_cg_accept_count (
+    .clk     (clk),
+    .enable  (accept_load),
+    .scan_en (scan_en),
+    .gclk    (clk_accept_count)
+  );
+
+  always_ff @(posedge clk_accept_count or negedge rst_n) begin
+    if (!rst_n) begin
       accept_count <= 10'd0;
+    end else if (begin_stream) begin
+      accept_count <= 10'd0;
+    end else begin
+      accept_count <= accept_count + 10'd1;
+    end
+  end
+
+  assign clear_load = begin_stream | clear_issue;
+
+  efov_clock_gate u_cg_clear_pointer (
+    .clk     (clk),
+    .enable  (clear_load),
+    .scan_en (scan_en),
+    .gclk    (clk_clear_pointer)
+  );
+
+  always_ff @(posedge clk_clear_pointer or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pointer <= 10'd0;
+    end else if (begin_stream) begin
       clear_pointer <= 10'd0;
     end else begin
-      if (stream_end) begin
-        stream_active <= 1'b0;
-      end
-      if (fetch_issue) begin
-        fetch_pointer <= fetch_pointer + 10'd1;
-      end
-      if (accept) begin
-        accept_count <= accept_count + 10'd1;
-      end
-      if (clear_issue) begin
-        clear_pointer <= clear_pointer + 10'd1;
-      end
+      clear_pointer <= clear_pointer + 10'd1;
     end
   end
 
@@ -317,9 +419,7 @@ module efov_mosaic (
       read_valid <= 1'b0;
       read_pointer <= 9'd0;
       macro_valid <= 1'b0;
-      macro_pointer <= 9'd0;
       capture_valid <= 1'b0;
-      capture_pointer <= 9'd0;
       skid_valid <= 1'b0;
       skid_row <= 2'd0;
       skid_last <= 1'b0;
@@ -328,13 +428,11 @@ module efov_mosaic (
       read_pointer <= fetch_pointer[8:0];
       if (read_valid) begin
         macro_valid <= 1'b1;
-        macro_pointer <= read_pointer;
       end else if (capture_take) begin
         macro_valid <= 1'b0;
       end
       if (capture_take) begin
         capture_valid <= 1'b1;
-        capture_pointer <= macro_pointer;
       end else if (capture_out) begin
         capture_valid <= 1'b0;
       end
@@ -348,43 +446,114 @@ module efov_mosaic (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_skid) begin
-      skid_data <= captured_beat;
+  // beat pointers
+  efov_clock_gate u_cg_macro_pointer (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_macro_pointer)
+  );
+
+  always_ff @(posedge clk_macro_pointer or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_pointer <= 9'd0;
+    end else begin
+      macro_pointer <= read_pointer;
     end
   end
 
-  // capture flops, straight from the macros
-  efov_clock_gate u_cg_capture (
+  efov_clock_gate u_cg_capture_pointer (
     .clk     (clk),
     .enable  (capture_take),
     .scan_en (scan_en),
-    .gclk    (clk_capture)
+    .gclk    (clk_capture_pointer)
   );
 
-  always_ff @(posedge clk_capture) begin
-    capture <= mosaic_rdata;
+  always_ff @(posedge clk_capture_pointer or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pointer <= 9'd0;
+    end else begin
+      capture_pointer <= macro_pointer;
+    end
+  end
+
+  // skid data
+  efov_clock_gate u_cg_skid (
+    .clk     (clk),
+    .enable  (to_skid),
+    .scan_en (scan_en),
+    .gclk    (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid) begin
+    skid_data <= captured_beat;
+  end
+
+  // capture flops, straight from the macros
+  for (genvar b = 0; b < 4; b++) begin : g_capture
+    logic        clk_word;
+    logic [63:0] word;
+
+    efov_clock_gate u_cg_capture (
+      .clk     (clk),
+      .enable  (capture_take),
+      .scan_en (scan_en),
+      .gclk    (clk_word)
+    );
+
+    always_ff @(posedge clk_word)
+      word <= mosaic_rdata[b];
+
+    assign capture[b] = word;
   end
 
   // tile output register, held until accepted
+  assign tile_load = load_skid | load_capture;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_valid <= 1'b0;
+    end else if (tile_load) begin
+      tile_valid <= 1'b1;
+    end else if (tile_ready) begin
+      tile_valid <= 1'b0;
+    end
+  end
+
+  efov_clock_gate u_cg_tile_data (
+    .clk     (clk),
+    .enable  (tile_load),
+    .scan_en (scan_en),
+    .gclk    (clk_tile_data)
+  );
+
+  always_ff @(posedge clk_tile_data or negedge rst_n) begin
+    if (!rst_n) begin
       tile_data <= 64'd0;
+    end else if (load_skid) begin
+      tile_data <= skid_data;
+    end else begin
+      tile_data <= captured_beat;
+    end
+  end
+
+  efov_clock_gate u_cg_tile_address (
+    .clk     (clk),
+    .enable  (tile_load),
+    .scan_en (scan_en),
+    .gclk    (clk_tile_address)
+  );
+
+  always_ff @(posedge clk_tile_address or negedge rst_n) begin
+    if (!rst_n) begin
       tile_addr <= 16'd0;
       tile_last <= 1'b0;
     end else if (load_skid) begin
-      tile_valid <= 1'b1;
-      tile_data <= skid_data;
       tile_addr <= {stream_column, skid_row};
       tile_last <= skid_last;
-    end else if (load_capture) begin
-      tile_valid <= 1'b1;
-      tile_data <= captured_beat;
+    end else begin
       tile_addr <= {stream_column, capture_pointer[8:7]};
       tile_last <= capture_pointer[6:0] == 7'd127;
-    end else if (tile_ready) begin
-      tile_valid <= 1'b0;
     end
   end
 

@@ -126,6 +126,25 @@ module efov_regs (
   logic [31:0]        motion_x_read;
   logic [31:0]        motion_y_read;
 
+  logic               range_write;
+  logic               sharpness_write;
+  logic               outlier_write;
+  logic               feather_write;
+  logic               det_floor_write;
+  logic               window_origin_write;
+  logic               angle_load;
+  logic               transform_x_load;
+  logic               transform_y_load;
+  logic               clk_range;
+  logic               clk_sharpness;
+  logic               clk_outlier;
+  logic               clk_det_floor;
+  logic               clk_window;
+  logic               clk_angle;
+  logic               clk_transform_x;
+  logic               clk_transform_y;
+  logic               clk_motion;
+
   efov_bridge u_bridge (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_n),
@@ -137,6 +156,7 @@ module efov_regs (
     .reg_rdata    (reg_rdata),
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .access       (access),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -187,39 +207,106 @@ module efov_regs (
   end
 
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign range_write = setting_write & (access_addr == SEARCH_RANGE_ADDR);
+  assign sharpness_write = setting_write & (access_addr == SHARPNESS_ADDR);
+  assign outlier_write = setting_write & (access_addr == OUTLIER_ADDR);
+  assign feather_write = setting_write & (access_addr == FEATHER_ADDR);
+  assign det_floor_write = setting_write & (access_addr == DET_FLOOR_ADDR);
+
+  efov_clock_gate u_cg_range (
+    .clk     (clk),
+    .enable  (range_write),
+    .scan_en (scan_en),
+    .gclk    (clk_range)
+  );
+
+  always_ff @(posedge clk_range or negedge rst_n) begin
     if (!rst_n) begin
       cfg_lateral <= 4'd8;
       cfg_axial <= 4'd4;
+    end else begin
+      cfg_lateral <= access_wdata[3:0];
+      cfg_axial <= access_wdata[7:4];
+    end
+  end
+
+  efov_clock_gate u_cg_sharpness (
+    .clk     (clk),
+    .enable  (sharpness_write),
+    .scan_en (scan_en),
+    .gclk    (clk_sharpness)
+  );
+
+  always_ff @(posedge clk_sharpness or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_sharpness <= 16'd64;
+    end else begin
+      cfg_sharpness <= access_wdata[15:0];
+    end
+  end
+
+  efov_clock_gate u_cg_outlier (
+    .clk     (clk),
+    .enable  (outlier_write),
+    .scan_en (scan_en),
+    .gclk    (clk_outlier)
+  );
+
+  always_ff @(posedge clk_outlier or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_outlier <= 8'd8;
-      cfg_feather <= 7'd8;
+    end else begin
+      cfg_outlier <= access_wdata[7:0];
+    end
+  end
+
+  efov_clock_gate u_cg_det_floor (
+    .clk     (clk),
+    .enable  (det_floor_write),
+    .scan_en (scan_en),
+    .gclk    (clk_det_floor)
+  );
+
+  always_ff @(posedge clk_det_floor or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_det_floor <= 32'd1;
-    end else if (setting_write) begin
-      case (access_addr)
-        SEARCH_RANGE_ADDR: begin
-          cfg_lateral <= access_wdata[3:0];
-          cfg_axial <= access_wdata[7:4];
-        end
-        SHARPNESS_ADDR: cfg_sharpness <= access_wdata[15:0];
-        OUTLIER_ADDR: cfg_outlier <= access_wdata[7:0];
-        FEATHER_ADDR: cfg_feather <= access_wdata[6:0];
-        DET_FLOOR_ADDR: cfg_det_floor <= access_wdata;
-        default: ;
-      endcase
+    end else begin
+      cfg_det_floor <= access_wdata;
+    end
+  end
+
+  // seven bits, too few for a gate of their own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_feather <= 7'd8;
+    end else if (feather_write) begin
+      cfg_feather <= access_wdata[6:0];
     end
   end
 
   // window origin, stored by the mosaic manager
+  assign window_origin_write = setting_write & (access_addr == WINDOW_ORIGIN_ADDR);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_write <= 1'b0;
+    end else begin
+      window_write <= window_origin_write;
+    end
+  end
+
+  efov_clock_gate u_cg_window (
+    .clk     (clk),
+    .enable  (window_origin_write),
+    .scan_en (scan_en),
+    .gclk    (clk_window)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
       window_wdata <= 14'd0;
     end else begin
-      window_write <= setting_write & (access_addr == WINDOW_ORIGIN_ADDR);
-      if (setting_write && access_addr == WINDOW_ORIGIN_ADDR) begin
-        window_wdata <= access_wdata[13:0];
-      end
+      window_wdata <= access_wdata[13:0];
     end
   end
 
@@ -230,29 +317,73 @@ module efov_regs (
                        : written_angle < -ANGLE_LIMIT ? -16'sd16384
                        : access_wdata[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // an update and a write in the same cycle both open the gate, and the update is taken
+  assign angle_load = transform_update | (setting_write & (access_addr == TRANSFORM_ANGLE_ADDR));
+  assign transform_x_load = transform_update | (setting_write & (access_addr == TRANSFORM_X_ADDR));
+  assign transform_y_load = transform_update | (setting_write & (access_addr == TRANSFORM_Y_ADDR));
+
+  efov_clock_gate u_cg_angle (
+    .clk     (clk),
+    .enable  (angle_load),
+    .scan_en (scan_en),
+    .gclk    (clk_angle)
+  );
+
+  always_ff @(posedge clk_angle or negedge rst_n) begin
     if (!rst_n) begin
       angle <= 16'sd0;
-      transform_x <= 32'sh4000;
-      transform_y <= 32'sh4000;
     end else if (transform_update) begin
       angle <= transform_angle_next[15:0];
+    end else begin
+      angle <= clamped_angle;
+    end
+  end
+
+  efov_clock_gate u_cg_transform_x (
+    .clk     (clk),
+    .enable  (transform_x_load),
+    .scan_en (scan_en),
+    .gclk    (clk_transform_x)
+  );
+
+  always_ff @(posedge clk_transform_x or negedge rst_n) begin
+    if (!rst_n) begin
+      transform_x <= 32'sh4000;
+    end else if (transform_update) begin
       transform_x <= transform_x_next;
+    end else begin
+      transform_x <= access_wdata;
+    end
+  end
+
+  efov_clock_gate u_cg_transform_y (
+    .clk     (clk),
+    .enable  (transform_y_load),
+    .scan_en (scan_en),
+    .gclk    (clk_transform_y)
+  );
+
+  always_ff @(posedge clk_transform_y or negedge rst_n) begin
+    if (!rst_n) begin
+      transform_y <= 32'sh4000;
+    end else if (transform_update) begin
       transform_y <= transform_y_next;
-    end else if (setting_write) begin
-      case (access_addr)
-        TRANSFORM_ANGLE_ADDR: angle <= clamped_angle;
-        TRANSFORM_X_ADDR: transform_x <= access_wdata;
-        TRANSFORM_Y_ADDR: transform_y <= access_wdata;
-        default: ;
-      endcase
+    end else begin
+      transform_y <= access_wdata;
     end
   end
 
   assign transform_angle = {{16{angle[15]}}, angle};
 
   // frame motion and fit status
-  always_ff @(posedge clk or negedge rst_n) begin
+  efov_clock_gate u_cg_motion (
+    .clk     (clk),
+    .enable  (motion_update),
+    .scan_en (scan_en),
+    .gclk    (clk_motion)
+  );
+
+  always_ff @(posedge clk_motion or negedge rst_n) begin
     if (!rst_n) begin
       motion_angle_q <= 18'sd0;
       motion_x_q <= 16'sd0;
@@ -261,7 +392,7 @@ module efov_regs (
       fit_kept_q <= 6'd0;
       fit_failed_q <= 1'b0;
       fit_skipped_q <= 1'b0;
-    end else if (motion_update) begin
+    end else begin
       motion_angle_q <= motion_angle;
       motion_x_q <= motion_x;
       motion_y_q <= motion_y;

@@ -45,16 +45,37 @@ module efov_warp (
   logic signed [19:0] s3_held;
   logic [6:0]         feather;
   logic [13:0]        window_held;
+  logic               frame_start;
+  logic               clk_setup_cosine;
+  logic               clk_setup_sine;
 
-  always_ff @(posedge clk)
-    if (start && !busy) begin
-      c_held <= coef_c;
-      s_held <= coef_s;
-      c3_held <= 20'(coef_c) + (20'(coef_c) <<< 1);
-      s3_held <= 20'(coef_s) + (20'(coef_s) <<< 1);
-      feather <= cfg_feather;
-      window_held <= window_origin;
-    end
+  assign frame_start = start && !busy;
+
+  efov_clock_gate u_cg_setup_cosine (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (clk_setup_cosine)
+  );
+
+  always_ff @(posedge clk_setup_cosine) begin
+    c_held <= coef_c;
+    c3_held <= 20'(coef_c) + (20'(coef_c) <<< 1);
+    window_held <= window_origin;
+  end
+
+  efov_clock_gate u_cg_setup_sine (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (clk_setup_sine)
+  );
+
+  always_ff @(posedge clk_setup_sine) begin
+    s_held <= coef_s;
+    s3_held <= 20'(coef_s) + (20'(coef_s) <<< 1);
+    feather <= cfg_feather;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -80,7 +101,7 @@ module efov_warp (
   efov_warp_rows u_rows (
     .clk           (clk),
     .rst_n         (rst_n),
-    .start         (start && !busy),
+    .start         (frame_start),
     .c_held        (c_held),
     .s_held        (s_held),
     .transform_x   (transform_x),
@@ -368,7 +389,8 @@ module efov_warp (
   efov_warp_blend u_blend (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .frame_start          (start && !busy),
+    .scan_en              (scan_en),
+    .frame_start          (frame_start),
     .frame_busy           (busy),
     .frame_end            (finish),
     .slot_base            (window_held[2:0]),

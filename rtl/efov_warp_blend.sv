@@ -1,6 +1,7 @@
 module efov_warp_blend (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  frame_start,
   input  logic                  frame_busy,
@@ -48,7 +49,16 @@ module efov_warp_blend (
   assign trial = {remainder, 1'b1};
   assign saturation = feather == 7'd0 ? 7'd64 : {1'b0, quotient};
 
-  always_ff @(posedge clk or negedge rst_n)
+  logic       clk_saturation;
+
+  efov_clock_gate u_cg_saturation (
+    .clk     (clk),
+    .enable  (frame_start || division_step != 3'd0),
+    .scan_en (scan_en),
+    .gclk    (clk_saturation)
+  );
+
+  always_ff @(posedge clk_saturation or negedge rst_n)
     if (!rst_n) begin
       division_step <= '0;
       remainder <= '0;
@@ -57,7 +67,7 @@ module efov_warp_blend (
       division_step <= 3'd6;
       remainder <= '0;
       quotient <= '0;
-    end else if (division_step != 3'd0) begin
+    end else begin
       division_step <= division_step - 3'd1;
       quotient <= {quotient[4:0], trial >= feather};
       remainder <= 6'(trial >= feather ? trial - feather : trial);
@@ -143,7 +153,7 @@ module efov_warp_blend (
   logic [3:0][6:0]  term_alpha;
 
   // old mosaic word
-  logic [3:0][63:0] captured;
+  logic [63:0]      captured [4];
   logic             read_issued;
   logic [1:0]       read_bank;
   logic             landing;
@@ -155,8 +165,23 @@ module efov_warp_blend (
   logic             take_lower;
   logic [3:0]       take_captured;
 
-  always_ff @(posedge clk)
-    captured <= mosaic_rdata;
+  // capture flops, each clocked after a read of its bank
+  for (genvar b = 0; b < 4; b++) begin : g_capture
+    logic        clk_word;
+    logic [63:0] word;
+
+    efov_clock_gate u_cg_capture (
+      .clk     (clk),
+      .enable  (landing && landing_bank == 2'(b)),
+      .scan_en (scan_en),
+      .gclk    (clk_word)
+    );
+
+    always_ff @(posedge clk_word)
+      word <= mosaic_rdata[b];
+
+    assign captured[b] = word;
+  end
 
   assign read_issued = |mosaic_en && !mosaic_we[0];
   assign read_bank = mosaic_en[3] ? 2'd3 : mosaic_en[2] ? 2'd2 : mosaic_en[1] ? 2'd1 : 2'd0;
@@ -175,9 +200,17 @@ module efov_warp_blend (
       landed_bank <= landing_bank;
     end
 
-  always_ff @(posedge clk)
-    if (landed)
-      old_held <= landed_word;
+  logic clk_old_word;
+
+  efov_clock_gate u_cg_old_word (
+    .clk     (clk),
+    .enable  (landed),
+    .scan_en (scan_en),
+    .gclk    (clk_old_word)
+  );
+
+  always_ff @(posedge clk_old_word)
+    old_held <= landed_word;
 
   // When no hold came between, the first half of a word arrives two cycles after its read and
   // takes the word straight from the capture flops. Its byte selects are registered a cycle ahead
@@ -284,11 +317,22 @@ module efov_warp_blend (
       result_mixed <= mixed;
       result_old_empty <= old_empty;
       result_fill <= fill;
-      if (!result_half) begin
-        first_half <= result_byte;
-        first_covered <= result_covered;
-      end
     end
+
+  // first half of a word, held for its write
+  logic clk_first_half;
+
+  efov_clock_gate u_cg_first_half (
+    .clk     (clk),
+    .enable  (run && !result_half),
+    .scan_en (scan_en),
+    .gclk    (clk_first_half)
+  );
+
+  always_ff @(posedge clk_first_half) begin
+    first_half <= result_byte;
+    first_covered <= result_covered;
+  end
 
   // mosaic port
   // A word is read as its first half leaves the crossbar and written five slots later, so reads
@@ -328,9 +372,17 @@ module efov_warp_blend (
       end
     end
 
-  always_ff @(posedge clk)
-    if (run && !port_read && port_write)
-      port_wdata <= {result_byte, first_half};
+  logic clk_write_data;
+
+  efov_clock_gate u_cg_write_data (
+    .clk     (clk),
+    .enable  (run && !port_read && port_write),
+    .scan_en (scan_en),
+    .gclk    (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data)
+    port_wdata <= {result_byte, first_half};
 
   // a held slot keeps its access for the next running cycle
   assign mosaic_en = run ? port_en : 4'd0;

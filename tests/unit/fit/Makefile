@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rtl-fit
-RTL := $(ROOT)/rtl/efov_fit.sv $(ROOT)/rtl/efov_fit_multiplier.sv $(ROOT)/rtl/efov_fit_divider.sv
+GATE := $(ROOT)/rtl/efov_clock_gate.sv $(ROOT)/scripts/checks/clock_gate_cell.v
+RTL := $(ROOT)/rtl/efov_fit.sv $(ROOT)/rtl/efov_fit_multiplier.sv $(ROOT)/rtl/efov_fit_divider.sv $(GATE)
 CASES := $(BUILD)/fit_cases.hex
 SHORT_CASES := $(BUILD)/fit_cases_short.hex
 PYTHON ?= python3
@@ -33,7 +34,7 @@ multiplier:
 divider:
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top efov_fit_divider_tb -Mdir $(BUILD)/divider -o sim \
-	  efov_fit_divider_tb.sv $(ROOT)/rtl/efov_fit_divider.sv > $(BUILD)/divider_build.log 2>&1
+	  efov_fit_divider_tb.sv $(ROOT)/rtl/efov_fit_divider.sv $(GATE) > $(BUILD)/divider_build.log 2>&1
 	$(BUILD)/divider/sim > $(BUILD)/divider.log 2>&1 || true
 	grep -E 'FIGURE|BENCH' $(BUILD)/divider.log
 	$(call check,$(BUILD)/divider.log)

@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rtl-regs
-RTL := $(ROOT)/rtl/efov_sync.sv $(ROOT)/rtl/efov_reset_sync.sv $(ROOT)/rtl/efov_bridge.sv $(ROOT)/rtl/efov_regs.sv
+RTL := $(ROOT)/rtl/efov_sync.sv $(ROOT)/rtl/efov_reset_sync.sv $(ROOT)/rtl/efov_clock_gate.sv $(ROOT)/rtl/efov_bridge.sv \
+  $(ROOT)/rtl/efov_regs.sv $(ROOT)/scripts/checks/clock_gate_cell.v
 BENCH := $(CURDIR)/efov_regs_tb.sv
 
 # reg_clk at its own period and a few unrelated ones, each with its own phase
@@ -17,9 +18,12 @@ CHECK := sh -c '! grep -qE "^BENCH FAIL|^ERROR|%Error|Assertion failed|^\*\* " "
 
 all: verilator icarus synth
 
-$(BUILD)/obj/efov_regs_tb: $(RTL) $(BENCH)
+# The power-on reset is asserted before the reset synchronizer has seen a clock edge. Flops behind a
+# closed clock gate reset only on the edge of their reset, so the random start is taken as an edge, as
+# a four-state simulator takes X to 0.
+$(BUILD)/obj/efov_regs_tb: $(RTL) $(BENCH) Makefile
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps --x-assign unique --x-initial unique --x-initial-edge \
 	  --top-module efov_regs_tb -Mdir $(BUILD)/obj -o efov_regs_tb $(RTL) $(BENCH)
 
 verilator: $(BUILD)/obj/efov_regs_tb

@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rtl-warp
 RTL := $(ROOT)/rtl/efov_warp_rows.sv $(ROOT)/rtl/efov_warp_crossbar.sv $(ROOT)/rtl/efov_warp_blend.sv \
-  $(ROOT)/rtl/efov_warp.sv
+  $(ROOT)/rtl/efov_warp.sv $(ROOT)/rtl/efov_clock_gate.sv $(ROOT)/scripts/checks/clock_gate_cell.v
 BENCH := $(CURDIR)/efov_warp_tb.sv
 SEEDS := 1 2 3
 
