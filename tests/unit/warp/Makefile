@@ -9,7 +9,7 @@ SEEDS := 1 2 3
 CHECK := sh -c '! grep -qE "^BENCH FAIL|^ERROR|%Error|Assertion failed|^\*\* " "$$0" && grep -qx "BENCH PASS" "$$0"'
 FAILS := sh -c 'grep -qE "$$1" "$$0" && ! grep -qx "BENCH PASS" "$$0"'
 
-.PHONY: all cases verilator icarus synth negative mutants proof clean
+.PHONY: all cases verilator icarus synth negative mutants proof proof-load clean
 
 all: verilator icarus synth negative mutants proof
 
@@ -97,7 +97,7 @@ PROVE = read_slang $(ROOT)/rtl/efov_warp_rows.sv $(1) $(CURDIR)/efov_warp_rows_m
   prep -top efov_warp_rows_miter; flatten; async2sync; chformal -lower; opt_clean; \
   sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 4 -verify
 
-proof: $(CURDIR)/efov_warp_rows_miter.sv $(ROOT)/rtl/efov_warp_rows.sv
+proof: $(CURDIR)/efov_warp_rows_miter.sv $(ROOT)/rtl/efov_warp_rows.sv proof-load
 	mkdir -p $(PROOF)
 	sed -e '$(CLAMP_TEST)' -e '$(CLAMP_X)' -e '$(CLAMP_Y)' -e '$(STUCK_X)' $(ROOT)/rtl/efov_warp_rows.sv > $(PROOF)/clamp_x.sv
 	sed -e '$(CLAMP_TEST)' -e '$(CLAMP_X)' -e '$(CLAMP_Y)' -e '$(STUCK_Y)' $(ROOT)/rtl/efov_warp_rows.sv > $(PROOF)/clamp_y.sv
@@ -113,6 +113,31 @@ proof: $(CURDIR)/efov_warp_rows_miter.sv $(ROOT)/rtl/efov_warp_rows.sv
 	@grep -q "^Reached maximum number of time steps -> proof failed" $(PROOF)/clamp_y.log || \
 	  { echo "FAIL: the twin mutant did not fail its proof, see $(PROOF)/clamp_y.log"; exit 1; }
 	@echo "PASS twin mutant not proved: $$(grep -m1 'proof failed' $(PROOF)/clamp_y.log)"
+
+# With the LOAD case taken as true for the x zero-fraction flag, the flag loads the transform's
+# fraction at the end of every step instead of in LOAD alone. The transform stands still from the
+# start to the done, so the flag keeps its value, and the same miter proves both copies equal. Its
+# twin, which loads the y fraction in every step, must fail the proof.
+LOAD_TEST := s/^module efov_warp_rows (/module efov_warp_rows_mutant (/
+LOAD_ONLY := /^          zero_fraction_x <= transform_x\[12:0\] == 13'\''d0;$$/d
+EVERY_STEP := s/^endmodule$$/  always_ff @(posedge clk)\n    if (step_done)\n      zero_fraction_x <= transform_x[12:0] == 13'\''d0;\n\nendmodule/
+WRONG_FRACTION := s/^      zero_fraction_x <= transform_x\[12:0\]/      zero_fraction_x <= transform_y[12:0]/
+
+proof-load: $(CURDIR)/efov_warp_rows_miter.sv $(ROOT)/rtl/efov_warp_rows.sv
+	mkdir -p $(PROOF)
+	sed -e '$(LOAD_TEST)' -e '$(LOAD_ONLY)' -e '$(EVERY_STEP)' $(ROOT)/rtl/efov_warp_rows.sv > $(PROOF)/zero_fraction.sv
+	@test $$(diff $(ROOT)/rtl/efov_warp_rows.sv $(PROOF)/zero_fraction.sv | grep -c '^[<>]') -eq 7 && \
+	  test $$(grep -c 'zero_fraction_x <= transform_x' $(PROOF)/zero_fraction.sv) -eq 1 || { echo "FAIL: zero_fraction not made"; exit 1; }
+	yosys -q -l $(PROOF)/zero_fraction.log -p "$(call PROVE,$(PROOF)/zero_fraction.sv)" > /dev/null 2>&1 || \
+	  { echo "FAIL: zero-fraction mutant not proved equivalent, see $(PROOF)/zero_fraction.log"; exit 1; }
+	@grep -q "^Induction step proven: SUCCESS" $(PROOF)/zero_fraction.log || { echo "FAIL: no induction proof in $(PROOF)/zero_fraction.log"; exit 1; }
+	@echo "PASS zero-fraction mutant equivalent: $$(grep -m1 -E '^Induction step proven' $(PROOF)/zero_fraction.log)"
+	sed -e '$(WRONG_FRACTION)' $(PROOF)/zero_fraction.sv > $(PROOF)/zero_fraction_y.sv
+	@test $$(diff $(PROOF)/zero_fraction.sv $(PROOF)/zero_fraction_y.sv | grep -c '^>') -eq 1 || { echo "FAIL: zero_fraction_y not made"; exit 1; }
+	! yosys -q -l $(PROOF)/zero_fraction_y.log -p "$(call PROVE,$(PROOF)/zero_fraction_y.sv)" > /dev/null 2>&1
+	@grep -q "model found for base case: FAIL" $(PROOF)/zero_fraction_y.log || \
+	  { echo "FAIL: the twin mutant did not fail its proof, see $(PROOF)/zero_fraction_y.log"; exit 1; }
+	@echo "PASS twin mutant not proved: $$(grep -m1 'model found' $(PROOF)/zero_fraction_y.log)"
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/broken $(BUILD)/mutants $(BUILD)/proof $(BUILD)/cases_* $(BUILD)/*.log $(BUILD)/*.vvp

@@ -23,9 +23,12 @@ module efov_warp_rows_miter (
   localparam logic [3:0] FINISH = 4'd11;
 
   // The coefficients are held from the start that the rows take, as efov_warp holds them, and
-  // lie in the range that efov_warp asserts at that start.
+  // lie in the range that efov_warp asserts at that start. The transform is held from the same
+  // start, as the register file holds it while the block is busy.
   logic signed [17:0] c_held;
   logic signed [17:0] s_held;
+  logic signed [31:0] transform_x_held;
+  logic signed [31:0] transform_y_held;
   logic               at_rest;
 
   assign at_rest = original.state == IDLE || original.state == FINISH;
@@ -34,6 +37,8 @@ module efov_warp_rows_miter (
     if (start && at_rest) begin
       c_held <= coef_c;
       s_held <= coef_s;
+      transform_x_held <= transform_x;
+      transform_y_held <= transform_y;
     end
 
   logic               valid_original;
@@ -55,8 +60,8 @@ module efov_warp_rows_miter (
     .start         (start),
     .c_held        (c_held),
     .s_held        (s_held),
-    .transform_x   (transform_x),
-    .transform_y   (transform_y),
+    .transform_x   (transform_x_held),
+    .transform_y   (transform_y_held),
     .window_origin (window_origin),
     .row_valid     (valid_original),
     .row_take      (row_take),
@@ -73,8 +78,8 @@ module efov_warp_rows_miter (
     .start         (start),
     .c_held        (c_held),
     .s_held        (s_held),
-    .transform_x   (transform_x),
-    .transform_y   (transform_y),
+    .transform_x   (transform_x_held),
+    .transform_y   (transform_y_held),
     .window_origin (window_origin),
     .row_valid     (valid_mutant),
     .row_take      (row_take),
@@ -100,7 +105,8 @@ module efov_warp_rows_miter (
     && original.row == mutant.row && original.word_first == mutant.word_first
     && original.row_valid == mutant.row_valid && original.row_index == mutant.row_index
     && original.row_first == mutant.row_first
-    && original.zero_fraction_x == mutant.zero_fraction_x && original.zero_fraction_y == mutant.zero_fraction_y
+    && (at_rest || state == LOAD || (original.zero_fraction_x == mutant.zero_fraction_x
+                                     && original.zero_fraction_y == mutant.zero_fraction_y))
     && original.at_offset == mutant.at_offset && original.add_multiply == mutant.add_multiply
     && original.sub_multiply == mutant.sub_multiply && original.at_init == mutant.at_init
     && original.at_emit == mutant.at_emit && original.at_step == mutant.at_step
