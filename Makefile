@@ -149,3 +149,4 @@ include flow/views.mk
 include flow/spares.mk
 include flow/frozen.mk
 include flow/base.mk
+include flow/power.mk
