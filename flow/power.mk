@@ -33,7 +33,7 @@ $(POWER_OUT)/sim/power: $(POWER_RUN)/final.v $(POWER_OUT)/cells.v $(POWER_BENCH)
 power-breakdown: bench-cases $(POWER_OUT)/sim/power
 	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) PYTHON_EXE=$(PYTHON_EXE) POWER_DUMPS=$(POWER_DUMPS) \
 	  $(OPENROAD) -exit -no_init -threads $(POWER_THREADS) scripts/power/breakdown.tcl > $(POWER_OUT)/breakdown.log 2>&1; \
-	  status=$$?; grep '^power:' $(POWER_OUT)/breakdown.log || tail -5 $(POWER_OUT)/breakdown.log; \
+	  status=$$?; grep '^power:\|^Error' $(POWER_OUT)/breakdown.log || tail -5 $(POWER_OUT)/breakdown.log; \
 	  [ $$status -eq 0 ] && grep -q '^power: PASS' $(POWER_OUT)/breakdown.log && cat $(POWER_OUT)/breakdown.txt
 
 # the RTL's registers with their clocks, gates and visible enables, and a monitor that counts them

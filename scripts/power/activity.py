@@ -103,6 +103,18 @@ def extract(netlist_path, top_name):
                 return wire, index
         return None
 
+    # a name that holds register bits alone, each once, is preferred to a port or a sign extension of it
+    register_bits = set()
+    for cell in top["cells"].values():
+        if re.fullmatch(r"\$a?l?s?dff[a-z]*", cell["type"]):
+            register_bits.update(bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int))
+    pure = set()
+    for name, net in top["netnames"].items():
+        bits = net["bits"]
+        if "hdlname" in net["attributes"] and len(set(map(str, bits))) == len(bits) \
+                and all(bit in register_bits for bit in bits):
+            pure.add(".".join(net["attributes"]["hdlname"].split(" ")))
+
     slices = []
     for cell_name, cell in top["cells"].items():
         kind = cell["type"]
@@ -138,7 +150,7 @@ def extract(netlist_path, top_name):
             for scope, wire, index in candidates:
                 owners.setdefault(wire, {})[bit] = index
         unnamed = set(bits)
-        for wire in sorted(owners, key=lambda wire: (-len(owners[wire]), -widths[wire], wire)):
+        for wire in sorted(owners, key=lambda wire: (-len(owners[wire]), wire not in pure, -widths[wire], wire)):
             mine = [owners[wire][bit] for bit in bits if bit in unnamed and bit in owners[wire]]
             unnamed -= set(owners[wire])
             for low, high in runs(mine) if mine else []:
