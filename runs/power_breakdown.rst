@@ -4,9 +4,9 @@ Power breakdown of release 2.1
 Release 2.1 burns 45.365 mW in its standard cells while it processes
 frames and 4.144 mW while it waits, at the typical corner. The clock
 network takes 35.4 mW of the busy figure: 20.9 mW in the clock buffers
-and gates and 14.6 mW in the register clock pins. The search unit alone
-holds 4,248 of the 8,883 functional flops, and its branch of the clock network takes
-25.8 mW. Half of the register clock-pin cycles of the busy window clock a
+and gates and 14.6 mW in the register clock pins. The search unit holds
+4,248 of the 8,883 functional flops, and its branch of the clock network
+takes 25.8 mW. Half of the register clock-pin cycles of the busy window clock a
 register that does not change, and two thirds of those are in
 ``u_search``. This record gives the figures that decide which register
 groups release 3.0 gates.
@@ -82,9 +82,9 @@ Power by unit and by group
    =======================  ======  ======
 
 The stores include their macros (2.808, 0.236 and 0.139 mW busy). The
-unit rows hold their registers' clock pins, the clock-tree row the
-buffers and gates that the tree builder placed at the top, the unit gates
-among them.
+unit rows hold their registers' clock pins and their leaf gates. The
+clock-tree row holds the unit gates and every buffer that the tree
+builder added.
 
 .. table:: Power by group, mW
 
@@ -101,13 +101,14 @@ among them.
 The leaf group is 13.052 mW of leaf buffers and their nets and 14.551 mW
 of register clock pins when busy, 1.467 and 1.526 mW when idle.
 
-.. table:: Busy power by unit and group, mW (units with less than 0.1 mW in every group left out)
+.. table:: Busy power by unit and group, mW (blank below 0.001 mW)
 
    ====================  =========  ===========  =========  =====  ======
    unit                  above      leaves and   register   logic  macros
                          leaves     clock pins   data
    ====================  =========  ===========  =========  =====  ======
    ``u_ctrl``            0.005      0.458        0.016      0.006
+   ``u_input``                      0.104        0.055      0.075
    ``u_search``                     11.020       4.502      3.252
    ``u_fit``                        0.115        0.027      0.406
    ``u_warp``                       1.181        0.441      0.808
@@ -149,7 +150,8 @@ Release 2.0's clock figures are the timer's clock group in the idle-power
 check of release 2.0's database, as the release 2.1 run rebuilt it
 (20.8501 and 2.5976 mW). Release 2.1's come from this run, which gives
 45.365 and 4.144 mW for the standard cells and 48.548 mW with macros,
-where the sign-off's own run gives 48.79 mW.
+where the sign-off's own run gives 48.785 mW (its registers 0.21 mW and
+its macros 0.03 mW higher).
 
 Average power at 250 frames a second
 ------------------------------------
@@ -255,8 +257,8 @@ cycle by design, but mostly zeros, so its low change share says that a
 gate on the cycles in which the chain carries sums would stop it, not that
 it loads rarely today. The row windows and kernel words change in about
 60% and 40% of the cycles. The 672-bit vector ring changes in 71.93% of
-the busy cycles, all of the search phase, and the 51 running sums in
-every search cycle, so neither appears above.
+the busy cycles and the 51 running sums in 70.9% to 71.6%, nearly every
+cycle of the search phase, so neither appears above.
 
 Run times
 ---------
@@ -265,8 +267,9 @@ Run times
 to build the gate-level simulator with two threads, 0.2 min to trace the
 clock network and write the netlist tables, and 11 min for the workload
 runs, the dumps and their pin renaming (3.9 GB for the busy window,
-deleted after use) and the two OpenROAD sessions of one thread each. ``make power-activity`` took 3 min, almost all of it the
-Verilator build with one thread, and 8 s for its two workload runs.
+deleted after use) and the two OpenROAD sessions of one thread each.
+``make power-activity`` took 3 min, almost all of it the Verilator build
+with one thread, and 8 s for its two workload runs.
 
 Failures seen on bad inputs
 ---------------------------
@@ -285,6 +288,13 @@ Each script was run once on a bad input and stopped:
 
      Error: breakdown.tcl, 269 power: the workload run prints no FIGURE busy_from_ns
      activity: FAIL the workload run prints no busy window
+
+- ``make power-breakdown`` on release 2.0's database, whose netlist the
+  present testbench (release 2.1's) rejects, since ``IRQ_ENABLE`` bit 3 is
+  not there::
+
+     FAIL at 25503.3 ns: after 0 frames: register 4c reads 0x00000004, model 0x0000000c (mask 0xffffffff)
+     Error: breakdown.tcl, 262 power: the workload run on the routed netlist does not pass
 
 - ``scripts/power/breakdown.py`` on the run's own tables with the
   ``u_search`` instances cut from the busy window's power::
@@ -308,9 +318,11 @@ Not measured
   state-dependent ones, which Liberty applies only where no condition
   holds. A third pass with every condition false gives the unconditional
   table alone: 9.334 mW busy and 0.767 mW idle for the register clock pins,
-  against the timer's 14.551 and 1.526 mW. Every figure above, and the
-  sign-off's ``power_mw``, carries the timer's larger value, so release
-  3.0 must be compared on the same basis.
+  against the timer's 14.551 and 1.526 mW. Every figure above carries the
+  timer's larger value, and so does the sign-off's ``power_mw``, whose
+  power run uses the same timer (its clock and combinational groups of
+  release 2.1, 20.857 and 4.896 mW, equal this run's). Release 3.0 must be
+  compared on the same basis.
 - Loads behind a feedback multiplexer are seen only as value changes, a
   lower bound. Enables are counted only where Yosys finds them as a named
   signal (1,563 of the 8,975 RTL register bits). Registers on ``reg_clk``
@@ -325,4 +337,7 @@ Not measured
   kit's typical SRAM model (an estimate). The clock port's net has no
   driving cell and so no power, and 0.8% of the pins (1,862 in the busy
   window) have no activity from the dump.
+- Release 2.0's database was not broken down: that needs release 2.0's
+  testbench and cases, and the clock figures for it above are the timer's
+  clock group alone.
 - No figure of this record was taken from release 3.0's RTL or database.

@@ -367,6 +367,8 @@ Python 3 with NumPy, GNU make and git, and the IHP SG13G2 kit in
 | `make place` | synthesis through detailed placement |
 | `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction and the base digest check (release 2.0), the sign-off of level `efov` on `build/eco` beside the project's own checks and its views in `build/views-2.0`; then ECO 2 on that database (release 2.1), the sign-off of level `efov_eco2` on `build/eco2` beside the own checks and the mask comparison, its picture and the hand-off views in `build/views` (`SIGNOFF_ARGS=--record` also writes the figures of both levels into `runs/signoff.csv`) |
 | `make checks CHECK_RUN=DIR` | the project's own checks on a finished run |
+| `make power-breakdown POWER_RUN=DIR POWER_OUT=DIR` | busy and idle power of a finished run by unit and by group at the typical corner, in the own idle-power check's windows ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
+| `make power-activity ACTIVITY_RTL="FILES"` | the load share of every register group of 8 bits or more, the opening of every clock gate and the register clock-pin cycles of the workload's busy window, from an RTL run (default the files of `design.json`) |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
 | `make eco` | the ECO round on the flow's finished database, into `build/eco` |
 | `make pictures`, `make channel-picture` | the layout and routing density pictures of a finished run, and the upper frame channel at placement |
