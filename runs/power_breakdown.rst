@@ -99,7 +99,10 @@ builder added.
    ===================================  ======  ======
 
 The leaf group is 13.052 mW of leaf buffers and their nets and 14.551 mW
-of register clock pins when busy, 1.467 and 1.526 mW when idle.
+of register clock pins when busy, 1.467 and 1.526 mW when idle. The 939
+dummy loads that the tree builder hangs on the tree for balance
+(``clkload*``) drive nothing, so they count above the leaves: 1.084 mW
+busy and 0.169 mW idle.
 
 .. table:: Busy power by unit and group, mW (blank below 0.001 mW)
 
