@@ -340,6 +340,9 @@ Not measured
   kit's typical SRAM model (an estimate). The clock port's net has no
   driving cell and so no power, and 0.8% of the pins (1,862 in the busy
   window) have no activity from the dump.
+- The average at 250 frames a second applies the busy window's mean
+  power, which also covers the input of the later frames, to
+  ``frame_cycles`` of each frame, and the idle window's to the rest.
 - Release 2.0's database was not broken down: that needs release 2.0's
   testbench and cases, and the clock figures for it above are the timer's
   clock group alone.
