@@ -166,6 +166,8 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make base-digest` | release 3.0's base digest, `signoff/efov_release30.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
+| `make power-breakdown POWER_RUN=DIR POWER_OUT=DIR` | busy and idle power of a finished run by unit and by group at the typical corner, in the own idle-power check's windows ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
+| `make power-activity ACTIVITY_RTL="FILES"` | the load share of every register group of 8 bits or more, the opening of every clock gate and the register clock-pin cycles of the workload's busy window, from an RTL run (default the files of `design.json`) |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
 | `make eco` | the ECO round on the flow's finished database, into `build/eco` |
 | `make pictures`, `make channel-picture` | the layout and routing density pictures of a finished run, and the upper frame channel at placement |
