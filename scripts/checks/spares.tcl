@@ -18,6 +18,7 @@ file mkdir $check_out
 # Used spares, from the list that the spare mapping writes (name,cell,role,pins). A listed spare must be
 # wired exactly as the list gives it, and every other spare is held to the rules of an unused one.
 source [file join [file dirname [info script]] used_spares.tcl]
+source [file join [file dirname [info script]] .. .. flow held_nets.tcl]
 set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 set used [read_used_spares $used_path spares]
 
@@ -673,6 +674,284 @@ if {[dict size $worst_tap]} {
 puts "spares: $flop_count spare flops, map in $map_path and $islands_path"
 if {$used_path ne ""} {
   puts "spares: [dict size $used] used spares ([llength $used_flops] flops) checked against $used_path"
+}
+
+# Access points. Every signal pin of a spare keeps a spot over its Metal1 where a Via1 with its Metal1 and
+# Metal2 enclosures keeps spacing to every shape of another net: wires, special wires, other pins, cell
+# obstructions and routing obstructions. Shapes of the pin's own net count as free, because a metal-only
+# change rips a tie wire before it uses the pin.
+set tech [ord::get_db_tech]
+set metal1 [$tech findRoutingLayer 1]
+set cut_layer [$metal1 getUpperLayer]
+set metal2 [$cut_layer getUpperLayer]
+set cut_half 0
+foreach via [$tech getVias] {
+  set cuts [lsearch -all -exact [lmap box [$via getBoxes] { $box getTechLayer }] $cut_layer]
+  if {![$via isDefault] || [llength $cuts] != 1} continue
+  set box [lindex [$via getBoxes] [lindex $cuts 0]]
+  set cut_half [expr {([$box xMax] - [$box xMin]) / 2}]
+  break
+}
+set enclosures [dict create $metal1 {} $metal2 {}]
+foreach rule [$cut_layer getTechLayerCutEnclosureRules] {
+  set layer [expr {[$rule isAbove] ? $metal2 : $metal1}]
+  set first [expr {$cut_half + [$rule getFirstOverhang]}]
+  set second [expr {$cut_half + [$rule getSecondOverhang]}]
+  dict lappend enclosures $layer [list $first $second] [list $second $first]
+}
+set cut_spacing [$cut_layer getSpacing]
+set reach [expr {$cut_half + $cut_spacing}]
+dict for {layer halves} $enclosures {
+  if {![llength $halves]} continue
+  set widest [tcl::mathfunc::max {*}[concat {*}$halves]]
+  set reach [expr {max($reach, $widest + [$layer getSpacing 100000000 100000000])}]
+}
+if {!$cut_half || ![llength [dict get $enclosures $metal1]] || ![llength [dict get $enclosures $metal2]]} {
+  puts "spares: FAIL the technology gives no [$cut_layer getName] cut or enclosure"
+  exit 1
+}
+proc sizes {layer} {
+  set boxes [lmap halves [dict get $::enclosures $layer] {
+    format %.3fx%.3f [microns [expr {2 * [lindex $halves 0]}]] [microns [expr {2 * [lindex $halves 1]}]] }]
+  return "[$layer getName] enclosures [join $boxes {, }] um, spacing [format %.3f [microns [$layer getSpacing]]] um"
+}
+puts [format "spares: access rules: %s cut %.3f um, spacing %.3f um; %s; %s" [$cut_layer getName] \
+  [microns [expr {2 * $cut_half}]] [microns $cut_spacing] [sizes $metal1] [sizes $metal2]]
+
+# spare pins and the 20 um bins around them
+set bin_size 20000
+set access_pins {}
+set wanted {}
+foreach name [lsort [dict keys $spare_names]] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lappend access_pins $iterm
+    set box [$iterm getBBox]
+    for {set x [expr {([$box xMin] - $reach) / $bin_size}]} {$x <= ([$box xMax] + $reach) / $bin_size} {incr x} {
+      for {set y [expr {([$box yMin] - $reach) / $bin_size}]} {$y <= ([$box yMax] + $reach) / $bin_size} {incr y} {
+        dict set wanted $x,$y {}
+      }
+    }
+  }
+}
+
+# Metal1, cut and Metal2 shapes near spare pins, each {layer owner net x1 y1 x2 y2}: owner names a pin
+# for pin shapes, net is empty for shapes of no net
+set near_shapes $wanted
+proc add_shape {layer owner net x1 y1 x2 y2} {
+  if {$layer ni [list $::metal1 $::cut_layer $::metal2]} return
+  for {set x [expr {$x1 / $::bin_size}]} {$x <= $x2 / $::bin_size} {incr x} {
+    for {set y [expr {$y1 / $::bin_size}]} {$y <= $y2 / $::bin_size} {incr y} {
+      if {[dict exists $::near_shapes $x,$y]} { dict lappend ::near_shapes $x,$y [list $layer $owner $net $x1 $y1 $x2 $y2] }
+    }
+  }
+}
+proc add_via {via x y owner net} {
+  foreach box [$via getBoxes] {
+    add_shape [$box getTechLayer] $owner $net [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
+      if {[llength $shape] == 5} {
+        lassign $shape layer x1 y1 x2 y2
+        add_shape $layer "" $name $x1 $y1 $x2 $y2
+        continue
+      }
+      lassign $shape via x y
+      set outline [$via getBBox]
+      add_via $via [expr {$x - [$outline xMin]}] [expr {$y - [$outline yMin]}] "" $name
+    }
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {![$box isVia]} {
+        add_shape [$box getTechLayer] "" $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      add_via $via {*}[$box getViaXY] "" $name
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        add_shape [$box getTechLayer] "" $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+# a master's box where the instance places it (dbTransform's apply takes no box from Tcl)
+proc placed_box {transform x1 y1 x2 y2} {
+  lassign [$transform getOffset] dx dy
+  switch [$transform getOrient] {
+    R0 { set corners [list $x1 $y1 $x2 $y2] }
+    R90 { set corners [list [expr {-$y2}] $x1 [expr {-$y1}] $x2] }
+    R180 { set corners [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] }
+    R270 { set corners [list $y1 [expr {-$x2}] $y2 [expr {-$x1}]] }
+    MY { set corners [list [expr {-$x2}] $y1 [expr {-$x1}] $y2] }
+    MX { set corners [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] }
+    MYR90 { set corners [list [expr {-$y2}] [expr {-$x2}] [expr {-$y1}] [expr {-$x1}]] }
+    MXR90 { set corners [list $y1 $x1 $y2 $x2] }
+  }
+  lassign $corners x1 y1 x2 y2
+  return [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  for {set x [expr {[$box xMin] / $bin_size}]} {!$near && $x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {!$near && $y <= [$box yMax] / $bin_size} {incr y} {
+      set near [dict exists $wanted $x,$y]
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set owner [$inst getName]/[[$iterm getMTerm] getName]
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      add_shape $layer $owner $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+  }
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction isVia]} continue
+    add_shape [$obstruction getTechLayer] [$inst getName]/OBS "" \
+      {*}[placed_box [$inst getTransform] [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  add_shape [$box getTechLayer] "" "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# the shapes that a Via1 on this pin must keep its spacing to
+proc blocking_shapes {iterm} {
+  set owner [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  set box [$iterm getBBox]
+  set found {}
+  for {set x [expr {([$box xMin] - $::reach) / $::bin_size}]} {$x <= ([$box xMax] + $::reach) / $::bin_size} {incr x} {
+    for {set y [expr {([$box yMin] - $::reach) / $::bin_size}]} {$y <= ([$box yMax] + $::reach) / $::bin_size} {incr y} {
+      foreach shape [dict get $::near_shapes $x,$y] {
+        lassign $shape layer shape_owner net x1 y1 x2 y2
+        if {$shape_owner eq $owner || ($own ne "" && $net eq $own)} continue
+        if {$x2 < [$box xMin] - $::reach || $x1 > [$box xMax] + $::reach ||
+            $y2 < [$box yMin] - $::reach || $y1 > [$box yMax] + $::reach} continue
+        lappend found [list $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# whether a box of the given halves at (x, y) keeps the layer's spacing to every shape of that layer
+proc keeps_spacing {layer halves x y shapes} {
+  lassign $halves half_x half_y
+  set x1 [expr {$x - $half_x}]
+  set y1 [expr {$y - $half_y}]
+  set x2 [expr {$x + $half_x}]
+  set y2 [expr {$y + $half_y}]
+  set own_width [expr {2 * min($half_x, $half_y)}]
+  foreach shape $shapes {
+    lassign $shape shape_layer other_x1 other_y1 other_x2 other_y2
+    if {$shape_layer ne $layer} continue
+    set dx [expr {max(0, $other_x1 - $x2, $x1 - $other_x2)}]
+    set dy [expr {max(0, $other_y1 - $y2, $y1 - $other_y2)}]
+    if {$layer eq $::cut_layer} {
+      set spacing $::cut_spacing
+    } else {
+      set width [expr {max($own_width, min($other_x2 - $other_x1, $other_y2 - $other_y1))}]
+      set run [expr {max(min($x2, $other_x2) - max($x1, $other_x1), min($y2, $other_y2) - max($y1, $other_y1), 0)}]
+      set spacing [$layer getSpacing $width $run]
+    }
+    if {$dx * $dx + $dy * $dy < $spacing * $spacing} { return 0 }
+  }
+  return 1
+}
+
+proc fits {x y shapes} {
+  if {![keeps_spacing $::cut_layer [list $::cut_half $::cut_half] $x $y $shapes]} { return 0 }
+  foreach layer [list $::metal1 $::metal2] {
+    set fitted 0
+    foreach halves [dict get $::enclosures $layer] {
+      if {[keeps_spacing $layer $halves $x $y $shapes]} {
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} { return 0 }
+  }
+  return 1
+}
+
+# Cut positions tried on each Metal1 shape of the pin: its middle, its ends, and every position at which
+# an enclosure or the cut just keeps its spacing to a nearby shape; where none of these fits, no position
+# fits, diagonal spacing aside.
+proc has_access_point {iterm} {
+  set shapes [blocking_shapes $iterm]
+  set grid [$::tech getManufacturingGrid]
+  foreach pair [$iterm getGeometries] {
+    lassign $pair layer rect
+    if {$layer ne $::metal1} continue
+    set low_x [expr {[$rect xMin] + $::cut_half}]
+    set high_x [expr {[$rect xMax] - $::cut_half}]
+    set low_y [expr {[$rect yMin] + $::cut_half}]
+    set high_y [expr {[$rect yMax] - $::cut_half}]
+    if {$low_x > $high_x || $low_y > $high_y} continue
+    set xs [list [expr {($low_x + $high_x) / 2 / $grid * $grid}] $low_x $high_x]
+    set ys [list [expr {($low_y + $high_y) / 2 / $grid * $grid}] $low_y $high_y]
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq $::cut_layer} {
+        set offsets [list [expr {$::cut_half + $::cut_spacing}]]
+      } else {
+        set offsets {}
+        foreach halves [dict get $::enclosures $layer] {
+          foreach spacing [list [$layer getSpacing] [$layer getSpacing 100000000 100000000]] {
+            lappend offsets [expr {[lindex $halves 0] + $spacing}] [expr {[lindex $halves 1] + $spacing}]
+          }
+        }
+      }
+      foreach offset [lsort -unique $offsets] {
+        foreach x [list [expr {$x1 - $offset}] [expr {$x2 + $offset}]] {
+          if {$x >= $low_x && $x <= $high_x} { lappend xs $x }
+        }
+        foreach y [list [expr {$y1 - $offset}] [expr {$y2 + $offset}]] {
+          if {$y >= $low_y && $y <= $high_y} { lappend ys $y }
+        }
+      }
+    }
+    foreach x [lsort -unique -integer $xs] {
+      foreach y [lsort -unique -integer $ys] {
+        if {[fits $x $y $shapes]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+set access_misses {}
+foreach iterm $access_pins {
+  if {[has_access_point $iterm]} continue
+  set net [$iterm getNet]
+  set kind [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? "open" : "on [$net getName]"}]
+  lappend access_misses "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($kind)"
+}
+set open_misses [llength [lsearch -all $access_misses *(open)]]
+puts "spares: access points checked on [llength $access_pins] spare pins, [llength $access_misses] without one\
+($open_misses open, [expr {[llength $access_misses] - $open_misses}] on a net)"
+foreach entry $access_misses {
+  puts "spares: no access point at $entry"
+}
+if {[llength $access_misses]} {
+  incr misses [llength $access_misses]
+  dict incr shown access 0
 }
 
 dict for {topic count} $shown {
