@@ -546,6 +546,10 @@ dict for {name net} $clocks {
 set held [hold_nets $trunks]
 puts "eco: [dict size $held] trunk nets held"
 
+# the landings at open spare pins, kept as in the route stage
+set access_stage eco
+source [file join $flow_dir spare_access.tcl]
+
 # every detailed route computes pin access afresh (clear_pin_access)
 set antenna_diode sg13g2_antennanp
 set route_args [list -output_drc $out/route_drc.rpt -verbose 1]
@@ -578,6 +582,9 @@ foreach inst $locked {
 }
 
 release_nets $held
+foreach obstruction $access_points {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # the stage fails on any router marker, an unrouted net, a trunk whose wiring changed, or a leaf net
 # that leaves Metal1 to Metal5 or misses one of its pins
