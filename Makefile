@@ -124,6 +124,7 @@ model:
 	$(PYTHON) model/gen_cases.py --check
 
 include flow/back.mk
+include flow/trial_tree.mk
 
 # Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
 # sign-off of level efov on the ECO's database beside the project's own checks, the comparison with the

@@ -86,6 +86,7 @@ proc add_buffer {name master input_net location} {
 
 proc move_loads {iterms net} {
   foreach iterm $iterms {
+    if {[$iterm getNet] eq $net} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -117,12 +118,223 @@ proc centroid {members} {
   return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 
-# taps of at most tap_sinks sinks each, a region at a time, every tap at the centroid of its sinks
+proc clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+# Unit gates are instances of the gate wrapper at the top; a gate wrapper inside a unit is a leaf gate.
+proc leaf_gate {inst} {
+  return [expr {[clock_gate $inst] && [string first . [regsub {\.[^.]*$} [$inst getName] {}]] >= 0}]
+}
+
+# instance and net names from a gate's name
+proc label {name} {
+  return [regsub -all {[^A-Za-z0-9_]} [regsub {\.u_cell$} $name {}] _]
+}
+
+# sinks below a gate, through the leaf gates nested under it
+proc gated_sinks {gate} {
+  set found {}
+  foreach iterm [loads [[$gate findITerm GCLK] getNet]] {
+    if {[clock_gate [$iterm getInst]]} {
+      lappend found {*}[gated_sinks [$iterm getInst]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# A centroid on a macro or its halo moves to the member nearest to it, since legalization would push a
+# cell there out of the macro column by hundreds of um.
+proc free_spot {members} {
+  lassign [centroid $members] x y
+  set halo [dbu 20]
+  foreach macro $::macros {
+    lassign $macro x1 y1 x2 y2
+    if {$x < $x1 - $halo || $x > $x2 + $halo || $y < $y1 - $halo || $y > $y2 + $halo} continue
+    set distances [lmap member $members {
+      list [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}] [lindex $member 1] [lindex $member 2]
+    }]
+    return [lrange [lindex [lsort -integer -index 0 $distances] 0] 1 2]
+  }
+  return [list $x $y]
+}
+
+# a leaf gate and its buffer stand among its sinks
+set homes {}
+proc gate_home {gate} {
+  if {![dict exists $::homes $gate]} {
+    set members [lmap iterm [gated_sinks $gate] {concat [list $iterm] [pin_location $iterm]}]
+    dict set ::homes $gate [expr {[llength $members] ? [free_spot $members] : [$gate getLocation]}]
+  }
+  return [dict get $::homes $gate]
+}
+
+# A register group can spread over hundreds of um, and eight sinks that far apart put the slew at
+# their clock pins over the sign-off's 150 ps at the typical corner, so a leaf cluster wider than
+# leaf_span (half perimeter) is cut in two until none is.
+set leaf_span [dbu 120]
+proc compact {groups} {
+  set found {}
+  foreach group $groups {
+    set xs [lmap member $group {lindex $member 1}]
+    set ys [lmap member $group {lindex $member 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $::leaf_span && [llength $group] > 1} {
+      lappend found {*}[compact [split_sinks $group 2]]
+    } else {
+      lappend found $group
+    }
+  }
+  return $found
+}
+
+# A leaf gate drives one buffer beside it, which drives the leaf buffers, at most eight sinks each by
+# place and region. Where a gate has more than 64 sinks, levels of strong buffers, a region at a time
+# where they can, go between its buffer and the leaf buffers. A leaf gate nested in it hangs on its buffer.
+set gate_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_8
+set gate_taps {}
+proc build_leaf_gate {gate feed_net tap} {
+  global row_height fanout_limit
+  move_loads [list [$gate findITerm CLK]] $feed_net
+  dict set ::gate_taps $gate $tap
+  lassign [gate_home $gate] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  lappend ::tree_cells $gate
+  set name [label [$gate getName]]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set regions {}
+  set nested {}
+  foreach iterm [loads $gated_net] {
+    if {[clock_gate [$iterm getInst]]} {
+      lappend nested [$iterm getInst]
+    } else {
+      lassign [pin_location $iterm] sink_x sink_y
+      dict lappend regions [region $sink_x $sink_y] [list $iterm $sink_x $sink_y]
+    }
+  }
+  set driver [add_buffer ${name}_drive $::gate_buffer $gated_net [list $x [expr {$y + $row_height}]]]
+
+  set nodes {}
+  set index 0
+  dict for {where members} $regions {
+    foreach group [compact [split_sinks $members [expr {([llength $members] + $fanout_limit - 1) / $fanout_limit}]]] {
+      set leaf [add_buffer ${name}_leaf_$index $::leaf_buffer $driver [centroid $group]]
+      move_loads [lmap member $group {lindex $member 0}] $leaf
+      set input [[lindex $::tree_cells end] findITerm A]
+      lappend nodes [concat [list $input] [pin_location $input] $where]
+      incr index
+    }
+  }
+  incr ::leaf_buffers $index
+
+  set level 1
+  while {[llength $nodes] + [llength $nested] > $fanout_limit} {
+    set room [expr {max(1, $fanout_limit - [llength $nested])}]
+    set regions {}
+    foreach node $nodes {
+      dict lappend regions [lindex $node 3] $node
+    }
+    set groups {}
+    dict for {where members} $regions {
+      foreach group [split_sinks $members [expr {([llength $members] + $fanout_limit - 1) / $fanout_limit}]] {
+        lappend groups $where $group
+      }
+    }
+    if {[llength $groups] / 2 == [llength $nodes]} {
+      set groups {}
+      foreach group [split_sinks $nodes [expr {min($room, ([llength $nodes] + $fanout_limit - 1) / $fanout_limit)}]] {
+        lappend groups mixed $group
+      }
+    }
+    set next {}
+    set index 0
+    foreach {where group} $groups {
+      set buffer [add_buffer ${name}_level${level}_$index $::trunk_buffer $driver [free_spot $group]]
+      move_loads [lmap member $group {lindex $member 0}] $buffer
+      set input [[lindex $::tree_cells end] findITerm A]
+      lappend next [concat [list $input] [pin_location $input] $where]
+      incr index
+    }
+    set nodes $next
+    incr level
+  }
+  incr ::leaf_gates
+
+  foreach inner $nested {
+    build_leaf_gate $inner $driver $tap
+  }
+}
+
+# A tap without leaf gates drives its sinks, and the tree builder makes the leaf levels below it. A tap
+# with leaf gates drives a stage that takes its ungated sinks, with the gates beside it, so that every
+# sub-branch starts one stage below the tap; gates past the fanout limit go under split buffers by place.
+# Each tap is kept with its head and sub-branches for balancing.
+proc hang {tap_net head sinks gates} {
+  global fanout_limit
+  set name [label [$tap_net getName]]
+  set macro [expr {[llength $sinks] && ![llength $gates]}]
+  foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set macro 0 }
+  }
+  set branches {}
+  if {![llength $gates]} {
+    move_loads $sinks $tap_net
+    lappend ::cts_nets [$tap_net getName]
+    lappend branches [list $head [$tap_net getName]]
+    dict set ::taps [$tap_net getName] [list $head $macro $branches]
+    return
+  }
+
+  set room $fanout_limit
+  if {[llength $sinks]} {
+    set members [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
+    set stage [add_buffer ${name}_ungated $::trunk_buffer $tap_net [free_spot $members]]
+    move_loads $sinks $stage
+    lappend ::cts_nets [$stage getName]
+    lappend branches [list [lindex $::tree_cells end] [$stage getName]]
+    incr room -1
+  }
+  set places [lmap gate $gates {concat [list $gate] [gate_home $gate]}]
+  set feeds {}
+  if {[llength $gates] > $room} {
+    set index 0
+    foreach group [split_sinks $places $room] {
+      set split [add_buffer ${name}_gates_$index sg13g2_buf_8 $tap_net [free_spot $group]]
+      foreach member $group { lappend feeds [lindex $member 0] $split }
+      incr index
+    }
+  } else {
+    foreach gate $gates { lappend feeds $gate $tap_net }
+  }
+  foreach {gate net} $feeds {
+    build_leaf_gate $gate $net [$tap_net getName]
+    lappend branches [list $gate [[[$gate findITerm GCLK] getNet] getName]]
+  }
+  dict set ::taps [$tap_net getName] [list $head $macro $branches]
+}
+
+# taps of at most tap_sinks sinks each, a region at a time, every tap at the centroid of its sinks. A
+# leaf gate's sinks count where they stand, and the gate hangs on the tap that holds most of them.
 proc branch {name driver_net sinks} {
   set regions {}
   foreach iterm $sinks {
-    lassign [pin_location $iterm] x y
-    dict lappend regions [region $x $y] [list $iterm $x $y]
+    set inst [$iterm getInst]
+    if {[clock_gate $inst]} {
+      set owner $inst
+      set owned [gated_sinks $inst]
+    } else {
+      set owner {}
+      set owned [list $iterm]
+    }
+    foreach sink $owned {
+      lassign [pin_location $sink] x y
+      dict lappend regions [region $x $y] [list $sink $x $y $owner]
+    }
   }
   set limit $::tap_sinks
   while 1 {
@@ -133,29 +345,56 @@ proc branch {name driver_net sinks} {
     if {$taps <= $::fanout_limit} break
     set limit [expr {$limit * 5 / 4}]
   }
+  set groups {}
+  set votes {}
   dict for {where members} $regions {
     set index 0
     foreach group [split_sinks $members [expr {([llength $members] + $limit - 1) / $limit}]] {
-      set center [centroid $group]
-      set count [llength $group]
-      set tap [add_buffer ${name}_${where}_$index $::trunk_buffer $driver_net $center]
-      set iterms [lmap member $group {lindex $member 0}]
-      move_loads $iterms $tap
-      lappend ::tap_nets [$tap getName]
-      set registers 0
-      foreach iterm $iterms {
-        if {![[[$iterm getInst] getMaster] isBlock]} { incr registers }
+      set tap ${name}_${where}_$index
+      lappend groups $tap $group
+      foreach member $group {
+        if {[lindex $member 3] ne ""} { dict incr votes [list [lindex $member 3] $tap] }
       }
-      if {!$registers} { lappend ::macro_taps [$tap getName] }
-      puts "cts: tap [$tap getName] with $count sinks at ([format %.0f [microns [lindex $center 0]]], [format %.0f [microns [lindex $center 1]]])"
       incr index
     }
+  }
+  set chosen {}
+  dict for {key count} $votes {
+    lassign $key gate tap
+    if {![dict exists $chosen $gate] || $count > [lindex [dict get $chosen $gate] 1]} {
+      dict set chosen $gate [list $tap $count]
+    }
+  }
+  foreach {tap group} $groups {
+    set ungated {}
+    set places {}
+    foreach member $group {
+      if {[lindex $member 3] eq ""} {
+        lappend ungated [lindex $member 0]
+        lappend places $member
+      }
+    }
+    set gates {}
+    dict for {gate choice} $chosen {
+      if {[lindex $choice 0] ne $tap} continue
+      lappend gates $gate
+      foreach sink [gated_sinks $gate] { lappend places [concat [list $sink] [pin_location $sink]] }
+    }
+    if {![llength $places]} continue
+    set center [free_spot $places]
+    set tap_net [add_buffer $tap $::trunk_buffer $driver_net $center]
+    set text ""
+    if {[llength $gates]} { set text ", [llength $gates] leaf gates" }
+    puts "cts: tap $tap with [llength $places] sinks$text at ([format %.0f [microns [lindex $center 0]]], [format %.0f [microns [lindex $center 1]]])"
+    hang $tap_net [lindex $::tree_cells end] $ungated $gates
   }
 }
 
 set tree_cells {}
-set tap_nets {}
-set macro_taps {}
+set cts_nets {}
+set taps {}
+set leaf_gates 0
+set leaf_buffers 0
 
 # trunk from the clock pin to the center of the logic region, one strong buffer every segment
 set clock_port [$block findBTerm clk]
@@ -175,13 +414,8 @@ for {set index 0} {$index < $segments} {incr index} {
 }
 puts "cts: trunk of [format %.0f [microns $trunk_length]] um in $segments segments"
 
-# clock gates at the center next to the root buffers, each driving a strong buffer because the gate cell
-# is weak. A gate nested in a gated unit hangs on its unit gate there, so that every register sees the
-# same number of stages above its tap.
-proc clock_gate {inst} {
-  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
-}
-
+# unit gates at the center next to the root buffers, each driving a strong buffer because the gate cell
+# is weak
 set row_height [[lindex [[lindex [$block getRows] 0] getSite] 0] getHeight]
 set slot 0
 proc next_slot {} {
@@ -198,20 +432,22 @@ proc build_gate {gate} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   lappend ::tree_cells $gate
-  set name [string map {. _} [regsub {\.u_cell$} [$gate getName] {}]]
+  set name [label [$gate getName]]
   set gated_net [[$gate findITerm GCLK] getNet]
-  set registers {}
+  set sinks {}
   set nested {}
   foreach iterm [loads $gated_net] {
-    if {[clock_gate [$iterm getInst]]} {
-      lappend nested [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[clock_gate $inst] && ![leaf_gate $inst]} {
+      lappend nested $inst
     } else {
-      lappend registers $iterm
+      lappend sinks $iterm
     }
   }
   set driver [add_buffer ${name}_drive $::trunk_buffer $gated_net [list $x [expr {$y + $side * $row_height}]]]
-  branch $name $driver $registers
+  branch $name $driver $sinks
   foreach inner $nested {
+    move_loads [list [$inner findITerm CLK]] $driver
     build_gate $inner
   }
 }
@@ -219,8 +455,9 @@ proc build_gate {gate} {
 set gates {}
 set free_sinks {}
 foreach iterm $root_loads {
-  if {[clock_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if {[clock_gate $inst] && ![leaf_gate $inst]} {
+    lappend gates $inst
   } else {
     lappend free_sinks $iterm
   }
@@ -244,7 +481,20 @@ if {[llength $free_sinks]} {
   set driver [add_buffer clk_free_drive $trunk_buffer $root_net [list $center_x [expr {$center_y - 4 * $row_height}]]]
   branch clk_free $driver $free_sinks
 }
-lappend tap_nets [[[$block findBTerm reg_clk] getNet] getName]
+
+# the register port's clock, whose own leaf gates hang on the port's net
+set register_net [[$block findBTerm reg_clk] getNet]
+set register_sinks {}
+set register_gates {}
+foreach iterm [loads $register_net] {
+  if {[clock_gate [$iterm getInst]]} {
+    lappend register_gates [$iterm getInst]
+  } else {
+    lappend register_sinks $iterm
+  }
+}
+hang $register_net "" $register_sinks $register_gates
+puts "cts: $leaf_gates leaf gates, each under a tap with its own buffer and $leaf_buffers leaf buffers in all"
 
 legalize_cells cts_trunk
 foreach inst $tree_cells {
@@ -252,7 +502,7 @@ foreach inst $tree_cells {
 }
 
 # leaf levels
-clock_tree_synthesis -clk_nets $tap_nets \
+clock_tree_synthesis -clk_nets $cts_nets \
   -root_buf $trunk_buffer -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $fanout_limit -distance_between_buffers 250 \
   -sink_clustering_levels 2 -apply_ndr none
@@ -389,64 +639,203 @@ proc tap_sinks {net} {
   return $found
 }
 
-proc mean_latency {net} {
-  set total 0.0
+# the mean arrival below a net and its latest sink
+proc arrivals {net} {
   set pins [tap_sinks $net]
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
+  if {![llength $pins]} { return "" }
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 
-# tap balancing: delay stages ahead of each tap bring its mean latency up to the latest register tap's.
-# The macro taps stay macro_lead ahead of it, which gives the SRAM inputs hold margin and the SRAM read
-# paths setup margin.
+# The delay of a stage depends on what it drives, so the mean delay seen so far for each kind of stage
+# ahead of each kind of cell is kept, starting from what a stage takes ahead of a strong buffer.
+set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.37 sg13g2_buf_2 0.18 sg13g2_buf_4 0.13}
+set stage_delays {}
+proc stage_delay {master head} {
+  set key [list $master [[$head getMaster] getName]]
+  if {![dict exists $::stage_delays $key]} { return [dict get $::delay_cells $master] }
+  set delays [dict get $::stage_delays $key]
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+proc delay_ahead {head deficit round} {
+  set cell ""
+  foreach master [dict keys $::delay_cells] {
+    if {[stage_delay $master $head] <= $deficit} { set cell $master; break }
+  }
+  if {$cell eq ""} return
+  set input [$head findITerm A]
+  if {$input eq "NULL"} { set input [$head findITerm CLK] }
+  set delayed [add_buffer [label [$head getName]]_delay_$round $cell [$input getNet] [pin_location $input]]
+  move_loads [list $input] $delayed
+  lappend ::inserted [lindex $::tree_cells end] $head $deficit
+}
+
+# A stage that overshoots its deficit by more than the tolerance takes the next shorter kind, or is
+# taken out where there is none, since an overshoot raises the target of the next round.
+proc fit_stage {inst head deficit} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  dict lappend ::stage_delays [list $master [[$head getMaster] getName]] $delay
+  if {$delay <= $deficit + $::tolerance} { return 0 }
+  set kinds [dict keys $::delay_cells]
+  set shorter [lindex $kinds [expr {[lsearch $kinds $master] + 1}]]
+  if {$shorter ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $shorter]
+    return 1
+  }
+  set output [[$inst findITerm X] getNet]
+  move_loads [loads $output] [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# The latest mean arrival below a sub-branch, {head net}, and its latest sink. Below a leaf gate it is
+# that of the gate's latest child (a leaf, level or repeater buffer, or a nested gate), and each child
+# that is early by more than the tolerance is listed in early with its deficit and latest sink.
+proc latest {branch} {
+  lassign $branch head net
+  set gated [expr {$head ne "" && [clock_gate $head]}]
+  if {$gated} {
+    set loads [loads [[$head findITerm GCLK] getNet]]
+    set gated [expr {[llength $loads] == 1}]
+  }
+  if {!$gated} { return [arrivals [$::block findNet $net]] }
+
+  set children {}
+  set buffer [[lindex $loads 0] getInst]
+  foreach iterm [loads [[$buffer findITerm X] getNet]] {
+    set child [$iterm getInst]
+    set output [expr {[clock_gate $child] ? [$child findITerm GCLK] : [$child findITerm X]}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set figures [latest [list $child [[$output getNet] getName]]]
+    if {[llength $figures]} { lappend children [concat [list $child] $figures] }
+  }
+  if {![llength $children]} { return "" }
+  set result [tcl::mathfunc::max {*}[lmap entry $children {lindex $entry 1}]]
+  foreach entry $children {
+    lassign $entry child mean last
+    if {$result - $mean >= $::tolerance} { lappend ::early $child [expr {$result - $mean}] $last }
+  }
+  return [list $result [tcl::mathfunc::max {*}[lmap entry $children {lindex $entry 2}]]]
+}
+
+# Balancing, three steps a round. Delay stages bring each early child of a leaf gate up to the gate's
+# latest child, each early sub-branch of a tap (a leaf gate, with its own delay, or the ungated stage) up
+# to the tap's latest, and each tap up to the latest register tap. The macro taps stay macro_lead ahead,
+# which gives the SRAM inputs hold margin and the SRAM read paths setup margin. The register port's
+# clock is balanced within itself alone.
+# No stage may push a sink past the round's latest register sink: the spare flops in the die's corners
+# end long leaf wires up to 0.3 ns after their tap's mean, and raising that tap would widen the skew.
 set macro_lead 0.25
 set tolerance 0.05
-set delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.3 sg13g2_buf_2 0.1}
 set register_clock {}
 set_propagated_clock [all_clocks]
-set balanced [lsearch -all -inline -not -exact $tap_nets [[[$block findBTerm reg_clk] getNet] getName]]
 set inserted {}
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-
-  # the delay of each kind of stage as placed, which keeps the next round from overshooting
-  foreach inst $inserted {
-    set name [$inst getName]
-    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set master [[$inst getMaster] getName]
-    dict set delay_cells $master [expr {max($delay, [dict get $delay_cells $master])}]
+  set fitted 0
+  foreach {inst head deficit} $inserted {
+    incr fitted [fit_stage $inst $head $deficit]
   }
+  if {$fitted} { estimate_parasitics -placement }
 
-  set latencies {}
-  foreach name $balanced {
-    dict set latencies $name [mean_latency [$block findNet $name]]
-  }
+  set early {}
+  set tap_latest {}
   set target 0.0
-  dict for {name latency} $latencies {
-    if {$name ni $macro_taps} { set target [expr {max($target, $latency)}] }
+  set ceiling 0.0
+  set latest_tap none
+  dict for {tap record} $taps {
+    lassign $record head macro branches
+    set latencies {}
+    foreach branch $branches {
+      set figures [latest $branch]
+      if {[llength $figures]} { lappend latencies [concat [list [lindex $branch 0]] $figures] }
+    }
+    if {![llength $latencies]} continue
+    set result [tcl::mathfunc::max {*}[lmap entry $latencies {lindex $entry 1}]]
+    set last [tcl::mathfunc::max {*}[lmap entry $latencies {lindex $entry 2}]]
+    if {[llength $latencies] > 1} {
+      foreach entry $latencies {
+        lassign $entry branch_head mean branch_last
+        if {$result - $mean >= $tolerance} { lappend early $branch_head [expr {$result - $mean}] $branch_last }
+      }
+    }
+    if {$head eq ""} continue
+    dict set tap_latest $tap [list $head $macro $result $last]
+    if {$macro} continue
+    set ceiling [expr {max($ceiling, $last)}]
+    if {$result > $target} {
+      set target $result
+      set latest_tap $tap
+    }
+  }
+  dict for {tap entry} $tap_latest {
+    lassign $entry head macro result last
+    lappend early $head [expr {$target - ($macro ? $macro_lead : 0.0) - $result}] $last
   }
   set inserted {}
-  dict for {name latency} $latencies {
-    set deficit [expr {$target - ($name in $macro_taps ? $macro_lead : 0.0) - $latency}]
-    if {$deficit < $tolerance} continue
-    set cell ""
-    foreach {master delay} $delay_cells {
-      if {$delay <= $deficit} { set cell $master; break }
-    }
-    if {$cell eq ""} continue
-    set head [[[$block findNet $name] getFirstOutput] getInst]
-    set input [$head findITerm A]
-    if {$input eq "NULL"} { set input [$head findITerm CLK] }
-    set delayed [add_buffer ${name}_delay_$round $cell [$input getNet] [pin_location $input]]
-    move_loads [list $input] $delayed
-    lappend inserted [lindex $::tree_cells end]
+  foreach {head deficit last} $early {
+    set deficit [expr {min($deficit, $ceiling - $last)}]
+    if {$deficit >= $tolerance} { delay_ahead $head $deficit $round }
   }
-  puts "cts: balancing round $round, target [format %.3f $target] ns, [llength $inserted] delay stages"
+  puts "cts: balancing round $round, target [format %.3f $target] ns ($latest_tap), latest sink [format %.3f $ceiling] ns,\
+    [expr {[llength $inserted] / 3}] delay stages, $fitted shortened"
   if {![llength $inserted]} break
 }
 legalize_cells cts_balance
+
+# arrivals at the slow corner under each tap, and under each leaf gate against its whole tap
+proc tree_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[register_clock $iterm]} {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc spread {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  if {![llength $times]} { return {} }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+estimate_parasitics -placement
+set tap_means {}
+set widest {0.0 none}
+dict for {tap record} $taps {
+  set pins [tree_sinks [$block findNet $tap]]
+  set figures [spread $pins]
+  if {![llength $figures]} continue
+  lassign $figures earliest latest mean
+  dict set tap_means $tap $mean
+  puts [format "cts: tap %s %d sinks, arrivals %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" \
+    $tap [llength $pins] $earliest $latest [expr {$latest - $earliest}] $mean]
+  if {$latest - $earliest > [lindex $widest 0]} { set widest [list [expr {$latest - $earliest}] $tap] }
+}
+set furthest {0.0 none}
+dict for {gate tap} $gate_taps {
+  set pins [tap_sinks [[$gate findITerm GCLK] getNet]]
+  set figures [spread $pins]
+  if {![llength $figures] || ![dict exists $tap_means $tap]} continue
+  lassign $figures earliest latest mean
+  set offset [expr {$mean - [dict get $tap_means $tap]}]
+  puts [format "cts: gate %s %d sinks, arrivals %.3f to %.3f ns, spread %.3f ns, mean %+.3f ns from its tap's" \
+    [$gate getName] [llength $pins] $earliest $latest [expr {$latest - $earliest}] $offset]
+  if {abs($offset) > abs([lindex $furthest 0])} { set furthest [list $offset [$gate getName]] }
+}
+puts [format "cts: widest tap spread %.3f ns (%s), leaf gate mean furthest from its tap's %+.3f ns (%s)" {*}$widest {*}$furthest]
 
 # trunk rule: every clock net that reaches no register or macro clock pin
 proc trunk_nets {} {
@@ -481,6 +870,18 @@ foreach net $trunks {
   $net setNonDefaultRule $trunk_rule
 }
 puts "cts: [llength $trunks] trunk nets on efov_trunk"
+
+# cells of the tree by kind, gates and registers aside
+set tree_masters {}
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [clock_gate [$driver getInst]]} continue
+  dict incr tree_masters [[[$driver getInst] getMaster] getName]
+}
+puts "cts: tree cells [join [lmap {master count} [lsort -stride 2 -index 0 $tree_masters] {format "%s %d" $master $count}] {, }]"
+
+# the tree before timing repair, for the trial tree's own timing
+save_stage cts_tree
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

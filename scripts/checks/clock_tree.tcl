@@ -2,14 +2,13 @@
 set insertion_limit 3.0
 set skew_limit 0.6
 set slew_limit 0.4
+set fanout_limit 8
 
 set out $::env(FLOW_OUT)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-source [file join [file dirname [info script]] .. .. flow load_corner.tcl]
-load_corner $out $corner
-set ::clock_tree_built 1
-read_sdc constraints/efov_$mode.sdc
+source [file join [file dirname [info script]] tree_corner.tcl]
+load_tree $out $corner $mode
 
 set label "clock_tree: $corner $mode"
 set misses {}
@@ -75,6 +74,83 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
 if {[llength $over]} {
   lappend misses "[llength $over] tree pins over $slew_limit ns"
 }
+
+# structure: a clock gate drives one buffer and nothing else, that buffer drives no register, and no
+# tree net has more than eight loads
+set block [ord::get_db_block]
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+set register_clock {}
+proc register_clock {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::register_clock $key]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    dict set ::register_clock $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+  }
+  return [dict get $::register_clock $key]
+}
+proc clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+set queue {}
+foreach port {clk reg_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+set seen {}
+set gates {}
+set crowded {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set sinks [loads $net]
+  if {[llength $sinks] > $fanout_limit} { lappend crowded "[$net getName] ([llength $sinks])" }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[register_clock $iterm]} continue
+    if {[clock_gate $inst]} { lappend gates $inst }
+    lappend queue {*}[output_nets $inst]
+  }
+}
+set misplaced {}
+foreach gate $gates {
+  set name [$gate getName]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [expr {$gated eq "NULL" ? {} : [loads $gated]}]
+  set buffer [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || [clock_gate $buffer] || [[$buffer getMaster] isSequential] || [llength [output_nets $buffer]] != 1} {
+    lappend misplaced "$name drives [llength $sinks] loads, not one buffer"
+    continue
+  }
+  set registers 0
+  foreach iterm [loads [lindex [output_nets $buffer] 0]] {
+    if {[register_clock $iterm]} { incr registers }
+  }
+  if {$registers} { lappend misplaced "$name drives $registers register clock pins through its buffer [$buffer getName]" }
+}
+puts [format "%s %d clock gates, %d clock nets, %d gates not one level above a leaf buffer, %d nets over %d loads" \
+  $label [llength $gates] [dict size $seen] [llength $misplaced] [llength $crowded] $fanout_limit]
+foreach entry [lrange $misplaced 0 9] {
+  puts "$label   $entry"
+}
+foreach entry [lrange $crowded 0 9] {
+  puts "$label   $entry"
+}
+if {[llength $misplaced]} { lappend misses "[llength $misplaced] clock gates misplaced" }
+if {[llength $crowded]} { lappend misses "[llength $crowded] clock nets over $fanout_limit loads" }
 
 if {[llength $misses]} {
   puts "$label FAIL [join $misses {, }]"
