@@ -762,9 +762,13 @@ this specification, and they are judged on its release run.
      - stated against release 2.0's (68,987 placed cells, 11 gates)
      - the release record
 
-The gates are listed below. The release adds a row for each leaf gate, and
-the count of registers and the share of busy cycles in which each gate is
-open come from the sign-off workload's activity in the release run.
+The gates are listed below. Bits count the registers on each gate's own
+clock. The share of busy cycles open is the share of the workload's busy
+window (248,453 core cycles) in which the gate passes clock edges, from
+``make power-activity`` on the RTL of commit ``24cc2e7``. The ``reg_clk``
+gates count against the core cycles too. Gates that the workload never
+opens in its busy window, such as the stream-out gates (no column leaves
+the window there), show 0%.
 
 .. list-table:: Clock gates of release 3.0
    :header-rows: 1
@@ -778,51 +782,465 @@ open come from the sign-off workload's activity in the release run.
    * - ``u_cg_input``
      - ``u_input``
      - the unit's registers outside its leaf gates
-     - from the release run
+     - 100
      - input next, or the kernel copy running
-     - from the release run
+     - 14.86%
    * - ``u_cg_search``
      - ``u_search``
-     - the unit's registers outside its leaf gates
-     - from the release run
-     - search next, or the fit running on a frame with a search, since the fit reads the vector ring
-     - from the release run
+     - the unit's registers outside its leaf gates (windows, kernel words, sums, fetch and compare pipeline)
+     - 1,881
+     - search next, or the fit running on a frame with a search
+     - 72.26%
    * - ``u_cg_fit``
      - ``u_fit``
      - the unit's registers outside its leaf gates
-     - from the release run
+     - 358
      - the fit running
-     - from the release run
+     - 2.84%
    * - ``u_cg_warp``
      - ``u_warp``
      - the unit's registers outside its leaf gates
-     - from the release run
+     - 1,677
      - warp next
-     - from the release run
+     - 14.32%
    * - ``u_cg_mosaic``
      - ``u_mosaic``
      - the unit's registers outside its leaf gates
-     - from the release run
+     - 85
      - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, or a write of ``WINDOW_ORIGIN``
-     - from the release run
+     - 14.34%
    * - ``u_cg_frame``
      - ``u_frame_store``
      - clock pins of the four 512x64 macros
      - none
      - input, search or warp next, or the kernel copy running
-     - from the release run
+     - 98.61%
    * - ``u_cg_kernel``
      - ``u_kernel_store``
      - clock pins of the two 512x64 macros
      - none
      - search next, or the kernel copy running
-     - from the release run
+     - 71.09%
    * - ``u_cg_mstore``
      - ``u_mosaic_store``
      - clock pins of the four 1024x64 macros
      - none
      - clear, flush, window move or warp next, or a pending column
-     - from the release run
+     - 14.33%
+   * - ``u_ctrl.u_cg_statistics``
+     - ``u_ctrl``
+     - ``FRAME_CYCLES`` counter
+     - 32
+     - counting, or the end of input
+     - 86.80%
+   * - ``u_ctrl.u_cg_frame_figures``
+     - ``u_ctrl``
+     - ``FRAME_COUNT`` and ``FRAME_CYCLES`` copies
+     - 64
+     - frame end
+     - 0%
+   * - ``u_input.u_cg_copy``
+     - ``u_input``
+     - kernel copy counter and word tags
+     - 64
+     - copy start, copy running, or a read or capture tag valid
+     - 1.66%
+   * - ``u_input.g_capture[0..3].u_cg_capture``
+     - ``u_input``
+     - frame bank read captures, one bank each
+     - 64 each
+     - the copy's read data valid in the bank pair
+     - 1.65%
+   * - ``u_search.u_cg_configuration``
+     - ``u_search``
+     - search range and sharpness copies
+     - 23
+     - ``start``
+     - 0%
+   * - ``u_search.g_frame_capture[0..3].u_cg_frame_capture``
+     - ``u_search``
+     - frame bank read captures, one bank each
+     - 64 each
+     - the frame request, registered into its data cycle
+     - 12.98%
+   * - ``u_search.g_kernel_capture[0..1].u_cg_kernel_capture``
+     - ``u_search``
+     - kernel bank read captures, one bank each
+     - 64 each
+     - the bank's kernel request, registered into its data cycle
+     - 12.98%
+   * - ``u_search.g_row[0..2].u_row.g_held[0..3].u_cg_held``
+     - ``u_search``
+     - dump chain, four sums each
+     - 64 each
+     - ``stream_start`` or streaming
+     - 14.06%
+   * - ``u_search.u_cg_tail``
+     - ``u_search``
+     - dump chain tail
+     - 16
+     - ``stream_start`` or streaming
+     - 14.06%
+   * - ``u_search.u_compare.g_previous[0..4].u_cg_previous``
+     - ``u_search``
+     - previous dump for the axial neighbour
+     - 272 in all
+     - streaming
+     - 13.79%
+   * - ``u_search.u_compare.g_best[0..1].u_cg_best``
+     - ``u_search``
+     - best and second-best sums, best position, neighbour sums and their valid bits
+     - 109 in all
+     - a sample considered
+     - 13.79%
+   * - ``u_search.u_compare.g_parabola[0..1].u_cg_parabola``
+     - ``u_search``
+     - vertex stage: kernel, positions, margin, slopes and curvatures
+     - 100 in all
+     - ``finish``
+     - 0.09%
+   * - ``u_search.g_vector[0..31].u_cg_vector``
+     - ``u_search``
+     - motion vector store, one entry each
+     - 21 each
+     - a vector written for the entry's kernel
+     - 0%
+   * - ``u_fit.u_cg_vector``
+     - ``u_fit``
+     - vector capture: weight and displacement
+     - 24
+     - capture
+     - 0.28%
+   * - ``u_fit.u_cg_keep``
+     - ``u_fit``
+     - outlier flags
+     - 32
+     - capture in the refit, or the end of a residual slot
+     - 0.18%
+   * - ``u_fit.u_cg_sum_w``
+     - ``u_fit``
+     - sum of weights
+     - 13
+     - fetch, or the first step of a pass
+     - 0.19%
+   * - ``u_fit.u_cg_sum_x``
+     - ``u_fit``
+     - weighted sum of x
+     - 22
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_y``
+     - ``u_fit``
+     - weighted sum of y
+     - 22
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_r``
+     - ``u_fit``
+     - weighted sum of squared radius
+     - 30
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_u``
+     - ``u_fit``
+     - weighted sum of dx
+     - 21
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_v``
+     - ``u_fit``
+     - weighted sum of dy
+     - 21
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_dy_px``
+     - ``u_fit``
+     - weighted cross sum dy x
+     - 29
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_sum_dx_py``
+     - ``u_fit``
+     - weighted cross sum dx y
+     - 29
+     - fetch, or its product tag
+     - 0.19%
+   * - ``u_fit.u_cg_accumulator_a``
+     - ``u_fit``
+     - solve accumulator A
+     - 44
+     - its product tag
+     - 0.01%
+   * - ``u_fit.u_cg_accumulator_b``
+     - ``u_fit``
+     - solve accumulator B
+     - 44
+     - its product tag
+     - 0.01%
+   * - ``u_fit.u_cg_error_x``
+     - ``u_fit``
+     - residual x
+     - 17
+     - its product tag
+     - 0.18%
+   * - ``u_fit.u_cg_error_y``
+     - ``u_fit``
+     - residual y
+     - 17
+     - its product tag
+     - 0.09%
+   * - ``u_fit.u_cg_theta``
+     - ``u_fit``
+     - fitted angle
+     - 16
+     - clear, or its division done
+     - 0.01%
+   * - ``u_fit.u_cg_tx``
+     - ``u_fit``
+     - fitted x translation
+     - 16
+     - clear, or its division done
+     - 0.01%
+   * - ``u_fit.u_cg_ty``
+     - ``u_fit``
+     - fitted y translation
+     - 16
+     - clear, or its division done
+     - 0.01%
+   * - ``u_fit.u_cg_angle``
+     - ``u_fit``
+     - accumulated angle
+     - 18
+     - start, or the compose step
+     - 0.01%
+   * - ``u_fit.u_cg_transform``
+     - ``u_fit``
+     - accumulated translations
+     - 64
+     - start, or the update step
+     - 0.01%
+   * - ``u_fit.u_cg_square``
+     - ``u_fit``
+     - angle squared
+     - 13
+     - its product tag
+     - 0.01%
+   * - ``u_fit.u_cg_sine``
+     - ``u_fit``
+     - sine coefficient
+     - 18
+     - its product tag
+     - 0.01%
+   * - ``u_fit.u_cg_cosine``
+     - ``u_fit``
+     - cosine coefficient
+     - 18
+     - its product tag
+     - 0.01%
+   * - ``u_fit.u_cg_footprint``
+     - ``u_fit``
+     - footprint bounds
+     - 50
+     - its product tag
+     - 0%
+   * - ``u_fit.u_divider.u_cg_step``
+     - ``u_fit``
+     - divider remainder and quotient
+     - 59
+     - start, or the second half of a step
+     - 0.29%
+   * - ``u_fit.u_divider.u_cg_difference``
+     - ``u_fit``
+     - divider low difference
+     - 23
+     - the first half of a step
+     - 0.27%
+   * - ``u_warp.u_cg_setup_cosine``
+     - ``u_warp``
+     - per-frame setup: c, 3c and the window
+     - 52
+     - a start while idle
+     - 0%
+   * - ``u_warp.u_cg_setup_sine``
+     - ``u_warp``
+     - per-frame setup: s, 3s and the feather
+     - 45
+     - a start while idle
+     - 0%
+   * - ``u_warp.u_blend.u_cg_saturation``
+     - ``u_warp``
+     - feather division
+     - 15
+     - frame start, or a division step
+     - 0.02%
+   * - ``u_warp.u_blend.g_capture[0..3].u_cg_capture``
+     - ``u_warp``
+     - mosaic bank read captures, one bank each
+     - 64 each
+     - read data landing from the bank
+     - 1.73% to 1.74%
+   * - ``u_warp.u_blend.u_cg_old_word``
+     - ``u_warp``
+     - stored mosaic word held for the blend
+     - 64
+     - ``landed``
+     - 6.93%
+   * - ``u_warp.u_blend.u_cg_first_half``
+     - ``u_warp``
+     - first half of a blended word
+     - 33
+     - running, outside the result's second half
+     - 7.07%
+   * - ``u_warp.u_blend.u_cg_write_data``
+     - ``u_warp``
+     - mosaic write data
+     - 64
+     - a write cycle
+     - 6.93%
+   * - ``u_mosaic.u_cg_wipe``
+     - ``u_mosaic``
+     - clear pointer of a wipe
+     - 10
+     - wipe, or a clear start while idle
+     - 0%
+   * - ``u_mosaic.u_cg_window``
+     - ``u_mosaic``
+     - window origin
+     - 14
+     - a write or a window move
+     - 0%
+   * - ``u_mosaic.u_cg_stream_column``
+     - ``u_mosaic``
+     - column being streamed
+     - 14
+     - stream start
+     - 0%
+   * - ``u_mosaic.u_cg_fetch_pointer``
+     - ``u_mosaic``
+     - stream fetch pointer
+     - 10
+     - stream start, or a fetch issued
+     - 0%
+   * - ``u_mosaic.u_cg_accept_count``
+     - ``u_mosaic``
+     - accepted beat count
+     - 10
+     - a beat accepted
+     - 0%
+   * - ``u_mosaic.u_cg_clear_pointer``
+     - ``u_mosaic``
+     - clear pointer of a streamed column
+     - 10
+     - a clear issued
+     - 0%
+   * - ``u_mosaic.u_cg_macro_pointer``
+     - ``u_mosaic``
+     - read pointer at the macros
+     - 9
+     - read data valid
+     - 0%
+   * - ``u_mosaic.u_cg_capture_pointer``
+     - ``u_mosaic``
+     - capture pointer
+     - 9
+     - a capture taken
+     - 0%
+   * - ``u_mosaic.u_cg_skid``
+     - ``u_mosaic``
+     - output skid word
+     - 64
+     - a word into the skid
+     - 0%
+   * - ``u_mosaic.u_cg_tile_data``
+     - ``u_mosaic``
+     - ``tile_data`` register
+     - 64
+     - a load of the output from the skid or a capture
+     - 0%
+   * - ``u_mosaic.u_cg_tile_address``
+     - ``u_mosaic``
+     - ``tile_addr`` and ``tile_last`` registers
+     - 17
+     - a load of the output from the skid or a capture
+     - 0%
+   * - ``u_mosaic.g_capture[0..3].u_cg_capture``
+     - ``u_mosaic``
+     - mosaic bank read captures, one bank each
+     - 64 each
+     - a capture taken
+     - 0%
+   * - ``u_regs.u_cg_range``
+     - ``u_regs``
+     - ``SEARCH_RANGE``, core-side copy
+     - 8
+     - a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_sharpness``
+     - ``u_regs``
+     - ``SHARPNESS``, core-side copy
+     - 16
+     - a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_outlier``
+     - ``u_regs``
+     - ``OUTLIER``, core-side copy
+     - 8
+     - a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_det_floor``
+     - ``u_regs``
+     - ``DET_FLOOR``, core-side copy
+     - 32
+     - a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_window``
+     - ``u_regs``
+     - ``WINDOW_ORIGIN``, core-side copy
+     - 14
+     - a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_angle``
+     - ``u_regs``
+     - ``TRANSFORM_ANGLE``
+     - 16
+     - a transform update, or a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_transform_x``
+     - ``u_regs``
+     - ``TRANSFORM_X``
+     - 32
+     - a transform update, or a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_transform_y``
+     - ``u_regs``
+     - ``TRANSFORM_Y``
+     - 32
+     - a transform update, or a register write to its address
+     - 0%
+   * - ``u_regs.u_cg_motion``
+     - ``u_regs``
+     - ``MOTION_*`` and ``FIT_STATUS``
+     - 64
+     - a motion update
+     - 0%
+   * - ``u_regs.u_bridge.u_cg_request``
+     - ``u_regs``
+     - held request: write flag, address and data (on ``reg_clk``)
+     - 41
+     - the start of a request
+     - 0.04%
+   * - ``u_regs.u_bridge.u_cg_read_data``
+     - ``u_regs``
+     - ``reg_rdata`` (on ``reg_clk``)
+     - 32
+     - the synchronized acknowledge rising
+     - 0.04%
+   * - ``u_regs.u_bridge.u_cg_core_read_data``
+     - ``u_regs``
+     - read data held in the core for the bridge
+     - 32
+     - an access
+     - 0.04%
 
 Search rows
 -----------

@@ -48,7 +48,7 @@ $(ACTIVITY_OUT)/monitor.sv: $(ACTIVITY_OUT)/registers.json scripts/power/activit
 	$(PYTHON_EXE) scripts/power/activity.py monitor $< $(DESIGN_TOP) $(ACTIVITY_OUT)/registers_map.json $@
 
 $(ACTIVITY_OUT)/sim/activity: $(ACTIVITY_OUT)/monitor.sv $(ACTIVITY_RTL) $(POWER_BENCH)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -fno-dfg -j $(POWER_THREADS) \
 	  --top-module efov_activity_top -Mdir $(ACTIVITY_OUT)/sim -o activity \
 	  scripts/checks/clock_gate_cell.v $(POWER_SRAM_MODELS) $(ACTIVITY_RTL) $(POWER_BENCH) $< \
 	  > $(ACTIVITY_OUT)/sim_build.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/sim_build.log; exit 1; }

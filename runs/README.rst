@@ -340,3 +340,21 @@ no longer has.
      - 0
      - 0
      - 1,224,161 (release 2.0's cells)
+   * - power breakdown of release 2.1 (:doc:`power_breakdown`)
+     - ``2e36b30`` (scripts), release 2.1's database
+     - power by unit and group on the routed netlist, register group load shares from the RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.1's
+   * - trial tree with 130 leaf gates (:doc:`trial_tree`)
+     - ``24cc2e7``
+     - placement (four threads) and the tree stage; every own clock-tree, clock-pin slew and port-window check passed with placement estimates
+     - +0.075 (placement estimates)
+     - 0.000
+     - +0.100
+     - not run
+     - not run
+     - placement of 60,584 cells

@@ -127,6 +127,7 @@ def extract(netlist_path, top_name):
             if declared is None:
                 fail(f"no memory {wire} in the netlist")
             slices.append({"wire": wire, "memory": True, "bits": declared["width"] * declared["size"],
+                           "width": declared["width"], "size": declared["size"],
                            "instance": path, "clock": clock_of(cell["connections"]["CLK"][0], wire),
                            "block": block_of(cell)})
             continue
@@ -207,10 +208,11 @@ def monitor(netlist_path, top_name, map_path, monitor_path):
         width = widths[wire]
         lines.append(f"  logic [{width - 1}:0] value_{number};")
         lines.append(f"  logic [{width - 1}:0] last_{number};")
-        lines.append(f"  assign value_{number} = {reference(wire)};")
+        # a stream reads an unpacked array as one vector, and a packed one as it is
+        lines.append(f"  assign value_{number} = {{>>{{{reference(wire)}}}}};")
     for number, entry in enumerate(slices):
         if entry["memory"]:
-            lines.append(f"  var type({reference(entry['wire'])}) memory_{number};")
+            lines.append(f"  logic [{entry['width'] - 1}:0] memory_{number} [{entry['size']}];")
     lines.append("")
 
     lines += ["  initial begin",
