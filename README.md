@@ -78,21 +78,34 @@ Closed:
 - the route stage antenna-clean by the router's check, and no path timed
   from `test_mode` in the flow.
 
-Open (release 3.0, in progress):
+Closed (release 3.0, before its release run):
 - the breakdown of release 2.1's busy and idle power by unit and group,
-  with the share of busy cycles in which each register group loads
-  (`runs/power_breakdown.rst`, not yet written);
-- the leaf gates in the RTL, the search unit's vector ring that holds and
-  loads on a write, and the gated dump chain and read captures;
-- the clock tree with the leaf gates counted as stages and its trial on
-  the placed database (`make trial-tree`, record `runs/trial_tree.rst`);
-- a Metal1 and a Metal2 access point kept free at every spare pin by the
-  route stage, and the own spare check of it;
+  with the load share of every register group of 8 bits or more
+  ([runs/power_breakdown.rst](runs/power_breakdown.rst)): the clock
+  network takes 35.4 of the 45.4 mW of the standard cells while busy;
+- 130 leaf gates in the RTL (61 in the search unit: the vector store that
+  holds and loads on a write, the dump chain, the read captures and the
+  compare's holding groups; 69 in the other units), listed in the
+  specification with their enables and open shares. On the workload they
+  cut the register clock-pin cycles of the busy window from 3,931 to
+  1,967 a cycle (RTL activity, `make power-activity`). The bench passes
+  all 12 runs with `frame_cycles` 30,229, mutants 27 of 30 and 18 of 20,
+  coverage 99.8% of lines and 99.5% of branches;
+- the tree stage with each leaf gate behind a buffer one level above its
+  leaf buffers, balanced with the gate counted as a stage (faults P1 and
+  P2), and its trial on the gated placement, which passed every own check
+  at every corner and mode with placement estimates
+  ([runs/trial_tree.rst](runs/trial_tree.rst));
+- a Via1 landing kept at every open spare pin by the route stage and the
+  ECO round, and the own spare check of it, which fails release 2.0's
+  database on 84 open outputs.
+
+Open (release 3.0):
 - the release run, its record and the base digest of release 3.0. The
   head's `make signoff` builds release 3.0 alone, as level `efov`, and
-  writes the digest where none is committed, but no run of it has been
-  made. The busy-power goal of 42.0 mW in `signoff/efov.toml` is not met
-  by release 2.0's layout (48.77 mW).
+  writes the digest where none is committed. The busy-power goal of 42.0
+  mW in `signoff/efov.toml`, the idle-power target of 3.5 mW and every
+  other target of release 3.0 are judged there.
 
 Open weaknesses that still apply:
 - The base digest holds bins of components, not each component, so a
@@ -119,10 +132,21 @@ Open weaknesses that still apply:
   flops through buffers and the bypass multiplexer only, so another
   netlist shape makes it fail rather than pass. It also repeats six lines
   of the flow's channel search.
-- The sign-off's mutant draw on release 2.0's RTL reported four survivors
-  that the block's ports do not show. Unit tests catch three (`make
-  unit-mutants`), and the fourth, a clamp in `efov_warp_rows`, is proved
-  equivalent by k-induction.
+- The sign-off's mutant draw on the gated RTL reports four survivors
+  that the block's ports do not show: the warp unit's start guard, a
+  zero-fraction flag in `efov_warp_rows`, and the search and mosaic unit
+  gates of `efov_ctrl` held open. Unit tests catch the start guard and
+  the two unit gates (`make unit-mutants`), and k-induction proves the
+  `efov_warp_rows` mutants equivalent where the warp unit reads its rows.
+- 130 leaf gates bring 130 gate cells, 130 buffers and short trunk nets
+  under the double-width rule; the search unit's 32 vector-store gates
+  alone add 32 gates, 32 buffers and 96 leaf buffers. The unit gate of
+  the search stays open during the fit, which reads the vector store,
+  though the store now holds without a clock.
+- A leaf gate whose registers span more than eight 120 um clusters
+  stands two levels above its leaf buffers (`u_mosaic.u_cg_tile_data`),
+  and the shortest delay stage leaves a gated group up to about 0.1 ns
+  early of its tap.
 - The ECO round can drop a new strong buffer when legalization finds no
   room within 20 um of its driver (one of 19 in release 2.0's run), and
   14 of release 2.0's 19 nets over 600 um keep their buffer beside the
