@@ -205,3 +205,26 @@ clock-tree reports ([doc/integration.rst](doc/integration.rst)). `build/`
 holds every result and can be deleted at any time. `make` redoes a stage
 when the content of one of its inputs changed, and runs with eight threads
 so that its results repeat.
+
+## Rebuilding releases 2.0 and 2.1
+
+Releases 2.0 and 2.1 are rebuilt from commit `bb08645`, whose `make
+signoff` builds release 2.0 and then ECO 2 on it, beside a lock written
+for that commit. `signoff lock` reads the lock from `shared/lock` beside
+the checkout, so the lock goes there:
+
+```
+release=/scratch/release-2.1
+git clone . $release/efov
+git -C $release/efov checkout bb08645
+scripts/build/release_lock.sh bb08645 $release/shared
+mkdir $release/build
+cd $release/efov
+ln -s $release/build build
+make signoff
+```
+
+At `bb08645`, `signoff run --only lock` passed beside such a lock for
+both levels and failed beside the present one, on the model, the case
+generator, the testbench and two case scripts. Every release and its
+commit are listed in [doc/releases.rst](doc/releases.rst).
