@@ -134,7 +134,7 @@ include flow/trial_tree.mk
 SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(SIGNOFF_RUN)/final.odb
+signoff: bench-cases $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
 	status=0; \
 	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \

@@ -196,6 +196,7 @@ proc compact {groups} {
 set gate_buffer sg13g2_buf_8
 set leaf_buffer sg13g2_buf_8
 set gate_taps {}
+set spread_gate_nets {}
 proc build_leaf_gate {gate feed_net tap} {
   global row_height fanout_limit
   move_loads [list [$gate findITerm CLK]] $feed_net
@@ -264,6 +265,14 @@ proc build_leaf_gate {gate feed_net tap} {
     incr level
   }
   incr ::leaf_gates
+
+  # A gate whose registers span regions drives its level buffers over a few hundred um. With the
+  # weaker drive such a net routed at 0.47 ns of slew, so that gate gets a strong buffer instead, and
+  # the net is repeated at the shorter spacing of gate_branch_limit below.
+  if {$level > 1} {
+    [[$driver getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $::trunk_buffer]
+    dict set ::spread_gate_nets [$driver getName] 1
+  }
 
   foreach inner $nested {
     build_leaf_gate $inner $driver $tap
@@ -592,6 +601,7 @@ repair_clock_nets
 # feeds taps in the pin channels over 1 to 1.5 mm, and the far taps saw up to 0.9 ns of slew, so
 # every trunk branch over 500 um gets strong repeaters at most 500 um apart along its way.
 set branch_limit [dbu 500]
+set gate_branch_limit [dbu 250]
 set repeaters 0
 foreach net [clock_nets] {
   set driver [$net getFirstOutput]
@@ -601,11 +611,12 @@ foreach net [clock_nets] {
     if {[register_clock $iterm]} { incr registers }
   }
   if {$registers} continue
+  set limit [expr {[dict exists $spread_gate_nets [$net getName]] ? $gate_branch_limit : $branch_limit}]
   lassign [pin_location $driver] driver_x driver_y
   foreach iterm [loads $net] {
     lassign [pin_location $iterm] x y
     set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    set segments [expr {int(ceil(double($length) / $branch_limit))}]
+    set segments [expr {int(ceil(double($length) / $limit))}]
     set feed $net
     for {set step 1} {$step < $segments} {incr step} {
       set fraction [expr {double($step) / $segments}]

@@ -234,6 +234,8 @@ proc insert_spares {{pitch 195.0}} {
     lappend registers [list $x $y [$clock getNet] [clock_source $clock]]
   }
 
+  set core_registers [lsearch -all -inline -index 3 -exact $registers clk]
+
   set island_content [spare_content $spare_island_cells]
   set island_rows [spare_rows $island_content]
   set island_width [lindex $island_rows 2]
@@ -262,21 +264,19 @@ proc insert_spares {{pitch 195.0}} {
       set center_x [expr {$left + $island_width / 2}]
       set center_y [[$upper getBBox] yMin]
 
-      # The flops join the clock net that most of the 16 nearest registers are on, so that the tree
-      # gives them a leaf. A reg_clk net is taken only with a majority, never as the largest minority.
-      set nearest [lsort -integer -index 0 [lmap register $registers {
+      # The flops join the clock net that most of the 16 nearest core registers are on, so that the
+      # tree gives them a leaf. Registers on reg_clk take no part: the bridge's gated reg_clk leaves
+      # won the vote at one island once, and a spare flop there cannot serve a change on clk.
+      set nearest [lsort -integer -index 0 [lmap register $core_registers {
         list [expr {abs([lindex $register 0] - $center_x) + abs([lindex $register 1] - $center_y)}] {*}[lrange $register 2 3]
       }]]
       set votes {}
-      set sources {}
       foreach register [lrange $nearest 0 15] {
         lassign $register distance net source
         dict incr votes $net
-        dict set sources $net $source
       }
       set chosen {}
       dict for {net count} $votes {
-        if {[dict get $sources $net] eq "reg_clk" && 2 * $count <= 16} continue
         if {$chosen eq "" || $count > [dict get $votes $chosen]} { set chosen $net }
       }
       if {$chosen eq ""} { error "spares: no clock net near island $group" }

@@ -117,7 +117,13 @@ while {[llength $queue]} {
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
   set sinks [loads $net]
-  if {[llength $sinks] > $fanout_limit} { lappend crowded "[$net getName] ([llength $sinks])" }
+
+  # antenna diodes are no fanout, as at the sign-off's electrical check
+  set driven 0
+  foreach iterm $sinks {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr driven }
+  }
+  if {$driven > $fanout_limit} { lappend crowded "[$net getName] ($driven)" }
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[register_clock $iterm]} continue
