@@ -31,8 +31,8 @@ and its views. Figures marked as release 2.1's come from the |record21|
 views). Each table says so in its caption. Release 2.1 changes only what
 the Release 2.1 section, the Interrupt section and the Test section give,
 and every other figure of release 2.0 holds for it, since its cells, their
-places and every other net's wiring are release 2.0's. No figure of
-release 3.0 exists yet.
+places and every other net's wiring are release 2.0's. Release 3.0 has no
+signed-off figure yet (see Release 3.0).
 
 Hand-off views
 --------------
@@ -617,8 +617,13 @@ release 3.0's clock insertion delay, power, timing views, parasitics and
 netlist in place of release 2.1's, and its tester program must be
 generated again from release 3.0's netlist.
 
-Release 3.0 is in progress and not signed off. Its release run has not
-been made, so no figure of it exists yet. The clock insertion and skew,
+Release 3.0 is in progress and not signed off. Its first release run,
+at ``24cc2e7``, is not a release (``runs/release-3.0-first-run.rst``), and
+its figures are for planning only: busy power (``power_mw``) 31.334 mW
+against release 2.0's 48.77 mW, idle standard-cell power 1.24 mW against
+4.13 mW, clock insertion 1.962 to 2.616 ns at the slow corner with one
+late gate, which ``4fc5113`` fixes, 63,934 cells and 138 clock gates. The
+clock insertion and skew,
 the power at busy, at idle and on average at 250 frames a second, the
 clock-gating share, the gate count, the scan chains and the views will
 come from that run and replace the release 2.0 figures in these notes.

@@ -26,38 +26,48 @@ it in the wiring of 50 nets. Release 3.0's layout will replace the picture.
 
 ## Targets
 
-| target | limit | release 3.0 | release 2.1 | from |
+| target | limit | release 3.0, first run (`24cc2e7`, not signed off) | release 2.1 | from |
 | --- | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000; 30,229 in release 3.0 | not yet measured | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | not yet measured | +0.261 ns | sign-off |
-| hold, slow and fast | slack >= 0 | not yet measured | +0.044 ns | sign-off |
-| transitions, data | 0.9 ns | not yet measured | none over (worst 0.840 ns) | sign-off |
-| transitions, clock | 0.4 ns | not yet measured | 0.183 ns | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | not yet measured | 0.525 ns, 2.463 ns | own clock-tree check |
-| trunk rule | 100% | not yet measured | 100.00% | own trunk check |
-| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW in release 3.0 | not yet measured | 48.79 mW | sign-off |
-| idle power, standard cells | at most 15% of busy; at most 3.5 mW in release 3.0 | not yet measured | 4.14 mW, 9.1% of 45.36 mW | own idle-power check |
-| average standard-cell power at 250 frames/s | stated in release 3.0 | not yet measured | not measured | release record |
-| clock-gating share of register clock-pin cycles | stated in release 3.0 | not yet measured | not measured | release record |
-| clock gates | stated in release 3.0 | not yet measured | 11 (8 unit, 3 leaf) | own scan-chain check |
-| static IR drop | <= 2% a rail | not yet measured | 0.10% (1.25 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | not yet measured | 52.5%, 57.0% routed | own utilization check |
-| cells, area | about 61,000 placed (planned); stated in release 3.0 | not yet measured | 68,987 placed, 107,713 synthesized, 1,224,160 um2 | own utilization check, sign-off size |
-| TopMetal2 | nothing drawn, TM2.bR | not yet measured | 0 shapes | own TopMetal2 check |
-| die area (goal) | 5,753,000 to 5,753,300 um2 | not yet measured | 5,753,136 um2 | sign-off goals |
-| pins and outline (plan) | release 1.3's | not yet measured | as release 2.0's, 219 pins | sign-off `[frozen]`, own interface check |
-| base digest (plan) | release 2.1: metal, via and fill layers alone change; release 3.0: its digest written by its release run | not yet written | 9 layers differ, all metal and via | own digest check, mask comparison |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | not yet measured | 19 used, 949 left (release 2.0: 1.31%, 212.1 um at worst) | own spare check |
-| antenna at the route stage (plan) | clean by the router's check | not yet measured | 0 nets | route stage |
+| frame time (`frame_cycles`) | under 36,000; 30,229 in release 3.0 | 30,229 | 30,229 | sign-off bench |
+| setup, slow corner, OCV and aging | slack >= 0 | SETUP | +0.261 ns | sign-off |
+| hold, slow and fast | slack >= 0 | HOLD | +0.044 ns | sign-off |
+| transitions, data | 0.9 ns | none over (sign-off `electrical` passed) | none over (worst 0.840 ns) | sign-off |
+| transitions, clock | 0.4 ns | **0.472 ns, over** (one net, fixed in `4fc5113`) | 0.183 ns | own clock-tree check |
+| skew, insertion | 0.6 ns, 3.0 ns | **0.654 ns, over**; 2.616 ns (fixed in `4fc5113`) | 0.525 ns, 2.463 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% (175,272 um) | 100.00% | own trunk check |
+| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW in release 3.0 | 31.334 mW | 48.79 mW | sign-off |
+| idle power, standard cells | at most 15% of busy; at most 3.5 mW in release 3.0 | 1.238 mW, 4.4% of 27.878 mW (breakdown; the own check did not run) | 4.14 mW, 9.1% of 45.36 mW | own idle-power check |
+| average standard-cell power at 250 frames/s | stated in release 3.0 | 3.25 mW (release 2.1: 7.26 mW) | not measured | release record |
+| clock-gating share of register clock-pin cycles | stated in release 3.0 | 77.9% of the free-running count removed (release 2.1: 56.0%) | not measured | release record |
+| clock gates | stated in release 3.0 | 138 (8 unit, 130 leaf) | 11 (8 unit, 3 leaf) | own scan-chain check |
+| static IR drop | <= 2% a rail | 0.08% (0.98 mV) | 0.10% (1.25 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 51.9%, 56.0% routed | 52.5%, 57.0% routed | own utilization check |
+| cells, area | about 61,000 placed (planned); stated in release 3.0 | 63,934 placed, 98,583 synthesized, 1,163,043 um2 | 68,987 placed, 107,713 synthesized, 1,224,160 um2 | own utilization check, sign-off size |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
+| die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
+| pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract (`[frozen]` passed) | as release 2.0's, 219 pins | sign-off `[frozen]`, own interface check |
+| base digest (plan) | release 2.1: metal, via and fill layers alone change; release 3.0: its digest written by its release run | written by the run, not committed | 9 layers differ, all metal and via | own digest check, mask comparison |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | 1.37%; **2 flops on a `reg_clk` leaf** (fixed in `4fc5113`); 2,540 pins with an access point | 19 used, 949 left (release 2.0: 1.31%, 212.1 um at worst) | own spare check |
+| antenna at the route stage (plan) | clean by the router's check | 0 nets | 0 nets | route stage |
+
+The release 3.0 column comes from the first release run of release 3.0,
+`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `24cc2e7`
+([runs/release-3.0-first-run.rst](runs/release-3.0-first-run.rst)). It is
+not a release: the bench found no cases in the clean checkout, and the own
+clock-tree and spare checks failed on the figures marked in bold, which
+`4fc5113` fixes. `power_mw` and the checks that need the bench come from
+the sign-off run again on the same database after its cases were copied.
+The idle power, the average and the gating share come from the power
+breakdown of that database and from the RTL activity of the workload.
 
 The release 2.1 column comes from release 2.1's release run at `bb08645`
 ([runs/release-2.1.rst](runs/release-2.1.rst)), which rebuilt release
 2.0's database and signed off both levels. Where release 2.1 keeps release
 2.0's layout (cells, utilization, spares), the figures are those of
 release 2.0's run at `c229d7e` ([runs/release-2.0.rst](runs/release-2.0.rst)),
-whose stage figures the rebuild repeated and whose digest it matched. Release 2.0 gave 48.77 mW busy
-and 4.13 mW idle. The runs behind these figures are in
-[runs/README.rst](runs/README.rst).
+whose stage figures the rebuild repeated and whose digest it matched.
+Release 2.0 gave 48.77 mW busy and 4.13 mW idle. The runs behind these
+figures are in [runs/README.rst](runs/README.rst).
 
 ## Status
 
@@ -101,11 +111,17 @@ Closed (release 3.0, before its release run):
   database on 84 open outputs.
 
 Open (release 3.0):
-- the release run, its record and the base digest of release 3.0. The
-  head's `make signoff` builds release 3.0 alone, as level `efov`, and
-  writes the digest where none is committed. The busy-power goal of 42.0
-  mW in `signoff/efov.toml`, the idle-power target of 3.5 mW and every
-  other target of release 3.0 are judged there.
+- the release run. The first one, at `24cc2e7`, built the gated layout
+  and passed every check of the sign-off but those that need the bench,
+  whose cases `make signoff` did not copy, and every own check but the
+  clock tree (one leaf gate's level net at 0.472 ns of slew, skew 0.654
+  ns) and the spares (two spare flops on a `reg_clk` leaf). The sign-off
+  run again on its database with the cases passed bench, coverage,
+  mutants, gatesim, power (31.334 mW against the goal of 42.0 mW) and IR
+  drop. `4fc5113` fixes all three causes; the tree fix passed the trial
+  tree with placement estimates, and no run of it has been routed and
+  signed off. Release 3.0 is therefore **not signed off**, its base digest
+  is not committed and `--release` has not been run.
 
 Open weaknesses that still apply:
 - The base digest holds bins of components, not each component, so a
