@@ -361,9 +361,9 @@ no longer has.
    * - release 3.0, first release run (:doc:`release-3.0-first-run`)
      - ``24cc2e7``
      - clean ``make signoff``: every sign-off check passed but those that need the bench (its cases were not copied); run again with the cases, bench, coverage, mutants, gatesim, power (31.334 mW) and IR passed; own clock-tree check failed (skew 0.654 ns, one net at 0.472 ns) and spare check failed (two flops on ``reg_clk``), fixed in ``4fc5113``
-     - SETUP
+     - +0.481
      - 0.000
-     - HOLD
+     - +0.040
      - 0
      - 0
      - 1,163,043

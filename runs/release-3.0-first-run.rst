@@ -82,7 +82,8 @@ What passed
 
 Every other check of the sign-off passed: ``lock``, ``design``, ``size``,
 ``structure``, ``placement``, ``antenna``, ``grid``, ``parasitics``,
-``electrical``, ``slack`` (39 of 39), ``corners``, ``crossings``,
+``electrical``, ``slack`` (39 of 39: setup +0.481 ns at the slow corner,
+hold +0.040 ns at the fast corner, both in ``func``), ``corners``, ``crossings``,
 ``equiv``, ``macros``, ``frozen``, ``clocks`` (16 of 16, the 150 ps
 clock-pin slew at the typical corner and the port windows), ``sdc``,
 ``constrained``, ``exceptions``, ``routing``, ``rtl`` and ``lvs``. Every

@@ -29,8 +29,8 @@ it in the wiring of 50 nets. Release 3.0's layout will replace the picture.
 | target | limit | release 3.0, first run (`24cc2e7`, not signed off) | release 2.1 | from |
 | --- | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000; 30,229 in release 3.0 | 30,229 | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | SETUP | +0.261 ns | sign-off |
-| hold, slow and fast | slack >= 0 | HOLD | +0.044 ns | sign-off |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.481 ns | +0.261 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.040 ns (fast corner) | +0.044 ns | sign-off |
 | transitions, data | 0.9 ns | none over (sign-off `electrical` passed) | none over (worst 0.840 ns) | sign-off |
 | transitions, clock | 0.4 ns | **0.472 ns, over** (one net, fixed in `4fc5113`) | 0.183 ns | own clock-tree check |
 | skew, insertion | 0.6 ns, 3.0 ns | **0.654 ns, over**; 2.616 ns (fixed in `4fc5113`) | 0.525 ns, 2.463 ns | own clock-tree check |
