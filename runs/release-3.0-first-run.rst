@@ -4,11 +4,16 @@ Release 3.0, first release run
 The first release run of release 3.0 was one ``make signoff
 SIGNOFF_ARGS=--record`` at commit ``24cc2e7`` with eight threads, in a
 clean checkout (``git clone``, ``build`` a link to an empty folder) beside
-the locked limits, on a machine of 15 cores and 48 GB, from 06:24 UTC on
-2026-12-27. It built the gated layout to the end and ran the whole
-sign-off and every own check, but it is not a release: the bench could
-not find its cases, and the own clock-tree and spare checks failed. The
-fixes are in commit ``4fc5113``. Release 3.0 is not signed off.
+the locked limits, on a machine of 15 cores and 48 GB, from 06:24 to
+08:43 UTC on 2026-12-27 (2 h 19 min), and it ended with exit status 2.
+It built the gated layout to the end and ran the whole sign-off and every
+own check, but it is not a release. The sign-off ended::
+
+   SIGNOFF FAIL efov (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults, record
+
+The bench could not find its cases, and the own clock-tree and spare
+checks failed. The fixes are in commit ``4fc5113``. Release 3.0 is not
+signed off.
 
 .. figure:: release-3.0-first-run.png
 
@@ -86,7 +91,11 @@ Every other check of the sign-off passed: ``lock``, ``design``, ``size``,
 hold +0.040 ns at the fast corner, both in ``func``), ``corners``, ``crossings``,
 ``equiv``, ``macros``, ``frozen``, ``clocks`` (16 of 16, the 150 ps
 clock-pin slew at the typical corner and the port windows), ``sdc``,
-``constrained``, ``exceptions``, ``routing``, ``rtl`` and ``lvs``. Every
+``constrained``, ``exceptions``, ``routing``, ``rtl``, ``lvs`` and
+``drc`` (2,858 s, with the kit's deck and its extra rules). ``goals``
+failed for want of ``power_mw``, and its other goals, ``die_area_um2`` at
+5,753,136 um2 and ``bench_frame_cycles`` at 30,229 (from the run with the
+cases), are within their bounds. Every
 other own check passed: the SDC grade, four-state reset simulation,
 utilization, the trunk rule (882 trunk nets, 175,272 um, 100.00%),
 TopMetal2, scan chains and the scan flush (eight chains, every clock gate
@@ -178,6 +187,8 @@ Not run
 
 The sign-off's ``record`` item wrote this run's figures into the
 checkout's ``runs/signoff.csv``, which is not committed, since the run is
-not a release. ``--release`` was not run. The base digest that the run
-wrote is not committed either. The tree fix was checked only with
+not a release. ``--release`` was not run. ``make signoff`` wrote the base
+digest (``base_digest: no committed signoff/efov_release30.digest,
+written from this run``), which is not committed either, and the views
+stopped on the missing idle-power report. The tree fix was checked only with
 placement estimates (the trial tree), not routed and signed off.
