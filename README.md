@@ -144,6 +144,11 @@ Open weaknesses that still apply:
   where it is the majority of an island's 16 nearest registers, which the
   spare check would fail. The ECO round's move of a late spare flop
   reckons the new wire at 0.2 ns a millimetre.
+- Spare flops join the clock net of most of the 16 nearest core
+  registers, which can be a leaf gate's (island `i04` takes the bridge's
+  core read-data gate since `4fc5113`, which opens for 0.04% of the busy
+  window), so a metal-only change that uses such a flop must move its
+  clock to a free-running leaf.
 - The spare check's trace of the core reset follows the synchronizer's
   flops through buffers and the bypass multiplexer only, so another
   netlist shape makes it fail rather than pass. It also repeats six lines
