@@ -80,7 +80,22 @@ registers alone.
 The tree stage with the fix was built again on this run's placement
 (``make trial-tree``, commit ``4fc5113``): every own check passed, with
 skew 0.489 ns, 91 repeaters on long trunk branches where there had been
-75, and the worst clock slew 0.147 ns, with placement estimates.
+75, and the worst clock slew 0.147 ns, with placement estimates. The same
+tree was then routed and finished on a copy of this run's placement (the
+flow's tree, route, trunk route, detailed route and finishing scripts of
+``4fc5113``, eight threads, 08:13 to 09:15, without the ECO round and the
+sign-off), and the own clock-tree check passed on it in ``func`` at every
+corner::
+
+   clock_tree: slow func clk 8897 sinks, insertion 2.088 to 2.622 ns, skew 0.534 ns (latest spare_i16_flop_1/CLK, earliest u_kernel_store.u_bank0.u_macro/A_CLK)
+   clock_tree: slow func 14995 tree pins, worst slew 0.218 ns at u_cg_search_drive_repeat_26_buffer/A, 0 over 0.4 ns
+   clock_tree: slow func 138 clock gates, 2568 clock nets, 0 gates not one level above a leaf buffer, 0 nets over 8 loads
+   clock_tree: slow func PASS
+
+That copy kept this run's spares, so its island ``i04`` still has the
+``reg_clk`` leaf; the spare fix was seen only in the global placement of
+``make ci`` at the head (``spares: island i04 ... flops on
+u_regs.u_bridge.clk_core_read_data``).
 
 What passed
 -----------
@@ -191,4 +206,5 @@ not a release. ``--release`` was not run. ``make signoff`` wrote the base
 digest (``base_digest: no committed signoff/efov_release30.digest,
 written from this run``), which is not committed either, and the views
 stopped on the missing idle-power report. The tree fix was checked only with
-placement estimates (the trial tree), not routed and signed off.
+placement estimates and one routed copy without the ECO round, not
+signed off.

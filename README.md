@@ -118,9 +118,10 @@ Open (release 3.0):
   ns) and the spares (two spare flops on a `reg_clk` leaf). The sign-off
   run again on its database with the cases passed bench, coverage,
   mutants, gatesim, power (31.334 mW against the goal of 42.0 mW) and IR
-  drop. `4fc5113` fixes all three causes; the tree fix passed the trial
-  tree with placement estimates, and no run of it has been routed and
-  signed off. Release 3.0 is therefore **not signed off**, its base digest
+  drop. `4fc5113` fixes all three causes. The tree fix passed the trial
+  tree, and routed on a copy of the run's placement it passed the own
+  clock-tree check at every corner (skew 0.534 ns, worst clock slew 0.218
+  ns at the slow corner), without the ECO round or the sign-off. Release 3.0 is therefore **not signed off**, its base digest
   is not committed and `--release` has not been run.
 
 Open weaknesses that still apply:
