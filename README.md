@@ -212,6 +212,7 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make base-digest` | release 3.0's base digest, `signoff/efov_release30.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
+| `make trial-tree TRIAL_PLACE=DIR TRIAL_OUT=DIR` | the tree stage on a copy of a placed database in its own folder, with the own clock-tree, clock-pin slew and port-window checks at every corner and mode and each mode's setup and hold ([runs/trial_tree.rst](runs/trial_tree.rst)) |
 | `make power-breakdown POWER_RUN=DIR POWER_OUT=DIR` | busy and idle power of a finished run by unit and by group at the typical corner, in the own idle-power check's windows ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
 | `make power-activity ACTIVITY_RTL="FILES"` | the load share of every register group of 8 bits or more, the opening of every clock gate and the register clock-pin cycles of the workload's busy window, from an RTL run (default the files of `design.json`) |
 | `make views` | the hand-off views of a finished run (`VIEWS_RUN`, default `build/flow`) into `build/views` |
