@@ -150,6 +150,10 @@ Open weaknesses that still apply:
   core read-data gate since `4fc5113`, which opens for 0.04% of the busy
   window), so a metal-only change that uses such a flop must move its
   clock to a free-running leaf.
+- Code repeats that were left: each clock gate instance is six lines of
+  the same shape in the RTL, `scripts/power/breakdown.tcl` repeats the
+  idle-power check's net and pin dump, and `scripts/checks/clock_pin_slew.tcl`
+  repeats the clock-pin walk of the clock-tree check.
 - The spare check's trace of the core reset follows the synchronizer's
   flops through buffers and the bypass multiplexer only, so another
   netlist shape makes it fail rather than pass. It also repeats six lines
