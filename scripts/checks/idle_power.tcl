@@ -1,4 +1,6 @@
+# the specification's idle limit (15% of busy) and release 3.0's target for the standard cells idle (3.5 mW)
 set idle_limit_pct 15.0
+set idle_limit_mw 3.5
 set out $::env(FLOW_OUT)
 set work $::env(CHECK_OUT)/idle_power
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -98,15 +100,24 @@ foreach window {busy idle} {
 }
 
 set ratio [expr {100.0 * [dict get $results idle] / [dict get $results busy]}]
-set summary [format "idle_power: idle %.4f mW over %.0f ns, busy %.4f mW over %.0f ns, %.1f%% (limit %.0f%%)" \
+set summary [format "idle_power: idle %.4f mW over %.0f ns, busy %.4f mW over %.0f ns, %.1f%% (limit %.0f%%), idle at most %.1f mW" \
   [dict get $results idle] [expr {[dict get $windows idle_to_ns] - [dict get $windows idle_from_ns]}] \
-  [dict get $results busy] [expr {[dict get $windows busy_to_ns] - [dict get $windows busy_from_ns]}] $ratio $idle_limit_pct]
+  [dict get $results busy] [expr {[dict get $windows busy_to_ns] - [dict get $windows busy_from_ns]}] $ratio $idle_limit_pct \
+  $idle_limit_mw]
 set fh [open $::env(CHECK_OUT)/idle_power.rpt w]
 puts $fh $summary
 close $fh
 puts $summary
+set failed 0
 if {$ratio > $idle_limit_pct} {
-  puts "idle_power: FAIL"
+  puts [format "idle_power: FAIL idle is %.1f%% of busy, over %.0f%%" $ratio $idle_limit_pct]
+  set failed 1
+}
+if {[dict get $results idle] > $idle_limit_mw} {
+  puts [format "idle_power: FAIL idle %.4f mW, over %.1f mW" [dict get $results idle] $idle_limit_mw]
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts "idle_power: PASS"
