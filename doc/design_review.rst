@@ -11,10 +11,9 @@ tile beat and the transform registers against the reference model.
 The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
 sign-off crossings and port budgets on the final netlist) have been run on
-the layouts of releases 2.0 and 2.1 (``runs/release-2.0.rst``,
-``runs/release-2.1.rst``). Every row of the reviews up to ECO 2 has been
-run. The rows of the release 3.0 review wait for its trial tree and its
-release run.
+the layouts of releases 2.0, 2.1 and 3.0 (``runs/release-2.0.rst``,
+``runs/release-2.1.rst``, ``runs/release-3.0.rst``). Every row of every
+review has been run.
 
 Plan review
 -----------
@@ -281,11 +280,11 @@ the resets, scan shift, the trunk rule and the fanout limit with gate
 inputs as trunks, enable hold, insertion, the idle target, and power
 measured over the same window, workload and corner before and after.
 
-The trial tree (``runs/trial_tree.rst``) and the power breakdown
-(``runs/power_breakdown.rst``) have been run, and so has a first release
-run (``runs/release-3.0-first-run.rst``), which is not a release. The
-release run of release 3.0 closes each row; until it has passed, none is
-closed.
+The trial tree (``runs/trial_tree.rst``), the power breakdown
+(``runs/power_breakdown.rst``), a first release run
+(``runs/release-3.0-first-run.rst``, not a release) and the release run of
+release 3.0 at ``eaae67c`` (``runs/release-3.0.rst``) have been run. The
+release run closes each row.
 
 .. list-table::
    :header-rows: 1
@@ -298,12 +297,12 @@ closed.
    * - A gate in place of a leaf buffer cannot drive its registers. ``sg13g2_slgcp_1`` has drive 1, and eight register clock pins (22 fF) with about 80 um of leaf wire (15 fF) give about 0.16 ns at the typical corner, over the sign-off's 150 ps limit at register clock pins, while the slow corner stays under the grade's 0.4 ns, so only the sign-off would fail.
      - serious
      - A leaf gate never drives registers. It is followed by a buffer one level above the leaf buffers, which drives at most eight of them, as at the unit gates, so a leaf gate clocks at most 64 registers.
-     - the trial tree's own checks (``make trial-tree``, record ``runs/trial_tree.rst``): no gate drives a register, 59 ps worst register clock-pin slew at the typical corner; the first release run's sign-off ``clocks`` check passed (16 of 16); the sign-off's ``clocks`` check and the own clock-tree check on the release run, which has not yet been made
+     - the trial tree's own checks (``make trial-tree``, record ``runs/trial_tree.rst``): no gate drives a register, 59 ps worst register clock-pin slew at the typical corner; the release run: the sign-off's ``clocks`` check passed (16 of 16, worst register clock-pin slew 44.0 ps at the typical corner), and the own clock-tree check found 0 gates not one level above a leaf buffer and 0 nets over 8 loads at every corner and mode
    * - Gated leaves arrive later than ungated ones under the same tap. At 40 fF the gate takes 0.350 ns where ``sg13g2_buf_8`` takes 0.175 ns, so a gated register clocked at 2.40 ns moves to about 2.59 ns against the earliest at 1.938 ns, 0.65 ns of skew against the 0.6 ns limit. Paths from ungated registers into a gated group lose about 0.14 ns of hold at the fast corner against the +0.044 ns of release 2.0, and gated port registers move in the sign-off's window around the mean arrival.
      - serious
      - The tree is balanced with each gate counted as a stage with its own delay, so gated and ungated registers under one tap arrive together. A trial tree with the planned gates on the placed database gives skew, hold at the fast corner in both modes and the port window before the groups are fixed.
-     - the trial tree (``make trial-tree``, record ``runs/trial_tree.rst``): skew 0.496 ns at the slow corner, gate means within -0.092 to +0.051 ns of their taps', hold +0.100 ns at the fast corner in both modes, port registers within +0.201 ns of the mean; on the first release run the sign-off's ``slack`` and ``clocks`` passed in both modes at every corner, and the own clock-tree check failed at 0.654 ns of skew on one gate whose level net was not repeated, fixed in ``4fc5113``; the sign-off's timing (setup, hold, port window) in both modes at every corner on the release run, which has not yet been made
+     - the trial tree (``make trial-tree``, record ``runs/trial_tree.rst``): skew 0.496 ns at the slow corner, gate means within -0.092 to +0.051 ns of their taps', hold +0.100 ns at the fast corner in both modes, port registers within +0.201 ns of the mean; on the first release run the sign-off's ``slack`` and ``clocks`` passed in both modes at every corner, and the own clock-tree check failed at 0.654 ns of skew on one gate whose level net was not repeated, fixed in ``4fc5113``; on the release run the own clock-tree check passed at every corner and mode (skew 0.527 ns, worst clock slew 0.219 ns at the slow corner), and the sign-off's ``slack`` (setup +0.432 ns, hold +0.040 ns at the fast corner) and ``clocks`` (``clk`` port window 0.221 ns against 0.5 ns) passed in both modes at every corner
    * - A busy-power goal of 40.0 mW, to be locked before the breakdown, is out of reach with holding groups alone. The busy window of 248,454 cycles holds eight frames, seven searches of 24,832 cycles fill 70% of it, and about 3,700 of the search unit's 4,200 registers load in every cycle by design (row windows and kernel words, accumulators and dump chain, 384 read captures, the 672-flop vector ring, the compare pipeline). Gating every holding group stops about 1,100 register clock pins a cycle, which gives about 42 to 44 mW at best and about 46 mW in practice, against 48.77 mW.
      - serious
      - The search's own stores are part of the release: the vector ring holds its contents and loads on a write, and the dump chain and read captures are gated outside the cycles in which they are used. The goal, a target of a late change, stands at 42.0 mW in ``signoff/efov.toml`` rather than in the locked limits, and the breakdown comes first.
-     - the breakdown record ``runs/power_breakdown.rst``, which finds 35.4 of release 2.1's 45.4 mW in the clock network; ``power_mw`` of the first release run, 31.334 mW; ``power_mw`` of the release run against the goal in ``signoff/efov.toml``. The release run has not yet been made. A miss after three different, well-founded attempts stays listed with its best figure and cause
+     - the breakdown record ``runs/power_breakdown.rst``, which finds 35.4 of release 2.1's 45.4 mW in the clock network; ``power_mw`` of the first release run, 31.334 mW; ``power_mw`` of the release run, 31.379 mW, passing the goal of at most 42.0 mW in ``signoff/efov.toml``

@@ -2,6 +2,7 @@ Integration notes
 =================
 
 .. |record| replace:: release 2.0 run (``make signoff`` at commit ``c229d7e`` in a checkout whose build began empty)
+.. |record30| replace:: release 3.0 run (``make signoff`` at commit ``eaae67c`` in a checkout whose build began empty)
 .. |record21| replace:: release 2.1 run (``make signoff`` at commit ``bb08645`` in a checkout whose build began empty)
 
 ``efov`` is a flat hard block of 2,949.60 x 1,950.48 um for the chip's top
@@ -11,28 +12,23 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The latest signed-off release is 2.1, a change in the metal and via
-layers alone on release 2.0's database (see Release 2.1 below): the same
-die, cells and fill, the input-error interrupt added, and nine masks to
-order again. Release 2.0 laid the block out anew from release 1.3's
-function, with spare cells so that a later change can be made in the
-metal layers alone (see Spare cells). The ports, pins and outline are
-release 1.3's, and the own interface check compares the abstract with
-release 1.3's abstract, pin by pin. Release 3.0, in progress, lays the
-block out once more with clock gating and keeps the ports, pins, outline
-and macro places (see Release 3.0). The releases are listed in
+The latest signed-off release is 3.0, a new tape-out base laid out anew
+from release 2.1's function with clock gating (see Release 3.0). It keeps
+release 2.0's die, core, ports, pin order, pin shapes and macro places, so
+the chip floorplan and the port table hold. The ports, pins and outline
+are release 1.3's, and the own interface check compares the abstract with
+release 1.3's abstract, pin by pin. Release 2.0 laid the block out anew
+from release 1.3's function with spare cells, and release 2.1 changed its
+metal and via layers alone (see Release 2.1). The releases are listed in
 :doc:`releases`.
 
 Every figure in these notes names the run it comes from. The figures are
-release 2.0's, from the |record|: its layout (the ECO round's database,
+release 3.0's, from the |record30|: its layout (the ECO round's database,
 ``build/eco``), the full sign-off run of level ``efov``, its own checks
-and its views. Figures marked as release 2.1's come from the |record21|
-(ECO 2's database, its sign-off of level ``efov_eco2``, own checks and
-views). Each table says so in its caption. Release 2.1 changes only what
-the Release 2.1 section, the Interrupt section and the Test section give,
-and every other figure of release 2.0 holds for it, since its cells, their
-places and every other net's wiring are release 2.0's. Release 3.0 has no
-signed-off figure yet (see Release 3.0).
+and its views. Where a table gives release 2.0's figures beside them,
+they come from the |record|, and figures marked as release 2.1's from the
+|record21| (ECO 2's database, its sign-off of level ``efov_eco2``, own
+checks and views). Each table says so in its caption.
 
 Hand-off views
 --------------
@@ -43,10 +39,9 @@ Hand-off views
 never writes into it, and it empties its own folder first. ``make signoff``
 builds the views of the ECO round's database (``build/eco``) into
 ``build/views`` after the sign-off of level ``efov`` and the project's own
-checks. Release 2.1's views were built the same way from ECO 2's database
-by ``make signoff`` at its commit. Views are never committed.
+checks. Views are never committed.
 
-.. list-table:: Views, with their sizes from ``make views`` on the |record|
+.. list-table:: Views, with their sizes from ``make views`` on the |record30|
    :header-rows: 1
 
    * - view
@@ -55,7 +50,7 @@ by ``make signoff`` at its commit. Views are never committed.
      - made by
    * - layout
      - ``efov.gds``
-     - 92.3 MB
+     - 88.7 MB
      - the finishing stage, the DEF streamed with the kit's cell layouts
    * - abstract
      - ``efov.lef``
@@ -63,7 +58,7 @@ by ``make signoff`` at its commit. Views are never committed.
      - the finishing stage (``write_abstract_lef -bloat_occupied_layers``)
    * - netlist
      - ``efov.v``
-     - 16.2 MB
+     - 15.8 MB
      - the finishing stage, with fill and tie cells
    * - timing, function mode
      - ``efov_slow.lib``, ``efov_typ.lib``, ``efov_fast.lib``
@@ -71,15 +66,15 @@ by ``make signoff`` at its commit. Views are never committed.
      - ``write_timing_model``, one OpenROAD session for each corner
    * - parasitics
      - ``efov_slow.spef``, ``efov_typ.spef``, ``efov_fast.spef``
-     - 79 MB each
+     - 75 MB each
      - the finishing stage's extraction with the kit's rules
    * - constraints
      - ``efov_func.sdc``, ``efov_shift.sdc``
-     - 85 kB, 88 kB
+     - 82 kB, 85 kB
      - each mode's SDC read on the final database and written out
    * - reports
      - ``trunk_rule.rpt``, ``idle_power.rpt``, ``clock_tree.rpt``
-     - 73 kB, 0.3 kB, 2.9 kB
+     - 109 kB, 0.3 kB, 3.5 kB
      - copied from the own checks of the same run (``make checks``)
    * - port table
      - ``port_table.rst``
@@ -87,7 +82,7 @@ by ``make signoff`` at its commit. Views are never committed.
      - ``scripts/views/port_table.tcl``, the table under Ports below
    * - spare map
      - ``efov_spare_map.csv``, ``efov_spare_islands.csv``
-     - 53 kB, 5.5 kB
+     - 53 kB, 6.1 kB
      - the own spare check of the same run (``scripts/checks/spares.tcl``), see Spare cells
 
 ``SHA256SUMS`` lists a checksum for every view. The corners are
@@ -159,7 +154,8 @@ driven by ``sg13g2_buf_4`` and each output loaded with 10 fF. In ``shift``
 every port has 10 ns in and out.
 
 The table is generated by ``scripts/views/port_table.tcl`` (``make views``)
-from the final database of the |record| and its function-mode SDC view.
+from the final database of the |record30| and its function-mode SDC view,
+and is the same as release 2.0's.
 
 .. csv-table::
    :header: "port", "direction", "edge", "layer", "position (um)", "clock", "budget in func"
@@ -227,7 +223,7 @@ cell. The timing views carry the same range without derates or driver as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin. The
 sign-off gives the mean arrival, from which the port budgets count.
 
-.. list-table:: Clock insertion and skew, |record| (own clock-tree check, timing views, sign-off)
+.. list-table:: Clock insertion and skew, |record30| (own clock-tree check, timing views, sign-off)
    :header-rows: 1
 
    * - clock
@@ -238,46 +234,53 @@ sign-off gives the mean arrival, from which the port budgets count.
      - mean arrival
    * - ``clk``
      - slow
-     - 1.938 to 2.463 ns
-     - 0.525 ns
-     - 1.725 to 2.210 ns
-     - 2.165 ns
+     - 2.088 to 2.615 ns
+     - 0.527 ns
+     - 1.861 to 2.347 ns
+     - 2.191 ns
    * - ``clk``
      - typ
-     - 1.255 to 1.612 ns
-     - 0.357 ns
-     - 1.121 to 1.452 ns
-     - 1.404 ns
+     - 1.354 to 1.689 ns
+     - 0.335 ns
+     - 1.211 to 1.521 ns
+     - 1.421 ns
    * - ``clk``
      - fast
-     - 0.866 to 1.119 ns
-     - 0.253 ns
-     - 0.778 to 1.013 ns
-     - 0.971 ns
+     - 0.930 to 1.171 ns
+     - 0.241 ns
+     - 0.836 to 1.059 ns
+     - 0.983 ns
    * - ``reg_clk``
      - slow
-     - 0.538 to 0.551 ns
-     - 0.012 ns
-     - 0.423 to 0.435 ns
-     - 0.509 ns
+     - 0.557 to 0.589 ns
+     - 0.032 ns
+     - 0.434 to 0.466 ns
+     - 0.536 ns
    * - ``reg_clk``
      - typ
-     - 0.346 to 0.355 ns
-     - 0.009 ns
-     - 0.277 to 0.285 ns
-     - 0.327 ns
+     - 0.350 to 0.370 ns
+     - 0.020 ns
+     - 0.279 to 0.298 ns
+     - 0.337 ns
    * - ``reg_clk``
      - fast
-     - 0.232 to 0.239 ns
-     - 0.007 ns
-     - 0.190 to 0.196 ns
-     - 0.220 ns
+     - 0.233 to 0.246 ns
+     - 0.013 ns
+     - 0.190 to 0.202 ns
+     - 0.224 ns
 
-``clk`` reaches 8,920 sinks (flops, the 108 spare flops among them, and
+``clk`` reaches 8,899 sinks (flops, the 108 spare flops among them, and
 the SRAM clock pins) and ``reg_clk`` 81 flops. The ``shift`` figures are
-the same, because the tree is the same. The limits are 3.0 ns insertion, 0.6 ns skew and 0.4 ns
-clock slew. The worst clock slew of the |record| is 0.183 ns at the slow
-corner.
+the same, because the tree is the same. The limits are 3.0 ns insertion,
+0.6 ns skew and 0.4 ns clock slew. The worst clock slew of the |record30|
+is 0.219 ns at the slow corner, and the worst slew at a register clock
+pin at the typical corner 44.0 ps, against the sign-off's 150 ps. Release
+3.0's tree has 138 clock gates: the eight unit gates and 130 leaf gates,
+each leaf gate behind its own buffer one level above at most eight leaf
+buffers (:doc:`specification`, Clock gating). Against release 2.0
+(|record|), ``clk`` arrives later: 1.938 to 2.463 ns at the slow corner
+with 0.525 ns of skew then, a mean of 2.165 ns then against 2.191 ns now,
+so the chip's tree must be balanced again to release 3.0's figures.
 
 Resets
 ------
@@ -332,7 +335,7 @@ block, or straps that cover only part of it, lengthens the TopMetal1 path
 and needs the drop judged again with its own feed points. The block's drop
 adds to the chip grid's within the specification's 2% per rail.
 
-.. list-table:: Supply current and IR drop, |record| (sign-off power and IR drop, own idle-power check)
+.. list-table:: Supply current and IR drop, |record30| (sign-off power and IR drop, own idle-power check)
    :header-rows: 1
 
    * - state
@@ -340,12 +343,12 @@ adds to the chip grid's within the specification's 2% per rail.
      - current in ``VDD`` and ``VSS``
      - worst static drop
    * - busy, workload frames
-     - 48.77 mW
-     - 40.6 mA
-     - 1.19 mV on ``VDD`` (0.10%), 1.25 mV on ``VSS`` (0.10%)
+     - 31.38 mW (release 2.0: 48.77 mW)
+     - 26.1 mA
+     - 1.00 mV on ``VDD`` (0.08%), 0.98 mV on ``VSS`` (0.08%)
    * - idle, waiting for a frame
-     - 4.13 mW
-     - 3.4 mA
+     - 1.26 mW (release 2.0: 4.13 mW)
+     - 1.1 mA
      - not run
 
 The current is the power divided by 1.2 V at the typical corner, which is
@@ -355,7 +358,7 @@ TopMetal2 over the block
 ------------------------
 
 The block draws nothing on TopMetal2 (own TopMetal2 check on the GDS of
-the |record|: 0 shapes). The chip's TopMetal2 over the block, power straps
+the |record30|: 0 shapes). The chip's TopMetal2 over the block, power straps
 and rings included, must keep the kit's rule TM2.bR: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by
 side for more than 50 um.
@@ -366,10 +369,10 @@ Test
 The block has full scan with eight chains, ``scan_in[k]`` to
 ``scan_out[k]``. No chain mixes the two clocks, and each runs north on the
 western half of its flops and back south on the eastern half, so that it
-starts and ends near its pins on the south edge. Every clock gate (11 in
-release 2.0) has its test enable on ``scan_en``.
+starts and ends near its pins on the south edge. Every clock gate (138 in
+release 3.0, 11 in release 2.0) has its test enable on ``scan_en``.
 
-.. list-table:: Scan chains, |record| (own scan-chain check and scan shift simulation)
+.. list-table:: Scan chains, |record30| (own scan-chain check and scan shift simulation)
    :header-rows: 1
 
    * - chains
@@ -377,19 +380,20 @@ release 2.0) has its test enable on ``scan_en``.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 1,257, 1,257, 1,259, 1,258, 1,257, 1,257, 1,257
+     - 1,254, 1,254, 1,254, 1,257, 1,254, 1,254, 1,254
    * - 7
      - ``reg_clk``
      - 81
 
-The chains hold 8,883 scan flops, and the shift simulation on the routed
-netlist passed every chain without a wrong bit. Release 2.0 stitches the
+The chains hold 8,862 scan flops, and the shift simulation on the routed
+netlist passed every chain without a wrong bit. Release 3.0 stitches the
 chains anew by location on its own placement, so their lengths and the
-order of their flops are release 2.0's own. A tester program must be
-generated again from release 2.0's netlist. The 108 spare flops are in no
+order of their flops are release 3.0's own. A tester program must be
+generated again from release 3.0's netlist. The 108 spare flops are in no
 chain, and the own chain check exempts them by name.
 
-Release 2.1 stitches its two new registers, ``u_regs.irq_status[3]`` and
+In release 2.0 (|record|) the chains held 1,257, 1,257, 1,259, 1,258,
+1,257, 1,257, 1,257 and 81 flops. Release 2.1 stitches its two new registers, ``u_regs.irq_status[3]`` and
 ``u_regs.irq_enable[3]`` (spare flops ``spare_i04_flop_1`` and
 ``spare_i03_flop_1``), into chain 3 between ``u_regs.u_bridge.core_rdata[17]``
 and ``u_regs.u_bridge.core_rdata[29]``. Chain 3 then holds 1,260 flops and
@@ -436,7 +440,7 @@ frame's input to the last frame's done event (26,943 to 2,511,475 ns).
 Idle is 200 us of waiting for a frame after the sweep and its flush. The
 worst frame took 30,229 cycles.
 
-.. list-table:: Power at the typical corner, |record| (sign-off power for busy, own idle-power check for idle)
+.. list-table:: Power at the typical corner, |record30| (sign-off power for busy, own idle-power check for idle)
    :header-rows: 1
 
    * - state
@@ -444,20 +448,29 @@ worst frame took 30,229 cycles.
      - of which clock tree
      - SRAMs
      - total
+     - release 2.0's total (|record|)
    * - busy
-     - 45.56 mW
-     - 20.85 mW
+     - 28.17 mW
+     - 12.47 mW
      - 3.21 mW
+     - 31.38 mW
      - 48.77 mW
    * - idle
-     - 4.13 mW
-     - 2.60 mW
+     - 1.26 mW
+     - 0.98 mW
      - 0.0055 mW
+     - 1.26 mW
      - 4.13 mW
 
-The idle-power check compares idle with its own busy figure of 45.35 mW
-for the standard cells. Idle is 9.1% of busy against the specification's
-limit of 15%.
+The idle-power check compares idle with its own busy figure of 27.92 mW
+for the standard cells. Idle is 4.5% of busy against the specification's
+limit of 15%, and 1.26 mW against release 3.0's target of 3.5 mW. With
+the block busy for one worst frame (30,229 cycles) in each 400,000 cycles
+at 250 frames a second, the standard cells average 3.27 mW (7.26 mW for
+release 2.1's cells). The power breakdown of the release database by unit
+and group is in ``runs/release-3.0.rst``: the clock network above and
+below the gates takes 19.4 of the 27.9 mW busy, and most of the idle power
+is in the part of the clock tree that no gate stops.
 
 Grade and constraints
 ---------------------
@@ -502,22 +515,29 @@ the clocks and the asynchronous resets keep a bound of 10 ns.
 Spare cells
 -----------
 
-Release 2.0 carries spare cells, so that a change found after tape-out can
+Releases 2.0 and 3.0 carry spare cells, so that a change found after tape-out can
 be made in the metal layers alone while the chip's base masks stay. The
 islands stand on a staggered lattice over the standard-cell area, so that
 every point of a standard-cell row outside the macro columns lies within
 250 um (Manhattan) of an island's center, and each pin channel has a group
 of its own at the middle of its length. The specification lists each
-group's cells (Releases, Spare cells). The |record| has 54 islands and 5
-channel groups with 968 spare cells, 108 of them flops, which take 1.31% of
-the standard-cell area. The farthest point of the rows lies 212.1 um from
-its nearest island.
+group's cells (Releases, Spare cells). The |record30| has 54 islands and 5
+channel groups with 968 spare cells, 108 of them flops, which take 1.37% of
+the standard-cell area (release 2.0: 1.31%). The farthest point of the
+rows lies 212.1 um from its nearest island. Every one of the 2,540 spare
+pins has a free Metal1 and Metal2 access point after routing: the route
+stage and the ECO round keep a Via1 landing at each of the 742 open spare
+pins (own spare check).
 
 Every spare is named ``spare_GROUP_KIND``. Gate inputs are tied to the
 group's own tie cells and outputs are open. A spare flop has D, scan data
 and scan enable tied low and its reset tied high, and its clock pin is a
-leaf of the clock tree, on the clock net that most registers around its
-island use. The ECO round moves a spare flop that the sign-off's extraction
+leaf of the clock tree, on the clock net that most core registers around
+its island use. In release 3.0 that is a unit gate's clock for the flops
+of 35 islands and a leaf gate's for those of 19, so a change that needs a
+free-running clock must move the flop's clock to an ungated ``clk`` net,
+the nearest of which with room lies up to 1.8 mm from a group
+(``efov_spare_islands.csv``). The ECO round moves a spare flop that the sign-off's extraction
 clocks later than the skew limit allows onto the nearest leaf net of
 ``clk`` with room under the fanout limit that is clocked early enough. No
 spare flop is in a scan chain. The spares have placement status FIRM, and
@@ -617,34 +637,71 @@ release 3.0's clock insertion delay, power, timing views, parasitics and
 netlist in place of release 2.1's, and its tester program must be
 generated again from release 3.0's netlist.
 
-Release 3.0 is in progress and not signed off. Its first release run,
-at ``24cc2e7``, is not a release (``runs/release-3.0-first-run.rst``), and
-its figures are for planning only: busy power (``power_mw``) 31.334 mW
-against release 2.0's 48.77 mW, idle standard-cell power 1.24 mW against
-4.13 mW, clock insertion 1.962 to 2.616 ns at the slow corner with one
-late gate, which ``4fc5113`` fixes, 63,934 cells and 138 clock gates. The
-clock insertion and skew,
-the power at busy, at idle and on average at 250 frames a second, the
-clock-gating share, the gate count, the scan chains and the views will
-come from that run and replace the release 2.0 figures in these notes.
-Its base digest, ``signoff/efov_release30.digest``, is written by the same
-run and then compared with every rebuild.
+Release 3.0 is signed off (|record30|, ``runs/release-3.0.rst``). Its
+figures, against release 2.0's (|record|):
+
+.. list-table:: Release 3.0 against release 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+     - from
+   * - busy power, workload, typical corner
+     - 48.77 mW
+     - 31.38 mW
+     - sign-off ``power``
+   * - idle power, standard cells
+     - 4.13 mW
+     - 1.26 mW
+     - own idle-power check
+   * - average standard-cell power at 250 frames a second
+     - 7.26 mW (release 2.1's breakdown)
+     - 3.27 mW
+     - power breakdown
+   * - register clock-pin cycles removed by the gates in the busy window
+     - 56.0% (release 2.1's RTL)
+     - 77.9%
+     - RTL activity of the workload
+   * - clock gates
+     - 11
+     - 138 (8 unit, 130 leaf)
+     - own clock-tree check
+   * - ``clk`` insertion and skew, slow corner
+     - 1.938 to 2.463 ns, 0.525 ns
+     - 2.088 to 2.615 ns, 0.527 ns
+     - own clock-tree check
+   * - ``clk`` mean arrival, slow corner
+     - 2.165 ns
+     - 2.191 ns
+     - sign-off ``clocks``
+   * - cells placed, standard-cell area
+     - 68,987, 1,224,161 um2
+     - 63,987, 1,168,434 um2
+     - own utilization check, sign-off
+   * - scan flops
+     - 8,883
+     - 8,862
+     - own scan-chain check
+
+The views are those listed under Hand-off views, from ``make signoff`` at
+``eaae67c``, with ``clock_tree.rpt`` and ``idle_power.rpt`` from the same
+run. Release 3.0's base digest, ``signoff/efov_release30.digest``, was
+written by that run and committed with its figures in ``33414db``; ``make
+signoff`` compares every rebuild with it.
 
 Open
 ----
 
-The sign-off of level ``efov`` on the |record| ended ``SIGNOFF PASS``,
+The sign-off of level ``efov`` on the |record30| ended ``SIGNOFF PASS``,
 with every check passed in both modes at every corner, and ``signoff run
---release`` on the same database passed. The worst setup slack is +0.261
-ns and the worst hold slack +0.044 ns.
+--release`` on the same database passed. The worst setup slack is +0.432
+ns and the worst hold slack +0.040 ns. ``signoff/pending`` is empty.
 
-On the |record21|, the sign-off of level ``efov`` on the rebuilt release
-2.0 database and the sign-off of level ``efov_eco2`` on ECO 2's database
-both ended ``SIGNOFF PASS``, with every check passed in both modes at every
-corner, ``[frozen]`` with ``base_layers`` and the goals of no cell changed
-and at most 54 nets rerouted among them, and ``signoff run --release`` of
-level ``efov_eco2`` on the same database passed. The worst setup slack of release 2.1 is +0.261 ns and the
-worst hold slack +0.044 ns, as release 2.0's.
+The sign-offs of releases 2.0 (|record|) and 2.1 (|record21|, at levels
+``efov`` and ``efov_eco2``) ended ``SIGNOFF PASS`` as well, with
+``--release`` passing; their worst setup slack was +0.261 ns and their
+worst hold slack +0.044 ns.
 
 The ``[frozen]`` check keeps release 1.3's ports, pin order, pins and
 outline. Its start is release 1.3's floorplan (``signoff/efov_release13.def``):
@@ -661,22 +718,25 @@ fillers included, by name, cell, place, orientation and status, summed in
 bins of one row by 184.35 um). ``make signoff`` at ``bb08645`` compares
 the rebuild with it before the sign-off and stops on a difference, and
 release 2.1 compared its GDS with it layer by layer to name the masks that
-it changes. Release 3.0's release run writes its own digest,
-``signoff/efov_release30.digest``, in the same form.
+it changes. Release 3.0's release run wrote its own digest,
+``signoff/efov_release30.digest`` (34 layers, 260,541 components), in
+the same form, and ``make signoff`` now compares every rebuild with it.
 
-Every one of the project's own checks passed on the |record| and on the
-|record21|, so no target of the specification is open for those
-releases. The trunk rule holds on 100.00% of the trunk length
-outside pin access (159,617.9 um of trunk, 1,546.8 um of it pin access).
+Every one of the project's own checks passed on the |record30|, as on
+the |record| and the |record21|, so no target of the specification is
+open for those releases. The trunk rule holds on 100.00% of the trunk
+length outside pin access (172,637.4 um of trunk, 2,243.3 um of it pin
+access).
 
 The database of the views is the ECO round's (``build/eco``). The round
 repairs the flow's database on the sign-off's own extraction. In the
-|record| it gave 18 long nets a new strong driver, 5 of them halfway to
+|record30| it found 33 nets over 95% of the slew limit or over the
+capacitance limit and gave 27 of them a new strong driver, 8 halfway to
 their farthest load and the rest beside their driver, since halfway lay
-over a macro, and 4 nets a stronger one, so 22 cells are new or resized.
-It moved the two spare flops of island ``i07``, which the tree clocked at
-2.563 ns, onto a leaf net clocked early enough, and added one antenna
-diode.
+over a macro, and 6 a stronger one; with its hold repair 38 cells are new
+or resized, and hold at the fast corner went from -0.001 ns on the flow's
+finished database to +0.040 ns at
+sign-off. It moved no spare flop and added 17 antenna diodes.
 
 The sign-off's DRC did not check density, and DRC and LVS take the SRAM
 macros as the kit's black boxes. For the views themselves, the timing

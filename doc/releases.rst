@@ -4,11 +4,10 @@ Releases
 Every release of ``efov`` is one commit, signed off by one recorded run of
 ``make signoff`` from a clean checkout of that commit, at eight threads and
 with a ``build`` folder that began empty. Its record is kept under
-``runs/``. Release 2.0 is the tape-out base, and release 2.1, the latest
-signed-off release, changes its metal and via layers alone. Release 3.0,
-a new tape-out base with release 2.1's function and clock gating to cut
-its power (:doc:`specification`, Clock gating), is in progress and not
-signed off.
+``runs/``. Release 2.0 was the first tape-out base, and release 2.1
+changes its metal and via layers alone. Release 3.0, the latest
+signed-off release, is a new tape-out base with release 2.1's function and
+clock gating to cut its power (:doc:`specification`, Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +48,13 @@ signed off.
      - ECO 2 on release 2.0, in the metal and via layers alone: bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
      - ``efov``, ``efov_eco2``
      - ``SIGNOFF PASS`` at both levels
+   * - 3.0
+     - ``eaae67c`` (figures and digest ``33414db``)
+     - built anew from release 2.1's function with 130 leaf clock gates; the new tape-out base
+     - ``efov``
+     - ``SIGNOFF PASS``, ``--release`` passing
 
-The records are ``runs/release-1.0.rst`` to ``runs/release-2.1.rst``, one
+The records are ``runs/release-1.0.rst`` to ``runs/release-3.0.rst``, one
 for each release. The register bits that each release added are marked in
 :doc:`interface`.
 
@@ -257,6 +261,47 @@ reaches its pin, and the splice's stop on a net of two or more pins
 without wiring, were not seen failing on a bad input. ECO 2's stages left
 the repository with the start of release 3.0.
 
+Release 3.0
+-----------
+
+Release 3.0 builds the block once more from one RTL with release 2.1's
+function, ECO 2's RTL, model, case generator and testbench changes folded
+into the sources, and cuts its busy and idle power by clock gating: 130
+leaf gates beside the eight unit gates, each an ``efov_clock_gate`` with
+its test enable on ``scan_en``, in the search unit's vector store, dump
+chain, read captures and compare groups and in the holding groups, register
+copies and statistics of the other units. It keeps release 2.0's die,
+core, ports, pin order, pin shapes and macro places. Its record is
+``runs/release-3.0.rst``: ``make signoff SIGNOFF_ARGS=--record`` in a
+clean checkout of ``eaae67c`` with eight threads, ``SIGNOFF PASS efov``
+(30 passed), every own check passing, then ``--release`` on the same
+database (31 passed, ``record`` 20 of 20). Busy power (``power_mw``) fell
+from release 2.0's 48.77 mW to 31.379 mW, against the goal of 42.0 mW,
+and idle standard-cell power from 4.13 to 1.258 mW (4.5% of busy). Setup
+is +0.432 ns and hold +0.040 ns. The run wrote the release's base digest,
+``signoff/efov_release30.digest``, committed in ``33414db`` with the
+``efov`` rows of ``runs/signoff.csv``.
+
+The flow changed as follows.
+
+- The tree stage puts each leaf gate behind its own buffer, one level above
+  at most eight leaf buffers, under the tap of its registers, and balances
+  the tree with the gate counted as a stage. A gate whose registers span
+  regions gets a ``sg13g2_buf_16`` and repeaters at most 250 um apart.
+  ``make trial-tree`` builds the stage on a copy of a placed database.
+- The route stage and the ECO round keep a Via1 landing at every open
+  spare pin, and the own spare check fails a spare pin without an access
+  point. Spare flops take the clock of the nearest core registers.
+- ``make power-breakdown`` and ``make power-activity`` give the power by
+  unit and group of a finished run and the load share of each register
+  group from the RTL.
+- ``make signoff`` builds level ``efov`` alone and compares each rebuild
+  with release 3.0's digest.
+
+A first release run at ``24cc2e7`` (``runs/release-3.0-first-run.rst``)
+failed on the bench's case folder, one leaf gate's level net and two spare
+flops' clock; ``4fc5113`` fixed the three.
+
 Rebuilding a release
 --------------------
 
@@ -264,8 +309,11 @@ A release is rebuilt from its own commit, beside the files that were
 locked for it. The sign-off's ``lock`` item compares the checkout with the
 lock folder that ``signoff`` reads beside it, and the present lock holds
 release 2.1's testbench, model, case generator and cases and the limits of
-level ``efov``, but no RTL, since release 3.0 changes it. An old commit's
-``lock`` item fails beside it.
+level ``efov``, but no RTL, since release 3.0 changes it. Release 3.0 is
+rebuilt from ``eaae67c`` (or any later commit that keeps its inputs)
+beside the present lock; commit ``33414db`` adds its digest, which ``make
+signoff`` then compares. An older commit's ``lock`` item fails beside
+the present lock.
 
 ``scripts/build/release_lock.sh COMMIT DEST`` writes such a lock into
 ``DEST/lock`` from the commit's own copies of ``rtl/``,

@@ -765,7 +765,8 @@ this specification, and they are judged on its release run.
 The gates are listed below. Bits count the registers on each gate's own
 clock. The share of busy cycles open is the share of the workload's busy
 window (248,453 core cycles) in which the gate passes clock edges, from
-``make power-activity`` on the RTL of commit ``24cc2e7``. The ``reg_clk``
+``make power-activity`` on the RTL of commit ``24cc2e7``, which is release
+3.0's RTL unchanged. The ``reg_clk``
 gates count against the core cycles too. Gates that the workload never
 opens in its busy window, such as the stream-out gates (no column leaves
 the window there), show 0%.

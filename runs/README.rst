@@ -7,7 +7,7 @@ setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
-``efov`` rows are release 2.0's (:doc:`release-2.0`), and later runs are
+``efov`` rows are release 3.0's (:doc:`release-3.0`), and later runs are
 compared with them. Its ``efov_eco2`` rows are release 2.1's ECO 2 level,
 written by the release 2.1 run (:doc:`release-2.1`). Its ``efov_eco1``
 rows are release 1.3's ECO level (:doc:`release-1.3`), which release 2.0
@@ -367,3 +367,21 @@ no longer has.
      - 0
      - 0
      - 1,163,043
+   * - release 3.0 (:doc:`release-3.0`)
+     - ``eaae67c``
+     - clean ``make signoff``: ``SIGNOFF PASS efov`` (30 passed), every own check passed, base digest written (committed in ``33414db``); ``--release`` ``SIGNOFF PASS`` (31 passed, record 20 of 20); ``power_mw`` 31.379
+     - +0.432
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,168,434
+   * - power breakdown of release 3.0 (:doc:`release-3.0`, Power)
+     - ``eaae67c`` (scripts), release 3.0's database
+     - power by unit and group on the routed netlist: busy 27.923 mW, idle 1.258 mW for the standard cells, 3.27 mW average at 250 frames a second
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 3.0's

@@ -9,147 +9,120 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-The latest signed-off release is 2.1 (commit `bb08645`): release 2.0's
-layout, the tape-out base, with the input-error interrupt added in the
-metal and via layers alone. The head is release 3.0, a new tape-out base
-built from one RTL with release 2.1's function, whose busy and idle power
-are cut by clock gating. It keeps release 2.0's die, core, ports, pin
-order, pin shapes and macro places. Release 3.0 is in progress and **not
-signed off**. Every release, its record and how to rebuild it are in
+The latest signed-off release is 3.0 (commit `eaae67c`, its sign-off
+figures and base digest committed in `33414db`): a new tape-out base built
+from one RTL with release 2.1's function, whose busy and idle power are
+cut by 130 leaf clock gates beside the eight unit gates. It keeps release
+2.0's die, core, ports, pin order, pin shapes and macro places. Every
+release, its record and how to rebuild it are in
 [doc/releases.rst](doc/releases.rst).
 
-![Routed layout of release 2.0: macro columns west and east, logic between](runs/release-2.0.png)
+![Routed layout of release 3.0: macro columns west and east, logic between](runs/release-3.0.png)
 
-The picture is release 2.0's routed layout with Metal2 to TopMetal1 shown
-([runs/release-2.0.rst](runs/release-2.0.rst)). Release 2.1 differs from
-it in the wiring of 50 nets. Release 3.0's layout will replace the picture.
+The picture is release 3.0's routed layout with Metal2 to TopMetal1 shown
+([runs/release-3.0.rst](runs/release-3.0.rst)).
 
 ## Targets
 
-| target | limit | release 3.0, first run (`24cc2e7`, not signed off) | release 2.1 | from |
+| target | limit | release 3.0 (`eaae67c`) | release 2.0 (`c229d7e`) | from |
 | --- | --- | --- | --- | --- |
 | frame time (`frame_cycles`) | under 36,000; 30,229 in release 3.0 | 30,229 | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.481 ns | +0.261 ns | sign-off |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.432 ns | +0.261 ns | sign-off |
 | hold, slow and fast | slack >= 0 | +0.040 ns (fast corner) | +0.044 ns | sign-off |
-| transitions, data | 0.9 ns | none over (sign-off `electrical` passed) | none over (worst 0.840 ns) | sign-off |
-| transitions, clock | 0.4 ns | **0.472 ns, over** (one net, fixed in `4fc5113`) | 0.183 ns | own clock-tree check |
-| skew, insertion | 0.6 ns, 3.0 ns | **0.654 ns, over**; 2.616 ns (fixed in `4fc5113`) | 0.525 ns, 2.463 ns | own clock-tree check |
-| trunk rule | 100% | 100.00% (175,272 um) | 100.00% | own trunk check |
-| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW in release 3.0 | 31.334 mW | 48.79 mW | sign-off |
-| idle power, standard cells | at most 15% of busy; at most 3.5 mW in release 3.0 | 1.238 mW, 4.4% of 27.878 mW (breakdown; the own check did not run) | 4.14 mW, 9.1% of 45.36 mW | own idle-power check |
-| average standard-cell power at 250 frames/s | stated in release 3.0 | 3.25 mW (release 2.1: 7.26 mW) | not measured | release record |
-| clock-gating share of register clock-pin cycles | stated in release 3.0 | 77.9% of the free-running count removed (release 2.1: 56.0%) | not measured | release record |
-| clock gates | stated in release 3.0 | 138 (8 unit, 130 leaf) | 11 (8 unit, 3 leaf) | own scan-chain check |
-| static IR drop | <= 2% a rail | 0.08% (0.98 mV) | 0.10% (1.25 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
+| transitions, data | 0.9 ns | worst 0.847 ns | worst 0.840 ns | sign-off |
+| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.219 ns; 44.0 ps | 0.183 ns | own clock-tree check; sign-off `clocks` |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.527 ns, 2.615 ns | 0.525 ns, 2.463 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% (172,637 um) | 100.00% (159,618 um) | own trunk check |
+| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW in release 3.0 | 31.379 mW | 48.77 mW | sign-off goal |
+| idle power, standard cells | at most 15% of busy; at most 3.5 mW in release 3.0 | 1.258 mW, 4.5% of 27.923 mW | 4.13 mW, 9.1% of 45.35 mW | own idle-power check |
+| average standard-cell power at 250 frames/s | stated in release 3.0 | 3.27 mW | 7.26 mW (release 2.1's breakdown) | power breakdown |
+| clock-gating share of register clock-pin cycles | stated in release 3.0 | 77.9% of the free-running count removed | 56.0% (release 2.1's RTL) | RTL activity of the workload |
+| clock gates | stated in release 3.0 | 138 (8 unit, 130 leaf) | 11 (8 unit, 3 leaf) | own clock-tree check |
+| static IR drop | <= 2% a rail | 0.08% (1.00 mV) | 0.10% (1.25 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
 | utilization | 52% at the floorplan | 51.9%, 56.0% routed | 52.5%, 57.0% routed | own utilization check |
-| cells, area | about 61,000 placed (planned); stated in release 3.0 | 63,934 placed, 98,583 synthesized, 1,163,043 um2 | 68,987 placed, 107,713 synthesized, 1,224,160 um2 | own utilization check, sign-off size |
+| cells, area | about 61,000 placed (planned); stated in release 3.0 | 63,987 placed, 98,583 synthesized, 1,168,434 um2 | 68,987 placed, 108,011 synthesized, 1,224,161 um2 | own utilization check, sign-off |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
-| pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract (`[frozen]` passed) | as release 2.0's, 219 pins | sign-off `[frozen]`, own interface check |
-| base digest (plan) | release 2.1: metal, via and fill layers alone change; release 3.0: its digest written by its release run | written by the run, not committed | 9 layers differ, all metal and via | own digest check, mask comparison |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | 1.37%; **2 flops on a `reg_clk` leaf** (fixed in `4fc5113`); 2,540 pins with an access point | 19 used, 949 left (release 2.0: 1.31%, 212.1 um at worst) | own spare check |
+| pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract | 219 pins | sign-off `[frozen]`, own interface check |
+| macro places (plan) | release 2.0's | the ten macros' places and orientations as release 2.0's | | comparison of the DEFs |
+| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release30.digest`, 34 layers, 260,541 components | `efov_release20.digest` (release 2.0) | `make signoff` |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | 1.37%, 212.1 um at worst; 2,540 pins, none without an access point | 1.31%, 212.1 um | own spare check |
 | antenna at the route stage (plan) | clean by the router's check | 0 nets | 0 nets | route stage |
 
-The release 3.0 column comes from the first release run of release 3.0,
-`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `24cc2e7`
-([runs/release-3.0-first-run.rst](runs/release-3.0-first-run.rst)). It is
-not a release: the bench found no cases in the clean checkout, and the own
-clock-tree and spare checks failed on the figures marked in bold, which
-`4fc5113` fixes. `power_mw` and the checks that need the bench come from
-the sign-off run again on the same database after its cases were copied.
-The idle power, the average and the gating share come from the power
-breakdown of that database and from the RTL activity of the workload.
-
-The release 2.1 column comes from release 2.1's release run at `bb08645`
-([runs/release-2.1.rst](runs/release-2.1.rst)), which rebuilt release
-2.0's database and signed off both levels. Where release 2.1 keeps release
-2.0's layout (cells, utilization, spares), the figures are those of
-release 2.0's run at `c229d7e` ([runs/release-2.0.rst](runs/release-2.0.rst)),
-whose stage figures the rebuild repeated and whose digest it matched.
-Release 2.0 gave 48.77 mW busy and 4.13 mW idle. The runs behind these
-figures are in [runs/README.rst](runs/README.rst).
+Both figure columns come from release runs: `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout with eight threads, then
+`--release` on the same database. Release 3.0's is at `eaae67c`
+([runs/release-3.0.rst](runs/release-3.0.rst)); release 2.0's at
+`c229d7e` ([runs/release-2.0.rst](runs/release-2.0.rst)). The average and
+the gating share come from `make power-breakdown` on each release's
+database and `make power-activity` on each RTL; release 2.0's power
+figures that its run did not record come from the breakdown of release
+2.1's database ([runs/power_breakdown.rst](runs/power_breakdown.rst)),
+which keeps release 2.0's cells. Release 2.1, release 2.0's layout with
+50 nets rewired, gave 48.79 mW busy and 4.14 mW idle. The 3.5 mW idle
+bound joined the own idle-power check after the release run; the run's
+check applied the 15% bound, and the check with both bounds passed on
+the release database afterwards. The runs behind these figures are in
+[runs/README.rst](runs/README.rst).
 
 ## Status
 
 Closed:
-- release 2.1, signed off at levels `efov` and `efov_eco2` with
-  `--release` passing (see [doc/releases.rst](doc/releases.rst));
+- release 3.0, signed off at level `efov` with `--release` passing, its
+  base digest committed, every own check passing on its database and its
+  views built ([runs/release-3.0.rst](runs/release-3.0.rst));
 - release 2.1's function as the one RTL, model, case generator and
-  testbench of the design (12 runs, `frame_cycles` 30,229; mutants 27 of
-  30 and 18 of 20 in control logic, coverage 99.8% of lines and 99.5% of
-  branches on release 2.1's design);
-- the specification, interface, design review and integration notes, the
-  reference model and the generated cases;
-- every own check, passing on release 2.0's and release 2.1's databases:
-  clock insertion, skew and slew at every corner and mode, the trunk rule,
-  scan chains and scan flush, four-state reset simulation, idle power,
-  utilization, TopMetal2, the SDC grade, spares and the interface;
-- the hand-off views (`make views`), the spare map among them;
-- the route stage antenna-clean by the router's check, and no path timed
-  from `test_mode` in the flow.
-
-Closed (release 3.0, before its release run):
+  testbench of the design (12 runs, `frame_cycles` 30,229; on release
+  3.0's RTL mutants 27 of 30 and 19 of 20 in control logic, coverage
+  99.8% of lines and 99.3% of branches);
 - the breakdown of release 2.1's busy and idle power by unit and group,
   with the load share of every register group of 8 bits or more
-  ([runs/power_breakdown.rst](runs/power_breakdown.rst)): the clock
-  network takes 35.4 of the 45.4 mW of the standard cells while busy;
+  ([runs/power_breakdown.rst](runs/power_breakdown.rst)), and the same
+  breakdown of release 3.0's database (busy standard cells 27.9 mW against
+  45.4 mW, the clock network 19.4 mW against 35.4 mW);
 - 130 leaf gates in the RTL (61 in the search unit: the vector store that
   holds and loads on a write, the dump chain, the read captures and the
   compare's holding groups; 69 in the other units), listed in the
-  specification with their enables and open shares. On the workload they
-  cut the register clock-pin cycles of the busy window from 3,931 to
-  1,967 a cycle (RTL activity, `make power-activity`). The bench passes
-  all 12 runs with `frame_cycles` 30,229, mutants 27 of 30 and 18 of 20,
-  coverage 99.8% of lines and 99.5% of branches;
+  specification with their enables and open shares;
 - the tree stage with each leaf gate behind a buffer one level above its
-  leaf buffers, balanced with the gate counted as a stage (faults P1 and
-  P2), and its trial on the gated placement, which passed every own check
-  at every corner and mode with placement estimates
-  ([runs/trial_tree.rst](runs/trial_tree.rst));
+  leaf buffers, balanced with the gate counted as a stage (review faults
+  P1 and P2), its trial on the gated placement
+  ([runs/trial_tree.rst](runs/trial_tree.rst)) and the release run's own
+  clock-tree check and sign-off `clocks` and `slack` in both modes at
+  every corner; the power goal (P3) met at 31.379 mW;
 - a Via1 landing kept at every open spare pin by the route stage and the
   ECO round, and the own spare check of it, which fails release 2.0's
-  database on 84 open outputs.
+  database on 84 open outputs;
+- releases 1.2, 1.3, 2.0 and 2.1, signed off and rebuildable from their
+  commits ([doc/releases.rst](doc/releases.rst));
+- the specification, interface, design review and integration notes, the
+  reference model and the generated cases; the hand-off views (`make
+  views`), the spare map among them.
 
-Open (release 3.0):
-- the release run. The first one, at `24cc2e7`, built the gated layout
-  and passed every check of the sign-off but those that need the bench,
-  whose cases `make signoff` did not copy, and every own check but the
-  clock tree (one leaf gate's level net at 0.472 ns of slew, skew 0.654
-  ns) and the spares (two spare flops on a `reg_clk` leaf). The sign-off
-  run again on its database with the cases passed bench, coverage,
-  mutants, gatesim, power (31.334 mW against the goal of 42.0 mW) and IR
-  drop. `4fc5113` fixes all three causes. The tree fix passed the trial
-  tree, and routed on a copy of the run's placement it passed the own
-  clock-tree check at every corner (skew 0.534 ns, worst clock slew 0.218
-  ns at the slow corner), without the ECO round or the sign-off. Release 3.0 is therefore **not signed off**, its base digest
-  is not committed and `--release` has not been run.
+Open: nothing of release 3.0. `signoff/pending` is empty. No rebuild of
+release 3.0 has yet been compared with its committed digest.
 
 Open weaknesses that still apply:
 - The base digest holds bins of components, not each component, so a
   clean checkout names the bin that differs and the components in it.
   The component itself is named only where the base's component list is
   on the machine.
-- Placement over the macro columns stays. The placer leaves 607 free
-  cells in the macro columns, and legalization at placement moves 404
-  cells into the pin channels, the longest 365 um. Moving them beside the
-  columns, a placer region and lower overflow targets were tried, and
-  none was kept
+- Placement over the macro columns stays. The placer leaves 579 free
+  cells in the macro columns in release 3.0 (607 in release 2.0). Moving
+  them beside the columns, a placer region and lower overflow targets
+  were tried for release 2.0, and none was kept
   ([runs/release-2.0-layout.rst](runs/release-2.0-layout.rst)).
 - The flow times `scan_en` as data at the core clock, a path that neither
   mode times, because cutting it left the enable tree to slew repair alone
   (56 pins over the slew limit on the global routes).
-- Of the 108 spare flops only island `i10`'s are on the ungated `clk`
-  net. The nearest ungated `clk` leaf with room lies up to 1.9 mm from a
-  group, so a metal-only change that needs a free-running clock there
-  must rewire it. The spare flops' clock choice takes a `reg_clk` net
-  where it is the majority of an island's 16 nearest registers, which the
-  spare check would fail. The ECO round's move of a late spare flop
+- No spare flop is on the free-running `clk`. Spare flops take the clock
+  net of most of the 16 nearest core registers: in release 3.0 the flops
+  of 35 islands are on unit-gate clocks and those of 19 on leaf-gate
+  clocks (global placement's log), some of which open in under 1% of busy
+  cycles. A metal-only change that needs a free-running clock must
+  rewire the flop's clock; the nearest ungated `clk` net with room lies
+  up to 1.8 mm from a group. The ECO round's move of a late spare flop
   reckons the new wire at 0.2 ns a millimetre.
-- Spare flops join the clock net of most of the 16 nearest core
-  registers, which can be a leaf gate's (island `i04` takes the bridge's
-  core read-data gate since `4fc5113`, which opens for 0.04% of the busy
-  window), so a metal-only change that uses such a flop must move its
-  clock to a free-running leaf.
 - Code repeats that were left: each clock gate instance is six lines of
   the same shape in the RTL, `scripts/power/breakdown.tcl` repeats the
   idle-power check's net and pin dump, and `scripts/checks/clock_pin_slew.tcl`
@@ -174,9 +147,11 @@ Open weaknesses that still apply:
   and the shortest delay stage leaves a gated group up to about 0.1 ns
   early of its tap.
 - The ECO round can drop a new strong buffer when legalization finds no
-  room within 20 um of its driver (one of 19 in release 2.0's run), and
-  14 of release 2.0's 19 nets over 600 um keep their buffer beside the
-  driver, since their halfway point lies over a macro.
+  room within 20 um of its driver, and nets over 600 um whose halfway
+  point lies over a macro keep their buffer beside the driver (20 in
+  release 3.0's run).
+- Hold at the fast corner is +0.040 ns, and the flow's finished database
+  reads -0.001 ns before the ECO round repairs it.
 
 ## Repository
 
