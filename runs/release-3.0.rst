@@ -219,7 +219,7 @@ Every own check passed on ``build/eco``:
 The run's own idle-power check applied the specification's bound of 15%
 of busy. Release 3.0's target of at most 3.5 mW for the standard cells
 idle joined the check after the run (``scripts/checks/idle_power.tcl``,
-the commit after ``33414db``), and the check with both bounds was run
+commit ``f00835e``), and the check with both bounds was run
 again with ``make check-idle-power CHECK_RUN=... CHECK_OUT=...`` on this
 run's database and on release 2.1's (the release 2.1 run's ECO 2
 database)::
