@@ -720,7 +720,9 @@ the rebuild with it before the sign-off and stops on a difference, and
 release 2.1 compared its GDS with it layer by layer to name the masks that
 it changes. Release 3.0's release run wrote its own digest,
 ``signoff/efov_release30.digest`` (34 layers, 260,541 components), in
-the same form, and ``make signoff`` now compares every rebuild with it.
+the same form, and ``make signoff`` now compares every rebuild with it. A
+rebuild in a clean checkout of ``c3b37fc`` matched it
+(``runs/release-3.0.rst``, Rebuild).
 
 Every one of the project's own checks passed on the |record30|, as on
 the |record| and the |record21|, so no target of the specification is

@@ -312,7 +312,9 @@ release 2.1's testbench, model, case generator and cases and the limits of
 level ``efov``, but no RTL, since release 3.0 changes it. Release 3.0 is
 rebuilt from ``eaae67c`` (or any later commit that keeps its inputs)
 beside the present lock; commit ``33414db`` adds its digest, which ``make
-signoff`` then compares. An older commit's ``lock`` item fails beside
+signoff`` then compares. A rebuild at ``c3b37fc`` (``make check-base``,
+eight threads) matched it, with ``build/eco/final.def`` the release run's
+byte for byte (``runs/release-3.0.rst``, Rebuild). An older commit's ``lock`` item fails beside
 the present lock.
 
 ``scripts/build/release_lock.sh COMMIT DEST`` writes such a lock into

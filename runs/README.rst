@@ -385,3 +385,12 @@ no longer has.
      - not run
      - not run
      - release 3.0's
+   * - rebuild of release 3.0 (:doc:`release-3.0`, Rebuild)
+     - ``c3b37fc``
+     - clean ``make check-base``: flow and ECO round, ``base_digest: PASS`` against ``signoff/efov_release30.digest``, ``final.def`` the release run's byte for byte; no sign-off
+     - +0.432 (flow)
+     - not run
+     - +0.040 (flow)
+     - 0
+     - 0
+     - release 3.0's

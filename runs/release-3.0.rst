@@ -399,4 +399,19 @@ Not run
   is listed, and no macro is a hardened block.
 - The DRC of the ``--release`` run left out the kit's extra rules, which
   the ``make signoff`` run passed.
-- No rebuild of this release has yet been compared with its digest.
+- The sign-off was not run on the rebuild below, which went only as far
+  as the digest.
+
+Rebuild
+-------
+
+``make check-base FLOW_THREADS=8`` in a clean checkout of ``c3b37fc``
+(the digest committed), with an empty ``build``, beside the same lock,
+ran the flow and the ECO round again from 12:55 to 14:34 and compared
+the result with the committed digest::
+
+   base_digest: PASS 34 layers and 260541 components as in signoff/efov_release30.digest
+
+Every figure line of its log (``stage_timing:``, ``cts:``, ``route:``,
+``eco:`` and the others) equals the release run's, and its
+``build/eco/final.def`` is the release run's byte for byte.

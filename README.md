@@ -44,7 +44,7 @@ The picture is release 3.0's routed layout with Metal2 to TopMetal1 shown
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
 | pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract | 219 pins | sign-off `[frozen]`, own interface check |
-| macro places (plan) | release 2.0's | the ten macros' places and orientations as release 2.0's | | comparison of the DEFs |
+| macro places (plan) | release 2.0's | the ten macros' places and orientations as release 2.0's | release 1.3's places | comparison of the DEFs |
 | base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release30.digest`, 34 layers, 260,541 components | `efov_release20.digest` (release 2.0) | `make signoff` |
 | spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | 1.37%, 212.1 um at worst; 2,540 pins, none without an access point | 1.31%, 212.1 um | own spare check |
 | antenna at the route stage (plan) | clean by the router's check | 0 nets | 0 nets | route stage |
@@ -93,14 +93,19 @@ Closed:
 - a Via1 landing kept at every open spare pin by the route stage and the
   ECO round, and the own spare check of it, which fails release 2.0's
   database on 84 open outputs;
-- releases 1.2, 1.3, 2.0 and 2.1, signed off and rebuildable from their
-  commits ([doc/releases.rst](doc/releases.rst));
+- releases 1.2, 1.3, 2.0 and 2.1, signed off, with the steps to rebuild
+  each from its commit beside a lock written for it
+  ([doc/releases.rst](doc/releases.rst); only the `lock` item has been
+  tried that way);
 - the specification, interface, design review and integration notes, the
   reference model and the generated cases; the hand-off views (`make
   views`), the spare map among them.
 
-Open: nothing of release 3.0. `signoff/pending` is empty. No rebuild of
-release 3.0 has yet been compared with its committed digest.
+Open: nothing of release 3.0. `signoff/pending` is empty. A rebuild of
+release 3.0 in a clean checkout of `c3b37fc` (`make check-base`, eight
+threads, 12:55 to 14:34) matched the committed digest (`base_digest: PASS
+34 layers and 260541 components`), and its `build/eco/final.def` is the
+release run's byte for byte.
 
 Open weaknesses that still apply:
 - The base digest holds bins of components, not each component, so a
@@ -207,6 +212,15 @@ clock-tree reports ([doc/integration.rst](doc/integration.rst)). `build/`
 holds every result and can be deleted at any time. `make` redoes a stage
 when the content of one of its inputs changed, and runs with eight threads
 so that its results repeat.
+
+## Rebuilding release 3.0
+
+`make signoff` at the head rebuilds release 3.0 in a checkout whose build
+began empty, beside the present lock in `shared/lock`, and compares the
+rebuilt GDS layers and placed components with
+`signoff/efov_release30.digest` before the views; `make check-base` runs
+the flow and the ECO round and that comparison alone. Both run at the
+release run's eight threads.
 
 ## Rebuilding releases 2.0 and 2.1
 
