@@ -62,7 +62,7 @@ which keeps release 2.0's cells. Release 2.1, release 2.0's layout with
 50 nets rewired, gave 48.79 mW busy and 4.14 mW idle. The 3.5 mW idle
 bound joined the own idle-power check after the release run; the run's
 check applied the 15% bound, and the check with both bounds passed on
-the release database afterwards. The runs behind these figures are in
+the release database afterwards and failed on release 2.1's (4.14 mW). The runs behind these figures are in
 [runs/README.rst](runs/README.rst).
 
 ## Status
