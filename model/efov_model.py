@@ -31,8 +31,12 @@ FIT_STATUS = 0x40
 FRAME_COUNT = 0x44
 FRAME_CYCLES = 0x48
 IRQ_ENABLE = 0x4C
+MBIST_CTRL = 0x50
+MBIST_STATUS = 0x54
+MBIST_FAIL = 0x58
 
 ID_VALUE = 0x45464F56
+MACROS = 10
 
 CONFIG_REGISTERS = (SEARCH_RANGE, SHARPNESS, OUTLIER, FEATHER, DET_FLOOR,
                     WINDOW_ORIGIN, TRANSFORM_ANGLE, TRANSFORM_X, TRANSFORM_Y)
@@ -104,8 +108,8 @@ class Fit:
 @dataclass
 class FrameResult:
     tiles: list = field(default_factory=list)
-    flush_tiles: list = field(default_factory=list)
     vectors: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
     fit: Fit = None
     consumed: int = 0
 
@@ -141,6 +145,13 @@ class EfovModel:
         self.mosaic = np.zeros((SLOTS, SIZE, 32), dtype=np.int64)
         self.dirty = [False] * SLOTS
         self.pending = None
+        self.mbist_start = False
+        self.mbist_inject = False
+        self.mbist_flip = 0
+        self.mbist_done = False
+        self.mbist_failed = False
+        self.mbist_flags = 0
+        self.mbist_record = 0
 
     # register port
 
@@ -151,9 +162,9 @@ class EfovModel:
         # One core cycle of IRQ_STATUS and IRQ_ENABLE. The fit-failure and
         # input-error events set their bits under the enable from before a
         # write in the same cycle, and a set wins over a clear.
-        self.irq_status = (events & (3 | self.irq_enable)) | (self.irq_status & ~clear & 0xF)
+        self.irq_status = (events & (0x13 | self.irq_enable)) | (self.irq_status & ~clear & 0x1F)
         if enable is not None:
-            self.irq_enable = enable & 0xF
+            self.irq_enable = enable & 0x1F
 
     def read(self, address):
         if address == FRAME_CYCLES:
@@ -197,10 +208,17 @@ class EfovModel:
             return self.frame_count
         if address == IRQ_ENABLE:
             return self.irq_enable
+        if address == MBIST_CTRL:
+            return int(self.mbist_start) | (int(self.mbist_inject) << 1) | (self.mbist_flip << 16)
+        if address == MBIST_STATUS:
+            return ((int(self.mbist_done) << 1) | (int(self.mbist_failed) << 2)
+                    | (self.mbist_flags << 16))
+        if address == MBIST_FAIL:
+            return self.mbist_record
         return 0
 
     def write(self, address, data):
-        """Returns the tile beats of a flush that the write starts."""
+        """Returns the steps that the write starts, as (name, tile beats)."""
         data = to_unsigned32(data)
         if address in CONFIG_REGISTERS and self.busy:
             return []
@@ -208,6 +226,11 @@ class EfovModel:
         if address == CTRL:
             self.held_start |= bool(data & 1)
             self.held_flush |= bool(data & 2)
+            return [] if self.busy else self._wait()
+        if address == MBIST_CTRL:
+            self.mbist_start |= bool(data & 1)
+            self.mbist_inject = bool(data & 2)
+            self.mbist_flip = (data >> 16) & ((1 << MACROS) - 1)
             return [] if self.busy else self._wait()
         if address == STATUS and data & 8:
             self.input_error = False
@@ -236,18 +259,20 @@ class EfovModel:
         return []
 
     def flush(self):
-        return self.write(CTRL, 2)
+        return [beat for _, tiles in self.write(CTRL, 2) for beat in tiles]
 
     def _wait(self):
-        # held commands in the wait state: start first, then flush
-        tiles = []
+        # held commands in the wait state: start, flush, then self-test
+        steps = []
         if self.held_start:
             self.held_start = False
             self.first_frame = True
         if self.held_flush:
             self.held_flush = False
-            tiles = self._flush()
-        return tiles
+            steps.append(("flush", self._flush()))
+        if self.mbist_start:
+            steps.append(("self_test", self._self_test()))
+        return steps
 
     # frame
 
@@ -318,7 +343,7 @@ class EfovModel:
         self.frame_count = (self.frame_count + 1) & 0xFFFFFFFF
         self._interrupt(1)
         self.busy = False
-        result.flush_tiles = self._wait()
+        result.steps = self._wait()
         return result
 
     # input
@@ -552,6 +577,35 @@ class EfovModel:
         tiles = stream_column(self.mosaic[slot], column)
         self.mosaic[slot] = 0
         self.dirty[slot] = False
+        return tiles
+
+    def _self_test(self):
+        """Runs a held self-test. Returns the beats of a pending column,
+        which streams out before the start is taken."""
+        tiles = []
+        if self.pending is not None:
+            tiles = self._retire(self.pending)
+            self.pending = None
+
+        self.mbist_start = False
+        flip = self.mbist_flip if self.mbist_inject else 0
+        self.mbist_done = True
+        self.mbist_failed = flip != 0
+        self.mbist_flags = flip
+        self.mbist_record = 0
+        if flip:
+            # first failing read: element 1 of background 0, lowest macro
+            macro = (flip & -flip).bit_length() - 1
+            self.mbist_record = ((0xF0 + macro) | ((6 * macro + 3) << 10) | (macro << 16)
+                                 | (1 << 20))
+
+        # March data is left in every array, and the mosaic is cleared after it
+        self.frame_known[:] = False
+        self.kernels = None
+        self.mosaic[:] = 0
+        self.dirty = [False] * SLOTS
+        self.first_frame = True
+        self._interrupt(0x10)
         return tiles
 
     def _flush(self):

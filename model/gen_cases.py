@@ -20,6 +20,7 @@ OP_FRAME = 2
 OP_CHECK = 3
 OP_FLUSH_DONE = 4
 OP_BUSY_WRITE = 5
+OP_SELF_TEST_DONE = 6
 
 MAX_INPUT_BEATS = 65536
 MAX_TILE_BEATS = 16384
@@ -150,10 +151,16 @@ class Case:
 
     def write(self, address, data):
         self.script += [OP_WRITE, address, data & 0xFFFFFFFF]
-        tiles = self.model.write(address, data)
-        if tiles or (address == efov.CTRL and data & 2):
+        self.held(self.model.write(address, data))
+
+    def held(self, steps):
+        for name, tiles in steps:
             self.tiles += tiles
-            self.script += [OP_FLUSH_DONE, len(self.tiles)]
+            if name == "flush":
+                self.script += [OP_FLUSH_DONE, len(self.tiles)]
+            else:
+                self.script += [OP_SELF_TEST_DONE, self.model.read(efov.MBIST_STATUS),
+                                len(self.tiles)]
 
     def flush(self):
         self.write(efov.CTRL, 2)
@@ -174,10 +181,9 @@ class Case:
         self.script += [OP_FRAME, len(beats), len(self.tiles)]
         for address in FRAME_CHECKS:
             self.check(address, MASKS.get(address, 0xFFFFFFFF))
-        if result.flush_tiles or any(a == efov.CTRL and d & 2 for a, d in busy_writes):
-            self.tiles += result.flush_tiles
-            self.script += [OP_FLUSH_DONE, len(self.tiles)]
-        self.log.append((result, planted, len(result.tiles), len(result.flush_tiles)))
+        self.held(result.steps)
+        held = sum(len(tiles) for _, tiles in result.steps)
+        self.log.append((result, planted, len(result.tiles), held))
         return result
 
     def files(self):
@@ -217,6 +223,14 @@ def report(case, truth=None):
                   f"  W {model_state[3]}")
 
 
+def planted_motion(before, pose):
+    """Motion of the content from one pose to the next, in frame coordinates."""
+    theta = before[0] - pose[0]
+    s, c = efov.coefficients(-pose[0])
+    ddx, ddy = before[1] - pose[1], before[2] - pose[2]
+    return theta, (c * ddx - s * ddy) / 65536 / 256, (s * ddx + c * ddy) / 65536 / 256
+
+
 def run_poses(case, panorama, poses, busy=None, truth=None):
     """Runs a frame at each pose and logs the planted motion with the fit."""
     busy = busy or {}
@@ -225,14 +239,7 @@ def run_poses(case, panorama, poses, busy=None, truth=None):
     base_x, base_y = case.model.tx, case.model.ty
     sine, cosine = efov.coefficients(base_angle - first_angle)
     for index, pose in enumerate(poses):
-        planted = None
-        if index > 0:
-            before = poses[index - 1]
-            theta = before[0] - pose[0]
-            s, c = efov.coefficients(-pose[0])
-            ddx, ddy = before[1] - pose[1], before[2] - pose[2]
-            planted = (theta, (c * ddx - s * ddy) / 65536 / 256,
-                       (s * ddx + c * ddy) / 65536 / 256)
+        planted = planted_motion(poses[index - 1], pose) if index > 0 else None
         case.frame(sample_frame(panorama, pose), busy_writes=busy.get(index, ()),
                    planted=planted)
         if truth is not None:
@@ -421,6 +428,43 @@ def case_errors():
     return case, None
 
 
+def case_selftest():
+    case = Case("selftest", 7)
+    panorama = make_panorama(107)
+    for address in (efov.MBIST_CTRL, efov.MBIST_STATUS, efov.MBIST_FAIL, 0x5C):
+        case.check(address)
+    case.write(efov.MBIST_CTRL, 0xFFFFFFFE)
+    case.check(efov.MBIST_CTRL)
+    case.check(efov.MBIST_STATUS)
+    case.write(efov.TRANSFORM_ANGLE, -efov.ANGLE_LIMIT)
+    case.write(efov.TRANSFORM_X, 104 * 256)
+
+    def after_test():
+        for address in (efov.MBIST_STATUS, efov.MBIST_CTRL, efov.MBIST_FAIL):
+            case.check(address)
+        case.check(efov.STATUS, 0x18)
+
+    # frame 1 writes column 0, and frame 2's warp advances the window over it
+    motions = [(-90, -6.6, -1.7), (40, -6.9, -1.2), (-50, -6.4, -2.1), (30, -6.7, -1.5)]
+    poses = trajectory((0, 210 * 256 + 19, 150 * 256 + 200), motions)
+    case.frame(sample_frame(panorama, poses[0]))
+    case.write(efov.TRANSFORM_X, case.model.tx + 40 * 256)
+    case.frame(sample_frame(panorama, poses[1]), busy_writes=((efov.MBIST_CTRL, 0x03FF0001),),
+               planted=planted_motion(poses[0], poses[1]))
+    after_test()
+
+    # a first frame, then tracking again
+    run_poses(case, panorama, poses[2:4])
+    case.flush()
+
+    # checker test on macros 2, 5, 7 and 9
+    case.write(efov.MBIST_CTRL, 0x02A40003)
+    after_test()
+    case.frame(sample_frame(panorama, poses[4]))
+    case.flush()
+    return case, None
+
+
 CASE_BUILDERS = {
     "sweep": case_sweep,
     "slow": case_slow,
@@ -428,6 +472,7 @@ CASE_BUILDERS = {
     "limits": case_limits,
     "reverse": case_reverse,
     "errors": case_errors,
+    "selftest": case_selftest,
 }
 
 

@@ -206,7 +206,7 @@ def test_registers():
     busy = ((efov.OUTLIER, 1), (efov.CTRL, 2), (efov.IRQ_STATUS, 1))
     result = model.frame(pixels, busy_writes=busy)
     assert model.read(efov.OUTLIER) == 8
-    assert len(result.flush_tiles) == 4 * 512
+    assert [(name, len(tiles)) for name, tiles in result.steps] == [("flush", 4 * 512)]
     assert model.read(efov.IRQ_STATUS) == 3 and model.read(efov.FRAME_COUNT) == 1
 
 
@@ -214,7 +214,7 @@ def test_fit_interrupt():
     uniform = np.full((efov.SIZE, efov.SIZE), 90, dtype=np.int64)
     model = efov.EfovModel()
     model.write(efov.IRQ_ENABLE, 0xFFFFFFFF)
-    assert model.read(efov.IRQ_ENABLE) == 0xF
+    assert model.read(efov.IRQ_ENABLE) == 0x1F
     model.frame(uniform)
     assert model.read(efov.IRQ_STATUS) == 1
 
@@ -320,6 +320,118 @@ def test_interrupt_collisions():
         model._interrupt(int(rng.integers(0, 16)), int(rng.integers(0, 1 << 32)), enable)
         assert model.read(efov.IRQ_STATUS) & 8 == 0
         assert model.irq() == bool(model.read(efov.IRQ_STATUS) & model.read(efov.IRQ_ENABLE) & 7)
+
+
+def test_self_test_registers():
+    model = efov.EfovModel()
+    for address in (efov.MBIST_CTRL, efov.MBIST_STATUS, efov.MBIST_FAIL):
+        assert model.read(address) == 0
+    assert model.write(efov.MBIST_CTRL, 0xFFFFFFFE) == []
+    assert model.read(efov.MBIST_CTRL) == 0x03FF0002 and model.read(efov.MBIST_STATUS) == 0
+    model.write(efov.IRQ_ENABLE, 0xFFFFFFFF)
+    assert model.read(efov.IRQ_ENABLE) == 0x1F
+    model.write(efov.IRQ_ENABLE, 3)
+
+    # flip bits without inject: a pass, and self_test_done set under a clear enable
+    assert model.write(efov.MBIST_CTRL, 0x03FF0001) == [("self_test", [])]
+    assert model.read(efov.MBIST_STATUS) == 2 and model.read(efov.MBIST_FAIL) == 0
+    assert model.read(efov.MBIST_CTRL) == 0x03FF0000
+    assert model.read(efov.IRQ_STATUS) == 0x10 and not model.irq()
+    model.write(efov.IRQ_ENABLE, 0x10)
+    assert model.irq()
+    model.write(efov.IRQ_STATUS, 0x10)
+    assert model.read(efov.IRQ_STATUS) == 0 and not model.irq()
+
+    # checker test: exactly the flipped macros fail, the lowest is recorded
+    model.write(efov.MBIST_CTRL, 0x02A40003)
+    assert model.read(efov.MBIST_STATUS) == 0x02A40006
+    assert model.read(efov.MBIST_FAIL) == 0x123CF2
+    for flip in (1, 0x200, 0x300, 0x3FF, 0x0F0):
+        model.write(efov.MBIST_CTRL, (flip << 16) | 3)
+        assert model.read(efov.MBIST_STATUS) == (flip << 16) | 6
+        record = model.read(efov.MBIST_FAIL)
+        macro = (record >> 16) & 0xF
+        assert flip >> macro & 1 and flip & ((1 << macro) - 1) == 0, hex(record)
+        assert record & 0x3FF == 0xF0 + macro and (record >> 10) & 0x3F == 6 * macro + 3
+        assert record >> 20 == 1, hex(record)
+
+    # the next start clears the result
+    model.write(efov.MBIST_CTRL, 3)
+    assert model.read(efov.MBIST_STATUS) == 2 and model.read(efov.MBIST_FAIL) == 0
+    model.write(efov.MBIST_CTRL, 0x00010003)
+    model.reset()
+    for address in (efov.MBIST_CTRL, efov.MBIST_STATUS, efov.MBIST_FAIL, efov.IRQ_STATUS):
+        assert model.read(address) == 0
+    assert model.read(efov.IRQ_ENABLE) == 3
+
+
+def test_self_test_clears_mosaic():
+    second_pose = next_pose(START, 0, -3, 1)
+    frames = [sample_frame(PANORAMA, pose)
+              for pose in (START, second_pose, next_pose(second_pose, 30, -2.5, 0.5))]
+    model = efov.EfovModel()
+    model.write(efov.TRANSFORM_X, 70 * 256)
+    model.frame(frames[0])
+    model.frame(frames[1])
+    assert model.mosaic.any() and any(model.dirty)
+    held = {address: model.read(address)
+            for address in (efov.WINDOW_ORIGIN, efov.TRANSFORM_ANGLE, efov.TRANSFORM_X,
+                            efov.TRANSFORM_Y)}
+    assert model.write(efov.MBIST_CTRL, 1) == [("self_test", [])]
+    assert not model.mosaic.any() and not any(model.dirty) and model.pending is None
+    assert model.read(efov.STATUS) == 0x10 and model.read(efov.FRAME_COUNT) == 2
+    assert all(model.read(address) == value for address, value in held.items())
+
+    # the frames after it behave as a new sweep from the held transform
+    fresh = efov.EfovModel()
+    for address, value in held.items():
+        fresh.write(address, value)
+    for index, pixels in enumerate(frames[1:]):
+        result = model.frame(pixels)
+        expected = fresh.frame(pixels)
+        assert result.fit == expected.fit and result.vectors == expected.vectors
+        assert result.tiles == expected.tiles
+        assert result.fit.skipped == (index == 0) and bool(result.vectors) == (index == 1)
+    tiles = model.flush()
+    assert tiles and tiles == fresh.flush()
+
+
+def test_self_test_after_pending_column():
+    pixels = sample_frame(PANORAMA, START)
+
+    # frame 2 is placed so that its warp advances the window over column 0
+    def prepared():
+        model = efov.EfovModel()
+        model.write(efov.TRANSFORM_ANGLE, -efov.ANGLE_LIMIT)
+        model.write(efov.TRANSFORM_X, 104 * 256)
+        model.frame(pixels)
+        model.write(efov.TRANSFORM_X, 150 * 256)
+        model.write(efov.CTRL, 1)
+        return model
+
+    plain = prepared()
+    assert not plain.frame(pixels).tiles
+    assert plain.pending == 0 and plain.dirty[0] and plain.window == 1
+    column = plain.flush()[:512]
+    assert {address >> 2 for address, _, _ in column} == {0}
+    assert any(data for _, data, _ in column)
+
+    model = prepared()
+    result = model.frame(pixels, busy_writes=((efov.MBIST_CTRL, 1),))
+    assert not result.tiles and result.steps == [("self_test", column)]
+    assert model.window == 1 and model.pending is None and not model.mosaic.any()
+    assert model.read(efov.MBIST_STATUS) == 2
+
+    # a flush held with the start runs first and takes the column
+    model = prepared()
+    result = model.frame(pixels, busy_writes=((efov.MBIST_CTRL, 1), (efov.CTRL, 2)))
+    assert [name for name, _ in result.steps] == ["flush", "self_test"]
+    assert result.steps[0][1][:512] == column and result.steps[1][1] == []
+
+    # writes while busy are performed, and a write of 0 keeps the held start
+    model = prepared()
+    model.frame(pixels, busy_writes=((efov.MBIST_CTRL, 1), (efov.MBIST_CTRL, 0x00100002)))
+    assert model.read(efov.MBIST_STATUS) == 0x00100006
 
 
 def main():

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# planned size about 67,000 placed cells (release 3.0 placed 63,987, the memory
+# self-test adds about 3,000), with room for the spread of synthesis settings
+cells = 72000
 
 [limits]
 ir_drop_pct = 2
