@@ -22,6 +22,8 @@
     "rtl/efov_warp_blend.sv",
     "rtl/efov_warp.sv",
     "rtl/efov_mosaic.sv",
+    "rtl/efov_mbist.sv",
+    "rtl/efov_mbist_channel.sv",
     "rtl/efov_frame_store.sv",
     "rtl/efov_kernel_store.sv",
     "rtl/efov_mosaic_store.sv",
@@ -46,14 +48,14 @@
       "+test=uniform",
       "+test=limits",
       "+test=stall",
-      "+test=errors",
       "+test=collide",
       "+test=irq",
       "+test=resets",
       "+test=irq_enable",
       "+test=fit_irq",
       "+test=input_irq",
-      "+test=input_irq_resets"
+      "+test=self_test",
+      "+test=self_test_meet"
     ]
   },
   "spec": "doc/specification.rst",

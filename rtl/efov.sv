@@ -78,6 +78,7 @@ module efov #(
   logic advance;
   logic warp_active;
   logic pending_column;
+  logic mosaic_idle;
 
   // register file
   logic               busy;
@@ -117,6 +118,33 @@ module efov #(
   logic [5:0]         fit_kept;
   logic               fit_failed;
   logic               fit_skipped;
+
+  // memory self-test
+  logic               mbist_start;
+  logic               mbist_inject;
+  logic [9:0]         mbist_flip;
+  logic               mbist_start_taken;
+  logic               mbist_done;
+  logic               mbist_running;
+  logic               mbist_finished;
+  logic               mbist_failed;
+  logic [9:0]         mbist_fail_flags;
+  logic [23:0]        mbist_fail_record;
+  logic               bist_active;
+  logic               bist_en;
+  logic               bist_men;
+  logic               bist_wen;
+  logic               bist_ren;
+  logic [9:0]         bist_addr;
+  logic               bist_din_even;
+  logic               bist_din_odd;
+  logic               bist_check;
+  logic               bist_expect_even;
+  logic               bist_expect_odd;
+  logic               bist_first_read;
+  logic [9:0]         bist_inject_flip;
+  logic [9:0]         bist_fail;
+  logic [9:0][5:0]    bist_fail_bit;
 
   // search and fit
   logic [4:0]         vector_index;
@@ -238,6 +266,9 @@ module efov #(
     .cmd_flush           (cmd_flush),
     .cmd_start_taken     (cmd_start_taken),
     .cmd_flush_taken     (cmd_flush_taken),
+    .mbist_start         (mbist_start),
+    .mbist_start_taken   (mbist_start_taken),
+    .mbist_done          (mbist_done),
     .window_write        (window_write),
     .mosaic_window_write (mosaic_window_write),
     .input_start         (input_start),
@@ -260,6 +291,7 @@ module efov #(
     .advance             (advance),
     .warp_active         (warp_active),
     .pending_column      (pending_column),
+    .mosaic_idle         (mosaic_idle),
     .enable_input        (enable_input),
     .enable_search       (enable_search),
     .enable_fit          (enable_fit),
@@ -282,6 +314,36 @@ module efov #(
     .flush_done          (flush_done),
     .frame_count         (frame_count),
     .frame_cycles        (frame_cycles)
+  );
+
+  efov_mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .go            (mbist_start_taken),
+    .inject        (mbist_inject),
+    .flip          (mbist_flip),
+    .done          (mbist_done),
+    .active        (bist_active),
+    .bist_en       (bist_en),
+    .bist_men      (bist_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_din_even (bist_din_even),
+    .bist_din_odd  (bist_din_odd),
+    .check         (bist_check),
+    .expect_even   (bist_expect_even),
+    .expect_odd    (bist_expect_odd),
+    .first_read    (bist_first_read),
+    .inject_flip   (bist_inject_flip),
+    .fail          (bist_fail),
+    .fail_bit      (bist_fail_bit),
+    .running       (mbist_running),
+    .finished      (mbist_finished),
+    .failed        (mbist_failed),
+    .fail_flags    (mbist_fail_flags),
+    .fail_record   (mbist_fail_record)
   );
 
   efov_input u_input (
@@ -402,6 +464,7 @@ module efov #(
     .advance        (advance),
     .warp_active    (warp_active),
     .pending_column (pending_column),
+    .mosaic_idle    (mosaic_idle),
     .window_write   (mosaic_window_write),
     .window_wdata   (window_wdata),
     .window_origin  (window_origin),
@@ -468,53 +531,114 @@ module efov #(
     .flush_done           (flush_done),
     .frame_count          (frame_count),
     .frame_cycles         (frame_cycles),
+    .mbist_start          (mbist_start),
+    .mbist_inject         (mbist_inject),
+    .mbist_flip           (mbist_flip),
+    .mbist_start_taken    (mbist_start_taken),
+    .self_test_done       (mbist_done),
+    .mbist_running        (mbist_running),
+    .mbist_finished       (mbist_finished),
+    .mbist_failed         (mbist_failed),
+    .mbist_fail_flags     (mbist_fail_flags),
+    .mbist_fail_record    (mbist_fail_record),
     .irq                  (irq)
   );
 
   efov_frame_store u_frame_store (
-    .clk           (clk_frame),
-    .rst_n         (core_rst_n),
-    .select_input  (frame_to_input),
-    .select_search (frame_to_search),
-    .select_warp   (frame_to_warp),
-    .input_en      (input_frame_en),
-    .input_we      (input_frame_we),
-    .input_half    (input_frame_half),
-    .input_addr    (input_frame_addr),
-    .input_wdata   (input_frame_wdata),
-    .search_en     (search_frame_en),
-    .search_addr   (search_frame_addr),
-    .warp_en       (warp_frame_en),
-    .warp_addr     (warp_frame_addr),
-    .rdata         (frame_rdata)
+    .clk              (clk_frame),
+    .rst_n            (core_rst_n),
+    .select_input     (frame_to_input),
+    .select_search    (frame_to_search),
+    .select_warp      (frame_to_warp),
+    .input_en         (input_frame_en),
+    .input_we         (input_frame_we),
+    .input_half       (input_frame_half),
+    .input_addr       (input_frame_addr),
+    .input_wdata      (input_frame_wdata),
+    .search_en        (search_frame_en),
+    .search_addr      (search_frame_addr),
+    .warp_en          (warp_frame_en),
+    .warp_addr        (warp_frame_addr),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_active      (bist_active),
+    .bist_en          (bist_en),
+    .bist_men         (bist_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_din_even    (bist_din_even),
+    .bist_din_odd     (bist_din_odd),
+    .bist_check       (bist_check),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_first_read  (bist_first_read),
+    .bist_inject_flip (bist_inject_flip[3:0]),
+    .bist_fail        (bist_fail[3:0]),
+    .bist_fail_bit    (bist_fail_bit[3:0]),
+    .rdata            (frame_rdata)
   );
 
   efov_kernel_store u_kernel_store (
-    .clk           (clk_kernel),
-    .rst_n         (core_rst_n),
-    .select_input  (kernel_to_input),
-    .select_search (kernel_to_search),
-    .input_en      (input_kernel_en),
-    .input_addr    (input_kernel_addr),
-    .input_wdata   (input_kernel_wdata),
-    .search_en     (search_kernel_en),
-    .search_addr   (search_kernel_addr),
-    .rdata         (kernel_rdata)
+    .clk              (clk_kernel),
+    .rst_n            (core_rst_n),
+    .select_input     (kernel_to_input),
+    .select_search    (kernel_to_search),
+    .input_en         (input_kernel_en),
+    .input_addr       (input_kernel_addr),
+    .input_wdata      (input_kernel_wdata),
+    .search_en        (search_kernel_en),
+    .search_addr      (search_kernel_addr),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_active      (bist_active),
+    .bist_en          (bist_en),
+    .bist_men         (bist_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_din_even    (bist_din_even),
+    .bist_din_odd     (bist_din_odd),
+    .bist_check       (bist_check),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_first_read  (bist_first_read),
+    .bist_inject_flip (bist_inject_flip[5:4]),
+    .bist_fail        (bist_fail[5:4]),
+    .bist_fail_bit    (bist_fail_bit[5:4]),
+    .rdata            (kernel_rdata)
   );
 
   efov_mosaic_store u_mosaic_store (
-    .clk            (clk_mstore),
-    .rst_n          (core_rst_n),
-    .select_manager (mosaic_to_manager),
-    .select_warp    (mosaic_to_warp),
-    .manager_en     (manager_mosaic_en),
-    .manager_we     (manager_mosaic_we),
-    .manager_addr   (manager_mosaic_addr),
-    .warp_en        (warp_mosaic_en),
-    .warp_we        (warp_mosaic_we),
-    .warp_addr      (warp_mosaic_addr),
-    .warp_wdata     (warp_mosaic_wdata),
-    .rdata          (mosaic_rdata)
+    .clk              (clk_mstore),
+    .rst_n            (core_rst_n),
+    .select_manager   (mosaic_to_manager),
+    .select_warp      (mosaic_to_warp),
+    .manager_en       (manager_mosaic_en),
+    .manager_we       (manager_mosaic_we),
+    .manager_addr     (manager_mosaic_addr),
+    .warp_en          (warp_mosaic_en),
+    .warp_we          (warp_mosaic_we),
+    .warp_addr        (warp_mosaic_addr),
+    .warp_wdata       (warp_mosaic_wdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_active      (bist_active),
+    .bist_en          (bist_en),
+    .bist_men         (bist_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_din_even    (bist_din_even),
+    .bist_din_odd     (bist_din_odd),
+    .bist_check       (bist_check),
+    .bist_expect_even (bist_expect_even),
+    .bist_expect_odd  (bist_expect_odd),
+    .bist_first_read  (bist_first_read),
+    .bist_inject_flip (bist_inject_flip[9:6]),
+    .bist_fail        (bist_fail[9:6]),
+    .bist_fail_bit    (bist_fail_bit[9:6]),
+    .rdata            (mosaic_rdata)
   );
 
 endmodule

@@ -12,6 +12,11 @@ module efov_ctrl (
   output logic        cmd_start_taken,
   output logic        cmd_flush_taken,
 
+  // memory self-test
+  input  logic        mbist_start,
+  output logic        mbist_start_taken,
+  input  logic        mbist_done,
+
   // window origin write, passed on once the mosaic manager is clocked
   input  logic        window_write,
   output logic        mosaic_window_write,
@@ -43,6 +48,7 @@ module efov_ctrl (
   output logic        advance,
   output logic        warp_active,
   input  logic        pending_column,
+  input  logic        mosaic_idle,
 
   // unit and store clock gate enables
   output logic        enable_input,
@@ -82,7 +88,8 @@ module efov_ctrl (
     STATE_SEARCH,
     STATE_PROCESS,
     STATE_MOVE,
-    STATE_WARP
+    STATE_WARP,
+    STATE_TEST
   } state_t;
 
   state_t      state;
@@ -97,6 +104,8 @@ module efov_ctrl (
   logic        copy_running;
   logic        fit_running;
   logic        mosaic_running;
+  logic        test_allowed;
+  logic        testing;
 
   logic        clk_statistics;
   logic        clk_frame_figures;
@@ -104,6 +113,11 @@ module efov_ctrl (
   logic        statistics_enable;
   logic [31:0] elapsed;
   logic [31:0] elapsed_next;
+
+  // A self-test waits for the manager to be idle, because the manager decides
+  // a column's stream-out in the first wait cycle after a frame, while advance
+  // is high, and would otherwise read the banks inside the test.
+  assign test_allowed = mbist_start & ~advance & mosaic_idle;
 
   // frame sequence
   always_comb begin
@@ -116,6 +130,8 @@ module efov_ctrl (
           state_next = STATE_START;
         end else if (cmd_flush) begin
           state_next = STATE_FLUSH;
+        end else if (test_allowed) begin
+          state_next = STATE_TEST;
         end else if (in_valid) begin
           state_next = STATE_INPUT;
         end
@@ -158,6 +174,11 @@ module efov_ctrl (
           state_next = STATE_WAIT;
         end
       end
+      STATE_TEST: begin
+        if (mbist_done) begin
+          state_next = STATE_WAIT;
+        end
+      end
       default: state_next = STATE_WAIT;
     endcase
   end
@@ -187,10 +208,13 @@ module efov_ctrl (
       state <= state_next;
       copy_finished <= copy_finished_next;
       fit_finished <= fit_finished_next;
+      // the test leaves every bank undefined, so the mosaic is cleared again
       if (state == STATE_CLEAR && clear_done) begin
         mosaic_cleared <= 1'b1;
+      end else if (state == STATE_TEST && mbist_done) begin
+        mosaic_cleared <= 1'b0;
       end
-      if (state == STATE_START) begin
+      if (state == STATE_START || (state == STATE_TEST && mbist_done)) begin
         first_frame <= 1'b1;
       end else if (frame_end) begin
         first_frame <= 1'b0;
@@ -203,6 +227,7 @@ module efov_ctrl (
     if (!rst_n) begin
       cmd_start_taken <= 1'b0;
       cmd_flush_taken <= 1'b0;
+      mbist_start_taken <= 1'b0;
       clear_start <= 1'b0;
       flush_start <= 1'b0;
       input_start <= 1'b0;
@@ -218,6 +243,7 @@ module efov_ctrl (
     end else begin
       cmd_start_taken <= entering & (state_next == STATE_START);
       cmd_flush_taken <= entering & (state_next == STATE_FLUSH);
+      mbist_start_taken <= entering & (state_next == STATE_TEST);
       clear_start <= entering & (state_next == STATE_CLEAR);
       flush_start <= entering & (state_next == STATE_FLUSH);
       input_start <= entering & (state_next == STATE_INPUT);
@@ -246,6 +272,7 @@ module efov_ctrl (
   assign copy_running = (state_next == STATE_PROCESS) & ~copy_finished_next;
   assign fit_running = (state_next == STATE_PROCESS) & ~fit_finished_next;
   assign mosaic_running = (state_next == STATE_CLEAR) | (state_next == STATE_FLUSH) | (state_next == STATE_MOVE) | (state_next == STATE_WARP);
+  assign testing = state_next == STATE_TEST;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,10 +289,11 @@ module efov_ctrl (
       enable_search <= (state_next == STATE_SEARCH) | (fit_running & ~first_frame);
       enable_fit <= fit_running;
       enable_warp <= state_next == STATE_WARP;
-      enable_mosaic <= mosaic_running | pending_column | frame_end | advance | window_write;
-      enable_frame <= (state_next == STATE_INPUT) | (state_next == STATE_SEARCH) | (state_next == STATE_WARP) | copy_running;
-      enable_kernel <= (state_next == STATE_SEARCH) | copy_running;
-      enable_mstore <= mosaic_running | pending_column;
+      // a held self-test start keeps mosaic_idle fresh
+      enable_mosaic <= mosaic_running | pending_column | frame_end | advance | window_write | mbist_start;
+      enable_frame <= (state_next == STATE_INPUT) | (state_next == STATE_SEARCH) | (state_next == STATE_WARP) | copy_running | testing;
+      enable_kernel <= (state_next == STATE_SEARCH) | copy_running | testing;
+      enable_mstore <= mosaic_running | pending_column | testing;
     end
   end
 
@@ -343,6 +371,9 @@ module efov_ctrl (
       assert (!warp_done || state == STATE_WARP);
       assert (!clear_done || state == STATE_CLEAR);
       assert (!mosaic_flush_done || state == STATE_FLUSH);
+      assert (!mbist_done || state == STATE_TEST);
+      assert (!(state == STATE_TEST && (pending_column || advance)));
+      assert (!(mosaic_idle && pending_column));
     end
   end
 

@@ -13,6 +13,7 @@ module efov_mosaic (
   input  logic               advance,
   input  logic               warp_active,
   output logic               pending_column,
+  output logic               mosaic_idle,
 
   // window origin
   input  logic               window_write,
@@ -70,6 +71,7 @@ module efov_mosaic (
   logic               scan_stream;
   logic               begin_stream;
   logic [13:0]        begin_column;
+  logic               idle_next;
 
   logic               stream_active;
   logic [13:0]        stream_column;
@@ -268,7 +270,9 @@ module efov_mosaic (
       pending_column <= 1'b0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (stream_end && stream_column[2:0] == 3'(s)) begin
+        if (clear_start) begin
+          dirty[s] <= 1'b0;
+        end else if (stream_end && stream_column[2:0] == 3'(s)) begin
           dirty[s] <= 1'b0;
         end else if (warp_active && slot_written[s]) begin
           dirty[s] <= 1'b1;
@@ -279,6 +283,18 @@ module efov_mosaic (
       end else if (stream_end) begin
         pending_column <= 1'b0;
       end
+    end
+  end
+
+  // idle for the sequencer's self-test start, registered so that a column
+  // decided in this cycle still counts as busy
+  assign idle_next = (mode == MODE_IDLE) & ~stream_active & ~pending_column & ~advance & ~begin_stream;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mosaic_idle <= 1'b1;
+    end else begin
+      mosaic_idle <= idle_next;
     end
   end
 
@@ -564,6 +580,7 @@ module efov_mosaic (
       assert (!(advance && mode != MODE_IDLE));
       assert (!(read_valid && macro_valid && !capture_take));
       assert (outstanding <= 10'd4);
+      assert (!(clear_start && (stream_active || pending_column)));
     end
   end
 

@@ -63,6 +63,18 @@ module efov_regs (
   input  logic [31:0]        frame_count,
   input  logic [31:0]        frame_cycles,
 
+  // memory self-test
+  output logic               mbist_start,
+  output logic               mbist_inject,
+  output logic [9:0]         mbist_flip,
+  input  logic               mbist_start_taken,
+  input  logic               self_test_done,
+  input  logic               mbist_running,
+  input  logic               mbist_finished,
+  input  logic               mbist_failed,
+  input  logic [9:0]         mbist_fail_flags,
+  input  logic [23:0]        mbist_fail_record,
+
   output logic               irq
 );
 
@@ -88,6 +100,9 @@ module efov_regs (
   localparam logic [7:0] FRAME_COUNT_ADDR = 8'h44;
   localparam logic [7:0] FRAME_CYCLES_ADDR = 8'h48;
   localparam logic [7:0] IRQ_ENABLE_ADDR = 8'h4C;
+  localparam logic [7:0] MBIST_CTRL_ADDR = 8'h50;
+  localparam logic [7:0] MBIST_STATUS_ADDR = 8'h54;
+  localparam logic [7:0] MBIST_FAIL_ADDR = 8'h58;
 
   localparam logic signed [31:0] ANGLE_LIMIT = 32'sd16384;
 
@@ -103,12 +118,13 @@ module efov_regs (
   logic               status_write;
   logic               irq_status_write;
   logic               irq_enable_write;
+  logic               mbist_ctrl_write;
 
   logic               input_error_flag;
-  logic [3:0]         irq_status;
-  logic [3:0]         irq_status_next;
-  logic [3:0]         irq_enable;
-  logic [3:0]         irq_enable_next;
+  logic [4:0]         irq_status;
+  logic [4:0]         irq_status_next;
+  logic [4:0]         irq_enable;
+  logic [4:0]         irq_enable_next;
   logic               fit_failed_event;
   logic               input_error_event;
   logic signed [15:0] angle;
@@ -144,6 +160,7 @@ module efov_regs (
   logic               clk_transform_x;
   logic               clk_transform_y;
   logic               clk_motion;
+  logic               clk_mbist_ctrl;
 
   efov_bridge u_bridge (
     .reg_clk      (reg_clk),
@@ -172,6 +189,7 @@ module efov_regs (
   assign status_write = write & (access_addr == STATUS_ADDR);
   assign irq_status_write = write & (access_addr == IRQ_STATUS_ADDR);
   assign irq_enable_write = write & (access_addr == IRQ_ENABLE_ADDR);
+  assign mbist_ctrl_write = write & (access_addr == MBIST_CTRL_ADDR);
 
   // commands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,14 +206,14 @@ module efov_regs (
   // a failed fit or an input error sets its flag only while enabled, so that software unaware of IRQ_ENABLE sees no change
   assign fit_failed_event = motion_update & fit_failed & irq_enable[2];
   assign input_error_event = input_error & irq_enable[3];
-  assign irq_status_next = {input_error_event, fit_failed_event, flush_done, frame_done}
-                         | (irq_status & ~({4{irq_status_write}} & access_wdata[3:0]));
-  assign irq_enable_next = irq_enable_write ? access_wdata[3:0] : irq_enable;
+  assign irq_status_next = {self_test_done, input_error_event, fit_failed_event, flush_done, frame_done}
+                         | (irq_status & ~({5{irq_status_write}} & access_wdata[4:0]));
+  assign irq_enable_next = irq_enable_write ? access_wdata[4:0] : irq_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 4'b0000;
-      irq_enable <= 4'b0011;
+      irq_status <= 5'b00000;
+      irq_enable <= 5'b00011;
       irq <= 1'b0;
       input_error_flag <= 1'b0;
     end else begin
@@ -203,6 +221,32 @@ module efov_regs (
       irq_enable <= irq_enable_next;
       irq <= |(irq_status_next & irq_enable_next);
       input_error_flag <= input_error | (input_error_flag & ~(status_write & access_wdata[3]));
+    end
+  end
+
+  // self-test request, held like the commands and written even while busy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= (mbist_ctrl_write & access_wdata[0]) | (mbist_start & ~mbist_start_taken);
+    end
+  end
+
+  efov_clock_gate u_cg_mbist_ctrl (
+    .clk     (clk),
+    .enable  (mbist_ctrl_write),
+    .scan_en (scan_en),
+    .gclk    (clk_mbist_ctrl)
+  );
+
+  always_ff @(posedge clk_mbist_ctrl or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_inject <= 1'b0;
+      mbist_flip <= 10'd0;
+    end else begin
+      mbist_inject <= access_wdata[1];
+      mbist_flip <= access_wdata[25:16];
     end
   end
 
@@ -413,7 +457,7 @@ module efov_regs (
       ID_ADDR: access_rdata = BLOCK_ID;
       CTRL_ADDR: access_rdata = {30'd0, cmd_flush, cmd_start};
       STATUS_ADDR: access_rdata = {27'd0, first_frame, input_error_flag, pending_column, flushing, busy};
-      IRQ_STATUS_ADDR: access_rdata = {28'd0, irq_status};
+      IRQ_STATUS_ADDR: access_rdata = {27'd0, irq_status};
       SEARCH_RANGE_ADDR: access_rdata = {24'd0, cfg_axial, cfg_lateral};
       SHARPNESS_ADDR: access_rdata = {16'd0, cfg_sharpness};
       OUTLIER_ADDR: access_rdata = {24'd0, cfg_outlier};
@@ -429,7 +473,10 @@ module efov_regs (
       FIT_STATUS_ADDR: access_rdata = {14'd0, fit_skipped_q, fit_failed_q, 2'd0, fit_kept_q, 2'd0, fit_weighted_q};
       FRAME_COUNT_ADDR: access_rdata = frame_count;
       FRAME_CYCLES_ADDR: access_rdata = frame_cycles;
-      IRQ_ENABLE_ADDR: access_rdata = {28'd0, irq_enable};
+      IRQ_ENABLE_ADDR: access_rdata = {27'd0, irq_enable};
+      MBIST_CTRL_ADDR: access_rdata = {6'd0, mbist_flip, 14'd0, mbist_inject, mbist_start};
+      MBIST_STATUS_ADDR: access_rdata = {6'd0, mbist_fail_flags, 13'd0, mbist_failed, mbist_finished, mbist_running};
+      MBIST_FAIL_ADDR: access_rdata = {8'd0, mbist_fail_record};
       default: access_rdata = 32'd0;
     endcase
   end
@@ -442,6 +489,7 @@ module efov_regs (
       assert (!transform_update || (transform_angle_next >= -ANGLE_LIMIT && transform_angle_next <= ANGLE_LIMIT));
       assert (!cmd_start_taken || cmd_start);
       assert (!cmd_flush_taken || cmd_flush);
+      assert (!mbist_start_taken || mbist_start);
     end
   end
 

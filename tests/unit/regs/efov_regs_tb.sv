@@ -13,6 +13,9 @@ module efov_regs_tb;
   localparam logic [7:0] WINDOW_ORIGIN_ADDR = 8'h24;
   localparam logic [7:0] TRANSFORM_ANGLE_ADDR = 8'h28;
   localparam logic [7:0] IRQ_ENABLE_ADDR = 8'h4C;
+  localparam logic [7:0] MBIST_CTRL_ADDR = 8'h50;
+  localparam logic [7:0] MBIST_STATUS_ADDR = 8'h54;
+  localparam logic [7:0] MBIST_FAIL_ADDR = 8'h58;
 
   localparam int SETTINGS = 8;
   localparam int TRANSFER_LIMIT = 64;
@@ -80,6 +83,16 @@ module efov_regs_tb;
   logic               flush_done = 1'b0;
   logic [31:0]        frame_count = 32'd0;
   logic [31:0]        frame_cycles = 32'd0;
+  logic               mbist_start;
+  logic               mbist_inject;
+  logic [9:0]         mbist_flip;
+  logic               mbist_start_taken = 1'b0;
+  logic               self_test_done = 1'b0;
+  logic               mbist_running = 1'b0;
+  logic               mbist_finished = 1'b0;
+  logic               mbist_failed = 1'b0;
+  logic [9:0]         mbist_fail_flags = 10'd0;
+  logic [23:0]        mbist_fail_record = 24'd0;
   logic               irq;
 
   // master fields, replaced while reg_rst_n is asserted by a write to another
@@ -139,8 +152,10 @@ module efov_regs_tb;
   // register model
   logic [31:0] setting_model [SETTINGS];
   logic [1:0]  command_model;
-  logic [3:0]  irq_model;
-  logic [3:0]  irq_enable_model;
+  logic        self_test_model;
+  logic [10:0] self_test_setting_model;
+  logic [4:0]  irq_model;
+  logic [4:0]  irq_enable_model;
   logic        input_error_model;
   logic [13:0] window_model;
   logic [31:0] motion_angle_model;
@@ -226,7 +241,7 @@ module efov_regs_tb;
       8'h00: return 32'h4546_4F56;
       8'h04: return {30'd0, command_model};
       8'h08: return {27'd0, first_frame, input_error_model, pending_column, flushing, busy};
-      8'h0C: return {28'd0, irq_model};
+      8'h0C: return {27'd0, irq_model};
       8'h24: return {18'd0, window_model};
       8'h34: return motion_angle_model;
       8'h38: return motion_x_model;
@@ -234,7 +249,10 @@ module efov_regs_tb;
       8'h40: return fit_status_model;
       8'h44: return frame_count;
       8'h48: return frame_cycles;
-      8'h4C: return {28'd0, irq_enable_model};
+      8'h4C: return {27'd0, irq_enable_model};
+      8'h50: return {6'd0, self_test_setting_model[10:1], 14'd0, self_test_setting_model[0], self_test_model};
+      8'h54: return {6'd0, mbist_fail_flags, 13'd0, mbist_failed, mbist_finished, mbist_running};
+      8'h58: return {8'd0, mbist_fail_record};
       default: return 32'd0;
     endcase
   endfunction
@@ -244,8 +262,10 @@ module efov_regs_tb;
       setting_model[index] = setting_reset(index);
     end
     command_model = 2'b00;
-    irq_model = 4'b0000;
-    irq_enable_model = 4'b0011;
+    self_test_model = 1'b0;
+    self_test_setting_model = 11'd0;
+    irq_model = 5'b00000;
+    irq_enable_model = 5'b00011;
     input_error_model = 1'b0;
     window_model = 14'd0;
     motion_angle_model = 32'd0;
@@ -269,10 +289,14 @@ module efov_regs_tb;
       input_error_model = input_error_model & ~data[3];
     end
     if (address == IRQ_STATUS_ADDR) begin
-      irq_model = irq_model & ~data[3:0];
+      irq_model = irq_model & ~data[4:0];
     end
     if (address == IRQ_ENABLE_ADDR) begin
-      irq_enable_model = data[3:0];
+      irq_enable_model = data[4:0];
+    end
+    if (address == MBIST_CTRL_ADDR) begin
+      self_test_model = self_test_model | data[0];
+      self_test_setting_model = {data[25:16], data[1]};
     end
   endtask
 
@@ -285,6 +309,9 @@ module efov_regs_tb;
   logic [31:0] flight_value;
   logic        core_reset_seen = 1'b0;
   logic [1:0]  command_flight = 2'b00;
+  logic        self_test_flight = 1'b0;
+  logic        self_test_setting_flight = 1'b0;
+  logic [10:0] self_test_setting_value;
   logic        window_expected = 1'b0;
   logic [13:0] window_expected_value;
   int          window_pulses = 0;
@@ -303,6 +330,14 @@ module efov_regs_tb;
         if (!core_reset_seen) begin
           fail($sformatf("commands %b%b, model %b", cmd_flush, cmd_start, command_model));
         end
+      end
+      if (mbist_start !== self_test_model && mbist_start !== (self_test_model | self_test_flight) && !core_reset_seen) begin
+        fail($sformatf("self-test start %b, model %b", mbist_start, self_test_model));
+      end
+      if ({mbist_flip, mbist_inject} !== self_test_setting_model
+          && !(self_test_setting_flight && {mbist_flip, mbist_inject} === self_test_setting_value)
+          && !(core_reset_seen && {mbist_flip, mbist_inject} === 11'd0)) begin
+        fail($sformatf("self-test setting %h, model %h", {mbist_flip, mbist_inject}, self_test_setting_model));
       end
       if (window_write === 1'b1) begin
         window_pulses++;
@@ -367,10 +402,13 @@ module efov_regs_tb;
   realtime det_floor_change_time = 0.0;
   realtime start_change_time = 0.0;
   int      start_changes = 0;
+  realtime self_test_change_time = 0.0;
+  int      self_test_changes = 0;
 
   logic        last_irq;
   logic [31:0] last_det_floor;
   logic        last_start;
+  logic        last_self_test;
 
   always @(posedge clk) begin
     #0.5;
@@ -387,6 +425,11 @@ module efov_regs_tb;
     last_irq = irq;
     last_det_floor = cfg_det_floor;
     last_start = cmd_start;
+    if (mbist_start !== last_self_test) begin
+      self_test_change_time = $realtime - 0.5;
+      self_test_changes++;
+    end
+    last_self_test = mbist_start;
   end
 
   // register port master
@@ -474,11 +517,18 @@ module efov_regs_tb;
     if (address == CTRL_ADDR) begin
       command_flight = data[1:0];
     end
+    if (address == MBIST_CTRL_ADDR) begin
+      self_test_flight = data[0];
+      self_test_setting_flight = 1'b1;
+      self_test_setting_value = {data[25:16], data[1]};
+    end
     checked_transfer(1'b1, address, data, rdata);
     apply_write(address, data, busy);
     flight_index = -1;
     window_expected = 1'b0;
     command_flight = 2'b00;
+    self_test_flight = 1'b0;
+    self_test_setting_flight = 1'b0;
   endtask
 
   task automatic read_register(input logic [7:0] address);
@@ -490,7 +540,7 @@ module efov_regs_tb;
   endtask
 
   task automatic read_all();
-    for (int address = 0; address <= 8'h4C; address += 4) begin
+    for (int address = 0; address <= 8'h5C; address += 4) begin
       read_register(address[7:0]);
     end
   endtask
@@ -503,6 +553,9 @@ module efov_regs_tb;
     end
     if ({cmd_flush, cmd_start} !== command_model) begin
       fail("command outputs differ from the model");
+    end
+    if (mbist_start !== self_test_model || {mbist_flip, mbist_inject} !== self_test_setting_model) begin
+      fail("self-test outputs differ from the model");
     end
     if (irq !== |(irq_model & irq_enable_model)) begin
       fail($sformatf("irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, irq_model, irq_enable_model));
@@ -520,6 +573,8 @@ module efov_regs_tb;
       2: input_error = value;
       3: cmd_start_taken = value;
       4: cmd_flush_taken = value;
+      6: self_test_done = value;
+      7: mbist_start_taken = value;
       default: busy = value;
     endcase
   endtask
@@ -537,7 +592,10 @@ module efov_regs_tb;
         irq_model[3] = irq_model[3] | irq_enable_model[3];
       end
       3: command_model[0] = 1'b0;
-      default: command_model[1] = 1'b0;
+      4: command_model[1] = 1'b0;
+      6: irq_model[4] = 1'b1;
+      7: self_test_model = 1'b0;
+      default: ;
     endcase
   endtask
 
@@ -627,17 +685,17 @@ module efov_regs_tb;
     $display("access edge %0.3f ns after the request", access_offset);
   endtask
 
-  task automatic same_cycle_irq(input int bit_index);
+  task automatic same_cycle_irq(input int bit_index, input int which);
     logic [31:0] rdata;
     realtime start;
 
     // set and clear in one cycle
-    pulse(bit_index);
+    pulse(which);
     align();
     start = $realtime;
     fork
       checked_transfer(1'b1, IRQ_STATUS_ADDR, 32'd1 << bit_index, rdata);
-      pulse_at(bit_index, start + access_offset);
+      pulse_at(which, start + access_offset);
     join
     if (irq !== 1'b1 || irq_change_time >= start) begin
       fail($sformatf("IRQ_STATUS bit %0d lost to a clear in its set cycle", bit_index));
@@ -649,7 +707,7 @@ module efov_regs_tb;
     start = $realtime;
     fork
       checked_transfer(1'b1, IRQ_STATUS_ADDR, 32'd1 << bit_index, rdata);
-      pulse_at(bit_index, start + access_offset - clk_period);
+      pulse_at(which, start + access_offset - clk_period);
     join
     irq_model[bit_index] = 1'b0;
     if (irq !== 1'b0 || picoseconds(irq_change_time) != picoseconds(start + access_offset)) begin
@@ -770,6 +828,38 @@ module efov_regs_tb;
     end
     pulse(3);
     read_register(CTRL_ADDR);
+  endtask
+
+  task automatic same_cycle_self_test_taken();
+    logic [31:0] rdata;
+    realtime start;
+    int changes;
+
+    write_register(MBIST_CTRL_ADDR, 32'd1);
+    align();
+    start = $realtime;
+    fork
+      checked_transfer(1'b1, MBIST_CTRL_ADDR, 32'd1, rdata);
+      pulse_at(7, start + access_offset);
+    join
+    if (mbist_start !== 1'b1 || self_test_change_time >= start) begin
+      fail("a self-test start written in the cycle its predecessor was taken got lost");
+    end
+
+    align();
+    start = $realtime;
+    changes = self_test_changes;
+    monitor_on = 1'b0;
+    fork
+      checked_transfer(1'b1, MBIST_CTRL_ADDR, 32'd1, rdata);
+      pulse_at(7, start + access_offset - clk_period);
+    join
+    monitor_on = 1'b1;
+    if (mbist_start !== 1'b1 || picoseconds(self_test_change_time) != picoseconds(start + access_offset) || self_test_changes != changes + 2) begin
+      fail("the self-test start taken one cycle ahead of a new one is not seen on the measured edge");
+    end
+    pulse(7);
+    read_register(MBIST_CTRL_ADDR);
   endtask
 
   // reset sweep
@@ -945,7 +1035,8 @@ module efov_regs_tb;
     reg_rst_pin_n = 1'b0;
     #0.001;
     if ((^{reg_ack, cfg_lateral, cfg_axial, cfg_sharpness, cfg_outlier, cfg_feather, cfg_det_floor,
-           cmd_start, cmd_flush, window_write, window_wdata, transform_angle, transform_x, transform_y, irq}) === 1'bx) begin
+           cmd_start, cmd_flush, window_write, window_wdata, transform_angle, transform_x, transform_y,
+           mbist_start, mbist_inject, mbist_flip, irq}) === 1'bx) begin
       fail("control outputs unknown in reset");
     end
     #(2.0 * reset_length);
@@ -953,7 +1044,8 @@ module efov_regs_tb;
     reg_rst_pin_n = 1'b1;
     repeat (6) reg_edge();
     if ((^{reg_ack, cfg_lateral, cfg_axial, cfg_sharpness, cfg_outlier, cfg_feather, cfg_det_floor,
-           cmd_start, cmd_flush, window_write, window_wdata, transform_angle, transform_x, transform_y, irq}) === 1'bx) begin
+           cmd_start, cmd_flush, window_write, window_wdata, transform_angle, transform_x, transform_y,
+           mbist_start, mbist_inject, mbist_flip, irq}) === 1'bx) begin
       fail("control outputs unknown after reset");
     end
     reset_model();
@@ -969,22 +1061,24 @@ module efov_regs_tb;
     read_register(8'h23);
 
     // every register written with random data, then all ones
-    for (int address = 0; address <= 8'h50; address += 4) begin
+    for (int address = 0; address <= 8'h5C; address += 4) begin
       write_register(address[7:0], $urandom);
     end
     write_register(8'h81, $urandom);
     read_all();
     check_outputs();
-    for (int address = 0; address <= 8'h4C; address += 4) begin
+    for (int address = 0; address <= 8'h5C; address += 4) begin
       write_register(address[7:0], 32'hFFFF_FFFF);
     end
     read_all();
-    write_register(IRQ_STATUS_ADDR, 32'hF);
+    write_register(IRQ_STATUS_ADDR, 32'h1F);
     write_register(IRQ_ENABLE_ADDR, 32'h3);
     read_register(IRQ_ENABLE_ADDR);
     pulse(3);
     pulse(4);
+    pulse(7);
     read_register(CTRL_ADDR);
+    read_register(MBIST_CTRL_ADDR);
 
     // angle clamp
     write_register(TRANSFORM_ANGLE_ADDR, 32'd16384);
@@ -1017,6 +1111,53 @@ module efov_regs_tb;
     read_register(CTRL_ADDR);
     pulse(4);
     check_outputs();
+
+    // self-test request, held until taken; a zero does not cancel it
+    write_register(MBIST_CTRL_ADDR, 32'h02A5_0003);
+    read_register(MBIST_CTRL_ADDR);
+    check_outputs();
+    write_register(MBIST_CTRL_ADDR, 32'hFC00_FFFC);
+    read_register(MBIST_CTRL_ADDR);
+    check_outputs();
+    pulse(7);
+    read_register(MBIST_CTRL_ADDR);
+    check_outputs();
+    write_register(MBIST_CTRL_ADDR, 32'h0000_0000);
+    read_register(MBIST_CTRL_ADDR);
+
+    // self-test status and fail record, straight from the controller
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      value = $urandom;
+      {mbist_failed, mbist_finished, mbist_running} = value[2:0];
+      mbist_fail_flags = value[12:3];
+      mbist_fail_record = $urandom;
+      read_register(MBIST_STATUS_ADDR);
+      read_register(MBIST_FAIL_ADDR);
+    end
+    {mbist_failed, mbist_finished, mbist_running} = 3'b000;
+    mbist_fail_flags = 10'd0;
+    mbist_fail_record = 24'd0;
+
+    // self_test_done sets its flag whatever its enable, which starts at 0
+    pulse(6);
+    clk_edge();
+    check_outputs();
+    read_register(IRQ_STATUS_ADDR);
+    write_register(IRQ_ENABLE_ADDR, 32'h10);
+    clk_edge();
+    check_outputs();
+    write_register(IRQ_STATUS_ADDR, 32'h10);
+    clk_edge();
+    check_outputs();
+    read_register(IRQ_STATUS_ADDR);
+    pulse(6);
+    clk_edge();
+    check_outputs();
+    write_register(IRQ_STATUS_ADDR, 32'hF);
+    read_register(IRQ_STATUS_ADDR);
+    write_register(IRQ_STATUS_ADDR, 32'h10);
+    write_register(IRQ_ENABLE_ADDR, 32'h3);
+    read_register(IRQ_ENABLE_ADDR);
 
     // interrupts and sticky flags
     pulse(0);
@@ -1094,6 +1235,7 @@ module efov_regs_tb;
     end
     write_register(WINDOW_ORIGIN_ADDR, {18'd0, ~window_model});
     write_register(CTRL_ADDR, 32'd3);
+    write_register(MBIST_CTRL_ADDR, 32'h0155_0003);
     read_all();
     check_outputs();
     if (window_pulses != pulses) begin
@@ -1101,6 +1243,7 @@ module efov_regs_tb;
     end
     pulse(3);
     pulse(4);
+    pulse(7);
 
     // fit and motion updates, which come only while busy
     for (int update = 0; update < 4; update++) begin
@@ -1161,11 +1304,15 @@ module efov_regs_tb;
 
     // requests that meet in one cycle
     measure_access_edge();
-    same_cycle_irq(0);
-    same_cycle_irq(1);
+    same_cycle_irq(0, 0);
+    same_cycle_irq(1, 1);
+    write_register(IRQ_ENABLE_ADDR, 32'h13);
+    same_cycle_irq(4, 6);
+    write_register(IRQ_ENABLE_ADDR, 32'h3);
     same_cycle_input_error();
     same_cycle_busy();
     same_cycle_start_taken();
+    same_cycle_self_test_taken();
     check_outputs();
 
     // each reset at its minimum length in every cycle of a transfer

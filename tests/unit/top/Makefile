@@ -7,7 +7,8 @@ MACROS := $(KIT)/sg13g2_sram/verilog
 # the units under test, with stand-ins for the search, fit and warp
 RTL := $(addprefix $(ROOT)/rtl/, efov_sync.sv efov_reset_sync.sv efov_clock_gate.sv \
   efov_sram_512x64.sv efov_sram_1024x64.sv efov_bridge.sv efov_regs.sv \
-  efov_ctrl.sv efov_input.sv efov_mosaic.sv efov_frame_store.sv efov_kernel_store.sv efov_mosaic_store.sv efov.sv)
+  efov_ctrl.sv efov_input.sv efov_mosaic.sv efov_mbist.sv efov_mbist_channel.sv \
+  efov_frame_store.sv efov_kernel_store.sv efov_mosaic_store.sv efov.sv)
 OWN := $(addprefix $(ROOT)/rtl/, efov_ctrl.sv efov_input.sv efov_mosaic.sv \
   efov_frame_store.sv efov_kernel_store.sv efov_mosaic_store.sv)
 BENCH := $(CURDIR)/stand_in_units.sv $(CURDIR)/efov_top_tb.sv
@@ -90,7 +91,7 @@ icarus: $(RTL) $(BENCH) $(BUILD)/sg13g2_slgcp_1.v $(CASES)/count0.txt
 LIBERTY := -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-WRAPPERS := $(addprefix $(ROOT)/rtl/, efov_clock_gate.sv efov_sram_512x64.sv efov_sram_1024x64.sv)
+WRAPPERS := $(addprefix $(ROOT)/rtl/, efov_clock_gate.sv efov_sram_512x64.sv efov_sram_1024x64.sv efov_mbist_channel.sv)
 
 synth: $(OWN)
 	@set -e; for module in efov_ctrl efov_input efov_mosaic efov_frame_store efov_kernel_store efov_mosaic_store; do \

@@ -9,14 +9,20 @@ module efov_top_tb;
   localparam logic [7:0] ADDR_TRANSFORM_X = 8'h2C;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h44;
   localparam logic [7:0] ADDR_FRAME_CYCLES = 8'h48;
+  localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h4C;
+  localparam logic [7:0] ADDR_MBIST_CTRL = 8'h50;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h54;
+  localparam logic [7:0] ADDR_MBIST_FAIL = 8'h58;
   localparam int FRAMES = 5;
   localparam int MAX_BEATS = 8192;
 
   // ctrl state codes, in the order of the RTL enumeration
   localparam int STATE_WAIT = 0;
   localparam int STATE_START = 1;
+  localparam int STATE_CLEAR = 2;
   localparam int STATE_FLUSH = 3;
   localparam int STATE_INPUT = 4;
+  localparam int STATE_TEST = 9;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -269,6 +275,8 @@ module efov_top_tb;
   longint column_begin;
   int input_errors = 0;
   logic search_clock_seen = 1'b0;
+  longint test_begin = -1;
+  longint last_stream_end = -1;
 
   // four-state: no control output or macro control pin is unknown once the core reset has acted
   // (a reduction, because the Icarus $isunknown misreads wide concatenations)
@@ -337,6 +345,21 @@ module efov_top_tb;
       if (dut.clear_start) begin
         clear_begin = cycle;
       end
+      if (dut.u_mosaic.stream_end) begin
+        last_stream_end = cycle;
+      end
+      if (int'(dut.u_ctrl.state_next) == STATE_TEST && int'(dut.u_ctrl.state) != STATE_TEST) begin
+        test_begin = cycle;
+      end
+      // the self-test owns every bank through the BIST port
+      if (int'(dut.u_ctrl.state) == STATE_TEST) begin
+        if (tile_valid || dut.pending_column || dut.u_mosaic.stream_active || !dut.busy) begin
+          fail("the mosaic manager is not idle in the self-test step");
+        end
+        if (|dut.u_frame_store.bank_en || |dut.u_kernel_store.bank_en || |dut.u_mosaic_store.bank_en) begin
+          fail("functional bank access in the self-test step");
+        end
+      end
       if (dut.clear_done) begin
         $display("clear after reset: %0d cycles", cycle - clear_begin);
       end
@@ -381,6 +404,21 @@ module efov_top_tb;
     if (running != "") begin
       fail({"unit clocks run while idle:", running});
     end
+  endtask
+
+  // end of a self-test, then the clear that follows it
+  task automatic wait_self_test(input logic [31:0] status);
+    logic [31:0] value;
+    do reg_read(ADDR_IRQ_STATUS, value); while (!value[4]);
+    reg_write(ADDR_IRQ_STATUS, 32'h10);
+    reg_expect(ADDR_MBIST_STATUS, status, "MBIST_STATUS after the self-test");
+    if (dut.u_ctrl.mosaic_cleared) begin
+      fail("the mosaic is not cleared again after the self-test");
+    end
+    do next_cycle(); while (!dut.u_ctrl.mosaic_cleared);
+    check_mosaic_clear("after the self-test");
+    reg_expect(ADDR_STATUS, 32'h10, "STATUS after the self-test");
+    check_idle_gates();
   endtask
 
   // Icarus passes no queue to a subroutine, so the columns are kept as text.
@@ -502,6 +540,61 @@ module efov_top_tb;
     if (dut.u_search.starts != 3) begin
       fail($sformatf("%0d searches, expected 3", dut.u_search.starts));
     end
+
+    // A self-test start held across a frame whose warp moves the window over
+    // a written column is taken only once that column has streamed. Frame A
+    // writes columns 8 to 12 and moves the window right to 6; frame B moves
+    // it left before its warp, and left again after it, sending column 12.
+    reg_write(ADDR_TRANSFORM_X, 32'(340 << 8));
+    send_frame(0);
+    wait_frame_done(0);
+    wait_idle();
+    expect_columns("");
+    reg_expect(ADDR_WINDOW_ORIGIN, 32'd6, "WINDOW_ORIGIN after frame A");
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    reg_write(ADDR_TRANSFORM_X, 32'(250 << 8));
+    fork
+      send_frame(1);
+      begin
+        do next_cycle(); while (int'(dut.u_ctrl.state) != STATE_INPUT);
+        reg_write(ADDR_MBIST_CTRL, 32'h1);
+        reg_expect(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL with the start held");
+        reg_expect(ADDR_MBIST_STATUS, 32'h0, "MBIST_STATUS with the start held");
+      end
+    join
+    wait_frame_done(1);
+    wait_self_test(32'h2);
+    expect_columns(" 12");
+    if (last_stream_end < 0 || test_begin <= last_stream_end) begin
+      fail($sformatf("self-test taken in cycle %0d, the column ended in cycle %0d", test_begin, last_stream_end));
+    end
+    reg_expect(ADDR_WINDOW_ORIGIN, 32'd4, "WINDOW_ORIGIN after the self-test");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after a passing test");
+
+    // checker test on macros 0 and 9 with its interrupt enabled, and a frame
+    // offered during it, which waits for the clear and is a first frame
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    reg_write(ADDR_IRQ_ENABLE, 32'h10);
+    reg_write(ADDR_MBIST_CTRL, 32'h0201_0003);
+    do next_cycle(); while (int'(dut.u_ctrl.state) != STATE_TEST);
+    reg_expect(ADDR_MBIST_STATUS, 32'h1, "MBIST_STATUS while running");
+    reg_expect(ADDR_STATUS, 32'h11, "STATUS while running");
+    fork
+      send_frame(0);
+      begin
+        do next_cycle(); while (!irq);
+        reg_expect(ADDR_MBIST_STATUS, 32'h0201_0006, "MBIST_STATUS after the checker test");
+        reg_expect(ADDR_MBIST_FAIL, 32'h0010_0CF0, "MBIST_FAIL after the checker test");
+        reg_write(ADDR_IRQ_STATUS, 32'h10);
+      end
+    join
+    wait_frame_done(0);
+    wait_idle();
+    if (dut.u_fit.first_starts != 3) begin
+      fail($sformatf("%0d first frames, expected 3: a frame after a self-test is a first frame", dut.u_fit.first_starts));
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h3);
+    check_idle_gates();
 
     if (errors == 0) begin
       $display("BENCH PASS");
