@@ -12,8 +12,9 @@ The runs that need a routed layout (the scan shift simulation, the check
 of every gate's ``SCE``, the clock insertion, skew and trunk reports, the
 sign-off crossings and port budgets on the final netlist) have been run on
 the layouts of releases 2.0, 2.1 and 3.0 (``runs/release-2.0.rst``,
-``runs/release-2.1.rst``, ``runs/release-3.0.rst``). Every row of every
-review has been run.
+``runs/release-2.1.rst``, ``runs/release-3.0.rst``). Every row of the
+reviews up to release 3.0 has been run. The rows of the release 4.0 review
+name the runs that are to cover them.
 
 Plan review
 -----------
@@ -306,3 +307,59 @@ release run closes each row.
      - serious
      - The search's own stores are part of the release: the vector ring holds its contents and loads on a write, and the dump chain and read captures are gated outside the cycles in which they are used. The goal, a target of a late change, stands at 42.0 mW in ``signoff/efov.toml`` rather than in the locked limits, and the breakdown comes first.
      - the breakdown record ``runs/power_breakdown.rst``, which finds 35.4 of release 2.1's 45.4 mW in the clock network; ``power_mw`` of the first release run, 31.334 mW; ``power_mw`` of the release run, 31.379 mW, passing the goal of at most 42.0 mW in ``signoff/efov.toml``
+
+Release 4.0 review
+------------------
+
+Release 4.0 adds a memory self-test of the ten macros through their BIST
+ports, run over the register port, as a new tape-out base
+(:doc:`specification`, Memory self-test). The plan for it was reviewed in
+the same way, against the requirements and the released sequencer, mosaic
+manager, register file and testbench, with the macros' datasheet,
+behavioural model, Liberty and LEF. Four faults were found. These were
+found sound by reading and recomputing: the test length of 20,480 cycles
+with the quiet cycles, every March element in order on the 512-word
+macros, setup and hold at the BIST inputs with delay cells, the compare
+after a capture, ``A_BIST_CLK`` beside ``A_CLK`` on one leaf, the size,
+the IR drop during the test, a start held during a frame, a flush, a held
+command or the clear after reset, a frame offered during the test, a
+register-port reset in mid-test, ``A_BIST_EN`` held off in scan, and its
+maximum delay. Two points cannot be shown by reading and are left to the
+release run: the bench's run time with the added cases, and the room in
+the channel mouths for the new cells and nets.
+
+The fault bench (``tests/mbist``) is the project's own testbench of the
+self-test, with the kit's macro model behind a fault wrapper. The release
+run is ``make signoff SIGNOFF_ARGS=--record`` followed by ``--release``
+on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1. A start held across a frame is taken in the cycle after the warp ends. The sequencer is back in its wait state, but the mosaic manager decides the leaving column's stream-out in that cycle and raises ``pending_column`` one edge later. The manager then reads the banks inside the test's quiet cycles, against the datasheet's ``A_BIST_EN`` rule. With the BIST port selected its reads return March data, which streams out on ``tile_valid`` under a real tile address, the column's pixels are lost, and the clear after the test starts in mid-stream.
+     - serious
+     - A start is taken only with the manager idle: its mode idle, no stream active or beginning, no column pending and no advance, from the registered ``mosaic_idle`` of ``u_mosaic``, with the sequencer's own ``advance`` register at 0. The mosaic unit gate stays open while a start is held.
+     - the top-level testbench run that holds the case, with a start held across a frame whose warp advances the window over a written column, checking that the column streams out with the model's pixels before the test starts and that the ``A_BIST_EN`` assertion on every macro holds; the sign-off's bench check in the release run, on RTL and netlists
+
+       .. RUNNAME
+   * - T2. A result can stand for a test that has not run. After a passing power-up test ``done`` is 1 and ``failed`` 0 until the next core reset. A service-check start written while a frame runs or a column waits on ``tile_ready`` is held, and ``MBIST_STATUS`` still reads done and passed, while no register shows the held start.
+     - serious
+     - Taking a start clears ``done``, ``failed``, the fail flags and ``MBIST_FAIL``. ``MBIST_CTRL`` bit 0 reads 1 while a start is held. ``IRQ_STATUS`` bit 4 is set at the end of every test whatever its enable, and ``IRQ_ENABLE`` bit 4 gates it onto ``irq``.
+     - the top-level testbench run that holds the case, reading ``MBIST_CTRL`` and ``MBIST_STATUS`` while a start is held, when it is taken and at its end, after an earlier passing test, with ``IRQ_STATUS`` bit 4 checked at ``IRQ_ENABLE`` bit 4 of 0 and of 1; the sign-off's bench check in the release run
+
+       .. RUNNAME
+   * - T3. A core reset in mid-test drops ``A_BIST_EN`` asynchronously during a BIST access, so the two quiet cycles cannot hold, and an assertion that keeps its history across the reset fails the mid-test reset case.
+     - minor
+     - Stated as the one accepted exception, because the arrays are then undefined and are cleared or written again before use. The assertion is off while ``rst_n`` is low and starts afresh on the first edge after.
+     - the top-level testbench run that holds the core reset in mid-test, with the assertion on every macro; the assertion seen failing once on an access inside the quiet cycles outside reset, in the fault bench (``tests/mbist``); the sign-off's bench check in the release run
+
+       .. RUNNAME
+   * - T4. Two of release 3.0's bench checks fail on the new registers. The register-map probe writes a random value to 0x50 as an unused address, so in about half the seeds bit 0 starts a test and ``STATUS`` reads 0x11 against 0x10, and the ``IRQ_ENABLE`` read-back expects 0xF where release 4.0 returns 0x1F. The claim that software which never writes 0x50 sees release 3.0's block is false for the ``IRQ_ENABLE`` read-back.
+     - minor
+     - The probe moves to an unused address, the read-back mask widens to bit 4, and :doc:`interface` names the ``IRQ_ENABLE`` read-back of bit 4 as the one difference.
+     - ``test=resets``, whose register-map check runs on the new RTL with every check of release 3.0 kept; the sign-off's bench check in the release run

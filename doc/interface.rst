@@ -5,11 +5,18 @@ This document gives what is seen at the ports and registers of ``efov``,
 fully enough to verify the block from outside. The function behind it is in
 :doc:`specification`.
 
-The function is release 2.1's, which release 3.0 keeps. The ports and
-registers are those of release 1.2, with two additions to the interrupt.
-Release 1.3 added the enable register ``IRQ_ENABLE`` and bit 2 of
-``IRQ_STATUS``, and release 2.1 added bit 3 of both. The tables below
-name the release that added each of these bits (:doc:`releases`).
+The function is release 2.1's, which release 3.0 keeps, with release
+4.0's memory self-test added. The ports are those of release 1.2. The
+registers are release 1.2's with these additions. Release 1.3 added the
+enable register ``IRQ_ENABLE`` and bit 2 of ``IRQ_STATUS``, release 2.1
+added bit 3 of both, and release 4.0 added bit 4 of both and the
+self-test registers ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``.
+The tables below name the release that added each of these
+(:doc:`releases`).
+
+Software that never writes 0x50 sees release 3.0's block, except that
+``IRQ_ENABLE`` bit 4 reads back as written, where release 3.0 returns 0. Without a test, ``IRQ_STATUS`` bit 4 is never set and 0x50 to
+0x58 read 0, as they did when they named no register.
 
 Ports
 -----
@@ -58,7 +65,7 @@ Ports
      - 1
      -
      - south
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizers and holds every macro's ``A_BIST_EN`` at 0
    * - ``scan_in[7:0]``
      - in
      - 8
@@ -194,7 +201,8 @@ Line and frame errors are handled as :doc:`specification` states under
 Input and kernel capture. Every accepted beat is either stored or dropped.
 
 ``in_ready`` is 0 while ``rst_n`` is asserted, while the mosaic store is
-cleared after a core reset, and while a flush runs.
+cleared after a core reset or a self-test, while a flush runs and while a
+self-test runs.
 
 Tile output
 -----------
@@ -206,7 +214,8 @@ specification states under Stream-out: 128 beats a tile, four tiles a
 column, tile rows 0 to 3. The receiver may hold ``tile_ready`` low for any
 time. A pending column streams from the end of the frame that left it, on
 through the wait and the next frame's input and search. Other columns stream
-during a window move before a warp and during a flush. A zero byte means no pixel:
+during a window move before a warp and during a flush. No tile streams
+during a self-test, which starts only when no column is pending. A zero byte means no pixel:
 a receiver that already holds a tile of the same address keeps its stored
 byte where the new tile has 0.
 
@@ -243,12 +252,16 @@ stays set across later frames, and frames go on.
      - ``input_error``
      - the input unit reports an input error, which also sets ``STATUS.input_error``, if ``IRQ_ENABLE`` bit 3 is 1 in that cycle
      - 2.1
+   * - 4
+     - ``self_test_done``
+     - a memory self-test ends
+     - 4.0
 
-``irq`` is 1 while any of bits 3:0 of ``IRQ_STATUS`` is 1 together with
+``irq`` is 1 while any of bits 4:0 of ``IRQ_STATUS`` is 1 together with
 the same bit of ``IRQ_ENABLE``. It is loaded on the same ``clk`` edge as
 both registers and from their new values, so a status change and an
 ``IRQ_ENABLE`` write in one cycle both show at ``irq`` in the next
-cycle. Bits 0 and 1 are set whatever their enables, so a bit that was
+cycle. Bits 0, 1 and 4 are set whatever their enables, so a bit that was
 set while its enable was 0 raises ``irq`` once the enable is written to 1.
 Bits 2 and 3 are never set while their enables are 0. A failed fit is then
 seen only in ``FIT_STATUS`` and an input error only in ``STATUS``. A first
@@ -261,11 +274,12 @@ that accepts the beat in error, and ``STATUS.input_error``, bit 3 and
 of a short line, the 32nd beat of a long line, each beat dropped for a
 missing start, and the ``in_sof`` beat of a repeated start.
 
-``IRQ_ENABLE`` resets to 0x3, which leaves bits 2 and 3 at 0 and makes
-``irq`` the OR of ``IRQ_STATUS``. For software that never writes
-``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` therefore behave as in release
-1.2, and for software that never writes 1 to ``IRQ_ENABLE`` bit 3 they
-behave as in releases 1.3 and 2.0.
+``IRQ_ENABLE`` resets to 0x3, which leaves bits 2 to 4 at 0. Bits 2 and 3
+of ``IRQ_STATUS`` are then never set, and bit 4 is set only by a
+self-test and does not reach ``irq``. For software that never writes
+``IRQ_ENABLE`` or 0x50, ``IRQ_STATUS`` and ``irq`` therefore behave as in
+release 1.2, and for software that never writes 1 to ``IRQ_ENABLE`` bit 3
+they behave as in releases 1.3 and 2.0.
 
 Register port
 -------------
@@ -303,11 +317,11 @@ Resets at the ports
    * - ``rst_n`` asserted
      - 0 at once, asynchronously
      - falls within three ``reg_clk`` cycles and stays 0 until the reset is released in both domains
-     - reset values; the frame in progress is abandoned
+     - reset values; the frame or self-test in progress is abandoned
    * - ``reg_rst_n`` asserted
      - unaffected
      - 0 at once, asynchronously, until the reset is released in both domains
-     - unaffected; an access that has reached the core completes there
+     - unaffected; an access that has reached the core completes there, and a self-test runs on
    * - both
      - as ``rst_n``
      - 0
@@ -325,7 +339,9 @@ edge after the assertion. A write that had reached the core has been
 performed, unless ``rst_n`` then returned the register to its reset value.
 
 ``IRQ_ENABLE`` is a core register like the others. ``rst_n``
-returns it to 0x3, and ``reg_rst_n`` alone leaves it as it was.
+returns it to 0x3, and ``reg_rst_n`` alone leaves it as it was. The
+self-test registers are core registers too. ``rst_n`` returns them to 0
+and drops a held start, and ``reg_rst_n`` alone leaves them.
 
 A ``reg_req`` that is raised while a reset is asserted and held over its
 release gets ``reg_ack`` within the following window, counted in rising
@@ -382,7 +398,7 @@ Registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed`` (release 1.3); bit 3 ``input_error`` (release 2.1)
+     - bit 0 ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed`` (release 1.3); bit 3 ``input_error`` (release 2.1); bit 4 ``self_test_done`` (release 4.0)
    * - 0x10
      - ``SEARCH_RANGE``
      - RW
@@ -462,11 +478,28 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0x3
-     - added in release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``; bit 3 ``input_error`` (release 2.1)
+     - added in release 1.3: bit 0 enables ``frame_done``; bit 1 ``flush_done``; bit 2 ``fit_failed``; bit 3 ``input_error`` (release 2.1); bit 4 ``self_test_done`` (release 4.0)
+   * - 0x50
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - added in release 4.0: bit 0 ``start``, reads 1 while a start is held; bit 1 ``inject``; bits 25:16 ``flip``, one bit a macro
+   * - 0x54
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - added in release 4.0: bit 0 ``running``; bit 1 ``done``; bit 2 ``failed``; bits 25:16 fail flag of each macro
+   * - 0x58
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - added in release 4.0: the first failing read of the last test
 
 Every register is release 1.2's except where a release is named. Fields
-that are not listed read 0. ``CTRL`` reads give the commands that are held
-and not yet carried out. ``STATUS.first_frame`` is 1 from a core reset or a sweep start until the
+that are not listed read 0, and addresses 0x5C to 0xFC name no register.
+``CTRL`` reads give the commands that are held and not yet carried out.
+``STATUS.busy`` is also 1 while a self-test runs. ``STATUS.first_frame``
+is 1 from a core reset, a sweep start or the end of a self-test until the
 next frame is done. ``SEARCH_RANGE`` reads back as written, also where a
 field is above its range. With the reset transform, frame pixel
 ``(x, y)`` lands on mosaic pixel ``(x, y)``. ``MOTION_*`` and
@@ -480,13 +513,166 @@ same frames, register writes and commands after a core reset give the same
 ``FRAME_CYCLES`` frame by frame. This holds while ``tile_ready`` lets each
 pending column stream out before the next search ends.
 
+Memory self-test
+----------------
+
+The self-test writes and reads every word of the ten macros and reports
+the macros that failed and the first failing read. Its algorithm, macro
+numbering and start rule are given in :doc:`specification` under Memory
+self-test. It is release 4.0's.
+
+.. list-table:: ``MBIST_CTRL``, 0x50, read and write
+   :header-rows: 1
+
+   * - bits
+     - field
+     - write
+     - read
+   * - 0
+     - ``start``
+     - 1 requests a test, 0 leaves a held start
+     - 1 while a start is held and not yet taken
+   * - 1
+     - ``inject``
+     - 1 makes the next test taken a checker test
+     - as written
+   * - 25:16
+     - ``flip``
+     - bit ``16 + m`` flips macro ``m`` in a checker test
+     - as written
+
+A start is held until the sequencer takes it, which happens in its wait
+state once no ``CTRL`` command is held, the mosaic has been cleared and
+the mosaic manager is idle with no column pending. ``inject`` and
+``flip`` are sampled when a start is taken. ``MBIST_CTRL`` is not a frame
+setting, so a write is performed while busy.
+
+.. list-table:: ``MBIST_STATUS``, 0x54, read only
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``running``
+     - 1 from the cycle after a start is taken until ``done`` is set
+   * - 1
+     - ``done``
+     - the last test taken has finished
+   * - 2
+     - ``failed``
+     - a read of the test failed; may rise while ``running`` is 1
+   * - 25:16
+     - fail flags
+     - bit ``16 + m``: macro ``m`` had a failing read in the test; may rise while ``running`` is 1
+
+.. list-table:: ``MBIST_FAIL``, 0x58, read only
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - address
+   * - 15:10
+     - data bit
+   * - 19:16
+     - macro ``m``
+   * - 22:20
+     - March element, 1 to 5
+   * - 23
+     - background, 0 solid, 1 checkerboard
+
+``MBIST_FAIL`` reads 0 until the first failing read of a test and then
+keeps that read. When several macros fail in the same read cycle it holds
+the lowest ``m``. Taking a start clears ``done``, ``failed``, the fail
+flags and ``MBIST_FAIL`` in the cycle in which it is taken, so a result
+never stands for a test that has not run. The flags and ``failed`` keep
+their values from the end of a test until the next start is taken or a
+core reset. The end of every test sets ``IRQ_STATUS.self_test_done``,
+whatever its enable.
+
+While the test runs, ``STATUS.busy`` is 1, ``in_ready`` is 0 and writes of
+frame settings are ignored. With the checker test (``inject`` at 1) a
+working block returns the values below. For a single flipped macro ``m``,
+``MBIST_FAIL`` is ``0x100000 + (m << 16) + ((6m + 3) << 10) + 0x0F0 + m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test, ``MBIST_CTRL`` written
+     - ``MBIST_STATUS`` at the end
+     - ``MBIST_FAIL`` at the end
+   * - plain test, 0x00000001
+     - 0x00000002
+     - 0
+   * - checker test on macro 0, 0x00010003
+     - 0x00010006
+     - 0x00100CF0
+   * - checker test on all ten macros, 0x03FF0003
+     - 0x03FF0006
+     - 0x00100CF0
+
+A test takes 20,490 core cycles (204.9 us at 100 MHz) from the cycle in
+which its start is taken to the setting of ``IRQ_STATUS.self_test_done``,
+which ``MBIST_STATUS.done`` precedes by one cycle. The clear of the mosaic store, 1,024
+cycles, follows before a frame is accepted.
+
+The test leaves the frame, kernel and mosaic contents undefined, and the
+mosaic store is cleared after it. Pixels of the window that have not
+streamed out when the test starts are lost, and no tile is sent for them.
+Software therefore flushes before a service check. The next frame is a
+first frame (zero motion, no search), placed with the transform
+registers, which keep their values, as does ``WINDOW_ORIGIN``.
+
+Service check by software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. At the end of the sweep, write 0x2 to ``CTRL`` (flush) and wait for
+   ``IRQ_STATUS.flush_done``.
+2. Write 0x10 to ``IRQ_STATUS`` to clear ``self_test_done``, and set
+   ``IRQ_ENABLE`` bit 4 if the end is to raise ``irq``.
+3. Write 0x1 to ``MBIST_CTRL``.
+4. Wait for ``IRQ_STATUS.self_test_done``, by ``irq`` or by polling, and
+   clear it.
+5. Read ``MBIST_STATUS``. 0x2 is a pass. Otherwise the fail flags name the
+   failing macros and ``MBIST_FAIL`` gives the first failing read.
+6. To check the checker itself, repeat steps 2 to 5 with ``MBIST_CTRL``
+   0x03FF0003 and compare with the table above.
+7. Write ``WINDOW_ORIGIN`` and ``TRANSFORM_*`` for the next sweep, if
+   needed, before its first frame.
+
+At power-up the start can be written at once after the resets. It is held
+through the clear after reset, and a second clear follows the test.
+
+Production test over the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester runs the self-test in ``func``, with ``scan_en`` and
+``test_mode`` at 0, since ``A_BIST_EN`` is held at 0 while ``test_mode``
+is 1. The test runs at the ``clk`` that the tester applies, and its
+length in cycles does not depend on the period.
+
+1. Assert ``rst_n`` and ``reg_rst_n`` for at least 160 ns and release
+   them, with both clocks running.
+2. Write 0x1 to ``MBIST_CTRL``. The start is held through the clear after
+   reset.
+3. Poll ``IRQ_STATUS`` until bit 4 is 1, then write 0x10 to it.
+4. Read ``MBIST_STATUS`` and ``MBIST_FAIL``. A pass is 0x2 and 0.
+5. Write 0x03FF0003 to ``MBIST_CTRL``, poll and clear bit 4 as in step 3,
+   and expect ``MBIST_STATUS`` 0x03FF0006 and ``MBIST_FAIL`` 0x00100CF0.
+
+Polling ``MBIST_STATUS.done`` instead of ``IRQ_STATUS`` bit 4 is safe only
+once ``MBIST_CTRL`` bit 0 has read 0, since ``done`` keeps the previous
+test's value until the new start is taken.
+
 Requests that meet
 ------------------
 
 The sequencer is busy from the cycle after it leaves its wait state for a
-frame (on ``in_valid``) or a held command until it returns there.
-``STATUS.busy`` shows it. The clear after a core reset does not count as
-busy, so the settings can be written while it runs. The outcome where two requests meet on one
+frame (on ``in_valid``), a held command or a self-test until it returns
+there. ``STATUS.busy`` shows it. The clear after a core reset or a
+self-test does not count as busy, so the settings can be written while it
+runs. The outcome where two requests meet on one
 register or resource is fixed as follows.
 
 .. list-table::
@@ -502,7 +688,7 @@ register or resource is fixed as follows.
      - performed; the frame uses the new value
    * - a write of ``IRQ_ENABLE`` while busy
      - performed, since it is not a frame setting
-   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, any of bits 3:0
+   * - a write of 1 to an ``IRQ_STATUS`` bit and its setting in the same cycle, any of bits 4:0
      - the bit stays 1
    * - a write of ``IRQ_ENABLE`` in the cycle in which an ``IRQ_STATUS`` bit is set
      - both are performed. Bit 2 or 3 is set only if its ``IRQ_ENABLE`` bit was 1 before the write. ``irq`` in the next cycle follows the new status and the new enable
@@ -524,3 +710,29 @@ register or resource is fixed as follows.
      - either the old or the new value of each register; all three of a group change in the same cycle
    * - a write of ``STATUS.input_error`` and an input error in the same cycle
      - the bit stays 1
+   * - ``MBIST_CTRL.start`` while busy with a frame, a flush or a ``CTRL.start``
+     - held, and bit 0 reads 1. ``MBIST_STATUS`` and ``MBIST_FAIL`` keep the last test's result until the start is taken in a later wait state
+   * - a self-test start held across a frame whose warp advances the window
+     - the frame completes as usual, the column that it leaves streams out with its pixels and is cleared, and the test starts after that. A ``tile_ready`` held low delays the test as long
+   * - a self-test start while a column is pending
+     - held until the column has streamed out and been cleared. A frame offered meanwhile is accepted, and the start stays held
+   * - a self-test start and a held ``CTRL.start`` or ``CTRL.flush``
+     - the commands are carried out first, the start before the flush, and the test runs after them. A flush therefore streams every dirty column before the test
+   * - a held self-test start and ``in_valid`` at once in the wait state
+     - the test runs first if the start can be taken. Otherwise the frame is accepted and the start stays held, so frames offered without a pause can hold the test off
+   * - a self-test start during the clear after a core reset or a self-test
+     - held, and taken when the clear has ended. Another clear follows the test
+   * - ``in_valid`` while a self-test runs
+     - not accepted. ``in_ready`` stays 0 through the test and the clear after it, and the frame is then accepted as a first frame
+   * - ``rst_n`` asserted while a self-test runs
+     - the test ends at once. ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, no start is held, ``IRQ_STATUS`` bit 4 is not set, and the clear after reset runs
+   * - ``reg_rst_n`` alone asserted while a self-test runs
+     - the test runs to its end and sets ``MBIST_STATUS`` and ``IRQ_STATUS`` bit 4 as usual. The result is read once both domains are out of reset
+   * - a write of ``IRQ_ENABLE`` in the cycle in which a self-test ends
+     - both are performed. Bit 4 of ``IRQ_STATUS`` is set whatever the enable, and ``irq`` in the next cycle is 1 if the new ``IRQ_ENABLE`` bit 4 is 1
+   * - ``MBIST_CTRL.start`` while a self-test runs
+     - held, and bit 0 reads 1. A second test runs after the first one and the clear that follows it. Taking it clears the first test's result, so software reads that result before it writes the next start
+   * - a write of ``MBIST_CTRL`` while a self-test runs
+     - performed, and ``inject`` and ``flip`` read back as written. They apply from the next start taken, not to the running test. Bit 0 at 0 does not cancel a held start
+   * - ``MBIST_CTRL.start`` in the cycle in which the sequencer takes a held start
+     - the written start is held again, and a second test follows

@@ -17,7 +17,8 @@ so that the reference model in ``model/`` and the RTL give identical
 results, and derives the sizes, budgets and floorplan. The function is
 release 2.1's, which release 3.0 keeps, and the release history is in
 :doc:`releases`. Release 3.0 adds the clock gating described under Clock
-gating.
+gating, and release 4.0 adds the memory self-test described under Memory
+self-test.
 
 Coordinates and numbers
 -----------------------
@@ -87,7 +88,8 @@ The sequencer ``u_ctrl`` runs one frame at a time through these steps.
      - post-warp window advance, ``irq``, frame count
      - 1
 
-The first frame after a core reset or a sweep start has no kernels. It skips
+The first frame after a core reset, a sweep start or a memory self-test
+has no kernels. It skips
 the search, its fit step only computes the warp coefficients from the
 transform registers, its motion is zero, and it is copied for the next
 frame. The copy starts when the search ends (or, on a first frame, when the
@@ -153,8 +155,8 @@ Memories
 
 Every macro is a single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` behind the
 wrappers ``efov_sram_512x64`` and ``efov_sram_1024x64``. The wrappers tie
-the BIST inputs to 0 and ``A_DLY`` to 1, and drive ``A_REN`` on a read. The
-512x64 wrapper passes the bit mask through, so that the input unit writes
+``A_DLY`` to 1, drive ``A_REN`` on a read and connect the BIST port to the
+memory self-test. The 512x64 wrapper passes the bit mask through, so that the input unit writes
 each beat as half a word. The 1024x64 wrapper ties it to all ones. Read data appears after the rising edge of the
 access cycle and is captured by a flop in the next cycle, with no logic in
 between. A word holds eight pixels, the leftmost (lowest ``x`` or ``u``) in
@@ -193,7 +195,8 @@ hold a 2 x 2 neighborhood. One read of all four banks serves a search row or
 a bilinear neighborhood.
 
 Every bank allows at most one access a cycle. The sequencer's steps give
-each store to one unit at a time:
+each store to one unit at a time, and the self-test uses the BIST port of
+every macro:
 
 .. list-table::
    :header-rows: 1
@@ -204,22 +207,26 @@ each store to one unit at a time:
      - copy
      - warp
      - move, stream-out, clear, flush
+     - self-test
    * - frame
      - write
      - read
      - read
      - read
      -
+     - read and write
    * - kernel
      -
      - read
      - write
      -
      -
+     - read and write
    * - mosaic
      -
      -
      -
+     - read and write
      - read and write
      - read and write
 
@@ -548,7 +555,290 @@ Clear after reset
 
 After a core reset, the manager writes zeros to all 1,024 words of the four
 mosaic banks in parallel (1,024 cycles) before the sequencer accepts a
-frame. ``in_valid`` is not answered until then.
+frame. ``in_valid`` is not answered until then. The same clear follows
+every memory self-test.
+
+Memory self-test
+----------------
+
+The memory self-test writes and reads back every word of the ten macros
+through their BIST ports. Scan tests the logic alone, so without it a cell
+that fails in the field would show only as a corrupted mosaic. The system
+runs the test at power-up and at each service check, and the production
+tester runs it over the register port. It is release 4.0's. The test is
+March C- on all ten macros at once at the core clock, run by the sequencer
+as a state of its own, and it is started and read through ``MBIST_CTRL``,
+``MBIST_STATUS`` and ``MBIST_FAIL`` (:doc:`interface`).
+
+The macro number ``m`` indexes the flip mask of ``MBIST_CTRL``, the fail
+flags of ``MBIST_STATUS`` and the macro field of ``MBIST_FAIL``. The macro
+instance names are release 3.0's and must not change, since the frozen
+start of the floorplan names them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m``
+     - macro instance
+     - words
+     - channel stage
+   * - 0, 1
+     - ``u_frame_store.u_bank0.u_macro``, ``u_frame_store.u_bank1.u_macro``
+     - 512
+     - ``u_frame_store.u_mbist_channel0``
+   * - 2, 3
+     - ``u_frame_store.u_bank2.u_macro``, ``u_frame_store.u_bank3.u_macro``
+     - 512
+     - ``u_frame_store.u_mbist_channel1``
+   * - 4, 5
+     - ``u_kernel_store.u_bank0.u_macro``, ``u_kernel_store.u_bank1.u_macro``
+     - 512
+     - ``u_kernel_store.u_mbist_channel``
+   * - 6, 7
+     - ``u_mosaic_store.u_bank0.u_macro``, ``u_mosaic_store.u_bank1.u_macro``
+     - 1024
+     - ``u_mosaic_store.u_mbist_channel0``
+   * - 8, 9
+     - ``u_mosaic_store.u_bank2.u_macro``, ``u_mosaic_store.u_bank3.u_macro``
+     - 1024
+     - ``u_mosaic_store.u_mbist_channel1``
+
+March C-
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations on each word
+   * - 0
+     - up
+     - ``w0``
+   * - 1
+     - up
+     - ``r0``, ``w1``
+   * - 2
+     - up
+     - ``r1``, ``w0``
+   * - 3
+     - down
+     - ``r0``, ``w1``
+   * - 4
+     - down
+     - ``r1``, ``w0``
+   * - 5
+     - up
+     - ``r0``
+
+A word takes ten operations over the six elements, one operation a cycle.
+Where an element reads and writes, the write follows the read at the same
+address in the next cycle. One address counter serves every macro. It runs
+from 0 to 1023 in an up element and from 1023 to 0 in a down element. A
+512-word macro takes part only while address bit 9 is 0, because its
+``A_BIST_MEN`` is held at 0 above 511, so it still sees every element in
+order over its own words.
+
+The March runs twice, with background 0 and then background 1. For an
+operation with data value ``d`` (0 for ``w0`` and ``r0``, 1 for ``w1`` and
+``r1``), bit ``i`` of the word at address ``a`` is ``d`` in background 0
+(solid) and ``d ^ i[0] ^ a[0]`` in background 1 (checkerboard). A written
+word therefore has one value on its even bits and one on its odd bits.
+
+Every read is compared with the word that its background gives. A read
+that differs in any bit sets its macro's fail flag and ``failed``. Both
+stay set until the next test is taken or a core reset. The first failing read of a test
+is recorded with its macro, address, a failing data bit, its element (1 to
+5, since element 0 only writes) and its background. When several macros
+fail in the same read cycle, the lowest ``m`` is recorded.
+
+Checker test
+~~~~~~~~~~~~
+
+A test taken with ``inject`` at 1 inverts the compare of data bit
+``B(m) = 6m + 3`` at address ``W(m) = 0x0F0 + m`` in element 1 of
+background 0, for each macro ``m`` whose ``flip`` bit is 1. No other read
+is changed. ``W(m)`` lies below 512, so every macro can be flipped, and
+several can be flipped in one test. A working block then reports exactly
+the flipped macros as failed, and the fail record holds background 0,
+element 1, macro ``m0``, data bit ``6 m0 + 3`` and address ``0x0F0 + m0``
+for the lowest flipped macro ``m0``. The checker test shows on good arrays
+that the compare, the fail flags and the fail record work. It is also the
+way that the top-level testbench reaches each macro's fail path, since it
+cannot reach inside the block. ``inject`` and ``flip`` are sampled when a
+start is taken, and later writes do not change a running test.
+
+Sequence and time
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``A_BIST_EN``
+     - cycles
+   * - start taken
+     - 0
+     - 1
+   * - setup, no access
+     - 0
+     - 1
+   * - quiet, no access on either port
+     - 1
+     - 2
+   * - March, two backgrounds
+     - 1
+     - 2 x 10 x 1,024 = 20,480
+   * - drain of the compare pipeline, no access
+     - 1
+     - 2
+   * - quiet, no access on either port
+     - 0
+     - 3
+   * - done
+     - 0
+     - 1
+
+The steps are those of the controller's outputs. The channel stages delay
+them by one cycle on the way to the macro pins, so at the pins
+``A_BIST_EN`` changes two clock edges after the last access and two edges
+before the first.
+
+The test takes 20,489 core cycles from the cycle in which the start is
+taken to the done event, 204.9 us at 100 MHz. The done event is a
+one-cycle pulse. ``MBIST_STATUS.done`` reads 1 from the same cycle, and
+``IRQ_STATUS.self_test_done`` is set on the next edge. The event ends the
+test and returns the sequencer to its wait
+state, where the clear of the mosaic banks (1,024 cycles) comes before any
+frame.
+
+The macro's datasheet forbids any access on either port in the cycle
+before and in the cycle after a change of ``A_BIST_EN``, and the kit's
+behavioural model does not check it. The controller therefore keeps at
+least two cycles without access on each side of every change. An assertion
+in each SRAM wrapper fails on an access on either port (``A_MEN`` with
+``A_REN`` or ``A_WEN``, or ``A_BIST_MEN`` with ``A_BIST_REN`` or
+``A_BIST_WEN``) at the clock edge before, at or after an edge at which the
+sampled ``A_BIST_EN`` changes. It also fails on a functional access while
+``A_BIST_EN`` is 1. The assertion is off while ``rst_n`` is low and starts
+afresh on the first edge after, because a core reset is the one accepted
+exception (see Reset during the test).
+
+Start and end
+~~~~~~~~~~~~~
+
+A start written to ``MBIST_CTRL`` is held until the sequencer takes it. In
+its wait state the sequencer serves, in this order, the clear of the
+mosaic banks when they have not been cleared, a held ``CTRL.start``, a
+held ``CTRL.flush``, a held self-test start and a frame on ``in_valid``. A
+held self-test start is taken only when all of the following hold:
+
+* the sequencer is in its wait state and no ``CTRL`` command is held,
+* the mosaic banks have been cleared since the last core reset or test,
+* the sequencer's own ``advance`` register is 0,
+* ``mosaic_idle`` of ``u_mosaic`` is 1.
+
+``mosaic_idle`` is a register of ``u_mosaic``. It is 1 when the manager's
+mode is ``MODE_IDLE``, no stream is active or begins in that cycle, no
+column is pending and no advance comes in that cycle. The manager decides
+a leaving column's stream-out in the first wait cycle after a frame and
+raises ``pending_column`` one edge later. A start taken on the sequencer's
+state alone would then let the manager read the banks inside the test's
+quiet cycles, against the datasheet's rule, and stream March data under a
+real tile address (:doc:`design_review`, Release 4.0 review, T1). The unit
+gate of ``u_mosaic`` stays open while a start is held, so that
+``mosaic_idle`` is fresh. A start held during a frame thus waits until the
+frame is done and the column that it leaves has streamed out and been
+cleared, for as long as ``tile_ready`` takes. A start that cannot be taken
+does not hold up a frame. The frame on ``in_valid`` is accepted and the
+start stays held.
+
+While the test runs the sequencer is in ``STATE_TEST``. ``STATUS.busy`` is
+1, ``in_ready`` is 0, frame settings written then are ignored as while
+busy, and the unit gates of the frame, kernel and mosaic stores are open.
+
+The test leaves every macro's contents undefined. At the done event the
+sequencer marks the mosaic as not cleared, so the manager clears all four
+mosaic banks as after a core reset before ``in_ready`` can rise, and the
+next frame is a first frame, which reads no kernel and writes the frame
+banks before it reads them. The start of that clear also clears the
+manager's dirty flags, so no cleared column streams later. The window
+origin and ``TRANSFORM_*`` keep their values. Pixels of the window that
+had not streamed out before the test are lost.
+
+Reset during the test
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset ends the test. ``u_mbist`` and the channel stages reset
+asynchronously, so ``A_BIST_EN`` falls at once, possibly during a BIST
+access. This breaks the quiet-cycle rule and is accepted, because the
+arrays are then undefined and are cleared or written again before they are
+read. The self-test registers return to 0 (no start held, ``running``,
+``done`` and ``failed`` at 0), and the clear after reset runs. A reset of
+the register port alone lets the test run to its end, and its result is
+read afterwards.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The controller ``u_mbist`` (``efov_mbist``) stands in the core domain next
+to ``u_ctrl``. It holds the March state, the address counter, the
+background, the fail flags and the fail record, and it delays the address,
+element and background of each read to meet the fail flags that the
+channel stages return. Its flops are clocked from ``clk`` through leaf
+gates that are open from a start taken until done.
+
+Each macro is driven through its own BIST port, which ``A_BIST_EN``
+selects inside the macro. The functional address, data and enable pins
+keep their drivers, so no functional macro path gains a multiplexer or any
+delay. The SRAM wrappers connect the port as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - connection
+   * - ``A_BIST_CLK``
+     - the net of ``A_CLK``, the store's gated clock
+   * - ``A_BIST_EN``
+     - the channel's enable AND NOT ``test_mode``
+   * - ``A_BIST_MEN``
+     - the channel's enable of this macro, 0 above address 511 on a 512-word macro
+   * - ``A_BIST_WEN``, ``A_BIST_REN``
+     - the channel's write and read strobes
+   * - ``A_BIST_ADDR``
+     - the channel's address, bits 8:0 on a 512-word macro
+   * - ``A_BIST_DIN``
+     - the channel's even-bit background on even bits and its odd-bit background on odd bits
+   * - ``A_BIST_BM``
+     - all ones
+
+``A_BIST_CLK`` shares the leaf net of ``A_CLK``, so the macro's two clock
+pins arrive together and the tree gains no branch. ``A_BIST_EN`` is 0
+whenever ``test_mode`` is 1.
+
+A channel stage (``efov_mbist_channel``) serves the two macros of one pin
+channel and sits inside its store, clocked from the store's gated clock.
+There are five, as the macro table lists. Each registers the controller's
+enable, strobes, address and two background nets again next to its
+macros' pins, as the functional inputs are, so no BIST pin is driven over
+more than about 100 um. The hold repair at the macro inputs (up to 1.1 ns
+at the slow corner) covers these pins too. The enable and strobe registers
+reset asynchronously on the core reset. ``A_DOUT`` gains exactly one new
+load, a capture flop a bit in the channel stage, and passes through no
+logic before it. The compare with the expected word is the next register
+stage, and the fail flag and failing bit of each macro are registered
+there and returned to the controller.
+
+``A_BIST_EN`` has no timing arc in the macro's Liberty. Its paths get a
+maximum delay of one core period (10 ns) for that reason, so no endpoint
+is left unconstrained.
+
+The flops of the controller, the channel stages and their compare stages
+are scan flops in the existing eight chains. They stand under leaf gates
+that are closed outside the test, so they add no clock power while the
+block waits or processes frames. Their gates are listed under Clock
+gating.
 
 Registers and interrupt
 -----------------------
@@ -561,18 +851,19 @@ the sequencer is busy are dropped, so that a frame runs with the values
 it started with, and commands in ``CTRL`` are held until the sequencer
 waits.
 
-``IRQ_STATUS`` collects four interrupt causes and ``IRQ_ENABLE`` at 0x4C
-enables each of them. Both are four bits wide, and ``IRQ_ENABLE`` resets
+``IRQ_STATUS`` collects five interrupt causes and ``IRQ_ENABLE`` at 0x4C
+enables each of them. Both are five bits wide, and ``IRQ_ENABLE`` resets
 to 0x3. Each status bit stays set until a write of 1 clears it. ``irq`` is
 a ``clk`` register, loaded at every edge from the values that
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` take at the same edge, so a write or an
-event shows at ``irq`` in the next cycle. It is the OR of bits 3:0 of
+event shows at ``irq`` in the next cycle. It is the OR of bits 4:0 of
 ``IRQ_STATUS AND IRQ_ENABLE``. Where a write and an event meet in one
 cycle, the outcome is given in :doc:`interface` (Requests that meet),
 which also names the release that added each bit.
 
-The done step sets ``frame_done`` (bit 0) and the end of a flush sets
-``flush_done`` (bit 1), whatever their enables. The fit sets
+The done step sets ``frame_done`` (bit 0), the end of a flush sets
+``flush_done`` (bit 1) and the end of a memory self-test sets
+``self_test_done`` (bit 4), whatever their enables. The fit sets
 ``fit_failed`` (bit 2) in the cycle in which it writes ``FIT_STATUS`` with
 ``failed`` at 1, and the input unit sets ``input_error`` (bit 3) in the
 cycle in which it reports an input error of any of the four cases under
@@ -584,7 +875,15 @@ A first frame writes ``skipped`` and never sets ``fit_failed``.
 ``STATUS.input_error`` is set whatever the enable. ``IRQ_ENABLE`` is not a
 frame setting, so a write to it is performed while busy. ``rst_n`` sets it
 to 0x3, and ``reg_rst_n`` alone leaves it. At the reset value bits 2 and 3
-are never set, and ``irq`` is the OR of ``IRQ_STATUS``.
+are never set and bit 4 does not reach ``irq``, so without a self-test
+``irq`` is the OR of ``IRQ_STATUS``.
+
+The self-test has three registers of its own in the same file:
+``MBIST_CTRL`` at 0x50 (start, checker test and flip mask),
+``MBIST_STATUS`` at 0x54 (running, done, failed and a fail flag a macro)
+and ``MBIST_FAIL`` at 0x58 (the first failing read). ``MBIST_CTRL`` is not
+a frame setting, so a write to it is performed while busy. Addresses 0x5C
+to 0xFC name no register.
 
 Clocks, resets and modes
 ------------------------
@@ -630,10 +929,10 @@ synchronously.
      - what it does
    * - ``rst_n``
      - 160 ns
-     - clears the sequencer, all units and registers; the transform, window and configuration return to their reset values; the mosaic store is cleared afterwards; ``reg_ack`` falls within three ``reg_clk`` cycles and stays low until the reset has been released in both domains
+     - clears the sequencer, all units and registers; ends a memory self-test; the transform, window and configuration return to their reset values; the mosaic store is cleared afterwards; ``reg_ack`` falls within three ``reg_clk`` cycles and stays low until the reset has been released in both domains
    * - ``reg_rst_n``
      - 160 ns
-     - clears the register port's side of the bridge; the core, its registers and the frame in progress are unaffected; an access that had reached the core completes there, and its result is dropped
+     - clears the register port's side of the bridge; the core, its registers and the frame or self-test in progress are unaffected; an access that had reached the core completes there, and its result is dropped
    * - both
      - 160 ns
      - as ``rst_n``
@@ -669,7 +968,9 @@ are bypassed. Every clock gate is an ``efov_clock_gate`` on
 clock gates of its own, because the kit's gate without a test pin would
 close during shift. There are eight scan chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and no chain mixes the two clocks or ends on a
-synchronizer's first stage.
+synchronizer's first stage. ``A_BIST_EN`` of every macro is 0 while
+``test_mode`` is 1, so shift and capture never switch a macro to its BIST
+port.
 
 Clock gating
 ------------
@@ -688,7 +989,8 @@ While the block waits for a frame, only the sequencer, the register file,
 the bridge and the wake logic on ``in_valid`` are clocked. ``u_mosaic`` and
 the mosaic store stay clocked while a column is pending or a flush runs,
 because an unclocked stream-out would miss a beat that ``tile_ready``
-accepts. The block counts as idle only after that. Idle standard-cell power
+accepts. ``u_mosaic`` also stays clocked while a self-test start is held.
+The block counts as idle only after that. Idle standard-cell power
 must be at most 15% of the power while a frame is processed.
 
 Leaf gates of release 3.0
@@ -769,9 +1071,12 @@ window (248,453 core cycles) in which the gate passes clock edges, from
 3.0's RTL unchanged. The ``reg_clk``
 gates count against the core cycles too. Gates that the workload never
 opens in its busy window, such as the stream-out gates (no column leaves
-the window there), show 0%.
+the window there), show 0%. Release 4.0 adds the self-test terms to the
+enables of ``u_cg_mosaic`` and the three store gates, and the gates of the
+last three rows, which open only on a write of ``MBIST_CTRL`` or for a
+self-test and are not part of that measurement.
 
-.. list-table:: Clock gates of release 3.0
+.. list-table:: Clock gates
    :header-rows: 1
 
    * - gate
@@ -808,25 +1113,25 @@ the window there), show 0%.
      - ``u_mosaic``
      - the unit's registers outside its leaf gates
      - 85
-     - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, or a write of ``WINDOW_ORIGIN``
+     - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, a write of ``WINDOW_ORIGIN``, or a held self-test start (release 4.0)
      - 14.34%
    * - ``u_cg_frame``
      - ``u_frame_store``
      - clock pins of the four 512x64 macros
      - none
-     - input, search or warp next, or the kernel copy running
+     - input, search, warp or self-test next, or the kernel copy running
      - 98.61%
    * - ``u_cg_kernel``
      - ``u_kernel_store``
      - clock pins of the two 512x64 macros
      - none
-     - search next, or the kernel copy running
+     - search or self-test next, or the kernel copy running
      - 71.09%
    * - ``u_cg_mstore``
      - ``u_mosaic_store``
      - clock pins of the four 1024x64 macros
      - none
-     - clear, flush, window move or warp next, or a pending column
+     - clear, flush, window move, warp or self-test next, or a pending column
      - 14.33%
    * - ``u_ctrl.u_cg_statistics``
      - ``u_ctrl``
@@ -1224,6 +1529,24 @@ the window there), show 0%.
      - 64
      - a motion update
      - 0%
+   * - ``u_regs.u_cg_mbist_ctrl``
+     - ``u_regs``
+     - ``MBIST_CTRL`` checker bit and flip mask
+     -
+     - a register write to its address
+     -
+   * - gates of ``u_mbist``
+     - ``u_mbist``
+     - March state, address counter, background, fail flags and fail record
+     -
+     - from a start taken until done
+     -
+   * - gates of each channel stage (``u_mbist_channel*`` in the three stores)
+     - stores
+     - BIST pin registers, read captures and compare stage of two macros
+     -
+     - ``active``, from a start taken until the channel has dropped ``A_BIST_EN`` and ``A_BIST_MEN``
+     -
    * - ``u_regs.u_bridge.u_cg_request``
      - ``u_regs``
      - held request: write flag, address and data (on ``reg_clk``)
@@ -1273,6 +1596,8 @@ The size is neither padded nor cut to reach the first estimate.
      - 49,521
    * - planned size, three rows, placed
      - about 61,000
+   * - planned size of release 4.0, with the memory self-test, placed
+     - about 67,000
 
 Floorplan
 ---------
@@ -1441,10 +1766,10 @@ From release 2.0 on, the block is built as a tape-out base: from one RTL,
 with release 1.3's die, core, ports, pin order and pin shapes, so that the
 chip floorplan stays, and with spare cells, so that a change found after
 tape-out can be made in the metal and via layers alone while the base
-masks stay. Release 3.0 also keeps release 2.0's macro places. The release
-run of a base writes a digest of its GDS layers and placed components,
-which is committed, and ``make signoff`` compares every later rebuild with
-it (``signoff/efov_release30.digest`` for release 3.0). The releases are
+masks stay. Releases 3.0 and 4.0 also keep release 2.0's macro places. The
+release run of a base writes a digest of its GDS layers and placed
+components, which is committed, and ``make signoff`` compares every later
+rebuild with it (``signoff/efov_release40.digest`` for release 4.0). The releases are
 listed in :doc:`releases`.
 
 Spare cells
