@@ -30,7 +30,7 @@ stage_timing = mkdir -p $(dir $(1))timing; for mode in func shift; do for corner
 	test $$(grep -h '^stage_timing: $(4) ' $(dir $(1))timing/$(4)_*.log | wc -l) -eq 4 \
 	  || { echo "stage_timing: FAIL a timing session of $(4) ended without its figures"; exit 1; }
 
-.PHONY: ci unit-mutants model bench bench-cases signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
+.PHONY: ci unit-mutants mbist-faults model bench signoff-early grade synth floorplan pdn global place ci-flow check-floorplan layout-image clean-flow \
   supply-sources
 
 grade:
@@ -99,21 +99,19 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench unit-mutants ci-flow signoff-early
+ci: model bench unit-mutants mbist-faults ci-flow signoff-early
 
 # unit tests of the mutants that the block's ports do not show, and the proof of the one that is equivalent
 unit-mutants:
 	$(MAKE) -C tests/unit/warp mutants proof
 	$(MAKE) -C tests/unit/top mutants
 
-# The testbench reads its cases from build/eco2/src/tests/cases, where release 2.1 wrote them, so the
-# committed cases are copied there by content first.
-BENCH_CASES := build/eco2/src/tests/cases
-bench-cases:
-	@mkdir -p $(BENCH_CASES)
-	rsync -rc --delete tests/cases/ $(BENCH_CASES)/
+# the self-test on the kit's macro model behind a fault wrapper: every fault found with its macro,
+# address and bit, and the bench seen failing on a broken compare and a bad A_BIST_EN change
+mbist-faults:
+	$(MAKE) -C tests/mbist all
 
-bench: bench-cases
+bench:
 	signoff run signoff/efov.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 signoff-early: $(FLOW_OUT)/global.odb
@@ -128,18 +126,19 @@ include flow/trial_tree.mk
 
 # Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
 # sign-off of level efov on the ECO's database beside the project's own checks, the comparison with the
-# base digest and the hand-off views. Where signoff/efov_release30.digest is not yet committed, the run
+# base digest and the hand-off views. Where signoff/efov_release40.digest is not yet committed, the run
 # writes it from its own database instead. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database
 # instead, without the digest. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: bench-cases $(SIGNOFF_RUN)/final.odb
+signoff: $(SIGNOFF_RUN)/final.odb
 	@mkdir -p build/signoff
 	status=0; \
 	  signoff run signoff/efov.toml -D run=$(SIGNOFF_RUN) --out build/signoff/efov $(SIGNOFF_ARGS) > build/signoff/efov.log 2>&1 & \
 	  release=$$!; \
 	  $(MAKE) --no-print-directory -k checks CHECK_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory mbist-faults || status=1; \
 	  $(if $(filter $(ECO_OUT),$(SIGNOFF_RUN)),$(MAKE) --no-print-directory base-digest-or-check || status=1;) \
 	  wait $$release || status=1; \
 	  cat build/signoff/efov.log; \

@@ -344,21 +344,15 @@ on the same database.
    * - T1. A start held across a frame is taken in the cycle after the warp ends. The sequencer is back in its wait state, but the mosaic manager decides the leaving column's stream-out in that cycle and raises ``pending_column`` one edge later. The manager then reads the banks inside the test's quiet cycles, against the datasheet's ``A_BIST_EN`` rule. With the BIST port selected its reads return March data, which streams out on ``tile_valid`` under a real tile address, the column's pixels are lost, and the clear after the test starts in mid-stream.
      - serious
      - A start is taken only with the manager idle: its mode idle, no stream active or beginning, no column pending and no advance, from the registered ``mosaic_idle`` of ``u_mosaic``, with the sequencer's own ``advance`` register at 0. The mosaic unit gate stays open while a start is held.
-     - the top-level testbench run that holds the case, with a start held across a frame whose warp advances the window over a written column, checking that the column streams out with the model's pixels before the test starts and that the ``A_BIST_EN`` assertion on every macro holds; the sign-off's bench check in the release run, on RTL and netlists
-
-       .. RUNNAME
+     - ``test=self_test_meet``, with a start held across a frame whose warp advances the window over a written column and ``tile_ready`` held low, checking that the column streams out with the expected pixels before the test starts and that the ``A_BIST_EN`` assertion on every macro holds, and the ``selftest`` case in ``test=self_test``; the sign-off's bench check in the release run, on RTL and netlists
    * - T2. A result can stand for a test that has not run. After a passing power-up test ``done`` is 1 and ``failed`` 0 until the next core reset. A service-check start written while a frame runs or a column waits on ``tile_ready`` is held, and ``MBIST_STATUS`` still reads done and passed, while no register shows the held start.
      - serious
      - Taking a start clears ``done``, ``failed``, the fail flags and ``MBIST_FAIL``. ``MBIST_CTRL`` bit 0 reads 1 while a start is held. ``IRQ_STATUS`` bit 4 is set at the end of every test whatever its enable, and ``IRQ_ENABLE`` bit 4 gates it onto ``irq``.
-     - the top-level testbench run that holds the case, reading ``MBIST_CTRL`` and ``MBIST_STATUS`` while a start is held, when it is taken and at its end, after an earlier passing test, with ``IRQ_STATUS`` bit 4 checked at ``IRQ_ENABLE`` bit 4 of 0 and of 1; the sign-off's bench check in the release run
-
-       .. RUNNAME
+     - ``test=self_test_meet``, reading ``MBIST_CTRL`` and ``MBIST_STATUS`` while a start is held, when it is taken and at its end, after an earlier passing and after a failing test; ``test=self_test``, with ``IRQ_STATUS`` bit 4 checked at ``IRQ_ENABLE`` bit 4 of 0 and of 1; the sign-off's bench check in the release run
    * - T3. A core reset in mid-test drops ``A_BIST_EN`` asynchronously during a BIST access, so the two quiet cycles cannot hold, and an assertion that keeps its history across the reset fails the mid-test reset case.
      - minor
      - Stated as the one accepted exception, because the arrays are then undefined and are cleared or written again before use. The assertion is off while ``rst_n`` is low and starts afresh on the first edge after.
-     - the top-level testbench run that holds the core reset in mid-test, with the assertion on every macro; the assertion seen failing once on an access inside the quiet cycles outside reset, in the fault bench (``tests/mbist``); the sign-off's bench check in the release run
-
-       .. RUNNAME
+     - ``test=self_test_meet``, with a core reset in mid-test and the assertion on every macro; the assertion seen failing once on an access inside the quiet cycles outside reset, in the fault bench (``tests/mbist``, ``make mbist-faults``); the sign-off's bench check in the release run
    * - T4. Two of release 3.0's bench checks fail on the new registers. The register-map probe writes a random value to 0x50 as an unused address, so in about half the seeds bit 0 starts a test and ``STATUS`` reads 0x11 against 0x10, and the ``IRQ_ENABLE`` read-back expects 0xF where release 4.0 returns 0x1F. The claim that software which never writes 0x50 sees release 3.0's block is false for the ``IRQ_ENABLE`` read-back.
      - minor
      - The probe moves to an unused address, the read-back mask widens to bit 4, and :doc:`interface` names the ``IRQ_ENABLE`` read-back of bit 4 as the one difference.

@@ -23,9 +23,12 @@ module efov_tb;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h44;
   localparam logic [7:0] ADDR_FRAME_CYCLES = 8'h48;
   localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h4C;
+  localparam logic [7:0] ADDR_MBIST_CTRL = 8'h50;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h54;
+  localparam logic [7:0] ADDR_MBIST_FAIL = 8'h58;
 
   localparam logic [31:0] ID_VALUE = 32'h4546_4F56;
-  localparam int REGISTER_COUNT = 20;
+  localparam int REGISTER_COUNT = 23;
 
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] STATUS_FIRST_FRAME = 32'h10;
@@ -34,14 +37,26 @@ module efov_tb;
   localparam logic [31:0] IRQ_FIT_FAILED = 32'h4;
   localparam logic [31:0] IRQ_ENABLE_RESET = 32'h3;
   localparam logic [31:0] IRQ_INPUT_ERROR = 32'h8;
-  localparam logic [31:0] IRQ_ENABLE_MASK = 32'hF;
+  localparam logic [31:0] IRQ_SELF_TEST_DONE = 32'h10;
+  localparam logic [31:0] IRQ_ENABLE_MASK = 32'h1F;
   localparam logic [31:0] STATUS_INPUT_ERROR = 32'h8;
+  localparam logic [31:0] STATUS_PENDING_COLUMN = 32'h4;
+  localparam logic [31:0] MBIST_START = 32'h1;
+  localparam logic [31:0] MBIST_INJECT = 32'h2;
+  localparam logic [31:0] MBIST_CTRL_FIELDS = 32'h03FF_0002;
+  localparam logic [31:0] MBIST_RUNNING = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam logic [31:0] MBIST_FAILED = 32'h4;
+  localparam logic [31:0] MBIST_FLAGS = 32'h03FF_0000;
 
   localparam int FRAME_LIMIT = 36000;
   localparam int RESET_NS = 160;
   localparam int REG_ACK_CYCLES = 10;
   localparam int MOSAIC_CLEAR_CYCLES = 1024;
   localparam int RELEASE_EDGES = 1031;
+  localparam int MACROS = 10;
+  localparam int MARCH_CYCLES = 20480;
+  localparam int SELF_TEST_LIMIT = 30000;
 
   // clocks and resets
   real clk_period_ns = 10.0;
@@ -175,6 +190,21 @@ module efov_tb;
   bit out_of_reset = 1'b0;
   bit reset_acted = 1'b0;
 
+  // self-test bookkeeping
+  logic [31:0] irq_enable_value = IRQ_ENABLE_RESET;
+  logic [31:0] mbist_status_value = 32'h0;
+  bit self_test_window = 1'b0;
+  longint start_write_edge = 0;
+  longint ack_rise_edge = 0;
+  real ack_rise_ns = 0.0;
+  longint irq_rise_edge = 0;
+  real irq_rise_ns = 0.0;
+  longint last_tile_valid_edge = 0;
+  longint last_in_ready_edge = 0;
+  longint in_ready_rise_edge = 0;
+  longint test_clear_until = 0;
+  longint core_release_edge = 0;
+
   always @(posedge clk) begin
     core_edges_since_release <= rst_n ? core_edges_since_release + 1 : 0;
   end
@@ -191,9 +221,17 @@ module efov_tb;
       rst_n = 1'b0;
     if (register_side)
       reg_rst_n = 1'b0;
+    if (core) begin
+      irq_enable_value = IRQ_ENABLE_RESET;
+      mbist_status_value = 32'h0;
+      self_test_window = 1'b0;
+      test_clear_until = 0;
+    end
     #(length_ns);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    if (core)
+      core_release_edge = core_cycle;
   endtask
 
   // in_ready after a core reset, with in_valid at 1 from the release on
@@ -307,6 +345,12 @@ module efov_tb;
 
     acknowledged = 1'b1;
     read_data = reg_rdata;
+    if (write && address == ADDR_IRQ_ENABLE)
+      irq_enable_value = data & IRQ_ENABLE_MASK;
+    if (write && address == ADDR_MBIST_CTRL && data[0]) begin
+      start_write_edge = req_edge;
+      self_test_window = 1'b1;
+    end
     if (write && reg_rdata !== 32'h0)
       fail($sformatf("reg_rdata %s after a write of %02h", hex32(reg_rdata), address));
     if (start_on_ack_first >= 0) begin
@@ -485,6 +529,7 @@ module efov_tb;
   localparam int OP_CHECK = 3;
   localparam int OP_FLUSH_DONE = 4;
   localparam int OP_BUSY_WRITE = 5;
+  localparam int OP_SELF_TEST_DONE = 6;
   localparam int MAX_SCRIPT_WORDS = 4096;
   localparam int MAX_INPUT_BEATS = 65536;
   localparam int MAX_TILE_BEATS = 16384;
@@ -499,7 +544,7 @@ module efov_tb;
   int tile_beats = 0;
 
   task automatic load_case(input string name);
-    string folder = {"build/eco2/src/tests/cases/", name, "/"};
+    string folder = {"tests/cases/", name, "/"};
 
     foreach (script[i])
       script[i] = {1'b1, 32'h0};
@@ -735,7 +780,7 @@ module efov_tb;
 
       if (!awaiting_done && !wake_seen && in_valid) begin
         wake_seen = 1'b1;
-        wake_from_idle = !in_valid_q;
+        wake_from_idle = !in_valid_q && !self_test_window;
         wake_edge = core_cycle;
       end
       if (in_ready && !wake_seen)
@@ -765,6 +810,31 @@ module efov_tb;
     irq_q <= irq;
     in_ready_q <= in_ready;
     in_valid_q <= in_valid;
+  end
+
+  // port activity around a self-test
+  always @(posedge reg_ack) begin
+    ack_rise_edge = core_cycle;
+    ack_rise_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      test_clear_until = 0;
+    end else if (out_of_reset) begin
+      if (irq && !irq_q) begin
+        irq_rise_edge = core_cycle;
+        irq_rise_ns = $realtime;
+      end
+      if (tile_valid)
+        last_tile_valid_edge = core_cycle;
+      if (in_ready)
+        last_in_ready_edge = core_cycle;
+      if (in_ready && !in_ready_q)
+        in_ready_rise_edge = core_cycle;
+      if (in_ready && core_cycle <= test_clear_until)
+        fail_once("test clear", "in_ready rose before the mosaic clear after a self-test could have ended");
+    end
   end
 
   // tile sink
@@ -856,6 +926,7 @@ module efov_tb;
   bit option_frame_limit = 1'b1;
   bit case_aborted = 1'b0;
   int case_pc = 0;
+  int case_stop_pc = -1;
   int case_beat = 0;
   int case_frames = 0;
   int queued_frame_pc = -1;
@@ -878,7 +949,7 @@ module efov_tb;
 
   function automatic int command_length(input logic [31:0] opcode);
     case (opcode)
-      OP_WRITE, OP_FRAME, OP_BUSY_WRITE:
+      OP_WRITE, OP_FRAME, OP_BUSY_WRITE, OP_SELF_TEST_DONE:
         return 3;
       OP_CHECK:
         return 4;
@@ -1116,6 +1187,7 @@ module efov_tb;
 
   bit option_irq_model = 1'b0;
   bit option_input_irq = 1'b0;
+  bit option_self_test_irq = 1'b0;
   logic [31:0] irq_clear_bits = IRQ_FRAME_DONE | IRQ_FLUSH_DONE | IRQ_FIT_FAILED;
   logic [2:0] enable_shadow = 3'b011;
   logic [2:0] frame_enable = 3'b011;
@@ -1139,7 +1211,7 @@ module efov_tb;
   int plan_aim_shift [int];
 
   always @(posedge clk)
-    if ((option_irq_model || option_input_irq) && rst_n && out_of_reset && irq !== irq_q) begin
+    if ((option_irq_model || option_input_irq || option_self_test_irq) && rst_n && out_of_reset && irq !== irq_q) begin
       irq_edge.push_back(core_cycle);
       irq_level.push_back(irq);
     end
@@ -1809,6 +1881,12 @@ module efov_tb;
         held_commands |= busy_data[0] & 32'h3;
         reg_expect(ADDR_CTRL, held_commands, "CTRL with held commands");
       end
+
+      // held self-test start
+      if (busy_address[0] == ADDR_MBIST_CTRL && busy_data[0][0]) begin
+        reg_expect(ADDR_MBIST_CTRL, (busy_data[0] & MBIST_CTRL_FIELDS) | MBIST_START, "MBIST_CTRL with a held start");
+        reg_expect(ADDR_MBIST_STATUS, mbist_status_value, "MBIST_STATUS with a start held");
+      end
       void'(busy_address.pop_front());
       void'(busy_data.pop_front());
     end
@@ -1913,12 +1991,141 @@ module efov_tb;
     case_pc = next;
   endtask
 
+  // expected self-test results
+  int self_test_cycles = 0;
+  longint test_start_edge = 0;
+  real test_start_ns = 0.0;
+
+  function automatic logic [9:0] injected_flips(input logic [31:0] control);
+    return control[1] ? control[25:16] : 10'h0;
+  endfunction
+
+  function automatic logic [31:0] mbist_result(input logic [31:0] control);
+    logic [9:0] flip = injected_flips(control);
+    if (flip == 10'h0)
+      return MBIST_DONE;
+    return MBIST_DONE | MBIST_FAILED | {6'h0, flip, 16'h0};
+  endfunction
+
+  // background 0, element 1, the lowest flipped macro, its data bit and word
+  function automatic logic [31:0] mbist_record(input logic [31:0] control);
+    logic [9:0] flip = injected_flips(control);
+    for (int m = 0; m < MACROS; m++)
+      if (flip[m])
+        return (32'd1 << 20) | (32'(m) << 16) | (32'(6 * m + 3) << 10) | 32'(10'h0F0 + m);
+    return 32'h0;
+  endfunction
+
+  // MBIST_STATUS while a test runs
+  function automatic bit running_status(input logic [31:0] value, input logic [31:0] result);
+    return value[1:0] == 2'b01 && (value & ~(MBIST_RUNNING | MBIST_FAILED | MBIST_FLAGS)) == 32'h0
+           && (value & (MBIST_FAILED | MBIST_FLAGS) & ~result) == 32'h0;
+  endfunction
+
+  // no port activity during the March or the clear after it
+  task automatic check_test_window(input longint done_edge, input string what);
+    test_clear_until = done_edge + MOSAIC_CLEAR_CYCLES - 4;
+    if (last_tile_valid_edge > done_edge - MARCH_CYCLES)
+      fail($sformatf("%s: tile_valid 1 on cycle %0d, %0d cycles before the self-test's end at irq", what,
+                     last_tile_valid_edge, done_edge - last_tile_valid_edge));
+    if (last_in_ready_edge > done_edge - MARCH_CYCLES && last_in_ready_edge < done_edge)
+      fail($sformatf("%s: in_ready 1 on cycle %0d, %0d cycles before the self-test's end at irq", what,
+                     last_in_ready_edge, done_edge - last_in_ready_edge));
+    if (last_in_ready_edge >= done_edge)
+      fail($sformatf("%s: in_ready 1 %0d cycles after the self-test's end, inside the clear", what,
+                     last_in_ready_edge - done_edge));
+  endtask
+
+  // the clear after a test
+  task automatic after_self_test(input longint done_edge, input bit offered, input string what);
+    int latency;
+
+    if (offered) begin
+      while (in_ready_rise_edge <= done_edge && core_cycle < done_edge + 4 * MOSAIC_CLEAR_CYCLES)
+        @(posedge clk);
+      latency = int'(in_ready_rise_edge - done_edge);
+      if (in_ready_rise_edge <= done_edge)
+        fail($sformatf("%s: the frame offered during the test was not taken after it", what));
+      else if (latency < MOSAIC_CLEAR_CYCLES || latency > MOSAIC_CLEAR_CYCLES + 16)
+        fail($sformatf("%s: in_ready rose %0d cycles after irq for the frame offered during the test", what, latency));
+      else
+        note($sformatf("%s: in_ready rose %0d cycles after irq for the frame offered during the test", what, latency));
+    end else begin
+      while (core_cycle < done_edge + MOSAIC_CLEAR_CYCLES + 16)
+        @(posedge clk);
+    end
+    self_test_window = 1'b0;
+  endtask
+
+  // opcode 6
+  task automatic self_test_step(input int pc);
+    logic [31:0] result = word(pc + 1);
+    int tiles = word(pc + 2);
+    int next = pc + 3;
+    logic [31:0] value;
+    logic [31:0] irq_status;
+    longint done_edge = 0;
+    bit offered = 1'b0;
+    int polls = 0;
+
+    // the next frame is offered only once the start is taken, so that it meets the running test
+    do begin
+      reg_read(ADDR_MBIST_CTRL, value);
+      polls++;
+    end while (value[0] && polls < 20000 && !case_aborted);
+    if (case_aborted)
+      return;
+    if (value[0])
+      fail("the self-test start is still held");
+    reg_read(ADDR_MBIST_STATUS, value);
+    if (!running_status(value, result) && value !== result)
+      fail($sformatf("MBIST_STATUS %s after the start was taken, expected running toward %s", hex32(value),
+                     hex32(result)));
+    if (!result[2]) begin
+      reg_read(ADDR_MBIST_FAIL, value);
+      if (value !== 32'h0)
+        fail($sformatf("MBIST_FAIL %s during a passing test", hex32(value)));
+    end
+    if (option_back_to_back && word(next) == OP_FRAME && queued_frame_pc < 0) begin
+      queue_beats(case_beat, word(next + 1));
+      queued_frame_pc = next;
+      offered = 1'b1;
+    end
+
+    polls = 0;
+    do begin
+      reg_read(ADDR_IRQ_STATUS, irq_status);
+      polls++;
+    end while (!irq_status[4] && polls < 20000 && !case_aborted);
+    if (case_aborted)
+      return;
+    if (!irq_status[4])
+      fail("self_test_done not set");
+    if (irq_enable_value[4] && (irq_status & irq_enable_value) == IRQ_SELF_TEST_DONE
+        && irq_rise_edge > start_write_edge) begin
+      done_edge = irq_rise_edge;
+      check_test_window(done_edge, "self-test of the case");
+    end else
+      done_edge = core_cycle;
+    reg_write(ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE);
+    reg_read(ADDR_MBIST_STATUS, value);
+    if (value !== result)
+      fail($sformatf("after %0d frames: MBIST_STATUS %s at the self-test's end, model %s", case_frames, hex32(value),
+                     hex32(result)));
+    mbist_status_value = result;
+    if (tile_beats != tiles)
+      fail($sformatf("%0d tile beats by the self-test's end, expected %0d", tile_beats, tiles));
+    after_self_test(done_edge, offered, "self-test of the case");
+  endtask
+
   // runs the case until its end, or until a number of frames is done
   task automatic run_case_body(input int stop_frames);
     logic [31:0] opcode;
     logic [31:0] value;
 
     while (case_pc < script_words && !case_aborted) begin
+      if (case_pc == case_stop_pc)
+        return;
       opcode = word(case_pc);
       case (opcode)
         OP_END: begin
@@ -1957,6 +2164,10 @@ module efov_tb;
         end
         OP_FLUSH_DONE:
           flush_step(case_pc);
+        OP_SELF_TEST_DONE: begin
+          self_test_step(case_pc);
+          case_pc += 3;
+        end
         default: begin
           fail($sformatf("unknown script command %0d at word %0d", opcode, case_pc));
           return;
@@ -1990,11 +2201,12 @@ module efov_tb;
     ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_SEARCH_RANGE, ADDR_SHARPNESS, ADDR_OUTLIER,
     ADDR_FEATHER, ADDR_DET_FLOOR, ADDR_WINDOW_ORIGIN, ADDR_TRANSFORM_ANGLE, ADDR_TRANSFORM_X,
     ADDR_TRANSFORM_Y, ADDR_MOTION_ANGLE, ADDR_MOTION_X, ADDR_MOTION_Y, ADDR_FIT_STATUS, ADDR_FRAME_COUNT,
-    ADDR_FRAME_CYCLES, ADDR_IRQ_ENABLE};
+    ADDR_FRAME_CYCLES, ADDR_IRQ_ENABLE, ADDR_MBIST_CTRL, ADDR_MBIST_STATUS, ADDR_MBIST_FAIL};
   localparam logic [31:0] RESET_VALUE [REGISTER_COUNT] = '{
     ID_VALUE, 32'h0, STATUS_FIRST_FRAME, 32'h0, 32'h48, 32'd64, 32'd8, 32'd8, 32'd1, 32'h0, 32'h0,
-    32'h4000, 32'h4000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, IRQ_ENABLE_RESET};
+    32'h4000, 32'h4000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, IRQ_ENABLE_RESET, 32'h0, 32'h0, 32'h0};
   localparam int IRQ_ENABLE_INDEX = 19;
+  localparam int MBIST_CTRL_INDEX = 20;
   localparam logic [7:0] RW_ADDRESS [9] = '{
     ADDR_SEARCH_RANGE, ADDR_SHARPNESS, ADDR_OUTLIER, ADDR_FEATHER, ADDR_DET_FLOOR, ADDR_WINDOW_ORIGIN,
     ADDR_TRANSFORM_ANGLE, ADDR_TRANSFORM_X, ADDR_TRANSFORM_Y};
@@ -2038,7 +2250,7 @@ module efov_tb;
   task automatic register_map_check();
     logic [31:0] expected [REGISTER_COUNT];
     logic [31:0] data;
-    logic [7:0] odd_addresses [6] = '{8'h01, 8'h12, 8'h2F, 8'h50, 8'h80, 8'hFC};
+    logic [7:0] odd_addresses [7] = '{8'h01, 8'h12, 8'h2F, 8'h5C, 8'h60, 8'h80, 8'hFC};
 
     expected = RESET_VALUE;
     expect_all(expected, "reset value");
@@ -2060,6 +2272,12 @@ module efov_tb;
     reg_expect(ADDR_IRQ_ENABLE, IRQ_ENABLE_MASK, "all ones");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     reg_expect(ADDR_IRQ_ENABLE, 32'h0, "all zeros");
+
+    // MBIST_CTRL with start at 0, so that no test begins
+    reg_write(ADDR_MBIST_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_MBIST_CTRL, MBIST_CTRL_FIELDS, "all ones but start");
+    reg_write(ADDR_MBIST_CTRL, 32'h0);
+    reg_expect(ADDR_MBIST_CTRL, 32'h0, "all zeros");
     foreach (RW_ADDRESS[i]) begin
       data = $urandom;
       reg_write(RW_ADDRESS[i], data);
@@ -2068,12 +2286,15 @@ module efov_tb;
     data = $urandom;
     reg_write(ADDR_IRQ_ENABLE, data);
     expected[IRQ_ENABLE_INDEX] = data & IRQ_ENABLE_MASK;
+    data = $urandom & ~MBIST_START;
+    reg_write(ADDR_MBIST_CTRL, data);
+    expected[MBIST_CTRL_INDEX] = data & MBIST_CTRL_FIELDS;
     expect_all(expected, "random contents");
 
     // read-only registers and addresses without a register keep still
     reg_write(ADDR_ID, 32'h0);
     foreach (REGISTER_ADDRESS[i])
-      if (i >= 13 && i != IRQ_ENABLE_INDEX)
+      if (i >= 13 && i != IRQ_ENABLE_INDEX && i != MBIST_CTRL_INDEX)
         reg_write(REGISTER_ADDRESS[i], $urandom);
     foreach (odd_addresses[i])
       reg_write(odd_addresses[i], $urandom);
@@ -2251,23 +2472,26 @@ module efov_tb;
       end
   endfunction
 
-  function automatic void predict_flush(input longint window);
-    for (longint column = window; column < window + 8; column++) begin
-      if (!dirty_column.exists(column))
-        continue;
-      for (int row = 0; row < 4; row++)
-        for (int beat = 0; beat < 128; beat++) begin
-          logic [63:0] data;
-          for (int i = 0; i < 8; i++) begin
-            longint key = canvas_key(32 * column + 8 * (beat % 4) + i, 32 * row + beat / 4);
-            data[8 * i +: 8] = canvas.exists(key) ? canvas[key] : 8'd0;
-            canvas.delete(key);
-          end
-          expected_tiles[expected_tile_beats] = {1'b0, beat == 127, column[13:0], 2'(row), data};
-          expected_tile_beats++;
+  function automatic void predict_column(input longint column);
+    if (!dirty_column.exists(column))
+      return;
+    for (int row = 0; row < 4; row++)
+      for (int beat = 0; beat < 128; beat++) begin
+        logic [63:0] data;
+        for (int i = 0; i < 8; i++) begin
+          longint key = canvas_key(32 * column + 8 * (beat % 4) + i, 32 * row + beat / 4);
+          data[8 * i +: 8] = canvas.exists(key) ? canvas[key] : 8'd0;
+          canvas.delete(key);
         end
-      dirty_column.delete(column);
-    end
+        expected_tiles[expected_tile_beats] = {1'b0, beat == 127, column[13:0], 2'(row), data};
+        expected_tile_beats++;
+      end
+    dirty_column.delete(column);
+  endfunction
+
+  function automatic void predict_flush(input longint window);
+    for (longint column = window; column < window + 8; column++)
+      predict_column(column);
   endfunction
 
   function automatic void script_push(input logic [31:0] value);
@@ -2286,6 +2510,18 @@ module efov_tb;
     script_push(address);
     script_push(32'hFFFF_FFFF);
     script_push(value);
+  endfunction
+
+  function automatic void script_busy_write(input logic [7:0] address, input logic [31:0] data);
+    script_push(OP_BUSY_WRITE);
+    script_push(address);
+    script_push(data);
+  endfunction
+
+  function automatic void script_self_test(input logic [31:0] status);
+    script_push(OP_SELF_TEST_DONE);
+    script_push(status);
+    script_push(expected_tile_beats);
   endfunction
 
   function automatic void script_frame(input int frame_count, input logic [31:0] fit_status,
@@ -2943,6 +3179,461 @@ module efov_tb;
     expect_reset_state("after both resets");
   endtask
 
+  // start from the waiting block
+  task automatic start_test(input logic [31:0] control, input string what);
+    logic [31:0] value;
+
+    reg_read(ADDR_STATUS, value);
+    if (value[0])
+      fail($sformatf("%s: STATUS.busy 1 before the start", what));
+    reg_write(ADDR_MBIST_CTRL, control);
+    test_start_edge = ack_rise_edge;
+    test_start_ns = ack_rise_ns;
+    reg_expect(ADDR_MBIST_CTRL, control & MBIST_CTRL_FIELDS, {what, ", start taken"});
+    reg_read(ADDR_MBIST_STATUS, value);
+    if (!running_status(value, mbist_result(control)))
+      fail($sformatf("%s: MBIST_STATUS %s once the start was taken", what, hex32(value)));
+    reg_read(ADDR_MBIST_FAIL, value);
+    if (value !== 32'h0 && value !== mbist_record(control))
+      fail($sformatf("%s: MBIST_FAIL %s once the start was taken", what, hex32(value)));
+    reg_read(ADDR_STATUS, value);
+    if (!value[0])
+      fail($sformatf("%s: STATUS.busy 0 while the test runs", what));
+  endtask
+
+  // end of a test
+  task automatic await_test(input string what, output longint done_edge);
+    logic [31:0] value;
+    int polls = 0;
+
+    if (irq_enable_value[4]) begin
+      while (irq_rise_edge <= test_start_edge && core_cycle < test_start_edge + SELF_TEST_LIMIT)
+        @(posedge clk);
+      if (irq_rise_edge <= test_start_edge) begin
+        fail($sformatf("%s: irq did not rise within %0d cycles of the start", what, SELF_TEST_LIMIT));
+        done_edge = core_cycle;
+        return;
+      end
+      done_edge = irq_rise_edge;
+      check_test_window(done_edge, what);
+    end else begin
+      do begin
+        reg_read(ADDR_IRQ_STATUS, value);
+        polls++;
+      end while (!value[4] && polls < 20000);
+      if (!value[4])
+        fail($sformatf("%s: self_test_done not set", what));
+      done_edge = core_cycle;
+    end
+  endtask
+
+  task automatic expect_result(input logic [31:0] control, input logic [31:0] ctrl_value, input string what);
+    reg_expect(ADDR_MBIST_STATUS, mbist_result(control), what);
+    reg_expect(ADDR_MBIST_FAIL, mbist_record(control), what);
+    reg_expect(ADDR_MBIST_CTRL, ctrl_value, what);
+    mbist_status_value = mbist_result(control);
+  endtask
+
+  // clear of self_test_done
+  task automatic clear_test_irq(input string what);
+    logic [31:0] value;
+
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[4])
+      fail($sformatf("%s: IRQ_STATUS %s, self_test_done not set", what, hex32(value)));
+    irq_write(ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE, |(value & irq_enable_value & ~IRQ_SELF_TEST_DONE));
+  endtask
+
+  // MBIST_CTRL and MBIST_STATUS until a held start is taken
+  task automatic watch_take(input logic [31:0] control, input logic [31:0] status_before, input int release_after,
+                            input string what);
+    logic [31:0] ctrl_value;
+    logic [31:0] value;
+    longint release_at = core_cycle + release_after;
+    longint taken_read = 0;
+    int held_reads = 0;
+    int reads = 0;
+
+    do begin
+      if (sink_mode == SINK_HOLD && core_cycle >= release_at)
+        sink_mode = SINK_READY;
+      reg_read(ADDR_MBIST_CTRL, ctrl_value);
+      taken_read = req_edge;
+      reg_read(ADDR_MBIST_STATUS, value);
+      reads++;
+      if (ctrl_value[0]) begin
+        held_reads++;
+        if (ctrl_value !== ((control & MBIST_CTRL_FIELDS) | MBIST_START))
+          fail($sformatf("%s: MBIST_CTRL %s while the start is held", what, hex32(ctrl_value)));
+        if (value !== status_before && !running_status(value, mbist_result(control)))
+          fail($sformatf("%s: MBIST_STATUS %s while the start is held, %s before", what, hex32(value),
+                         hex32(status_before)));
+      end
+    end while (ctrl_value[0] && reads < 5000);
+    sink_mode = SINK_READY;
+    if (ctrl_value[0]) begin
+      fail($sformatf("%s: the start is never taken", what));
+      return;
+    end
+
+    if (ctrl_value !== (control & MBIST_CTRL_FIELDS))
+      fail($sformatf("%s: MBIST_CTRL %s once the start was taken", what, hex32(ctrl_value)));
+    if (!running_status(value, mbist_result(control)))
+      fail($sformatf("%s: MBIST_STATUS %s once the start was taken, %s before", what, hex32(value),
+                     hex32(status_before)));
+    reg_read(ADDR_MBIST_FAIL, value);
+    if (value !== 32'h0)
+      fail($sformatf("%s: MBIST_FAIL %s right after the start was taken", what, hex32(value)));
+    if (last_tile_valid_edge >= taken_read)
+      fail($sformatf("%s: tile_valid 1 on cycle %0d, after the start was seen taken on cycle %0d", what,
+                     last_tile_valid_edge, taken_read));
+    if (held_reads == 0)
+      fail($sformatf("%s: the start was never seen held", what));
+    note($sformatf("%s: start held over %0d reads, taken by cycle %0d, last tile beat on cycle %0d", what, held_reads,
+                   taken_read, last_tile_valid_edge));
+  endtask
+
+  // irq at the end of a test, with an optional write aimed at the cycle in which self_test_done shows.
+  // The set ignores the enable and wins over a clear, and irq follows the new status and enable.
+  task automatic irq_test(input logic [31:0] control, input logic [31:0] enable, input logic [7:0] address,
+                          input logic [31:0] data, input int shift, input logic [31:0] held_control);
+    logic [31:0] unused;
+    logic [31:0] enable_after = enable;
+    longint set_edge;
+    longint write_edge = 0;
+    longint done_edge;
+    longint times [$];
+    longint expected_edge [$];
+    logic expected_level [$];
+    logic status = 1'b0;
+    logic level = 1'b0;
+    bit same;
+    string what = $sformatf("test with MBIST_CTRL %s, IRQ_ENABLE %s", hex32(control), hex32(enable));
+
+    if (address != 8'h0)
+      what = {what, $sformatf(", write of %s to %02h %0d cycles from the end", hex32(data), address, shift)};
+    if (irq_enable_value != enable)
+      irq_write(ADDR_IRQ_ENABLE, enable, 1'b0);
+    start_test(control, what);
+    irq_edge.delete();
+    irq_level.delete();
+    set_edge = test_start_edge + self_test_cycles;
+    if (held_control != 32'h0) begin
+      reg_write(ADDR_MBIST_CTRL, held_control);
+      reg_expect(ADDR_MBIST_CTRL, (held_control & MBIST_CTRL_FIELDS) | MBIST_START, {what, ", second start held"});
+    end
+    if (address != 8'h0) begin
+      aimed_access(1'b1, address, data, set_edge + shift - write_latency, unused);
+      write_edge = req_edge + write_latency;
+      if (address == ADDR_IRQ_ENABLE)
+        enable_after = data & IRQ_ENABLE_MASK;
+    end
+    while (core_cycle < set_edge + SETTLE_CYCLES || core_cycle < write_edge + SETTLE_CYCLES)
+      @(posedge clk);
+
+    // expected irq changes
+    times.push_back(set_edge);
+    if (address != 8'h0 && write_edge != set_edge)
+      times.push_back(write_edge);
+    times.sort();
+    foreach (times[i]) begin
+      logic enabled = (times[i] >= write_edge && address == ADDR_IRQ_ENABLE) ? data[4] : enable[4];
+      if (times[i] == write_edge && address == ADDR_IRQ_STATUS && data[4])
+        status = 1'b0;
+      if (times[i] == set_edge)
+        status = 1'b1;
+      if ((status & enabled) !== level) begin
+        level = !level;
+        expected_edge.push_back(times[i]);
+        expected_level.push_back(level);
+      end
+    end
+    same = expected_edge.size() == irq_edge.size();
+    foreach (expected_edge[i])
+      if (same && (expected_level[i] !== irq_level[i] || expected_edge[i] != irq_edge[i]))
+        same = 1'b0;
+    frame_edge = test_start_edge;
+    if (!same)
+      fail($sformatf("%s: irq changes%s after the start, expected%s", what, edge_list(irq_edge, irq_level),
+                     edge_list(expected_edge, expected_level)));
+
+    done_edge = set_edge;
+    check_test_window(done_edge, what);
+    reg_expect(ADDR_IRQ_STATUS, {27'h0, status, 4'h0}, what);
+    reg_expect(ADDR_IRQ_ENABLE, enable_after, what);
+    if (irq !== level)
+      fail($sformatf("%s: irq %b after the end, expected %b", what, irq, level));
+    expect_result(control, held_control != 32'h0 ? (held_control & MBIST_CTRL_FIELDS) | MBIST_START
+                                                 : control & MBIST_CTRL_FIELDS, what);
+
+    // enable and clear
+    if (status) begin
+      if (!enable_after[4])
+        irq_write(ADDR_IRQ_ENABLE, enable_after | IRQ_SELF_TEST_DONE, 1'b1);
+      irq_write(ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE, 1'b0);
+    end
+    if (held_control == 32'h0)
+      after_self_test(done_edge, 1'b0, what);
+  endtask
+
+  // passing test, checker test on every macro, IRQ bit 4
+  task automatic test_self_test();
+    logic [31:0] control;
+    logic [31:0] written;
+    logic [9:0] flip;
+    longint done_edge;
+    longint first_done;
+    int shift;
+
+    option_self_test_irq = 1'b1;
+    reset_block(RESET_NS);
+    reg_expect(ADDR_MBIST_CTRL, 32'h0, "reset value");
+    reg_expect(ADDR_MBIST_STATUS, 32'h0, "reset value");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, "reset value");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET | IRQ_SELF_TEST_DONE, 1'b0);
+
+    // flips without inject, and writes while the test runs
+    control = MBIST_START | {6'h0, 10'h3FF, 16'h0};
+    start_test(control, "first test");
+    protected_writes();
+    written = MBIST_INJECT | {6'h0, 10'h155, 16'h0};
+    reg_write(ADDR_MBIST_CTRL, written);
+    reg_expect(ADDR_MBIST_CTRL, written, "MBIST_CTRL written during a test");
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ENABLE_MASK, "IRQ_ENABLE written during a test");
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET | IRQ_SELF_TEST_DONE);
+    await_test("first test", done_edge);
+    self_test_cycles = int'(done_edge - test_start_edge);
+    $display("FIGURE self_test_cycles %0d", self_test_cycles);
+    $display("FIGURE self_test_from_ns %0.0f", test_start_ns);
+    $display("FIGURE self_test_to_ns %0.0f", irq_rise_ns);
+    if (self_test_cycles < MARCH_CYCLES || self_test_cycles >= SELF_TEST_LIMIT)
+      fail($sformatf("a self-test took %0d cycles from the acknowledge to irq", self_test_cycles));
+    expect_result(control, written & MBIST_CTRL_FIELDS, "first test");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE, "first test");
+    clear_test_irq("first test");
+    after_self_test(done_edge, 1'b0, "first test");
+    reg_expect(ADDR_TRANSFORM_ANGLE, 32'h0, "TRANSFORM_ANGLE written during a test");
+    reg_expect(ADDR_TRANSFORM_X, 32'h4000, "TRANSFORM_X written during a test");
+    reg_expect(ADDR_TRANSFORM_Y, 32'h4000, "TRANSFORM_Y written during a test");
+    reg_expect(ADDR_STATUS, STATUS_FIRST_FRAME, "after the first test");
+
+    // each macro the lowest flipped one once
+    for (int m = 0; m < MACROS; m++) begin
+      flip = (m % 2 == 1 ? 10'h2AA : 10'h155) & (10'h3FF << m);
+      control = MBIST_START | MBIST_INJECT | {6'h0, flip, 16'h0};
+      shift = (m - 2) % 3 - 1;
+      case (m)
+        0:
+          irq_test(control, 32'h13, 8'h0, 32'h0, 0, 32'h0);
+        1:
+          irq_test(control, 32'h03, 8'h0, 32'h0, 0, 32'h0);
+        2, 3, 4:
+          irq_test(control, 32'h03, ADDR_IRQ_ENABLE, 32'h13, shift, 32'h0);
+        5, 6, 7:
+          irq_test(control, 32'h13, ADDR_IRQ_ENABLE, 32'h03, shift, 32'h0);
+        default:
+          irq_test(control, 32'h13, ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE, m - 8, 32'h0);
+      endcase
+    end
+
+    // a second start held during a test
+    control = MBIST_START | MBIST_INJECT | {6'h0, 10'h201, 16'h0};
+    irq_test(control, 32'h13, ADDR_IRQ_STATUS, IRQ_SELF_TEST_DONE, -1, MBIST_START | MBIST_INJECT);
+    first_done = test_start_edge + self_test_cycles;
+    control = MBIST_START | MBIST_INJECT;
+    test_start_edge = core_cycle;
+    await_test("second start held during a test", done_edge);
+    if (done_edge - first_done < MOSAIC_CLEAR_CYCLES + MARCH_CYCLES)
+      fail($sformatf("a start held during a test ended %0d cycles after that test", done_edge - first_done));
+    expect_result(control, MBIST_INJECT, "second start held during a test");
+    clear_test_irq("second start held during a test");
+    after_self_test(done_edge, 1'b0, "second start held during a test");
+
+    // frames after a test
+    start_case("selftest");
+    run_case(0);
+  endtask
+
+  // self-test starts against resets, frames, columns and commands
+  task automatic test_self_test_meet();
+    logic [31:0] control;
+    logic [31:0] value;
+    logic [31:0] pending_control = MBIST_START | MBIST_INJECT | {6'h0, 10'h030, 16'h0};
+    longint done_edge;
+    int column_pc;
+    int pending_pc;
+
+    option_self_test_irq = 1'b1;
+    reset_block(RESET_NS);
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET | IRQ_SELF_TEST_DONE, 1'b0);
+
+    // reg_rst_n alone in mid-test
+    control = MBIST_START | MBIST_INJECT | {6'h0, 10'h0C0, 16'h0};
+    start_test(control, "reg_rst_n in mid-test");
+    wait_cycles(3000);
+    reset_then_access(1'b0, 1'b0, ADDR_MBIST_CTRL, 32'h0, control & MBIST_CTRL_FIELDS, "reg_rst_n in mid-test");
+    reg_read(ADDR_MBIST_STATUS, value);
+    if (!running_status(value, mbist_result(control)))
+      fail($sformatf("reg_rst_n in mid-test: MBIST_STATUS %s after it", hex32(value)));
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET | IRQ_SELF_TEST_DONE, "reg_rst_n in mid-test");
+    await_test("reg_rst_n in mid-test", done_edge);
+    self_test_cycles = int'(done_edge - test_start_edge);
+    note($sformatf("a self-test takes %0d cycles from the acknowledge of its start to irq", self_test_cycles));
+    expect_result(control, control & MBIST_CTRL_FIELDS, "reg_rst_n in mid-test");
+    clear_test_irq("reg_rst_n in mid-test");
+    after_self_test(done_edge, 1'b0, "reg_rst_n in mid-test");
+
+    // rst_n alone in mid-test, then a start during the clear
+    control = MBIST_START | MBIST_INJECT | {6'h0, 10'h3FF, 16'h0};
+    start_test(control, "rst_n in mid-test");
+    wait_cycles(5000);
+    reg_read(ADDR_MBIST_STATUS, value);
+    if (!running_status(value, mbist_result(control)))
+      fail($sformatf("rst_n in mid-test: MBIST_STATUS %s before it", hex32(value)));
+    reset_then_access(1'b1, 1'b1, ADDR_MBIST_CTRL, MBIST_START, 32'h0, "rst_n in mid-test");
+    reg_expect(ADDR_MBIST_CTRL, MBIST_START, "start written during the clear after rst_n");
+    reg_expect(ADDR_MBIST_STATUS, 32'h0, "after rst_n in mid-test");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, "after rst_n in mid-test");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "after rst_n in mid-test");
+    reg_expect(ADDR_STATUS, STATUS_FIRST_FRAME, "during the clear after rst_n, a start held");
+    irq_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET | IRQ_SELF_TEST_DONE, 1'b0);
+    test_start_edge = core_release_edge;
+    await_test("start held during the clear after rst_n", done_edge);
+    if (done_edge - core_release_edge < MOSAIC_CLEAR_CYCLES + MARCH_CYCLES)
+      fail($sformatf("a start written during the clear after rst_n ended %0d cycles after the release",
+                     done_edge - core_release_edge));
+    expect_result(MBIST_START, 32'h0, "start held during the clear after rst_n");
+    clear_test_irq("start held during the clear after rst_n");
+    after_self_test(done_edge, 1'b0, "start held during the clear after rst_n");
+
+    // first frames at whole pixels, predicted by the bench
+    begin_case("sweep");
+    script_words = 0;
+    expected_tile_beats = 0;
+    input_beats = 6 * 4096;
+    canvas.delete();
+    dirty_column.delete();
+
+    // start held across a frame that advances over a written column
+    script_frame(1, 32'h2_0000, 0, 64 * 256, 64 * 256);
+    place_frame(0, 0, 64, 64, 8);
+    script_write(ADDR_TRANSFORM_X, 180 * 256);
+    script_write(ADDR_CTRL, CTRL_START);
+    script_busy_write(ADDR_MBIST_CTRL, MBIST_START);
+    script_frame(2, 32'h2_0000, 1, 180 * 256, 64 * 256);
+    place_frame(4096, 0, 180, 64, 8);
+    predict_column(0);
+    column_pc = script_words;
+    script_self_test(MBIST_DONE);
+
+    // start written with a column pending
+    script_check(ADDR_WINDOW_ORIGIN, 1);
+    script_check(ADDR_TRANSFORM_X, 180 * 256);
+    script_push(OP_CHECK);
+    script_push(ADDR_STATUS);
+    script_push(STATUS_FIRST_FRAME);
+    script_push(STATUS_FIRST_FRAME);
+    canvas.delete();
+    dirty_column.delete();
+    script_write(ADDR_WINDOW_ORIGIN, 0);
+    script_write(ADDR_TRANSFORM_X, 64 * 256);
+    script_frame(3, 32'h2_0000, 0, 64 * 256, 64 * 256);
+    place_frame(8192, 0, 64, 64, 8);
+    script_write(ADDR_TRANSFORM_X, 180 * 256);
+    script_write(ADDR_CTRL, CTRL_START);
+    script_frame(4, 32'h2_0000, 1, 180 * 256, 64 * 256);
+    place_frame(12288, 0, 180, 64, 8);
+    predict_column(0);
+    pending_pc = script_words;
+    script_self_test(mbist_result(pending_control));
+
+    // Frame 5 covers pixels that the test must have cleared. A start and a flush held with the test go
+    // first, and frame 6 is offered while the test runs.
+    canvas.delete();
+    dirty_column.delete();
+    script_write(ADDR_TRANSFORM_X, 150 * 256);
+    script_busy_write(ADDR_CTRL, 32'h3);
+    script_busy_write(ADDR_MBIST_CTRL, MBIST_START);
+    script_frame(5, 32'h2_0000, 1, 150 * 256, 64 * 256);
+    place_frame(16384, 1, 150, 64, 8);
+    predict_flush(1);
+    script_push(OP_FLUSH_DONE);
+    script_push(expected_tile_beats);
+    script_self_test(MBIST_DONE);
+    canvas.delete();
+    dirty_column.delete();
+    script_frame(6, 32'h2_0000, 1, 150 * 256, 64 * 256);
+    place_frame(20480, 1, 150, 64, 8);
+    script_flush(1);
+    script_push(OP_END);
+    note($sformatf("self-test meets: %0d script words, %0d tile beats predicted", script_words, expected_tile_beats));
+
+    sink_mode = SINK_HOLD;
+    case_stop_pc = column_pc;
+    run_case(0);
+    reg_read(ADDR_STATUS, value);
+    if ((value & (STATUS_PENDING_COLUMN | 32'h1)) !== STATUS_PENDING_COLUMN)
+      fail($sformatf("STATUS %s with column 0 pending and a start held", hex32(value)));
+    watch_take(MBIST_START, MBIST_DONE, 3000, "start held across a frame that leaves a column");
+
+    sink_mode = SINK_HOLD;
+    case_stop_pc = pending_pc;
+    run_case(0);
+    reg_read(ADDR_STATUS, value);
+    if ((value & (STATUS_PENDING_COLUMN | 32'h1)) !== STATUS_PENDING_COLUMN)
+      fail($sformatf("STATUS %s with column 0 pending again", hex32(value)));
+    reg_write(ADDR_MBIST_CTRL, pending_control);
+    reg_write(ADDR_MBIST_CTRL, pending_control & ~MBIST_START);
+    watch_take(pending_control, MBIST_DONE, 2000, "start written with a column pending, then a write of 0");
+
+    case_stop_pc = -1;
+    run_case(0);
+  endtask
+
+  // defaults between chained tests
+  task automatic restore_defaults();
+    option_back_to_back = 1'b1;
+    option_clear_irq = 1'b1;
+    option_late_start = 1'b0;
+    option_busy_writes = 1'b0;
+    option_hammer = 1'b0;
+    option_frame_limit = 1'b1;
+    option_targeted_clear = 1'b0;
+    option_irq_model = 1'b0;
+    option_input_irq = 1'b0;
+    option_self_test_irq = 1'b0;
+    option_error_frames = 1'b0;
+    irq_marks_done = 1'b1;
+    irq_clear_bits = IRQ_FRAME_DONE | IRQ_FLUSH_DONE | IRQ_FIT_FAILED;
+    clear_irq_plan();
+    frame_enable = IRQ_ENABLE_RESET[2:0];
+    source_gap_percent = 0;
+    source_gap_max = 4;
+    sink_mode = SINK_READY;
+    sink_percent = 50;
+    sink_low_cycles = 0;
+    sink_high_cycles = 0;
+    episodes.delete();
+    wake_offset = -1;
+    block_waits = 1'b0;
+    frame_time_noted = 1'b0;
+    error_beat_edge.delete();
+    error_beat_kind.delete();
+    irq_edge.delete();
+    irq_level.delete();
+    event_edge.delete();
+    event_kind.delete();
+    event_data.delete();
+    predicted_cycles.delete();
+    clear_shift.delete();
+    cycles_offset = -1;
+    worst_frame_cycles = 0;
+    worst_own_cycles = 0;
+    exact_hits = 0;
+    case_stop_pc = -1;
+  endtask
+
   // main
   initial begin
     int watchdog_us;
@@ -2976,8 +3667,6 @@ module efov_tb;
         test_limits();
       "stall":
         test_stall();
-      "errors":
-        test_errors();
       "collide":
         test_collide();
       "irq":
@@ -2988,10 +3677,17 @@ module efov_tb;
         test_irq_enable();
       "fit_irq":
         test_fit_irq();
-      "input_irq":
+      "input_irq": begin
         test_input_irq();
-      "input_irq_resets":
+        restore_defaults();
         test_input_irq_resets();
+        restore_defaults();
+        test_errors();
+      end
+      "self_test":
+        test_self_test();
+      "self_test_meet":
+        test_self_test_meet();
       default:
         fail({"unknown test ", test_name});
     endcase
