@@ -970,7 +970,8 @@ close during shift. There are eight scan chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and no chain mixes the two clocks or ends on a
 synchronizer's first stage. ``A_BIST_EN`` of every macro is 0 while
 ``test_mode`` is 1, so shift and capture never switch a macro to its BIST
-port.
+port. A self-test started with ``test_mode`` at 1 reaches no array and
+reports every macro failed (``MBIST_STATUS`` 0x03FF0006).
 
 Clock gating
 ------------

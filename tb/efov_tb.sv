@@ -3589,6 +3589,16 @@ module efov_tb;
 
     case_stop_pc = -1;
     run_case(0);
+
+    // test_mode holds A_BIST_EN at 0, so a test then reaches no array and every macro fails
+    test_mode = 1'b1;
+    reg_write(ADDR_MBIST_CTRL, MBIST_START);
+    test_start_edge = ack_rise_edge;
+    await_test("self-test with test_mode at 1", done_edge);
+    reg_expect(ADDR_MBIST_STATUS, 32'h03FF_0006, "self-test with test_mode at 1");
+    clear_test_irq("self-test with test_mode at 1");
+    test_mode = 1'b0;
+    mbist_status_value = 32'h03FF_0006;
   endtask
 
   // defaults between chained tests
