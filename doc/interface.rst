@@ -574,7 +574,7 @@ setting, so a write is performed while busy.
    * - 9:0
      - address
    * - 15:10
-     - data bit
+     - lowest failing data bit
    * - 19:16
      - macro ``m``
    * - 22:20

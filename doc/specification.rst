@@ -648,7 +648,7 @@ word therefore has one value on its even bits and one on its odd bits.
 Every read is compared with the word that its background gives. A read
 that differs in any bit sets its macro's fail flag and ``failed``. Both
 stay set until the next test is taken or a core reset. The first failing read of a test
-is recorded with its macro, address, a failing data bit, its element (1 to
+is recorded with its macro, address, its lowest failing data bit, its element (1 to
 5, since element 0 only writes) and its background. When several macros
 fail in the same read cycle, the lowest ``m`` is recorded.
 
