@@ -68,3 +68,8 @@ set_input_delay {*}$port_outside 0.0 [get_ports reg_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the synchronizers absorb the release, so the removal check carries no meaning
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# macro self-test enables
+# A_BIST_EN has no timing arc in the macros' Liberty, so its paths would end unconstrained. Each is
+# bounded to one core period from its channel register instead.
+set_max_delay 10.0 -to [get_pins */A_BIST_EN]

@@ -55,3 +55,5 @@ set_input_delay {*}$port_outside 0.0 [get_ports reg_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # a reset is released only between shifts, so the removal check carries no meaning
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# test_mode holds every macro's A_BIST_EN at 0, so no path ends there and it needs no bound

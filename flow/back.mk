@@ -140,7 +140,7 @@ check-four-state: | $(CHECK_OUT)
 
 # the testbench's workload run on the routed netlist, once for its windows and once for each window's activity.
 # The testbench's own signals stay out of the dump, since tracing them stops Verilator with an internal error.
-check-idle-power: bench-cases $(CHECK_OUT)/cells.v
+check-idle-power: $(CHECK_OUT)/cells.v
 	@mkdir -p $(CHECK_OUT)/idle_power
 	awk '/^[[:space:]]*efov dut \(/ { start = NR } start && !stop && /\);/ { stop = NR } \
 	  END { if (!start || !stop) exit 1; print "`verilator_config"; \

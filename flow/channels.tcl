@@ -1,10 +1,10 @@
 # Pin channels and the cells in them, stage by stage.
 #
-# Only the channels' own cells belong in them: the capture flops, input flops and repeaters that
-# global_place.tcl sets there, the channel's spares, and what later stages add for those cells (clock
-# leaves, hold and drive repair, antenna diodes). Every legalization is run through legalize_cells,
-# which counts per channel the cells by kind, the cells that it moved into a channel from outside, and
-# the foreign cells, those on no net that reaches the channel's pins.
+# Only the channels' own cells belong in them: the capture flops, input flops, repeaters and self-test
+# stages that global_place.tcl sets there, the channel's spares, and what later stages add for those
+# cells (clock leaves, hold and drive repair, antenna diodes). Every legalization is run through
+# legalize_cells, which counts per channel the cells by kind, the cells that it moved into a channel
+# from outside, and the foreign cells, those on no net that reaches the channel's pins.
 
 # macro boxes and the pin channels between facing pairs, {name {x1 y1 x2 y2}} from north to south,
 # west column first
@@ -112,14 +112,24 @@ proc cell_places {} {
   return $places
 }
 
-# per channel: cells by kind, and the cells that the step from the earlier places moved in from
-# outside, with their longest move; prints a line a channel and returns the foreign count
+# per channel: cells by kind, their density over the channel's rows, and the cells that the step from
+# the earlier places moved in from outside, with their longest move; prints a line a channel and
+# returns the foreign count
 proc channel_census {label {before {}}} {
   global channel_kinds
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set foreign 0
   foreach {name box} [channel_boxes] {
+    lassign $box x1 y1 x2 y2
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set overlap [expr {min([$row_box xMax], $x2) - max([$row_box xMin], $x1)}]
+      if {$overlap <= 0 || [$row_box yMin] < $y1 || [$row_box yMax] > $y2} continue
+      set row_area [expr {$row_area + double($overlap) * [$row_box dy]}]
+    }
+    set cell_area 0.0
     set counts [dict create]
     foreach kind $channel_kinds { dict set counts $kind 0 }
     set moved_in 0
@@ -131,6 +141,7 @@ proc channel_census {label {before {}}} {
       set kind [cell_kind $inst]
       if {$kind eq "fill"} continue
       dict incr counts $kind
+      set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
       if {![dict exists $before [$inst getName]]} continue
       lassign [dict get $before [$inst getName]] old_x old_y
       if {[inside $box $old_x $old_y]} continue
@@ -138,6 +149,7 @@ proc channel_census {label {before {}}} {
       set longest [expr {max($longest, double(abs($x - $old_x) + abs($y - $old_y)) / $units)}]
     }
     set text [join [lmap kind $channel_kinds {format "%s %d" $kind [dict get $counts $kind]}] ", "]
+    append text [format ", density %.1f%%" [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0.0}]]
     if {[llength $before]} {
       append text [format ", moved in %d (longest %.1f um)" $moved_in $longest]
     }

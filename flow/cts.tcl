@@ -345,6 +345,24 @@ proc branch {name driver_net sinks} {
       dict lappend regions [region $x $y] [list $sink $x $y $owner]
     }
   }
+
+  # Where registers share a region with macro clock pins (a store's self-test stage beside its macros),
+  # they take a tap of their own, so that the macro tap keeps its lead on the register taps.
+  set split {}
+  dict for {where members} $regions {
+    set macros {}
+    set others {}
+    foreach member $members {
+      if {[[[[lindex $member 0] getInst] getMaster] isBlock]} { lappend macros $member } else { lappend others $member }
+    }
+    if {[llength $macros] && [llength $others]} {
+      dict set split $where $macros
+      dict set split ${where}_registers $others
+    } else {
+      dict set split $where $members
+    }
+  }
+  set regions $split
   set limit $::tap_sinks
   while 1 {
     set taps 0
@@ -539,16 +557,19 @@ proc clock_nets {} {
   return [dict values $seen]
 }
 
-proc register_clock {iterm} {
+# Register clock pins and macro clock pins end the tree. A macro's A_BIST_CLK has no clock-to-output
+# arc, so the timer does not count it as a register clock, though it shares A_CLK's leaf net.
+proc clock_sink {iterm} {
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $::register_clock $key]} {
+  if {![dict exists $::clock_sink $key]} {
     set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
-    dict set ::register_clock $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+    dict set ::clock_sink $key [expr {$lib_pin ne "" && ([get_property $lib_pin is_register_clock]
+                                      || ([[[$iterm getInst] getMaster] isBlock] && [get_property $lib_pin is_clock]))}]
   }
-  return [dict get $::register_clock $key]
+  return [dict get $::clock_sink $key]
 }
 
-set register_clock {}
+set clock_sink {}
 
 # The tree builder hangs a few registers on nets that also drive leaf buffers. Such registers get a
 # leaf buffer of their own, so that every net above the leaf buffers is a trunk net and takes the rule.
@@ -557,7 +578,7 @@ foreach net [clock_nets] {
   set registers {}
   set drivers 0
   foreach iterm [loads $net] {
-    if {[register_clock $iterm]} {
+    if {[clock_sink $iterm]} {
       lappend registers $iterm
       continue
     }
@@ -608,7 +629,7 @@ foreach net [clock_nets] {
   if {$driver eq "NULL"} continue
   set registers 0
   foreach iterm [loads $net] {
-    if {[register_clock $iterm]} { incr registers }
+    if {[clock_sink $iterm]} { incr registers }
   }
   if {$registers} continue
   set limit [expr {[dict exists $spread_gate_nets [$net getName]] ? $gate_branch_limit : $branch_limit}]
@@ -638,7 +659,7 @@ proc tap_sinks {net} {
     set queue [lassign $queue net]
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
-      if {[register_clock $iterm]} {
+      if {[clock_sink $iterm]} {
         lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       } elseif {![clock_gate $inst]} {
         foreach output [$inst getITerms] {
@@ -742,7 +763,7 @@ proc latest {branch} {
 # end long leaf wires up to 0.3 ns after their tap's mean, and raising that tap would widen the skew.
 set macro_lead 0.25
 set tolerance 0.05
-set register_clock {}
+set clock_sink {}
 set_propagated_clock [all_clocks]
 set inserted {}
 for {set round 0} {$round < 8} {incr round} {
@@ -806,7 +827,7 @@ proc tree_sinks {net} {
     set queue [lassign $queue net]
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
-      if {[register_clock $iterm]} {
+      if {[clock_sink $iterm]} {
         lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         continue
       }
@@ -862,7 +883,7 @@ proc trunk_nets {} {
     dict set seen [$net getName] 1
     set sinks 0
     foreach iterm [loads $net] {
-      if {[register_clock $iterm]} {
+      if {[clock_sink $iterm]} {
         incr sinks
         continue
       }

@@ -60,8 +60,11 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set core [$block getCoreArea]
 set held {}
-set input_pins {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN}
+set self_test_pins {A_BIST_DIN A_BIST_ADDR A_BIST_WEN A_BIST_REN A_BIST_MEN A_BIST_EN}
+set input_pins [concat {A_DIN A_BM A_ADDR A_WEN A_REN A_MEN} $self_test_pins]
 set cluster_span [expr {100 * $units}]
+# the floorplan check's bound on the wire between a macro pin and its driver
+set pin_reach [expr {120 * $units}]
 set mouth_reach [expr {150 * $units}]
 set diode_reach [expr {300 * $units}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -72,20 +75,243 @@ proc snap {x} {
   return [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
 }
 
+# A net with a clock pin on it. The stage's own gated clocks have fewer pins than the channel net limit,
+# and get neither a mouth repeater nor a pull on the stage cells.
+set clock_pins {}
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $::clock_pins $key]} {
+      set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+      dict set ::clock_pins $key [expr {$lib_pin ne "" && [get_property $lib_pin is_clock]}]
+    }
+    if {[dict get $::clock_pins $key]} { return 1 }
+  }
+  return 0
+}
+
+# The self-test stage of a pair: the flops named under the channel stage that captures the pair's read
+# data, every gate whose loads all lie in the stage or on the pair's self-test pins, and every flop
+# whose loads are those pins or gates that drive only them (the pin registers and the wrappers' enable
+# gate, whatever synthesis named them).
+proc stage_cells {macros} {
+  global block self_test_pins channel_net_limit
+  set prefixes {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[regexp {^(.*\.u_mbist_channel[0-9]*)\.} [[$load getInst] getName] -> prefix]} { dict set prefixes $prefix. 1 }
+      }
+    }
+  }
+  set pins {}
+  set queue {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      regsub {\[.*} [[$iterm getMTerm] getName] {} pin
+      if {$pin ni $self_test_pins || [$iterm getNet] eq "NULL"} continue
+      dict set pins $iterm 1
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} { lappend queue [$driver getInst] }
+    }
+  }
+  set members {}
+  set pin_gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach prefix [dict keys $prefixes] {
+      if {[string first $prefix [$inst getName]] == 0 && [cell_kind $inst] in {flops logic buffers}} {
+        dict set members $inst 1
+        lappend queue $inst
+      }
+    }
+  }
+  set expanded {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {![dict exists $members $inst]} {
+      set kind [cell_kind $inst]
+      if {[[$inst getMaster] isBlock] || $kind ni {flops logic buffers}} continue
+      set inside 1
+      set on_pins 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getBTerms]]} { set inside 0 }
+        foreach load [[$output getNet] getITerms] {
+          if {$load eq $output} continue
+          if {[dict exists $pins $load]} continue
+          if {![dict exists $pin_gates [$load getInst]]} { set on_pins 0 }
+          if {![dict exists $members [$load getInst]]} { set inside 0 }
+        }
+      }
+      if {$kind eq "flops" ? !$on_pins : !$inside} continue
+      dict set members $inst 1
+      if {$on_pins && $kind ne "flops"} { dict set pin_gates $inst 1 }
+    }
+    if {[dict exists $expanded $inst]} continue
+    dict set expanded $inst 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $channel_net_limit
+          || [clock_net $net]} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && ([$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend queue [$other getInst]
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+# Free sites of the channel rows between x1 and x2, one string a row ('.' free, 'x' taken), with the
+# spans given as {y x1 x2} taken.
+proc channel_sites {rows x1 x2 taken} {
+  global site_width site_origin site_row site_orient
+  array unset site_row
+  array unset site_orient
+  set site_origin [snap [expr {$x1 + $site_width - 1}]]
+  set count [expr {([snap $x2] - $site_origin) / $site_width}]
+  foreach row $rows {
+    lassign $row y orient
+    set site_row($y) [string repeat . $count]
+    set site_orient($y) $orient
+  }
+  foreach span $taken {
+    lassign $span y start end
+    if {![info exists site_row($y)]} continue
+    set first [expr {max(0, ($start - $site_origin) / $site_width)}]
+    set last [expr {min($count, ($end - $site_origin + $site_width - 1) / $site_width) - 1}]
+    if {$last >= $first} {
+      set site_row($y) [string replace $site_row($y) $first $last [string repeat x [expr {$last - $first + 1}]]]
+    }
+  }
+}
+
+# The free stretch of a given number of sites nearest to (x, y), the cost being the move along the row
+# and the distance of the row from y. It is taken, and its x, row y and orientation returned; {} when
+# no row has room.
+proc fit {sites x y} {
+  global site_width site_origin site_row site_orient
+  set pattern [string repeat . $sites]
+  set wanted [expr {max(0, ($x - $site_origin) / $site_width)}]
+  set best {}
+  foreach row_y [array names site_row] {
+    set distance [expr {abs($row_y - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} continue
+    set text $site_row($row_y)
+    foreach start [list [string first $pattern $text $wanted] [string last $pattern $text [expr {$wanted + $sites - 1}]]] {
+      if {$start < 0} continue
+      set cost [expr {abs($start - $wanted) * $site_width + $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row_y $start] }
+    }
+  }
+  if {$best eq ""} { return {} }
+  lassign $best cost row_y start
+  set site_row($row_y) [string replace $site_row($row_y) $start [expr {$start + $sites - 1}] [string repeat x $sites]]
+  return [list [expr {$site_origin + $start * $site_width}] $row_y $site_orient($row_y)]
+}
+
+# Stage cells without a place go where their placed neighbours pull them: each moves to the mean of its
+# nets' centers (the net's other pins that are in the stage, or held or macro pins within the given box),
+# fifty rounds over, from the middle of the box. Nets as wide as the clocks and resets before the tree
+# are left out, and so are the cells held in other channels, which would pull a stage register that is
+# fed from outside towards them.
+proc pull_places {cells box} {
+  global channel_net_limit
+  lassign $box x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set places {}
+  foreach inst $cells { dict set places $inst [list $x $y] }
+  set links {}
+  foreach inst $cells {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $channel_net_limit
+          || [clock_net $net]} continue
+      set fixed_x 0
+      set fixed_y 0
+      set fixed 0
+      set free {}
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        if {[dict exists $places $cell]} {
+          lappend free $cell
+        } elseif {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] eq "FIRM"} {
+          set pin [$other getBBox]
+          set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          if {$pin_x < $x1 || $pin_x > $x2 || $pin_y < $y1 || $pin_y > $y2} continue
+          set fixed_x [expr {$fixed_x + $pin_x}]
+          set fixed_y [expr {$fixed_y + $pin_y}]
+          incr fixed
+        }
+      }
+      if {$fixed || [llength $free]} { lappend nets [list $fixed_x $fixed_y $fixed $free] }
+    }
+    dict set links $inst $nets
+  }
+  for {set round 0} {$round < 50} {incr round} {
+    foreach inst $cells {
+      set nets [dict get $links $inst]
+      if {![llength $nets]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach net $nets {
+        lassign $net net_x net_y count free
+        foreach cell $free {
+          lassign [dict get $places $cell] cell_x cell_y
+          set net_x [expr {$net_x + $cell_x}]
+          set net_y [expr {$net_y + $cell_y}]
+        }
+        incr count [llength $free]
+        set sum_x [expr {$sum_x + double($net_x) / $count}]
+        set sum_y [expr {$sum_y + double($net_y) / $count}]
+      }
+      dict set places $inst [list [expr {round($sum_x / [llength $nets])}] [expr {round($sum_y / [llength $nets])}]]
+    }
+  }
+  return $places
+}
+
+# an antenna diode on the net into a deep cell's pin, beside the cell
+proc add_diode {net iterm name} {
+  global block diode_master held
+  set cell [$iterm getInst]
+  lassign [$cell getLocation] x y
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setOrient [$cell getOrient]
+  $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+  $diode setPlacementStatus FIRM
+  lappend held $diode
+}
+
 set channel_index 0
 foreach channel $channels {
   lassign $channel lower upper bottom top
   incr channel_index
+  set stage {}
+  foreach inst [stage_cells [list $lower $upper]] { dict set stage $inst 1 }
 
-  # read data: each capture flop in its macro's half of the channel, in the row nearest the pin
-  # that leaves it within reach of the pin's x
+  # read data: each capture flop of the units in its macro's half of the channel, in the row nearest
+  # the pin that leaves it within reach of the pin's x
   set flops 0
+  set reserved {}
+  set stage_captures {}
   foreach macro [list $lower $upper] {
     set wanted {}
     foreach iterm [$macro getITerms] {
       if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+        if {[[$load getMTerm] getName] ne "D" || ![[[$load getInst] getMaster] isSequential]} continue
+        if {[dict exists $stage [$load getInst]]} {
+          lappend stage_captures [list [$load getInst] $iterm $macro]
+        } else {
           lappend wanted [list [$load getInst] [lindex [pin_center $iterm] 0]]
         }
       }
@@ -108,9 +334,35 @@ foreach channel $channels {
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       lset row_end $index [snap [expr {$x + round($width / $side_density) + $site_width - 1}]]
+      lappend reserved [list $y $x [lindex $row_end $index]]
       lappend held $inst
       incr flops
     }
+  }
+
+  # The self-test stage's capture flops come after the units' own, in the free stretches nearest their
+  # pins, so that the units' read paths keep the rows next to the pins. Like those, they may stand a
+  # little past the macros' ends.
+  set box [$lower getBBox]
+  set all_rows [concat [channel_rows $channel $lower] [channel_rows $channel $upper]]
+  set spill [expr {40 * $units}]
+  channel_sites $all_rows [expr {max([$core xMin], [$box xMin] - $spill)}] [expr {min([$core xMax], [$box xMax] + $spill)}] $reserved
+  set overflow 0
+  foreach capture [lsort -integer -index 3 [lmap entry $stage_captures {list {*}$entry [lindex [pin_center [lindex $entry 1]] 0]}]] {
+    lassign $capture inst iterm macro pin_x
+    set width [[$inst getMaster] getWidth]
+    set sites [expr {int(ceil(double($width) / $side_density / $site_width))}]
+    set spot [fit $sites [expr {$pin_x - $width / 2}] [lindex [pin_center $iterm] 1]]
+    if {![llength $spot]} {
+      incr overflow
+      continue
+    }
+    lassign $spot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr flops
   }
 
   # inputs: the pins of each net in this channel, ties and clocks aside
@@ -131,17 +383,28 @@ foreach channel $channels {
   dict for {name net_pins} $groups {
     set net [$block findNet $name]
 
+    # The self-test nets are shared by both macros of a pair. Where a repeater between them would stand
+    # beyond the pin reach of one of them, in the 180 um mosaic channels, each macro's pins are taken
+    # apart.
+    set parts [list $net_pins]
+    regsub {\[.*} [[[lindex $net_pins 0] getMTerm] getName] {} pin
+    if {$pin in $self_test_pins && ($top - $bottom) / 2 + $cluster_span / 2 > $pin_reach} {
+      set parts [lmap macro [list $lower $upper] {lmap iterm $net_pins {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}}]
+    }
+
     # Pins of one net more than 100 um apart (the two halves of a frame word) get a repeater each, and
     # a repeater takes at most eight pins, the fanout limit: a byte mask shared by two banks has 16.
     set clusters {}
-    set start 0
-    foreach item [lsort -integer -index 1 [lmap iterm $net_pins { list $iterm [lindex [pin_center $iterm] 0] }]] {
-      lassign $item iterm x
-      if {![llength $clusters] || $x - $start > $cluster_span || [llength [lindex $clusters end]] == $fanout_limit} {
-        lappend clusters {}
-        set start $x
+    foreach part $parts {
+      set start ""
+      foreach item [lsort -integer -index 1 [lmap iterm $part { list $iterm [lindex [pin_center $iterm] 0] }]] {
+        lassign $item iterm x
+        if {$start eq "" || $x - $start > $cluster_span || [llength [lindex $clusters end]] == $fanout_limit} {
+          lappend clusters {}
+          set start $x
+        }
+        lset clusters end [concat [lindex $clusters end] [list $iterm]]
       }
-      lset clusters end [concat [lindex $clusters end] [list $iterm]]
     }
 
     foreach pins $clusters {
@@ -159,8 +422,8 @@ foreach channel $channels {
         if {[$iterm isInputSignal]} { incr loads }
       }
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && $loads == [llength $pins]
-          && [[$driver getInst] getPlacementStatus] ne "FIRM"} {
+      if {$driver ne "NULL" && ([[[$driver getInst] getMaster] isSequential] || [dict exists $stage [$driver getInst]])
+          && $loads == [llength $pins] && [[$driver getInst] getPlacementStatus] ne "FIRM"} {
         set inst [$driver getInst]
         incr moved
       } else {
@@ -172,7 +435,7 @@ foreach channel $channels {
         }
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $output
-        dict lappend feeds $name $inst
+        dict lappend feeds $name [$inst findITerm A]
         incr added
       }
       set row_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
@@ -182,14 +445,60 @@ foreach channel $channels {
     }
   }
 
+  # The rest of the stage (compare logic, pipeline and fail registers) stands in the channel too, each
+  # cell in the free stretch nearest the place that its neighbours pull it to, cells near the macros
+  # first. A site is left free on each side for legalization.
+  set taken $reserved
+  foreach inst $held {
+    set inst_box [$inst getBBox]
+    lappend taken [list [$inst_box yMin] [$inst_box xMin] [$inst_box xMax]]
+  }
+  channel_sites $all_rows [$box xMin] [$box xMax] $taken
+  set free {}
+  foreach inst [dict keys $stage] {
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend free $inst }
+  }
+  set middle [expr {($bottom + $top) / 2}]
+  set places [pull_places $free [list [$box xMin] [expr {$bottom - $macro_halo}] [$box xMax] [expr {$top + $macro_halo}]]]
+  set order [lsort -integer -decreasing -index 1 [lmap inst $free {list $inst [expr {abs([lindex [dict get $places $inst] 1] - $middle)}]}]]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    lassign [dict get $places $inst] x y
+    set width [[$inst getMaster] getWidth]
+    set spot [fit [expr {$width / $site_width + 2}] [expr {$x - $width / 2 - $site_width}] $y]
+    if {![llength $spot]} {
+      incr overflow
+      continue
+    }
+    lassign $spot x y orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $site_width}] $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  if {$overflow} {
+    error "global_place: [$lower getName] and [$upper getName]: no room in the channel for $overflow self-test stage cells"
+  }
+
+  # Nets from outside into the stage enter like those into the repeaters below.
+  dict for {inst member} $stage {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > $channel_net_limit || [clock_net $net]} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ([[$driver getInst] getPlacementStatus] eq "FIRM"
+                                || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} continue
+      dict lappend feeds [$net getName] $iterm
+    }
+  }
+
   # Mouth repeaters. A channel opens only at its core end, and the macros block Metal1 to Metal4, so a
   # net that reaches repeaters in two channels, or one deep in a channel from outside it, routes round
   # through the mouths: a mosaic write-data net estimated at 830 um was routed over 2,450 um, and the
   # layout of record missed the slew limit by up to 1.2 ns on such nets. Each net that feeds repeaters
-  # deep in this channel therefore enters it through one repeater of its own at the mouth, so that
-  # every wire that placement and repair estimate runs where the router can lay it: along the channel,
-  # or in the core between the mouths.
-  set box [$lower getBBox]
+  # or stage cells deep in this channel therefore enters it through one repeater of its own at the
+  # mouth, so that every wire that placement and repair estimate runs where the router can lay it:
+  # along the channel, or in the core between the mouths.
   set west [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]}]
   set mouth_x [expr {$west ? [$box xMax] : [$box xMin]}]
   set mouth_rows {}
@@ -206,11 +515,24 @@ foreach channel $channels {
   dict for {name deep} $feeds {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
+
+    # A stage register drives its repeaters along the channel on Metal3 alone, and gets the diodes of
+    # a mouth net below.
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "FIRM"} {
+      if {![dict exists $stage [$driver getInst]]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      foreach iterm $deep {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $diode_reach} continue
+        add_diode $net $iterm channel${channel_index}_diode_$diodes
+        incr diodes
+      }
+      continue
+    }
     set y 0
     set far 0
-    foreach inst $deep {
-      lassign [$inst getLocation] x inst_y
+    foreach iterm $deep {
+      lassign [[$iterm getInst] getLocation] x inst_y
       set y [expr {$y + $inst_y}]
       if {abs($x - $mouth_x) > $mouth_reach} { set far 1 }
     }
@@ -231,10 +553,9 @@ foreach channel $channels {
     dict set row_cursor $row_y [expr {$used + 2 * $width}]
     set inst [odb::dbInst_create $block $repeater_master channel${channel_index}_mouth_$mouths]
     set output [odb::dbNet_create $block channel${channel_index}_mouth_net_$mouths]
-    foreach repeater $deep {
-      set input [$repeater findITerm A]
-      $input disconnect
-      $input connect $output
+    foreach iterm $deep {
+      $iterm disconnect
+      $iterm connect $output
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
@@ -248,19 +569,19 @@ foreach channel $channels {
     # its small gate broke the antenna ratio on such nets after the route stage's last antenna round
     # (10 nets of 396 to 765 um in release 1.2, each round's new diodes rerouting others). So each
     # repeater beyond the diode reach gets its diode here, beside its input, as a channel cell.
-    foreach repeater $deep {
-      lassign [$repeater getLocation] repeater_x repeater_y
-      if {abs($repeater_x - $x) + abs($repeater_y - $row_y) <= $diode_reach} continue
-      set diode [odb::dbInst_create $block $diode_master channel${channel_index}_diode_$diodes]
-      [$diode findITerm A] connect $output
-      $diode setOrient [$repeater getOrient]
-      $diode setLocation [expr {$repeater_x - [$diode_master getWidth]}] $repeater_y
-      $diode setPlacementStatus FIRM
-      lappend held $diode
+    foreach iterm $deep {
+      lassign [[$iterm getInst] getLocation] deep_x deep_y
+      if {abs($deep_x - $x) + abs($deep_y - $row_y) <= $diode_reach} continue
+      add_diode $output $iterm channel${channel_index}_diode_$diodes
       incr diodes
     }
   }
-  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters, $diodes diodes"
+  set stage_flops 0
+  foreach inst [dict keys $stage] {
+    if {[[$inst getMaster] isSequential]} { incr stage_flops }
+  }
+  puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters, $diodes diodes,\
+    self-test stage of $stage_flops flops and [expr {[dict size $stage] - $stage_flops}] gates"
 }
 global_connect
 

@@ -30,7 +30,7 @@ $(POWER_OUT)/sim/power: $(POWER_RUN)/final.v $(POWER_OUT)/cells.v $(POWER_BENCH)
 	  > $(POWER_OUT)/sim_build.log 2>&1 || { tail -20 $(POWER_OUT)/sim_build.log; exit 1; }
 
 # busy and idle power of the routed run by unit and by group, in the workload's windows
-power-breakdown: bench-cases $(POWER_OUT)/sim/power
+power-breakdown: $(POWER_OUT)/sim/power
 	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) PYTHON_EXE=$(PYTHON_EXE) POWER_DUMPS=$(POWER_DUMPS) \
 	  $(OPENROAD) -exit -no_init -threads $(POWER_THREADS) scripts/power/breakdown.tcl > $(POWER_OUT)/breakdown.log 2>&1; \
 	  status=$$?; grep '^power:\|^Error' $(POWER_OUT)/breakdown.log || tail -5 $(POWER_OUT)/breakdown.log; \
@@ -54,7 +54,7 @@ $(ACTIVITY_OUT)/sim/activity: $(ACTIVITY_OUT)/monitor.sv $(ACTIVITY_RTL) $(POWER
 	  > $(ACTIVITY_OUT)/sim_build.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/sim_build.log; exit 1; }
 
 # the workload run once for its busy window, then once counting in it
-power-activity: bench-cases $(ACTIVITY_OUT)/sim/activity
+power-activity: $(ACTIVITY_OUT)/sim/activity
 	$(ACTIVITY_OUT)/sim/activity +test=workload +period_ns=10 > $(ACTIVITY_OUT)/workload.log 2>&1 \
 	  || { tail -5 $(ACTIVITY_OUT)/workload.log; echo "activity: FAIL the workload run"; exit 1; }
 	@grep -q '^BENCH PASS' $(ACTIVITY_OUT)/workload.log || { echo "activity: FAIL the workload run does not pass"; exit 1; }
@@ -65,3 +65,10 @@ power-activity: bench-cases $(ACTIVITY_OUT)/sim/activity
 	  > $(ACTIVITY_OUT)/window.log 2>&1 || { tail -5 $(ACTIVITY_OUT)/window.log; echo "activity: FAIL the counting run"; exit 1; }
 	$(PYTHON_EXE) scripts/power/activity.py report $(ACTIVITY_OUT)/registers_map.json $(ACTIVITY_OUT)/window.log \
 	  $(ACTIVITY_OUT)/activity.txt $(ACTIVITY_OUT)/register_groups.tsv
+
+# the sign-off's power and drop checks with the self-test as the workload, in a folder of their own
+SELF_TEST_POWER_OUT ?= build/signoff/efov-self-test
+.PHONY: power-self-test
+power-self-test: $(POWER_RUN)/final.odb
+	signoff run signoff/efov.toml -D run=$(POWER_RUN) -D workload=test=self_test -D power_from=self_test_from_ns \
+	  -D power_to=self_test_to_ns --only power,ir --out $(SELF_TEST_POWER_OUT)

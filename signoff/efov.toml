@@ -5,6 +5,9 @@ patience = 4
 [vars]
 run = "build/flow"
 stage = "final"
+workload = "test=workload"
+power_from = "busy_from_ns"
+power_to = "busy_to_ns"
 
 [files]
 synth = "$run/synth.v"
@@ -70,11 +73,13 @@ scheme = "qualified"
 from = ["u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.access_write"]
 reason = "request fields held on reg_clk from the start of a request to its acknowledge; the core uses them only on the synchronized request"
 
+# The self-test's power and drop are judged by the same checks with -D workload=test=self_test
+# -D power_from=self_test_from_ns -D power_to=self_test_to_ns (make power-self-test).
 [power]
 mode = "func"
-workload = "test=workload"
-from_ns = "busy_from_ns"
-to_ns = "busy_to_ns"
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # release 3.0's busy-power goal, from the power recovery by clock gating; release 2.0 gave 48.77 mW
 [[goal]]
@@ -115,4 +120,11 @@ reason = "test_mode is 1 only in scan test, where the scan shift simulation on t
 [frozen]
 start = "signoff/efov_release13.def"
 keep = ["ports", "pin_order", "pins", "outline"]
-reason = "Release 3.0 is laid out anew and keeps the die, core, ports, pin order, pin shapes and macro places of releases 1.3 and 2.0, so the chip floorplan is unchanged. The start is release 1.3's floorplan: die, core rows, pins, supply pins and the ten SRAM macros in their places, without standard cells or wiring."
+reason = "Release 4.0 is laid out anew and keeps the die, core, ports, pin order, pin shapes and macro places of releases 1.3, 2.0 and 3.0, so the chip floorplan is unchanged. The start is release 1.3's floorplan: die, core rows, pins, supply pins and the ten SRAM macros in their places, without standard cells or wiring."
+
+# release 4.0's self-test time: the specification gives 20,490 core cycles from a start taken to
+# IRQ_STATUS.self_test_done; the testbench counts from the acknowledge of the start's write, which
+# comes after the start is taken
+[[goal]]
+figure = "bench_self_test_cycles"
+max = 20490

@@ -10,7 +10,7 @@ load_tree $out $corner $mode
 set label "clock_pin_slew: $corner $mode"
 set misses {}
 
-set pins [all_registers -clock_pins]
+set pins [clock_sinks]
 if {![llength $pins]} { lappend misses "no register clock pin" }
 set worst {0.0 none}
 set over {}

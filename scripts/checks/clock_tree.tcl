@@ -20,7 +20,7 @@ foreach clock [all_clocks] {
     lappend misses "$name is not propagated"
     continue
   }
-  set sinks [all_registers -clock $clock -clock_pins]
+  set sinks [clock_sinks $clock]
   if {![llength $sinks]} {
     lappend misses "$name reaches no register"
     continue
@@ -85,14 +85,16 @@ proc loads {net} {
   }
   return $found
 }
-set register_clock {}
-proc register_clock {iterm} {
+# a register clock pin or a macro clock pin, which ends the tree
+set clock_sink {}
+proc clock_sink {iterm} {
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $::register_clock $key]} {
+  if {![dict exists $::clock_sink $key]} {
     set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
-    dict set ::register_clock $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+    dict set ::clock_sink $key [expr {$lib_pin ne "" && ([get_property $lib_pin is_register_clock]
+                                      || ([[[$iterm getInst] getMaster] isBlock] && [get_property $lib_pin is_clock]))}]
   }
-  return [dict get $::register_clock $key]
+  return [dict get $::clock_sink $key]
 }
 proc clock_gate {inst} {
   return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
@@ -126,7 +128,7 @@ while {[llength $queue]} {
   if {$driven > $fanout_limit} { lappend crowded "[$net getName] ($driven)" }
   foreach iterm $sinks {
     set inst [$iterm getInst]
-    if {[register_clock $iterm]} continue
+    if {[clock_sink $iterm]} continue
     if {[clock_gate $inst]} { lappend gates $inst }
     lappend queue {*}[output_nets $inst]
   }
@@ -143,7 +145,7 @@ foreach gate $gates {
   }
   set registers 0
   foreach iterm [loads [lindex [output_nets $buffer] 0]] {
-    if {[register_clock $iterm]} { incr registers }
+    if {[clock_sink $iterm]} { incr registers }
   }
   if {$registers} { lappend misplaced "$name drives $registers register clock pins through its buffer [$buffer getName]" }
 }

@@ -27,3 +27,28 @@ proc load_tree {run corner mode} {
   source [file join $::flow_dir layer_rc.tcl]
   estimate_parasitics -placement
 }
+
+# The register clock pins that a clock reaches (every clock when none is given), with the macros' clock
+# pins. A macro's A_BIST_CLK has no clock-to-output arc, so all_registers leaves it out, though it
+# shares A_CLK's leaf net.
+proc clock_sinks {{clock ""}} {
+  set sinks [expr {$clock eq "" ? [all_registers -clock_pins] : [all_registers -clock $clock -clock_pins]}]
+  set seen {}
+  foreach pin $sinks { dict set seen [get_full_name $pin] 1 }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+      if {$lib_pin eq "" || ![get_property $lib_pin is_clock]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set clocks [lmap reached [get_property $pin clocks] {get_name $reached}]
+      if {![llength $clocks] || ($clock ne "" && [get_name $clock] ni $clocks)} continue
+      if {[dict exists $seen [get_full_name $pin]]} continue
+      dict set seen [get_full_name $pin] 1
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}

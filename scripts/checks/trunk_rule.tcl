@@ -20,14 +20,17 @@ foreach name $trunk_layers {
   dict set required $name [expr {2 * [[$tech findLayer $name] getWidth]}]
 }
 
-set register_clock {}
-proc register_clock {iterm} {
+# a register clock pin or a macro clock pin: a macro's A_BIST_CLK has no clock-to-output arc, so the
+# timer does not count it as a register clock, though it shares A_CLK's leaf net
+set clock_sink {}
+proc clock_sink {iterm} {
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $::register_clock $key]} {
+  if {![dict exists $::clock_sink $key]} {
     set pin [lindex [get_lib_pins -quiet */$key] 0]
-    dict set ::register_clock $key [expr {$pin ne "" && [get_property $pin is_register_clock]}]
+    dict set ::clock_sink $key [expr {$pin ne "" && ([get_property $pin is_register_clock]
+                                      || ([[[$iterm getInst] getMaster] isBlock] && [get_property $pin is_clock]))}]
   }
-  return [dict get $::register_clock $key]
+  return [dict get $::clock_sink $key]
 }
 
 # the trees from the clock ports, where a net that drives only register or macro clock pins is a leaf
@@ -52,7 +55,7 @@ while {[llength $queue]} {
   set drives 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[register_clock $iterm]} {
+    if {[clock_sink $iterm]} {
       incr sinks
       continue
     }
