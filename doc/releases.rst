@@ -308,14 +308,23 @@ Rebuilding a release
 A release is rebuilt from its own commit, beside the files that were
 locked for it. The sign-off's ``lock`` item compares the checkout with the
 lock folder that ``signoff`` reads beside it, and the present lock holds
-release 2.1's testbench, model, case generator and cases and the limits of
-level ``efov``, but no RTL, since release 3.0 changes it. Release 3.0 is
-rebuilt from ``eaae67c`` (or any later commit that keeps its inputs)
-beside the present lock; commit ``33414db`` adds its digest, which ``make
-signoff`` then compares. A rebuild at ``c3b37fc`` (``make check-base``,
-eight threads) matched it, with ``build/eco/final.def`` the release run's
-byte for byte (``runs/release-3.0.rst``, Rebuild). An older commit's ``lock`` item fails beside
-the present lock.
+the limits of level ``efov`` alone, since release 4.0 changes the RTL, the
+model, the cases and the testbench. Its planned size of 72,000 cells
+differs from the 64,000 of release 3.0's lock, so every older commit's
+``lock`` item fails beside the present lock, and an older release is
+rebuilt beside a lock written for its commit.
+
+Release 3.0 is rebuilt from ``eaae67c``, beside a lock that
+``scripts/build/release_lock.sh eaae67c DEST`` writes (48 files); commit
+``33414db`` adds its digest, which that commit's ``make signoff`` then
+compares. At ``eaae67c`` the ``lock`` item (``signoff run
+signoff/efov.toml --only lock``) passed beside such a lock, 0 of 48 locked
+files changed, and failed beside the present lock, on
+``signoff/efov.limits.toml`` (``runs/release-4.0.rst``, Release 3.0 beside
+its lock). A rebuild of release 3.0 at ``c3b37fc`` (``make check-base``,
+eight threads, beside release 3.0's own lock) matched its digest, with
+``build/eco/final.def`` the release run's byte for byte
+(``runs/release-3.0.rst``, Rebuild).
 
 ``scripts/build/release_lock.sh COMMIT DEST`` writes such a lock into
 ``DEST/lock`` from the commit's own copies of ``rtl/``,
@@ -346,6 +355,10 @@ base's digest and signs it off, then makes and signs off ECO 2:
      - rebuild from
      - levels
      - files in the lock
+   * - 3.0
+     - ``eaae67c``, digest in ``33414db``
+     - ``efov``
+     - 48
    * - 2.0 and 2.1
      - ``bb08645``
      - ``efov`` (release 2.0) and ``efov_eco2`` (release 2.1)

@@ -824,11 +824,21 @@ enable, strobes, address and two background nets again next to its
 macros' pins, as the functional inputs are, so no BIST pin is driven over
 more than about 100 um. The hold repair at the macro inputs (up to 1.1 ns
 at the slow corner) covers these pins too. The enable and strobe registers
-reset asynchronously on the core reset. ``A_DOUT`` gains exactly one new
-load, a capture flop a bit in the channel stage, and passes through no
-logic before it. The compare with the expected word is the next register
-stage, and the fail flag and failing bit of each macro are registered
-there and returned to the controller.
+reset asynchronously on the core reset.
+
+The compare reads the units' existing read captures, which stand in the
+channel next to the macro pins: ``u_search``'s frame and kernel captures
+for banks 0 to 5 and ``u_mosaic``'s capture words for banks 6 to 9. Their
+leaf gates take the controller's ``active`` as a further load condition,
+and the search and mosaic unit gates are open while the sequencer is in
+its test state, so the captures load on every edge of the test. ``A_DOUT``
+therefore gains no load and passes through no new logic, and every
+functional read path keeps its timing. The compare with the expected word
+is the register stage after the capture, and the fail flag and failing
+bit of each macro are registered there and returned to the controller.
+A first layout with a new capture flop for every read-data bit put 640
+more flops in the channels, and its first global route overflowed at the
+west channel mouths, where release 3.0's routed clean.
 
 ``A_BIST_EN`` has no timing arc in the macro's Liberty. Its paths get a
 maximum delay of one core period (10 ns) for that reason, so no endpoint
@@ -1073,7 +1083,8 @@ window (248,453 core cycles) in which the gate passes clock edges, from
 gates count against the core cycles too. Gates that the workload never
 opens in its busy window, such as the stream-out gates (no column leaves
 the window there), show 0%. Release 4.0 adds the self-test terms to the
-enables of ``u_cg_mosaic`` and the three store gates, and the gates of the
+enables of ``u_cg_search``, ``u_cg_mosaic``, the three store gates and the
+read captures of ``u_search`` and ``u_mosaic``, and the gates of the
 last three rows, which open only on a write of ``MBIST_CTRL`` or for a
 self-test and are not part of that measurement.
 
@@ -1096,7 +1107,7 @@ self-test and are not part of that measurement.
      - ``u_search``
      - the unit's registers outside its leaf gates (windows, kernel words, sums, fetch and compare pipeline)
      - 1,881
-     - search next, or the fit running on a frame with a search
+     - search next, the fit running on a frame with a search, or self-test next (release 4.0)
      - 72.26%
    * - ``u_cg_fit``
      - ``u_fit``
@@ -1114,7 +1125,7 @@ self-test and are not part of that measurement.
      - ``u_mosaic``
      - the unit's registers outside its leaf gates
      - 85
-     - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, a write of ``WINDOW_ORIGIN``, or a held self-test start (release 4.0)
+     - clear, flush, window move or warp next, a pending column, the end of a frame and the cycle after it, a write of ``WINDOW_ORIGIN``, a held self-test start or self-test next (release 4.0)
      - 14.34%
    * - ``u_cg_frame``
      - ``u_frame_store``
@@ -1168,13 +1179,13 @@ self-test and are not part of that measurement.
      - ``u_search``
      - frame bank read captures, one bank each
      - 64 each
-     - the frame request, registered into its data cycle
+     - the frame request, registered into its data cycle, or the self-test active (release 4.0)
      - 12.98%
    * - ``u_search.g_kernel_capture[0..1].u_cg_kernel_capture``
      - ``u_search``
      - kernel bank read captures, one bank each
      - 64 each
-     - the bank's kernel request, registered into its data cycle
+     - the bank's kernel request, registered into its data cycle, or the self-test active (release 4.0)
      - 12.98%
    * - ``u_search.g_row[0..2].u_row.g_held[0..3].u_cg_held``
      - ``u_search``
@@ -1474,7 +1485,7 @@ self-test and are not part of that measurement.
      - ``u_mosaic``
      - mosaic bank read captures, one bank each
      - 64 each
-     - a capture taken
+     - a capture taken, or the self-test active (release 4.0)
      - 0%
    * - ``u_regs.u_cg_range``
      - ``u_regs``
@@ -1533,21 +1544,21 @@ self-test and are not part of that measurement.
    * - ``u_regs.u_cg_mbist_ctrl``
      - ``u_regs``
      - ``MBIST_CTRL`` checker bit and flip mask
-     -
+     - 11
      - a register write to its address
-     -
-   * - gates of ``u_mbist``
+     - 0%
+   * - ``u_mbist.u_cg_test``, ``u_cg_tag``, ``u_cg_status``
      - ``u_mbist``
-     - March state, address counter, background, fail flags and fail record
-     -
-     - from a start taken until done
-     -
-   * - gates of each channel stage (``u_mbist_channel*`` in the three stores)
+     - March state, address counter and channel outputs; address, element and background of each read in flight; fail flags and fail record
+     - 39, 56, 39
+     - from a start taken until the cycle after done
+     - 0%
+   * - ``u_cg_channel`` of each channel stage (``u_mbist_channel*`` in the three stores)
      - stores
-     - BIST pin registers, read captures and compare stage of two macros
-     -
+     - BIST pin registers and compare stage of two macros
+     - 45
      - ``active``, from a start taken until the channel has dropped ``A_BIST_EN`` and ``A_BIST_MEN``
-     -
+     - 0%
    * - ``u_regs.u_bridge.u_cg_request``
      - ``u_regs``
      - held request: write flag, address and data (on ``reg_clk``)

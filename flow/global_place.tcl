@@ -90,8 +90,8 @@ proc clock_net {net} {
   return 0
 }
 
-# The self-test stage of a pair: the flops named under the channel stage that captures the pair's read
-# data, every gate whose loads all lie in the stage or on the pair's self-test pins, and every flop
+# The self-test stage of a pair: the cells named under the channel stage that drives the pair's
+# self-test pins, every gate whose loads all lie in the stage or on the pair's self-test pins, and every flop
 # whose loads are those pins or gates that drive only them (the pin registers and the wrappers' enable
 # gate, whatever synthesis named them).
 proc stage_cells {macros} {
@@ -99,11 +99,15 @@ proc stage_cells {macros} {
   set prefixes {}
   foreach macro $macros {
     foreach iterm [$macro getITerms] {
-      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[regexp {^(.*\.u_mbist_channel[0-9]*)\.} [[$load getInst] getName] -> prefix]} { dict set prefixes $prefix. 1 }
-      }
+      regsub {\[.*} [[$iterm getMTerm] getName] {} pin
+      if {$pin ni $self_test_pins || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[regexp {^(.*\.u_mbist_channel[0-9]*)\.} [[$driver getInst] getName] -> prefix]} { dict set prefixes $prefix. 1 }
     }
+  }
+  if {![dict size $prefixes]} {
+    error "global_place: no self-test channel stage drives the self-test pins of [lmap macro $macros {$macro getName}]"
   }
   set pins {}
   set queue {}

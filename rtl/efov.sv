@@ -131,6 +131,9 @@ module efov #(
   logic [9:0]         mbist_fail_flags;
   logic [23:0]        mbist_fail_record;
   logic               bist_active;
+  logic [3:0][63:0]   frame_capture;
+  logic [1:0][63:0]   kernel_capture;
+  logic [3:0][63:0]   mosaic_capture;
   logic               bist_en;
   logic               bist_men;
   logic               bist_wen;
@@ -374,24 +377,27 @@ module efov #(
   efov_search #(
     .SEARCH_ROWS (SEARCH_ROWS)
   ) u_search (
-    .clk           (clk_search),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .start         (search_start),
-    .done          (search_done),
-    .cfg_lateral   (cfg_lateral),
-    .cfg_axial     (cfg_axial),
-    .cfg_sharpness (cfg_sharpness),
-    .frame_en      (search_frame_en),
-    .frame_addr    (search_frame_addr),
-    .frame_rdata   (frame_rdata),
-    .kernel_en     (search_kernel_en),
-    .kernel_addr   (search_kernel_addr),
-    .kernel_rdata  (kernel_rdata),
-    .vector_index  (vector_index),
-    .vector_dx     (vector_dx),
-    .vector_dy     (vector_dy),
-    .vector_weight (vector_weight)
+    .clk            (clk_search),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .start          (search_start),
+    .done           (search_done),
+    .cfg_lateral    (cfg_lateral),
+    .cfg_axial      (cfg_axial),
+    .cfg_sharpness  (cfg_sharpness),
+    .frame_en       (search_frame_en),
+    .frame_addr     (search_frame_addr),
+    .frame_rdata    (frame_rdata),
+    .kernel_en      (search_kernel_en),
+    .kernel_addr    (search_kernel_addr),
+    .kernel_rdata   (kernel_rdata),
+    .self_test      (bist_active),
+    .frame_capture  (frame_capture),
+    .kernel_capture (kernel_capture),
+    .vector_index   (vector_index),
+    .vector_dx      (vector_dx),
+    .vector_dy      (vector_dy),
+    .vector_weight  (vector_weight)
   );
 
   efov_fit u_fit (
@@ -475,6 +481,8 @@ module efov #(
     .mosaic_we      (manager_mosaic_we),
     .mosaic_addr    (manager_mosaic_addr),
     .mosaic_rdata   (mosaic_rdata),
+    .self_test      (bist_active),
+    .mosaic_capture (mosaic_capture),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_data      (tile_data),
@@ -576,6 +584,7 @@ module efov #(
     .bist_inject_flip (bist_inject_flip[3:0]),
     .bist_fail        (bist_fail[3:0]),
     .bist_fail_bit    (bist_fail_bit[3:0]),
+    .bist_capture     (frame_capture),
     .rdata            (frame_rdata)
   );
 
@@ -606,6 +615,7 @@ module efov #(
     .bist_inject_flip (bist_inject_flip[5:4]),
     .bist_fail        (bist_fail[5:4]),
     .bist_fail_bit    (bist_fail_bit[5:4]),
+    .bist_capture     (kernel_capture),
     .rdata            (kernel_rdata)
   );
 
@@ -638,6 +648,7 @@ module efov #(
     .bist_inject_flip (bist_inject_flip[9:6]),
     .bist_fail        (bist_fail[9:6]),
     .bist_fail_bit    (bist_fail_bit[9:6]),
+    .bist_capture     (mosaic_capture),
     .rdata            (mosaic_rdata)
   );
 

@@ -286,11 +286,11 @@ module efov_ctrl (
       enable_mstore <= 1'b0;
     end else begin
       enable_input <= (state_next == STATE_INPUT) | copy_running;
-      enable_search <= (state_next == STATE_SEARCH) | (fit_running & ~first_frame);
+      enable_search <= (state_next == STATE_SEARCH) | (fit_running & ~first_frame) | testing;
       enable_fit <= fit_running;
       enable_warp <= state_next == STATE_WARP;
       // a held self-test start keeps mosaic_idle fresh
-      enable_mosaic <= mosaic_running | pending_column | frame_end | advance | window_write | mbist_start;
+      enable_mosaic <= mosaic_running | pending_column | frame_end | advance | window_write | mbist_start | testing;
       enable_frame <= (state_next == STATE_INPUT) | (state_next == STATE_SEARCH) | (state_next == STATE_WARP) | copy_running | testing;
       enable_kernel <= (state_next == STATE_SEARCH) | copy_running | testing;
       enable_mstore <= mosaic_running | pending_column | testing;

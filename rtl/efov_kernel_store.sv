@@ -33,6 +33,7 @@ module efov_kernel_store (
   input  logic [1:0]       bist_inject_flip,
   output logic [1:0]       bist_fail,
   output logic [1:0][5:0]  bist_fail_bit,
+  input  logic [1:0][63:0] bist_capture,
 
   output logic [1:0][63:0] rdata
 );
@@ -84,8 +85,8 @@ module efov_kernel_store (
     .macro_addr     (macro_addr),
     .macro_din_even (macro_din_even),
     .macro_din_odd  (macro_din_odd),
-    .rdata_a        (rdata[0]),
-    .rdata_b        (rdata[1])
+    .capture_a       (bist_capture[0]),
+    .capture_b       (bist_capture[1])
   );
 
   efov_sram_512x64 u_bank0 (

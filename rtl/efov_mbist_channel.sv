@@ -33,9 +33,9 @@ module efov_mbist_channel #(
   output logic                    macro_din_even,
   output logic                    macro_din_odd,
 
-  // read data of macros FIRST and FIRST + 1
-  input  logic [63:0]             rdata_a,
-  input  logic [63:0]             rdata_b
+  // read data of macros FIRST and FIRST + 1 from the units' capture flops
+  input  logic [63:0]             capture_a,
+  input  logic [63:0]             capture_b
 );
 
   // checker test: one bit of one word a macro, 6m + 3 at 0x0F0 + m
@@ -45,16 +45,12 @@ module efov_mbist_channel #(
   localparam logic [63:0] INJECT_MASK_B = 64'd1 << (6 * FIRST + 9);
 
   logic            clk_channel;
-  logic            clk_capture_a;
-  logic            clk_capture_b;
   logic            in_range;
   logic [1:0]      flip_issue;
   logic [2:0]      compare;
   logic [2:0]      compare_even;
   logic [2:0]      compare_odd;
   logic [2:0][1:0] flip;
-  logic [63:0]     capture_a;
-  logic [63:0]     capture_b;
   logic [63:0]     expected;
   logic [63:0]     mismatch_a;
   logic [63:0]     mismatch_b;
@@ -83,27 +79,11 @@ module efov_mbist_channel #(
     return {|group_fail, group, group_bit[group]};
   endfunction
 
-  // one gate for the pin and compare stages and one for each macro's capture
-  // flops, so that no gate clocks more than 64 registers
   efov_clock_gate u_cg_channel (
     .clk     (clk),
     .enable  (active),
     .scan_en (scan_en),
     .gclk    (clk_channel)
-  );
-
-  efov_clock_gate u_cg_capture_a (
-    .clk     (clk),
-    .enable  (active),
-    .scan_en (scan_en),
-    .gclk    (clk_capture_a)
-  );
-
-  efov_clock_gate u_cg_capture_b (
-    .clk     (clk),
-    .enable  (active),
-    .scan_en (scan_en),
-    .gclk    (clk_capture_b)
   );
 
   // a 512-word macro sits out the upper half of the address range
@@ -130,7 +110,7 @@ module efov_mbist_channel #(
     macro_din_odd <= bist_din_odd;
   end
 
-  // expected data, carried along to the capture
+  // expected data, carried along to the units' capture of the read
   assign flip_issue[0] = first_read & inject_flip[0] & (bist_addr == INJECT_ADDRESS_A);
   assign flip_issue[1] = first_read & inject_flip[1] & (bist_addr == INJECT_ADDRESS_B);
 
@@ -147,16 +127,6 @@ module efov_mbist_channel #(
   always_ff @(posedge clk_channel) begin
     compare_even <= {compare_even[1:0], expect_even};
     compare_odd <= {compare_odd[1:0], expect_odd};
-  end
-
-  // The capture flops are the only new load on A_DOUT, so they take it with
-  // no enable in front of them.
-  always_ff @(posedge clk_capture_a) begin
-    capture_a <= rdata_a;
-  end
-
-  always_ff @(posedge clk_capture_b) begin
-    capture_b <= rdata_b;
   end
 
   // compare and lowest failing bit

@@ -31,6 +31,10 @@ module efov_mosaic (
   output logic [3:0][9:0]    mosaic_addr,
   input  logic [3:0][63:0]   mosaic_rdata,
 
+  // read captures, open during the self-test for its compare
+  input  logic               self_test,
+  output logic [3:0][63:0]   mosaic_capture,
+
   // tile output port
   output logic               tile_valid,
   input  logic               tile_ready,
@@ -512,7 +516,7 @@ module efov_mosaic (
 
     efov_clock_gate u_cg_capture (
       .clk     (clk),
-      .enable  (capture_take),
+      .enable  (capture_take | self_test),
       .scan_en (scan_en),
       .gclk    (clk_word)
     );
@@ -521,6 +525,7 @@ module efov_mosaic (
       word <= mosaic_rdata[b];
 
     assign capture[b] = word;
+    assign mosaic_capture[b] = word;
   end
 
   // tile output register, held until accepted

@@ -35,6 +35,7 @@ module efov_mosaic_store (
   input  logic [3:0]       bist_inject_flip,
   output logic [3:0]       bist_fail,
   output logic [3:0][5:0]  bist_fail_bit,
+  input  logic [3:0][63:0] bist_capture,
 
   output logic [3:0][63:0] rdata
 );
@@ -90,8 +91,8 @@ module efov_mosaic_store (
     .macro_addr     (macro_addr[0]),
     .macro_din_even (macro_din_even[0]),
     .macro_din_odd  (macro_din_odd[0]),
-    .rdata_a        (rdata[0]),
-    .rdata_b        (rdata[1])
+    .capture_a       (bist_capture[0]),
+    .capture_b       (bist_capture[1])
   );
 
   efov_mbist_channel #(
@@ -123,8 +124,8 @@ module efov_mosaic_store (
     .macro_addr     (macro_addr[1]),
     .macro_din_even (macro_din_even[1]),
     .macro_din_odd  (macro_din_odd[1]),
-    .rdata_a        (rdata[2]),
-    .rdata_b        (rdata[3])
+    .capture_a       (bist_capture[2]),
+    .capture_b       (bist_capture[3])
   );
 
   efov_sram_1024x64 u_bank0 (

@@ -24,6 +24,11 @@ module efov_search #(
   output logic [1:0][8:0]   kernel_addr,
   input  logic [1:0][63:0]  kernel_rdata,
 
+  // read captures, open during the self-test for its compare
+  input  logic              self_test,
+  output logic [3:0][63:0]  frame_capture,
+  output logic [1:0][63:0]  kernel_capture,
+
   // motion vectors of the last search
   input  logic [4:0]        vector_index,
   output logic signed [7:0] vector_dx,
@@ -63,8 +68,6 @@ module efov_search #(
   logic        frame_read;
   logic [1:0]  kernel_read;
 
-  logic [3:0][63:0]  frame_capture;
-  logic [1:0][63:0]  kernel_capture;
   logic [31:0][7:0]  window_word;
   logic [7:0][7:0]   kernel_word;
 
@@ -229,7 +232,7 @@ module efov_search #(
 
     efov_clock_gate u_cg_frame_capture (
       .clk     (clk),
-      .enable  (frame_read),
+      .enable  (frame_read | self_test),
       .scan_en (scan_en),
       .gclk    (capture_clock)
     );
@@ -246,7 +249,7 @@ module efov_search #(
 
     efov_clock_gate u_cg_kernel_capture (
       .clk     (clk),
-      .enable  (kernel_read[bank]),
+      .enable  (kernel_read[bank] | self_test),
       .scan_en (scan_en),
       .gclk    (capture_clock)
     );

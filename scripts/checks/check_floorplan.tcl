@@ -19,9 +19,7 @@ foreach variable {CHECK_DB CHECK_FLOORPLAN_DB CHECK_SYNC_LIST} {
   }
 }
 
-# The outline was fixed at RTL freeze at 52% and 3:2, and a later netlist keeps it, so the core is held
-# to that outline and the utilization at the floorplan is reported.
-set frozen_core {2889.60 1927.80}
+# utilization at the floorplan: cells and macros over the core, 52% at 3:2
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_DB)
 set block [[$floorplan_db getChip] getBlock]
@@ -35,12 +33,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, aspect %.2f" [microns [$core dx]] [microns [$core dy]] $utilization $aspect]
-lassign $frozen_core frozen_width frozen_height
-if {![near [microns [$core dx]] $frozen_width 0.01] || ![near [microns [$core dy]] $frozen_height 0.01]} {
-  fail [format "core %.2f x %.2f um, not the outline of %.2f x %.2f um fixed at RTL freeze" \
-    [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
-}
+puts [format "floorplan: utilization %.1f%%, aspect %.2f" $utilization $aspect]
+if {![near $utilization 52 1.0]} { fail [format "utilization %.1f%% at the floorplan, not 52%%" $utilization] }
 if {![near $aspect 1.5 0.1]} { fail [format "core aspect %.2f, not 3:2" $aspect] }
 
 read_db $::env(CHECK_DB)
@@ -205,14 +199,14 @@ dict for {bank channel_box} $channels {
         set x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
         set y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
         if {$pin eq "A_DOUT"} {
-          if {[regexp {^(.*\.u_mbist_channel[0-9]*)\.} [$inst getName] -> prefix]} {
-            dict set stage_prefixes $prefix. [list $bank [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
-          }
           if {$y < $bottom || $y > $top || abs($x - $pin_x) > $reach} {
             incr far_loads
             if {$far_loads <= 5} { fail "[$inst getName] takes [$macro getName]/[[$iterm getMTerm] getName] outside its channel" }
           }
         } elseif {[$other isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          if {$pin eq "A_BIST_ADDR" && [regexp {^(.*\.u_mbist_channel[0-9]*)\.} [$inst getName] -> prefix]} {
+            dict set stage_prefixes $prefix. [list $bank [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
+          }
           if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
             incr far_drivers
             if {$far_drivers <= 5} {
@@ -227,15 +221,15 @@ dict for {bank channel_box} $channels {
 if {$far_loads > 5} { fail "[expr {$far_loads - 5}] more read-data loads outside their channel" }
 if {$far_drivers > 5} { fail "[expr {$far_drivers - 5}] more macro inputs driven from over 120 um" }
 
-# self-test stages: a stage belongs to the channel whose read data it captures, and every cell of it
-# stands between that channel's macros, its clock gate aside (the tree places that)
-if {[dict size $stage_prefixes] != 5} { fail "[dict size $stage_prefixes] self-test stages capture read data, not five" }
+# self-test stages: a stage belongs to the channel whose self-test addresses it drives, and every cell
+# of it stands between that channel's macros, its clock gate aside (the tree places that)
+if {[dict size $stage_prefixes] != 5} { fail "[dict size $stage_prefixes] self-test stages drive self-test addresses, not five" }
 set stage_cells 0
 set strays 0
 foreach inst [$block getInsts] {
   if {![regexp {^(.*\.u_mbist_channel[0-9]*)\.} [$inst getName] -> prefix] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
   if {![dict exists $stage_prefixes $prefix.]} {
-    fail "[$inst getName] belongs to no stage that captures read data"
+    fail "[$inst getName] belongs to no stage that drives self-test addresses"
     continue
   }
   incr stage_cells
@@ -244,15 +238,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  # capture flops are held to the reach of their pins above instead
-  set capture 0
-  set data [$inst findITerm D]
-  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-    foreach iterm [[$data getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set capture 1 }
-    }
-  }
-  if {$y < $bottom || $y > $top || (!$capture && ($x < $x1 || $x > $x2))} {
+  if {$y < $bottom || $y > $top || $x < $x1 || $x > $x2} {
     incr strays
     if {$strays <= 5} { fail "[$inst getName] stands outside the channel of $bank" }
   }

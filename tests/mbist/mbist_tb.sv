@@ -116,6 +116,21 @@ module mbist_tb;
   logic [1:0][63:0] kernel_rdata;
   logic [3:0][63:0] mosaic_rdata;
 
+  // The channels compare the units' read captures (u_search for the frame and kernel banks,
+  // u_mosaic for the mosaic banks), which load from the macro outputs on every edge of the test.
+  // These registers stand in for them, clocked as they are from the open unit gates.
+  logic [3:0][63:0] frame_capture;
+  logic [1:0][63:0] kernel_capture;
+  logic [3:0][63:0] mosaic_capture;
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      frame_capture <= frame_rdata;
+      kernel_capture <= kernel_rdata;
+      mosaic_capture <= mosaic_rdata;
+    end
+  end
+
   efov_frame_store u_frame_store (
     .clk              (clk_frame),
     .rst_n            (rst_n),
@@ -148,7 +163,8 @@ module mbist_tb;
     .bist_first_read  (first_read),
     .bist_inject_flip (inject_flip[3:0]),
     .bist_fail        (fail[3:0]),
-    .bist_fail_bit    (fail_bit[3:0])
+    .bist_fail_bit    (fail_bit[3:0]),
+    .bist_capture     (frame_capture)
   );
 
   efov_kernel_store u_kernel_store (
@@ -178,7 +194,8 @@ module mbist_tb;
     .bist_first_read  (first_read),
     .bist_inject_flip (inject_flip[5:4]),
     .bist_fail        (fail[5:4]),
-    .bist_fail_bit    (fail_bit[5:4])
+    .bist_fail_bit    (fail_bit[5:4]),
+    .bist_capture     (kernel_capture)
   );
 
   efov_mosaic_store u_mosaic_store (
@@ -210,7 +227,8 @@ module mbist_tb;
     .bist_first_read  (first_read),
     .bist_inject_flip (inject_flip[9:6]),
     .bist_fail        (fail[9:6]),
-    .bist_fail_bit    (fail_bit[9:6])
+    .bist_fail_bit    (fail_bit[9:6]),
+    .bist_capture     (mosaic_capture)
   );
 
   // counts at the macro pins
