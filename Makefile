@@ -150,3 +150,10 @@ include flow/spares.mk
 include flow/frozen.mk
 include flow/base.mk
 include flow/power.mk
+
+# each macro's worst read path, from A_DOUT to its capture flops, in func at the slow corner
+READ_RUN ?= $(ECO_OUT)
+.PHONY: read-paths
+read-paths: $(READ_RUN)/final.odb
+	@READ_RUN=$(READ_RUN) $(OPENROAD) -exit -no_init -threads 4 flow/read_paths.tcl > $(READ_RUN)/read_paths.log 2>&1; \
+	  status=$$?; grep '^read_paths:' $(READ_RUN)/read_paths.log || tail -5 $(READ_RUN)/read_paths.log; exit $$status

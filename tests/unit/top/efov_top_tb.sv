@@ -322,8 +322,10 @@ module efov_top_tb;
       if (dut.frame_done) begin
         done_cycle = cycle;
       end
-      // a first frame has no search and fits no vectors, so the search unit stays unclocked
-      if (dut.first_frame && dut.enable_search && !search_clock_seen) begin
+      // A first frame has no search and fits no vectors, so the search unit stays unclocked. Its
+      // gate opens in the self-test for the read captures, and the test leaves a first frame.
+      if (dut.first_frame && dut.enable_search && !search_clock_seen
+          && int'(dut.u_ctrl.state) != STATE_TEST && int'(dut.u_ctrl.state_next) != STATE_TEST) begin
         fail("the search unit is clocked during a first frame");
       end
       search_clock_seen = dut.first_frame && dut.enable_search;

@@ -20,6 +20,9 @@ module efov_search #(
   output logic [1:0]        kernel_en,
   output logic [1:0][8:0]   kernel_addr,
   input  logic [1:0][63:0]  kernel_rdata,
+  input  logic              self_test,
+  output logic [3:0][63:0]  frame_capture,
+  output logic [1:0][63:0]  kernel_capture,
   input  logic [4:0]        vector_index,
   output logic signed [7:0] vector_dx,
   output logic signed [7:0] vector_dy,
@@ -27,6 +30,14 @@ module efov_search #(
 );
 
   localparam int SEARCH_CYCLES = 1500;
+
+  // read captures for the self-test's compare, as the real unit loads them
+  always_ff @(posedge clk) begin
+    if (self_test) begin
+      frame_capture <= frame_rdata;
+      kernel_capture <= kernel_rdata;
+    end
+  end
 
   logic        active;
   logic [10:0] count;
