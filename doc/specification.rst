@@ -836,9 +836,14 @@ therefore gains no load and passes through no new logic, and every
 functional read path keeps its timing. The compare with the expected word
 is the register stage after the capture, and the fail flag and failing
 bit of each macro are registered there and returned to the controller.
-A first layout with a new capture flop for every read-data bit put 640
-more flops in the channels, and its first global route overflowed at the
-west channel mouths, where release 3.0's routed clean.
+The compare stands at its channel's mouth, beside the units' logic that
+the capture outputs run to, and only the pin registers stand in the
+channel. A first layout with a new capture flop for every read-data bit
+put 640 more flops in the channels, and a second with the compare inside
+each channel raised the frame channels from 41% to 51% of their rows. The
+first global route of each went on past 100 rounds of extra iterations
+and dropped the double-width rule of clock trunks at the west channel
+mouths, where release 3.0 settled in 33 rounds.
 
 ``A_BIST_EN`` has no timing arc in the macro's Liberty. Its paths get a
 maximum delay of one core period (10 ns) for that reason, so no endpoint

@@ -302,6 +302,33 @@ foreach channel $channels {
   set stage {}
   foreach inst [stage_cells [list $lower $upper]] { dict set stage $inst 1 }
 
+  # Only the stage's pin side stands in the channel: the cells that drive the pair's self-test pins,
+  # and those whose loads are all such cells (the enable register ahead of the wrappers' gates). The
+  # compare reads the units' captures, whose outputs leave the channel anyway, so it is placed with the
+  # rest of the logic at the mouth; in the frame channels it took the rows that their routing needed.
+  set pin_side {}
+  dict for {inst member} $stage {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { dict set pin_side $inst 1 }
+      }
+    }
+  }
+  dict for {inst member} $stage {
+    if {[dict exists $pin_side $inst] || ![[$inst getMaster] isSequential]} continue
+    set feeds_pins 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {$load ne $output && ![dict exists $pin_side [$load getInst]]} { set feeds_pins 0 }
+      }
+    }
+    if {$feeds_pins} { dict set pin_side $inst 1 }
+  }
+  set compare_cells [expr {[dict size $stage] - [dict size $pin_side]}]
+  set stage $pin_side
+
   # read data: each capture flop of the units in its macro's half of the channel, in the row nearest
   # the pin that leaves it within reach of the pin's x
   set flops 0
@@ -585,7 +612,7 @@ foreach channel $channels {
     if {[[$inst getMaster] isSequential]} { incr stage_flops }
   }
   puts "global_place: [$lower getName] and [$upper getName]: $flops capture flops, $moved input flops, $added repeaters, $mouths mouth repeaters, $diodes diodes,\
-    self-test stage of $stage_flops flops and [expr {[dict size $stage] - $stage_flops}] gates"
+    self-test pin stage of $stage_flops flops and [expr {[dict size $stage] - $stage_flops}] gates, $compare_cells compare cells outside"
 }
 global_connect
 

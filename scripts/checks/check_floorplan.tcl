@@ -204,7 +204,14 @@ dict for {bank channel_box} $channels {
             if {$far_loads <= 5} { fail "[$inst getName] takes [$macro getName]/[[$iterm getMTerm] getName] outside its channel" }
           }
         } elseif {[$other isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-          if {$pin eq "A_BIST_ADDR" && [regexp {^(.*\.u_mbist_channel[0-9]*)\.} [$inst getName] -> prefix]} {
+          # the address register, found behind the flow's repeaters
+          set source $inst
+          for {set hops 0} {$hops < 4 && [string match sg13g2_buf* [[$source getMaster] getName]]} {incr hops} {
+            set input_net [[$source findITerm A] getNet]
+            if {$input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} break
+            set source [[$input_net getFirstOutput] getInst]
+          }
+          if {$pin eq "A_BIST_ADDR" && [regexp {^(.*\.u_mbist_channel[0-9]*)\.} [$source getName] -> prefix]} {
             dict set stage_prefixes $prefix. [list $bank [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
           }
           if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
@@ -221,8 +228,32 @@ dict for {bank channel_box} $channels {
 if {$far_loads > 5} { fail "[expr {$far_loads - 5}] more read-data loads outside their channel" }
 if {$far_drivers > 5} { fail "[expr {$far_drivers - 5}] more macro inputs driven from over 120 um" }
 
-# self-test stages: a stage belongs to the channel whose self-test addresses it drives, and every cell
-# of it stands between that channel's macros, its clock gate aside (the tree places that)
+# self-test stages: a stage belongs to the channel whose self-test addresses it drives, and each of its
+# pin registers (a register of the stage that drives macro pins, directly or through one gate) stands
+# between that channel's macros. The compare stands at the mouth and is not held here.
+proc drives_macro {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+    }
+  }
+  return 0
+}
+proc pin_register {inst} {
+  if {![[$inst getMaster] isSequential]} { return 0 }
+  if {[drives_macro $inst]} { return 1 }
+  set gates 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output} continue
+      if {![drives_macro [$load getInst]]} { return 0 }
+      incr gates
+    }
+  }
+  return [expr {$gates > 0}]
+}
 if {[dict size $stage_prefixes] != 5} { fail "[dict size $stage_prefixes] self-test stages drive self-test addresses, not five" }
 set stage_cells 0
 set strays 0
@@ -232,6 +263,7 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] belongs to no stage that drives self-test addresses"
     continue
   }
+  if {![pin_register $inst]} continue
   incr stage_cells
   lassign [dict get $stage_prefixes $prefix.] bank x1 x2
   lassign [dict get $channels $bank] side bottom top
@@ -244,7 +276,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$strays > 5} { fail "[expr {$strays - 5}] more self-test stage cells outside their channel" }
-puts "floorplan: $stage_cells self-test stage cells in [dict size $stage_prefixes] channels"
+puts "floorplan: $stage_cells self-test pin registers in [dict size $stage_prefixes] channels"
 
 # pins: each on its edge, frame input at the frame channels' west mouths, tile output at the
 # mosaic channels' east mouths, clock in the middle of the south edge
