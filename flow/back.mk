@@ -157,7 +157,7 @@ check-idle-power: $(CHECK_OUT)/cells.v
 	  [ $$status -eq 0 ] && grep -q '^idle_power: PASS$$' $(CHECK_OUT)/idle_power.log
 
 # pictures of the routed layout for runs/: the layout and the routing density
-.PHONY: pictures channel-picture
+.PHONY: pictures channel-picture bist-picture
 pictures: $(FLOW_OUT)/final.png $(FLOW_OUT)/density.png
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.odb flow/layout_image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" \
@@ -169,3 +169,9 @@ channel-picture: $(FLOW_OUT)/channel.png
 $(FLOW_OUT)/channel.png: $(FLOW_OUT)/place.odb flow/layout_image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/place.def -rd lefs="$(IMAGE_LEFS)" -rd layers="OUTLINE Metal2.PIN Metal3.PIN" \
 	  -rd box="550 1060 1000 1270" -rd image=$@ -r flow/layout_image.py
+# the upper frame pair's pin channel and its east mouth, routed, with the self-test's nets drawn over the cells
+bist-picture: $(FLOW_OUT)/channel_bist.png
+$(FLOW_OUT)/channel_bist.png: $(FLOW_OUT)/final.odb flow/layout_image.py flow/bist_nets.tcl
+	NETS_DB=$(FLOW_OUT)/final.odb NETS_OUT=$(FLOW_OUT)/bist_nets.txt $(OPENROAD) -exit -no_init flow/bist_nets.tcl
+	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(IMAGE_LEFS)" -rd layers="OUTLINE Metal2.PIN" \
+	  -rd net_file=$(FLOW_OUT)/bist_nets.txt -rd box="550 1060 1000 1270" -rd image=$@ -r flow/layout_image.py

@@ -11,6 +11,14 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.produce_cell_outlines = True
+# nets to draw over the rest, by a pattern on their names (-rd nets="bist_.*") or listed one a line
+# in a file (-rd net_file=...)
+if "net_file" in globals():
+    listed = set(line.strip() for line in open(net_file) if line.strip())
+    nets = "(?!)"
+if "nets" in globals():
+    options.lefdef_config.produce_net_names = True
+    options.lefdef_config.net_property_name = "net"
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
@@ -22,6 +30,38 @@ while not layers.at_end():
     node.visible = index >= 0 and layout.get_info(index).name in shown
     view.set_layer_properties(layers, node)
     layers.next()
+
+if "nets" in globals():
+    import re
+    pattern = re.compile(nets)
+    top = layout.top_cell()
+    marked = layout.layer(pya.LayerInfo(1000, 0, "NETS"))
+    count = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if not info.name.startswith("Metal") or info.name.endswith(".PIN"):
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            name = shapes.shape().property("net")
+            if name is not None and (pattern.fullmatch(str(name)) or ("net_file" in globals() and str(name) in listed)):
+                top.shapes(marked).insert(shapes.shape().polygon.transformed(shapes.trans()))
+                count += 1
+            shapes.next()
+    if not count:
+        raise SystemExit("layout image: no wiring of a net matching " + nets)
+    view.add_missing_layers()
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current().dup()
+        if node.layer_index() == marked:
+            node.visible = True
+            node.fill_color = 0xff0000
+            node.frame_color = 0xff0000
+            node.dither_pattern = 0
+        view.set_layer_properties(layers, node)
+        layers.next()
+    print("layout image: %d shapes of nets matching %s" % (count, nets))
 
 view.max_hier()
 view.set_config("background-color", "#ffffff")

@@ -186,14 +186,16 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | command | does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | the model's checks, lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
-| `make bench-cases` | copies `tests/cases/` to `build/eco2/src/tests/cases/`, where the locked testbench reads its cases |
-| `make bench` | `bench-cases`, then lock, design, bench, mutants and coverage |
+| `make ci` | the model's checks, lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the self-test's fault bench, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
+| `make bench` | lock, design, bench, mutants and coverage |
 | `make unit-mutants` | the warp and top unit benches on the mutants that the block's ports do not show, and the proof of the warp row clamp's mutant |
+| `make mbist-faults` | the self-test on the kit's macro model behind a fault wrapper: 40 array faults and more, each found with its macro, address and bit; the bench seen failing on a broken compare, on accesses around an `A_BIST_EN` change and on two encoder mutants ([tests/mbist/README.rst](tests/mbist/README.rst)) |
 | `make model` | the model's self-checks and a regeneration check of `tests/cases/` |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, the sign-off of level `efov` on `build/eco` beside the own checks, the base digest (written where none is committed, else compared) and the views in `build/views`; `SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv` |
-| `make base-digest` | release 3.0's base digest, `signoff/efov_release30.digest`, from `build/eco` of the release run |
+| `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, the sign-off of level `efov` on `build/eco` beside the own checks and the fault bench, the base digest (written where none is committed, else compared) and the views in `build/views`; `SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv` |
+| `make power-self-test POWER_RUN=DIR` | the sign-off's power and ir checks with the self-test as workload, in `build/signoff/efov-self-test` |
+| `make read-paths READ_RUN=DIR` | each macro's worst read path, from `A_DOUT` to its capture flops, in `func` at the slow corner |
+| `make base-digest` | release 4.0's base digest, `signoff/efov_release40.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
 | `make trial-tree TRIAL_PLACE=DIR TRIAL_OUT=DIR` | the tree stage on a copy of a placed database in its own folder, with the own clock-tree, clock-pin slew and port-window checks at every corner and mode and each mode's setup and hold ([runs/trial_tree.rst](runs/trial_tree.rst)) |
