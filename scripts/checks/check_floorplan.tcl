@@ -229,30 +229,25 @@ if {$far_loads > 5} { fail "[expr {$far_loads - 5}] more read-data loads outside
 if {$far_drivers > 5} { fail "[expr {$far_drivers - 5}] more macro inputs driven from over 120 um" }
 
 # self-test stages: a stage belongs to the channel whose self-test addresses it drives, and each of its
-# pin registers (a register of the stage that drives macro pins, directly or through one gate) stands
-# between that channel's macros. The compare stands at the mouth and is not held here.
-proc drives_macro {inst} {
+# pin registers (a register of the stage that reaches macro pins through at most three repeaters or
+# gates) stands between that channel's macros. The compare stands at the mouth and is not held here.
+# a cell reaches a macro pin through at most the given number of cells more, scan data and antenna
+# diodes aside
+proc reaches_macro {inst depth} {
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     foreach load [[$output getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+      if {$load eq $output || [[$load getMTerm] getName] in {SCD SCE}} continue
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock]} { return 1 }
+      if {$depth > 0 && ![[$cell getMaster] isSequential] && [[$cell getMaster] getType] ne "CORE_ANTENNACELL"
+          && [reaches_macro $cell [expr {$depth - 1}]]} { return 1 }
     }
   }
   return 0
 }
 proc pin_register {inst} {
-  if {![[$inst getMaster] isSequential]} { return 0 }
-  if {[drives_macro $inst]} { return 1 }
-  set gates 0
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {$load eq $output} continue
-      if {![drives_macro [$load getInst]]} { return 0 }
-      incr gates
-    }
-  }
-  return [expr {$gates > 0}]
+  return [expr {[[$inst getMaster] isSequential] && [reaches_macro $inst 3]}]
 }
 if {[dict size $stage_prefixes] != 5} { fail "[dict size $stage_prefixes] self-test stages drive self-test addresses, not five" }
 set stage_cells 0
