@@ -495,13 +495,15 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20
 report_worst_slack -max
 report_worst_slack -min
 
-# the stage fails where repair left any figure worse than it found it
+# The stage fails where repair left more slew or capacitance misses than it found, or a slack below
+# zero and below where it started. A positive slack may shrink, as the rounds above accept: a driver
+# that mends a slow net also speeds its data, which takes hold margin from a short path.
 set worse {}
 foreach key {slew capacitance} {
   if {[dict get $end_figures $key] > [dict get $start_figures $key]} { lappend worse $key }
 }
 foreach key {setup hold} {
-  if {[dict get $end_figures $key] < [dict get $start_figures $key] - 0.001} { lappend worse $key }
+  if {[dict get $end_figures $key] < min(0.0, [dict get $start_figures $key]) - 0.001} { lappend worse $key }
 }
 if {[llength $worse]} {
   error "eco: repair made [join $worse {, }] worse: from $start_figures to $end_figures"
