@@ -274,11 +274,12 @@ module efov_tb;
     if (!rst_n && reset_acted && (in_ready !== 1'b0 || tile_valid !== 1'b0))
       fail_once("reset outputs", $sformatf("in_ready %b, tile_valid %b during rst_n", in_ready, tile_valid));
     if (out_of_reset && rst_n) begin
-      if ($isunknown({in_ready, tile_valid, irq, scan_out}))
+      if ($isunknown({in_ready, tile_valid, irq}) || (!test_mode && $isunknown(scan_out)))
         fail_once("unknown", "unknown value on in_ready, tile_valid, irq or scan_out");
       if (tile_valid && $isunknown({tile_data, tile_addr, tile_last}))
         fail_once("unknown tile", "unknown tile beat");
-      if (scan_out !== 8'h00)
+      // scan_out carries the chains while test_mode is 1, as the self-test with test_mode sets it
+      if (!test_mode && scan_out !== 8'h00)
         fail_once("scan_out", $sformatf("scan_out %h in func mode", scan_out));
     end
   end
