@@ -12,8 +12,9 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The latest signed-off release is 3.0, a new tape-out base laid out anew
-from release 2.1's function with clock gating (see Release 3.0). It keeps
+The latest signed-off release is 4.0, a new tape-out base that adds a
+memory self-test of the ten SRAMs (see Release 4.0). Release 3.0 was laid
+out anew from release 2.1's function with clock gating (see Release 3.0). It keeps
 release 2.0's die, core, ports, pin order, pin shapes and macro places, so
 the chip floorplan and the port table hold. The ports, pins and outline
 are release 1.3's, and the own interface check compares the abstract with
@@ -22,8 +23,9 @@ from release 1.3's function with spare cells, and release 2.1 changed its
 metal and via layers alone (see Release 2.1). The releases are listed in
 :doc:`releases`.
 
-Every figure in these notes names the run it comes from. The figures are
-release 3.0's, from the |record30|: its layout (the ECO round's database,
+Every figure in these notes names the run it comes from. Release 4.0's
+figures are in its own section, from its run (``runs/release-4.0.rst``).
+The other figures are release 3.0's, from the |record30|: its layout (the ECO round's database,
 ``build/eco``), the full sign-off run of level ``efov``, its own checks
 and its views. Where a table gives release 2.0's figures beside them,
 they come from the |record|, and figures marked as release 2.1's from the
@@ -690,13 +692,99 @@ run. Release 3.0's base digest, ``signoff/efov_release30.digest``, was
 written by that run and committed with its figures in ``33414db``; ``make
 signoff`` compares every rebuild with it.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new tape-out base with a memory self-test of the ten
+SRAMs (:doc:`specification`, Memory self-test). It keeps release 2.0's
+die, core, ports, pin order, pin shapes and macro places, so the chip
+floorplan and the port table hold, and the test needs no pin. The rest is
+laid out anew, and the chip takes release 4.0's clock insertion delay,
+power, timing views, parasitics, netlist and spare map in place of release
+3.0's. The tester program must be generated again from release 4.0's
+netlist, since the scan chains hold the self-test's registers too.
+
+The system runs the self-test at power-up and at each service check, and
+the tester runs it over the register port in ``func``, with ``scan_en``
+and ``test_mode`` at 0. The register sequences for both are given in
+:doc:`interface` (Memory self-test). The test takes 20,489 core cycles
+from the start being taken to its done event, 204.9 us at 100 MHz, and
+the clear of the mosaic store (1,024 cycles) follows before a frame is
+accepted. Window pixels that have not streamed out when the test starts
+are lost, so software flushes first.
+
+While the test runs, all ten macros are accessed in every cycle and the
+search and mosaic unit gates are open for their read captures. The
+sign-off's power check with the self-test as its workload (``make
+power-self-test``, typical corner, over the passing test of the testbench
+run ``self_test``, 204.9 us) gives 88.27 mW: 53.08 mW in the macros and
+35.19 mW in the standard cells, of which 17.82 mW in the clock network.
+This is 2.8 times the block's busy power and lasts 205 us a test, which
+the chip's supply plan must allow for at power-up and at each service
+check. The static IR drop during the test is 0.113% on ``VDD`` (1.36 mV)
+and 0.102% on ``VSS``, against 2% a rail.
+
+Release 4.0's figures against release 3.0's (|record30|), from release
+4.0's run (``runs/release-4.0.rst``):
+
+.. list-table:: Release 4.0 against release 3.0
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 4.0
+     - from
+   * - busy power, workload, typical corner
+     - 31.38 mW
+     - 31.09 mW
+     - sign-off ``power``
+   * - idle power, standard cells
+     - 1.26 mW (4.5% of busy)
+     - 1.34 mW (4.8% of busy)
+     - own idle-power check
+   * - power during the self-test, typical corner
+     - none
+     - 88.27 mW (macros 53.08 mW)
+     - sign-off ``power``, self-test workload
+   * - self-test time
+     - none
+     - 20,489 core cycles, start taken to done
+     - specification; 20,486 cycles from the start's acknowledge to ``irq`` in the sign-off bench
+   * - clock gates
+     - 138
+     - 147 (8 unit, 139 leaf)
+     - own clock-tree check
+   * - ``clk`` insertion and skew, slow corner
+     - 2.088 to 2.615 ns, 0.527 ns
+     - 2.051 to 2.592 ns, 0.542 ns
+     - own clock-tree check
+   * - cells placed, standard-cell area
+     - 63,987, 1,164,689 um2
+     - 67,897, 1,221,078 um2
+     - own utilization check
+   * - scan flops
+     - 8,862
+     - 9,238 (chains of 1,307 to 1,310 flops on ``clk``, 81 on ``reg_clk``)
+     - own scan-chain check
+
+The views are those listed under Hand-off views, from that run, and the
+tester program must be generated again from its netlist.
+
 Open
 ----
+
+The sign-off of level ``efov`` on release 4.0's run ended ``SIGNOFF
+PASS``, with every check passed in both modes at every corner, and
+``signoff run --release`` on the same database passed. The worst setup
+slack is +0.371 ns and the worst hold slack +0.036 ns. That run was
+resumed twice in its checkout after fixes of the project's own files
+(``runs/release-4.0.rst``), and no clean rebuild has yet been compared
+with its digest. ``signoff/pending`` is empty.
 
 The sign-off of level ``efov`` on the |record30| ended ``SIGNOFF PASS``,
 with every check passed in both modes at every corner, and ``signoff run
 --release`` on the same database passed. The worst setup slack is +0.432
-ns and the worst hold slack +0.040 ns. ``signoff/pending`` is empty.
+ns and the worst hold slack +0.040 ns.
 
 The sign-offs of releases 2.0 (|record|) and 2.1 (|record21|, at levels
 ``efov`` and ``efov_eco2``) ended ``SIGNOFF PASS`` as well, with

@@ -5,9 +5,11 @@ Every release of ``efov`` is one commit, signed off by one recorded run of
 ``make signoff`` from a clean checkout of that commit, at eight threads and
 with a ``build`` folder that began empty. Its record is kept under
 ``runs/``. Release 2.0 was the first tape-out base, and release 2.1
-changes its metal and via layers alone. Release 3.0, the latest
-signed-off release, is a new tape-out base with release 2.1's function and
-clock gating to cut its power (:doc:`specification`, Clock gating).
+changes its metal and via layers alone. Release 3.0 is a new
+tape-out base with release 2.1's function and clock gating to cut its
+power (:doc:`specification`, Clock gating). Release 4.0 is the next base,
+with a memory self-test of the ten SRAMs that the system and the tester
+run over the register port (:doc:`specification`, Memory self-test).
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +55,13 @@ clock gating to cut its power (:doc:`specification`, Clock gating).
      - built anew from release 2.1's function with 130 leaf clock gates; the new tape-out base
      - ``efov``
      - ``SIGNOFF PASS``, ``--release`` passing
+   * - 4.0
+     - ``1271af2`` (figures and digest ``0dab2e9``)
+     - built anew from release 3.0 with the memory self-test of the ten SRAMs over the register port; the new tape-out base
+     - ``efov``
+     - ``SIGNOFF PASS``, ``--release`` passing; the run was resumed twice (see Release 4.0)
 
-The records are ``runs/release-1.0.rst`` to ``runs/release-3.0.rst``, one
+The records are ``runs/release-1.0.rst`` to ``runs/release-4.0.rst``, one
 for each release. The register bits that each release added are marked in
 :doc:`interface`.
 
@@ -260,6 +267,49 @@ found no pin over the limit. The route stage's check that a branch
 reaches its pin, and the splice's stop on a net of two or more pins
 without wiring, were not seen failing on a bad input. ECO 2's stages left
 the repository with the start of release 3.0.
+
+Release 4.0
+-----------
+
+Release 4.0 builds the block once more from release 3.0's RTL and flow
+with a memory self-test of the ten SRAMs added: the controller ``u_mbist``
+next to the sequencer, a stage in each of the five pin channels that
+drives the macros' BIST ports and compares the units' read captures, the
+registers ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``, and bit 4 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``. The test is March C- with two data
+backgrounds over all ten macros at once and takes 20,489 core cycles. The
+lock now holds the limits alone, so the testbench, model, case generator
+and cases changed with the RTL, and the testbench reads its cases from
+``tests/cases/`` again. Release 4.0 keeps release 2.0's die, core, ports,
+pin order, pin shapes and macro places.
+
+Its record is ``runs/release-4.0.rst``: ``make signoff
+SIGNOFF_ARGS=--record`` in a clean checkout with eight threads, begun at
+``1271af2`` and resumed in the same checkout at ``8f45f13`` (the ECO
+round's hold guard) and at ``5100b61`` (the testbench's ``scan_out``
+rule), ``SIGNOFF PASS efov`` (30 passed), every own check and the fault
+bench passing, then ``--release`` on the same database and the sign-off's
+power and IR checks with the self-test as their workload. Busy power is
+31.094 mW against the goal of 42.0 mW (release 3.0: 31.379 mW), idle
+standard-cell power 1.336 mW (4.8% of busy), setup +0.371 ns and hold
++0.036 ns. During the self-test the block takes 88.27 mW and its static
+IR drop is 0.113%. The run wrote ``signoff/efov_release40.digest``,
+committed with the ``efov`` rows of ``runs/signoff.csv`` in ``0dab2e9``.
+A clean run without a stop and a rebuild against that digest have not
+been made.
+
+The flow changed as follows.
+
+- Placement holds each channel stage's pin registers in its channel, and
+  the compare stands at the channel's mouth.
+- The tree stage counts a macro's second clock pin (``A_BIST_CLK``, on
+  the net of ``A_CLK``) as a sink, and the own clock-tree, clock-pin slew
+  and trunk checks count it too.
+- ``A_BIST_EN`` gets a maximum delay of one core period in ``func``.
+- The ECO round accepts a positive slack that shrinks in repair.
+- ``make mbist-faults``, ``make power-self-test``, ``make read-paths`` and
+  ``make bist-picture`` were added, and ``make signoff`` runs the fault
+  bench beside the own checks.
 
 Release 3.0
 -----------

@@ -7,7 +7,7 @@ setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
-``efov`` rows are release 3.0's (:doc:`release-3.0`), and later runs are
+``efov`` rows are release 4.0's (:doc:`release-4.0`), and later runs are
 compared with them. Its ``efov_eco2`` rows are release 2.1's ECO 2 level,
 written by the release 2.1 run (:doc:`release-2.1`). Its ``efov_eco1``
 rows are release 1.3's ECO level (:doc:`release-1.3`), which release 2.0
@@ -394,3 +394,39 @@ no longer has.
      - 0
      - 0
      - release 3.0's
+   * - release 4.0 trial with a capture flop a read-data bit (:doc:`release-4.0`, Trials)
+     - ``1200ce3``
+     - global route of the route stage: over 100 rounds of extra iterations, double width dropped on 15 trunk nets; the release attempt at the same commit stopped there by hand
+     - +0.099 (placement)
+     - 0.000
+     - not run
+     - 825 markers on the placed database
+     - not run
+     - not run
+   * - release 4.0 trial with the compare in the channel (:doc:`release-4.0`, Trials)
+     - ``cd8b022``
+     - global route of the route stage: over 190 rounds, double width dropped on 8 trunk nets; stopped by hand, with the release attempt at the same commit
+     - +0.111 (placement)
+     - 0.000
+     - not run
+     - not settled
+     - not run
+     - not run
+   * - release 4.0 trial with the compare at the mouth (:doc:`release-4.0`, Trials)
+     - ``1271af2``
+     - global route and repair: no overflow after 33 rounds, as release 3.0
+     - +0.372 (global routes)
+     - 0.000
+     - +0.041 (global routes)
+     - 0
+     - not run
+     - not run
+   * - release 4.0 (:doc:`release-4.0`)
+     - ``1271af2``, resumed at ``8f45f13`` and ``5100b61``
+     - ``make signoff``: stopped once at the ECO round's hold guard and once on a testbench rule in ``gatesim``, then ``SIGNOFF PASS efov`` (30 passed), every own check passed, base digest written (committed in ``0dab2e9``); ``--release`` ``SIGNOFF PASS`` (31 passed, record 23 of 23); ``power_mw`` 31.094; self-test power 88.27 mW, IR 0.113%
+     - +0.371
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 1,225,858

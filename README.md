@@ -9,154 +9,160 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-The latest signed-off release is 3.0 (commit `eaae67c`, its sign-off
-figures and base digest committed in `33414db`): a new tape-out base built
-from one RTL with release 2.1's function, whose busy and idle power are
-cut by 130 leaf clock gates beside the eight unit gates. It keeps release
-2.0's die, core, ports, pin order, pin shapes and macro places. Every
-release, its record and how to rebuild it are in
-[doc/releases.rst](doc/releases.rst).
+The latest release is 4.0 (commit `5100b61`, its sign-off figures and
+base digest committed in `0dab2e9`): a new tape-out base that adds a
+memory self-test of the ten SRAMs, which the system and the production
+tester run over the register port (March C- with two data backgrounds,
+all ten macros at once through their BIST ports, 20,489 core cycles). It
+keeps release 2.0's die, core, ports, pin order, pin shapes and macro
+places. It is signed off at level `efov` with `--release` passing on the
+same database and every own check passing. Every release, its record and
+how to rebuild it are in [doc/releases.rst](doc/releases.rst).
 
-![Routed layout of release 3.0: macro columns west and east, logic between](runs/release-3.0.png)
+![Routed layout of release 4.0: macro columns west and east, logic between](runs/release-4.0.png)
 
-The picture is release 3.0's routed layout with Metal2 to TopMetal1 shown
-([runs/release-3.0.rst](runs/release-3.0.rst)).
+The picture is release 4.0's routed layout with Metal2 to TopMetal1 shown
+([runs/release-4.0.rst](runs/release-4.0.rst)).
 
 ## Targets
 
-| target | limit | release 3.0 (`eaae67c`) | release 2.0 (`c229d7e`) | from |
+| target | limit | release 4.0 (`5100b61`) | release 3.0 (`eaae67c`) | from |
 | --- | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000; 30,229 in release 3.0 | 30,229 | 30,229 | sign-off bench |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.432 ns | +0.261 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.040 ns (fast corner) | +0.044 ns | sign-off |
-| transitions, data | 0.9 ns | worst 0.847 ns | worst 0.840 ns | sign-off |
-| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.219 ns; 44.0 ps | 0.183 ns | own clock-tree check; sign-off `clocks` |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.527 ns, 2.615 ns | 0.525 ns, 2.463 ns | own clock-tree check |
-| trunk rule | 100% | 100.00% (172,637 um) | 100.00% (159,618 um) | own trunk check |
-| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW in release 3.0 | 31.379 mW | 48.77 mW | sign-off goal |
-| idle power, standard cells | at most 15% of busy; at most 3.5 mW in release 3.0 | 1.258 mW, 4.5% of 27.923 mW | 4.13 mW, 9.1% of 45.35 mW | own idle-power check |
-| average standard-cell power at 250 frames/s | stated in release 3.0 | 3.27 mW | 7.26 mW (release 2.1's breakdown) | power breakdown |
-| clock-gating share of register clock-pin cycles | stated in release 3.0 | 77.9% of the free-running count removed | 56.0% (release 2.1's RTL) | RTL activity of the workload |
-| clock gates | stated in release 3.0 | 138 (8 unit, 130 leaf) | 11 (8 unit, 3 leaf) | own clock-tree check |
-| static IR drop | <= 2% a rail | 0.08% (1.00 mV) | 0.10% (1.25 mV) | sign-off, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | 51.9%, 56.0% routed | 52.5%, 57.0% routed | own utilization check |
-| cells, area | about 61,000 placed (planned); stated in release 3.0 | 63,987 placed, 98,583 synthesized, 1,168,434 um2 | 68,987 placed, 108,011 synthesized, 1,224,161 um2 | own utilization check, sign-off |
+| frame time (`frame_cycles`) | under 36,000; 30,229 since release 3.0 | 30,229 | 30,229 | sign-off bench |
+| self-test time, start taken to `self_test_done` | 20,490 core cycles (specification), goal in `signoff/efov.toml` | 20,486 from the start's acknowledge to `irq` | none | sign-off bench, goals |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.371 ns | +0.432 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.036 ns (fast corner) | +0.040 ns (fast corner) | sign-off |
+| transitions, data | 0.9 ns | worst 0.869 ns | worst 0.847 ns | sign-off |
+| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.388 ns; 50.9 ps | 0.219 ns; 44.0 ps | own clock-tree check; sign-off `clocks` |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.542 ns, 2.592 ns | 0.527 ns, 2.615 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% (183,312 um) | 100.00% (172,637 um) | own trunk check |
+| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW since release 3.0 | 31.094 mW | 31.379 mW | sign-off goal |
+| idle power, standard cells | at most 15% of busy and at most 3.5 mW | 1.336 mW, 4.8% of 27.637 mW | 1.258 mW, 4.5% of 27.923 mW | own idle-power check |
+| power during the self-test (typical corner) | stated | 88.27 mW: macros 53.08 mW, standard cells 35.19 mW | none | sign-off `power` with the self-test as workload |
+| static IR drop | <= 2% a rail | 0.096% (1.16 mV); 0.113% (1.36 mV) during the self-test | 0.08% (1.00 mV) | sign-off `ir`, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.8%, 57.0% routed | 51.9%, 56.0% routed | own utilization check |
+| cells, area | about 67,000 placed (planned) | 67,897 placed, 105,255 synthesized, 1,221,078 um2 | 63,987 placed, 98,583 synthesized, 1,164,689 um2 | own utilization check, synthesis |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
 | pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract | 219 pins | sign-off `[frozen]`, own interface check |
-| macro places (plan) | release 2.0's | the ten macros' places and orientations as release 2.0's | release 1.3's places | comparison of the DEFs |
-| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release30.digest`, 34 layers, 260,541 components | `efov_release20.digest` (release 2.0) | `make signoff` |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island; in release 3.0 a free Metal1 and Metal2 access point at every spare pin | 1.37%, 212.1 um at worst; 2,540 pins, none without an access point | 1.31%, 212.1 um | own spare check |
-| antenna at the route stage (plan) | clean by the router's check | 0 nets | 0 nets | route stage |
+| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release40.digest`, 34 layers, 263,079 components | `efov_release30.digest` (release 3.0) | `make signoff` |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island, a free access point at every spare pin | 1.31%, 212.1 um at worst; 2,540 pins, none without an access point | 1.37%, 212.1 um; 2,540 pins | own spare check |
+| functional read paths (plan) | each kept | +2.153 to +2.391 ns (frame and kernel), +1.216 to +1.302 ns (mosaic) | +2.199 to +2.316 ns, +1.275 to +1.328 ns | `make read-paths` |
 
-Both figure columns come from release runs: `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout with eight threads, then
-`--release` on the same database. Release 3.0's is at `eaae67c`
-([runs/release-3.0.rst](runs/release-3.0.rst)); release 2.0's at
-`c229d7e` ([runs/release-2.0.rst](runs/release-2.0.rst)). The average and
-the gating share come from `make power-breakdown` on each release's
-database and `make power-activity` on each RTL; release 2.0's power
-figures that its run did not record come from the breakdown of release
-2.1's database ([runs/power_breakdown.rst](runs/power_breakdown.rst)),
-which keeps release 2.0's cells. Release 2.1, release 2.0's layout with
-50 nets rewired, gave 48.79 mW busy and 4.14 mW idle. The 3.5 mW idle
-bound joined the own idle-power check after the release run; the run's
-check applied the 15% bound, and the check with both bounds passed on
-the release database afterwards and failed on release 2.1's (4.14 mW). The runs behind these figures are in
-[runs/README.rst](runs/README.rst).
+Release 4.0's column comes from its release run, `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout with eight threads, whose
+layout stages ran once at `1271af2` and which was resumed twice in the
+same checkout, at `8f45f13` for the ECO round and at `5100b61` for the
+sign-off ([runs/release-4.0.rst](runs/release-4.0.rst)), then `--release`
+and the self-test's power and IR on the same database.
+Release 3.0's comes from its release run at `eaae67c`
+([runs/release-3.0.rst](runs/release-3.0.rst)). The runs behind these
+figures are in [runs/README.rst](runs/README.rst).
 
 ## Status
 
 Closed:
-- release 3.0, signed off at level `efov` with `--release` passing, its
-  base digest committed, every own check passing on its database and its
-  views built ([runs/release-3.0.rst](runs/release-3.0.rst));
-- release 2.1's function as the one RTL, model, case generator and
-  testbench of the design (12 runs, `frame_cycles` 30,229; on release
-  3.0's RTL mutants 27 of 30 and 19 of 20 in control logic, coverage
-  99.8% of lines and 99.3% of branches);
-- the breakdown of release 2.1's busy and idle power by unit and group,
-  with the load share of every register group of 8 bits or more
-  ([runs/power_breakdown.rst](runs/power_breakdown.rst)), and the same
-  breakdown of release 3.0's database (busy standard cells 27.9 mW against
-  45.4 mW, the clock network 19.4 mW against 35.4 mW);
-- 130 leaf gates in the RTL (61 in the search unit: the vector store that
-  holds and loads on a write, the dump chain, the read captures and the
-  compare's holding groups; 69 in the other units), listed in the
-  specification with their enables and open shares;
-- the tree stage with each leaf gate behind a buffer one level above its
-  leaf buffers, balanced with the gate counted as a stage (review faults
-  P1 and P2), its trial on the gated placement
-  ([runs/trial_tree.rst](runs/trial_tree.rst)) and the release run's own
-  clock-tree check and sign-off `clocks` and `slack` in both modes at
-  every corner; the power goal (P3) met at 31.379 mW;
-- a Via1 landing kept at every open spare pin by the route stage and the
-  ECO round, and the own spare check of it, which fails release 2.0's
-  database on 84 open outputs;
-- releases 1.2, 1.3, 2.0 and 2.1, signed off, with the steps to rebuild
-  each from its commit beside a lock written for it
-  ([doc/releases.rst](doc/releases.rst); only the `lock` item has been
-  tried that way);
-- the specification, interface, design review and integration notes, the
-  reference model and the generated cases; the hand-off views (`make
-  views`), the spare map among them.
+- release 4.0, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed)
+  with `--release` passing on the same database, its base digest
+  committed, every own check passing, the fault bench passing, its views
+  built, and the self-test's power and IR run passing
+  ([runs/release-4.0.rst](runs/release-4.0.rst));
+- the memory self-test: `u_mbist` and a channel stage in each of the five
+  pin channels, `MBIST_CTRL`, `MBIST_STATUS`, `MBIST_FAIL` and bit 4 of
+  `IRQ_STATUS` and `IRQ_ENABLE`, the start rule with the mosaic manager
+  idle, the quiet-cycle assertion on every macro, `A_BIST_EN` off in
+  `test_mode` ([doc/specification.rst](doc/specification.rst), Memory
+  self-test; [doc/interface.rst](doc/interface.rst));
+- the model, the `selftest` case and the top-level testbench of release
+  4.0 (12 runs with every check of release 3.0, `frame_cycles` 30,229,
+  `self_test_cycles` 20,486; mutants 26 of 30 and 18 of 20 in control
+  logic, coverage 99.8% of lines and 99.4% of branches);
+- the fault bench of the self-test (`make mbist-faults`): 45 fault runs,
+  a passing, a checker and a reset run on the kit's macro model, each
+  fault found with its macro, address and bit, seen failing on a broken
+  compare, on accesses around an `A_BIST_EN` change and on the two encoder
+  mutants that the sign-off's draw leaves;
+- review faults T1 to T4 of release 4.0, each with its test and run
+  ([doc/design_review.rst](doc/design_review.rst));
+- release 3.0's lock item passing beside a lock that
+  `scripts/build/release_lock.sh` writes for `eaae67c`, and failing beside
+  the present lock;
+- releases 1.2 to 3.0, signed off, with the steps to rebuild each from its
+  commit ([doc/releases.rst](doc/releases.rst)).
 
-Open: nothing of release 3.0. `signoff/pending` is empty. A rebuild of
-release 3.0 in a clean checkout of `c3b37fc` (`make check-base`, eight
-threads, 12:55 to 14:34) matched the committed digest (`base_digest: PASS
-34 layers and 260541 components`), and its `build/eco/final.def` is the
-release run's byte for byte.
+Open: release 4.0 was not built by one uninterrupted `make signoff`; its
+run was resumed twice in the same checkout after fixes of the project's
+own ECO round guard and testbench, and a clean run and a rebuild against
+the committed digest have not been made. `signoff/pending` is empty.
 
-Open weaknesses that still apply:
+## Open weaknesses
+
+- `A_BIST_EN` has no timing check in the macros' Liberty, so OpenSTA
+  reports the one-period bound on it as "not a valid endpoint" (STA-1551)
+  and times nothing there; the sign-off's `constrained` check passes with
+  or without the line. The pin changes only with two quiet clock edges on
+  each side, which the assertion on every macro and the fault bench check
+  in simulation, with no margin beyond the datasheet's minimum.
+- Each channel stage's compare stands at its channel's mouth, not in the
+  channel as the plan has it; only its pin registers stand in the
+  channel. With the compare inside, the frame channels stood at 51% of
+  their rows and the first global route did not settle
+  ([runs/release-4.0.rst](runs/release-4.0.rst), Trials).
+- The release run was resumed twice in its checkout, at `8f45f13` (the ECO
+  round's hold guard) and at `5100b61` (the testbench's `scan_out` rule),
+  and `make` redid only the stages whose inputs changed. A clean,
+  uninterrupted `make signoff` at `5100b61` has not been made; the
+  committed digest lets a rebuild show that it gives the same base.
+- The sign-off's mutant draw leaves two survivors in the channel stages'
+  lowest-failing-bit encoder, which the top-level testbench cannot reach
+  since its checker test flips one fixed bit a macro. `make mbist-faults`
+  catches both on faulty arrays, but the sign-off does not count that
+  bench. The draw's other survivors are release 3.0's: the warp unit's
+  start guard and the search unit gate held open during a first frame
+  (caught by `make unit-mutants`) and two `efov_warp_rows` mutants that
+  k-induction proves equivalent.
+- The fault bench stands its own capture registers in for the units' read
+  captures, so the search and mosaic units' capture gates are tested on
+  good arrays by the top-level testbench alone.
+- Two terms of the start rule have no effect that any test shows: `~advance`
+  inside `mosaic_idle` (the sequencer's own `advance` term blocks that
+  cycle already) and a held start in the mosaic unit gate's enable.
+- The top-level testbench does not offer a frame while a held start waits
+  on a pending column, nor write a start in the very cycle that a held one
+  is taken (the register file's unit bench tests the second).
+- While a test runs the search and mosaic unit gates are open for the read
+  captures, so the search array's clock network runs through the test;
+  the standard cells take 35.19 mW of the 88.27 mW during the test.
+- The worst clock slew, 0.388 ns at the slow corner against 0.4 ns, is at
+  a leaf buffer of a channel stage's gate in the frame channel.
+- The bench's twelve runs take about 31 s of the 40 s that
+  `design.json` allows.
 - The base digest holds bins of components, not each component, so a
   clean checkout names the bin that differs and the components in it.
-  The component itself is named only where the base's component list is
-  on the machine.
-- Placement over the macro columns stays. The placer leaves 579 free
-  cells in the macro columns in release 3.0 (607 in release 2.0). Moving
-  them beside the columns, a placer region and lower overflow targets
-  were tried for release 2.0, and none was kept
-  ([runs/release-2.0-layout.rst](runs/release-2.0-layout.rst)).
+- Placement over the macro columns stays: the placer leaves 476 free cells
+  in the macro columns (579 in release 3.0).
 - The flow times `scan_en` as data at the core clock, a path that neither
-  mode times, because cutting it left the enable tree to slew repair alone
-  (56 pins over the slew limit on the global routes).
-- No spare flop is on the free-running `clk`. Spare flops take the clock
-  net of most of the 16 nearest core registers: in release 3.0 the flops
-  of 35 islands are on unit-gate clocks and those of 19 on leaf-gate
-  clocks (global placement's log), some of which open in under 1% of busy
-  cycles. A metal-only change that needs a free-running clock must
-  rewire the flop's clock; the nearest ungated `clk` net with room lies
-  up to 1.8 mm from a group. The ECO round's move of a late spare flop
-  reckons the new wire at 0.2 ns a millimetre.
-- Code repeats that were left: each clock gate instance is six lines of
+  mode times, because cutting it left the enable tree to slew repair alone.
+- No spare flop is on the free-running `clk`; spare flops take the clock
+  of most of their 16 nearest core registers, and the nearest ungated
+  `clk` net with room lies up to 1.7 mm from a group.
+- Code repeats that were left: the quiet-cycle assertion is written out
+  in both SRAM wrappers (40 lines), the five channel stage instances and
+  the stores' self-test ports repeat their port lists, the fault bench
+  repeats its store instances, each clock gate instance is six lines of
   the same shape in the RTL, `scripts/power/breakdown.tcl` repeats the
-  idle-power check's net and pin dump, and `scripts/checks/clock_pin_slew.tcl`
-  repeats the clock-pin walk of the clock-tree check.
+  idle-power check's net and pin dump, `scripts/checks/clock_pin_slew.tcl`
+  repeats the clock-pin walk of the clock-tree check, and the spare
+  check repeats six lines of the flow's channel search.
 - The spare check's trace of the core reset follows the synchronizer's
   flops through buffers and the bypass multiplexer only, so another
-  netlist shape makes it fail rather than pass. It also repeats six lines
-  of the flow's channel search.
-- The sign-off's mutant draw on the gated RTL reports four survivors
-  that the block's ports do not show: the warp unit's start guard, a
-  zero-fraction flag in `efov_warp_rows`, and the search and mosaic unit
-  gates of `efov_ctrl` held open. Unit tests catch the start guard and
-  the two unit gates (`make unit-mutants`), and k-induction proves the
-  `efov_warp_rows` mutants equivalent where the warp unit reads its rows.
-- 130 leaf gates bring 130 gate cells, 130 buffers and short trunk nets
-  under the double-width rule; the search unit's 32 vector-store gates
-  alone add 32 gates, 32 buffers and 96 leaf buffers. The unit gate of
-  the search stays open during the fit, which reads the vector store,
-  though the store now holds without a clock.
+  netlist shape makes it fail rather than pass.
 - A leaf gate whose registers span more than eight 120 um clusters
-  stands two levels above its leaf buffers (`u_mosaic.u_cg_tile_data`),
-  and the shortest delay stage leaves a gated group up to about 0.1 ns
-  early of its tap.
+  stands two levels above its leaf buffers (`u_mosaic.u_cg_tile_data`).
 - The ECO round can drop a new strong buffer when legalization finds no
   room within 20 um of its driver, and nets over 600 um whose halfway
-  point lies over a macro keep their buffer beside the driver (20 in
-  release 3.0's run).
-- Hold at the fast corner is +0.040 ns, and the flow's finished database
-  reads -0.001 ns before the ECO round repairs it.
+  point lies over a macro keep their buffer beside the driver (27 in
+  release 4.0's run).
 
 ## Repository
 
@@ -215,14 +221,21 @@ holds every result and can be deleted at any time. `make` redoes a stage
 when the content of one of its inputs changed, and runs with eight threads
 so that its results repeat.
 
-## Rebuilding release 3.0
+## Rebuilding releases 4.0 and 3.0
 
-`make signoff` at the head rebuilds release 3.0 in a checkout whose build
+`make signoff` at the head rebuilds release 4.0 in a checkout whose build
 began empty, beside the present lock in `shared/lock`, and compares the
 rebuilt GDS layers and placed components with
-`signoff/efov_release30.digest` before the views; `make check-base` runs
+`signoff/efov_release40.digest` before the views; `make check-base` runs
 the flow and the ECO round and that comparison alone. Both run at the
-release run's eight threads.
+release run's eight threads. No rebuild of release 4.0 has been made yet.
+
+Release 3.0 is rebuilt from `eaae67c` (its digest is committed in
+`33414db`) beside a lock that `scripts/build/release_lock.sh` writes for
+that commit, as in the example below. At `eaae67c`, `signoff run --only
+lock` passed beside such a lock (0 of 48 locked files changed) and failed
+beside the present one, on `signoff/efov.limits.toml`, whose planned size
+release 4.0 raised.
 
 ## Rebuilding releases 2.0 and 2.1
 
