@@ -94,7 +94,7 @@ reason = "Guard of an assertion block. Behind a unit clock gate its empty arm wo
 [[coverage.exclude]]
 module = "efov_ctrl"
 text = ["default: state_next = STATE_WAIT;"]
-reason = "The state register holds only the nine codes that the case names, so no input reaches the default."
+reason = "The state register holds only the ten codes that the case names, so no input reaches the default."
 
 [[coverage.exclude]]
 module = "efov_fit"
@@ -110,11 +110,6 @@ reason = "The mode register holds only the six codes that the case names, so no 
 module = "efov_ctrl"
 text = ["assign elapsed_next = (elapsed == 32'hFFFF_FFFF) ? elapsed : elapsed + 32'd1;"]
 reason = "FRAME_CYCLES saturates only after 2^32 - 1 cycles, 43 s of core time, which no testbench run can reach."
-
-[[coverage.exclude]]
-module = "efov_reset_sync"
-text = ["assign rst_n_out = test_mode ? rst_n : stage2;"]
-reason = "test_mode is 1 only in scan test, where the scan shift simulation on the netlist covers the bypass. The functional testbench holds it at 0 as the func mode requires."
 
 # the chip's floorplan holds release 1.3's outline, pins and macros
 [frozen]
