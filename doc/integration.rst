@@ -199,20 +199,20 @@ Interrupt
 ---------
 
 ``irq`` is a level from a ``clk`` register, on the east edge with the tile
-output. It is 1 while any of bits 3:0 of ``IRQ_STATUS`` is 1 with the same
+output. It is 1 while any of bits 4:0 of ``IRQ_STATUS`` is 1 with the same
 bit of ``IRQ_ENABLE`` (0x4C). ``IRQ_ENABLE`` resets to 0x3 on ``rst_n``,
 which enables ``frame_done`` and ``flush_done`` and leaves ``fit_failed``
-(bit 2, from release 1.3) and ``input_error`` (bit 3, from release 2.1)
-off. A driver written for release 1.2 therefore sees the same ``irq`` as
-before, and a driver that never sets bit 3 sees the ``irq`` of releases
-1.3 and 2.0. Bit 3 is set in a cycle in which the input unit reports an
-input error while ``IRQ_ENABLE`` bit 3 is 1. A driver that sets bit 2 gets
-``irq`` on a frame whose fit failed, and must clear ``IRQ_STATUS`` bit 2
-by writing 1 to it. A write of ``IRQ_ENABLE`` shows at ``irq`` in the
-next ``clk`` cycle after the write reaches the core, so masking a cause
-with a status bit set lowers ``irq`` and unmasking it raises ``irq``. The
-interface document gives the registers and the outcome where requests
-meet.
+(bit 2, from release 1.3), ``input_error`` (bit 3, from release 2.1) and
+``self_test_done`` (bit 4, from release 4.0) off. A driver written for
+release 1.2 therefore sees the same ``irq`` as before, and a driver that
+never sets bit 3 sees the ``irq`` of releases 1.3 and 2.0. Bit 3 is set in
+a cycle in which the input unit reports an input error while
+``IRQ_ENABLE`` bit 3 is 1. A driver that sets bit 2 gets ``irq`` on a
+frame whose fit failed, and must clear ``IRQ_STATUS`` bit 2 by writing 1
+to it. A write of ``IRQ_ENABLE`` shows at ``irq`` in the next ``clk``
+cycle after the write reaches the core, so masking a cause with a status
+bit set lowers ``irq`` and unmasking it raises ``irq``. The interface
+document gives the registers and the outcome where requests meet.
 
 Clocks
 ------

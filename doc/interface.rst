@@ -297,7 +297,9 @@ The port is a four-phase handshake on ``reg_clk``:
 4. The master may raise ``reg_req`` again once ``reg_ack`` is 0.
 
 With both domains out of reset, ``reg_ack`` rises within 10 ``reg_clk``
-cycles of ``reg_req`` and falls within 10 ``reg_clk`` cycles of its fall.
+cycles of ``reg_req`` while the ``clk`` period is at most the ``reg_clk``
+period, and falls within 10 ``reg_clk`` cycles of its fall. A slower
+``clk`` lengthens the rise.
 ``reg_rdata`` is 0 after a write.
 
 Addresses are bytes, and registers are 32 bits on addresses that are
@@ -328,15 +330,16 @@ Resets at the ports
      - reset values
 
 Each reset must be held for at least 160 ns. After a reset ends, the block
-serves a ``reg_req`` that is 1 as a new access, even if the master raised it
-before or during the reset, so an access may start in the first
+serves a ``reg_req`` that is 1 as a new access, even if the master raised
+it before or during the reset, so an access may start in the first
 ``reg_clk`` cycle after release and is served once both domains are out of
 reset. The access that was in progress when ``reg_rst_n`` asserted gets no
-``reg_ack``. When ``rst_n`` asserts, an acknowledge that is already crossing
-to ``reg_clk`` may still raise ``reg_ack`` in one of the first three
-``reg_clk`` cycles, and ``reg_ack`` is 0 again from the third ``reg_clk``
-edge after the assertion. A write that had reached the core has been
-performed, unless ``rst_n`` then returned the register to its reset value.
+``reg_ack``. When ``rst_n`` asserts, an acknowledge that is already
+crossing to ``reg_clk`` may still raise ``reg_ack`` in one of the first
+three ``reg_clk`` cycles, and ``reg_ack`` is 0 again from the third
+``reg_clk`` edge after the assertion. A write that had reached the core has
+been performed, unless ``rst_n`` then returned the register to its reset
+value.
 
 ``IRQ_ENABLE`` is a core register like the others. ``rst_n``
 returns it to 0x3, and ``reg_rst_n`` alone leaves it as it was. The
@@ -388,12 +391,12 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``start``: the next frame starts a sweep; bit 1 ``flush``; reads give the held commands
+     - bit 0 ``start``: the next frame starts a sweep; bit 1 ``flush``; a 1 holds the command, a 0 leaves a held command; reads give the held commands
    * - 0x08
      - ``STATUS``
      - RO, W1C
      - 0x10
-     - bit 0 ``busy``; bit 1 ``flushing``; bit 2 ``pending_column``; bit 3 ``input_error`` (write 1 to clear); bit 4 ``first_frame``
+     - bit 0 ``busy``; bit 1 ``flushing``; bit 2 ``pending_column``, 1 while a dirty column that left the window, in the move step or by the advance after the warp, is streamed and cleared (a clean column does not set it); bit 3 ``input_error`` (write 1 to clear); bit 4 ``first_frame``
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
@@ -423,7 +426,7 @@ Registers
      - ``DET_FLOOR``
      - RW
      - 1
-     - bits 31:0, least ``D / 2^16`` of a solve
+     - bits 31:0, least ``D / 2^16`` of a solve, unsigned
    * - 0x24
      - ``WINDOW_ORIGIN``
      - RW
@@ -448,17 +451,17 @@ Registers
      - ``MOTION_ANGLE``
      - RO
      - 0
-     - last frame's ``theta_q``, sign-extended
+     - last frame's ``theta_q``, sign-extended, or 0 after a failed fit
    * - 0x38
      - ``MOTION_X``
      - RO
      - 0
-     - last frame's ``tx_q``, sign-extended
+     - last frame's ``tx_q``, sign-extended, or 0 after a failed fit
    * - 0x3C
      - ``MOTION_Y``
      - RO
      - 0
-     - last frame's ``ty_q``, sign-extended
+     - last frame's ``ty_q``, sign-extended, or 0 after a failed fit
    * - 0x40
      - ``FIT_STATUS``
      - RO
@@ -473,7 +476,7 @@ Registers
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - last frame's ``frame_cycles``, saturating at 2^32 - 1
+     - last frame's ``frame_cycles``: the rising ``clk`` edges after the one that accepts its last input beat, up to and including the one that sets ``IRQ_STATUS.frame_done``, saturating at 2^32 - 1
    * - 0x4C
      - ``IRQ_ENABLE``
      - RW
@@ -543,9 +546,12 @@ self-test. It is release 4.0's.
 
 A start is held until the sequencer takes it, which happens in its wait
 state once no ``CTRL`` command is held, the mosaic has been cleared and
-the mosaic manager is idle with no column pending. ``inject`` and
-``flip`` are sampled when a start is taken. ``MBIST_CTRL`` is not a frame
-setting, so a write is performed while busy.
+the mosaic manager is idle with no column pending. The sequencer takes a
+held ``CTRL`` command or self-test start in the first wait cycle in which
+its conditions hold, which after the clear that follows a core reset or a
+test is the first wait cycle. ``inject`` and ``flip`` are sampled when a
+start is taken. ``MBIST_CTRL`` is not a frame setting, so a write is
+performed while busy.
 
 .. list-table:: ``MBIST_STATUS``, 0x54, read only
    :header-rows: 1
@@ -655,7 +661,10 @@ length in cycles does not depend on the period.
 1. Assert ``rst_n`` and ``reg_rst_n`` for at least 160 ns and release
    them, with both clocks running.
 2. Write 0x1 to ``MBIST_CTRL``. The start is held through the clear after
-   reset.
+   reset and taken in the first wait cycle after it, so
+   ``IRQ_STATUS.self_test_done`` is set on the 21,520th rising ``clk`` edge
+   after ``rst_n`` is released, at any ``clk`` period, provided that the
+   write reaches the core before the clear ends.
 3. Poll ``IRQ_STATUS`` until bit 4 is 1, then write 0x10 to it.
 4. Read ``MBIST_STATUS`` and ``MBIST_FAIL``. A pass is 0x2 and 0.
 5. Write 0x03FF0003 to ``MBIST_CTRL``, poll and clear bit 4 as in step 3,
@@ -721,7 +730,7 @@ register or resource is fixed as follows.
    * - a held self-test start and ``in_valid`` at once in the wait state
      - the test runs first if the start can be taken. Otherwise the frame is accepted and the start stays held, so frames offered without a pause can hold the test off
    * - a self-test start during the clear after a core reset or a self-test
-     - held, and taken when the clear has ended. Another clear follows the test
+     - held, and taken in the first wait cycle after the clear if no ``CTRL`` command is held. Another clear follows the test
    * - ``in_valid`` while a self-test runs
      - not accepted. ``in_ready`` stays 0 through the test and the clear after it, and the frame is then accepted as a first frame
    * - ``rst_n`` asserted while a self-test runs

@@ -66,7 +66,7 @@ The sequencer ``u_ctrl`` runs one frame at a time through these steps.
    * - search
      - ``u_search``
      - ``32 (2A + 1)`` row tasks, ``SEARCH_ROWS`` at a time, then the compare drain
-     - ``256 ceil(32 (2A + 1) / SEARCH_ROWS) + 256``
+     - ``256 N + 17 k + 10`` and up to 15 more, for ``N = ceil(32 (2A + 1) / SEARCH_ROWS)`` steps with ``k`` tasks in the last
    * - copy
      - ``u_input``
      - kernel copy for the next frame, beside the fit
@@ -78,7 +78,7 @@ The sequencer ``u_ctrl`` runs one frame at a time through these steps.
    * - move
      - ``u_mosaic``
      - window moves that the new footprint forces, and any pending column
-     - 0, or 640 a column
+     - 0, or 641 a column
    * - warp
      - ``u_warp``
      - the footprint, one mosaic word every two cycles
@@ -97,16 +97,22 @@ input ends). The fit starts together with the copy. The warp starts only
 when both are done, because the copy and the warp both read the frame
 banks.
 
-``frame_cycles`` counts from the clock cycle in which the last input beat of
-a frame is accepted to the frame-done cycle, and must stay under 36,000. The
-input phase is left out because its rate is the scan converter's. The last
-value is readable in ``FRAME_CYCLES``.
+``frame_cycles`` is the number of rising ``clk`` edges after the edge that
+accepts the last input beat of a frame, up to and including the edge that
+sets ``IRQ_STATUS.frame_done``. It must stay under 36,000. It is the sum of
+the steps from the search to the done step and one cycle more, the last of
+the input step. The input phase is left out because its rate is the scan
+converter's. The last value is readable in ``FRAME_CYCLES``.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-With the full axial range (``A = 4``) there are 288 row tasks. A row task
-takes 256 cycles, and the compare of the last group drains in 256 more.
+With the full axial range (``A = 4``) there are 288 row tasks. A step of
+``SEARCH_ROWS`` tasks takes 256 cycles, and the compare reads the dumps of
+a step, 17 sums a task, while the next step runs. After the last step it
+therefore drains in about 17 cycles for each of that step's ``k`` tasks,
+which gives ``256 N + 17 k + 10`` cycles for ``N`` steps. At ``A = 4``,
+``k`` is 4 with four rows and 3 with three or five.
 
 .. list-table::
    :header-rows: 1
@@ -120,35 +126,36 @@ takes 256 cycles, and the compare of the last group drains in 256 more.
      - ``frame_cycles``
    * - 3
      - 51
-     - 24,832
+     - 24,637
      - 1,500
-     - 640
+     - 641
      - 7,600
-     - 34,572
+     - 34,380
    * - 4
      - 68
-     - 18,688
+     - 18,510
      - 1,500
-     - 640
+     - 641
      - 7,600
-     - 28,428
+     - 28,253
    * - 5
      - 85
-     - 15,104
+     - 14,909
      - 1,500
-     - 640
+     - 641
      - 7,600
-     - 24,844
+     - 24,652
 
-The search can end up to 15 cycles later than the table gives, because the
-compare's kernel slots turn on a free-running four-bit counter whose phase
+The search can end up to 15 cycles later than the table gives, because its
+done waits for a free-running four-bit counter of ``u_search`` whose phase
 at the start of the search depends on how long the search clock ran before.
 The move column allows one forced window move, and the warp column is its
-figure at the angle limit. Each further column adds 640 cycles, and a
-``tile_ready`` held low adds its own time. With three rows, a warp at its
-worst-case bound (9,400 cycles) together with a forced move would exceed
-36,000 cycles. With two rows
-the search alone would take 36,864 cycles, so ``SEARCH_ROWS`` is 3, 4 or 5.
+figure at the angle limit. The ``frame_cycles`` column adds two cycles to
+the others, the done step and the last input cycle. Each further column
+adds 641 cycles, and a ``tile_ready`` held low adds its own time. With
+three rows, a warp at its worst-case bound (9,400 cycles) together with a
+forced move would exceed 36,000 cycles. With two rows the search alone
+would take 36,908 cycles, so ``SEARCH_ROWS`` is 3, 4 or 5.
 
 Memories
 --------
@@ -324,9 +331,13 @@ later sample:
 * Otherwise, if the sample is not a neighbour of the current best,
   ``S2 = min(S2, S)``.
 
-A tie goes to the offset met first. The second-best is thus taken outside
-the best match's own 3 x 3 neighbourhood, so that a motion of half a pixel,
-which gives two nearly equal sums side by side, keeps its sharpness.
+A tie goes to the offset met first. Each sample is judged against the best
+of the moment at which it is met. A sample that is then a neighbour of the
+best enters ``S2`` only if it became the best and a later best that is not
+its neighbour replaced it, and ``S2`` can hold a sample that is a neighbour
+of the final best. Two nearly equal sums side by side, as a motion of half
+a pixel gives, thus stay out of ``S2`` when the first is the best as the
+second is met, and the match keeps its sharpness.
 
 The neighbour sums are ``Sl- = S(ab, lb - 1)``, ``Sl+ = S(ab, lb + 1)``,
 ``Sa- = S(ab - 1, lb)`` and ``Sa+ = S(ab + 1, lb)``. A neighbour is
@@ -389,7 +400,7 @@ The determinant of the normal equations is ``Sw D`` with
 * ``ty_q = clamp(sdiv(Bv 2^16 - Sx theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel.
 
 A solve fails when fewer than four vectors are weighted or when
-``D < DET_FLOOR 2^16``.
+``D < DET_FLOOR 2^16``, with ``DET_FLOOR`` taken as unsigned.
 
 The first solve uses every weighted vector. Then each weighted vector's
 residual, in 1/256 pixel, is
@@ -539,7 +550,7 @@ had already left comes back.
 
 Each tile is cleared behind its stream-out: while tile row ``t`` streams
 from bank ``t``, bank ``t - 1`` is written with zeros. A column with all
-four tiles takes 640 cycles when ``tile_ready`` stays high.
+four tiles takes 641 cycles when ``tile_ready`` stays high.
 
 Flush
 ~~~~~
@@ -548,7 +559,10 @@ The flush command (``CTRL.flush``) streams out the pending column, then
 every dirty column of the window from left to right, and clears them. It
 runs only while the sequencer is idle. A flush written during a frame is
 held and starts after the frame is done. While it runs, ``in_ready`` stays
-low and a new frame waits at the port. Its end sets ``IRQ_STATUS.flush_done``.
+low and a new frame waits at the port. Once any pending column has
+streamed out, a flush takes about 20 cycles, and 641 more for each dirty
+column while ``tile_ready`` stays high. Its end sets
+``IRQ_STATUS.flush_done``.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
