@@ -93,8 +93,8 @@ Second review
      - covered by
    * - At 250 frames/s a sweep of 50 pixels/s moves 0.2 pixel a frame. With whole-pixel vectors every search returns (0, 0) and the mosaic stands still while the image moves. Near half a pixel, best and second-best are equal and good vectors lose their weight.
      - serious
-     - The compare keeps the four neighbour sums of the best match and rounds the parabola vertex to a quarter pixel. The second-best is taken outside the best match's 3 x 3 neighbourhood.
-     - ``test=collide`` and ``test=irq``, which run the slow sweep of 0.3 pixel a frame against the model
+     - The compare keeps the four neighbour sums of the best match and fits two lines of equal and opposite slope through the best sum and its neighbours, whose crossing, rounded to 1/8 pixel, gives the vector's fraction. A parabola through the same sums, rounded to a quarter pixel, still left sweeps of 0.15 pixel a frame standing. A sample that is a neighbour of the best when it is met stays out of the second-best.
+     - ``test=uniform``, whose ``drift`` case runs sweeps of 0.2 and 0.1 pixel a frame and holds the accumulated transform to between half and twice the planted motion; ``test=collide`` and ``test=irq``, which run the slow sweep of 0.3 pixel a frame against the model; the model's own slow-shift test
    * - After an advance, the new column's slot still holds the leaving column until it streams, so a flush or a later warp could send it under the new column's address or blend into it.
      - serious
      - The leaving column keeps its number with its slot until it is streamed and cleared. A flush sends it first, and the warp never starts while a column is pending.

@@ -330,10 +330,15 @@ Resets at the ports
      - reset values
 
 Each reset must be held for at least 160 ns. After a reset ends, the block
-serves a ``reg_req`` that is 1 as a new access, even if the master raised
-it before or during the reset, so an access may start in the first
-``reg_clk`` cycle after release and is served once both domains are out of
-reset. The access that was in progress when ``reg_rst_n`` asserted gets no
+serves a ``reg_req`` that is 1 as a new access if the master raised it
+during the reset, or before it and got no ``reg_ack``, so an access may
+start in the first ``reg_clk`` cycle after release and is served once both
+domains are out of reset. A request that was acknowledged before the reset
+is not served again, whatever the bus then carries. The master lowers
+``reg_req`` first, and the block takes its next rise as a new access. A
+flop that neither reset clears keeps this, so after power-up ``reg_req``
+must be 0 on at least one rising ``reg_clk`` edge before the first request.
+The access that was in progress when ``reg_rst_n`` asserted gets no
 ``reg_ack``. When ``rst_n`` asserts, an acknowledge that is already
 crossing to ``reg_clk`` may still raise ``reg_ack`` in one of the first
 three ``reg_clk`` cycles, and ``reg_ack`` is 0 again from the third
@@ -712,7 +717,7 @@ register or resource is fixed as follows.
    * - ``in_valid`` while a frame is processed or a flush runs
      - not accepted; the beat waits at the port
    * - a register access while ``rst_n`` is asserted
-     - no ``reg_ack``; served after the reset, if ``reg_req`` is still 1
+     - no ``reg_ack``; served after the reset, if ``reg_req`` is still 1 and the access had no ``reg_ack`` before it
    * - an access to 0x4C in the first ``reg_clk`` cycle after either reset ends
      - served once both domains are out of reset. A read returns 0x3 after ``rst_n`` and the value from before the reset after ``reg_rst_n`` alone, and a write is performed
    * - a read of ``MOTION_*``, ``TRANSFORM_*`` or ``FIT_STATUS`` while the fit step updates them

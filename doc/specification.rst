@@ -18,7 +18,9 @@ results, and derives the sizes, budgets and floorplan. The function is
 release 2.1's, which release 3.0 keeps, and the release history is in
 :doc:`releases`. Release 3.0 adds the clock gating described under Clock
 gating, and release 4.0 adds the memory self-test described under Memory
-self-test.
+self-test. Release 4.1 gives the motion vectors a fraction in 1/8 pixel
+from an equiangular fit (Motion vector), and its register port no longer
+serves a request a second time across a reset (Resets).
 
 Coordinates and numbers
 -----------------------
@@ -347,18 +349,25 @@ missing where its lateral offset is masked or its axial offset lies outside
 Motion vector
 ~~~~~~~~~~~~~
 
-The vector is in quarter pixels, ``dx = 4 lb + qx`` and ``dy = 4 ab + qy``,
+The vector is in 1/8 pixel, ``dx = 8 lb + qx`` and ``dy = 8 ab + qy``,
 where each fraction ``q`` comes from the minus and plus neighbours ``Sm``
 and ``Sp`` of its axis:
 
 * ``q = 0`` if either neighbour is missing;
-* otherwise with ``e = Sm - Sp`` and ``d = Sm + Sp - 2 Sb``:
-  ``q = 0`` if ``4 |e| < d`` or ``d = 0``, ``q = sign(e)`` if
-  ``4 |e| < 3d``, and ``q = 2 sign(e)`` otherwise.
+* otherwise with ``e = Sm - Sp`` and ``m = max(Sm, Sp) - Sb``: ``q = 0``
+  if ``m = 0``, and else ``q = sign(e) k``, where ``k`` (0 to 4) is the
+  number of ``j`` from 1 to 4 with ``8 |e| >= (2 j - 1) m``.
 
-This rounds the parabola vertex ``e / 2d`` to the nearest quarter pixel. A
-sweep slower than one pixel a frame thus still moves the mosaic, because
-the sub-pixel parts are fitted and accumulated.
+A sum of absolute differences grows about linearly on each side of its
+minimum, so the fraction is the crossing ``e / 2m`` of two lines of equal
+and opposite slope through the three sums (an equiangular fit), rounded to
+the nearest 1/8 pixel with halves away from zero. Since ``Sb`` is the
+least of the three sums, ``|e| <= m`` and ``|q| <= 4``. For a shift of
+``s`` pixel the crossing lies near ``s``, where a parabola through the
+same sums would give about ``s / (2 (1 - s))``. A sweep of a tenth of a
+pixel a frame therefore moves the mosaic at about its own speed, because
+the fractions are fitted and accumulated. A sweep slower than about 1/16
+pixel a frame rounds to zero in most vectors and is followed only in part.
 
 The weight is ``w = min((S2 - Sb) >> 6, 255)``, or 0 where
 ``S2 - Sb`` is below ``SHARPNESS``. A vector is weighted when ``w > 0``.
@@ -395,9 +404,12 @@ Kernel centers relative to the frame center, in quarter pixels, are
 The determinant of the normal equations is ``Sw D`` with
 ``D = Sw Sr - Sx^2 - Sy^2``, and
 
-* ``theta_q = clamp(sdiv(N 2^16, D), -16384, 16384)`` with ``N = Sw Bt + Sy Bu - Sx Bv``, in 2^-16 rad;
-* ``tx_q = clamp(sdiv(Bu 2^16 + Sy theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel;
-* ``ty_q = clamp(sdiv(Bv 2^16 - Sx theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel.
+* ``theta_q = clamp(sdiv(N 2^15, D), -16384, 16384)`` with ``N = Sw Bt + Sy Bu - Sx Bv``, in 2^-16 rad;
+* ``tx_q = clamp(sdiv(Bu 2^15 + Sy theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel;
+* ``ty_q = clamp(sdiv(Bv 2^15 - Sx theta_q, Sw 2^10), -32768, 32767)``, in 1/256 pixel.
+
+The shifts of 15 convert the vectors' 1/8 pixel against the centers'
+quarter pixel.
 
 A solve fails when fewer than four vectors are weighted or when
 ``D < DET_FLOOR 2^16``, with ``DET_FLOOR`` taken as unsigned.
@@ -405,8 +417,8 @@ A solve fails when fewer than four vectors are weighted or when
 The first solve uses every weighted vector. Then each weighted vector's
 residual, in 1/256 pixel, is
 
-* ``ex = 64 dx - tx_q + ((theta_q Py) >> 10)``,
-* ``ey = 64 dy - ty_q - ((theta_q Px) >> 10)``,
+* ``ex = 32 dx - tx_q + ((theta_q Py) >> 10)``,
+* ``ey = 32 dy - ty_q - ((theta_q Px) >> 10)``,
 
 and a vector with ``|ex| + |ey| > 64 OUTLIER`` gets weight 0. The system is
 solved again with the remaining vectors. If either solve fails, the frame's
@@ -986,6 +998,13 @@ mid-transfer. A core register is written only by a complete request that
 the core side sees after its own and the register side's reset have been
 released.
 
+A register-side flag without reset is set while ``reg_ack`` is 1 and
+cleared on the first ``reg_clk`` edge that sees ``reg_req`` at 0, and a new
+access starts only while it is 0. A request that was acknowledged before a
+reset and is still held after it is therefore not taken again, since one
+request is one access. The flag is 0 after the first ``reg_clk`` edge with
+``reg_req`` at 0 after power-up.
+
 Modes
 ~~~~~
 
@@ -1230,22 +1249,22 @@ self-test and are not part of that measurement.
      - 109 in all
      - a sample considered
      - 13.79%
-   * - ``u_search.u_compare.g_parabola[0..1].u_cg_parabola``
+   * - ``u_search.u_compare.g_vertex[0..1].u_cg_vertex``
      - ``u_search``
-     - vertex stage: kernel, positions, margin, slopes and curvatures
-     - 100 in all
+     - vertex stage: kernel, positions, margin, and each axis's slope and rise
+     - 98 in all
      - ``finish``
      - 0.09%
    * - ``u_search.g_vector[0..31].u_cg_vector``
      - ``u_search``
      - motion vector store, one entry each
-     - 21 each
+     - 25 each
      - a vector written for the entry's kernel
      - 0%
    * - ``u_fit.u_cg_vector``
      - ``u_fit``
      - vector capture: weight and displacement
-     - 24
+     - 25
      - capture
      - 0.28%
    * - ``u_fit.u_cg_keep``
@@ -1281,7 +1300,7 @@ self-test and are not part of that measurement.
    * - ``u_fit.u_cg_sum_u``
      - ``u_fit``
      - weighted sum of dx
-     - 21
+     - 22
      - fetch, or its product tag
      - 0.19%
    * - ``u_fit.u_cg_sum_v``

@@ -455,7 +455,7 @@ class EfovModel:
         qy = fraction(sample(ab - 1, lb), sample(ab + 1, lb), best_sum)
         sharpness = second - best_sum
         weight = 0 if sharpness < self.sharpness else min(sharpness >> 6, 255)
-        return Vector(k, 4 * lb + qx, 4 * ab + qy, weight, best_sum, second)
+        return Vector(k, 8 * lb + qx, 8 * ab + qy, weight, best_sum, second)
 
     def _copy_kernels(self):
         self.kernels = []
@@ -485,9 +485,9 @@ class EfovModel:
         if determinant < self.det_floor << 16:
             return None
         numerator = sw * bt + sy * bu - sx * bv
-        theta = clamp(sdiv(numerator << 16, determinant), -ANGLE_LIMIT, ANGLE_LIMIT)
-        tx = clamp(sdiv((bu << 16) + sy * theta, sw << 10), -32768, 32767)
-        ty = clamp(sdiv((bv << 16) - sx * theta, sw << 10), -32768, 32767)
+        theta = clamp(sdiv(numerator << 15, determinant), -ANGLE_LIMIT, ANGLE_LIMIT)
+        tx = clamp(sdiv((bu << 15) + sy * theta, sw << 10), -32768, 32767)
+        ty = clamp(sdiv((bv << 15) - sx * theta, sw << 10), -32768, 32767)
         return theta, tx, ty
 
     def _fit(self, vectors):
@@ -504,8 +504,8 @@ class EfovModel:
             if weights[index] == 0:
                 continue
             px, py = kernel_center(vector.kernel)
-            ex = 64 * vector.dx - tx + ((theta * py) >> 10)
-            ey = 64 * vector.dy - ty - ((theta * px) >> 10)
+            ex = 32 * vector.dx - tx + ((theta * py) >> 10)
+            ey = 32 * vector.dy - ty - ((theta * px) >> 10)
             if abs(ex) + abs(ey) > 64 * self.outlier:
                 weights[index] = 0
         fit.kept = sum(1 for w in weights if w > 0)
@@ -623,13 +623,11 @@ def fraction(minus, plus, best):
     if minus is None or plus is None:
         return 0
     e = minus - plus
-    d = minus + plus - 2 * best
-    sign = (e > 0) - (e < 0)
-    if d == 0 or 4 * abs(e) < d:
+    m = max(minus, plus) - best
+    if m == 0:
         return 0
-    if 4 * abs(e) < 3 * d:
-        return sign
-    return 2 * sign
+    size = sum(1 for j in range(1, 5) if 8 * abs(e) >= (2 * j - 1) * m)
+    return size if e > 0 else -size
 
 
 def stream_column(slot_pixels, column):

@@ -21,8 +21,9 @@ OP_CHECK = 3
 OP_FLUSH_DONE = 4
 OP_BUSY_WRITE = 5
 OP_SELF_TEST_DONE = 6
+OP_BOUND = 7
 
-MAX_INPUT_BEATS = 65536
+MAX_INPUT_BEATS = 131072
 MAX_TILE_BEATS = 16384
 MAX_SCRIPT_WORDS = 4096
 
@@ -148,6 +149,7 @@ class Case:
         self.inputs = []
         self.tiles = []
         self.log = []
+        self.bounds = []
 
     def write(self, address, data):
         self.script += [OP_WRITE, address, data & 0xFFFFFFFF]
@@ -167,6 +169,20 @@ class Case:
 
     def check(self, address, mask=0xFFFFFFFF):
         self.script += [OP_CHECK, address, mask, self.model.read(address) & mask]
+
+    def follow(self, address, base, planted):
+        """Range check of a transform register that must have moved from base
+        by half to twice the planted motion, the same way."""
+        assert planted != 0
+        half = -(-planted // 2) if planted > 0 else planted // 2
+        low, high = sorted((base + half, base + 2 * planted))
+        self.script += [OP_BOUND, address, low & 0xFFFFFFFF, high & 0xFFFFFFFF]
+        moved = efov.to_signed32(self.model.read(address)) - base
+        self.bounds.append((address, planted, low - base, high - base, moved))
+        # the model is held to the same range as the block
+        if not low <= base + moved <= high:
+            raise SystemExit(f"{self.name}: register 0x{address:02x} moved {moved / 256:+.3f} pixel, "
+                             f"outside {(low - base) / 256:+.3f} to {(high - base) / 256:+.3f}")
 
     def frame(self, pixels=None, beats=None, busy_writes=(), planted=None):
         if beats is None:
@@ -200,6 +216,9 @@ class Case:
         }
 
 
+REGISTER_NAMES = {efov.TRANSFORM_X: "TRANSFORM_X", efov.TRANSFORM_Y: "TRANSFORM_Y"}
+
+
 def report(case, truth=None):
     print(f"{case.name}:")
     print("  frame weighted kept failed   planted theta tx ty          "
@@ -221,6 +240,10 @@ def report(case, truth=None):
                   f"  Tx {model_state[1] / 256:8.2f} {true_state[1] / 256:8.2f}"
                   f"  Ty {model_state[2] / 256:7.2f} {true_state[2] / 256:7.2f}"
                   f"  W {model_state[3]}")
+    for address, planted, low, high, moved in case.bounds:
+        verdict = "within" if low <= moved <= high else "OUTSIDE"
+        print(f"  {REGISTER_NAMES[address]} moved {moved / 256:+.3f} pixel, planted "
+              f"{planted / 256:+.3f}, limits {low / 256:+.3f} to {high / 256:+.3f}: {verdict}")
 
 
 def planted_motion(before, pose):
@@ -231,15 +254,17 @@ def planted_motion(before, pose):
     return theta, (c * ddx - s * ddy) / 65536 / 256, (s * ddx + c * ddy) / 65536 / 256
 
 
-def run_poses(case, panorama, poses, busy=None, truth=None):
-    """Runs a frame at each pose and logs the planted motion with the fit."""
+def run_poses(case, panorama, poses, busy=None, truth=None, previous=None):
+    """Runs a frame at each pose and logs the planted motion with the fit.
+    previous is the pose of the frame before the first, if there was one."""
     busy = busy or {}
-    first_angle, first_x, first_y = poses[0]
+    first_angle, first_x, first_y = previous or poses[0]
     base_angle = case.model.angle
     base_x, base_y = case.model.tx, case.model.ty
     sine, cosine = efov.coefficients(base_angle - first_angle)
     for index, pose in enumerate(poses):
-        planted = planted_motion(poses[index - 1], pose) if index > 0 else None
+        before = poses[index - 1] if index > 0 else previous
+        planted = planted_motion(before, pose) if before is not None else None
         case.frame(sample_frame(panorama, pose), busy_writes=busy.get(index, ()),
                    planted=planted)
         if truth is not None:
@@ -465,6 +490,37 @@ def case_selftest():
     return case, None
 
 
+DRIFT_FRAMES = 10
+
+
+def case_drift():
+    case = Case("drift", 8)
+    panorama = make_panorama(108)
+    case.write(efov.SEARCH_RANGE, 0x18)
+
+    # Each sweep starts from a written transform at the probe's own place, so
+    # that its limits follow from the planted poses alone.
+    position = (64 * 256, 64 * 256)
+    poses = [(0, 300 * 256 + 45, 144 * 256 + 20)]
+    truth = []
+    for lateral, axial in ((-0.2, -0.1), (0.1, 0.2)):
+        case.write(efov.TRANSFORM_ANGLE, 0)
+        case.write(efov.TRANSFORM_X, position[0])
+        case.write(efov.TRANSFORM_Y, position[1])
+        sweep = trajectory(poses[-1], [(0, lateral, axial)] * DRIFT_FRAMES)
+        if len(poses) == 1:
+            run_poses(case, panorama, sweep, truth=truth)
+        else:
+            run_poses(case, panorama, sweep[1:], truth=truth, previous=sweep[0])
+        moved = (sweep[-1][1] - sweep[0][1], sweep[-1][2] - sweep[0][2])
+        case.follow(efov.TRANSFORM_X, position[0], moved[0])
+        case.follow(efov.TRANSFORM_Y, position[1], moved[1])
+        position = (position[0] + moved[0], position[1] + moved[1])
+        poses = sweep
+    case.flush()
+    return case, truth
+
+
 CASE_BUILDERS = {
     "sweep": case_sweep,
     "slow": case_slow,
@@ -473,6 +529,7 @@ CASE_BUILDERS = {
     "reverse": case_reverse,
     "errors": case_errors,
     "selftest": case_selftest,
+    "drift": case_drift,
 }
 
 

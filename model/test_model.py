@@ -58,39 +58,80 @@ def test_compare():
     sums[4, 9] = 200
     vector = model._compare(0, sums, 4, 8)
     assert (vector.best, vector.second, vector.weight) == (200, 5000, 75)
+    assert (vector.dx, vector.dy) == (4, 0)
 
     sums[4, 2] = 200
     vector = model._compare(0, sums, 4, 8)
-    assert (vector.dx, vector.second, vector.weight) == (-24, 200, 0)
+    assert (vector.dx, vector.second, vector.weight) == (-48, 200, 0)
 
     sums[4, 2] = 5000
     sums[3, 9] = 100
     vector = model._compare(0, sums, 4, 1)
-    assert (vector.best, vector.second, vector.dx, vector.dy) == (100, 5000, 4, -2)
+    assert (vector.best, vector.second, vector.dx, vector.dy) == (100, 5000, 8, -4)
 
+
+def test_fraction():
     assert [efov.fraction(*f) for f in ((200, 200, 100), (300, 100, 100), (300, 180, 100),
-                                        (230, 200, 100), (100, 300, 100), (None, 9, 0))] \
-        == [0, 2, 1, 0, -2, 0]
+                                        (230, 200, 100), (100, 300, 100), (None, 9, 0),
+                                        (9, None, 0))] \
+        == [0, 4, 2, 1, -4, 0, 0]
+
+    # m = 0: all three sums equal
+    assert efov.fraction(100, 100, 100) == 0
+    assert efov.fraction(0, 0, 0) == 0
+
+    # e / 2m exactly halfway between two steps of 1/8 rounds away from zero
+    assert efov.fraction(116, 115, 100) == 0
+    assert efov.fraction(116, 114, 100) == 1
+    assert efov.fraction(114, 116, 100) == -1
+    assert efov.fraction(116, 111, 100) == 1
+    assert efov.fraction(116, 110, 100) == 2
+    assert efov.fraction(110, 116, 100) == -2
+    assert efov.fraction(116, 107, 100) == 2
+    assert efov.fraction(116, 106, 100) == 3
+    assert efov.fraction(106, 116, 100) == -3
+    assert efov.fraction(116, 103, 100) == 3
+    assert efov.fraction(116, 102, 100) == 4
+    assert efov.fraction(102, 116, 100) == -4
+    assert efov.fraction(116, 100, 100) == 4
 
 
 def test_whole_pixel():
     first = sample_frame(PANORAMA, START)
     fill = sample_frame(PANORAMA, next_pose(START, 0, 3, -2))
     _, result = searched(first, shifted(first, 3, -2, fill))
-    assert all((v.dx, v.dy) == (12, -8) and v.best == 0 and v.weight > 0
+    # an exact match still leaves the neighbours' sums unequal, so a fraction
+    # may round to 1/8 pixel either way
+    assert all(abs(v.dx - 24) <= 1 and abs(v.dy + 16) <= 1 and v.best == 0 and v.weight > 0
                for v in result.vectors)
-    assert (result.fit.theta, result.fit.tx, result.fit.ty) == (0, 768, -512)
+    assert sum((v.dx, v.dy) == (24, -16) for v in result.vectors) >= 16
+    assert abs(result.fit.theta) < 16
+    assert abs(result.fit.tx - 768) <= 8 and abs(result.fit.ty + 512) <= 8
 
 
 def test_half_pixel():
     first = sample_frame(PANORAMA, START)
     second = sample_frame(PANORAMA, next_pose(START, 0, 0.5, 0))
     _, result = searched(first, second)
-    # a bilinear half-pixel view is blurred, so the vertex rounds to a
-    # quarter or a half pixel
-    assert all(v.weight > 0 and v.dx in (1, 2) for v in result.vectors)
-    assert sum(v.dy == 0 for v in result.vectors) >= 30
-    assert 64 <= result.fit.tx <= 128 and abs(result.fit.ty) <= 16
+    # a bilinear half-pixel view is blurred, so the estimate may fall short
+    # of the half pixel by up to a quarter
+    assert all(v.weight > 0 and 2 <= v.dx <= 6 and abs(v.dy) < 4 for v in result.vectors)
+    assert 96 <= result.fit.tx <= 160 and abs(result.fit.ty) <= 16
+
+
+def test_slow_shift():
+    # the fit follows shifts well below one pixel, at least half and at most
+    # twice the shift
+    first = sample_frame(PANORAMA, START)
+    for shift in (0.1, 0.15, 0.2):
+        for lateral, axial in ((shift, 0), (0, shift), (-shift, 0), (0, -shift)):
+            _, result = searched(first, sample_frame(PANORAMA, next_pose(START, 0, lateral, axial)))
+            for planted, fitted in ((lateral, result.fit.tx), (axial, result.fit.ty)):
+                if planted == 0:
+                    assert abs(fitted) <= 16, (shift, lateral, axial, result.fit)
+                else:
+                    assert 128 * planted <= fitted <= 512 * planted or \
+                        512 * planted <= fitted <= 128 * planted, (shift, lateral, axial, result.fit)
 
 
 def fitted(vectors, outlier=8, floor=1):
@@ -101,12 +142,12 @@ def fitted(vectors, outlier=8, floor=1):
 
 
 def planted_vectors(theta, tx, ty):
-    """Quarter-pixel vectors of a rotation (rad) and translation (pixels)."""
+    """Vectors in 1/8 pixel of a rotation (rad) and translation (pixels)."""
     vectors = []
     for k in range(efov.KERNEL_COUNT):
         px, py = efov.kernel_center(k)
-        dx = round(4 * tx - theta * py)
-        dy = round(4 * ty + theta * px)
+        dx = round(8 * tx - 2 * theta * py)
+        dy = round(8 * ty + 2 * theta * px)
         vectors.append(efov.Vector(k, dx, dy, 100, 0, 6400))
     return vectors
 
@@ -120,10 +161,15 @@ def test_fit():
         assert abs(fit.theta - 65536 * theta) < 65536 * 0.002, (theta, fit)
         assert abs(fit.tx - 256 * 2.6) < 16 and abs(fit.ty + 256 * 1.3) < 16
 
+    # with OUTLIER at 8 (2 pixels) a vector 5 pixels off is rejected and one 1 pixel off is kept
     vectors = planted_vectors(0, 1, 1)
-    vectors[5].dx += 20
+    vectors[5].dx += 40
     fit = fitted(vectors)
     assert (fit.kept, fit.tx, fit.ty, fit.failed) == (31, 256, 256, False)
+
+    vectors = planted_vectors(0, 1, 1)
+    vectors[5].dx += 8
+    assert fitted(vectors).kept == 32
 
     vectors = planted_vectors(0, 1, 1)
     for vector in vectors[3:]:

@@ -23,6 +23,7 @@ module efov_bridge (
   logic        core_released;
   logic        ack_seen;
   logic        request;
+  logic        served;
   logic        start;
   logic        ack_rise;
   logic        port_released;
@@ -51,7 +52,7 @@ module efov_bridge (
   // register side handshake
   // a new request waits until the core has dropped the previous acknowledge,
   // so the held fields never change while the core can still act on them
-  assign start = core_released & reg_req & ~request & ~ack_seen;
+  assign start = core_released & reg_req & ~request & ~ack_seen & ~served;
   assign ack_rise = core_released & request & reg_req & ack_seen & ~reg_ack;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -63,6 +64,12 @@ module efov_bridge (
       reg_ack <= core_released & request & reg_req & ack_seen;
     end
   end
+
+  // acknowledged request, until reg_req is seen at 0
+  // neither reset clears it, so a request that was acknowledged before a
+  // reset is not taken again after the release while the master still holds it
+  always_ff @(posedge reg_clk)
+    served <= reg_req & (served | reg_ack);
 
   // held request fields
   // no reset here: a reset edge would change the address or data under an

@@ -116,7 +116,9 @@ module efov_fit (
   logic signed [7:0] delta_y;
   logic [31:0]       keep;
 
-  // weighted sums, with Bt kept as its two terms
+  // Weighted sums, with Bt kept as its two terms. Over 32 vectors of weight
+  // up to 255 and the full port range of dx and dy, |Bu| and |Bv| stay below
+  // 2^20, and each Bt term stays below 2^28.
   logic [12:0]        sum_w;
   logic signed [21:0] sum_x;
   logic signed [21:0] sum_y;
@@ -297,11 +299,12 @@ module efov_fit (
   // Each step below issues one product. A chained product takes the
   // previous result from the product register four steps after it was
   // issued, and a sum takes its own register as the addend. Every product
-  // and sum stays below 2^43 in magnitude (Sw Sr is the largest), so 44 bits
-  // hold them exactly.
+  // and sum stays below 2^43 in magnitude (Sw Sr below 2.5 10^12, and each
+  // partial sum of N below 3.1 10^12 by its terms), so 44 bits hold them
+  // exactly.
   //
-  // The addends 2^16 dx, 2^16 dy + 1023 and 2^16 p + 65535 make one shift
-  // of the result give 64 dx + (theta Py >> 10), 64 dy - (theta Px >> 10)
+  // The addends 2^15 dx, 2^15 dy + 1023 and 2^16 p + 65535 make one shift
+  // of the result give 32 dx + (theta Py >> 10), 32 dy - (theta Px >> 10)
   // and p - ((p3 10923) >> 16) exactly, with the product negated in the
   // last two.
   always_comb begin
@@ -312,8 +315,8 @@ module efov_fit (
     logic signed [43:0] sine_base;
     product_low = product[30:0];
     product_high = product[37:16];
-    scaled_x = {{20{delta_x[7]}}, delta_x, 16'd0};
-    rounded_y = {{20{delta_y[7]}}, delta_y, 6'd0, 10'h3FF};
+    scaled_x = {{21{delta_x[7]}}, delta_x, 15'd0};
+    rounded_y = {{21{delta_y[7]}}, delta_y, 5'd0, 10'h3FF};
     sine_base = {{10{angle_next[17]}}, angle_next, 16'hFFFF};
     request = make_request('0, '0, '0, PLUS, TAG_NONE);
     case (state)
@@ -359,10 +362,10 @@ module efov_fit (
       // both signs of each translation numerator
       TRANSLATE: begin
         case (step)
-          5'd0: request = make_request(sum_u, 22'sd65536, '0, PLUS, TAG_NONE);
-          5'd1: request = make_request(sum_u, 22'sd65536, '0, MINUS, TAG_NONE);
-          5'd2: request = make_request(sum_v, 22'sd65536, '0, PLUS, TAG_NONE);
-          5'd3: request = make_request(sum_v, 22'sd65536, '0, MINUS, TAG_NONE);
+          5'd0: request = make_request(sum_u, 22'sd32768, '0, PLUS, TAG_NONE);
+          5'd1: request = make_request(sum_u, 22'sd32768, '0, MINUS, TAG_NONE);
+          5'd2: request = make_request(sum_v, 22'sd32768, '0, PLUS, TAG_NONE);
+          5'd3: request = make_request(sum_v, 22'sd32768, '0, MINUS, TAG_NONE);
           5'd4: request = make_request(theta_q, sum_y, product, PLUS, TAG_A_DIRECT);
           5'd5: request = make_request(theta_q, sum_y, product, MINUS, TAG_A_NEGATED);
           5'd6: request = make_request(theta_q, sum_x, product, MINUS, TAG_B_DIRECT);
@@ -420,13 +423,13 @@ module efov_fit (
     .busy        (multiplier_busy)
   );
 
-  // divider operands, all magnitudes
+  // divider operands, all magnitudes, with |N| 2^15 for the angle
   always_comb begin
     logic [42:0] source;
     source = (state == TRANSLATE) ? accumulator_a[42:0] : accumulator_b[42:0];
     if (state == FLOOR) begin
-      dividend_high = source[42:0];
-      dividend_low = 16'd0;
+      dividend_high = {1'b0, source[42:1]};
+      dividend_low = {source[0], 15'd0};
     end else begin
       dividend_high = {16'd0, source[42:16]};
       dividend_low = source[15:0];
@@ -455,8 +458,8 @@ module efov_fit (
     .quotient      (quotient)
   );
 
-  // A translation quotient stays below 11,424 (64 |dx| + |Py| 16384 / 1024
-  // at most), so only the angle needs a clamp.
+  // A translation quotient stays at or below 7,328 (32 |dx| + |Py| 16384 /
+  // 1024 at most), so only the angle needs a clamp.
   always_comb begin
     logic negative;
     if (state == DIVIDE_ANGLE)

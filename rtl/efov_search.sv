@@ -84,13 +84,13 @@ module efov_search #(
 
   logic              vector_write;
   logic [4:0]        vector_kernel;
-  logic signed [6:0] vector_write_dx;
-  logic signed [5:0] vector_write_dy;
+  logic signed [7:0] vector_write_dx;
+  logic signed [6:0] vector_write_dy;
   logic [7:0]        vector_write_weight;
-  logic [20:0]       vector_data;
+  logic [22:0]       vector_data;
   logic [31:0]       vector_select;
-  logic [20:0]       vector_store [32];
-  logic [20:0]       read_vector;
+  logic [22:0]       vector_store [32];
+  logic [22:0]       read_vector;
   logic [3:0]        rotation;
   logic              last_pending;
 
@@ -363,7 +363,7 @@ module efov_search #(
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_vector
     logic        vector_clock;
-    logic [20:0] vector;
+    logic [22:0] vector;
 
     efov_clock_gate u_cg_vector (
       .clk     (clk),
@@ -379,8 +379,8 @@ module efov_search #(
   end
 
   assign read_vector = vector_store[vector_index];
-  assign vector_dx = 8'(signed'(read_vector[20:14]));
-  assign vector_dy = 8'(signed'(read_vector[13:8]));
+  assign vector_dx = read_vector[22:15];
+  assign vector_dy = 8'(signed'(read_vector[14:8]));
   assign vector_weight = read_vector[7:0];
 
   // search end

@@ -17,8 +17,8 @@ module efov_search_compare #(
 
   output logic              vector_write,
   output logic [4:0]        vector_kernel,
-  output logic signed [6:0] vector_dx,
-  output logic signed [5:0] vector_dy,
+  output logic signed [7:0] vector_dx,
+  output logic signed [6:0] vector_dy,
   output logic [7:0]        vector_weight
 );
 
@@ -63,22 +63,33 @@ module efov_search_compare #(
   logic              finish;
   logic [4:0]        finish_kernel;
 
-  logic              parabola_valid;
-  logic [4:0]        parabola_kernel;
-  logic [4:0]        parabola_lateral;
-  logic [3:0]        parabola_axial;
-  logic [15:0]       parabola_margin;
+  logic              vertex_valid;
+  logic [4:0]        vertex_kernel;
+  logic [4:0]        vertex_lateral;
+  logic [3:0]        vertex_axial;
+  logic [15:0]       vertex_margin;
   logic              lateral_fit;
   logic              axial_fit;
   logic [16:0]       lateral_slope;
   logic [16:0]       axial_slope;
-  logic [16:0]       lateral_curvature;
-  logic [16:0]       axial_curvature;
+  logic [15:0]       lateral_reverse_slope;
+  logic [15:0]       axial_reverse_slope;
+  logic [15:0]       lateral_minus_rise;
+  logic [15:0]       axial_minus_rise;
+  logic [15:0]       lateral_plus_rise;
+  logic [15:0]       axial_plus_rise;
+  logic              lateral_negative;
+  logic              axial_negative;
+  logic [15:0]       lateral_difference;
+  logic [15:0]       axial_difference;
+  logic [15:0]       lateral_rise;
+  logic [15:0]       axial_rise;
 
-  logic [2:0]        lateral_step;
-  logic [2:0]        axial_step;
+  logic signed [3:0] lateral_step;
+  logic signed [3:0] axial_step;
+  logic signed [4:0] lateral_offset;
   logic signed [3:0] axial_offset;
-  logic [1:0]        parabola_clock;
+  logic [1:0]        vertex_clock;
 
   // sample position in the stream
   assign last_lateral = lateral_index == 5'd16;
@@ -216,88 +227,110 @@ module efov_search_compare #(
   end
 
   // vector pipeline
-  // the parabola stage loads under finish, and the vector is written from it
+  // the vertex stage loads under finish, and the vector is written from it
   // in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish <= 1'b0;
-      parabola_valid <= 1'b0;
+      vertex_valid <= 1'b0;
     end else begin
       finish <= end_kernel;
-      parabola_valid <= finish;
+      vertex_valid <= finish;
     end
   end
 
   always_ff @(posedge clk)
     finish_kernel <= kernel[4:0];
 
-  for (genvar part = 0; part < 2; part++) begin : g_parabola
-    efov_clock_gate u_cg_parabola (
+  for (genvar part = 0; part < 2; part++) begin : g_vertex
+    efov_clock_gate u_cg_vertex (
       .clk     (clk),
       .enable  (finish),
       .scan_en (scan_en),
-      .gclk    (parabola_clock[part])
+      .gclk    (vertex_clock[part])
     );
   end
 
-  // e = Sm - Sp and d = Sm + Sp - 2 Sb of each axis
-  always_ff @(posedge parabola_clock[0]) begin
-    parabola_kernel <= finish_kernel;
-    parabola_lateral <= best_lateral;
+  // e = Sm - Sp as sign and magnitude, and m = max(Sm, Sp) - Sb of each
+  // axis. Every difference is formed in both orders beside the sign of e,
+  // and m is selected by and-or gates rather than a multiplexer, because
+  // synthesis would otherwise share one subtractor behind a multiplexer and
+  // put a second carry chain after the sign.
+  assign lateral_slope = {1'b0, lateral_minus} - {1'b0, lateral_plus};
+  assign axial_slope = {1'b0, axial_minus} - {1'b0, axial_plus};
+  assign lateral_reverse_slope = lateral_plus - lateral_minus;
+  assign axial_reverse_slope = axial_plus - axial_minus;
+  assign lateral_minus_rise = lateral_minus - best_sum;
+  assign axial_minus_rise = axial_minus - best_sum;
+  assign lateral_plus_rise = lateral_plus - best_sum;
+  assign axial_plus_rise = axial_plus - best_sum;
+
+  always_ff @(posedge vertex_clock[0]) begin
+    vertex_kernel <= finish_kernel;
+    vertex_lateral <= best_lateral;
     lateral_fit <= lateral_minus_valid && lateral_plus_valid;
-    lateral_slope <= {1'b0, lateral_minus} - {1'b0, lateral_plus};
-    lateral_curvature <= {1'b0, lateral_minus} + {1'b0, lateral_plus} - {best_sum, 1'b0};
+    lateral_negative <= lateral_slope[16];
+    lateral_difference <= lateral_slope[16] ? lateral_reverse_slope : lateral_slope[15:0];
+    lateral_rise <= ({16{lateral_slope[16]}} & lateral_plus_rise) | ({16{!lateral_slope[16]}} & lateral_minus_rise);
   end
 
-  always_ff @(posedge parabola_clock[1]) begin
-    parabola_axial <= best_axial;
-    parabola_margin <= second_sum - best_sum;
+  always_ff @(posedge vertex_clock[1]) begin
+    vertex_axial <= best_axial;
+    vertex_margin <= second_sum - best_sum;
     axial_fit <= axial_minus_valid && axial_plus_valid;
-    axial_slope <= {1'b0, axial_minus} - {1'b0, axial_plus};
-    axial_curvature <= {1'b0, axial_minus} + {1'b0, axial_plus} - {best_sum, 1'b0};
+    axial_negative <= axial_slope[16];
+    axial_difference <= axial_slope[16] ? axial_reverse_slope : axial_slope[15:0];
+    axial_rise <= ({16{axial_slope[16]}} & axial_plus_rise) | ({16{!axial_slope[16]}} & axial_minus_rise);
   end
 
-  // quarter-pixel fractions, vector and weight
-  assign lateral_step = quarter_step(lateral_fit, lateral_slope, lateral_curvature);
-  assign axial_step = quarter_step(axial_fit, axial_slope, axial_curvature);
-  assign axial_offset = parabola_axial - {1'b0, axial_range};
+  // 1/8 pixel fractions, vector and weight
+  assign lateral_step = fraction(lateral_fit, lateral_negative, lateral_difference, lateral_rise);
+  assign axial_step = fraction(axial_fit, axial_negative, axial_difference, axial_rise);
+  assign lateral_offset = vertex_lateral - 5'd8;
+  assign axial_offset = vertex_axial - {1'b0, axial_range};
 
-  assign vector_write = parabola_valid;
-  assign vector_kernel = parabola_kernel;
-  assign vector_dx = 7'({parabola_lateral, 2'b00} - 7'd32) + 7'(signed'(lateral_step));
-  assign vector_dy = 6'({axial_offset, 2'b00}) + 6'(signed'(axial_step));
+  // A negative fraction borrows one from the whole offset, which is taken
+  // from a copy decremented beside the fraction logic so that no carry
+  // follows the compares.
+  assign vector_write = vertex_valid;
+  assign vector_kernel = vertex_kernel;
+  assign vector_dx = {lateral_step[3] ? lateral_offset - 5'sd1 : lateral_offset, lateral_step[2:0]};
+  assign vector_dy = {axial_step[3] ? axial_offset - 4'sd1 : axial_offset, axial_step[2:0]};
 
-  assign vector_weight = parabola_margin < sharpness ? 8'd0
-                       : parabola_margin[15:14] != 2'b00 ? 8'd255
-                       : parabola_margin[13:6];
+  assign vector_weight = vertex_margin < sharpness ? 8'd0
+                       : vertex_margin[15:14] != 2'b00 ? 8'd255
+                       : vertex_margin[13:6];
 
-  // 4 |e| against d and 3 d rounds the vertex e / 2d to a quarter pixel
-  function automatic logic [2:0] quarter_step(
+  // The count k of j in 1 to 4 with 8 |e| >= (2 j - 1) m is taken as the
+  // count with 4 |e| + (m >> 1) >= j m, which is the same test, so that of
+  // the thresholds only 3 m needs an adder. The thresholds rise with j, so
+  // the tests form a thermometer code.
+  function automatic logic signed [3:0] fraction(
     input logic        fit,
-    input logic [16:0] slope,
-    input logic [16:0] curvature
+    input logic        negative,
+    input logic [15:0] difference,
+    input logic [15:0] rise
   );
-    logic [15:0] magnitude;
-    logic [18:0] scaled;
-    logic [18:0] single;
-    logic [18:0] triple;
-    logic [2:0]  size;
-    magnitude = slope[16] ? 16'(-slope) : slope[15:0];
-    scaled = {1'b0, magnitude, 2'b00};
-    single = {2'b00, curvature};
-    triple = {2'b00, curvature} + {1'b0, curvature, 1'b0};
-    if (scaled < single)
-      size = 3'd0;
-    else if (scaled < triple)
-      size = 3'd1;
+    logic [18:0]      half;
+    logic [4:1][17:0] multiple;
+    logic [4:1]       reached;
+    logic [2:0]       size;
+    half = {1'b0, difference, 2'b00} + {4'b0000, rise[15:1]};
+    multiple[1] = {2'b00, rise};
+    multiple[2] = {1'b0, rise, 1'b0};
+    multiple[3] = {2'b00, rise} + {1'b0, rise, 1'b0};
+    multiple[4] = {rise, 2'b00};
+    for (int j = 1; j <= 4; j++)
+      reached[j] = half >= {1'b0, multiple[j]};
+    size[2] = reached[4];
+    size[1] = reached[2] && !reached[4];
+    size[0] = (reached[1] && !reached[2]) || (reached[3] && !reached[4]);
+    if (!fit || rise == 16'd0)
+      fraction = 4'sd0;
+    else if (negative)
+      fraction = -signed'({1'b0, size});
     else
-      size = 3'd2;
-    if (!fit || slope == 17'd0)
-      quarter_step = 3'd0;
-    else if (slope[16])
-      quarter_step = -size;
-    else
-      quarter_step = size;
+      fraction = signed'({1'b0, size});
   endfunction
 
   // a burst ends long before the next one

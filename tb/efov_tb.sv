@@ -473,9 +473,91 @@ module efov_tb;
     reg_unlock();
   endtask
 
+  // a request that got reg_ack and is still held when a reset comes
+  localparam int HELD_AFTER_RELEASE = 24;
+  localparam int BUS_NEXT_WRITE = 0;
+  localparam int BUS_SAME_READ = 1;
+  localparam int BUS_SAME_WRITE = 2;
+  localparam logic [31:0] SEARCH_RANGE_RESET = 32'h48;
+  localparam logic [31:0] SEARCH_RANGE_KNOWN = 32'h23;
+  localparam logic [31:0] SEARCH_RANGE_NEXT = 32'h44;
+  localparam logic [31:0] IRQ_ENABLE_HELD = 32'h1C;
+
+  task automatic check_acknowledged_request(input bit core, input bit register_side, input int bus);
+    string what;
+    int length_ns = $urandom_range(260, 160);
+    int waited = 0;
+    int late_acks = 0;
+
+    what = core ? (register_side ? "both resets" : "rst_n") : "reg_rst_n";
+    case (bus)
+      BUS_NEXT_WRITE:
+        what = {"read of ID held over ", what, " with a write of SEARCH_RANGE on the bus"};
+      BUS_SAME_READ:
+        what = {"read of ID held over ", what};
+      default:
+        what = {"write of IRQ_ENABLE held over ", what};
+    endcase
+    reg_write(ADDR_SEARCH_RANGE, SEARCH_RANGE_KNOWN);
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_RESET);
+
+    reg_lock();
+    @(negedge reg_clk);
+    reg_we = (bus == BUS_SAME_WRITE);
+    reg_addr = (bus == BUS_SAME_WRITE) ? ADDR_IRQ_ENABLE : ADDR_ID;
+    reg_wdata = (bus == BUS_SAME_WRITE) ? IRQ_ENABLE_HELD : $urandom;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && waited < reg_timeout_cycles) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail({what, ": no reg_ack before the reset"});
+    else if (bus != BUS_SAME_WRITE && reg_rdata !== ID_VALUE)
+      fail($sformatf("%s: read %s before the reset", what, hex32(reg_rdata)));
+    if (bus == BUS_SAME_WRITE)
+      irq_enable_value = IRQ_ENABLE_HELD;
+
+    // the master may drive its next access once it sees reg_ack, with reg_req still at 1
+    if (bus == BUS_NEXT_WRITE) begin
+      reg_we = 1'b1;
+      reg_addr = ADDR_SEARCH_RANGE;
+      reg_wdata = SEARCH_RANGE_NEXT;
+    end
+    repeat (2)
+      @(posedge reg_clk);
+    apply_reset(core, register_side, length_ns);
+
+    // well past the window in which a request raised during the reset is served
+    repeat (HELD_AFTER_RELEASE) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1)
+        late_acks++;
+    end
+    if (late_acks > 0)
+      fail($sformatf("%s for %0d ns: reg_ack 1 in %0d of the first %0d reg_clk cycles after the release", what,
+                     length_ns, late_acks, HELD_AFTER_RELEASE));
+    else
+      note($sformatf("%s for %0d ns: no second reg_ack", what, length_ns));
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < reg_timeout_cycles) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    reg_unlock();
+    if (core)
+      wait_cycles(MOSAIC_CLEAR_CYCLES + 100);
+
+    // the core's registers: reset values after rst_n, and the values from before after reg_rst_n alone
+    reg_expect(ADDR_SEARCH_RANGE, core ? SEARCH_RANGE_RESET : SEARCH_RANGE_KNOWN, what);
+    reg_expect(ADDR_IRQ_ENABLE, (bus == BUS_SAME_WRITE && !core) ? IRQ_ENABLE_HELD : IRQ_ENABLE_RESET, what);
+  endtask
+
   // four-phase rules at the port
   logic ack_q = 1'b0;
   logic req_q = 1'b0;
+  bit request_acknowledged = 1'b0;
   logic [31:0] rdata_q = 32'h0;
   bit rdata_held = 1'b0;
   int ack_rise_wait = 0;
@@ -493,6 +575,8 @@ module efov_tb;
     end else if (out_of_reset) begin
       if (reg_ack && !ack_q && !req_q)
         fail_once("ack without req", "reg_ack rose without reg_req");
+      if (reg_ack && !ack_q && request_acknowledged)
+        fail_once("second ack", "reg_ack rose again for a request that was acknowledged and never lowered");
       if (!reg_ack && ack_q && req_q)
         fail_once("ack fell early", "reg_ack fell while reg_req was 1");
 
@@ -506,7 +590,7 @@ module efov_tb;
       end
 
       // the bound starts once both resets have passed their synchronizers
-      if (reg_req && !reg_ack && reg_edges_since_release >= 6)
+      if (reg_req && !reg_ack && !request_acknowledged && reg_edges_since_release >= 6)
         ack_rise_wait <= ack_rise_wait + 1;
       else
         ack_rise_wait <= 0;
@@ -521,6 +605,9 @@ module efov_tb;
     end
     ack_q <= reg_ack;
     req_q <= reg_req;
+
+    // one request is one access, across resets too, until reg_req is seen at 0
+    request_acknowledged <= reg_req && (request_acknowledged || reg_ack);
   end
 
   // test cases from the reference model
@@ -531,8 +618,9 @@ module efov_tb;
   localparam int OP_FLUSH_DONE = 4;
   localparam int OP_BUSY_WRITE = 5;
   localparam int OP_SELF_TEST_DONE = 6;
+  localparam int OP_BOUND = 7;
   localparam int MAX_SCRIPT_WORDS = 4096;
-  localparam int MAX_INPUT_BEATS = 65536;
+  localparam int MAX_INPUT_BEATS = 131072;
   localparam int MAX_TILE_BEATS = 16384;
 
   // the top bit marks an entry that the file did not fill
@@ -952,7 +1040,7 @@ module efov_tb;
     case (opcode)
       OP_WRITE, OP_FRAME, OP_BUSY_WRITE, OP_SELF_TEST_DONE:
         return 3;
-      OP_CHECK:
+      OP_CHECK, OP_BOUND:
         return 4;
       OP_FLUSH_DONE:
         return 2;
@@ -1894,7 +1982,8 @@ module efov_tb;
     if (option_busy_writes)
       protected_writes();
 
-    while (word(next) == OP_CHECK || word(next) == OP_BUSY_WRITE || word(next) == OP_FLUSH_DONE) begin
+    while (word(next) == OP_CHECK || word(next) == OP_BOUND || word(next) == OP_BUSY_WRITE ||
+           word(next) == OP_FLUSH_DONE) begin
       if (word(next) == OP_FLUSH_DONE)
         flush_tiles = word(next + 1);
       next += command_length(word(next));
@@ -2150,6 +2239,18 @@ module efov_tb;
           if ((value & word(case_pc + 2)) !== word(case_pc + 3))
             fail($sformatf("after %0d frames: register %02h reads %s, model %s (mask %s)", case_frames,
                            word(case_pc + 1), hex32(value), hex32(word(case_pc + 3)), hex32(word(case_pc + 2))));
+          case_pc += 4;
+        end
+        OP_BOUND: begin
+          reg_read(word(case_pc + 1), value);
+          if ($signed(value) < $signed(word(case_pc + 2)) || $signed(value) > $signed(word(case_pc + 3)))
+            fail($sformatf("after %0d frames: register %02h reads %0d, outside %0d to %0d", case_frames,
+                           word(case_pc + 1), $signed(value), $signed(word(case_pc + 2)),
+                           $signed(word(case_pc + 3))));
+          else
+            note($sformatf("after %0d frames: register %02h reads %0d, within %0d to %0d", case_frames,
+                           word(case_pc + 1), $signed(value), $signed(word(case_pc + 2)),
+                           $signed(word(case_pc + 3))));
           case_pc += 4;
         end
         OP_BUSY_WRITE: begin
@@ -2426,6 +2527,8 @@ module efov_tb;
     source_gap_percent = 10;
     start_case("uniform");
     run_case(0);
+    start_case("drift");
+    run_case(0);
   endtask
 
   // a frame placed at whole pixels and angle 0 is copied without interpolation (fx = fy = 0),
@@ -2570,9 +2673,33 @@ module efov_tb;
   localparam int TOP_ORIGIN = 16376;
   localparam int TOP_FRAME_X = 524257;
 
+  // a value that the loaded case checks after one of its frames
+  task automatic case_value(input int frame, input logic [7:0] address, output logic [31:0] value);
+    int frames = 0;
+    for (int pc = 0; pc < script_words && word(pc) != OP_END; pc += command_length(word(pc))) begin
+      if (word(pc) == OP_FRAME)
+        frames++;
+      if (frames == frame && word(pc) == OP_CHECK && word(pc + 1) == address && word(pc + 2) == 32'hFFFF_FFFF) begin
+        value = word(pc + 3);
+        return;
+      end
+    end
+    value = 32'h0;
+    fail($sformatf("case checks no register %02h after frame %0d", address, frame));
+  endtask
+
   // first frames at both ends of the window's range, where the window must not move
   task automatic window_edges();
+    logic [31:0] motion_angle;
+    logic [31:0] motion_x;
+    logic [31:0] motion_y;
+    logic [31:0] fit_status;
+
     start_case("sweep");
+    case_value(6, ADDR_MOTION_ANGLE, motion_angle);
+    case_value(6, ADDR_MOTION_X, motion_x);
+    case_value(6, ADDR_MOTION_Y, motion_y);
+    case_value(6, ADDR_FIT_STATUS, fit_status);
     script_words = 0;
     expected_tile_beats = 0;
     input_beats = 6 * 4096;
@@ -2623,15 +2750,17 @@ module efov_tb;
     script_push(OP_FRAME);
     script_push(4096);
     script_push(expected_tile_beats);
-    script_check(ADDR_MOTION_ANGLE, 32'h71);
-    script_check(ADDR_MOTION_X, 32'hFFFF_F93E);
-    script_check(ADDR_MOTION_Y, 32'h1B);
-    script_check(ADDR_FIT_STATUS, 32'h2020);
+    script_check(ADDR_MOTION_ANGLE, motion_angle);
+    script_check(ADDR_MOTION_X, motion_x);
+    script_check(ADDR_MOTION_Y, motion_y);
+    script_check(ADDR_FIT_STATUS, fit_status);
+    if ($signed(motion_angle) <= 50)
+      fail($sformatf("sweep frame 6 turns by %0d, too little to reach the angle limit", $signed(motion_angle)));
     script_check(ADDR_TRANSFORM_ANGLE, -32'sd16384);
     begin
       logic [31:0] x = 128 * 256;
       logic [31:0] y = 64 * 256;
-      compose(-16334, -32'sh6C2, 32'h1B, x, y);
+      compose(-16334, longint'($signed(motion_x)), longint'($signed(motion_y)), x, y);
       script_check(ADDR_TRANSFORM_X, x);
       script_check(ADDR_TRANSFORM_Y, y);
     end
@@ -2890,6 +3019,11 @@ module efov_tb;
     check_held_request(1'b1, 1'b0);
     wait_cycles(MOSAIC_CLEAR_CYCLES + 100);
     check_held_request(1'b0, 1'b1);
+
+    // an acknowledged request still held over each reset and both
+    for (int kind = 0; kind < 3; kind++)
+      for (int bus = BUS_NEXT_WRITE; bus <= BUS_SAME_WRITE; bus++)
+        check_acknowledged_request(kind != 1, kind != 0, bus);
 
     // rst_n during frame input, with a read in flight
     load_case("sweep");

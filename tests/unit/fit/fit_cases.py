@@ -15,6 +15,10 @@ from efov_model import (ANGLE_LIMIT, KERNEL_COUNT, EfovModel, Fit, Vector,  # no
 WORDS = 64
 MARKER = 0x0F170000
 
+# the search's vector range in 1/8 pixel, 8 * 8 + 4 and 8 * 4 + 4
+DX_LIMIT = 68
+DY_LIMIT = 36
+
 
 def expected(case):
     model = EfovModel()
@@ -59,19 +63,20 @@ def words(case, index, result):
 
 
 def planted(rng, theta, tx, ty, noise, outliers, zero_weights):
-    """Vectors of a rigid motion in quarter pixels, rounded to the search grid."""
+    """Vectors of a rigid motion in 1/8 pixel, rounded to the search grid.
+    The kernel centers are in quarter pixels."""
     vectors = []
     for k in range(KERNEL_COUNT):
         px, py = kernel_center(k)
-        dx = round(tx - theta * py) + rng.randint(-noise, noise)
-        dy = round(ty + theta * px) + rng.randint(-noise, noise)
-        dx = max(-34, min(34, dx))
-        dy = max(-18, min(18, dy))
+        dx = round(tx - 2 * theta * py) + rng.randint(-noise, noise)
+        dy = round(ty + 2 * theta * px) + rng.randint(-noise, noise)
+        dx = max(-DX_LIMIT, min(DX_LIMIT, dx))
+        dy = max(-DY_LIMIT, min(DY_LIMIT, dy))
         w = rng.randint(1, 255)
         vectors.append([dx, dy, w])
     for k in rng.sample(range(KERNEL_COUNT), outliers):
-        vectors[k][0] = rng.randint(-34, 34)
-        vectors[k][1] = rng.randint(-18, 18)
+        vectors[k][0] = rng.randint(-DX_LIMIT, DX_LIMIT)
+        vectors[k][1] = rng.randint(-DY_LIMIT, DY_LIMIT)
     for k in rng.sample(range(KERNEL_COUNT), zero_weights):
         vectors[k][2] = 0
     return [tuple(v) for v in vectors]
@@ -110,13 +115,13 @@ def make_case(rng, kind):
 
     if kind == "planted":
         theta = rng.uniform(-0.08, 0.08)
-        case["vectors"] = planted(rng, theta, rng.uniform(-30, 30), rng.uniform(-14, 14),
-                                  rng.randint(0, 2), rng.randint(0, 6), rng.randint(0, 10))
+        case["vectors"] = planted(rng, theta, rng.uniform(-60, 60), rng.uniform(-28, 28),
+                                  rng.randint(0, 4), rng.randint(0, 6), rng.randint(0, 10))
     elif kind == "rotation":
         # large rotations drive theta_q into its limit
         theta = rng.choice([-1, 1]) * rng.uniform(0.15, 0.6)
-        case["vectors"] = [(max(-128, min(127, round(-theta * py))),
-                            max(-128, min(127, round(theta * px))), rng.randint(1, 255))
+        case["vectors"] = [(max(-128, min(127, round(-2 * theta * py))),
+                            max(-128, min(127, round(2 * theta * px))), rng.randint(1, 255))
                            for px, py in map(kernel_center, range(KERNEL_COUNT))]
         case["outlier"] = 255
     elif kind == "extreme":
@@ -133,9 +138,21 @@ def make_case(rng, kind):
         case["vectors"] = [(dx if k % 4 < 2 else -dx - 1, dy if k < 16 else -dy - 1, 255)
                            for k in range(KERNEL_COUNT)]
         case["outlier"] = 255
+    elif kind == "translation":
+        # every vector the same at a limit of the search or the port, for the largest Bu and Bv
+        dx = rng.choice([-128, 127, -DX_LIMIT, DX_LIMIT])
+        dy = rng.choice([-128, 127, -DY_LIMIT, DY_LIMIT])
+        case["vectors"] = [(dx, dy, 255)] * KERNEL_COUNT
+    elif kind == "aligned":
+        # dx against the sign of Py and dy with the sign of Px, for the largest Bt and N
+        case["vectors"] = [(-128 if kernel_center(k)[1] > 0 else 127,
+                            127 if kernel_center(k)[0] > 0 else -128, 255)
+                           for k in range(KERNEL_COUNT)]
+        case["outlier"] = 255
     elif kind == "few":
         count = rng.randint(0, 4)
-        vectors = [(rng.randint(-34, 34), rng.randint(-18, 18), 0) for _ in range(KERNEL_COUNT)]
+        vectors = [(rng.randint(-DX_LIMIT, DX_LIMIT), rng.randint(-DY_LIMIT, DY_LIMIT), 0)
+                   for _ in range(KERNEL_COUNT)]
         for k in rng.sample(range(KERNEL_COUNT), count):
             vectors[k] = (vectors[k][0], vectors[k][1], rng.randint(1, 255))
         case["vectors"] = vectors
@@ -143,13 +160,14 @@ def make_case(rng, kind):
         # four or five weighted vectors, scattered, with a tight outlier limit
         vectors = [(0, 0, 0)] * KERNEL_COUNT
         for k in rng.sample(range(KERNEL_COUNT), rng.randint(4, 5)):
-            vectors[k] = (rng.randint(-34, 34), rng.randint(-18, 18), rng.randint(1, 255))
+            vectors[k] = (rng.randint(-DX_LIMIT, DX_LIMIT), rng.randint(-DY_LIMIT, DY_LIMIT),
+                          rng.randint(1, 255))
         case["vectors"] = vectors
         case["outlier"] = rng.randint(0, 2)
     elif kind == "floor":
         # DET_FLOOR on either side of D / 2^16 of the first solve
-        case["vectors"] = planted(rng, rng.uniform(-0.05, 0.05), rng.uniform(-10, 10),
-                                  rng.uniform(-5, 5), 1, rng.randint(0, 3), rng.randint(20, 26))
+        case["vectors"] = planted(rng, rng.uniform(-0.05, 0.05), rng.uniform(-20, 20),
+                                  rng.uniform(-10, 10), 2, rng.randint(0, 3), rng.randint(20, 26))
         floor = determinant(case["vectors"]) >> 16
         case["det_floor"] = min(0xFFFFFFFF, max(0, floor + rng.choice([-1, 0, 1, 2])))
     elif kind == "first":
@@ -161,8 +179,8 @@ def make_case(rng, kind):
     return case
 
 
-KINDS = ["planted"] * 6 + ["rotation", "extreme", "extreme", "corner", "few",
-                           "refit_fails", "floor", "first"]
+KINDS = ["planted"] * 6 + ["rotation", "extreme", "extreme", "corner", "translation", "aligned",
+                           "few", "refit_fails", "floor", "first"]
 
 
 def main():

@@ -200,13 +200,15 @@ module efov_search_tb;
   endtask
 
   // zero kernels against a zero block with chosen border values, so that the
-  // neighbours of the best are 16 times the border and 4 |e| meets d or 3 d
+  // axial neighbours of the best are 16 times the border and 8 |e| meets
+  // (2 j - 1) m for the first eight pairs
   task automatic make_planted();
-    int borders [8][2];
+    int borders [12][2];
     int x0;
     int y0;
     int pair;
-    borders = '{'{7, 1}, '{1, 7}, '{5, 3}, '{3, 5}, '{2, 2}, '{0, 9}, '{14, 2}, '{6, 10}};
+    borders = '{'{8, 7}, '{5, 8}, '{8, 3}, '{1, 8}, '{16, 14}, '{10, 16}, '{16, 6}, '{2, 16},
+                '{7, 1}, '{0, 9}, '{2, 2}, '{6, 10}};
     for (int x = 0; x < 128; x++) begin
       for (int y = 0; y < 128; y++) begin
         previous_frame[x][y] = 8'd0;
@@ -221,11 +223,11 @@ module efov_search_tb;
       for (int r = 0; r < 16; r++) begin
         for (int c = 0; c < 16; c++)
           current_frame[x0 + c][y0 + r] = 8'd0;
-        pair = pick(0, 7);
+        pair = pick(0, 11);
         current_frame[x0 - 1][y0 + r] = 8'(borders[pair][0]);
         current_frame[x0 + 16][y0 + r] = 8'(borders[pair][1]);
       end
-      pair = pick(0, 7);
+      pair = pick(0, 11);
       for (int c = 0; c < 16; c++) begin
         current_frame[x0 + c][y0 - 1] = 8'(borders[pair][0]);
         current_frame[x0 + c][y0 + 16] = 8'(borders[pair][1]);
@@ -274,22 +276,26 @@ module efov_search_tb;
     return total;
   endfunction
 
-  function automatic int quarter(bit present, int minus, int plus, int best);
+  function automatic int fraction(bit present, int minus, int plus, int best);
     int e;
-    int d;
+    int m;
     int magnitude;
+    int size;
     if (!present)
       return 0;
     e = minus - plus;
-    d = minus + plus - 2 * best;
+    m = (minus > plus ? minus : plus) - best;
     magnitude = e < 0 ? -e : e;
-    if (d != 0 && (4 * magnitude == d || 4 * magnitude == 3 * d))
-      boundaries++;
-    if (4 * magnitude < d || d == 0)
+    if (m == 0)
       return 0;
-    if (4 * magnitude < 3 * d)
-      return e > 0 ? 1 : (e < 0 ? -1 : 0);
-    return e > 0 ? 2 : (e < 0 ? -2 : 0);
+    size = 0;
+    for (int j = 1; j <= 4; j++) begin
+      if (8 * magnitude == (2 * j - 1) * m)
+        boundaries++;
+      if (8 * magnitude >= (2 * j - 1) * m)
+        size++;
+    end
+    return e < 0 ? -size : size;
   endfunction
 
   task automatic check_vectors(int axial_range, int lateral_range, int sharpness);
@@ -337,14 +343,14 @@ module efov_search_tb;
           end
         end
       end
-      qx = quarter(best_lateral > -lateral_range && best_lateral < lateral_range,
+      qx = fraction(best_lateral > -lateral_range && best_lateral < lateral_range,
                    best_lateral > -8 ? sums[best_axial + 4][best_lateral + 7] : 0,
                    best_lateral < 8 ? sums[best_axial + 4][best_lateral + 9] : 0, best);
-      qy = quarter(best_axial > -axial_range && best_axial < axial_range,
+      qy = fraction(best_axial > -axial_range && best_axial < axial_range,
                    best_axial > -4 ? sums[best_axial + 3][best_lateral + 8] : 0,
                    best_axial < 4 ? sums[best_axial + 5][best_lateral + 8] : 0, best);
-      dx = 4 * best_lateral + qx;
-      dy = 4 * best_axial + qy;
+      dx = 8 * best_lateral + qx;
+      dy = 8 * best_axial + qy;
       weight = (second - best) < sharpness ? 0 : ((second - best) >> 6 > 255 ? 255 : (second - best) >> 6);
       margins[k] = second - best;
       vector_index = 5'(k);
@@ -553,7 +559,7 @@ module efov_search_tb;
         lateral_setting = 6;
         sharpness = 16;
       end
-      // borders that put 4 |e| exactly on d or 3 d
+      // borders that put 8 |e| exactly on (2 j - 1) m
       10: begin
         kind = PLANTED;
         axial_setting = 2;
