@@ -431,6 +431,7 @@ proc drive_long_nets {} {
   set resized 0
   set halved 0
   set over_macros 0
+  set stronger {}
   dict for {name item} $nets {
     lassign $item net driver
     set inst [$driver getInst]
@@ -462,13 +463,19 @@ proc drive_long_nets {} {
       lassign $halfway x y
       incr halved
     } elseif {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      lappend stronger $inst
       incr resized
       continue
     }
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
       -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr drive_count
+  }
+
+  # The swaps follow every insert_buffer, since a swap by odb leaves the estimator's parasitics out of
+  # date and the next insert_buffer then stops (EST-0104); repair_timing takes them as they are.
+  foreach inst $stronger {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   }
   puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro kept beside the driver"
 }
