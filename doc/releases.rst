@@ -59,7 +59,7 @@ run over the register port (:doc:`specification`, Memory self-test).
      - ``1271af2`` (figures and digest ``0dab2e9``)
      - built anew from release 3.0 with the memory self-test of the ten SRAMs over the register port; the new tape-out base
      - ``efov``
-     - ``SIGNOFF PASS``, ``--release`` passing; the run was resumed twice (see Release 4.0)
+     - ``SIGNOFF PASS``, ``--release`` passing; the release run was resumed twice, and a clean run at ``db82e14`` rebuilt the same base (see Release 4.0)
 
 The records are ``runs/release-1.0.rst`` to ``runs/release-4.0.rst``, one
 for each release. The register bits that each release added are marked in
@@ -295,8 +295,11 @@ standard-cell power 1.336 mW (4.8% of busy), setup +0.371 ns and hold
 +0.036 ns. During the self-test the block takes 88.27 mW and its static
 IR drop is 0.113%. The run wrote ``signoff/efov_release40.digest``,
 committed with the ``efov`` rows of ``runs/signoff.csv`` in ``0dab2e9``.
-A clean run without a stop and a rebuild against that digest have not
-been made.
+A clean ``make signoff SIGNOFF_ARGS=--record`` at ``db82e14``, with the
+same RTL, flow and testbench, ran without a stop from an empty ``build``:
+its rebuild matched that digest, ``SIGNOFF PASS efov`` (30 passed) and
+every own check passed, it recorded the same figures, and ``--release``
+passed on its database (31 passed).
 
 The flow changed as follows.
 

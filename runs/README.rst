@@ -430,3 +430,12 @@ no longer has.
      - 0
      - 0
      - 1,225,858
+   * - release 4.0, clean run (:doc:`release-4.0`, Clean run)
+     - ``db82e14``
+     - ``make signoff`` without a stop from an empty ``build``: base digest matched, ``SIGNOFF PASS efov`` (30 passed), every own check passed, the same figures recorded; ``--release`` ``SIGNOFF PASS`` (31 passed)
+     - +0.371
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 1,225,858

@@ -12,6 +12,9 @@ stopped twice on faults of the project's own files, which were fixed in
 the same checkout, and ``make`` then redid only the stages whose inputs
 had changed.
 
+A later run of ``make signoff`` at ``db82e14``, clean and without a stop,
+rebuilt the same base, as its digest shows (Clean run).
+
 .. list-table::
    :header-rows: 1
 
@@ -35,8 +38,8 @@ had changed.
 The layout stages before the ECO round ran once, at ``1271af2``, and
 neither later commit changed their inputs, so a clean run at ``5100b61``
 would take the same stages over the same inputs at the same thread count.
-That clean run has not been made. The base digest written by the last run
-(below) lets a rebuild show whether it gives the same base.
+The clean run at ``db82e14`` (below) did, and matched the base digest
+written by the last run.
 
 .. figure:: release-4.0.png
 
@@ -524,10 +527,27 @@ and failed beside the present lock::
    FAIL  lock         1 of 2 items passed, 0 s
         fail files: 1 of 1 locked files are missing or changed: signoff/efov.limits.toml
 
+Clean run
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` was then run once more, without a
+stop, in a clean clone of ``db82e14`` (the release's RTL, flow and
+testbench, with this record's first version) whose ``build`` began empty,
+beside the locked limits, with eight threads, from 04:26 to 07:05 UTC on
+2026-12-28, beside other runs on the same machine. It exited 0::
+
+   base_digest: PASS 34 layers and 263079 components as in signoff/efov_release40.digest
+   SIGNOFF PASS efov: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check passed, the fault bench passed, and the figures that
+``--record`` wrote into ``runs/signoff.csv`` were those already committed,
+byte for byte (setup +0.371 ns, hold +0.036 ns, ``power_mw`` 31.094,
+``bench_frame_cycles`` 30,229, ``bench_self_test_cycles`` 20,486). The
+ECO round found 75 slew and 1 capacitance misses, as in the first run.
+``signoff run signoff/efov.toml --release -D run=build/eco`` on that
+database passed (31 passed, record 23 of 23).
+
 Not run
 -------
 
-A clean ``make signoff`` at ``5100b61`` from an empty ``build``, and a
-rebuild compared with the digest. The own checks ran on the final
-database only, as in earlier releases.
-
+The own checks ran on the final database only, as in earlier releases.

@@ -90,10 +90,11 @@ Closed:
 - releases 1.2 to 3.0, signed off, with the steps to rebuild each from its
   commit ([doc/releases.rst](doc/releases.rst)).
 
-Open: release 4.0 was not built by one uninterrupted `make signoff`; its
-run was resumed twice in the same checkout after fixes of the project's
-own ECO round guard and testbench, and a clean run and a rebuild against
-the committed digest have not been made. `signoff/pending` is empty.
+Release 4.0's release run was resumed twice in its checkout, after fixes
+of the project's own ECO round guard and testbench. A clean `make signoff`
+at `db82e14`, without a stop, then rebuilt the same base (its digest
+matched), passed the sign-off and every own check, and recorded the same
+figures; `--release` passed on its database. `signoff/pending` is empty.
 
 ## Open weaknesses
 
@@ -108,11 +109,6 @@ the committed digest have not been made. `signoff/pending` is empty.
   channel. With the compare inside, the frame channels stood at 51% of
   their rows and the first global route did not settle
   ([runs/release-4.0.rst](runs/release-4.0.rst), Trials).
-- The release run was resumed twice in its checkout, at `8f45f13` (the ECO
-  round's hold guard) and at `5100b61` (the testbench's `scan_out` rule),
-  and `make` redid only the stages whose inputs changed. A clean,
-  uninterrupted `make signoff` at `5100b61` has not been made; the
-  committed digest lets a rebuild show that it gives the same base.
 - The sign-off's mutant draw leaves two survivors in the channel stages'
   lowest-failing-bit encoder, which the top-level testbench cannot reach
   since its checker test flips one fixed bit a macro. `make mbist-faults`
@@ -223,12 +219,12 @@ so that its results repeat.
 
 ## Rebuilding releases 4.0 and 3.0
 
-`make signoff` at the head rebuilds release 4.0 in a checkout whose build
-began empty, beside the present lock in `shared/lock`, and compares the
-rebuilt GDS layers and placed components with
+Release 4.0 is rebuilt by `make signoff` at `db82e14` in a checkout whose
+build began empty, beside the present lock in `shared/lock`, which
+compares the rebuilt GDS layers and placed components with
 `signoff/efov_release40.digest` before the views; `make check-base` runs
 the flow and the ECO round and that comparison alone. Both run at the
-release run's eight threads. No rebuild of release 4.0 has been made yet.
+release run's eight threads. Such a clean run matched the digest.
 
 Release 3.0 is rebuilt from `eaae67c` (its digest is committed in
 `33414db`) beside a lock that `scripts/build/release_lock.sh` writes for
