@@ -409,6 +409,46 @@ proc over_macro {x y} {
   return 0
 }
 
+# the input pins of a net in groups within 150 um of each group's first pin: {x y pins} each, with the
+# group's mean place
+proc load_clusters {net units} {
+  set groups {}
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= 150 * $units} {
+        lappend members [list $x $y $iterm]
+        lset groups $index [list $first_x $first_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list [list $x $y $iterm]]] }
+  }
+  set clusters {}
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach member $members {
+      lassign $member x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+      if {[llength $pin] != 1} { error "eco: no single pin $name" }
+      lappend pins $pin
+    }
+    set count [llength $members]
+    lappend clusters [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $pins]
+  }
+  return $clusters
+}
+
 proc drive_long_nets {} {
   global clocks drive_count slew_limit
   set_max_transition [expr {0.95 * $slew_limit}] [current_design]
@@ -431,6 +471,8 @@ proc drive_long_nets {} {
   set resized 0
   set halved 0
   set over_macros 0
+  set split 0
+  set split_groups 0
   set stronger {}
   dict for {name item} $nets {
     lassign $item net driver
@@ -459,6 +501,37 @@ proc drive_long_nets {} {
         incr over_macros
       }
     }
+
+    # Where halfway lies over a macro, each group of loads more than 300 um away gets its own strong
+    # buffer at the corner of the L from the driver to the group, which is the mouth of the group's
+    # channel where the group stands between macros. In the first release 4.1 layout one reset net ran
+    # 1.3 mm from a sg13g2_buf_16 beside its driver into two west channels and read 1.06 ns at sign-off.
+    if {$farthest ne "" && [lindex $farthest 0] > 600 * $units && ![llength $halfway]} {
+      set groups 0
+      foreach cluster [load_clusters $net $units] {
+        lassign $cluster group_x group_y pins
+        if {abs($group_x - $x) + abs($group_y - $y) <= 300 * $units} continue
+        set place [list $group_x $group_y]
+        foreach corner [list [list $x $group_y] [list $group_x $y]] {
+          if {![over_macro {*}$corner]} {
+            set place $corner
+            break
+          }
+        }
+        lassign $place place_x place_y
+        insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
+          -net_name eco_drive_net_$drive_count \
+          -location [list [expr {double($place_x) / $units}] [expr {double($place_y) / $units}]]
+        incr drive_count
+        incr groups
+      }
+      if {$groups} {
+        incr split
+        incr split_groups $groups
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} { lappend stronger $inst }
+        continue
+      }
+    }
     if {[llength $halfway]} {
       lassign $halfway x y
       incr halved
@@ -477,7 +550,7 @@ proc drive_long_nets {} {
   foreach inst $stronger {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   }
-  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro kept beside the driver"
+  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro; $split nets split into $split_groups groups at their channel mouths"
 }
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
 
