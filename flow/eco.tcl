@@ -439,8 +439,8 @@ proc load_clusters {net units} {
       incr sum_x $x
       incr sum_y $y
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
-      if {[llength $pin] != 1} { error "eco: no single pin $name" }
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} { error "eco: no pin $name" }
       lappend pins $pin
     }
     set count [llength $members]
