@@ -1,25 +1,25 @@
 name,figure,value
 efov,bench_busy_from_ns,26943
-efov,bench_busy_to_ns,2.51148e+06
-efov,bench_frame_cycles,30229
-efov,bench_idle_from_ns,2.55932e+06
-efov,bench_idle_to_ns,2.75932e+06
+efov,bench_busy_to_ns,2.51514e+06
+efov,bench_frame_cycles,30264
+efov,bench_idle_from_ns,2.563e+06
+efov,bench_idle_to_ns,2.763e+06
 efov,bench_self_test_cycles,20486
 efov,bench_self_test_from_ns,22553
 efov,bench_self_test_to_ns,227415
-efov,cell_area_um2,1.22586e+06
+efov,cell_area_um2,1.23312e+06
 efov,core_area_um2,5.57057e+06
 efov,die_area_um2,5.75314e+06
-efov,excepted_endpoints,3638
+efov,excepted_endpoints,3642
 efov,exceptions,15
-efov,hold_slack_ns,0.035925
+efov,hold_slack_ns,0.039259
 efov,max_delays_ns,10
 efov,period_ns,10
-efov,power_mw,31.0939
-efov,setup_slack_ns,0.370562
-efov,synth_cells,105255
-efov,timed_endpoints,43598
-efov,wire_length_um,5.70765e+06
+efov,power_mw,30.076
+efov,setup_slack_ns,0.376457
+efov,synth_cells,106436
+efov,timed_endpoints,43868
+efov,wire_length_um,5.78028e+06
 efov_eco1,bench_busy_from_ns,26943
 efov_eco1,bench_busy_to_ns,2.51148e+06
 efov_eco1,bench_frame_cycles,30229
