@@ -770,6 +770,70 @@ Release 4.0's figures against release 3.0's (|record30|), from release
 The views are those listed under Hand-off views, from that run, and the
 tester program must be generated again from its netlist.
 
+Release 4.1
+-----------
+
+Release 4.1 is a new tape-out base that mends two faults of release 4.0's
+function. It keeps release 2.0's die, core, ports, pin order, pin shapes
+and macro places and release 4.0's registers and self-test, so the chip
+floorplan, the port table and the register map hold. The rest is laid out
+anew, and the chip takes release 4.1's views, spare map and netlist in
+place of release 4.0's. The tester program must be generated again from
+release 4.1's netlist.
+
+Two behaviours change for the system. A register request that was
+acknowledged before a reset and is still held after it is not served
+again, so the master lowers ``reg_req`` before its next request, as the
+four-phase handshake requires, and after power-up ``reg_req`` must be 0
+on at least one rising ``reg_clk`` edge before the first request
+(:doc:`interface`, Resets at the ports). The motion vectors carry a
+fraction in 1/8 pixel, so ``MOTION_*`` and ``TRANSFORM_*`` follow sweeps
+of a tenth of a pixel a frame, in the same formats
+(:doc:`specification`, Motion vector). Software that compared these
+registers with release 4.0's values reads other values for the same
+frames.
+
+Release 4.1's figures against release 4.0's, from release 4.1's run
+(``runs/release-4.1.rst``):
+
+.. list-table:: Release 4.1 against release 4.0
+   :header-rows: 1
+
+   * - figure
+     - release 4.0
+     - release 4.1
+     - from
+   * - busy power, workload, typical corner
+     - 31.09 mW
+     - 30.08 mW
+     - sign-off ``power``
+   * - idle power, standard cells
+     - 1.34 mW (4.8% of busy)
+     - 1.17 mW (4.4% of busy)
+     - own idle-power check
+   * - power during the self-test, typical corner
+     - 88.27 mW (macros 53.08 mW)
+     - 87.04 mW (macros 53.08 mW)
+     - sign-off ``power``, self-test workload
+   * - static IR drop during the self-test, ``VDD``
+     - 0.113% (1.36 mV)
+     - 0.105% (1.26 mV)
+     - sign-off ``ir``, self-test workload
+   * - ``clk`` insertion and skew, slow corner
+     - 2.051 to 2.592 ns, 0.542 ns
+     - 2.003 to 2.520 ns, 0.517 ns
+     - own clock-tree check
+   * - cells placed, standard-cell area
+     - 67,897, 1,221,078 um2
+     - 68,541, 1,228,995 um2
+     - own utilization check
+   * - scan flops
+     - 9,238
+     - 9,305
+     - own scan-chain check
+
+The views are those listed under Hand-off views, from that run.
+
 Open
 ----
 

@@ -9,7 +9,9 @@ changes its metal and via layers alone. Release 3.0 is a new
 tape-out base with release 2.1's function and clock gating to cut its
 power (:doc:`specification`, Clock gating). Release 4.0 is the next base,
 with a memory self-test of the ten SRAMs that the system and the tester
-run over the register port (:doc:`specification`, Memory self-test).
+run over the register port (:doc:`specification`, Memory self-test), and
+release 4.1 is a base again, with two faults of release 4.0's function
+mended.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,13 @@ run over the register port (:doc:`specification`, Memory self-test).
      - built anew from release 3.0 with the memory self-test of the ten SRAMs over the register port; the new tape-out base
      - ``efov``
      - ``SIGNOFF PASS``, ``--release`` passing; the release run was resumed twice, and a clean run at ``db82e14`` rebuilt the same base (see Release 4.0)
+   * - 4.1
+     - ``ddbf82f`` (figures and digest ``10877b7``)
+     - built anew from release 4.0 with the register port's request held over a reset served once and 1/8-pixel motion vectors; the new tape-out base
+     - ``efov``
+     - ``SIGNOFF PASS``, ``--release`` passing; the release run was resumed three times for the ECO round (see Release 4.1)
 
-The records are ``runs/release-1.0.rst`` to ``runs/release-4.0.rst``, one
+The records are ``runs/release-1.0.rst`` to ``runs/release-4.1.rst``, one
 for each release. The register bits that each release added are marked in
 :doc:`interface`.
 
@@ -268,6 +275,42 @@ reaches its pin, and the splice's stop on a net of two or more pins
 without wiring, were not seen failing on a bad input. ECO 2's stages left
 the repository with the start of release 3.0.
 
+Release 4.1
+-----------
+
+Release 4.1 builds the block once more from release 4.0's RTL and flow
+with two faults of its function mended. The register port no longer
+serves a request a second time when the master still holds an
+acknowledged ``reg_req`` over a reset (:doc:`interface`, Resets at the
+ports), and the motion vectors carry a fraction in 1/8 pixel from an
+equiangular fit through the best sum and its neighbours, so that a sweep
+of a tenth of a pixel a frame moves the mosaic at about its own speed
+(:doc:`specification`, Motion vector). The fit scales by 2^15 to match.
+Release 4.1 keeps release 2.0's die, core, ports, pin order, pin shapes
+and macro places, and release 4.0's registers and self-test.
+
+Its record is ``runs/release-4.1.rst``: ``make signoff
+SIGNOFF_ARGS=--record`` in a clean checkout with eight threads, begun at
+``e217aa5`` and resumed in the same checkout at ``5d68924``, ``74ed162``
+and ``ddbf82f``, each time for the ECO round, ``SIGNOFF PASS efov`` (30
+passed), every own check and the fault bench passing, then ``--release``
+on the same database (31 passed) and the sign-off's power and IR checks
+with the self-test as their workload. Busy power is 30.08 mW against the
+goal of 42.0 mW, idle standard-cell power 1.170 mW (4.4% of busy), setup
++0.376 ns and hold +0.039 ns. The run wrote
+``signoff/efov_release41.digest``, committed with the ``efov`` rows of
+``runs/signoff.csv`` in ``10877b7``. A clean ``make signoff`` at ``ddbf82f``
+from an empty ``build``, run without a stop beside it, rebuilt the same
+ECO round's database (``final.def`` byte for byte, the digest matched);
+its sign-off had not ended when the record was written.
+
+The flow is release 4.0's, with two changes to the ECO round: a driver
+that becomes a ``sg13g2_buf_16`` is swapped after every new buffer is
+inserted, and a long net whose halfway point lies over a macro gets a
+buffer for each far group of loads at the group's channel mouth. No ECO
+script or patch serves this layout; those of releases 1.3 and 2.1 run at
+their own commits (Rebuilding a release).
+
 Release 4.0
 -----------
 
@@ -365,7 +408,11 @@ the limits of level ``efov`` alone, since release 4.0 changes the RTL, the
 model, the cases and the testbench. Its planned size of 72,000 cells
 differs from the 64,000 of release 3.0's lock, so every older commit's
 ``lock`` item fails beside the present lock, and an older release is
-rebuilt beside a lock written for its commit.
+rebuilt beside a lock written for its commit. Releases 4.0 and 4.1 are
+rebuilt beside the present lock: release 4.0 by ``make signoff`` at
+``db82e14``, which compares the rebuild with
+``signoff/efov_release40.digest``, and release 4.1 at the head, which
+compares it with ``signoff/efov_release41.digest``.
 
 Release 3.0 is rebuilt from ``eaae67c``, beside a lock that
 ``scripts/build/release_lock.sh eaae67c DEST`` writes (48 files); commit
@@ -408,6 +455,14 @@ base's digest and signs it off, then makes and signs off ECO 2:
      - rebuild from
      - levels
      - files in the lock
+   * - 4.1
+     - the head, digest in ``10877b7``
+     - ``efov``
+     - the present lock
+   * - 4.0
+     - ``db82e14``
+     - ``efov``
+     - the present lock
    * - 3.0
      - ``eaae67c``, digest in ``33414db``
      - ``efov``

@@ -7,7 +7,7 @@ setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
-``efov`` rows are release 4.0's (:doc:`release-4.0`), and later runs are
+``efov`` rows are release 4.1's (:doc:`release-4.1`), and later runs are
 compared with them. Its ``efov_eco2`` rows are release 2.1's ECO 2 level,
 written by the release 2.1 run (:doc:`release-2.1`). Its ``efov_eco1``
 rows are release 1.3's ECO level (:doc:`release-1.3`), which release 2.0
@@ -439,3 +439,48 @@ no longer has.
      - 0
      - 0
      - 1,225,858
+   * - release 4.1 trial with 1/16-pixel vectors (:doc:`release-4.1`, Sub-pixel estimate)
+     - not committed
+     - floorplan: 998,504 um2 of cells, 53.05% of the core against 52% +/- 1; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - release 4.1, first run (:doc:`release-4.1`)
+     - ``e217aa5``
+     - ECO round: stopped on ``EST-0104`` after the flow's GDS
+     - +0.373 (flow's extraction)
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - not measured
+   * - release 4.1, resumed (:doc:`release-4.1`)
+     - ``5d68924``
+     - sign-off: ``electrical`` failed on 12 pins of one reset net (1.062 ns); stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not measured
+   * - release 4.1 (:doc:`release-4.1`)
+     - ``e217aa5``, resumed at ``5d68924``, ``74ed162`` and ``ddbf82f``
+     - ``make signoff``: ``SIGNOFF PASS efov`` (30 passed), every own check passed, base digest written (committed in ``10877b7``); ``--release`` ``SIGNOFF PASS`` (31 passed, record 23 of 23); ``power_mw`` 30.076; self-test power 87.04 mW, IR 0.105%
+     - +0.376
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 1,233,115
+   * - release 4.1, clean run (:doc:`release-4.1`)
+     - ``ddbf82f``
+     - ``make signoff`` from an empty ``build``, without a stop: the ECO round's ``final.def`` byte for byte the release run's, base digest matched; sign-off not ended when recorded
+     - +0.376 (same database)
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 1,233,115

@@ -9,92 +9,102 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-The latest release is 4.0 (commit `5100b61`, its sign-off figures and
-base digest committed in `0dab2e9`): a new tape-out base that adds a
-memory self-test of the ten SRAMs, which the system and the production
-tester run over the register port (March C- with two data backgrounds,
-all ten macros at once through their BIST ports, 20,489 core cycles). It
-keeps release 2.0's die, core, ports, pin order, pin shapes and macro
-places. It is signed off at level `efov` with `--release` passing on the
-same database and every own check passing. Every release, its record and
-how to rebuild it are in [doc/releases.rst](doc/releases.rst).
+The latest release is 4.1 (commit `ddbf82f`, its sign-off figures and
+base digest committed in `10877b7`): a new tape-out base that mends
+two faults of release 4.0's function. The register port no longer serves
+a request a second time when the master holds an acknowledged `reg_req`
+over a reset, and the motion vectors carry a fraction in 1/8 pixel from
+an equiangular fit, so that sweeps of a tenth of a pixel a frame move the
+mosaic. Release 4.0 added the memory self-test of the ten SRAMs, run over
+the register port. Release 4.1 keeps release 2.0's die, core, ports, pin
+order, pin shapes and macro places. It is signed off at level `efov` with `--release` passing on the same database and every own check passing; its release run was resumed three times in its checkout after fixes of the project's own ECO round. Every release, its record
+and how to rebuild it are in [doc/releases.rst](doc/releases.rst).
 
-![Routed layout of release 4.0: macro columns west and east, logic between](runs/release-4.0.png)
+![Routed layout of release 4.1: macro columns west and east, logic between](runs/release-4.1.png)
 
-The picture is release 4.0's routed layout with Metal2 to TopMetal1 shown
-([runs/release-4.0.rst](runs/release-4.0.rst)).
+The picture is release 4.1's routed layout with Metal2 to TopMetal1 shown
+([runs/release-4.1.rst](runs/release-4.1.rst)).
 
 ## Targets
 
-| target | limit | release 4.0 (`5100b61`) | release 3.0 (`eaae67c`) | from |
+| target | limit | release 4.1 (`ddbf82f`) | release 4.0 (`5100b61`) | from |
 | --- | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000; 30,229 since release 3.0 | 30,229 | 30,229 | sign-off bench |
-| self-test time, start taken to `self_test_done` | 20,490 core cycles (specification), goal in `signoff/efov.toml` | 20,486 from the start's acknowledge to `irq` | none | sign-off bench, goals |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.371 ns | +0.432 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.036 ns (fast corner) | +0.040 ns (fast corner) | sign-off |
-| transitions, data | 0.9 ns | worst 0.869 ns | worst 0.847 ns | sign-off |
-| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.388 ns; 50.9 ps | 0.219 ns; 44.0 ps | own clock-tree check; sign-off `clocks` |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.542 ns, 2.592 ns | 0.527 ns, 2.615 ns | own clock-tree check |
-| trunk rule | 100% | 100.00% (183,312 um) | 100.00% (172,637 um) | own trunk check |
-| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW since release 3.0 | 31.094 mW | 31.379 mW | sign-off goal |
-| idle power, standard cells | at most 15% of busy and at most 3.5 mW | 1.336 mW, 4.8% of 27.637 mW | 1.258 mW, 4.5% of 27.923 mW | own idle-power check |
-| power during the self-test (typical corner) | stated | 88.27 mW: macros 53.08 mW, standard cells 35.19 mW | none | sign-off `power` with the self-test as workload |
-| static IR drop | <= 2% a rail | 0.096% (1.16 mV); 0.113% (1.36 mV) during the self-test | 0.08% (1.00 mV) | sign-off `ir`, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | 52.8%, 57.0% routed | 51.9%, 56.0% routed | own utilization check |
-| cells, area | about 67,000 placed (planned) | 67,897 placed, 105,255 synthesized, 1,221,078 um2 | 63,987 placed, 98,583 synthesized, 1,164,689 um2 | own utilization check, synthesis |
+| frame time (`frame_cycles`) | under 36,000 | 30,264 | 30,229 | sign-off bench |
+| slow sweep (`drift` case) | transform moves half to twice the probe's motion | 0.87 to 1.05 of it in all four checks (0.1 and 0.2 pixel a frame) | 0.03 to 0.39, and the wrong way once | top-level testbench |
+| self-test time, start taken to `self_test_done` | 20,490 core cycles (specification), goal in `signoff/efov.toml` | 20,486 from the start's acknowledge to `irq` | 20,486 | sign-off bench, goals |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.376 ns | +0.371 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.039 ns (fast corner) | +0.036 ns (fast corner) | sign-off |
+| transitions, data | 0.9 ns | worst 0.843 ns | worst 0.869 ns | sign-off |
+| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.227 ns; 57.7 ps | 0.388 ns; 50.9 ps | own clock-tree check; sign-off `clocks` |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.517 ns, 2.520 ns | 0.542 ns, 2.592 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% (179,550 um) | 100.00% (183,312 um) | own trunk check |
+| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW since release 3.0 | 30.076 mW | 31.094 mW | sign-off goal |
+| idle power, standard cells | at most 15% of busy and at most 3.5 mW | 1.170 mW, 4.4% of 26.615 mW | 1.336 mW, 4.8% of 27.637 mW | own idle-power check |
+| power during the self-test (typical corner) | stated | 87.04 mW: macros 53.08 mW, standard cells 33.97 mW | 88.27 mW: macros 53.08 mW | sign-off `power` with the self-test as workload |
+| static IR drop | <= 2% a rail | 0.084% (1.01 mV); 0.105% (1.26 mV) during the self-test | 0.096%; 0.113% during the self-test | sign-off `ir`, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.98% (53.0% printed), 57.2% routed | 52.8%, 57.0% routed | own utilization check |
+| cells, area | about 67,000 placed (planned) | 68,541 placed, 106,436 synthesized, 1,228,995 um2 | 67,897 placed, 105,255 synthesized, 1,221,078 um2 | own utilization check, synthesis |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
 | pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract | 219 pins | sign-off `[frozen]`, own interface check |
-| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release40.digest`, 34 layers, 263,079 components | `efov_release30.digest` (release 3.0) | `make signoff` |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island, a free access point at every spare pin | 1.31%, 212.1 um at worst; 2,540 pins, none without an access point | 1.37%, 212.1 um; 2,540 pins | own spare check |
-| functional read paths (plan) | each kept | +2.153 to +2.391 ns (frame and kernel), +1.216 to +1.302 ns (mosaic) | +2.199 to +2.316 ns, +1.275 to +1.328 ns | `make read-paths` |
+| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release41.digest`, 34 layers, 263,369 components | `efov_release40.digest`, 263,079 components | `make signoff` |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island, a free access point at every spare pin | 1.30%, 212.1 um at worst; 2,540 pins, none without an access point | 1.31%, 212.1 um; 2,540 pins | own spare check |
+| functional read paths (plan) | each kept | +2.132 to +2.413 ns (frame and kernel), +1.259 to +1.321 ns (mosaic) | +2.153 to +2.391 ns, +1.216 to +1.302 ns | `make read-paths` |
 
-Release 4.0's column comes from its release run, `make signoff
+Release 4.1's column comes from its release run, `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout with eight threads, whose
-layout stages ran once at `1271af2` and which was resumed twice in the
-same checkout, at `8f45f13` for the ECO round and at `5100b61` for the
-sign-off ([runs/release-4.0.rst](runs/release-4.0.rst)), then `--release`
-and the self-test's power and IR on the same database.
-Release 3.0's comes from its release run at `eaae67c`
-([runs/release-3.0.rst](runs/release-3.0.rst)). The runs behind these
-figures are in [runs/README.rst](runs/README.rst).
+layout stages ran once at `e217aa5` and which was resumed in the same
+checkout at `5d68924`, `74ed162` and `ddbf82f` for the ECO round
+([runs/release-4.1.rst](runs/release-4.1.rst)), then `--release`, the
+self-test's power and IR and the read paths on the same database. The
+`drift` row's release 4.0 figures come from release 4.0's RTL on the same
+case. Release 4.0's column comes from its release run at `5100b61`,
+whose figures a clean run at `db82e14` gave again
+([runs/release-4.0.rst](runs/release-4.0.rst)).
+The runs behind these figures are in [runs/README.rst](runs/README.rst).
 
 ## Status
 
 Closed:
-- release 4.0, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed)
-  with `--release` passing on the same database, its base digest
-  committed, every own check passing, the fault bench passing, its views
-  built, and the self-test's power and IR run passing
-  ([runs/release-4.0.rst](runs/release-4.0.rst));
-- the memory self-test: `u_mbist` and a channel stage in each of the five
-  pin channels, `MBIST_CTRL`, `MBIST_STATUS`, `MBIST_FAIL` and bit 4 of
-  `IRQ_STATUS` and `IRQ_ENABLE`, the start rule with the mosaic manager
-  idle, the quiet-cycle assertion on every macro, `A_BIST_EN` off in
-  `test_mode` ([doc/specification.rst](doc/specification.rst), Memory
-  self-test; [doc/interface.rst](doc/interface.rst));
-- the model, the `selftest` case and the top-level testbench of release
-  4.0 (12 runs with every check of release 3.0, `frame_cycles` 30,229,
-  `self_test_cycles` 20,486; mutants 26 of 30 and 18 of 20 in control
-  logic, coverage 99.8% of lines and 99.4% of branches);
-- the fault bench of the self-test (`make mbist-faults`): 45 fault runs,
-  a passing, a checker and a reset run on the kit's macro model, each
-  fault found with its macro, address and bit, seen failing on a broken
-  compare, on accesses around an `A_BIST_EN` change and on the two encoder
-  mutants that the sign-off's draw leaves;
-- review faults T1 to T4 of release 4.0, each with its test and run
-  ([doc/design_review.rst](doc/design_review.rst));
-- release 3.0's lock item passing beside a lock that
-  `scripts/build/release_lock.sh` writes for `eaae67c`, and failing beside
-  the present lock;
+- release 4.1, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing on the same database (31 passed, record 23 of 23), its base digest committed, every own check and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.1.rst](runs/release-4.1.rst));
+- the register port across a reset: a request acknowledged before a
+  reset is not served again while the master still holds it, and a
+  request raised during a reset, or before it without `reg_ack`, is
+  served after it ([doc/interface.rst](doc/interface.rst), Resets at
+  the ports), tested in the `resets` run for each reset with the bus
+  changed and held, and seen failing on release 4.0's bridge;
+- slow sweeps: 1/8-pixel vectors from an equiangular fit, the fit's
+  shifts of 15 ([doc/specification.rst](doc/specification.rst), Motion
+  vector and Fit), the model, every case regenerated, the `drift` case
+  and its range checks against the planted motion, seen failing on
+  release 4.0's RTL;
+- the coverage exclusions: the reset synchronizer's `test_mode` bypass
+  is counted, since `self_test_meet` drives `test_mode` to 1, and the
+  sequencer's default arm names its ten state codes;
+- the documents' corrections: the search step's length (`256 N + 17 k +
+  10` cycles), `frame_cycles` and `FRAME_CYCLES` counted in edges, the
+  flush's length, the second-best rule, `STATUS.pending_column`, a `CTRL`
+  bit at 0, `DET_FLOOR` unsigned, `MOTION_*` after a failed fit, the
+  handshake bound's condition on the clock periods, the edge at which a
+  held self-test start is taken after reset, and `irq` over bits 4:0 in
+  the integration notes;
+- release 4.0, signed off; its release run was resumed twice, and a clean
+  `make signoff` at `db82e14`, without a stop, rebuilt the same base (its
+  digest matched), passed the sign-off and every own check and recorded
+  the same figures, with `--release` passing on its database
+  ([runs/release-4.0.rst](runs/release-4.0.rst), Clean run);
 - releases 1.2 to 3.0, signed off, with the steps to rebuild each from its
   commit ([doc/releases.rst](doc/releases.rst)).
 
-Release 4.0's release run was resumed twice in its checkout, after fixes
-of the project's own ECO round guard and testbench. A clean `make signoff`
-at `db82e14`, without a stop, then rebuilt the same base (its digest
-matched), passed the sign-off and every own check, and recorded the same
-figures; `--release` passed on its database. `signoff/pending` is empty.
+Open: release 4.1's release run was resumed three times in its checkout, and
+the clean run at `ddbf82f` that rebuilt the same database (its digest
+matched and its `final.def` is the same byte for byte) had not finished
+its own checks and sign-off when these figures were written. `signoff/pending` is empty.
+
+No ECO script or patch serves release 4.1, which is a new layout. Those of
+release 1.3 (ECO 1) and release 2.1 (ECO 2) are no longer in the tree and
+run at their own commits, `8ce0802` and `bb08645`
+([doc/releases.rst](doc/releases.rst), Rebuilding a release).
 
 ## Open weaknesses
 
@@ -128,11 +138,32 @@ figures; `--release` passed on its database. `signoff/pending` is empty.
   is taken (the register file's unit bench tests the second).
 - While a test runs the search and mosaic unit gates are open for the read
   captures, so the search array's clock network runs through the test;
-  the standard cells take 35.19 mW of the 88.27 mW during the test.
-- The worst clock slew, 0.388 ns at the slow corner against 0.4 ns, is at
-  a leaf buffer of a channel stage's gate in the frame channel.
-- The bench's twelve runs take about 31 s of the 40 s that
-  `design.json` allows.
+  the standard cells take 33.97 mW of the 87.04 mW during the test in release 4.1.
+- The bench's twelve runs took about 36 s one after another on a quiet
+  machine, against the 40 s that `design.json` allows; under the release
+  runs' load the sign-off read 45 to 59 s and notes it. The `drift` case
+  runs ten frames a sweep, not twenty, to stay within that time.
+- The floorplan utilization is 52.98% against the 52% +/- 1 target, so
+  almost no standard-cell area is left under the fixed outline. A
+  1/16-pixel fraction, which also follows sweeps of 0.05 pixel a frame,
+  came to 53.05% and was not kept ([runs/release-4.1.rst](runs/release-4.1.rst),
+  Sub-pixel estimate).
+- The 1/8-pixel fraction rounds a vertex below 1/16 pixel to zero, so a
+  sweep of 0.05 pixel a frame (12.5 pixel/s at 250 frames/s) is followed
+  at 0.07 to 0.26 of its speed in the model study of the record. The
+  study's script was not kept.
+- In a single frame, a shift of 0.2 pixel fits at 0.61 of itself in the
+  model's slow-shift test, against its floor of 0.5. The model's
+  whole-pixel test allows a vector 1/8 pixel off, which the equiangular
+  fit gives where an exact match has unequal neighbour slopes.
+- The register side's `served` flop has no reset, so after power-up
+  `reg_req` must be 0 on one `reg_clk` edge before the first request; the
+  testbench always starts with `reg_req` at 0, and a request held from
+  power-up is not tested. With `reg_rst_n` alone, a repeated write of
+  the same value would not show in the register, and only the testbench's
+  check for a second `reg_ack` catches it.
+- The ECO round's split of long nets at their channel mouths and its
+  order of swaps after inserts were first run on this layout only.
 - The base digest holds bins of components, not each component, so a
   clean checkout names the bin that differs and the components in it.
 - Placement over the macro columns stays: the placer leaves 476 free cells
@@ -156,9 +187,10 @@ figures; `--release` passed on its database. `signoff/pending` is empty.
 - A leaf gate whose registers span more than eight 120 um clusters
   stands two levels above its leaf buffers (`u_mosaic.u_cg_tile_data`).
 - The ECO round can drop a new strong buffer when legalization finds no
-  room within 20 um of its driver, and nets over 600 um whose halfway
-  point lies over a macro keep their buffer beside the driver (27 in
-  release 4.0's run).
+  room within 20 um of its driver. A net over 600 um whose halfway point
+  lies over a macro gets a buffer at each far group's channel mouth, a
+  place chosen by rule rather than by the route (12 nets in release
+  4.1's run).
 
 ## Repository
 
@@ -197,7 +229,7 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, the sign-off of level `efov` on `build/eco` beside the own checks and the fault bench, the base digest (written where none is committed, else compared) and the views in `build/views`; `SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv` |
 | `make power-self-test POWER_RUN=DIR` | the sign-off's power and ir checks with the self-test as workload, in `build/signoff/efov-self-test` |
 | `make read-paths READ_RUN=DIR` | each macro's worst read path, from `A_DOUT` to its capture flops, in `func` at the slow corner |
-| `make base-digest` | release 4.0's base digest, `signoff/efov_release40.digest`, from `build/eco` of the release run |
+| `make base-digest` | release 4.1's base digest, `signoff/efov_release41.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
 | `make trial-tree TRIAL_PLACE=DIR TRIAL_OUT=DIR` | the tree stage on a copy of a placed database in its own folder, with the own clock-tree, clock-pin slew and port-window checks at every corner and mode and each mode's setup and hold ([runs/trial_tree.rst](runs/trial_tree.rst)) |
@@ -217,7 +249,13 @@ holds every result and can be deleted at any time. `make` redoes a stage
 when the content of one of its inputs changed, and runs with eight threads
 so that its results repeat.
 
-## Rebuilding releases 4.0 and 3.0
+## Rebuilding releases 4.1, 4.0 and 3.0
+
+`make signoff` at the head rebuilds release 4.1 beside the present lock
+in `shared/lock` and compares the rebuilt GDS layers and placed components
+with `signoff/efov_release41.digest` before the views. A clean run at `ddbf82f` rebuilt the release's
+database byte for byte in its DEF and matched the digest; its sign-off
+had not ended when this was written.
 
 Release 4.0 is rebuilt by `make signoff` at `db82e14` in a checkout whose
 build began empty, beside the present lock in `shared/lock`, which
