@@ -99,7 +99,7 @@ clean-flow:
 
 # the checks that every landing runs
 SIGNOFF_OUT ?= build/signoff-ci
-ci: model bench unit-mutants mbist-faults ci-flow signoff-early
+ci: model bench unit-mutants mbist-faults antenna-cases ci-flow signoff-early
 
 # unit tests of the mutants that the block's ports do not show, and the proof of the one that is equivalent
 unit-mutants:

@@ -19,7 +19,7 @@ GATE_MODELS := $(CHECK_OUT)/cells.v scripts/checks/clock_gate_cell.v $(SRAM_SOUR
 VERILATOR_BUILD = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -j $(FLOW_THREADS)
 
 .PHONY: cts route finish eco checks check-clock-tree check-trunk-rule check-topmetal2 check-idle-power \
-  check-utilization check-sdc-grade check-scan-flush check-four-state
+  check-utilization check-sdc-grade check-scan-flush check-four-state check-antenna antenna-cases
 
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
@@ -77,7 +77,7 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/route.odb flow/finish.tcl flow/setup.tcl flow/c
 
 # own checks, on the run in CHECK_RUN
 checks: check-sdc-grade check-four-state check-utilization check-trunk-rule check-topmetal2 check-clock-tree \
-  check-scan-flush check-idle-power check-interface check-spares
+  check-scan-flush check-idle-power check-interface check-spares check-antenna
 
 $(CHECK_OUT):
 	@mkdir -p $@
@@ -97,6 +97,27 @@ check-trunk-rule: | $(CHECK_OUT)
 
 check-topmetal2: | $(CHECK_OUT)
 	$(PYTHON_EXE) scripts/checks/topmetal2.py $(CHECK_RUN)/final.gds
+
+# the GDS's antenna ratios by a strict copy of the kit's deck, which the sign-off's check_antennas
+# cannot give (scripts/checks/antenna_gds.py)
+check-antenna: | $(CHECK_OUT)
+	python3 scripts/checks/antenna_gds.py $(CHECK_RUN)/final.gds $(DESIGN_TOP) $(CHECK_OUT)/antenna $(FLOW_THREADS) \
+	  > $(CHECK_OUT)/antenna.log 2>&1; status=$$?; grep -v ' 0$$' $(CHECK_OUT)/antenna.log | grep '^antenna_gds:' | head -60 \
+	  || tail -5 $(CHECK_OUT)/antenna.log; [ $$status -eq 0 ] && grep -q '^antenna_gds: PASS' $(CHECK_OUT)/antenna.log
+
+# the strict antenna check on its three test layouts: it must fail on markers for a gate without a
+# diode and for one whose diode only Metal3 joins, and pass with the diode on Metal1
+ANTENNA_CASES ?= build/antenna_cases
+antenna-cases:
+	$(PYTHON_EXE) scripts/checks/antenna_cases.py $(ANTENNA_CASES)
+	@failed=0; for case in no_diode:FAIL diode_metal1:PASS diode_metal3:FAIL; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  python3 scripts/checks/antenna_gds.py $(ANTENNA_CASES)/$$name.gds antenna_case $(ANTENNA_CASES)/$$name 2 \
+	    > $(ANTENNA_CASES)/$$name.log 2>&1; \
+	  got=$$(grep -o '^antenna_gds: \(PASS\|FAIL [0-9]* markers\)' $(ANTENNA_CASES)/$$name.log | cut -d' ' -f2); \
+	  echo "antenna-cases: $$name $${got:-no verdict} (wanted $$want): $$(grep '^antenna_gds: \(PASS\|FAIL\)' $(ANTENNA_CASES)/$$name.log)"; \
+	  [ "$$got" = "$$want" ] || failed=1; \
+	done; exit $$failed
 
 check-utilization: | $(CHECK_OUT)
 	FLOW_OUT=$(CHECK_RUN) CHECK_STAGE=final $(OPENROAD) -exit -no_init scripts/checks/utilization.tcl > $(CHECK_OUT)/utilization.log 2>&1; \
