@@ -126,7 +126,7 @@ include flow/trial_tree.mk
 
 # Every stage to GDS, the ECO round on the sign-off's extraction of the flow's database, then the whole
 # sign-off of level efov on the ECO's database beside the project's own checks, the comparison with the
-# base digest and the hand-off views. Where signoff/efov_release41.digest is not yet committed, the run
+# base digest and the hand-off views. Where signoff/efov_release42.digest is not yet committed, the run
 # writes it from its own database instead. SIGNOFF_RUN=$(FLOW_OUT) judges the flow's own database
 # instead, without the digest. SIGNOFF_ARGS=--record also writes the figures into runs/signoff.csv.
 SIGNOFF_RUN ?= $(ECO_OUT)

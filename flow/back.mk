@@ -33,7 +33,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/setup.tcl flow/chan
 
 # global route and repair; the clock trunks' detailed route alone; every other net; each in a session
 # of its own
-$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl flow/diodes.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
 	@grep '^route:\|^channels: .* legalization' $(FLOW_OUT)/route.log
 	@$(call stage_timing,$(FLOW_OUT)/global_route.odb,$(FLOW_OUT)/global_route_SHORT.spef,1,global_route)
@@ -63,7 +63,7 @@ $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(FLOW_OUT)/final.odb
 	  test -s $(ECO_BASE_SIGNOFF)/parasitics/$$corner.spef || { echo "eco: no $$corner.spef from the sign-off"; exit 1; }; \
 	done
 
-$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
+$(ECO_OUT)/route.odb: $(FLOW_OUT)/final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/diodes.tcl flow/held_nets.tcl flow/setup.tcl flow/channels.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_OUT)
 	cp $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.odb $(ECO_OUT)/
 	ECO_BASE=$(FLOW_OUT) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/eco.tcl \

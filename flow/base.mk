@@ -1,6 +1,6 @@
-# The tape-out base: a digest of every GDS layer and every placed component of release 4.1 as its
+# The tape-out base: a digest of every GDS layer and every placed component of release 4.2 as its
 # release run built it. Once it is committed, make signoff fails when a rebuild differs from it.
-BASE_DIGEST := signoff/efov_release41.digest
+BASE_DIGEST := signoff/efov_release42.digest
 BASE_CHECK_OUT = $(ECO_OUT)/base_digest
 BASE_SOURCE ?= build/eco of make signoff at commit $(shell git rev-parse --short HEAD)
 
@@ -16,7 +16,7 @@ $(BASE_CHECK_OUT)/components.txt: $(ECO_OUT)/final.odb scripts/checks/components
 base-digest: $(BASE_CHECK_OUT)/components.txt
 	$(PYTHON_EXE) scripts/checks/base_digest.py write --gds $(ECO_OUT)/final.gds \
 	  --components $(BASE_CHECK_OUT)/components.txt --digest $(BASE_DIGEST) \
-	  --source "$(BASE_SOURCE) (release 4.1's release run)" \
+	  --source "$(BASE_SOURCE) (release 4.2's release run)" \
 	  --regenerate "make base-digest, after make signoff at that commit"
 
 # BASE_COMPONENTS, the base's own component list where it is still on the machine, names each

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir held_nets.tcl]
+source [file join $flow_dir diodes.tcl]
 set ::clock_tree_built 1
 
 set base $::env(ECO_BASE)
@@ -588,6 +589,9 @@ foreach key {setup hold} {
 if {[llength $worse]} {
   error "eco: repair made [join $worse {, }] worse: from $start_figures to $end_figures"
 }
+
+# Repair's buffers can take a macro pin, or a pin fed by a macro, onto a new net without its diode.
+ensure_pin_diodes eco_pin_diode
 
 set after [snapshot]
 set changed {}

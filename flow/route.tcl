@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
+source [file join $flow_dir diodes.tcl]
 load_stage cts
 
 # trunks on Metal4 and Metal5 (the router counts every clock net without a register pin as a trunk)
@@ -101,6 +102,8 @@ estimate_parasitics -global_routing
 repair_setup 0.05
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
+# a diode beside each macro input and each pin fed by a macro (diodes.tcl), after the last buffers
+ensure_pin_diodes pin_diode
 legalize_cells route_timing
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion {*}$iterations
 

@@ -1,7 +1,7 @@
 """Antenna ratios of a GDS by the kit's antenna deck, counted strictly.
 
 The sign-off's antenna check is the router's (check_antennas): it sees neither the metal nor the
-gates inside an SRAM macro, and it counts a driver at every layer. The kit's own antenna deck reads
+gates inside an SRAM macro. The kit's own antenna deck reads
 the GDS, macros included, but protects a gate with any diode or driver that the whole net joins,
 however high the metal that joins it. This check runs a copy of the kit's deck, written at run time
 beside the report, in which a diode or a driver protects a gate at a layer only where that layer's

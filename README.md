@@ -96,10 +96,23 @@ Closed:
 - releases 1.2 to 3.0, signed off, with the steps to rebuild each from its
   commit ([doc/releases.rst](doc/releases.rst)).
 
-Open: release 4.1's release run was resumed three times in its checkout, and
-the clean run at `ddbf82f` that rebuilt the same database (its digest
-matched and its `final.def` is the same byte for byte) had not finished
-its own checks and sign-off when these figures were written. `signoff/pending` is empty.
+Open:
+- release 4.1's GDS breaks the kit's antenna ratio at macro pins, which
+  the sign-off's antenna check (`check_antennas`) does not see: it reads
+  the macros' LEF abstracts, not the metal and gates inside them, and the
+  kit's rule counts a driver or diode only from the metal that joins it.
+  The flow now puts a diode beside each macro input and each pin that a
+  macro output drives (`flow/diodes.tcl`), and the own check
+  `check-antenna` runs a strict copy of the kit's antenna deck on the GDS
+  ([runs/own_checks.rst](runs/own_checks.rst), Strict antenna check). The
+  release built with them, 4.2, has not yet been run; the figures below
+  are release 4.1's;
+- release 4.1's release run was resumed three times in its checkout, and
+  the clean run at `ddbf82f` that rebuilt the same database (its digest
+  matched and its `final.def` is the same byte for byte) had not finished
+  its own checks and sign-off when these figures were written.
+
+`signoff/pending` is empty.
 
 No ECO script or patch serves release 4.1, which is a new layout. Those of
 release 1.3 (ECO 1) and release 2.1 (ECO 2) are no longer in the tree and
@@ -220,7 +233,7 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | command | does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | the model's checks, lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the self-test's fault bench, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
+| `make ci` | the model's checks, lock, design, bench, mutants and coverage, the unit tests of the surviving mutants, the self-test's fault bench, the strict antenna check's test layouts, the flow through global placement with its checks in every mode, `signoff run --early` and the floorplan and scan check |
 | `make bench` | lock, design, bench, mutants and coverage |
 | `make unit-mutants` | the warp and top unit benches on the mutants that the block's ports do not show, and the proof of the warp row clamp's mutant |
 | `make mbist-faults` | the self-test on the kit's macro model behind a fault wrapper: 40 array faults and more, each found with its macro, address and bit; the bench seen failing on a broken compare, on accesses around an `A_BIST_EN` change and on two encoder mutants ([tests/mbist/README.rst](tests/mbist/README.rst)) |
@@ -232,6 +245,8 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make base-digest` | release 4.1's base digest, `signoff/efov_release41.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
+| `make check-antenna CHECK_RUN=DIR` | the GDS's antenna ratios by a strict copy of the kit's antenna deck, in which a diode or driver counts only from the metal that joins it; one of the own checks (over half an hour) |
+| `make antenna-cases` | the strict antenna check on three one-gate layouts, failing without a diode and with a diode that only Metal3 joins |
 | `make trial-tree TRIAL_PLACE=DIR TRIAL_OUT=DIR` | the tree stage on a copy of a placed database in its own folder, with the own clock-tree, clock-pin slew and port-window checks at every corner and mode and each mode's setup and hold ([runs/trial_tree.rst](runs/trial_tree.rst)) |
 | `make power-breakdown POWER_RUN=DIR POWER_OUT=DIR` | busy and idle power of a finished run by unit and by group at the typical corner, in the own idle-power check's windows ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
 | `make power-activity ACTIVITY_RTL="FILES"` | the load share of every register group of 8 bits or more, the opening of every clock gate and the register clock-pin cycles of the workload's busy window, from an RTL run (default the files of `design.json`) |
@@ -251,11 +266,13 @@ so that its results repeat.
 
 ## Rebuilding releases 4.1, 4.0 and 3.0
 
-`make signoff` at the head rebuilds release 4.1 beside the present lock
-in `shared/lock` and compares the rebuilt GDS layers and placed components
-with `signoff/efov_release41.digest` before the views. A clean run at `ddbf82f` rebuilt the release's
-database byte for byte in its DEF and matched the digest; its sign-off
-had not ended when this was written.
+Release 4.1 is rebuilt by `make signoff` at `f4a2214` beside the present
+lock in `shared/lock`, which compares the rebuilt GDS layers and placed
+components with `signoff/efov_release41.digest` before the views. A clean
+run at `ddbf82f` rebuilt the release's database byte for byte in its DEF
+and matched the digest; its sign-off had not ended when this was written.
+`make signoff` at the head builds with the flow's pin diodes and writes
+`signoff/efov_release42.digest`, which no commit holds yet.
 
 Release 4.0 is rebuilt by `make signoff` at `db82e14` in a checkout whose
 build began empty, beside the present lock in `shared/lock`, which
