@@ -105,12 +105,13 @@ check-antenna: | $(CHECK_OUT)
 	  > $(CHECK_OUT)/antenna.log 2>&1; status=$$?; grep -v ' 0$$' $(CHECK_OUT)/antenna.log | grep '^antenna_gds:' | head -60 \
 	  || tail -5 $(CHECK_OUT)/antenna.log; [ $$status -eq 0 ] && grep -q '^antenna_gds: PASS' $(CHECK_OUT)/antenna.log
 
-# the strict antenna check on its three test layouts: it must fail on markers for a gate without a
-# diode and for one whose diode only Metal3 joins, and pass with the diode on Metal1
+# the strict antenna check on its five test layouts: it must fail on markers for a gate without a
+# diode and for one whose diode only Metal3 joins, pass with the diode on Metal1, pass with a ratio
+# of 210 standing and fail on one of 230
 ANTENNA_CASES ?= build/antenna_cases
 antenna-cases:
 	$(PYTHON_EXE) scripts/checks/antenna_cases.py $(ANTENNA_CASES)
-	@failed=0; for case in no_diode:FAIL diode_metal1:PASS diode_metal3:FAIL; do \
+	@failed=0; for case in no_diode:FAIL diode_metal1:PASS diode_metal3:FAIL ratio_210:PASS ratio_230:FAIL; do \
 	  name=$${case%%:*}; want=$${case##*:}; \
 	  python3 scripts/checks/antenna_gds.py $(ANTENNA_CASES)/$$name.gds antenna_case $(ANTENNA_CASES)/$$name 2 \
 	    > $(ANTENNA_CASES)/$$name.log 2>&1; \

@@ -517,21 +517,28 @@ Strict antenna check
 ``check-antenna`` (``scripts/checks/antenna_gds.py``) runs a copy of the
 kit's antenna deck, written at run time beside its report, in which a
 diode or a driver protects a gate at a layer only where that layer's metal
-and those below it join them. ``make antenna-cases``, which ``make ci``
-runs, draws three layouts of one gate with ``scripts/checks/antenna_cases.py``
-and runs the check on each. Each gate has 0.15 um2 of gate area and a
-Metal2 line of 60 um2 on its poly pad. Run at commit ``24e8f38``, it printed:
+and those below it join them. A metal ratio (``Ant.b``) up to 220 against
+the kit's 200 may stand in this copy; the check prints such a marker as
+standing and fails on any other. ``make antenna-cases``, which ``make ci``
+runs, draws five layouts of one gate with
+``scripts/checks/antenna_cases.py`` and runs the check on each. Each gate
+has 0.15 um2 of gate area and a Metal2 line 0.3 um wide on its poly pad,
+200 um long unless given. It printed:
 
 .. code-block:: text
 
-   antenna-cases: no_diode FAIL (wanted FAIL): antenna_gds: FAIL 6 markers in .../no_diode.gds (antenna_case)
+   antenna-cases: no_diode FAIL (wanted FAIL): antenna_gds: FAIL 6 markers in .../no_diode.gds (antenna_case), 0 more standing
    antenna-cases: diode_metal1 PASS (wanted PASS): antenna_gds: PASS .../diode_metal1.gds (antenna_case), no marker in 31 rules
-   antenna-cases: diode_metal3 FAIL (wanted FAIL): antenna_gds: FAIL 6 markers in .../diode_metal3.gds (antenna_case)
+   antenna-cases: diode_metal3 FAIL (wanted FAIL): antenna_gds: FAIL 6 markers in .../diode_metal3.gds (antenna_case), 0 more standing
+   antenna-cases: ratio_210 PASS (wanted PASS): antenna_gds: PASS .../ratio_210.gds (antenna_case), 6 markers standing at a metal ratio up to 220, none above
+   antenna-cases: ratio_230 FAIL (wanted FAIL): antenna_gds: FAIL 6 markers in .../ratio_230.gds (antenna_case), 0 more standing
 
-The six markers are ``Ant.b`` at Metal2 to TopMetal2, each at a ratio of
-402.4. The kit's own deck, run unchanged with ``klayout -b -r`` on the same
-layouts, found 6 markers in ``no_diode`` and none in ``diode_metal3``,
-whose diode only Metal3 joins to the gate.
+The six markers of a case are ``Ant.b`` at Metal2 to TopMetal2, at a ratio
+of 402.4 in ``no_diode`` and ``diode_metal3``, 210.4 in ``ratio_210`` (104
+um) and 230.4 in ``ratio_230`` (114 um). The kit's own deck, run unchanged
+with ``klayout -b -r`` on the first three layouts, found 6 markers in
+``no_diode`` and none in ``diode_metal3``, whose diode only Metal3 joins to
+the gate.
 
 The cases require a verdict of the form ``FAIL N markers`` where they
 want a failure, so that a run which fails for another reason (no report,

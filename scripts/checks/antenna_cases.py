@@ -1,12 +1,15 @@
 """Test layouts for the strict antenna check (antenna_gds.py).
 
 Each is one gate, 0.15 um2 of GatPoly over Activ, whose poly pad is joined by Cont, Metal1 and Via1
-to a Metal2 line of 60 um2, a ratio of 400 at Metal2 against the kit's 200:
+to a Metal2 line 0.3 um wide, of 60 um2 (a ratio of 400 at Metal2 against the kit's 200) unless the
+case gives another length:
 
     no_diode      nothing else on the net: the check must fail (Ant.b_Metal2 and above)
     diode_metal1  a diffusion of 1 um2 joined to the gate's Metal1: the check must pass
     diode_metal3  the same diffusion joined only through Metal3: the check must fail, since the
                   Metal2 line is charged before Metal3 joins the diode (the kit's own deck passes it)
+    ratio_210     no diode, a line of 104 um (a ratio of 210): the check must pass with it standing
+    ratio_230     no diode, a line of 114 um (a ratio of 230): the check must fail
 
     antenna_cases.py OUT_DIR     writes OUT_DIR/CASE.gds, top cell antenna_case
 """
@@ -20,7 +23,7 @@ import klayout.db as db
 ACTIV, GATPOLY, CONT, METAL1, VIA1, METAL2, VIA2, METAL3 = 1, 5, 6, 8, 19, 10, 29, 30
 
 
-def case(path, diode):
+def case(path, diode, length=200.0):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_case")
@@ -34,9 +37,9 @@ def case(path, diode):
     box(GATPOLY, 0.7, 1.5, 1.3, 2.1)
     box(CONT, 0.92, 1.72, 1.08, 1.88)
     box(METAL1, 0.7, 1.5, 1.3, 2.1)
-    # Via1 up to a Metal2 line of 200 x 0.3 um
+    # Via1 up to a Metal2 line 0.3 um wide
     box(VIA1, 0.905, 1.705, 1.095, 1.895)
-    box(METAL2, 0.7, 1.65, 200.7, 1.95)
+    box(METAL2, 0.7, 1.65, 0.7 + length, 1.95)
 
     if diode:
         # a diffusion of 1 um2 with its contact and Metal1, 10 um below the gate
@@ -64,8 +67,10 @@ def main(arguments):
         sys.exit(2)
     out = arguments[0]
     os.makedirs(out, exist_ok=True)
-    for name, diode in (("no_diode", None), ("diode_metal1", "metal1"), ("diode_metal3", "metal3")):
-        case(os.path.join(out, f"{name}.gds"), diode)
+    for name, diode, length in (("no_diode", None, 200.0), ("diode_metal1", "metal1", 200.0),
+                                ("diode_metal3", "metal3", 200.0), ("ratio_210", None, 104.0),
+                                ("ratio_230", None, 114.0)):
+        case(os.path.join(out, f"{name}.gds"), diode, length)
         print(f"antenna_cases: {out}/{name}.gds")
 
 

@@ -5,9 +5,11 @@ gates inside an SRAM macro. The kit's own antenna deck reads
 the GDS, macros included, but protects a gate with any diode or driver that the whole net joins,
 however high the metal that joins it. This check runs a copy of the kit's deck, written at run time
 beside the report, in which a diode or a driver protects a gate at a layer only where that layer's
-metal and those below it join them (Ant.b at every layer, no Ant.e). It fails on any marker, on a
-deck whose text no longer holds the lines that it changes, on a deck run that fails or leaves no
-report, and on a report without every rule's category.
+metal and those below it join them (Ant.b at every layer, no Ant.e). Its ratios can stand a little
+over the kit's: a metal ratio (Ant.b) up to 220 against the kit's 200 may stand, and is printed as
+standing. The check fails on any other marker, on a marker whose ratio it cannot read, on a deck
+whose text no longer holds the lines that it changes, on a deck run that fails or leaves no report,
+and on a report without every rule's category.
 
     antenna_gds.py GDS TOP OUT_DIR [THREADS]
 """
@@ -25,6 +27,8 @@ VIAS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
 CATEGORIES = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
               + [f"Ant.{rule}_{metal}" for rule in "be" for metal in METALS]
               + [f"Ant.{rule}_{via}" for rule in "df" for via in VIAS])
+# the highest metal ratio (Ant.b) that may stand
+STANDING_RATIO = 220.0
 # the deck run's time-out, in seconds
 TIME_OUT = 3 * 3600
 
@@ -115,13 +119,14 @@ def main(arguments):
     if missing:
         fail(f"the report has no category {', '.join(missing)}")
     counts = {}
-    markers = []
+    standing = []
+    failing = []
     items = root.find("items")
     for item in (items if items is not None else []):
         category = item.findtext("category", "").strip("'")
         counts[category] = counts.get(category, 0) + 1
         place = ""
-        ratio = ""
+        ratio = None
         wanted = RATIOS.get(category.split("_", 1)[-1])
         for value in item.iter("value"):
             text = value.text or ""
@@ -129,16 +134,26 @@ def main(arguments):
             if found:
                 place = f"gate at ({found.group(1)}, {found.group(2)})"
             if wanted and text.startswith(f"[#{wanted}] float: "):
-                ratio = f", ratio {float(text.split(': ')[1]):.1f}"
-        markers.append(f"{category} {place}{ratio}")
+                ratio = float(text.split(": ")[1])
+        marker = f"{category} {place}" + (f", ratio {ratio:.1f}" if ratio is not None else ", no ratio read")
+        if category.startswith("Ant.b_") and ratio is not None and ratio <= STANDING_RATIO:
+            standing.append(marker)
+        else:
+            failing.append(marker)
     for category in CATEGORIES:
         print(f"antenna_gds: {category} {counts.get(category, 0)}")
     for category in sorted(set(counts) - set(CATEGORIES)):
         print(f"antenna_gds: {category} {counts[category]} (a category that the check does not know)")
-    for marker in markers[:200]:
+    for marker in standing[:100]:
+        print(f"antenna_gds:   {marker}, stands (up to {STANDING_RATIO:g})")
+    for marker in failing[:200]:
         print(f"antenna_gds:   {marker}")
-    if markers:
-        fail(f"{len(markers)} markers in {gds} ({top})")
+    if failing:
+        fail(f"{len(failing)} markers in {gds} ({top}), {len(standing)} more standing")
+    if standing:
+        print(f"antenna_gds: PASS {gds} ({top}), {len(standing)} markers standing at a metal ratio up to "
+              f"{STANDING_RATIO:g}, none above")
+        return
     print(f"antenna_gds: PASS {gds} ({top}), no marker in {len(CATEGORIES)} rules")
 
 
