@@ -450,8 +450,23 @@ proc load_clusters {net units} {
   return $clusters
 }
 
+# A driver other than a strong buffer that is left with a wire of over 300 um to the buffers put
+# halfway or at the channel mouths gets a sg13g2_buf_8 beside it as well: a sg13g2_inv_2 that drives
+# 806 um to a halfway buffer reads 0.982 ns at sign-off, and 1.021 ns at the buffer's input.
+proc drive_beside {net inst reach} {
+  global drive_count weak_drivers
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} || $reach <= 300 * $units} return
+  lassign [$inst getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
+    -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  incr drive_count
+  incr weak_drivers
+}
+
 proc drive_long_nets {} {
-  global clocks drive_count slew_limit
+  global clocks drive_count slew_limit weak_drivers
+  set weak_drivers 0
   set_max_transition [expr {0.95 * $slew_limit}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -max_count 100000 }
   set_max_transition $slew_limit [current_design]
@@ -494,6 +509,7 @@ proc drive_long_nets {} {
       if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $load_x $load_y] }
     }
     set halfway {}
+    set reach 0
     if {$farthest ne "" && [lindex $farthest 0] > 600 * $units} {
       lassign $farthest distance load_x load_y
       set halfway [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]]
@@ -525,18 +541,26 @@ proc drive_long_nets {} {
           -location [list [expr {double($place_x) / $units}] [expr {double($place_y) / $units}]]
         incr drive_count
         incr groups
+        set reach [expr {max($reach, abs($place_x - $x) + abs($place_y - $y))}]
       }
       if {$groups} {
         incr split
         incr split_groups $groups
         if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} { lappend stronger $inst }
+        drive_beside $net $inst $reach
         continue
       }
     }
     if {[llength $halfway]} {
-      lassign $halfway x y
+      lassign $halfway half_x half_y
       incr halved
-    } elseif {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+      insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
+        -net_name eco_drive_net_$drive_count -location [list [expr {double($half_x) / $units}] [expr {double($half_y) / $units}]]
+      incr drive_count
+      drive_beside $net $inst [expr {abs($half_x - $x) + abs($half_y - $y)}]
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
       lappend stronger $inst
       incr resized
       continue
@@ -551,7 +575,7 @@ proc drive_long_nets {} {
   foreach inst $stronger {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   }
-  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro; $split nets split into $split_groups groups at their channel mouths"
+  puts "eco: [dict size $nets] nets over 95% of the slew limit or over the capacitance limit, [expr {[dict size $nets] - $resized}] get a strong driver, $halved of them halfway, $resized a stronger one; $over_macros halfway points over a macro; $split nets split into $split_groups groups at their channel mouths; $weak_drivers weak drivers more than 300 um from those buffers get one beside them"
 }
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "drive"}]
 
