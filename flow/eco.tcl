@@ -451,13 +451,21 @@ proc load_clusters {net units} {
 }
 
 # A driver other than a strong buffer that is left with a wire of over 300 um to the buffers put
-# halfway or at the channel mouths gets a sg13g2_buf_8 beside it as well: a sg13g2_inv_2 that drives
-# 806 um to a halfway buffer reads 0.982 ns at sign-off, and 1.021 ns at the buffer's input.
+# halfway or at the channel mouths gets a sg13g2_buf_8 near it as well: a sg13g2_inv_2 that drives
+# 806 um to a halfway buffer reads 0.982 ns at sign-off, and 1.021 ns at the buffer's input. The
+# buffer takes the free sites nearest the driver, within 100 um (diodes.tcl), since in a full pin
+# channel legalization moves it further than the round keeps a new buffer.
 proc drive_beside {net inst reach} {
   global drive_count weak_drivers
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} || $reach <= 300 * $units} return
   lassign [$inst getLocation] x y
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  pin_diode_sites $block
+  set sites [expr {[$master getWidth] / [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set spot [pin_diode_fit $sites $x $y [expr {100 * $units}]]
+  if {[llength $spot]} { lassign $spot x y }
   insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$drive_count \
     -net_name eco_drive_net_$drive_count -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
   incr drive_count
