@@ -7,19 +7,19 @@ efov,bench_idle_to_ns,2.763e+06
 efov,bench_self_test_cycles,20486
 efov,bench_self_test_from_ns,22553
 efov,bench_self_test_to_ns,227415
-efov,cell_area_um2,1.23312e+06
+efov,cell_area_um2,1.25684e+06
 efov,core_area_um2,5.57057e+06
 efov,die_area_um2,5.75314e+06
 efov,excepted_endpoints,3642
 efov,exceptions,15
-efov,hold_slack_ns,0.039259
+efov,hold_slack_ns,0.038771
 efov,max_delays_ns,10
 efov,period_ns,10
-efov,power_mw,30.076
-efov,setup_slack_ns,0.376457
+efov,power_mw,30.096
+efov,setup_slack_ns,0.332346
 efov,synth_cells,106436
 efov,timed_endpoints,43868
-efov,wire_length_um,5.78028e+06
+efov,wire_length_um,5.79875e+06
 efov_eco1,bench_busy_from_ns,26943
 efov_eco1,bench_busy_to_ns,2.51148e+06
 efov_eco1,bench_frame_cycles,30229
