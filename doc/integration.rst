@@ -12,8 +12,11 @@ stand in a west and an east column with the logic between them. The block
 is timed at the long-life grade and is delivered as the views below. The
 functional behaviour at the ports is in :doc:`interface`.
 
-The latest signed-off release is 4.0, a new tape-out base that adds a
-memory self-test of the ten SRAMs (see Release 4.0). Release 3.0 was laid
+The latest release is 4.2, a new tape-out base with release 4.1's
+function and an antenna diode beside each SRAM macro pin (see Release
+4.2). Release 4.1 mended two faults of release 4.0's function (see
+Release 4.1), and release 4.0 added a memory self-test of the ten SRAMs
+(see Release 4.0). Release 3.0 was laid
 out anew from release 2.1's function with clock gating (see Release 3.0). It keeps
 release 2.0's die, core, ports, pin order, pin shapes and macro places, so
 the chip floorplan and the port table hold. The ports, pins and outline
@@ -769,6 +772,73 @@ Release 4.0's figures against release 3.0's (|record30|), from release
 
 The views are those listed under Hand-off views, from that run, and the
 tester program must be generated again from its netlist.
+
+Release 4.2
+-----------
+
+Release 4.2 is a new tape-out base with release 4.1's function,
+registers and self-test. It keeps release 2.0's die, core, ports, pin
+order, pin shapes and macro places, so the chip floorplan, the port table
+and the register map hold, and the chip takes release 4.2's views, spare
+map and netlist in place of release 4.1's. The layout differs from release
+4.1's from the global routes on: an antenna diode (``sg13g2_antennanp``)
+stands beside each of the 2,848 connected inputs of the ten SRAM macros
+and each of the 1,408 cell inputs that the macros' read data drive. Release
+4.1's GDS breaks the kit's antenna ratio at an SRAM input, which the
+sign-off's antenna check does not see, since it reads the macros' LEF
+abstracts; release 4.2's GDS is checked as well by a strict copy of the
+kit's antenna deck (own check ``check-antenna``), which finds no gate
+over the ratio at a macro pin or at a pin that a macro drives. The
+tester program must be generated again from release 4.2's netlist.
+
+Release 4.2's figures against release 4.1's, from release 4.2's run
+(``runs/release-4.2.rst``):
+
+.. list-table:: Release 4.2 against release 4.1
+   :header-rows: 1
+
+   * - figure
+     - release 4.1
+     - release 4.2
+     - from
+   * - setup and hold slack
+     - +0.376 ns, +0.039 ns
+     - +0.332 ns, +0.039 ns
+     - sign-off ``slack``
+   * - busy power, workload, typical corner
+     - 30.08 mW
+     - 30.10 mW
+     - sign-off ``power``
+   * - idle power, standard cells
+     - 1.17 mW (4.4% of busy)
+     - 1.17 mW (4.4% of busy)
+     - own idle-power check
+   * - power during the self-test, typical corner
+     - 87.04 mW (macros 53.08 mW)
+     - 87.12 mW (macros 53.11 mW)
+     - sign-off ``power``, self-test workload
+   * - static IR drop during the self-test, ``VDD``
+     - 0.105% (1.26 mV)
+     - 0.105% (1.26 mV)
+     - sign-off ``ir``, self-test workload
+   * - ``clk`` insertion and skew, slow corner
+     - 2.003 to 2.520 ns, 0.517 ns
+     - 2.004 to 2.524 ns, 0.520 ns
+     - own clock-tree check
+   * - cells placed, standard-cell area (antenna diodes and fill left out)
+     - 68,541, 1,228,995 um2
+     - 68,551, 1,229,398 um2
+     - own utilization check
+   * - antenna diodes
+     - not counted
+     - 5,041, of them 4,256 at macro pins
+     - the database
+   * - antenna, strict copy of the kit's deck
+     - not run by the own check
+     - one gate at 200.6, standing (up to 220); none at a macro pin
+     - own ``check-antenna``
+
+The views are those listed under Hand-off views, from that run.
 
 Release 4.1
 -----------

@@ -11,7 +11,9 @@ power (:doc:`specification`, Clock gating). Release 4.0 is the next base,
 with a memory self-test of the ten SRAMs that the system and the tester
 run over the register port (:doc:`specification`, Memory self-test), and
 release 4.1 is a base again, with two faults of release 4.0's function
-mended.
+mended. Release 4.2 is a base with release 4.1's function and an antenna
+diode beside each macro pin, since release 4.1's GDS broke the kit's
+antenna ratio at an SRAM input.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +69,13 @@ mended.
      - built anew from release 4.0 with the register port's request held over a reset served once and 1/8-pixel motion vectors; the new tape-out base
      - ``efov``
      - ``SIGNOFF PASS``, ``--release`` passing; the release run was resumed three times for the ECO round (see Release 4.1)
+   * - 4.2
+     - ``0a7ad67`` (figures and digest ``59c3c0b``)
+     - built anew from release 4.1 with an antenna diode beside each macro input and each pin that a macro output drives; the new tape-out base
+     - ``efov``
+     - ``SIGNOFF PASS``, ``--release`` passing, the strict antenna check passing (see Release 4.2)
 
-The records are ``runs/release-1.0.rst`` to ``runs/release-4.1.rst``, one
+The records are ``runs/release-1.0.rst`` to ``runs/release-4.2.rst``, one
 for each release. The register bits that each release added are marked in
 :doc:`interface`.
 
@@ -275,6 +282,54 @@ reaches its pin, and the splice's stop on a net of two or more pins
 without wiring, were not seen failing on a bad input. ECO 2's stages left
 the repository with the start of release 3.0.
 
+Release 4.2
+-----------
+
+Release 4.2 builds the block once more from release 4.1's RTL and flow,
+with an antenna diode (``sg13g2_antennanp``) beside each of the 2,848
+connected inputs of the ten SRAM macros and each of the 1,408 cell inputs
+that the macros' read data drive (``flow/diodes.tcl``). Measured with a
+strict copy of the kit's antenna deck, release 4.1's GDS breaks the ratio
+at ``A_ADDR[9]`` of ``u_mosaic_store.u_bank1.u_macro``, 234 on Metal2
+against 200; the project's own strict check has not been run on that
+GDS. The sign-off's antenna check (``check_antennas``) does not see such
+faults: it reads
+the macros' LEF abstracts, not the metal and the gates inside them, and
+the kit's rule counts a driver or a diode only from the metal that joins
+it to the gate. The route stage places each diode in the free sites
+nearest its pin, before its own antenna repair, and the ECO round adds
+any that its buffers leave missing. The own check ``check-antenna`` runs
+a strict copy of the kit's antenna deck on the GDS, in which a diode or a
+driver protects a gate at a layer only where that layer's metal and
+those below join them. Release 4.2 keeps release 2.0's die, core, ports,
+pin order, pin shapes and macro places, and release 4.1's function,
+registers and self-test.
+
+Its record is ``runs/release-4.2.rst``. A first run at ``49d76a7``
+ended ``SIGNOFF FAIL`` on ``electrical``: the ECO round had put a buffer
+halfway along a 1.6 mm net and left its ``sg13g2_inv_2`` driver to drive
+the first 806 um, at 0.982 ns against the 0.9 ns limit. The round now
+also gives a weak driver that is left more than 300 um from such buffers
+a ``sg13g2_buf_8`` in the free sites nearest it (``222b2b8``, then
+``0a7ad67``, since at the driver's own place legalization moved the
+buffer out of its full pin channel and the round dropped it). The release
+run is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with
+eight threads, begun at ``e5b26c4``, whose layout was the first run's
+byte for byte, stopped by hand in its own checks, resumed in the same
+checkout at ``222b2b8`` and stopped after the ECO round, and resumed at
+``0a7ad67``, which redid the ECO round and everything after it:
+``SIGNOFF PASS efov`` (30 passed), every own check and the fault bench
+passing, then ``--release`` on the same database and the sign-off's power
+and IR checks with the self-test as their workload. Setup is +0.332 ns,
+hold +0.039 ns and busy power 30.10 mW. The run wrote
+``signoff/efov_release42.digest``, committed with the ``efov`` rows of
+``runs/signoff.csv`` in ``59c3c0b``.
+
+The strict check finds no marker at a macro pin or at a pin that a macro
+drives. It finds one gate over 200: an input of ``_105503_``
+(``sg13g2_xnor2_1``), on a net between standard cells, at 200.6 from
+Metal4 up, which stands under the check's allowance of 220.
+
 Release 4.1
 -----------
 
@@ -411,8 +466,9 @@ differs from the 64,000 of release 3.0's lock, so every older commit's
 rebuilt beside a lock written for its commit. Releases 4.0 and 4.1 are
 rebuilt beside the present lock: release 4.0 by ``make signoff`` at
 ``db82e14``, which compares the rebuild with
-``signoff/efov_release40.digest``, and release 4.1 at the head, which
-compares it with ``signoff/efov_release41.digest``.
+``signoff/efov_release40.digest``, release 4.1 at ``f4a2214``, which
+compares it with ``signoff/efov_release41.digest``, and release 4.2 at the
+head, which compares it with ``signoff/efov_release42.digest``.
 
 Release 3.0 is rebuilt from ``eaae67c``, beside a lock that
 ``scripts/build/release_lock.sh eaae67c DEST`` writes (48 files); commit
@@ -455,8 +511,12 @@ base's digest and signs it off, then makes and signs off ECO 2:
      - rebuild from
      - levels
      - files in the lock
+   * - 4.2
+     - the head, digest in ``59c3c0b``
+     - ``efov``
+     - the present lock
    * - 4.1
-     - the head, digest in ``10877b7``
+     - ``f4a2214``, digest in ``10877b7``
      - ``efov``
      - the present lock
    * - 4.0

@@ -7,7 +7,7 @@ setup slack in ns, hold is the worst hold slack in ns, overflow is the
 global router's, DRC is the detailed router's marker count, and area is
 the standard-cell area in um2 without fill. ``signoff.csv`` holds the
 main figures of the sign-off, as written by ``signoff run --record``: its
-``efov`` rows are release 4.1's (:doc:`release-4.1`), and later runs are
+``efov`` rows are release 4.2's (:doc:`release-4.2`), and later runs are
 compared with them. Its ``efov_eco2`` rows are release 2.1's ECO 2 level,
 written by the release 2.1 run (:doc:`release-2.1`). Its ``efov_eco1``
 rows are release 1.3's ECO level (:doc:`release-1.3`), which release 2.0
@@ -484,3 +484,30 @@ no longer has.
      - 0
      - 0
      - 1,233,115
+   * - release 4.2 trial (:doc:`release-4.2`)
+     - ``f4a2214`` with the route and ECO changes of ``49d76a7``
+     - ECO round's GDS; strict antenna check: one gate at 200.6 in the flow's and the ECO round's GDS
+     - +0.332 (stage timing)
+     - not recorded
+     - +0.038
+     - 0
+     - 0
+     - not measured
+   * - release 4.2, first run (:doc:`release-4.2`)
+     - ``49d76a7``
+     - ``make signoff``: ``SIGNOFF FAIL efov`` on ``electrical`` (``_152930_/Y`` 0.982 ns, ``eco_drive_3131258/A`` 1.021 ns); strict antenna check failed on the one gate at 200.6
+     - +0.332
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 1,256,663
+   * - release 4.2 (:doc:`release-4.2`)
+     - ``e5b26c4``, resumed at ``222b2b8`` and ``0a7ad67``
+     - ``make signoff``: ``SIGNOFF PASS efov`` (30 passed), every own check passed, base digest written (committed in ``59c3c0b``); ``--release`` ``SIGNOFF PASS`` (31 passed, record 23 of 23); ``power_mw`` 30.096; self-test power 87.12 mW, IR 0.105%; the area holds 5,041 antenna diodes (5.44 um2 each)
+     - +0.332
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 1,256,837

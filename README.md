@@ -9,64 +9,81 @@ stream out. It is one flat block, `efov`, in IHP SG13G2 with ten SRAM
 macros and 51 search elements, at 100 MHz at the slow corner (1.08 V,
 125 C), to the long-life grade.
 
-The latest release is 4.1 (commit `ddbf82f`, its sign-off figures and
-base digest committed in `10877b7`): a new tape-out base that mends
-two faults of release 4.0's function. The register port no longer serves
-a request a second time when the master holds an acknowledged `reg_req`
-over a reset, and the motion vectors carry a fraction in 1/8 pixel from
-an equiangular fit, so that sweeps of a tenth of a pixel a frame move the
-mosaic. Release 4.0 added the memory self-test of the ten SRAMs, run over
-the register port. Release 4.1 keeps release 2.0's die, core, ports, pin
-order, pin shapes and macro places. It is signed off at level `efov` with `--release` passing on the same database and every own check passing; its release run was resumed three times in its checkout after fixes of the project's own ECO round. Every release, its record
-and how to rebuild it are in [doc/releases.rst](doc/releases.rst).
+The latest release is 4.2 (commit `0a7ad67`, its sign-off figures and
+base digest committed in `59c3c0b`): a new tape-out base with release
+4.1's function and an antenna diode beside each SRAM macro input and each
+cell input that a macro's read data drive. Measured with a strict copy of
+the kit's antenna deck, release 4.1's GDS breaks the ratio at an SRAM
+input, which the sign-off's antenna check
+(`check_antennas`, on the macros' LEF abstracts) does not see; the own
+check `check-antenna` runs a strict copy of the kit's antenna deck on
+the GDS. Release 4.1 mended two faults of release 4.0's function (the
+register port across a reset and 1/8-pixel motion vectors), and release
+4.0 added the memory self-test of the ten SRAMs, run over the register
+port. Release 4.2 keeps release 2.0's die, core, ports, pin order, pin
+shapes and macro places. It is signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing (31 passed, record 23 of 23) on the same database and every own check passing; its release run was resumed twice in its checkout, from the ECO round on, after two fixes of the round. Every release, its record and how to
+rebuild it are in [doc/releases.rst](doc/releases.rst).
 
-![Routed layout of release 4.1: macro columns west and east, logic between](runs/release-4.1.png)
+![Routed layout of release 4.2: macro columns west and east, logic between](runs/release-4.2.png)
 
-The picture is release 4.1's routed layout with Metal2 to TopMetal1 shown
-([runs/release-4.1.rst](runs/release-4.1.rst)).
+The picture is release 4.2's routed layout with Metal2 to TopMetal1 shown
+([runs/release-4.2.rst](runs/release-4.2.rst)).
 
 ## Targets
 
-| target | limit | release 4.1 (`ddbf82f`) | release 4.0 (`5100b61`) | from |
+| target | limit | release 4.2 (`0a7ad67`) | release 4.1 (`ddbf82f`) | from |
 | --- | --- | --- | --- | --- |
-| frame time (`frame_cycles`) | under 36,000 | 30,264 | 30,229 | sign-off bench |
-| slow sweep (`drift` case) | transform moves half to twice the probe's motion | 0.87 to 1.05 of it in all four checks (0.1 and 0.2 pixel a frame) | 0.03 to 0.39, and the wrong way once | top-level testbench |
+| antenna, GDS with the macros | the kit's ratio of 200 (`Ant.b`); in the strict copy a ratio up to 220 may stand | one gate over 200: an input of `_105503_` (`sg13g2_xnor2_1`) at 200.6, standing; none at a macro pin or a pin that a macro drives | 234 on Metal2 at `A_ADDR[9]` of `u_mosaic_store.u_bank1.u_macro` by a strict copy of the deck; the own check was not run on it | own `check-antenna` (strict copy of the kit's deck) |
+| antenna, router's check | no violation | none | none | sign-off `antenna` (`check_antennas`) |
+| frame time (`frame_cycles`) | under 36,000 | 30,264 | 30,264 | sign-off bench |
+| slow sweep (`drift` case) | transform moves half to twice the probe's motion | 0.87 to 1.05 of it in all four checks (0.1 and 0.2 pixel a frame); the RTL is release 4.1's | 0.87 to 1.05 | top-level testbench |
 | self-test time, start taken to `self_test_done` | 20,490 core cycles (specification), goal in `signoff/efov.toml` | 20,486 from the start's acknowledge to `irq` | 20,486 | sign-off bench, goals |
-| setup, slow corner, OCV and aging | slack >= 0 | +0.376 ns | +0.371 ns | sign-off |
-| hold, slow and fast | slack >= 0 | +0.039 ns (fast corner) | +0.036 ns (fast corner) | sign-off |
-| transitions, data | 0.9 ns | worst 0.843 ns | worst 0.869 ns | sign-off |
-| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.227 ns; 57.7 ps | 0.388 ns; 50.9 ps | own clock-tree check; sign-off `clocks` |
-| skew, insertion | 0.6 ns, 3.0 ns | 0.517 ns, 2.520 ns | 0.542 ns, 2.592 ns | own clock-tree check |
-| trunk rule | 100% | 100.00% (179,550 um) | 100.00% (183,312 um) | own trunk check |
-| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW since release 3.0 | 30.076 mW | 31.094 mW | sign-off goal |
-| idle power, standard cells | at most 15% of busy and at most 3.5 mW | 1.170 mW, 4.4% of 26.615 mW | 1.336 mW, 4.8% of 27.637 mW | own idle-power check |
-| power during the self-test (typical corner) | stated | 87.04 mW: macros 53.08 mW, standard cells 33.97 mW | 88.27 mW: macros 53.08 mW | sign-off `power` with the self-test as workload |
-| static IR drop | <= 2% a rail | 0.084% (1.01 mV); 0.105% (1.26 mV) during the self-test | 0.096%; 0.113% during the self-test | sign-off `ir`, fed at the crossings of four TopMetal2 straps |
-| utilization | 52% at the floorplan | 52.98% (53.0% printed), 57.2% routed | 52.8%, 57.0% routed | own utilization check |
-| cells, area | about 67,000 placed (planned) | 68,541 placed, 106,436 synthesized, 1,228,995 um2 | 67,897 placed, 105,255 synthesized, 1,221,078 um2 | own utilization check, synthesis |
+| setup, slow corner, OCV and aging | slack >= 0 | +0.332 ns | +0.376 ns | sign-off |
+| hold, slow and fast | slack >= 0 | +0.039 ns (fast corner) | +0.039 ns (fast corner) | sign-off |
+| transitions, data | 0.9 ns | 0 pins over; nearest its limit a macro input, 0.580 ns against its 0.595 ns | worst 0.843 ns | sign-off |
+| transitions, clock | 0.4 ns; 150 ps at register clock pins, typical corner | 0.229 ns; 60.7 ps | 0.227 ns; 57.7 ps | own clock-tree check; sign-off `clocks` |
+| skew, insertion | 0.6 ns, 3.0 ns | 0.520 ns, 2.524 ns | 0.517 ns, 2.520 ns | own clock-tree check |
+| trunk rule | 100% | 100.00% (179,549 um) | 100.00% (179,550 um) | own trunk check |
+| busy power (`power_mw`, workload, typical corner) | at most 42.0 mW since release 3.0 | 30.096 mW | 30.076 mW | sign-off goal |
+| idle power, standard cells | at most 15% of busy and at most 3.5 mW | 1.169 mW, 4.4% of 26.626 mW | 1.170 mW, 4.4% of 26.615 mW | own idle-power check |
+| power during the self-test (typical corner) | stated | 87.12 mW: macros 53.11 mW, standard cells 34.01 mW | 87.04 mW: macros 53.08 mW, standard cells 33.97 mW | sign-off `power` with the self-test as workload |
+| static IR drop | <= 2% a rail | 0.084% (1.01 mV); 0.105% (1.26 mV) during the self-test | 0.084% (1.01 mV); 0.105% (1.26 mV) during the self-test | sign-off `ir`, fed at the crossings of four TopMetal2 straps |
+| utilization | 52% at the floorplan | 52.98% (53.0% printed), 57.2% routed | 52.98%, 57.2% routed | own utilization check (antenna diodes and fill left out) |
+| cells, area | about 67,000 placed (planned) | 68,551 placed, 106,436 synthesized, 1,229,398 um2, and 5,041 antenna diodes, 4,256 of them at macro pins | 68,541 placed, 106,436 synthesized, 1,228,995 um2 | own utilization check, synthesis |
 | TopMetal2 | nothing drawn, TM2.bR | 0 shapes | 0 shapes | own TopMetal2 check |
 | die area (goal) | 5,753,000 to 5,753,300 um2 | 5,753,136 um2 | 5,753,136 um2 | sign-off goals |
 | pins and outline (plan) | release 1.3's | 219 pins as in release 1.3's abstract | 219 pins | sign-off `[frozen]`, own interface check |
-| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release41.digest`, 34 layers, 263,369 components | `efov_release40.digest`, 263,079 components | `make signoff` |
-| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island, a free access point at every spare pin | 1.30%, 212.1 um at worst; 2,540 pins, none without an access point | 1.31%, 212.1 um; 2,540 pins | own spare check |
-| functional read paths (plan) | each kept | +2.132 to +2.413 ns (frame and kernel), +1.259 to +1.321 ns (mosaic) | +2.153 to +2.391 ns, +1.216 to +1.302 ns | `make read-paths` |
+| base digest (plan) | written by the release run, compared by every rebuild | `signoff/efov_release42.digest`, 34 layers, 266,248 components | `efov_release41.digest`, 263,369 components | `make signoff` |
+| spares (plan) | 1% to 2% of the cell area, every row point within 250 um of an island, a free access point at every spare pin | 1.28% (diodes counted in the cell area), 212.1 um at worst; 2,540 pins, none without an access point | 1.30%, 212.1 um; 2,540 pins | own spare check |
+| functional read paths (plan) | each kept | +2.101 to +2.411 ns (frame and kernel), +1.239 to +1.310 ns (mosaic) | +2.132 to +2.413 ns, +1.259 to +1.321 ns | `make read-paths` |
 
-Release 4.1's column comes from its release run, `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout with eight threads, whose
-layout stages ran once at `e217aa5` and which was resumed in the same
-checkout at `5d68924`, `74ed162` and `ddbf82f` for the ECO round
-([runs/release-4.1.rst](runs/release-4.1.rst)), then `--release`, the
-self-test's power and IR and the read paths on the same database. The
-`drift` row's release 4.0 figures come from release 4.0's RTL on the same
-case. Release 4.0's column comes from its release run at `5100b61`,
-whose figures a clean run at `db82e14` gave again
-([runs/release-4.0.rst](runs/release-4.0.rst)).
-The runs behind these figures are in [runs/README.rst](runs/README.rst).
+Release 4.2's column comes from its release run, `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout with eight threads, begun at
+`e5b26c4` and resumed in the same checkout at `222b2b8` and `0a7ad67`
+from the ECO round on ([runs/release-4.2.rst](runs/release-4.2.rst)), then `--release`,
+the self-test's power and IR and the read paths on the same database, and
+`check-antenna` (run with the own checks). The antenna figure of release
+4.1 was not measured by the project's check. Release 4.1's column comes
+from its release run at `ddbf82f`
+([runs/release-4.1.rst](runs/release-4.1.rst)). The runs behind these
+figures are in [runs/README.rst](runs/README.rst).
 
 ## Status
 
 Closed:
-- release 4.1, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing on the same database (31 passed, record 23 of 23), its base digest committed, every own check and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.1.rst](runs/release-4.1.rst));
+- antennas at the macro pins: release 4.2 puts an `sg13g2_antennanp`
+  beside each of the 2,848 connected SRAM inputs and the 1,408 cell
+  inputs on the macros' read-data nets (`flow/diodes.tcl`, in the route
+  stage and again in the ECO round), and the own check `check-antenna`,
+  a strict copy of the kit's antenna deck in which a diode or a driver
+  counts only from the metal that joins it, finds no gate over the ratio
+  at a macro pin or a pin that a macro drives in its GDS
+  ([runs/release-4.2.rst](runs/release-4.2.rst)); the check is seen
+  failing on test layouts without a diode, with a diode that only Metal3
+  joins and at a ratio of 230 ([runs/own_checks.rst](runs/own_checks.rst),
+  Strict antenna check);
+- release 4.2, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing (31 passed, record 23 of 23) on the same database, its base digest committed, every own check (the strict antenna check among them) and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.2.rst](runs/release-4.2.rst));
+- release 4.1, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing on the same database (31 passed, record 23 of 23), its base digest committed, every own check and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.1.rst](runs/release-4.1.rst)); measured with a strict copy of the kit's antenna deck, its GDS breaks the ratio at an SRAM input, which release 4.2 mends;
 - the register port across a reset: a request acknowledged before a
   reset is not served again while the master still holds it, and a
   request raised during a reset, or before it without `reg_ack`, is
@@ -97,24 +114,24 @@ Closed:
   commit ([doc/releases.rst](doc/releases.rst)).
 
 Open:
-- release 4.1's GDS breaks the kit's antenna ratio at macro pins, which
-  the sign-off's antenna check (`check_antennas`) does not see: it reads
-  the macros' LEF abstracts, not the metal and gates inside them, and the
-  kit's rule counts a driver or diode only from the metal that joins it.
-  The flow now puts a diode beside each macro input and each pin that a
-  macro output drives (`flow/diodes.tcl`), and the own check
-  `check-antenna` runs a strict copy of the kit's antenna deck on the GDS
-  ([runs/own_checks.rst](runs/own_checks.rst), Strict antenna check). The
-  release built with them, 4.2, has not yet been run; the figures below
-  are release 4.1's;
-- release 4.1's release run was resumed three times in its checkout, and
-  the clean run at `ddbf82f` that rebuilt the same database (its digest
-  matched and its `final.def` is the same byte for byte) had not finished
-  its own checks and sign-off when these figures were written.
+- one gate of release 4.2 stands over the kit's antenna ratio in the
+  strict check: an input of `_105503_` (`sg13g2_xnor2_1`), on a net
+  between standard cells, at 200.6 from Metal4 up, under the strict
+  copy's allowance of 220; the router's check passes it;
+- the sign-off's antenna check (`check_antennas`) reads the macros' LEF
+  abstracts, not the metal and gates inside them, so it passed release
+  4.1's faulty GDS; the own `check-antenna` stands beside it and takes
+  over half an hour;
+- release 4.2's release run was resumed twice in its checkout, from the
+  ECO round on, after two fixes of the round; no clean run without a stop
+  at `0a7ad67` has been made;
+- release 4.1's clean run at `ddbf82f` rebuilt its database (the digest
+  matched, `final.def` the same byte for byte) but had not finished its
+  own checks and sign-off when its figures were written.
 
 `signoff/pending` is empty.
 
-No ECO script or patch serves release 4.1, which is a new layout. Those of
+No ECO script or patch serves release 4.2, which is a new layout. Those of
 release 1.3 (ECO 1) and release 2.1 (ECO 2) are no longer in the tree and
 run at their own commits, `8ce0802` and `bb08645`
 ([doc/releases.rst](doc/releases.rst), Rebuilding a release).
@@ -151,7 +168,7 @@ run at their own commits, `8ce0802` and `bb08645`
   is taken (the register file's unit bench tests the second).
 - While a test runs the search and mosaic unit gates are open for the read
   captures, so the search array's clock network runs through the test;
-  the standard cells take 33.97 mW of the 87.04 mW during the test in release 4.1.
+  the standard cells take 34.01 mW of the 87.12 mW during the test in release 4.2.
 - The bench's twelve runs took about 36 s one after another on a quiet
   machine, against the 40 s that `design.json` allows; under the release
   runs' load the sign-off read 45 to 59 s and notes it. The `drift` case
@@ -176,7 +193,18 @@ run at their own commits, `8ce0802` and `bb08645`
   the same value would not show in the register, and only the testbench's
   check for a second `reg_ack` catches it.
 - The ECO round's split of long nets at their channel mouths and its
-  order of swaps after inserts were first run on this layout only.
+  order of swaps after inserts were first run on release 4.1's layout,
+  and its buffer near a weak driver on release 4.2's alone (nine drivers);
+  legalization still dropped one new buffer of that round.
+- A pin diode stands at least 10 um from its macro pin, past the halo, at
+  17.9 um at the median and up to 55.7 um, since the rows next to the
+  pins hold the capture flops and repeaters; 1,654 stand over 20 um away.
+  A diode protects a gate at a layer only where the route joins them by
+  that layer's metal or lower, which the router decides; the strict check
+  found every macro pin protected in release 4.2's GDS, and a new route
+  could leave one unprotected.
+- The strict antenna check names a gate by its place in the GDS, not by
+  its cell or net, and takes over half an hour at eight threads.
 - The base digest holds bins of components, not each component, so a
   clean checkout names the bin that differs and the components in it.
 - Placement over the macro columns stays: the placer leaves 476 free cells
@@ -202,8 +230,8 @@ run at their own commits, `8ce0802` and `bb08645`
 - The ECO round can drop a new strong buffer when legalization finds no
   room within 20 um of its driver. A net over 600 um whose halfway point
   lies over a macro gets a buffer at each far group's channel mouth, a
-  place chosen by rule rather than by the route (12 nets in release
-  4.1's run).
+  place chosen by rule rather than by the route (18 nets in release
+  4.2's run).
 
 ## Repository
 
@@ -242,7 +270,7 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make signoff` | every stage to GDS, the ECO round on the sign-off's extraction, the sign-off of level `efov` on `build/eco` beside the own checks and the fault bench, the base digest (written where none is committed, else compared) and the views in `build/views`; `SIGNOFF_ARGS=--record` also writes the figures into `runs/signoff.csv` |
 | `make power-self-test POWER_RUN=DIR` | the sign-off's power and ir checks with the self-test as workload, in `build/signoff/efov-self-test` |
 | `make read-paths READ_RUN=DIR` | each macro's worst read path, from `A_DOUT` to its capture flops, in `func` at the slow corner |
-| `make base-digest` | release 4.1's base digest, `signoff/efov_release41.digest`, from `build/eco` of the release run |
+| `make base-digest` | release 4.2's base digest, `signoff/efov_release42.digest`, from `build/eco` of the release run |
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
 | `make check-antenna CHECK_RUN=DIR` | the GDS's antenna ratios by a strict copy of the kit's antenna deck, in which a diode or driver counts only from the metal that joins it; one of the own checks (over half an hour) |
@@ -264,15 +292,17 @@ holds every result and can be deleted at any time. `make` redoes a stage
 when the content of one of its inputs changed, and runs with eight threads
 so that its results repeat.
 
-## Rebuilding releases 4.1, 4.0 and 3.0
+## Rebuilding releases 4.2, 4.1, 4.0 and 3.0
+
+`make signoff` at the head rebuilds release 4.2 beside the present lock
+in `shared/lock` and compares the rebuilt GDS layers and placed
+components with `signoff/efov_release42.digest` before the views.
 
 Release 4.1 is rebuilt by `make signoff` at `f4a2214` beside the present
-lock in `shared/lock`, which compares the rebuilt GDS layers and placed
-components with `signoff/efov_release41.digest` before the views. A clean
-run at `ddbf82f` rebuilt the release's database byte for byte in its DEF
-and matched the digest; its sign-off had not ended when this was written.
-`make signoff` at the head builds with the flow's pin diodes and writes
-`signoff/efov_release42.digest`, which no commit holds yet.
+lock, which compares the rebuild with `signoff/efov_release41.digest`. A
+clean run at `ddbf82f` rebuilt the release's database byte for byte in
+its DEF and matched the digest; its sign-off had not ended when this was
+written.
 
 Release 4.0 is rebuilt by `make signoff` at `db82e14` in a checkout whose
 build began empty, beside the present lock in `shared/lock`, which
