@@ -26,9 +26,11 @@ from release 1.3's function with spare cells, and release 2.1 changed its
 metal and via layers alone (see Release 2.1). The releases are listed in
 :doc:`releases`.
 
-Every figure in these notes names the run it comes from. Release 4.0's
-figures are in its own section, from its run (``runs/release-4.0.rst``).
-The other figures are release 3.0's, from the |record30|: its layout (the ECO round's database,
+Every figure in these notes names the run it comes from. Releases 4.0,
+4.1 and 4.2 give their figures in their own sections, each from its run
+(``runs/release-4.0.rst``, ``runs/release-4.1.rst``,
+``runs/release-4.2.rst``), and the Open section gives release 4.2's
+sign-off. The other figures are release 3.0's, from the |record30|: its layout (the ECO round's database,
 ``build/eco``), the full sign-off run of level ``efov``, its own checks
 and its views. Where a table gives release 2.0's figures beside them,
 they come from the |record|, and figures marked as release 2.1's from the
@@ -692,8 +694,8 @@ figures, against release 2.0's (|record|):
 The views are those listed under Hand-off views, from ``make signoff`` at
 ``eaae67c``, with ``clock_tree.rpt`` and ``idle_power.rpt`` from the same
 run. Release 3.0's base digest, ``signoff/efov_release30.digest``, was
-written by that run and committed with its figures in ``33414db``; ``make
-signoff`` compares every rebuild with it.
+written by that run and committed with its figures in ``33414db``, whose
+``make signoff`` compares a rebuild of release 3.0 with it.
 
 Release 4.0
 -----------
@@ -907,62 +909,50 @@ The views are those listed under Hand-off views, from that run.
 Open
 ----
 
-The sign-off of level ``efov`` on release 4.0's run ended ``SIGNOFF
-PASS``, with every check passed in both modes at every corner, and
-``signoff run --release`` on the same database passed. The worst setup
-slack is +0.371 ns and the worst hold slack +0.036 ns. That run was
-resumed twice in its checkout after fixes of the project's own files
-(``runs/release-4.0.rst``), and no clean rebuild has yet been compared
-with its digest. ``signoff/pending`` is empty.
+Release 4.2 is signed off at level ``efov``: ``SIGNOFF PASS efov`` (30
+passed), with every check passed in both modes at every corner, and
+``signoff run --release`` on the same database passed (31 passed,
+``record`` 23 of 23). The worst setup slack is +0.332 ns and the worst
+hold slack +0.039 ns, at the fast corner. Every one of the project's own
+checks and the fault bench passed in the same run (``runs/release-4.2.rst``).
+``signoff/pending`` is empty.
 
-The sign-off of level ``efov`` on the |record30| ended ``SIGNOFF PASS``,
-with every check passed in both modes at every corner, and ``signoff run
---release`` on the same database passed. The worst setup slack is +0.432
-ns and the worst hold slack +0.040 ns.
-
-The sign-offs of releases 2.0 (|record|) and 2.1 (|record21|, at levels
-``efov`` and ``efov_eco2``) ended ``SIGNOFF PASS`` as well, with
-``--release`` passing; their worst setup slack was +0.261 ns and their
-worst hold slack +0.044 ns.
+Release 4.2's release run wrote its base digest,
+``signoff/efov_release42.digest``: each of the GDS's 34 layers and its
+266,248 placed components, fillers and antenna diodes included, by name,
+cell, place, orientation and status, summed in bins of one row by 184.35
+um. ``make signoff`` compares every rebuild of the head with it before the
+views and stops on a difference; ``make check-base`` runs the flow, the
+ECO round and that comparison alone. An earlier release is rebuilt from
+its own commit, which compares the rebuild with that release's digest
+(:doc:`releases`, Rebuilding a release).
 
 The ``[frozen]`` check keeps release 1.3's ports, pin order, pins and
 outline. Its start is release 1.3's floorplan (``signoff/efov_release13.def``):
 die, core rows, pins, supply pins and the ten SRAM macros in their places,
 without standard cells or wiring. The own interface check also compares
 the abstract's size and every pin's direction, use, layers and rectangles,
-supply pins included, with release 1.3's abstract. It passed (2,949.600 x
-1,950.480 um, 219 pins).
+supply pins included, with release 1.3's abstract; it passed in release
+4.2's run.
 
-Release 2.0's database is the taped-out base of releases 2.0 and 2.1. Its
-digest, committed up to release 2.1 as ``signoff/efov_release20.digest``,
-holds each of its GDS layers (34) and its placed components (264,449,
-fillers included, by name, cell, place, orientation and status, summed in
-bins of one row by 184.35 um). ``make signoff`` at ``bb08645`` compares
-the rebuild with it before the sign-off and stops on a difference, and
-release 2.1 compared its GDS with it layer by layer to name the masks that
-it changes. Release 3.0's release run wrote its own digest,
-``signoff/efov_release30.digest`` (34 layers, 260,541 components), in
-the same form, and ``make signoff`` now compares every rebuild with it. A
-rebuild in a clean checkout of ``c3b37fc`` matched it
-(``runs/release-3.0.rst``, Rebuild).
+These are open for release 4.2:
 
-Every one of the project's own checks passed on the |record30|, as on
-the |record| and the |record21|, so no target of the specification is
-open for those releases. The trunk rule holds on 100.00% of the trunk
-length outside pin access (172,637.4 um of trunk, 2,243.3 um of it pin
-access).
-
-The database of the views is the ECO round's (``build/eco``). The round
-repairs the flow's database on the sign-off's own extraction. In the
-|record30| it found 33 nets over 95% of the slew limit or over the
-capacitance limit and gave 27 of them a new strong driver, 8 halfway to
-their farthest load and the rest beside their driver, since halfway lay
-over a macro, and 6 a stronger one; with its hold repair 38 cells are new
-or resized, and hold at the fast corner went from -0.001 ns on the flow's
-finished database to +0.040 ns at
-sign-off. It moved no spare flop and added 17 antenna diodes.
-
-The sign-off's DRC did not check density, and DRC and LVS take the SRAM
-macros as the kit's black boxes. For the views themselves, the timing
-views cover ``func`` only, the constraint views fix their reference
-registers at the slow corner, and the idle state has no IR-drop run.
+- One gate stands over the kit's antenna ratio in the strict check
+  (``check-antenna``): an input of ``_105503_`` (``sg13g2_xnor2_1``), on a
+  net between standard cells, at 200.6 from Metal4 up, under the strict
+  copy's allowance of 220. The router's check passes it. No marker lies at
+  a macro pin or at a pin that a macro drives.
+- The sign-off's antenna check (``check_antennas``) reads the macros' LEF
+  abstracts, not the metal and gates inside them, so it passed release
+  4.1's GDS, which breaks the ratio at an SRAM input. The own
+  ``check-antenna`` stands beside it.
+- Release 4.2's release run was resumed twice in its checkout, from the
+  ECO round on, after two fixes of the round; no clean run without a stop
+  at ``0a7ad67`` has been made.
+- Release 4.1's clean run at ``ddbf82f`` rebuilt its database (the digest
+  matched) but had not finished its own checks and sign-off when its
+  figures were written.
+- The sign-off's DRC does not check density, and DRC and LVS take the
+  SRAM macros as the kit's black boxes. The timing views cover ``func``
+  only, the constraint views fix their reference registers at the slow
+  corner, and the idle state has no IR-drop run.

@@ -1816,11 +1816,11 @@ From release 2.0 on, the block is built as a tape-out base: from one RTL,
 with release 1.3's die, core, ports, pin order and pin shapes, so that the
 chip floorplan stays, and with spare cells, so that a change found after
 tape-out can be made in the metal and via layers alone while the base
-masks stay. Releases 3.0, 4.0 and 4.1 also keep release 2.0's macro places. The
-release run of a base writes a digest of its GDS layers and placed
-components, which is committed, and ``make signoff`` compares every later
-rebuild with it (``signoff/efov_release41.digest`` for release 4.1). The releases are
-listed in :doc:`releases`.
+masks stay. Releases 3.0, 4.0, 4.1 and 4.2 also keep release 2.0's macro
+places. The release run of a base writes a digest of its GDS layers and
+placed components, which is committed, and ``make signoff`` compares every
+later rebuild with it (``signoff/efov_release42.digest`` at the head, for
+release 4.2). The releases are listed in :doc:`releases`.
 
 Spare cells
 ~~~~~~~~~~~

@@ -205,6 +205,11 @@ run at their own commits, `8ce0802` and `bb08645`
   could leave one unprotected.
 - The strict antenna check names a gate by its place in the GDS, not by
   its cell or net, and takes over half an hour at eight threads.
+- The sign-off's DRC does not run the kit's density rules, which
+  `signoff/efov.toml` leaves off, and DRC and LVS take the SRAM macros as
+  the kit's black boxes. The timing views cover `func` only, the
+  constraint views fix their reference registers at the slow corner, and
+  the idle state has no IR-drop run.
 - The base digest holds bins of components, not each component, so a
   clean checkout names the bin that differs and the components in it.
 - Placement over the macro columns stays: the placer leaves 476 free cells
@@ -274,7 +279,7 @@ Python 3 with NumPy, GNU make, rsync and git, and the IHP SG13G2 kit in
 | `make check-base` | the comparison of `build/eco` with the committed base digest |
 | `make checks CHECK_RUN=DIR` | the own checks on a finished run |
 | `make check-antenna CHECK_RUN=DIR` | the GDS's antenna ratios by a strict copy of the kit's antenna deck, in which a diode or driver counts only from the metal that joins it; one of the own checks (over half an hour) |
-| `make antenna-cases` | the strict antenna check on three one-gate layouts, failing without a diode and with a diode that only Metal3 joins |
+| `make antenna-cases` | the strict antenna check on five one-gate layouts, failing without a diode, with a diode that only Metal3 joins and at a ratio of 230, and passing with the diode on Metal1 and at 210 (standing) ([runs/own_checks.rst](runs/own_checks.rst), Strict antenna check) |
 | `make trial-tree TRIAL_PLACE=DIR TRIAL_OUT=DIR` | the tree stage on a copy of a placed database in its own folder, with the own clock-tree, clock-pin slew and port-window checks at every corner and mode and each mode's setup and hold ([runs/trial_tree.rst](runs/trial_tree.rst)) |
 | `make power-breakdown POWER_RUN=DIR POWER_OUT=DIR` | busy and idle power of a finished run by unit and by group at the typical corner, in the own idle-power check's windows ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
 | `make power-activity ACTIVITY_RTL="FILES"` | the load share of every register group of 8 bits or more, the opening of every clock gate and the register clock-pin cycles of the workload's busy window, from an RTL run (default the files of `design.json`) |
