@@ -836,7 +836,7 @@ Release 4.2's figures against release 4.1's, from release 4.2's run
      - 5,041, of them 4,256 at macro pins
      - the database
    * - antenna, strict copy of the kit's deck
-     - not run by the own check
+     - fails: a gate inside ``u_mosaic_store.u_bank1.u_macro`` at 233.0, on a rebuild of release 4.1
      - one gate at 200.6, standing (up to 220); none at a macro pin
      - own ``check-antenna``
 
@@ -915,7 +915,11 @@ passed), with every check passed in both modes at every corner, and
 ``record`` 23 of 23). The worst setup slack is +0.332 ns and the worst
 hold slack +0.039 ns, at the fast corner. Every one of the project's own
 checks and the fault bench passed in the same run (``runs/release-4.2.rst``).
-``signoff/pending`` is empty.
+That run was resumed twice in its checkout, from the ECO round on; a
+clean ``make signoff`` at ``5448c39``, without a stop, rebuilt the same
+base, its digest matching, and passed the sign-off, ``--release`` and
+every own check with the same figures (``runs/release-4.2.rst``, Clean
+run). ``signoff/pending`` is empty.
 
 Release 4.2's release run wrote its base digest,
 ``signoff/efov_release42.digest``: each of the GDS's 34 layers and its
@@ -945,10 +949,8 @@ These are open for release 4.2:
 - The sign-off's antenna check (``check_antennas``) reads the macros' LEF
   abstracts, not the metal and gates inside them, so it passed release
   4.1's GDS, which breaks the ratio at an SRAM input. The own
-  ``check-antenna`` stands beside it.
-- Release 4.2's release run was resumed twice in its checkout, from the
-  ECO round on, after two fixes of the round; no clean run without a stop
-  at ``0a7ad67`` has been made.
+  ``check-antenna`` stands beside it; on a rebuild of release 4.1 it fails
+  at a gate inside ``u_mosaic_store.u_bank1.u_macro``, at 233.0.
 - Release 4.1's clean run at ``ddbf82f`` rebuilt its database (the digest
   matched) but had not finished its own checks and sign-off when its
   figures were written.

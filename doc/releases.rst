@@ -288,13 +288,13 @@ Release 4.2
 Release 4.2 builds the block once more from release 4.1's RTL and flow,
 with an antenna diode (``sg13g2_antennanp``) beside each of the 2,848
 connected inputs of the ten SRAM macros and each of the 1,408 cell inputs
-that the macros' read data drive (``flow/diodes.tcl``). Measured with a
-strict copy of the kit's antenna deck, release 4.1's GDS breaks the ratio
-at ``A_ADDR[9]`` of ``u_mosaic_store.u_bank1.u_macro``, 234 on Metal2
-against 200; the project's own strict check has not been run on that
-GDS. The sign-off's antenna check (``check_antennas``) does not see such
-faults: it reads
-the macros' LEF abstracts, not the metal and the gates inside them, and
+that the macros' read data drive (``flow/diodes.tcl``). Release 4.1's
+GDS breaks the kit's antenna ratio at a gate inside
+``u_mosaic_store.u_bank1.u_macro``, under its ``A_ADDR[4]`` and
+``A_ADDR[9]`` pins, at 233.0 from Metal2 up against 200 (own
+``check-antenna`` on a rebuild of release 4.1 that matched its digest).
+The sign-off's antenna check (``check_antennas``) does not see such
+faults: it reads the macros' LEF abstracts, not the metal and the gates inside them, and
 the kit's rule counts a driver or a diode only from the metal that joins
 it to the gate. The route stage places each diode in the free sites
 nearest its pin, before its own antenna repair, and the ECO round adds
@@ -323,7 +323,12 @@ passing, then ``--release`` on the same database and the sign-off's power
 and IR checks with the self-test as their workload. Setup is +0.332 ns,
 hold +0.039 ns and busy power 30.10 mW. The run wrote
 ``signoff/efov_release42.digest``, committed with the ``efov`` rows of
-``runs/signoff.csv`` in ``59c3c0b``.
+``runs/signoff.csv`` in ``59c3c0b``. A clean ``make signoff
+SIGNOFF_ARGS=--record`` at ``5448c39``, from an empty ``build`` and
+without a stop, rebuilt the same base (its digest matched), passed the
+sign-off and every own check, wrote the same figures byte for byte, and
+``--release`` passed on its database (``runs/release-4.2.rst``, Clean
+run).
 
 The strict check finds no marker at a macro pin or at a pin that a macro
 drives. It finds one gate over 200: an input of ``_105503_``
@@ -357,7 +362,8 @@ goal of 42.0 mW, idle standard-cell power 1.170 mW (4.4% of busy), setup
 ``runs/signoff.csv`` in ``10877b7``. A clean ``make signoff`` at ``ddbf82f``
 from an empty ``build``, run without a stop beside it, rebuilt the same
 ECO round's database (``final.def`` byte for byte, the digest matched);
-its sign-off had not ended when the record was written.
+its sign-off had not ended when the record was written. A clean ``make check-base`` at ``f4a2214`` matched the digest as well
+(``runs/release-4.2.rst``, Release 4.1's GDS in the strict check).
 
 The flow is release 4.0's, with two changes to the ECO round: a driver
 that becomes a ``sg13g2_buf_16`` is swapped after every new buffer is

@@ -511,3 +511,21 @@ no longer has.
      - 0
      - 0
      - 1,256,837
+   * - release 4.2, clean run (:doc:`release-4.2`, Clean run)
+     - ``5448c39``
+     - ``make signoff`` without a stop from an empty ``build``: base digest matched, ``SIGNOFF PASS efov`` (30 passed), every own check passed, the same figures recorded; ``--release`` ``SIGNOFF PASS`` (31 passed, record 23 of 23)
+     - +0.332
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 1,256,837
+   * - release 4.1, rebuild for the strict antenna check (:doc:`release-4.2`, Release 4.1's GDS in the strict check)
+     - ``f4a2214``
+     - clean ``make check-base``: base digest matched; strict antenna check on its GDS: FAIL, one gate inside ``u_mosaic_store.u_bank1.u_macro`` at 233.0 from Metal2 up; no sign-off
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not measured

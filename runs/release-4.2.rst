@@ -3,11 +3,12 @@ Release 4.2
 
 Release 4.2 is laid out anew from release 4.1's RTL and flow with an
 antenna diode beside each SRAM macro input and each cell input that a
-macro's read data drive. Measured with a strict copy of the kit's antenna
-deck, release 4.1's GDS breaks the ratio at ``A_ADDR[9]`` of
-``u_mosaic_store.u_bank1.u_macro`` (234 on Metal2 against 200), which the
-sign-off's ``check_antennas`` does not see; the project's own strict
-check has not been run on that GDS. Release 4.2 keeps release 2.0's die,
+macro's read data drive. Release 4.1's GDS breaks the kit's antenna
+ratio at a gate inside ``u_mosaic_store.u_bank1.u_macro``, under its
+``A_ADDR[4]`` and ``A_ADDR[9]`` pins, at 233.0 from Metal2 up against 200
+(own ``check-antenna`` on a rebuild of release 4.1; Release 4.1's GDS in
+the strict check, below), which the sign-off's ``check_antennas`` does not
+see. Release 4.2 keeps release 2.0's die,
 core, ports, pin order, pin shapes and macro places, and release 4.1's
 function, registers and self-test.
 
@@ -260,9 +261,66 @@ keeps +2.101 to +2.411 ns in the frame and kernel banks and +1.239 to
 +1.310 ns in the mosaic banks (release 4.1: +2.132 to +2.413 and +1.259 to
 +1.321 ns).
 
+Clean run
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` was then run once more, without a
+stop, in a clean clone of ``5448c39`` (whose RTL, flow, testbench and
+scripts are ``0a7ad67``'s, with this record's first version and the
+digest), whose ``build`` began empty, beside the locked limits, with
+eight threads, from 06:40 to 08:38 UTC on 2026-12-29, beside the rebuild
+of release 4.1 below. It ran to its end, the views, with no error in its
+log::
+
+   base_digest: PASS 34 layers and 266248 components as in signoff/efov_release42.digest
+   SIGNOFF PASS efov: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check passed, the strict antenna check with the same 16 markers
+standing (the gate of ``_105503_`` at 200.6) and none above, and the fault
+bench passed. The figures that ``--record`` wrote into
+``runs/signoff.csv`` were those already committed, byte for byte. Its
+ECO round began with 72 slew and 1 capacitance misses, gave 37 nets a
+strong or stronger driver and ended with none. The bench's time drew no
+note. ``signoff run signoff/efov.toml --release -D run=build/eco`` on that
+database, from 08:38 to 08:52, ended::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS efov: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 4.1's GDS in the strict check
+-------------------------------------
+
+Release 4.1 was rebuilt by ``make check-base`` in a clean clone of
+``f4a2214`` whose ``build`` began empty, beside the present locked
+limits, with eight threads, from 07:04 to 08:15 UTC on 2026-12-29. Its
+GDS layers and components matched release 4.1's digest::
+
+   base_digest: PASS 34 layers and 263369 components as in signoff/efov_release41.digest
+
+``scripts/checks/antenna_gds.py`` of ``f045a06`` (the check of
+``check-antenna``, unchanged since ``e5b26c4``) on that GDS, with four
+threads, from 08:17 to 08:33, failed::
+
+   antenna_gds: Ant.b_Metal2 2
+   ...
+   antenna_gds: Ant.b_TopMetal2 2
+   antenna_gds:   Ant.b_Metal2 gate at (2554.865, 1378.57), ratio 233.0
+   antenna_gds:   Ant.b_Metal2 gate at (2554.865, 1376.97), ratio 233.0
+   ...
+   antenna_gds: FAIL 12 markers in .../build/eco/final.gds (efov), 0 more standing
+
+The two gate shapes lie inside ``u_mosaic_store.u_bank1.u_macro``
+(2155.04 to 2939.52 um by 1086.22 to 1422.68 um, orientation ``MX``), 44
+um below the pins ``A_ADDR[4]`` and ``A_ADDR[9]`` on its north edge,
+whose centres stand 1.05 um west and 1.50 um east of them (an OpenROAD
+query of the rebuilt database); which of the two pins reaches the gate
+was not traced. The marker stands at every metal from Metal2 up, at 233.0,
+over the 220 that the check lets stand. Release 4.2's GDS has no marker
+at that macro.
+
 Not run
 -------
 
-No clean run of ``0a7ad67`` without a stop has been made. The strict
-antenna check was not run on release 4.1's GDS. The own checks ran on the
-final database only, as in earlier releases.
+The own checks ran on the final database only, as in earlier releases.
+The strict check names a gate by its place, so the pin that feeds the
+marked gate of release 4.1 is not named.

@@ -21,7 +21,7 @@ the GDS. Release 4.1 mended two faults of release 4.0's function (the
 register port across a reset and 1/8-pixel motion vectors), and release
 4.0 added the memory self-test of the ten SRAMs, run over the register
 port. Release 4.2 keeps release 2.0's die, core, ports, pin order, pin
-shapes and macro places. It is signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing (31 passed, record 23 of 23) on the same database and every own check passing; its release run was resumed twice in its checkout, from the ECO round on, after two fixes of the round. Every release, its record and how to
+shapes and macro places. It is signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing (31 passed, record 23 of 23) on the same database and every own check passing; its release run was resumed twice in its checkout, from the ECO round on, after two fixes of the round, and a clean `make signoff` at `5448c39`, without a stop, rebuilt the same base (its digest matched) and passed the sign-off, `--release` and every own check. Every release, its record and how to
 rebuild it are in [doc/releases.rst](doc/releases.rst).
 
 ![Routed layout of release 4.2: macro columns west and east, logic between](runs/release-4.2.png)
@@ -33,7 +33,7 @@ The picture is release 4.2's routed layout with Metal2 to TopMetal1 shown
 
 | target | limit | release 4.2 (`0a7ad67`) | release 4.1 (`ddbf82f`) | from |
 | --- | --- | --- | --- | --- |
-| antenna, GDS with the macros | the kit's ratio of 200 (`Ant.b`); in the strict copy a ratio up to 220 may stand | one gate over 200: an input of `_105503_` (`sg13g2_xnor2_1`) at 200.6, standing; none at a macro pin or a pin that a macro drives | 234 on Metal2 at `A_ADDR[9]` of `u_mosaic_store.u_bank1.u_macro` by a strict copy of the deck; the own check was not run on it | own `check-antenna` (strict copy of the kit's deck) |
+| antenna, GDS with the macros | the kit's ratio of 200 (`Ant.b`); in the strict copy a ratio up to 220 may stand | one gate over 200: an input of `_105503_` (`sg13g2_xnor2_1`) at 200.6, standing; none at a macro pin or a pin that a macro drives | fails: one gate inside `u_mosaic_store.u_bank1.u_macro`, under its `A_ADDR[4]` and `A_ADDR[9]` pins, at 233.0 from Metal2 up, on a rebuild that matched release 4.1's digest | own `check-antenna` (strict copy of the kit's deck) |
 | antenna, router's check | no violation | none | none | sign-off `antenna` (`check_antennas`) |
 | frame time (`frame_cycles`) | under 36,000 | 30,264 | 30,264 | sign-off bench |
 | slow sweep (`drift` case) | transform moves half to twice the probe's motion | 0.87 to 1.05 of it in all four checks (0.1 and 0.2 pixel a frame); the RTL is release 4.1's | 0.87 to 1.05 | top-level testbench |
@@ -62,9 +62,13 @@ SIGNOFF_ARGS=--record` in a clean checkout with eight threads, begun at
 `e5b26c4` and resumed in the same checkout at `222b2b8` and `0a7ad67`
 from the ECO round on ([runs/release-4.2.rst](runs/release-4.2.rst)), then `--release`,
 the self-test's power and IR and the read paths on the same database, and
-`check-antenna` (run with the own checks). The antenna figure of release
-4.1 was not measured by the project's check. Release 4.1's column comes
-from its release run at `ddbf82f`
+`check-antenna` (run with the own checks). A clean run without a stop
+at `5448c39` (the same RTL, flow and scripts) recorded the same figures
+([runs/release-4.2.rst](runs/release-4.2.rst), Clean run). Release 4.1's
+antenna figure comes from `check-antenna`'s script on a rebuild of
+release 4.1 at `f4a2214` ([runs/release-4.2.rst](runs/release-4.2.rst),
+Release 4.1's GDS in the strict check), and the rest of its column from
+its release run at `ddbf82f`
 ([runs/release-4.1.rst](runs/release-4.1.rst)). The runs behind these
 figures are in [runs/README.rst](runs/README.rst).
 
@@ -81,7 +85,14 @@ Closed:
   ([runs/release-4.2.rst](runs/release-4.2.rst)); the check is seen
   failing on test layouts without a diode, with a diode that only Metal3
   joins and at a ratio of 230 ([runs/own_checks.rst](runs/own_checks.rst),
-  Strict antenna check);
+  Strict antenna check); on a rebuild of release 4.1 the check fails at
+  a gate inside `u_mosaic_store.u_bank1.u_macro`, at 233.0;
+- a clean `make signoff SIGNOFF_ARGS=--record` at `5448c39`, from an
+  empty `build` and without a stop, rebuilt release 4.2's base (its digest
+  matched), passed the sign-off (`SIGNOFF PASS efov`, 30 passed) and
+  every own check, wrote the same figures byte for byte, and `--release`
+  passed on its database (31 passed)
+  ([runs/release-4.2.rst](runs/release-4.2.rst), Clean run);
 - release 4.2, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing (31 passed, record 23 of 23) on the same database, its base digest committed, every own check (the strict antenna check among them) and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.2.rst](runs/release-4.2.rst));
 - release 4.1, signed off at level `efov` (`SIGNOFF PASS efov`, 30 passed) with `--release` passing on the same database (31 passed, record 23 of 23), its base digest committed, every own check and the fault bench passing, its views built, and the self-test's power and IR run passing ([runs/release-4.1.rst](runs/release-4.1.rst)); measured with a strict copy of the kit's antenna deck, its GDS breaks the ratio at an SRAM input, which release 4.2 mends;
 - the register port across a reset: a request acknowledged before a
@@ -122,9 +133,6 @@ Open:
   abstracts, not the metal and gates inside them, so it passed release
   4.1's faulty GDS; the own `check-antenna` stands beside it and takes
   over half an hour;
-- release 4.2's release run was resumed twice in its checkout, from the
-  ECO round on, after two fixes of the round; no clean run without a stop
-  at `0a7ad67` has been made;
 - release 4.1's clean run at `ddbf82f` rebuilt its database (the digest
   matched, `final.def` the same byte for byte) but had not finished its
   own checks and sign-off when its figures were written.
@@ -301,13 +309,15 @@ so that its results repeat.
 
 `make signoff` at the head rebuilds release 4.2 beside the present lock
 in `shared/lock` and compares the rebuilt GDS layers and placed
-components with `signoff/efov_release42.digest` before the views.
+components with `signoff/efov_release42.digest` before the views. A
+clean run at `5448c39` matched it.
 
 Release 4.1 is rebuilt by `make signoff` at `f4a2214` beside the present
 lock, which compares the rebuild with `signoff/efov_release41.digest`. A
 clean run at `ddbf82f` rebuilt the release's database byte for byte in
 its DEF and matched the digest; its sign-off had not ended when this was
-written.
+written. A clean `make check-base` at `f4a2214` matched the digest as
+well.
 
 Release 4.0 is rebuilt by `make signoff` at `db82e14` in a checkout whose
 build began empty, beside the present lock in `shared/lock`, which
